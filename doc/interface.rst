@@ -200,6 +200,13 @@ Bits   Field
 31     Edge-peak flag, reserved, 0 in the base revision
 ====== ==============================================================
 
+Bit 31 reads 0 in the base revision. In revision ``swe_radon-eco2`` it is the
+edge-peak flag: the peak search sets it when the best speed is 0 or 63, where
+the parabola cannot be fitted, and it is cleared when the status word that
+carries it is transferred, and by reset. Each result's bit therefore describes
+that result alone, and an edge peak followed by an interior one gives 1 and then
+0. This format change still needs the approval of host firmware.
+
 Bits 16 to 18 record errors detected from the previous result's end of
 processing (or from reset) to this result's end of processing. They are
 cleared at the end of processing. No beat is transferred during processing, so

@@ -1,0 +1,237 @@
+Implementation plan
+===================
+
+``swe_radon`` is the shear-wave speed estimator of the liver elastography SoC.
+For one region of tracked axial displacement (32 lateral positions by 128 time
+samples, 16-bit signed) it sums the displacement along straight trajectories,
+one for each of 64 trial speeds and each start time, keeps the largest line sum
+of each speed, and reports the speed whose sum peaks, refined by a parabola.
+The port-level behaviour is fixed in the interface specification
+(``doc/interface.rst``). This note covers how the block is built: data flow,
+memories, pipeline, floorplan, clocking, power and the budgets behind them.
+
+The block is one flat level in sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a single clock, ``clk``, at
+12.0 ns (83.3 MHz) at ss_100C_1v60.
+
+Data flow
+---------
+
+For each speed ``v`` with slope ``S(v)`` and each start time ``t0``, the line
+sum adds the interpolated samples ``d(x, t0 + S(v) x / 64)`` over the 32
+positions. Sixteen lanes gather sixteen positions a cycle, so one line takes two
+cycles (two phases) and a region of 64 speeds by 128 start times takes 16,384
+cycles of issue.
+
+========================== ================== =========================================
+Unit                       Module             Job
+========================== ================== =========================================
+Ingress and bank writer    ``swe_ingress``    Parses packets, holds the slope table and
+                                              range, writes samples on port 0
+Trajectory addresses       ``swe_addr_gen``   Sequencer (speeds outer, start times inner)
+                                              and one address stage per lane
+Interpolation lanes        ``swe_lane``       ``64 a + f (b - a)``, 22 bits, two stages
+Line-sum adder tree        ``swe_line_sum``   Adds one phase's lanes and the carried
+                                              fraction, passes on the integer part
+Running maximum            ``swe_run_max``    Adds the two half-lines, keeps the largest
+                                              per speed, 64-entry profile in flops
+Peak search                ``swe_peak``       Argmax and parabolic refinement, sequential
+                                              divider
+Result packet              ``swe_egress``     Forms and sends the 68-beat result
+Wrappers                   ``swe_bank``,      SRAM, ``sky130_fd_sc_hd__sdlclkp`` clock
+                           ``swe_clock_gate``, gate, reset synchronizer
+                           ``swe_reset_sync``
+========================== ================== =========================================
+
+Memories
+--------
+
+Bank ``b`` (0 to 7) is one macro and holds positions ``b``, ``b + 8``,
+``b + 16`` and ``b + 24``. Word ``{p[1:0], t[6:0]}`` holds the sample at time
+``t`` of the bank's position ``p`` in bits 15:0 and its successor at ``t + 1``
+in bits 31:16, so one read feeds one interpolation. The successor of
+``t = 127`` is zero.
+
+Loading writes each sample twice on port 0 with byte masks: into the low half
+of word ``t`` and the high half of word ``t - 1``. The two samples of a beat
+belong to different banks, and a bank receives one sample every four beats, so
+loading runs at one beat per cycle with port 0 busy half the time.
+
+During processing both ports of every bank read. In phase ``c`` of a line,
+port ``q`` of bank ``b`` serves position ``b + 8q + 16c``. The sixteen lanes of a
+phase therefore touch sixteen different ports, and the gather is free of
+conflicts by construction.
+
+The first read is issued on the 8th edge after the last beat, which leaves the
+write bus (a register stage for every two banks) empty before any bank reads.
+The testbench covers the worst case (lines of the first speed that land on
+``t = 126`` and ``127`` of positions 24 to 31), and ``swe_bank`` asserts that no
+bank reads in a cycle in which it writes.
+
+Pipeline
+--------
+
+======= =================================================== ================
+Stage   Work                                                Place
+======= =================================================== ================
+1       Sequencer: speed, start time, phase, slope read     centre channel
+2       Broadcast hop to every channel                      channels
+3       Lane address ``64 t0 + S x``, range check, register south-east corner
+        at the macro pins                                   (port 0), north
+                                                            strip (port 1)
+4       Bank read: address on the rising edge, data after   macro
+        the falling edge, capture flops beside the pins
+5, 6    Interpolation                                       channel
+7 to 10 Adder tree, one registered level per hop            channels toward
+                                                            the centre
+11      Root: phase sum plus carried fraction               centre
+12      Running maximum: add half-lines, compare, write     centre
+======= =================================================== ================
+
+The fraction is dropped once per line. The root keeps the six fraction bits of
+phase 0 and adds them into the phase 1 sum, so the line sum equals the exact
+sum truncated, whatever the lane count. The rounding change adds a constant 32
+at the same carry input of phase 0.
+
+Sizing
+------
+
+The lane count ``LANES`` is the size parameter: 16 planned, 8 accepted (one line
+every 4 cycles). The first synthesis sets it. The figures below are the plan's
+estimates and are replaced by measured ones in ``runs/`` as they come in.
+
+* Flops: slope table and its staging copy 2 x 1,024, profile 1,792, sixteen
+  lanes of address, capture and interpolation registers about 16 x 110, tree
+  and control about 1,000. About 6,600 in all.
+* Logic: sixteen address adders and range checks, sixteen 17 x 6 multipliers,
+  a 26-bit tree, the profile and slope-table read multiplexers (64 to 1), the
+  divider.
+
+Throughput
+----------
+
+A full region is 8,192 lines at one line every 2 cycles. The bound of 16,640
+cycles from the last beat to the result leaves 256 cycles for the start delay
+(8), the pipeline (about 14) and peak search (the argmax is tracked while the
+profile is written, so only the divider remains, about 12 cycles).
+
+Floorplan
+---------
+
+The block is long and narrow, about 4:1, between the displacement estimator on
+the south long edge and the fabric interface on the north. Displacement and
+configuration enter on the south edge, and results leave on the north.
+
+Area and outline:
+
+* Macros: 8 x 683.1 x 416.54 um = 2.276 mm2.
+* Standard cells: about 0.45 mm2 at 38,000 placed cells (planned; the measured
+  figure stands in ``runs/``).
+* Utilization, counted as standard cells, taps and macros over the core area,
+  starts at 45%, so the core is about (2.276 + 0.45) / 0.45 = 6.06 mm2, near
+  4,920 x 1,230 um at 4:1.
+
+The macros stand in one row across the middle of the core, in bank order west to
+east, all at the same y, rotated R90 so that each is 416.5 um wide and 683.1 um
+tall. Unrotated the row would be 5,465 um, longer than the core. Under R90 a
+LEF point ``(x, y)`` lands at ``(416.54 - y, x)``:
+
+=========================================== ======= ===========================
+Pins                                        Edge    Distance along the edge
+=========================================== ======= ===========================
+``din0``, ``dout0``, ``wmask0``, addr0[1:0] east    80 to 530 um above south
+addr0[8:2], ``csb0``, ``web0``, ``clk0``    south   232 to 376 um from west
+``dout1``                                   west    143 to 531 um above south
+addr1[1:0], ``clk1``                        west    592 to 654 um above south
+addr1[6:2], ``csb1``                        north   20 to 348 um from west
+addr1[8:7]                                  east    616 um above south
+=========================================== ======= ===========================
+
+Each channel therefore faces port 0 data of the bank to its west and port 1 data
+of the bank to its east. Port 0's address stage sits under the macro's
+south-east corner and port 1's in the north strip, since its address pins wrap
+the macro's north corners.
+
+Widths along the row:
+
+* Macros 8 x 416.5 = 3,332 um.
+* Central channel between banks 3 and 4, about 500 um: sequencer, slope table,
+  tree root, running maximum, profile, peak search and result packet. It is
+  kept at low density so that the late changes find room.
+* Six channels of about 120 um: the capture flops, lanes and first adder level
+  of the two ports that face each.
+* Two end regions of about 180 um, each holding one port.
+* Height: 1,230 - 683 = 547 um, split into a south strip (ingress under the
+  pins, the write bus to each bank's port 0) and a north strip (port 1 address
+  stages and the result path to the ``out_`` pins).
+
+Soft placement blockages keep the mouths of the channels clear for the buses.
+This block is wire-bound: 512 bits of read data converge on one tree, and the
+lane addresses fan back out to every macro. These few long buses dominate the
+wire length, as the gap analysis of "Large Scale Circuit Placement: Gap and
+Progress" (J. Cong, section "Gap Analysis of Existing Placement Algorithms")
+describes for non-local nets, so we place the macros and the pipeline
+registers by the data flow and leave the placer only the short local nets.
+
+Signal routing uses met1 to met4. Nothing routes over a macro, since its LEF
+obstructs met1 to met4, so every bus rides the channels and strips.
+
+Clocking and reset
+------------------
+
+One clock, ``clk``, enters at the centre of the south edge. A buffered trunk
+runs east and west along the south strip with a tap at the foot of each channel,
+and the tree builder works below the taps. The SRAM clock pins are balanced
+against the capture flops beside them. Registers on port paths sit near the
+mean arrival, because the port budgets count from it.
+
+Clock gates (``swe_clock_gate``, the kit's ``sdlclkp`` with its test enable on
+``scan_en``) stop the slope table, the profile, the lane pipelines when idle
+and the result registers. The SRAM clocks are free running; their chip selects
+gate them.
+
+``rst_n`` passes a two-stage synchronizer for assertion and release, so that
+every output changes in step with ``clk``. ``test_mode`` bypasses it for scan.
+
+Test
+----
+
+Full scan with 8 chains of about equal length, stitched by location after the
+first global placement, ``scan_in`` on the south edge and ``scan_out`` on the
+north. Shift runs at 25 MHz (40 ns) with half the period outside the block.
+
+Power
+-----
+
+* met1 rails, vertical met4 straps in the channels and strips, horizontal met5
+  straps over the whole core.
+* Under R90 the SRAM's met4 supply ring becomes four east-west bars fenced by
+  its obstructions. Four full-row met5 straps, 1.6 um wide and centred on those
+  bars, join every macro through a macro grid, since all macros share one y.
+* The SoC reaches met5 only at the block's short edges, so the supply pins sit
+  at the east and west ends of the met5 straps, and the static drop is computed
+  from those feed points alone.
+* Static drop must stay within 3% of 1.8 V (54 mV) per rail, all of it this
+  level's. Each SRAM is taken at 6 mW on top of the roughly 4.6 mW that its
+  Liberty gives at 83.3 MHz, so the figure is an upper estimate.
+
+Timing budgets at ss_100C_1v60, 12.0 ns
+---------------------------------------
+
+=============================================== ================================
+Path                                            Budget
+=============================================== ================================
+Macro data after the falling edge to capture    6.0 ns less 0.58 ns access with
+                                                derate, 0.36 ns uncertainty,
+                                                setup and skew
+Capture to interpolation, each of two stages    12.0 ns
+Tree level plus one hop of up to 1.3 mm         12.0 ns
+Tree root and running-maximum loop              12.0 ns, 3.0 ns kept free in the
+                                                base revision for the rounding
+                                                change
+``in_`` pins to the first register              7.2 ns
+Last register to ``out_`` pins                  6.0 ns
+=============================================== ================================
+
+The SRAM has only a typical Liberty view, so its paths carry a 10% derate and
+figures that rest on it are estimates.
