@@ -162,7 +162,8 @@ index on equal values. With ``a``, ``b`` and ``c`` the profile maxima at
 
 * ``d = 2b - a - c``, which is at least 1 because ``a < b`` and ``c <= b``;
 * ``q = floor(128 * |a - c| / d)``, from 0 to 128;
-* ``delta = q`` with the sign of ``a - c``;
+* ``delta = q`` with the sign of ``c - a``, so the estimate moves toward the
+  larger neighbour (the vertex of the parabola lies at ``(c - a) / 2d``);
 * refined index ``r = 256 * v + delta``, unsigned with 6 integer and 8
   fraction bits.
 

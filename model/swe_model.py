@@ -114,7 +114,7 @@ def refined_index(maxima, speed):
     denominator = 2 * centre - left - right
     assert denominator >= 1
     quotient = (128 * abs(left - right)) // denominator
-    delta = quotient if left - right >= 0 else -quotient
+    delta = quotient if right - left >= 0 else -quotient
     return 256 * speed + delta
 
 

@@ -165,13 +165,13 @@ def test_tie_rules():
 def test_refinement_by_hand():
     maxima = [0] * SPEEDS
     maxima[4:7] = [10, 20, 16]
-    assert refined_index(maxima, 5) == 1280 - 54
-    maxima[4:7] = [16, 20, 10]
     assert refined_index(maxima, 5) == 1280 + 54
+    maxima[4:7] = [16, 20, 10]
+    assert refined_index(maxima, 5) == 1280 - 54
     maxima[6:9] = [-100, -40, -70]
-    assert refined_index(maxima, 7) == 1792 - 42
+    assert refined_index(maxima, 7) == 1792 + 42
     maxima[0:3] = [0, 10, 10]
-    assert refined_index(maxima, 1) == 256 - 128
+    assert refined_index(maxima, 1) == 256 + 128
 
 
 def test_edge_speeds():
