@@ -1,0 +1,92 @@
+// One sample bank: the SRAM macro, its pin registers and its read capture registers.
+module swe_bank
+  import swe_pkg::*;
+#(
+  parameter bit PORT0_READS = 1'b1
+) (
+  input  logic                     clk,
+  input  logic                     reset_n,
+  input  logic                     capture0_clk,     // channel east of the bank
+  input  logic                     capture1_clk,     // channel west of the bank
+
+  input  logic                     write_enable,
+  input  logic [ADDRESS_WIDTH-1:0] write_address,
+  input  logic [31:0]              write_data,
+  input  logic [3:0]               write_mask,
+
+  input  logic                     read0_enable,
+  input  logic [ADDRESS_WIDTH-1:0] read0_address,
+  input  logic                     read1_enable,
+  input  logic [ADDRESS_WIDTH-1:0] read1_address,
+
+  output logic [31:0]              read0_data,
+  output logic [31:0]              read1_data
+);
+
+  logic                     select0_n;
+  logic                     write0_n;
+  logic [ADDRESS_WIDTH-1:0] address0;
+  logic [31:0]              data0;
+  logic [3:0]               mask0;
+  logic                     select1_n;
+  logic [ADDRESS_WIDTH-1:0] address1;
+  logic [31:0]              macro_data0;
+  logic [31:0]              macro_data1;
+
+  // PIN REGISTERS
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      select0_n <= 1'b1;
+      write0_n <= 1'b1;
+      select1_n <= 1'b1;
+    end else begin
+      select0_n <= !(write_enable || read0_enable);
+      write0_n <= !write_enable;
+      select1_n <= !read1_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address0 <= write_enable ? write_address : read0_address;
+    data0 <= write_data;
+    mask0 <= write_mask;
+    address1 <= read1_address;
+  end
+
+  // MACRO
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (select0_n),
+    .web0   (write0_n),
+    .wmask0 (mask0),
+    .addr0  (address0),
+    .din0   (data0),
+    .dout0  (macro_data0),
+    .clk1   (clk),
+    .csb1   (select1_n),
+    .addr1  (address1),
+    .dout1  (macro_data1)
+  );
+
+  // CAPTURE REGISTERS
+  // Read data leaves the macro after the falling edge and is taken on the next rising edge.
+  if (PORT0_READS) begin : g_capture0
+    always_ff @(posedge capture0_clk) begin
+      read0_data <= macro_data0;
+    end
+  end else begin : g_no_capture0
+    assign read0_data = '0;
+  end
+
+  always_ff @(posedge capture1_clk) begin
+    read1_data <= macro_data1;
+  end
+
+  // ACCESS CHECK
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(write_enable && (read0_enable || read1_enable)));
+    end
+  end
+
+endmodule

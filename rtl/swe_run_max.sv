@@ -1,0 +1,149 @@
+// Running maximum of the line sums of each speed, the profile and its argmax.
+module swe_run_max
+  import swe_pkg::*;
+#(
+  parameter int LANES = 16
+) (
+  input  logic                         clk,
+  input  logic                         reset_n,
+  input  logic                         scan_en,
+
+  input  logic                         region_start,
+  input  logic [6:0]                   time_first,
+
+  input  logic [PARTIAL_WIDTH-1:0]     partial,
+  input  logic                         partial_valid,
+  input  logic                         partial_first_phase,
+  input  logic                         partial_last_phase,
+  input  logic                         partial_first_line,
+  input  logic                         partial_last_line,
+
+  input  logic [5:0]                   read_index,
+  output logic [LINE_WIDTH-1:0]        read_maximum,
+  output logic [6:0]                   read_time,
+
+  output logic [5:0]                   best_speed,
+  output logic [LINE_WIDTH-1:0]        best_maximum,
+  output logic                         profile_done
+);
+
+  localparam int PHASES = POSITIONS / LANES;
+
+  logic signed [LINE_WIDTH-1:0] held;
+  logic signed [LINE_WIDTH-1:0] maximum;
+  logic [6:0]                   maximum_time;
+  logic [6:0]                   line_time;
+  logic [5:0]                   speed;
+  logic                         write_pending;
+  logic [5:0]                   write_index;
+
+  logic signed [LINE_WIDTH-1:0] partial_wide;
+  logic signed [LINE_WIDTH-1:0] line_sum;
+  logic signed [LINE_WIDTH:0]   excess;
+  logic                         greater;
+  logic                         line_end;
+  logic                         take_line;
+
+  // LINE SUM AND COMPARE
+  // The line beats the maximum when held + partial - maximum - 1 is not negative. The
+  // three terms go through one carry-save level, so no separate compare follows the add.
+  assign partial_wide = LINE_WIDTH'($signed(partial));
+  assign line_sum = held + partial_wide;
+  assign excess = (LINE_WIDTH + 1)'(held) + (LINE_WIDTH + 1)'(partial_wide) + ~((LINE_WIDTH + 1)'(maximum));
+  assign greater = !excess[LINE_WIDTH];
+
+  assign line_end = partial_valid && partial_last_phase;
+  assign take_line = line_end && (partial_first_line || greater);
+
+  // HELD PARTIAL SUM
+  if (PHASES == 2) begin : g_half_line
+    always_ff @(posedge clk) begin
+      if (partial_valid && partial_first_phase) begin
+        held <= partial_wide;
+      end
+    end
+  end else begin : g_quarter_line
+    always_ff @(posedge clk) begin
+      if (partial_valid && !partial_last_phase) begin
+        held <= partial_first_phase ? partial_wide : line_sum;
+      end
+    end
+  end
+
+  // RUNNING MAXIMUM
+  // The first line of a speed is taken whatever its sum, later ones only when greater.
+  always_ff @(posedge clk) begin
+    if (take_line) begin
+      maximum <= line_sum;
+      maximum_time <= line_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (region_start) begin
+      line_time <= time_first;
+      speed <= '0;
+    end else if (line_end) begin
+      if (partial_last_line) begin
+        line_time <= time_first;
+        speed <= speed + 6'd1;
+      end else begin
+        line_time <= line_time + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pending <= 1'b0;
+      profile_done <= 1'b0;
+    end else begin
+      write_pending <= line_end && partial_last_line;
+      profile_done <= write_pending && (write_index == 6'd63);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_end) begin
+      write_index <= speed;
+    end
+  end
+
+  // PROFILE
+  logic [SPEEDS-1:0][LINE_WIDTH-1:0] entry_maximum;
+  logic [SPEEDS-1:0][6:0]            entry_time;
+
+  for (genvar entry = 0; entry < SPEEDS; entry++) begin : g_entry
+    logic                  entry_clk;
+    logic [LINE_WIDTH-1:0] stored_maximum;
+    logic [6:0]            stored_time;
+
+    swe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_pending && (write_index == 6'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_maximum <= maximum;
+      stored_time <= maximum_time;
+    end
+
+    assign entry_maximum[entry] = stored_maximum;
+    assign entry_time[entry] = stored_time;
+  end
+
+  assign read_maximum = entry_maximum[read_index];
+  assign read_time = entry_time[read_index];
+
+  // ARGMAX
+  // Entries are written in speed order, so a strict compare keeps the lowest speed on ties.
+  always_ff @(posedge clk) begin
+    if (write_pending && ((write_index == 6'd0) || (maximum > $signed(best_maximum)))) begin
+      best_maximum <= maximum;
+      best_speed <= write_index;
+    end
+  end
+
+endmodule
