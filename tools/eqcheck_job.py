@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+SCAN_CELL = re.compile(r"^\s*sky130_fd_sc_hd__s\w*df\w*_\d+\s", re.MULTILINE)
+X_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
+
+
+def remove_output(text, top, port):
+    header = re.search(rf"module\s+{top}\s*\((.*?)\);", text, re.DOTALL)
+    if not header:
+        sys.exit(f"eqcheck_job: no module {top} in the netlist")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    if port not in ports:
+        sys.exit(f"eqcheck_job: {top} has no port {port}")
+    kept = ", ".join(name for name in ports if name != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?){re.escape(port)}\s*;",
+                          rf"\1wire\2{port};", text, count=1, flags=re.MULTILINE)
+    if count != 1:
+        sys.exit(f"eqcheck_job: no output declaration of {port}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lay out an eqcheck job")
+    parser.add_argument("rtl", nargs="+")
+    parser.add_argument("--template", required=True, type=pathlib.Path)
+    parser.add_argument("--synth", default="gatesyn")
+    parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
+    parser.add_argument("--job", required=True, type=pathlib.Path, help="folder of the job, a real path")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--stages", required=True, type=pathlib.Path)
+    parser.add_argument("--lib", action="append", required=True, type=pathlib.Path)
+    parser.add_argument("--scan", choices=("auto", "yes", "no"), default="auto")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--scan-output", default="scan_out")
+    parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--budget", type=int, default=3600, help="seconds")
+    args = parser.parse_args()
+
+    job = args.job.resolve()
+    inputs = job / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+
+    netlist = args.netlist.read_text()
+    scan = {"yes": True, "no": False}.get(args.scan, bool(SCAN_CELL.search(netlist)))
+    if scan:
+        netlist = remove_output(netlist, args.top, args.scan_output)
+    (inputs / "net.v").write_text(netlist)
+
+    reference = [args.synth, "ref", "--top", args.top, "-o", str(inputs / "ref.v"),
+                 "--findings", str(inputs / "ref.findings")]
+    for parameter in args.parameter:
+        reference += ["-G", parameter]
+    for lib in args.lib:
+        reference += ["--lib", str(lib)]
+    if scan:
+        reference += ["--remove-port", args.scan_output]
+    subprocess.run(reference + args.rtl, check=True)
+
+    if (inputs / "stages").exists():
+        shutil.rmtree(inputs / "stages")
+    shutil.copytree(args.stages.resolve(), inputs / "stages")
+
+    libraries = []
+    for lib in args.lib:
+        copy = inputs / lib.name
+        shutil.copyfile(lib.resolve(), copy)
+        libraries.append(f"'in/{lib.name}'")
+
+    findings = inputs / "ref.findings"
+    kinds = set()
+    if findings.is_file():
+        kinds = {line.split()[0] for line in findings.read_text().splitlines() if line.strip()}
+    loose = sorted(kinds & set(X_FINDINGS))
+
+    text = args.template.read_text()
+    text = text.replace("@TOP@", args.top)
+    text = text.replace("@LIBERTY@", "[" + ", ".join(libraries) + "]")
+    text = text.replace("@GOLDEN_X@", "dont_care" if loose else "free")
+    text = text.replace("@CONSTANTS@", f"constants: {{{args.scan_enable}: 0}}\n" if scan else "")
+    text = text.replace("@THREADS@", str(args.threads))
+    text = text.replace("@BUDGET@", str(args.budget))
+    if "@" in text:
+        sys.exit("eqcheck_job: the template has a field left")
+    (job / "job.yaml").write_text(text)
+
+    print(f"eqcheck_job: {job / 'job.yaml'}, scan {'stitched' if scan else 'absent'}, "
+          f"golden_x {'dont_care for ' + ', '.join(loose) if loose else 'free'}")
+
+
+if __name__ == "__main__":
+    main()

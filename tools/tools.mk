@@ -1,0 +1,52 @@
+SYNTH := gatesyn
+PNR := laypnr -exit -threads $(THREADS)
+SIM := poppy
+EQUIV := eqcheck
+
+# SYNTHESIS
+# Probe cells put metal on every layer, lpflow cells belong to power domains,
+# delay cells are left to hold repair in the flow, scan registers to scan
+# insertion, and three-state cells are never wanted.
+SYNTH_DONT_USE := \
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+  sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* \
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
+  sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn*
+
+SYNTH_SETTINGS := $(TOP) LANES=$(LANES) $(RTL_FILES)
+$(shell mkdir -p $(SYNTH_DIR) && echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_DIR)/settings.txt || echo '$(SYNTH_SETTINGS)' > $(SYNTH_DIR)/settings.txt)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/settings.txt $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIB) $(SRAM_LEF)
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in $(RTL_DIR)"; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl top $(TOP) lanes $(LANES) threads $(THREADS) out $(SYNTH_DIR) sdc $(SDC) \
+	  libs "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use "$(SYNTH_DONT_USE)" rtl "$(RTL_FILES)" \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|PROOF-001|Warning|ERROR" $(SYNTH_DIR)/synth.log || true
+
+# EQUIVALENCE
+.PHONY: eqcheck lint
+# eqcheck refuses paths through links and inputs in its own folder, so the job
+# runs in the real build folder with its inputs one level below.
+EQUIV_BUDGET_S ?= 3600
+
+eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py tools/eqcheck.yaml.in
+	rm -rf $(EQUIV_DIR)
+	$(PYTHON) tools/eqcheck_job.py --job $(EQUIV_DIR) --template tools/eqcheck.yaml.in --synth $(SYNTH) \
+	  --top $(TOP) --parameter LANES=$(LANES) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(RTL_FILES)
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict|Found difference|diagnosis" run.log; \
+	  test $$status -eq 0 || { echo "eqcheck: exit $$status, only 0 passes"; exit 1; }
+
+# LINT
+LINT_DIR := $(BUILD)/lint
+
+lint: $(RTL_FILES) $(SRAM_LIB) scripts/cell_stubs.py
+	@test -n "$(RTL_FILES)" || { echo "lint: no RTL in $(RTL_DIR)"; exit 1; }
+	mkdir -p $(LINT_DIR)
+	$(PYTHON) scripts/cell_stubs.py --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) \
+	  --cells 'sky130_fd_sc_hd__sdlclkp_*' '$(SRAM)' -o $(LINT_DIR)/cells.v
+	$(SYNTH) lint --top $(TOP) -G LANES=$(LANES) --rules chip --portable --no-three-state --rising-only \
+	  --ours $(LINT_DIR)/cells.v --empty-blackboxes $(RTL_FILES)
