@@ -35,7 +35,10 @@ module swe_run_max
   logic [6:0]                   line_time;
   logic [5:0]                   speed;
   logic                         write_pending;
-  logic [5:0]                   write_index;
+  logic                         entry_valid;
+  logic [5:0]                   entry_index;
+  logic signed [LINE_WIDTH-1:0] entry_value;
+  logic [6:0]                   entry_start;
 
   logic signed [LINE_WIDTH-1:0] partial_wide;
   logic signed [LINE_WIDTH-1:0] line_sum;
@@ -82,30 +85,39 @@ module swe_run_max
   always_ff @(posedge clk) begin
     if (region_start) begin
       line_time <= time_first;
-      speed <= '0;
     end else if (line_end) begin
-      if (partial_last_line) begin
-        line_time <= time_first;
-        speed <= speed + 6'd1;
-      end else begin
-        line_time <= line_time + 7'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      write_pending <= 1'b0;
-      profile_done <= 1'b0;
-    end else begin
-      write_pending <= line_end && partial_last_line;
-      profile_done <= write_pending && (write_index == 6'd63);
+      line_time <= partial_last_line ? time_first : line_time + 7'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_end) begin
-      write_index <= speed;
+    if (region_start) begin
+      speed <= '0;
+    end else if (write_pending) begin
+      speed <= speed + 6'd1;
+    end
+  end
+
+  // PROFILE WRITE
+  // The finished maximum is copied once before it goes to the 64 entries, so the loop
+  // register drives nothing but the loop.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pending <= 1'b0;
+      entry_valid <= 1'b0;
+      profile_done <= 1'b0;
+    end else begin
+      write_pending <= line_end && partial_last_line;
+      entry_valid <= write_pending;
+      profile_done <= entry_valid && (entry_index == 6'd63);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_pending) begin
+      entry_index <= speed;
+      entry_value <= maximum;
+      entry_start <= maximum_time;
     end
   end
 
@@ -120,14 +132,14 @@ module swe_run_max
 
     swe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_pending && (write_index == 6'(entry))),
+      .enable    (entry_valid && (entry_index == 6'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_maximum <= maximum;
-      stored_time <= maximum_time;
+      stored_maximum <= entry_value;
+      stored_time <= entry_start;
     end
 
     assign entry_maximum[entry] = stored_maximum;
@@ -140,9 +152,9 @@ module swe_run_max
   // ARGMAX
   // Entries are written in speed order, so a strict compare keeps the lowest speed on ties.
   always_ff @(posedge clk) begin
-    if (write_pending && ((write_index == 6'd0) || (maximum > $signed(best_maximum)))) begin
-      best_maximum <= maximum;
-      best_speed <= write_index;
+    if (entry_valid && ((entry_index == 6'd0) || (entry_value > $signed(best_maximum)))) begin
+      best_maximum <= entry_value;
+      best_speed <= entry_index;
     end
   end
 
