@@ -83,9 +83,10 @@ module swe_bank
   end
 
   // ACCESS CHECK
+  // No port may read in a cycle in which port 0 writes.
   always @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(write_enable && (read0_enable || read1_enable)));
+    if (write_enable) begin
+      assert (!(read0_enable || read1_enable));
     end
   end
 
