@@ -54,8 +54,8 @@ def main():
         netlist = remove_output(netlist, args.top, args.scan_output)
     (inputs / "net.v").write_text(netlist)
 
-    reference = [args.synth, "ref", "--top", args.top, "-o", str(inputs / "ref.v"),
-                 "--findings", str(inputs / "ref.findings")]
+    reference = [args.synth, "ref", "--top", args.top, "--threads", str(args.threads),
+                 "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.findings")]
     for parameter in args.parameter:
         reference += ["-G", parameter]
     for lib in args.lib:

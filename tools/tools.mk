@@ -48,5 +48,5 @@ lint: $(RTL_FILES) $(SRAM_LIB) scripts/cell_stubs.py
 	mkdir -p $(LINT_DIR)
 	$(PYTHON) scripts/cell_stubs.py --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) \
 	  --cells 'sky130_fd_sc_hd__sdlclkp_*' '$(SRAM)' -o $(LINT_DIR)/cells.v
-	$(SYNTH) lint --top $(TOP) -G LANES=$(LANES) --rules chip --portable --no-three-state --rising-only \
+	$(SYNTH) lint --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) --rules chip --portable --no-three-state --rising-only \
 	  --ours $(LINT_DIR)/cells.v --empty-blackboxes $(RTL_FILES)
