@@ -58,7 +58,8 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ECO MARGIN
-# The tree root and the running-maximum loop keep 3.0 ns of the period free in
-# the base revision, for the rounding change that lands on the routed design.
+# The tree root keeps 3.0 ns of the period free in the base revision, for the
+# rounding change that lands on the routed design.
 set_max_delay 9.0 -to [get_cells {u_line_sum.partial[* u_line_sum.root_fraction[*}]
+# The running-maximum loop keeps the same 3.0 ns for that change.
 set_max_delay 9.0 -to [get_cells {u_run_max.held[* u_run_max.maximum[* u_run_max.maximum_time[*}]
