@@ -19,6 +19,10 @@ sdc = ["constraints/swe_radon_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# The run-time view holds the address and mask pins to 0.05 ns, the tightest
+# transition that a buffer beside the pin meets at ss; the kit's 0.04 ns is met
+# by no cell, and an SDC cannot set a limit on single macro pins.
+lib = { typical = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # SCAN
@@ -40,3 +44,18 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that scan controls the reset directly"
+
+# STREAM PORTS IN SHIFT
+# The stream ports keep their functional budgets while the chains shift, so
+# that no port is left without a delay in the shift mode.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.2, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.2, 6.0]
+output_ns = [0.0, 6.0]
