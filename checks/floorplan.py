@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import collections
+import fnmatch
+import re
+import sys
+
+SOUTH = ["in_*", "clk", "rst_n", "scan_en", "test_mode", "scan_in*"]
+NORTH = ["out_*", "scan_out*"]
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate)")
+SCAN_FLOP = re.compile(r"__s(e?)df")
+DEF_ORIENT = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
+              "FN": "MY", "FW": "MXR90", "FS": "MX", "FE": "MYR90"}
+
+
+# READERS
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+        if match:
+            value = match.group(2).strip("{}")
+            try:
+                value = float(value)
+            except ValueError:
+                pass
+            settings[match.group(1)] = value
+    return settings
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" or (words[0] == "SITE" and name is None):
+                name = words[1]
+                masters[name] = {"class": "", "size": (0.0, 0.0)}
+            elif name and words[0] == "CLASS":
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+\d+\s*;(.*?)^END \1", text, re.S | re.M):
+        found[match.group(1)] = [part.strip() for part in match.group(2).split(";") if part.strip()]
+    return found
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design["die"] = die
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    design["rows"] = [tuple(int(v) for v in row) for row in rows]
+    found = sections(text)
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        if name not in found:
+            raise SystemExit(f"floorplan: {path} has no {name} section")
+
+    design["components"] = {}
+    for statement in found["COMPONENTS"]:
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+        if not match:
+            raise SystemExit(f"floorplan: unplaced or unread component: {statement[:80]}")
+        name, master, _, x, y, orient = match.groups()
+        design["components"][name] = {"master": master, "x": int(x), "y": int(y), "orient": orient}
+
+    design["pins"] = {}
+    for statement in found["PINS"]:
+        name = statement.split()[1]
+        use = re.search(r"\+\s+USE\s+(\S+)", statement)
+        placed = re.findall(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not placed or not layers:
+            raise SystemExit(f"floorplan: pin {name} is not placed")
+        x, y = (int(v) for v in placed[-1])
+        shapes = [(layer, x + int(a), y + int(b), x + int(c), y + int(d)) for layer, a, b, c, d in layers]
+        design["pins"][name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+
+    design["nets"] = {}
+    for statement in found["NETS"]:
+        name = statement.split()[1]
+        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        routed = re.findall(r"(?:ROUTED|NEW)\s+(met\d|li1)", statement)
+        design["nets"][name] = {"members": members, "layers": set(routed)}
+
+    design["special"] = collections.defaultdict(list)
+    for statement in found["SPECIALNETS"]:
+        name = statement.split()[1]
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            design["special"][name].append((layer, int(width), int(x1), int(y1), int(x2), int(y2)))
+
+    design["blockages"] = []
+    for statement in found.get("BLOCKAGES", []):
+        match = re.search(r"PLACEMENT(.*?)RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if match:
+            design["blockages"].append((match.group(1).strip(), *(int(v) for v in match.groups()[1:])))
+    return design
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def component_box(component, masters, units):
+    width, height = masters[component["master"]]["size"]
+    if DEF_ORIENT[component["orient"]] in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + round(width * units), component["y"] + round(height * units))
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def bank_index(name):
+    match = re.search(r"\[(\d+)\\?\]", name)
+    return int(match.group(1)) if match else -1
+
+
+def trace_chains(design, settings):
+    """Follow each chain from its scan input through SCD and Q, and through buffers."""
+    pin_net = {}
+    loads = collections.defaultdict(list)
+    for net, record in design["nets"].items():
+        for component, pin in record["members"]:
+            if component == "PIN":
+                pin_net[pin] = net
+            else:
+                loads[net].append((component, pin))
+    output_net = {}
+    for net, record in design["nets"].items():
+        for component, pin in record["members"]:
+            if pin in ("Q", "X"):
+                output_net[(component, pin)] = net
+
+    components = design["components"]
+    chains = []
+    for chain in range(int(settings["scan_chains"])):
+        start = f"{settings['scan_in_port']}[{chain}]"
+        end = f"{settings['scan_out_port']}[{chain}]"
+        net = pin_net.get(start)
+        flops = []
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if any(member == ("PIN", end) for member in design["nets"][net]["members"]):
+                break
+            step = None
+            for component, pin in loads[net]:
+                master = components[component]["master"]
+                if pin == "SCD" and SCAN_FLOP.search(master):
+                    step = (component, "Q")
+                    flops.append(component)
+                    break
+                if pin == "A" and BUFFER.search(master):
+                    step = (component, "X")
+            net = output_net.get(step) if step else None
+        ended = net is not None and any(member == ("PIN", end) for member in design["nets"][net]["members"])
+        chains.append({"flops": flops, "ended": ended})
+    return chains
+
+
+def first_stage(design, settings):
+    """The flops whose D is driven by the reset port through buffers alone."""
+    driver = {}
+    for net, record in design["nets"].items():
+        for component, pin in record["members"]:
+            if component == "PIN" or pin in ("X", "Q"):
+                driver[net] = (component, pin)
+    net_of = {}
+    for net, record in design["nets"].items():
+        for component, pin in record["members"]:
+            net_of[(component, pin)] = net
+    stages = set()
+    for name, component in design["components"].items():
+        if not SCAN_FLOP.search(component["master"]):
+            continue
+        net = net_of.get((name, "D"))
+        for _ in range(8):
+            source = driver.get(net)
+            if source is None:
+                break
+            if source == ("PIN", settings["reset_port"]):
+                stages.add(name)
+                break
+            if source[1] == "X" and BUFFER.search(design["components"][source[0]]["master"]):
+                net = net_of.get((source[0], "A"))
+            else:
+                break
+    return stages
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    masters = read_lef(args.lef)
+    design = read_def(args.def_file)
+    units = design["units"]
+    report = Report()
+    missing = sorted({c["master"] for c in design["components"].values()} - set(masters))
+    if missing:
+        raise SystemExit(f"floorplan: masters missing from the LEF files: {missing[:5]}")
+
+    # OUTLINE
+    die = design["die"]
+    row_height = round(masters[settings["site"]]["size"][1] * units)
+    row_boxes = [(x, y, x + count * step, y + row_height) for x, y, count, _, step, _ in design["rows"]]
+    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes), max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+    width = (core[2] - core[0]) / units
+    height = (core[3] - core[1]) / units
+    report.check("outline", 3.5 <= width / height <= 4.5,
+                 f"core {width:.2f} x {height:.2f} um, aspect {width / height:.2f}")
+
+    # UTILIZATION
+    areas = collections.Counter()
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        kind = "macros" if master["class"].startswith("BLOCK") else "taps" if "WELLTAP" in master["class"] else "cells"
+        areas[kind] += master["size"][0] * master["size"][1]
+    utilization = 100 * sum(areas.values()) / core_area
+    target = settings["utilization_target"]
+    tolerance = settings["utilization_tolerance"]
+    report.check("utilization", abs(utilization - target) <= tolerance,
+                 f"{utilization:.2f} % against {target:.1f} +- {tolerance:.1f} % "
+                 f"(cells {areas['cells']:.0f}, taps {areas['taps']:.0f}, macros {areas['macros']:.0f} um2)")
+
+    # MACROS
+    macros = {name: c for name, c in design["components"].items() if c["master"] == settings["sram_master"]}
+    orders = sorted(macros, key=bank_index)
+    report.check("macro count", len(macros) == 8 and [bank_index(n) for n in orders] == list(range(8)),
+                 f"{len(macros)} instances of {settings['sram_master']}")
+    orients = {DEF_ORIENT[c["orient"]] for c in macros.values()}
+    report.check("macro orientation", orients == {settings["macro_orientation"]}, f"{sorted(orients)}")
+    ys = {c["y"] for c in macros.values()}
+    report.check("macro row", len(ys) == 1, f"south edges at {sorted(y / units for y in ys)} um")
+    xs = [macros[name]["x"] for name in orders]
+    report.check("bank order", xs == sorted(xs), "banks 0 to 7 from west to east" if xs == sorted(xs) else f"x {xs}")
+
+    # KEEP-OUTS
+    halo = round(settings["macro_halo"] * units)
+    keepouts = []
+    for name in orders:
+        x1, y1, x2, y2 = component_box(macros[name], masters, units)
+        keepouts.append((x1 - halo, y1 - halo, x2 + halo, y2 + halo))
+    intruders = [name for name, c in design["components"].items() if name not in macros
+                 and any(overlaps(component_box(c, masters, units), box) for box in keepouts)]
+    report.check("macro halos", not intruders, f"{len(intruders)} cells inside a halo {intruders[:3]}")
+    soft = [b for b in design["blockages"] if b[0] == "+ SOFT"]
+    report.check("channel mouths", len(soft) >= 14, f"{len(soft)} soft placement blockages")
+
+    # PINS
+    sides = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        layer, x1, y1, x2, y2 = pin["shapes"][0]
+        sides[name] = "south" if y1 <= die[1] else "north" if y2 >= die[3] else "east or west"
+    wrong = []
+    for name, side in sides.items():
+        base = name.split("[")[0]
+        expected = "south" if any(fnmatch.fnmatch(base, p) for p in SOUTH) else \
+                   "north" if any(fnmatch.fnmatch(base, p) for p in NORTH) else "none"
+        if side != expected:
+            wrong.append(f"{name} on {side}")
+    report.check("pin sides", not wrong and sides, f"{len(sides)} signal pins, misplaced {wrong[:4]}")
+    supply_shapes = [s for name, pin in design["pins"].items() if pin["use"] in ("POWER", "GROUND") for s in pin["shapes"]]
+    off_edge = [s for s in supply_shapes if s[0] != settings["power_layer"] or not (s[1] <= die[0] or s[3] >= die[2])]
+    report.check("supply pins", supply_shapes and not off_edge,
+                 f"{len(supply_shapes)} shapes on {settings['power_layer']} at the east and west edges, {len(off_edge)} elsewhere")
+
+    # ROUTING LAYERS
+    top_signal = settings["signal_layers"].split("-")[-1]
+    high = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")
+            and any(int(s[0][3:]) > int(top_signal[3:]) for s in pin["shapes"] if s[0].startswith("met"))]
+    high += [name for name, net in design["nets"].items()
+             if any(layer.startswith("met") and int(layer[3:]) > int(top_signal[3:]) for layer in net["layers"])]
+    report.check("signal layers", settings["signal_layers"] == "met1-met4" and not high,
+                 f"signals on {settings['signal_layers']}, {len(high)} above it")
+    foreign = [name for name, shapes in design["special"].items()
+               if name not in (settings["power_net"], settings["ground_net"])
+               and any(s[0] == settings["power_layer"] for s in shapes)]
+    report.check("power layer", settings["power_layer"] == "met5" and not foreign,
+                 f"{settings['power_layer']} holds only {settings['power_net']} and {settings['ground_net']}")
+
+    # RING STRAPS
+    macro_y = next(iter(ys)) if len(ys) == 1 else 0
+    centres = [float(v) for v in str(settings["ring_bar_centres"]).split()]
+    nets = str(settings["ring_bar_nets"]).split()
+    found = 0
+    for centre, net in zip(centres, nets):
+        y = macro_y + round(centre * units)
+        if any(s[0] == settings["power_layer"] and s[3] == y == s[5] and s[1] == round(settings["ring_strap_width"] * units)
+               and s[2] <= core[0] and s[4] >= core[2] for s in design["special"].get(net, [])):
+            found += 1
+    report.check("ring straps", found == 4, f"{found} of 4 full-row met5 straps on the macros' supply bars")
+
+    # SCAN CHAINS
+    chains = trace_chains(design, settings)
+    lengths = [len(chain["flops"]) for chain in chains]
+    scan_flops = {name for name, c in design["components"].items() if SCAN_FLOP.search(c["master"])}
+    stitched = [flop for chain in chains for flop in chain["flops"]]
+    report.check("chain count", len(chains) == 8 and all(c["ended"] for c in chains),
+                 f"{sum(c['ended'] for c in chains)} of {len(chains)} chains reach their scan output")
+    balanced = lengths and min(lengths) > 0 and max(lengths) - min(lengths) <= max(2, 0.02 * max(lengths))
+    report.check("chain lengths", balanced, f"{lengths}")
+    report.check("chain cover", len(set(stitched)) == len(stitched) == len(scan_flops),
+                 f"{len(set(stitched))} of {len(scan_flops)} scan flops stitched once")
+    stages = first_stage(design, settings)
+    ends = [c["flops"][-1] for c in chains if c["flops"] and c["flops"][-1] in stages]
+    report.check("chain ends", stages and not ends,
+                 f"{len(stages)} flops sample {settings['reset_port']}, {len(ends)} end a chain")
+
+    # SCAN ENABLE
+    net_of = {}
+    for net, record in design["nets"].items():
+        for member in record["members"]:
+            net_of[member] = net
+    fanout = collections.Counter(net_of.get((flop, "SCE")) for flop in scan_flops)
+    report.check("scan enable tree", None not in fanout and max(fanout.values()) <= settings["scan_fanout"],
+                 f"{len(fanout)} nets drive the enables, at most {max(fanout.values())} each")
+
+    print(f"{'FAIL' if report.failures else 'PASS'} floorplan: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

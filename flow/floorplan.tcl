@@ -1,0 +1,108 @@
+source [file join [file dirname [info script]] setup.tcl]
+require_constrained
+
+# OUTLINE
+set site_object [[lindex [[ord::get_db] getLibs] 0] findSite $site]
+set site_width [ord::dbu_to_microns [$site_object getWidth]]
+set row_height [ord::dbu_to_microns [$site_object getHeight]]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_x [expr {$margin_sites * $site_width}]
+set core_y [expr {$margin_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+set_routing_layers -signal $signal_layers
+
+# MACROS
+# Banks are found by master and ordered by the index in their instance names.
+proc bank_index {inst} {
+  if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    error "macros: no bank index in [$inst getName]"
+  }
+  return $index
+}
+
+set banks {}
+foreach inst [block_instances] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend banks [list [bank_index $inst] $inst]
+  }
+}
+set banks [lmap pair [lsort -integer -index 0 $banks] {lindex $pair 1}]
+if {[llength $banks] != 8} {
+  error "macros: found [llength $banks] instances of $sram_master, not 8"
+}
+
+# Under R90 the macro's LEF height becomes its width.
+set sram [[lindex $banks 0] getMaster]
+set macro_width [ord::dbu_to_microns [$sram getHeight]]
+set macro_height [ord::dbu_to_microns [$sram getWidth]]
+set row_length [expr {8 * $macro_width + 6 * $channel_width + $central_channel_width}]
+set end_region [expr {($core_width - $row_length) / 2}]
+if {$end_region < $channel_width / 2} {
+  error "macros: the row of banks and channels is $row_length um, too long for the core"
+}
+
+lassign $macro_y_grid pitch offset
+set macro_y [expr {$core_y + ($core_height - $macro_height) / 2}]
+set macro_y [expr {floor(($macro_y - $offset) / $pitch) * $pitch + $offset}]
+set macro_y [expr {round($macro_y * 1000) / 1000.0}]
+set macro_top [expr {$macro_y + $macro_height}]
+
+set x [expr {$core_x + $end_region}]
+set channels {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set inst [lindex $banks $bank]
+  set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+  set x [expr {round($x * 1000) / 1000.0}]
+  place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $macro_orientation -exact
+  $inst setPlacementStatus FIRM
+  set west [expr {$x + $macro_width}]
+  if {$bank == $central_channel_after_bank} {
+    set x [expr {$west + $central_channel_width}]
+  } else {
+    set x [expr {$west + $channel_width}]
+  }
+  if {$bank < 7} {
+    lappend channels [list $west $x]
+  }
+}
+puts [format "macros: row at y %.2f to %.2f um, end regions %.2f um" $macro_y $macro_top $end_region]
+require_legal_macros
+
+# ROWS AND TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# BLOCKAGES
+# Soft blockages keep the placer out of each channel's ends, where the buses turn in
+# from the strips. Repair buffers may still go there.
+foreach channel $channels {
+  lassign $channel west east
+  set west [ord::microns_to_dbu [expr {$west + $macro_halo}]]
+  set east [ord::microns_to_dbu [expr {$east - $macro_halo}]]
+  foreach {bottom top} [list $macro_y [expr {$macro_y + $mouth_depth}] [expr {$macro_top - $mouth_depth}] $macro_top] {
+    set blockage [odb::dbBlockage_create $block $west [ord::microns_to_dbu $bottom] $east [ord::microns_to_dbu $top]]
+    $blockage setSoft
+  }
+}
+
+# SCAN, POWER AND PINS
+source $flow_dir/scan_replace.tcl
+source $flow_dir/power.tcl
+source $flow_dir/pins.tcl
+require_supplies [list $power_net $ground_net] -floorplanning
+
+# SAVE
+write_db $::env(RESULTS)/floorplan.odb
+write_def $::env(RESULTS)/floorplan.def

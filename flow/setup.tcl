@@ -1,0 +1,32 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+
+# LIBRARIES
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# DESIGN
+if {[info exists ::env(DB)]} {
+  read_db $::env(DB)
+} else {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $design
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# CONSTRAINTS
+read_constraints $::env(SDC_FILES)
+set_dont_use $dont_use
+
+# PARASITICS
+# Layer values come from the platform. Estimates average the first horizontal and
+# vertical layers above the rails, because met1 alone overstates resistance on long buses.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
