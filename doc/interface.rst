@@ -126,6 +126,10 @@ has been transferred and the previous result packet has been sent in full. It
 uses the slope table and the start-time range that were in force when that last
 beat was transferred.
 
+After that last beat, ``in_ready`` stays low until the edge at which
+``out_valid`` of the region's result rises, and it rises on that same edge
+unless a reset holds it low.
+
 Interpolated sample
 ~~~~~~~~~~~~~~~~~~~
 
@@ -218,9 +222,14 @@ Throughput
 
 ``process_cycles`` counts the rising edges of ``clk`` from the transfer of a
 displacement packet's last beat to the first edge at which ``out_valid`` of its
-result is high, with the full range of 128 start times, ``out_ready`` high and
-no result waiting. With 16 lanes it is at most 16,640, of which 16,384 are
-line issue (8,192 lines at one line every two cycles).
+result is high, when no earlier result is waiting and no reset comes between.
+``out_ready`` has no effect on it. With 16 lanes and ``N = t0_last - t0_first + 1``
+start times it is exactly ``128 N + 35``, or ``128 N + 24`` when the best speed
+is 0 or 63 and no parabola is fitted.
+
+For the full range of 128 start times it must be at most 16,640, of which
+16,384 are line issue (8,192 lines at one line every two cycles). The rule
+above gives 16,419.
 
 The first line is issued on the 8th rising edge after the last beat's transfer.
 By then every sample write of the packet has reached its bank, so no bank ever

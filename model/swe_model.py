@@ -16,6 +16,11 @@ STATUS_LENGTH_ERROR = 1 << 17
 STATUS_RANGE_ERROR = 1 << 18
 STATUS_NO_SLOPE_TABLE = 1 << 19
 
+# Edges from the last displacement beat to out_valid, 16 lanes
+CYCLES_PER_START_TIME = 2 * SPEEDS
+LATENCY_INTERIOR = 35
+LATENCY_EDGE = 24                  # no parabola is fitted at speeds 0 and 63
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -118,6 +123,14 @@ def refined_index(maxima, speed):
     return 256 * speed + delta
 
 
+def process_cycles(first_start, last_start, speed, lanes=16):
+    """Edges from the transfer of the last displacement beat to out_valid, with no result waiting."""
+    if lanes != 16:
+        return None
+    latency = LATENCY_EDGE if speed in (0, SPEEDS - 1) else LATENCY_INTERIOR
+    return CYCLES_PER_START_TIME * (last_start - first_start + 1) + latency
+
+
 def entry_word(maximum, start):
     assert -(1 << 20) <= maximum < (1 << 20)
     assert 0 <= start < TIMES
@@ -156,6 +169,7 @@ class SweRadon:
         self.slope_table_loaded = False
         self.first_start = 0
         self.last_start = TIMES - 1
+        self.cycles = None
 
     def run(self, events):
         """Result beats (data, last) for events ("beat", data, last) and ("reset",)."""
@@ -241,6 +255,7 @@ class SweRadon:
         if not self.slope_table_loaded:
             status |= STATUS_NO_SLOPE_TABLE
         self.errors = 0
+        self.cycles = process_cycles(self.first_start, self.last_start, speed, self.lanes)
 
         words = [status, speed, refined & 0x3FFF, entry_word(maxima[speed], starts[speed])]
         words += [entry_word(maxima[v], starts[v]) for v in range(SPEEDS)]

@@ -12,8 +12,8 @@ from swe_model import (  # noqa: E402
     STATUS_HEADER_ERROR, STATUS_LENGTH_ERROR, STATUS_NO_SLOPE_TABLE, STATUS_RANGE_ERROR,
     TYPE_DISPLACEMENT, TYPE_RANGE, TYPE_SLOPE,
     SweRadon, best_speed, displacement_packet, entry_word, header, lane_values,
-    line_sum_exact, line_sum_phased, line_sum_truncated_per_phase, process_region,
-    profile, range_packet, refined_index, slope_packet,
+    line_sum_exact, line_sum_phased, line_sum_truncated_per_phase, process_cycles,
+    process_region, profile, range_packet, refined_index, slope_packet,
 )
 
 TABLE = [40 + v for v in range(SPEEDS)]
@@ -235,6 +235,24 @@ def test_reset_mid_packet_gives_header_error():
     results = results_of(events)
     assert len(results) == 1
     assert status(results[0]) == STATUS_HEADER_ERROR | 1
+
+
+# PROCESS CYCLES
+
+def test_process_cycles():
+    assert process_cycles(0, 127, 30) == 16419 <= 16640
+    assert process_cycles(0, 127, 0) == process_cycles(0, 127, 63) == 16408
+    assert process_cycles(20, 20, 1) == 163 and process_cycles(20, 20, 62) == 163
+    assert process_cycles(5, 12, 63) == 1048
+    assert process_cycles(0, 127, 30, lanes=8) is None
+
+    model = SweRadon()
+    results_of(good_config() + good_region(), model)
+    speed = process_region(SAMPLES, TABLE, FIRST, LAST)[2]
+    assert 1 <= speed <= 62
+    assert model.cycles == 128 * (LAST - FIRST + 1) + 35
+    model.reset()
+    assert model.cycles is None
 
 
 # MALFORMED PACKETS
