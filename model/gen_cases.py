@@ -257,7 +257,8 @@ def random_regions():
 def malformed():
     case = Case("malformed", "every malformed packet kind, each status bit set and cleared, "
                              "malformed configuration leaving the table and range unchanged, "
-                             "and a region before any slope table after reset")
+                             "a region before any slope table after reset, and range packets "
+                             "whose order each bit of t0_first and t0_last decides both ways")
     rng = random.Random(3)
     table = plausible_slopes()
     other_table = list(reversed(table))
@@ -326,6 +327,34 @@ def malformed():
 
     # Clean region
     case.region(region_samples())
+
+    # Range order decided by one bit
+    # Bit k is the highest bit in which the ends differ, and the bits below are chosen so
+    # that flipping bit k of either end alone reverses the outcome. Bit 0 of an ordered
+    # range can only do that with equal ends, so it gets one range with the bit clear and
+    # one with it set.
+    samples = uniform_samples(rng, -2000, 2000)
+    in_force = (first, last)
+    for bit in range(7):
+        step = 1 << bit
+        above = rng.randrange(1 << (6 - bit)) << (bit + 1)
+        low_first = rng.randrange(step)
+        low_last = rng.randrange(low_first, step)
+        reversed_range = (above | step | low_first, above | low_last)
+        if bit == 0:
+            ordered_ranges = [(above, above), (above | 1, above | 1)]
+        else:
+            low_last = rng.randrange(step - 1)
+            low_first = rng.randrange(low_last + 1, step)
+            ordered_ranges = [(above | low_first, above | step | low_last)]
+
+        case.send(range_packet(*reversed_range, rng.getrandbits(32)))
+        case.region(samples, STATUS_RANGE_ERROR)
+        for ordered in ordered_ranges:
+            assert process_region(samples, table, *ordered) != process_region(samples, table, *in_force)
+            case.send(range_packet(*ordered, rng.getrandbits(32)))
+            case.region(samples)
+            in_force = ordered
     return case
 
 
@@ -353,7 +382,9 @@ def reset_in():
 
 
 def reset_out():
-    case = Case("reset_out", "output reset after result beat 30, then a clean region")
+    case = Case("reset_out", "output reset after result beat 30, then a clean region, then resets "
+                             "in the start delay, during line issue and in the last cycles before "
+                             "the result, and a region after them")
     rng = random.Random(5)
     table = plausible_slopes()
     case.send(slope_packet(table))
@@ -364,6 +395,18 @@ def reset_out():
     case.send(slope_packet(table))
     case.send(range_packet(60, 67))
     case.region(pulse(rng, table[50] / 64.0, 63.0, 2000.0, 3.0, 100.0))
+
+    # Resets while a region is processed
+    # The last reset comes 24 edges after line issue of an interior peak, so it lands
+    # while the peak search runs.
+    case.wait()
+    samples = pulse(rng, table[40] / 64.0, 62.0, 2000.0, 3.0, 100.0)
+    assert 1 <= best_of(samples, table, 60, 67) <= SPEEDS - 2
+    for edges in (0, 500, 2 * SPEEDS * 8 + 24):
+        case.lost_region(samples, edges)
+        case.send(slope_packet(table))
+        case.send(range_packet(60, 67))
+    case.region(pulse(rng, table[10] / 64.0, 61.0, 2000.0, 3.0, 100.0))
     return case
 
 
@@ -419,7 +462,8 @@ def reset_min():
 
 def edges():
     case = Case("edges", "pulses matching the slowest speed, the fastest speed and a speed "
-                         "between entries 30 and 31, so the best speed is 0, 63 and interior")
+                         "between entries 30 and 31, so the best speed is 0, 63 and interior, "
+                         "each with 8 start times, one, and the full range or 45")
     rng = random.Random(7)
     table = plausible_slopes()
     case.send(slope_packet(table))
@@ -428,6 +472,16 @@ def edges():
         case.send(range_packet(16, 23))
         assert best_of(samples, table, 16, 23) in ((best,) if best in (0, 63) else (30, 31))
         case.region(samples)
+
+    # One start time and the full range at each kind of best speed
+    for slope, best, ranges in ((table[0] / 64.0, 0, ((20, 20), (0, 127))),
+                                (table[63] / 64.0, 63, ((20, 20), (0, 127))),
+                                ((table[30] + table[31]) / 128.0, 30, ((20, 20), (3, 47)))):
+        for first, last in ranges:
+            samples = pulse(rng, slope, 20.0, 2500.0, 3.0, 60.0)
+            case.send(range_packet(first, last))
+            assert best_of(samples, table, first, last) in ((best,) if best in (0, 63) else (30, 31))
+            case.region(samples)
     return case
 
 
