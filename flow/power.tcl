@@ -54,3 +54,20 @@ define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+
+# FEED POINTS
+# The parent reaches the met5 straps only at the east and west edges, so the pins there
+# are the supply's sources in the drop analysis.
+set sources [open $::env(RESULTS)/power_sources.toml w]
+foreach net [list $power_net $ground_net] {
+  set points {}
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend points [format {["%s", %.3f, %.3f]} [[$box getTechLayer] getName] \
+        [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources

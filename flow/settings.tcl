@@ -60,4 +60,4 @@ set scan_fanout 16
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
-set central_density 60.0                ;# partial blockage over the central channel, percent
+set central_density 70.0                ;# partial blockage over the central channel, percent
