@@ -33,6 +33,7 @@
       "tb/swe_radon_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "data": [
       "tests/cases"
     ],
