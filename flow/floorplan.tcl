@@ -97,8 +97,53 @@ foreach channel $channels {
   }
 }
 
-# SCAN, POWER AND PINS
+# SCAN FLOPS
 source $flow_dir/scan_replace.tcl
+
+# PIN REGISTERS
+# Port 1's address pins wrap the macro's north corners, so the registers that drive them
+# are held in the north strip above the macro. Port 0's address, select and mask pins face
+# south and east, so their registers are held in the south strip under the macro's
+# south-east half. Regions are made after the scan flops, which are new instances.
+proc pin_drivers {inst patterns} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || ![regexp "^($patterns)" $pin]} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc hold_in_region {name box instances} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $instances {
+    $group addInst $inst
+  }
+}
+
+for {set bank 0} {$bank < 8} {incr bank} {
+  set inst [lindex $banks $bank]
+  set box [$inst getBBox]
+  set west [ord::dbu_to_microns [$box xMin]]
+  set east [ord::dbu_to_microns [$box xMax]]
+  hold_in_region bank${bank}_port1 \
+    [list $west [expr {$macro_top + $macro_halo}] $east [expr {$macro_top + $macro_halo + $pin_strip_depth}]] \
+    [pin_drivers $inst {addr1|csb1}]
+  hold_in_region bank${bank}_port0 \
+    [list [expr {($west + $east) / 2}] [expr {$macro_y - $macro_halo - $pin_strip_depth}] $east [expr {$macro_y - $macro_halo}]] \
+    [pin_drivers $inst {addr0|csb0|web0|wmask0}]
+}
+
+# POWER AND PINS
 source $flow_dir/power.tcl
 source $flow_dir/pins.tcl
 require_supplies [list $power_net $ground_net] -floorplanning

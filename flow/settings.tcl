@@ -24,6 +24,7 @@ set macro_halo 6.0
 # south edge at 0.15 um past the grid puts them on met3 tracks.
 set macro_y_grid {0.68 0.15}
 set mouth_depth 40.0                    ;# soft blockage into each end of a channel
+set pin_strip_depth 40.0                ;# regions of the pin registers above and below a macro
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set row_min_width 14.0
