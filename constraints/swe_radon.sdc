@@ -40,14 +40,18 @@ set_input_delay {*}$outside -max 6.0 [get_ports out_ready]
 set_input_delay {*}$outside -min 0.2 [get_ports out_ready]
 
 # TEST PORTS
-# scan_en and test_mode stay free here, so that placement and repair see the
-# shift paths at the functional period and repair their hold. Scan ports get
-# half the period outside the block, as in shift mode.
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 6.0 $test_inputs
-set_input_delay {*}$outside -min 0.2 $test_inputs
+# scan_en stays free here, so that placement and repair see the shift paths at
+# the functional period and repair their hold. Scan ports get half the period
+# outside the block, as in shift mode.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 6.0 $scan_inputs
+set_input_delay {*}$outside -min 0.2 $scan_inputs
 set_output_delay {*}$outside -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# test_mode is static in each mode. With it at 1 only the source of the reset
+# changes, and rst_n is held inactive while the chains shift, so the flow times
+# the functional value alone.
+set_case_analysis 0 [get_ports test_mode]
 
 # RESET
 # The input delay only gives rst_n a clock for the checks of the timer.
@@ -60,6 +64,6 @@ set_false_path -hold -from [get_ports rst_n]
 # ECO MARGIN
 # The tree root keeps 3.0 ns of the period free in the base revision, for the
 # rounding change that lands on the routed design.
-set_max_delay 9.0 -to [get_cells {u_line_sum.partial[* u_line_sum.root_fraction[*}]
+set_max_delay 9.0 -to [get_pins {u_line_sum.partial[*/D u_line_sum.root_fraction[*/D}]
 # The running-maximum loop keeps the same 3.0 ns for that change.
-set_max_delay 9.0 -to [get_cells {u_run_max.held[* u_run_max.maximum[* u_run_max.maximum_time[*}]
+set_max_delay 9.0 -to [get_pins {u_run_max.held[*/D u_run_max.maximum[*/D u_run_max.maximum[*/DE u_run_max.maximum_time[*/D u_run_max.maximum_time[*/DE}]

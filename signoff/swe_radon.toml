@@ -59,3 +59,16 @@ name = "out_*"
 modes = ["shift"]
 input_ns = [0.2, 6.0]
 output_ns = [0.0, 6.0]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The scan ports are idle in functional mode, and keep the shift budget's
+# share of half the period outside the block.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
