@@ -32,9 +32,9 @@ read_sdc -read_dir /opt/signoff [setting sdc]
 
 # SYNTHESIS
 # Buffer trees on nets with four or more register pins are built here rather than
-# left to layout, so that the timing report of the netlist is a fair one. A
-# further 5% derate leaves room for what placement adds.
-set_layout_estimate -figures {pin_trees 4 derate 0.05}
+# left to layout, so that the timing report of the netlist is a fair one. The
+# derate leaves room for the long channel wires that placement adds.
+set_layout_estimate -figures [setting estimate]
 synthesize -stages $out/stages
 write_netlist $out/[setting top].v
 write_register_record $out/registers.tsv

@@ -14,14 +14,15 @@ SYNTH_DONT_USE := \
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
   sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn*
 
-SYNTH_SETTINGS := $(TOP) LANES=$(LANES) $(RTL_FILES)
+SYNTH_ESTIMATE ?= pin_trees 4 derate 0.20
+SYNTH_SETTINGS := $(TOP) LANES=$(LANES) $(RTL_FILES) $(SYNTH_ESTIMATE)
 $(shell mkdir -p $(SYNTH_DIR) && echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_DIR)/settings.txt || echo '$(SYNTH_SETTINGS)' > $(SYNTH_DIR)/settings.txt)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/settings.txt $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIB) $(SRAM_LEF)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in $(RTL_DIR)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) tools/synth.tcl top $(TOP) lanes $(LANES) threads $(THREADS) out $(SYNTH_DIR) sdc $(SDC) \
-	  libs "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use "$(SYNTH_DONT_USE)" rtl "$(RTL_FILES)" \
+	  estimate "$(SYNTH_ESTIMATE)" libs "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use "$(SYNTH_DONT_USE)" rtl "$(RTL_FILES)" \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001|Warning|ERROR" $(SYNTH_DIR)/synth.log || true
 
