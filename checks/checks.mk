@@ -1,0 +1,74 @@
+# SCAN SHIFT AND X CHECKS
+# Both run on the placed netlist until a routed one replaces it in SCAN_NETLIST.
+PNR_DIR ?= $(BUILD)/pnr
+CHECKS_DIR := $(shell readlink -m $(BUILD))/checks
+SCAN_NETLIST ?= $(PNR_DIR)/place.v
+SCAN_CHAINS ?= $(dir $(SCAN_NETLIST))scan_chains.txt
+SCAN_CHAIN_COUNT := 8
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_NETLIST ?= $(SCAN_NETLIST)
+CELL_MODELS := $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := tb/$(SRAM).sv
+
+include tools/sim.mk
+
+# The bench prints its own verdict. A run without one failed, whatever its exit status.
+define check_verdict
+status=$$?; log=$(1)/sim.log; \
+  grep -E '^(chain [0-9]+:|[a-z ]+, cycle [0-9]+:)' $$log | head -20; \
+  verdict=$$(grep -m 1 -oE '[A-Z]+ CHECK (PASS|FAIL).*' $$log); \
+  if [ $$status -eq 0 ] && echo "$$verdict" | grep -q 'CHECK PASS'; then echo "$(2): $$verdict"; \
+  else echo "$(2): $${verdict:-FAIL, no verdict (exit $$status), see $$log}"; exit 1; fi
+endef
+
+# scan_check,NETLIST,CHAINS,RUN_DIR
+define scan_check
+rm -rf $(3) && mkdir -p $(3) && \
+  $(PYTHON) checks/scan_shift.py --chains $(2) --count $(SCAN_CHAIN_COUNT) -o $(3)/chains.svh && \
+  $(call sim_run,scan_shift_tb,$(3),checks/scan_shift_tb.sv $(1) $(SRAM_MODEL) $(CELL_MODELS)); \
+  $(call check_verdict,$(3),scan-check)
+endef
+
+# xcheck,FILES,RUN_DIR,LABEL,PLUSARGS
+define xcheck
+rm -rf $(2) && mkdir -p $(2) && \
+  $(call sim_run,xcheck_tb,$(2),checks/xcheck_tb.sv $(1) $(SRAM_MODEL) $(CELL_MODELS),$(4)); \
+  $(call check_verdict,$(2),xcheck $(3))
+endef
+
+.PHONY: scan-check xcheck checks-faults
+
+scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS) checks/scan_shift.py checks/scan_shift_tb.sv tools/sim.mk
+	@$(call scan_check,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CHECKS_DIR)/scan)
+
+# The chains are flushed with known bits before scan_out is checked, so the longest sets the wait.
+xcheck: $(XCHECK_RTL) $(XCHECK_NETLIST) $(SCAN_CHAINS) checks/xcheck_tb.sv tools/sim.mk
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL"; exit 1; }
+	@$(call xcheck,$(XCHECK_RTL),$(CHECKS_DIR)/xcheck/rtl,rtl)
+	@flush=$$(awk '$$1 == "chain" && $$3 > longest { longest = $$3 } END { print longest + 0 }' $(SCAN_CHAINS)); \
+	  test $$flush -gt 0 || { echo "xcheck netlist: no chains in $(SCAN_CHAINS)"; exit 1; }; \
+	  $(call xcheck,$(XCHECK_NETLIST),$(CHECKS_DIR)/xcheck/netlist,netlist,+flush=$$flush)
+
+# FAULT RUNS
+# Each check must fail on a copy with a known fault: a cut chain, two neighbouring
+# flops swapped, and out_valid without its reset.
+FAULTS_DIR := $(CHECKS_DIR)/faults
+
+define expect_failure
+	@( $(1) ) > $(FAULTS_DIR)/$(2).log 2>&1; status=$$?; \
+	  tail -1 $(FAULTS_DIR)/$(2).log; \
+	  if [ $$status -ne 0 ] && grep -q 'CHECK FAIL' $(FAULTS_DIR)/$(2).log; then echo "$(2): failed as it must"; \
+	  else echo "$(2): the check did not fail on its fault"; exit 1; fi
+endef
+
+checks-faults: $(SCAN_NETLIST) $(SCAN_CHAINS) $(XCHECK_RTL) checks/faults.py checks/scan_shift_tb.sv checks/xcheck_tb.sv
+	rm -rf $(FAULTS_DIR)
+	mkdir -p $(FAULTS_DIR)/rtl
+	$(PYTHON) checks/faults.py cut-chain --input $(SCAN_NETLIST) --chains $(SCAN_CHAINS) -o $(FAULTS_DIR)/cut.v
+	$(PYTHON) checks/faults.py swap-flops --input $(SCAN_NETLIST) --chains $(SCAN_CHAINS) -o $(FAULTS_DIR)/swap.v
+	cp $(XCHECK_RTL) $(FAULTS_DIR)/rtl/
+	$(PYTHON) checks/faults.py drop-reset --register out_valid --input $(RTL_DIR)/swe_egress.sv \
+	  -o $(FAULTS_DIR)/rtl/swe_egress.sv
+	$(call expect_failure,$(call scan_check,$(FAULTS_DIR)/cut.v,$(SCAN_CHAINS),$(FAULTS_DIR)/scan-cut),scan-cut)
+	$(call expect_failure,$(call scan_check,$(FAULTS_DIR)/swap.v,$(SCAN_CHAINS),$(FAULTS_DIR)/scan-swap),scan-swap)
+	$(call expect_failure,$(call xcheck,$(addprefix $(FAULTS_DIR)/rtl/,$(notdir $(XCHECK_RTL))),$(FAULTS_DIR)/xcheck-reset,rtl),xcheck-reset)
