@@ -14,12 +14,16 @@ NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/swe_radon.sdc
 SDC_FILES ?= $(SDC)
 SC_LIB_SLOW ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SC_LIB_FAST ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SC_LIB_TYPICAL ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 VIEWS_DIR ?= $(BUILD)/views
 SRAM_LEF ?= $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_LIB ?= $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 LEF_FILES ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 LIB_FILES ?= $(SC_LIB_SLOW) $(SRAM_LIB)
+FAST_LIB_FILES ?= $(SC_LIB_FAST) $(SRAM_LIB)
+TYPICAL_LIB_FILES ?= $(SC_LIB_TYPICAL) $(SRAM_LIB)
 
 # The placed netlist, with its scan chains, is the one that equivalence proves.
 EQUIV_NETLIST := $(PNR_DIR)/place.v
@@ -76,3 +80,93 @@ $(PNR_DIR)/place.v: $(PNR_DIR)/place.odb
 $(PNR_DIR)/place.png: $(PNR_DIR)/picture.sum | $(PNR_DIR)/place.odb
 	LEF_FILES="$(LEF_FILES)" DEF=$(PNR_DIR)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(PNR_DIR)/picture.log $(FLOW_DIR)/picture.tcl
+
+# CLOCK TREE AND REPAIR
+# Stages from the clock tree on repair and report the slow and fast corners.
+CORNER_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES)"
+CTS_INPUTS = $(PNR_DIR)/place.sum $(FLOW_DIR)/cts.tcl
+REPAIR_INPUTS = $(PNR_DIR)/cts.sum $(FLOW_DIR)/repair.tcl
+
+.PHONY: cts repair
+cts: $(PNR_DIR)/repair.odb
+
+$(PNR_DIR)/cts.sum: $(PNR_DIR)/place.sum FORCE
+	$(call write_stamp,$(CTS_INPUTS))
+
+$(PNR_DIR)/repair.sum: $(PNR_DIR)/cts.sum FORCE
+	$(call write_stamp,$(REPAIR_INPUTS))
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sum | $(PNR_DIR)/place.odb
+	rm -f $@ $(PNR_DIR)/cts.def
+	$(FLOW_ENV) $(CORNER_ENV) DB=$(PNR_DIR)/place.odb $(PNR_RUN) -log $(PNR_DIR)/cts.log $(FLOW_DIR)/cts.tcl
+
+$(PNR_DIR)/repair.odb: $(PNR_DIR)/repair.sum | $(PNR_DIR)/cts.odb
+	rm -f $@ $(PNR_DIR)/repair.def
+	$(FLOW_ENV) $(CORNER_ENV) DB=$(PNR_DIR)/cts.odb $(PNR_RUN) -log $(PNR_DIR)/repair.log $(FLOW_DIR)/repair.tcl
+
+# ROUTING
+GROUTE_INPUTS = $(PNR_DIR)/repair.sum $(FLOW_DIR)/groute.tcl
+DROUTE_INPUTS = $(PNR_DIR)/groute.sum $(FLOW_DIR)/droute.tcl
+
+.PHONY: groute route
+groute: $(PNR_DIR)/groute.odb
+route: $(PNR_DIR)/route.odb
+
+$(PNR_DIR)/groute.sum: $(PNR_DIR)/repair.sum FORCE
+	$(call write_stamp,$(GROUTE_INPUTS))
+
+$(PNR_DIR)/route.sum: $(PNR_DIR)/groute.sum FORCE
+	$(call write_stamp,$(DROUTE_INPUTS))
+
+$(PNR_DIR)/groute.odb: $(PNR_DIR)/groute.sum | $(PNR_DIR)/repair.odb
+	rm -f $@ $(PNR_DIR)/groute.def
+	$(FLOW_ENV) $(CORNER_ENV) DB=$(PNR_DIR)/repair.odb $(PNR_RUN) -log $(PNR_DIR)/groute.log $(FLOW_DIR)/groute.tcl
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.sum | $(PNR_DIR)/groute.odb
+	rm -f $@ $(PNR_DIR)/route.def
+	$(FLOW_ENV) $(CORNER_ENV) DB=$(PNR_DIR)/groute.odb $(PNR_RUN) -log $(PNR_DIR)/route.log $(FLOW_DIR)/droute.tcl
+
+# FILL, REPORTS AND LAYOUT
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt
+GDS_FILES ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+FILL_INPUTS = $(PNR_DIR)/route.sum $(FLOW_DIR)/fill.tcl
+REPORT_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/final_reports.tcl
+GDS_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/gds.py $(KLAYOUT_TECH) $(GDS_FILES)
+ROUTED_PICTURE_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/routed_picture.tcl
+
+.PHONY: finish gds final-reports routed-picture
+finish: $(PNR_DIR)/final.odb $(PNR_DIR)/final-reports.log
+final-reports: $(PNR_DIR)/final-reports.log
+gds: $(PNR_DIR)/final.gds
+routed-picture: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/final.sum: $(PNR_DIR)/route.sum FORCE
+	$(call write_stamp,$(FILL_INPUTS))
+
+$(PNR_DIR)/final-reports.sum: $(PNR_DIR)/final.sum FORCE
+	$(call write_stamp,$(REPORT_INPUTS))
+
+$(PNR_DIR)/gds.sum: $(PNR_DIR)/final.sum FORCE
+	$(call write_stamp,$(GDS_INPUTS))
+
+$(PNR_DIR)/final-picture.sum: $(PNR_DIR)/final.sum FORCE
+	$(call write_stamp,$(ROUTED_PICTURE_INPUTS))
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sum | $(PNR_DIR)/route.odb
+	rm -f $@ $(PNR_DIR)/final.def
+	$(FLOW_ENV) $(CORNER_ENV) DB=$(PNR_DIR)/route.odb $(PNR_RUN) -log $(PNR_DIR)/fill.log $(FLOW_DIR)/fill.tcl
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/final.odb
+
+$(PNR_DIR)/final-reports.log: $(PNR_DIR)/final-reports.sum | $(PNR_DIR)/final.odb
+	$(FLOW_ENV) $(CORNER_ENV) PDK_ROOT=$(PDK_ROOT) DB=$(PNR_DIR)/final.odb $(PNR_RUN) -log $@.tmp $(FLOW_DIR)/final_reports.tcl
+	mv $@.tmp $@
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sum | $(PNR_DIR)/final.def
+	$(PYTHON) $(FLOW_DIR)/gds.py --def $(PNR_DIR)/final.def --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
+	  --gds $(GDS_FILES) --top swe_radon --out $@.tmp.gds
+	mv $@.tmp.gds $@
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final-picture.sum | $(PNR_DIR)/final.def
+	LEF_FILES="$(LEF_FILES)" DEF=$(PNR_DIR)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(PNR_DIR)/final-picture.log $(FLOW_DIR)/routed_picture.tcl

@@ -3,8 +3,20 @@ source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 
 # LIBRARIES
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Stages behind the clock tree repair and report both corners. The SRAM's run-time view
+# is its only view, so it stands in both.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN

@@ -1,0 +1,246 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $signal_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# MACRO ROW
+set macros [lsort -integer -index 1 [lmap inst [block_instances] {list $inst [[$inst getBBox] xMin]}]]
+set macros [lmap pair $macros {lindex $pair 0}]
+set macro_y [[[lindex $macros 0] getBBox] yMin]
+set depth [ord::microns_to_dbu $clock_tap_depth]
+
+# TAPS
+# One tap stands at the foot of each channel and one in each end region. A sink belongs to
+# the tap of the gap it lies in, cut at the macros' centre lines.
+set core [$block getCoreArea]
+set tap_xs [list [expr {([$core xMin] + [[[lindex $macros 0] getBBox] xMin]) / 2}]]
+set cuts {}
+for {set bank 0} {$bank < [llength $macros]} {incr bank} {
+  set box [[lindex $macros $bank] getBBox]
+  lappend cuts [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$bank + 1 < [llength $macros]} {
+    set next [[lindex $macros $bank+1] getBBox]
+    lappend tap_xs [expr {([$box xMax] + [$next xMin]) / 2}]
+  }
+}
+lappend tap_xs [expr {([[[lindex $macros end] getBBox] xMax] + [$core xMax]) / 2}]
+
+proc tap_of {x} {
+  global cuts
+  set tap 0
+  foreach cut $cuts {
+    if {$x < $cut} {
+      break
+    }
+    incr tap
+  }
+  return $tap
+}
+
+# SRAM CLOCKS
+# The SRAM clock pins leave the net while the tree is built, so that the builder does not
+# give them a macro tree of their own, and join the register tree beside them afterwards.
+set clock_net [[$block findBTerm $clock_port] getNet]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getMaster] in [lmap inst $macros {$inst getMaster}]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+
+# CLOCK GATES
+# The placer leaves the gates by their enable logic in the central channel, up to 1.3 mm
+# from the registers that they clock. Each gate moves to the centre of its registers, so
+# that its branch is as short as those of the free running registers around it.
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[$gclk getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] > 0} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+detailed_placement
+
+# TRUNK
+# Two drivers beside the clock pin drive the east and west halves of the trunk, a single
+# wire along the south strip. Each tap buffer hangs on the half it lies in.
+set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set trunk_y [expr {$macro_y - $depth}]
+set offset [ord::microns_to_dbu $trunk_offset]
+set trunk_cell [[ord::get_db] findMaster $trunk_master]
+set tap_cell [[ord::get_db] findMaster $clock_tap_master]
+
+proc clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set trunk_west [clock_buffer $trunk_cell clock_trunk_west [expr {$pin_x - $offset}] $trunk_y $clock_net]
+set trunk_east [clock_buffer $trunk_cell clock_trunk_east [expr {$pin_x + $offset}] $trunk_y $clock_net]
+
+set tap_nets {}
+for {set tap 0} {$tap < [llength $tap_xs]} {incr tap} {
+  set x [lindex $tap_xs $tap]
+  set half [expr {$x < $pin_x ? $trunk_west : $trunk_east}]
+  lappend tap_nets [clock_buffer $tap_cell clock_tap_$tap $x $trunk_y $half]
+}
+
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clock_trunk_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set tap [tap_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $tap]
+}
+
+# An end region with no registers keeps no tap.
+set tap_nets [lmap net $tap_nets {
+  if {[llength [$net getITerms]] > 1} {
+    set net
+  } else {
+    set driver [lindex [$net getITerms] 0]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    continue
+  }
+}]
+puts "clock: [llength $tap_nets] taps, sinks [lmap net $tap_nets {expr {[llength [$net getITerms]] - 1}}]"
+detailed_placement
+
+# GATED NETS
+# The tree builder grows trees only on the nets that it is given, so the outputs of the
+# clock gates are listed beside the taps.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+    lappend gated_nets [$gclk getNet]
+  }
+}
+
+# TREE
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
+  -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
+  -buf_list $cts_buffers -max_skew $cts_max_skew
+
+# SRAM CLOCKS
+# Each SRAM clock pin joins the ungated leaf net that clocks most of the flops capturing
+# that port's read data, and otherwise the ungated leaf whose driver is nearest the pin.
+proc gated {net} {
+  while {1} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaves [lmap net [leaf_nets] {
+  if {[gated $net]} continue
+  set net
+}]
+
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set port [string index [[$iterm getMTerm] getName] end]
+  set counts [dict create]
+  foreach data [$inst getITerms] {
+    if {![string match dout$port* [[$data getMTerm] getName]] || [$data getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$data getNet] getITerms] {
+      set clock [[$load getInst] findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [$clock getNet] in $leaves} {
+        dict incr counts [[$clock getNet] getName]
+      }
+    }
+  }
+  if {[dict size $counts] > 0} {
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    set leaf [$block findNet $best]
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    set leaf ""
+    set nearest inf
+    foreach net $leaves {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set box [[$driver getInst] getBBox]
+          set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set leaf $net
+          }
+        }
+      }
+    }
+  }
+  $iterm connect $leaf
+  puts "clock: [$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# LEGALIZE
+detailed_placement
+check_placement
+global_connect
+require_supplies [list $power_net $ground_net]
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# SAVE
+write_db $::env(RESULTS)/cts.odb
+write_def $::env(RESULTS)/cts.def
