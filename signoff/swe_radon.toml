@@ -6,6 +6,136 @@ synth = "build/synth/swe_radon.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# SUPPLY FEED POINTS
+# The parent reaches the met5 straps only at the block's east and west edges, so the
+# supplies are fed at the ends of each strap. The floorplan writes these points to
+# build/pnr/power_sources.toml, and make signoff stops when that file and this table differ.
+[power]
+sources.VPWR = [
+  ["met5", 4935.000, 958.460],
+  ["met5", 0.800, 958.460],
+  ["met5", 4935.000, 286.620],
+  ["met5", 0.800, 286.620],
+  ["met5", 4935.000, 1191.330],
+  ["met5", 0.800, 1191.330],
+  ["met5", 4935.000, 1151.330],
+  ["met5", 0.800, 1151.330],
+  ["met5", 4935.000, 1111.330],
+  ["met5", 0.800, 1111.330],
+  ["met5", 4935.000, 1071.330],
+  ["met5", 0.800, 1071.330],
+  ["met5", 4935.000, 1031.330],
+  ["met5", 0.800, 1031.330],
+  ["met5", 4935.000, 991.330],
+  ["met5", 0.800, 991.330],
+  ["met5", 4935.000, 912.540],
+  ["met5", 0.800, 912.540],
+  ["met5", 4935.000, 872.540],
+  ["met5", 0.800, 872.540],
+  ["met5", 4935.000, 832.540],
+  ["met5", 0.800, 832.540],
+  ["met5", 4935.000, 792.540],
+  ["met5", 0.800, 792.540],
+  ["met5", 4935.000, 752.540],
+  ["met5", 0.800, 752.540],
+  ["met5", 4935.000, 712.540],
+  ["met5", 0.800, 712.540],
+  ["met5", 4935.000, 672.540],
+  ["met5", 0.800, 672.540],
+  ["met5", 4935.000, 632.540],
+  ["met5", 0.800, 632.540],
+  ["met5", 4935.000, 592.540],
+  ["met5", 0.800, 592.540],
+  ["met5", 4935.000, 552.540],
+  ["met5", 0.800, 552.540],
+  ["met5", 4935.000, 512.540],
+  ["met5", 0.800, 512.540],
+  ["met5", 4935.000, 472.540],
+  ["met5", 0.800, 472.540],
+  ["met5", 4935.000, 432.540],
+  ["met5", 0.800, 432.540],
+  ["met5", 4935.000, 392.540],
+  ["met5", 0.800, 392.540],
+  ["met5", 4935.000, 352.540],
+  ["met5", 0.800, 352.540],
+  ["met5", 4935.000, 312.540],
+  ["met5", 0.800, 312.540],
+  ["met5", 4935.000, 234.090],
+  ["met5", 0.800, 234.090],
+  ["met5", 4935.000, 194.090],
+  ["met5", 0.800, 194.090],
+  ["met5", 4935.000, 154.090],
+  ["met5", 0.800, 154.090],
+  ["met5", 4935.000, 114.090],
+  ["met5", 0.800, 114.090],
+  ["met5", 4935.000, 74.090],
+  ["met5", 0.800, 74.090],
+  ["met5", 4935.000, 34.090],
+  ["met5", 0.800, 34.090],
+]
+sources.VGND = [
+  ["met5", 4935.000, 961.860],
+  ["met5", 0.800, 961.860],
+  ["met5", 4935.000, 283.220],
+  ["met5", 0.800, 283.220],
+  ["met5", 4935.000, 1211.330],
+  ["met5", 0.800, 1211.330],
+  ["met5", 4935.000, 1171.330],
+  ["met5", 0.800, 1171.330],
+  ["met5", 4935.000, 1131.330],
+  ["met5", 0.800, 1131.330],
+  ["met5", 4935.000, 1091.330],
+  ["met5", 0.800, 1091.330],
+  ["met5", 4935.000, 1051.330],
+  ["met5", 0.800, 1051.330],
+  ["met5", 4935.000, 1011.330],
+  ["met5", 0.800, 1011.330],
+  ["met5", 4935.000, 932.540],
+  ["met5", 0.800, 932.540],
+  ["met5", 4935.000, 892.540],
+  ["met5", 0.800, 892.540],
+  ["met5", 4935.000, 852.540],
+  ["met5", 0.800, 852.540],
+  ["met5", 4935.000, 812.540],
+  ["met5", 0.800, 812.540],
+  ["met5", 4935.000, 772.540],
+  ["met5", 0.800, 772.540],
+  ["met5", 4935.000, 732.540],
+  ["met5", 0.800, 732.540],
+  ["met5", 4935.000, 692.540],
+  ["met5", 0.800, 692.540],
+  ["met5", 4935.000, 652.540],
+  ["met5", 0.800, 652.540],
+  ["met5", 4935.000, 612.540],
+  ["met5", 0.800, 612.540],
+  ["met5", 4935.000, 572.540],
+  ["met5", 0.800, 572.540],
+  ["met5", 4935.000, 532.540],
+  ["met5", 0.800, 532.540],
+  ["met5", 4935.000, 492.540],
+  ["met5", 0.800, 492.540],
+  ["met5", 4935.000, 452.540],
+  ["met5", 0.800, 452.540],
+  ["met5", 4935.000, 412.540],
+  ["met5", 0.800, 412.540],
+  ["met5", 4935.000, 372.540],
+  ["met5", 0.800, 372.540],
+  ["met5", 4935.000, 332.540],
+  ["met5", 0.800, 332.540],
+  ["met5", 4935.000, 254.090],
+  ["met5", 0.800, 254.090],
+  ["met5", 4935.000, 214.090],
+  ["met5", 0.800, 214.090],
+  ["met5", 4935.000, 174.090],
+  ["met5", 0.800, 174.090],
+  ["met5", 4935.000, 134.090],
+  ["met5", 0.800, 134.090],
+  ["met5", 4935.000, 94.090],
+  ["met5", 0.800, 94.090],
+  ["met5", 4935.000, 54.090],
+  ["met5", 0.800, 54.090],
+]
+
 # MODES
 [[mode]]
 name = "func"
