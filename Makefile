@@ -66,3 +66,31 @@ $(SYNTH_DIR)/cells.rpt: $(SYNTH_NETLIST) scripts/netlist_report.py
 
 include tools/tools.mk
 -include flow/flow.mk
+include checks/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The whole landing test: model, bench with coverage and mutants, the flow
+# through global placement, equivalence of its netlist, the early sign-off run
+# on the placed design, the floorplan check, the scan shift through every chain
+# and the four-state check of the control outputs after reset.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci model-test function early
+model-test:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/early
+
+ci: model-test function
+	$(MAKE) place
+	$(MAKE) eqcheck EQUIV_NETLIST=$(PNR_DIR)/place.v
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) scan-check
+	$(MAKE) xcheck

@@ -168,16 +168,32 @@ def trace_chains(design, settings):
             seen.add(net)
             if any(member == ("PIN", end) for member in design["nets"][net]["members"]):
                 break
+            # Repair can hang several buffers on one output, so search the whole buffer
+            # tree behind the net for the next scan input or the scan output.
             step = None
-            for component, pin in loads[net]:
-                master = components[component]["master"]
-                if pin == "SCD" and SCAN_FLOP.search(master):
-                    step = (component, "Q")
-                    flops.append(component)
+            frontier = [net]
+            while frontier and step is None:
+                current = frontier.pop(0)
+                if current != net and any(member == ("PIN", end) for member in design["nets"][current]["members"]):
+                    step = ("net", current)
                     break
-                if pin == "A" and BUFFER.search(master):
-                    step = (component, "X")
-            net = output_net.get(step) if step else None
+                for component, pin in loads[current]:
+                    master = components[component]["master"]
+                    if pin == "SCD" and SCAN_FLOP.search(master):
+                        step = (component, "Q")
+                        flops.append(component)
+                        break
+                    if pin == "A" and BUFFER.search(master):
+                        buffered = output_net.get((component, "X"))
+                        if buffered is not None and buffered not in seen:
+                            seen.add(buffered)
+                            frontier.append(buffered)
+            if step is None:
+                net = None
+            elif step[0] == "net":
+                net = step[1]
+            else:
+                net = output_net.get(step)
         ended = net is not None and any(member == ("PIN", end) for member in design["nets"][net]["members"])
         chains.append({"flops": flops, "ended": ended})
     return chains

@@ -1,0 +1,5 @@
+run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,note
+synth-lanes16,2026-12-22,7250f71,synthesis,,,,,,258059,"20,439 cells, LANES = 16 chosen (runs/synth-lanes.rst)"
+place-1,2026-12-22,978d620,global placement,-1.20,-51.8,,0,,327971,scan_en and test_mode paths against whole-cell bounds (runs/place-derate.rst)
+place-2,2026-12-22,65dca74,global placement,-1.086,-3.02,,0,,328212,ripple adders in lanes and address stages
+place-3,2026-12-22,3f3de10,global placement,0.283,0,,0,,329510,synthesis derate 0.20; loop and root keep 5.4 ns
