@@ -97,15 +97,21 @@ Sizing
 ------
 
 The lane count ``LANES`` is the size parameter: 16 planned, 8 accepted (one line
-every 4 cycles). The first synthesis sets it. The figures below are the plan's
-estimates and are replaced by measured ones in ``runs/`` as they come in.
+every 4 cycles). The first synthesis set it to 16 (``runs/synth-lanes.rst``):
 
-* Flops: slope table and its staging copy 2 x 1,024, profile 1,792, sixteen
-  lanes of address, capture and interpolation registers about 16 x 110, tree
-  and control about 1,000. About 6,600 in all.
-* Logic: sixteen address adders and range checks, sixteen 17 x 6 multipliers,
-  a 26-bit tree, the profile and slope-table read multiplexers (64 to 1), the
-  divider.
+============================== ============= =============
+Figure                         LANES = 16    LANES = 8
+============================== ============= =============
+Synthesized standard cells     20,439        14,954
+Registers                      7,507         6,526
+Standard-cell area (um2)       258,059       200,376
+============================== ============= =============
+
+Even at 16 lanes the block is smaller than planned: 24,385 placed cells against
+about 38,000, so about 36% fewer. The lanes need only shifted copies of the
+slope for their addresses and a 17 x 6 multiplier for interpolation, and the
+profile and slope table dominate the registers. We keep the full function and
+add nothing to reach the planned count.
 
 Throughput
 ----------
@@ -125,11 +131,14 @@ configuration enter on the south edge, and results leave on the north.
 Area and outline:
 
 * Macros: 8 x 683.1 x 416.54 um = 2.276 mm2.
-* Standard cells: about 0.45 mm2 at 38,000 placed cells (planned; the measured
-  figure stands in ``runs/``).
+* Standard cells after scan replacement and placement repair: 0.330 mm2, and
+  taps 0.061 mm2 (run ``place-3``).
 * Utilization, counted as standard cells, taps and macros over the core area,
-  starts at 45%, so the core is about (2.276 + 0.45) / 0.45 = 6.06 mm2, near
-  4,920 x 1,230 um at 4:1.
+  starts at 45%, so the core is (2.276 + 0.330 + 0.061) / 0.45 = 5.93 mm2. We
+  kept the planned 6.05 mm2, which gives 44.1% and leaves room for the clock
+  tree and the two late changes.
+* Core 10,696 sites by 452 rows, 4,920.16 x 1,229.44 um (4.00:1), with a die
+  margin of 17 sites and 3 rows.
 
 The macros stand in one row across the middle of the core, in bank order west to
 east, all at the same y, rotated R90 so that each is 416.5 um wide and 683.1 um
@@ -154,16 +163,21 @@ the macro's north corners.
 
 Widths along the row:
 
-* Macros 8 x 416.5 = 3,332 um.
-* Central channel between banks 3 and 4, about 500 um: sequencer, slope table,
-  tree root, running maximum, profile, peak search and result packet. It is
-  kept at low density so that the late changes find room.
-* Six channels of about 120 um: the capture flops, lanes and first adder level
-  of the two ports that face each.
-* Two end regions of about 180 um, each holding one port.
-* Height: 1,230 - 683 = 547 um, split into a south strip (ingress under the
-  pins, the write bus to each bank's port 0) and a north strip (port 1 address
-  stages and the result path to the ``out_`` pins).
+* Macros 8 x 416.54 = 3,332.3 um, all with their south edge at y = 280.99 um,
+  which puts the rotated east and west pins on met3 tracks.
+* Central channel between banks 3 and 4, 500 um: sequencer, slope table,
+  tree root, running maximum, profile, peak search and result packet. A
+  partial placement blockage caps its density during global placement so that
+  the late changes find room.
+* Six channels of 120 um: the capture flops, lanes and first adder level of
+  the two ports that face each.
+* Two end regions of 183.9 um, each holding one port.
+* Height: 1,229.4 - 683.1 = 546.3 um, a south strip of 281 um (ingress under
+  the pins, the write bus and port 0's address registers under each macro's
+  south-east half) and a north strip of 265 um (port 1's address registers in a
+  region above each macro, and the result path to the ``out_`` pins).
+* Macro halos of 6 um; no row under 14 um is left beside a macro, since such
+  rows get no tap.
 
 Soft placement blockages keep the mouths of the channels clear for the buses.
 This block is wire-bound: 512 bits of read data converge on one tree, and the
@@ -211,6 +225,10 @@ Power
 * The SoC reaches met5 only at the block's short edges, so the supply pins sit
   at the east and west ends of the met5 straps, and the static drop is computed
   from those feed points alone.
+* met5 straps of 8 um at a 40 um pitch in three bands, plus the four ring
+  straps, give about 227 um of met5 per rail. With feeds at both ends of a
+  4,920 um strap the macros' share of the mid-row drop is about
+  0.47 V / 227 um, or 2 mV.
 * Static drop must stay within 3% of 1.8 V (54 mV) per rail, all of it this
   level's. Each SRAM is taken at 6 mW on top of the roughly 4.6 mW that its
   Liberty gives at 83.3 MHz, so the figure is an upper estimate.
@@ -235,3 +253,11 @@ Last register to ``out_`` pins                  6.0 ns
 
 The SRAM has only a typical Liberty view, so its paths carry a 10% derate and
 figures that rest on it are estimates.
+
+The SRAM's address and mask pins carry a 0.04 ns transition limit in the kit's
+view, which no sky130hd cell meets at ss. A ``buf_12`` beside the pin gives
+0.049 ns at 9.5 fF with a 0.3 ns input slew, so we hold these pins to 0.05 ns.
+An SDC cannot set a limit on single macro pins, so the limit stands in a
+run-time copy of the SRAM's Liberty (``scripts/sram_views.py``), which the flow
+repairs to and the sign-off configuration reads. The same copy of the LEF gives
+each SRAM input an antenna gate area of 0.06 um2, which the kit's LEF lacks.
