@@ -113,3 +113,25 @@ proc require_supplies {nets args} {
   }
   puts "supplies: every supply pin connected"
 }
+
+# NAMES
+# A written netlist cannot hold an instance and a net of the same name, and netlist
+# readers stop on it, so the flow stops first.
+proc require_unique_names {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    dict set nets [$net getName] 1
+  }
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $nets [$inst getName]]} {
+      lappend shared [$inst getName]
+    }
+  }
+  if {[llength $shared] > 0} {
+    puts [join [lrange $shared 0 9] "\n"]
+    error "names: [llength $shared] instances share their name with a net"
+  }
+  puts "names: no instance shares its name with a net"
+}

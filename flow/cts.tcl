@@ -84,9 +84,10 @@ set offset [ord::microns_to_dbu $trunk_offset]
 set trunk_cell [[ord::get_db] findMaster $trunk_master]
 set tap_cell [[ord::get_db] findMaster $clock_tap_master]
 
+# Instances and nets take different names, because a netlist cannot hold one name twice.
 proc clock_buffer {master name x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -108,7 +109,7 @@ for {set tap 0} {$tap < [llength $tap_xs]} {incr tap} {
 
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match clock_trunk_* [$inst getName]]} {
+  if {[string match clock_trunk_*_buffer [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -229,6 +230,83 @@ foreach iterm $sram_pins {
   }
   $iterm connect $leaf
   puts "clock: [$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# TAP BALANCE
+# The taps' trees end at different depths, the central one with most registers the
+# latest. Clock buffers go in front of the earlier taps, one at a time, until the mean
+# arrival of each tap's registers is within half a buffer of the latest tap's first one.
+proc tap_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output "NULL"
+      foreach pin {GCLK X} {
+        if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+          set output [$inst findITerm $pin]
+          break
+        }
+      }
+      if {$output ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+        lappend nets [$output getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [get_property [get_pins [string map {\\ {}} $sink]] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+set tap_sink_lists [lmap net $tap_nets {tap_sinks $net}]
+set step 0.0
+set previous {}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [lmap sinks $tap_sink_lists {mean_arrival $sinks}]
+  foreach arrival $arrivals before $previous {
+    if {$before ne "" && $arrival - $before > $step} {
+      set step [expr {$arrival - $before}]
+    }
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}$arrivals]
+  }
+  set previous $arrivals
+  puts "clock: round $round, tap arrivals [lmap arrival $arrivals {format %.3f $arrival}] ns"
+
+  set inserted 0
+  foreach net $tap_nets arrival $arrivals {
+    if {$target - $arrival <= max($balance_tolerance, $step / 2)} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap [$iterm getInst]
+      }
+    }
+    set box [$tap getBBox]
+    insert_buffer -buffer_cell $balance_master -load_pins [get_pins [$tap getName]/A] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMin] - 2 * [$box dy]}]]] \
+      -buffer_name [$net getName]_delay -net_name [$net getName]_delayed
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
 }
 
 # LEGALIZE

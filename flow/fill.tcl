@@ -7,6 +7,7 @@ filler_placement $fill_masters
 global_connect
 check_placement
 require_supplies [list $power_net $ground_net]
+require_unique_names
 
 # SAVE
 # The database and DEF are written before any extraction.

@@ -177,7 +177,7 @@ while {[llength $loads] > $scan_fanout} {
     set group [lrange $loads $first [expr {$first + $scan_fanout - 1}]]
     set name scan_en_tree_${level}_[llength $drivers]
     set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     [$buffer findITerm X] connect $net
     foreach load $group {
       [lindex $load 0] connect $net

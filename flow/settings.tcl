@@ -72,6 +72,9 @@ set trunk_offset 12.0                   ;# trunk drivers this far east and west 
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew 0.15
 set sram_clock_pins {clk0 clk1}
+set balance_master sky130_fd_sc_hd__clkbuf_2
+set balance_tolerance 0.05
+set balance_rounds 16
 
 # TIMING REPAIR
 set setup_margin 0.05
