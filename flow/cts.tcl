@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings_post_place.tcl
 set_routing_layers -signal $signal_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_masters -left 1 -right 1
 
 # MACRO ROW
 set macros [lsort -integer -index 1 [lmap inst [block_instances] {list $inst [[$inst getBBox] xMin]}]]
@@ -151,8 +152,9 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
   -buf_list $cts_buffers -max_skew $cts_max_skew
 
 # SRAM CLOCKS
-# Each SRAM clock pin joins the ungated leaf net that clocks most of the flops capturing
-# that port's read data, and otherwise the ungated leaf whose driver is nearest the pin.
+# Each SRAM clock pin is timed like the ungated leaf net that clocks most of the flops
+# capturing that port's read data, and otherwise like the ungated leaf whose driver is
+# nearest the pin.
 proc gated {net} {
   while {1} {
     set driver "NULL"
@@ -228,8 +230,20 @@ foreach iterm $sram_pins {
       }
     }
   }
-  $iterm connect $leaf
-  puts "clock: [$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+
+  # A copy of the leaf's buffer beside the pin drives it from the leaf's own input, so
+  # the long wire to the pin loads neither the leaf nor its registers' clock slew.
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  set name sram_clock_[lsearch $macros $inst]_[[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] found x y
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set net [clock_buffer [$leaf_buffer getMaster] $name $x $y $parent]
+  $iterm connect $net
+  puts "clock: [$inst getName]/[[$iterm getMTerm] getName] beside [$leaf getName], from [$parent getName]"
 }
 
 # TAP BALANCE

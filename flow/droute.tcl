@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings_post_place.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # DETAILED ROUTE

@@ -84,7 +84,7 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/picture.sum | $(PNR_DIR)/place.odb
 # CLOCK TREE AND REPAIR
 # Stages from the clock tree on repair and report the slow and fast corners.
 CORNER_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES)"
-CTS_INPUTS = $(PNR_DIR)/place.sum $(FLOW_DIR)/cts.tcl
+CTS_INPUTS = $(PNR_DIR)/place.sum $(FLOW_DIR)/settings_post_place.tcl $(FLOW_DIR)/cts.tcl
 REPAIR_INPUTS = $(PNR_DIR)/cts.sum $(FLOW_DIR)/repair.tcl
 
 .PHONY: cts repair
@@ -195,3 +195,24 @@ check-clock-tree: $(PNR_DIR)/final-reports.log checks/clock_tree.tcl
 	  cat $(PNR_DIR)/clock_tree_[123].tsv | awk -F'\t' '{printf "* %s: earliest flop %s, latest %s\n", $$1, $$10, $$11}'; \
 	} > $(CLOCK_TREE_TABLE)
 	cat $(CLOCK_TREE_TABLE)
+
+# SIGN-OFF
+# The whole run from the sources: the flow to the GDS, the sign-off command, and the
+# project's own checks on the routed design. Every part runs, and any failure fails it.
+SIGNOFF_CONFIG ?= signoff/swe_radon.toml
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+
+.PHONY: signoff check-power-sources
+$(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
+check-power-sources: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/power_sources.py
+	$(PYTHON) $(FLOW_DIR)/power_sources.py --written $(PNR_DIR)/power_sources.toml --config $(SIGNOFF_CONFIG)
+
+signoff:
+	$(MAKE) gds final-reports routed-picture check-power-sources
+	failed=""; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	  $(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	  $(MAKE) check-clock-tree || failed="$$failed check-clock-tree"; \
+	  $(MAKE) scan-check xcheck SCAN_NETLIST=$(PNR_DIR)/final.v || failed="$$failed scan-check/xcheck"; \
+	  test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }

@@ -1,7 +1,8 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings_post_place.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_masters -left 1 -right 1
 
 # LAYER ADJUSTMENTS
 # These stay out of placement, which reads them as well and would spread the cells.

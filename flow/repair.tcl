@@ -2,9 +2,48 @@
 # tree once this is set.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings_post_place.tcl
 set_routing_layers -signal $signal_layers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_masters -left 1 -right 1
 require_constrained
+
+# SRAM PIN BUFFERS
+foreach macro [block_instances] {
+  set box [$macro getBBox]
+  set gap [ord::microns_to_dbu $sram_pin_gap]
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp $sram_slew_pins $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    switch [lindex [lsort -stride 2 -index 0 -integer $edges] 1] {
+      west {set x [expr {[$box xMin] - $gap}]}
+      east {set x [expr {[$box xMax] + $gap}]}
+      south {set y [expr {[$box yMin] - $gap}]}
+      north {set y [expr {[$box yMax] + $gap}]}
+    }
+    set buffer [insert_buffer -buffer_cell $sram_pin_buffer \
+      -load_pins [get_pins [string map {\\ {}} [$macro getName]]/$pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_pin -net_name sram_pin_net]
+    set_dont_touch $buffer
+
+    # A buffer that lands in a pin register region joins its group, or the legalizer
+    # would push it out of the region, up to 50 um from the pin.
+    set inst [sta::sta_to_db_inst $buffer]
+    foreach region [$block getRegions] {
+      foreach area [$region getBoundaries] {
+        if {[$area xMin] <= $x && $x <= [$area xMax] && [$area yMin] <= $y && $y <= [$area yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+        }
+      }
+    }
+  }
+}
+detailed_placement
 
 # REPAIR
 estimate_parasitics -placement

@@ -62,31 +62,3 @@ set scan_fanout 16
 set place_density 0.60
 set place_seed 1
 set central_density 70.0                ;# partial blockage over the central channel, percent
-
-# CLOCK TREE
-set clock_port clk
-set trunk_master sky130_fd_sc_hd__clkbuf_16
-set clock_tap_master sky130_fd_sc_hd__clkbuf_16
-set clock_tap_depth 24.0                ;# tap buffers this far below the macro row
-set trunk_offset 12.0                   ;# trunk drivers this far east and west of the clock pin
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_max_skew 0.15
-set sram_clock_pins {clk0 clk1}
-set balance_master sky130_fd_sc_hd__clkbuf_2
-set balance_tolerance 0.05
-set balance_rounds 16
-
-# TIMING REPAIR
-set setup_margin 0.05
-set hold_margin 0.10
-
-# ROUTING
-# Upper layers carry the long buses along the strips and up the channels, so met1 and met2
-# keep most room for pin access.
-set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
-set antenna_margin 30
-set diode_master sky130_fd_sc_hd__diode_2
-set route_threads 4
-
-# FILL
-set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
