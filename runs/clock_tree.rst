@@ -1,7 +1,7 @@
 Clock tree at each corner
 =========================
 
-Written by make check-clock-tree (checks/clock_tree.tcl) from the routed design of commit c7df5f5.
+Written by make check-clock-tree (checks/clock_tree.tcl) from the routed design of commit c09718a.
 Times are late rising arrivals at the clock pins in ns, with the parasitics of each corner's extraction.
 
 ============= ===== ====== ====== ====== ====== ===== ====== ======

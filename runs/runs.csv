@@ -3,3 +3,5 @@ synth-lanes16,2026-12-22,7250f71,synthesis,,,,,,258059,"20,439 cells, LANES = 16
 place-1,2026-12-22,978d620,global placement,-1.20,-51.8,,0,,327971,scan_en and test_mode paths against whole-cell bounds (runs/place-derate.rst)
 place-2,2026-12-22,65dca74,global placement,-1.086,-3.02,,0,,328212,ripple adders in lanes and address stages
 place-3,2026-12-22,3f3de10,global placement,0.283,0,,0,,329510,synthesis derate 0.20; loop and root keep 5.4 ns
+route-1,2026-12-22,96a07e9,GDS,0.986,0,0.098,44,0,354551,"trunk with taps, taps unbalanced, skew 1.66 ns at ss; flow's extraction (runs/clock-tree.rst)"
+route-2,2026-12-22,50db5b4,sign-off,0.747,0,0.086,39,9,355590,"taps balanced, skew 0.31 ns; SIGNOFF FAIL on rtl, drc, clocks, electrical, record (runs/signoff-1.rst)"
