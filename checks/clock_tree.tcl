@@ -1,6 +1,6 @@
 # One corner is loaded at a time, as sign-off does, because with several corners in one
 # session the arrival properties give the worst over all of them.
-foreach name {DB LIB_FILES SDC_FILES SPEF CORNER OUT} {
+foreach name {DB LIB_FILES SDC_FILES SPEF CORNER OUT MAX_SKEW} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "clock_tree: $name is not set"
   }
@@ -62,10 +62,17 @@ proc summary {pins} {
 }
 
 lassign [summary $flops] flop_low flop_mean flop_high
+if {$flop_low <= 0.0} {
+  error "clock_tree: flops clocked at [format %.3f $flop_low] ns, so the clock is ideal or has no tree"
+}
 lassign [summary $macros] macro_low macro_mean macro_high
 set sorted [lsort -real -index 1 $flops]
 set earliest [lindex $sorted 0 0]
 set latest [lindex $sorted end 0]
+
+if {$flop_high - $flop_low > $::env(MAX_SKEW)} {
+  error [format "clock_tree: skew %.3f ns at %s, more than %.3f ns" [expr {$flop_high - $flop_low}] $::env(CORNER) $::env(MAX_SKEW)]
+}
 
 # RESULT
 # Times in ns: insertion delay of the flops (least, mean, most), their skew, and the

@@ -172,21 +172,25 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final-picture.sum | $(PNR_DIR)/final.def
 	  $(OPENROAD) -no_init -no_splash -exit -log $(PNR_DIR)/final-picture.log $(FLOW_DIR)/routed_picture.tcl
 
 # CLOCK TREE FIGURES
-# Skew and insertion delay of the routed tree at each corner, one session a corner.
-CLOCK_TREE_TABLE := runs/clock_tree.rst
+# Skew and insertion delay of the routed tree at each corner, one session a corner. The
+# skew between any two flops is held to 3% of the period, the window in which sign-off
+# holds port registers to the mean arrival.
+CLOCK_TREE_TABLE ?= runs/clock_tree.rst
+CLOCK_SKEW_LIMIT ?= 0.36
 
 .PHONY: check-clock-tree
 check-clock-tree: $(PNR_DIR)/final-reports.log checks/clock_tree.tcl
 	rm -f $(PNR_DIR)/clock_tree_*.tsv
 	DB=$(PNR_DIR)/final.odb LIB_FILES="$(LIB_FILES)" SPEF=$(PNR_DIR)/final_slow.spef SDC_FILES=$(SDC_FUNC) \
-	  CORNER=ss_100C_1v60 OUT=$(PNR_DIR)/clock_tree_1.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_1.log checks/clock_tree.tcl
+	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=ss_100C_1v60 OUT=$(PNR_DIR)/clock_tree_1.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_1.log checks/clock_tree.tcl
 	DB=$(PNR_DIR)/final.odb LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF=$(PNR_DIR)/final_typical.spef SDC_FILES=$(SDC_FUNC) \
-	  CORNER=tt_025C_1v80 OUT=$(PNR_DIR)/clock_tree_2.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_2.log checks/clock_tree.tcl
+	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=tt_025C_1v80 OUT=$(PNR_DIR)/clock_tree_2.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_2.log checks/clock_tree.tcl
 	DB=$(PNR_DIR)/final.odb LIB_FILES="$(FAST_LIB_FILES)" SPEF=$(PNR_DIR)/final_fast.spef SDC_FILES=$(SDC_FUNC) \
-	  CORNER=ff_n40C_1v95 OUT=$(PNR_DIR)/clock_tree_3.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_3.log checks/clock_tree.tcl
+	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=ff_n40C_1v95 OUT=$(PNR_DIR)/clock_tree_3.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_3.log checks/clock_tree.tcl
 	{ echo "Clock tree at each corner"; echo "========================="; echo; \
 	  echo "Written by make check-clock-tree (checks/clock_tree.tcl) from the routed design of commit $$(git rev-parse --short HEAD)."; \
-	  echo "Times are late rising arrivals at the clock pins in ns, with the parasitics of each corner's extraction."; echo; \
+	  echo "Times are late rising arrivals at the clock pins in ns, with the parasitics of each corner's extraction."; \
+	  echo "The check fails where the skew between flops exceeds $(CLOCK_SKEW_LIMIT) ns."; echo; \
 	  echo "============= ===== ====== ====== ====== ====== ===== ====== ======"; \
 	  echo "Corner        Flops Least  Mean   Most   Skew   SRAMs Least  Most"; \
 	  echo "============= ===== ====== ====== ====== ====== ===== ====== ======"; \

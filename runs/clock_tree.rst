@@ -1,8 +1,9 @@
 Clock tree at each corner
 =========================
 
-Written by make check-clock-tree (checks/clock_tree.tcl) from the routed design of commit c09718a.
+Written by make check-clock-tree (checks/clock_tree.tcl) from the routed design of commit c1f1557.
 Times are late rising arrivals at the clock pins in ns, with the parasitics of each corner's extraction.
+The check fails where the skew between flops exceeds 0.36 ns.
 
 ============= ===== ====== ====== ====== ====== ===== ====== ======
 Corner        Flops Least  Mean   Most   Skew   SRAMs Least  Most
