@@ -202,3 +202,13 @@ input_ns = [0.2, 6.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 6.0]
+
+# BROADCAST COPIES
+# Each channel keeps its own copy of the sequencer's broadcast, so that the hop
+# to every channel is one register long. The RTL check's reader joins these
+# copies, which have equal inputs, and then the bank selects that read another
+# channel's copy no longer pair up. The register-by-register equivalence proof
+# of the layout netlist against the RTL covers them.
+[[retimed]]
+registers = ["u_addr_gen.hop_*"]
+reason = "per-channel copies of the broadcast hop, joined by the RTL check's reader; proved register by register by the equivalence check"
