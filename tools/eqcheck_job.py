@@ -83,7 +83,6 @@ def main():
     text = args.template.read_text()
     text = text.replace("@TOP@", args.top)
     text = text.replace("@LIBERTY@", "[" + ", ".join(libraries) + "]")
-    text = text.replace("@GOLDEN_X@", "dont_care" if loose else "free")
     text = text.replace("@CONSTANTS@", f"constants: {{{args.scan_enable}: 0}}\n" if scan else "")
     text = text.replace("@THREADS@", str(args.threads))
     text = text.replace("@BUDGET@", str(args.budget))
@@ -92,7 +91,7 @@ def main():
     (job / "job.yaml").write_text(text)
 
     print(f"eqcheck_job: {job / 'job.yaml'}, scan {'stitched' if scan else 'absent'}, "
-          f"golden_x {'dont_care for ' + ', '.join(loose) if loose else 'free'}")
+          f"registers paired, x in the reference: {', '.join(loose) if loose else 'none'}")
 
 
 if __name__ == "__main__":
