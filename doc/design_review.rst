@@ -4,63 +4,135 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it and
 worked concrete cases through it. Each finding below was shown with a failing
 case. A second reading of the plan later added S1 to S3. The last column names
-the test or run that covers the fix, and whether it has run.
+the test or run that covers the fix, and whether that has run.
 
-================ ==================================================== ======== ================================================ ==========================================
-Id               Failing case                                         Severity Fix                                              Covered by
-================ ==================================================== ======== ================================================ ==========================================
-R1               The last beat's samples reach banks 6 and 7 through  high     Processing starts on the 8th edge after the last  Bench run ``test=review`` (lines of the
-                 two write-bus stages. A sequencer started by that             beat, once every bank writer is empty.            first speed on t = 126 and 127 of
-                 beat reads port 0 on the edges of the last masked                                                               positions 24 to 31), and the assertion in
-                 writes, and port 1 can read word {3, 126} as its                                                                ``swe_bank`` that no bank reads while it
-                 high half is written. First-speed lines are wrong.                                                              writes
-R2               Dropping the fraction in each phase: two lanes of    high     The root carries phase 0's six fraction bits     Bench run ``test=review`` (the 0.5 + 0.5
-                 0.5 in different phases give 0 for an exact 1.0,              into the phase 1 sum, so the fraction is dropped pattern), and the model's self-test at 16
-                 rounding each half gives 2, and the result changes            once per line. The rounding change adds 32 at    and at 8 lanes
-                 with the lane count.                                          the same input.
-R3               With 8 lanes a region needs 32,768 cycles of issue,  medium   The bound is 16,640 cycles at 16 lanes and       ``FIGURE process_cycles`` of the bench run
-                 which fails a fixed 16,640 bound although a line              33,024 at 8; the goal follows the lane count     ``test=workload``
-                 every 4 cycles is allowed.                                    chosen at the first synthesis.
-R4               With the maximum reset to the most negative value    medium   The first line of each speed is loaded           Bench run ``test=review`` (all samples
-                 and a strict compare, a region of all -32768 with             unconditionally; later ones replace it only      -32768, every start time inside the range)
-                 s = 0 never updates, and the profile keeps a stale            when strictly greater.
-                 start time.
-R5               A reset at displacement beat 700 leaves the source   medium   Headers carry a 28-bit check pattern and codes   Bench runs ``test=reset_in`` (beat 700) and
-                 mid-packet. Beat 701 parsed as a header can load              0x0 and 0xF are unused, so such beats are        ``test=reset_out`` (result beat 30)
-                 displacement into the slope table. A reset at result          consumed to ``in_last`` and reported. The
-                 beat 30 leaves the fabric without ``out_last``.               specification and integration notes require the
-                                                                               fabric's receiver to be reset with the block.
-R6               With rounding placed after a registered truncated    medium   Solved by R2: the change acts on the root's      Equivalence proof and sign-off run of the
-                 root, the rounding change needs a bit that synthesis          carried-fraction input.                          rounding change (not run yet)
-                 has removed.
-R7               Under R90 the SRAM's met4 ring becomes four east-    high     met5 runs east-west, and four full-row met5      Sign-off grid, macros and ir, and the
-                 west bars fenced by obstructions. Vertical met5               straps 1.6 um wide are centred on the bars and   floorplan check in CI (grid and placement
-                 never meets them and a fixed-pitch met5 cannot land           joined by a macro grid.                          run, sign-off not run yet)
-                 on both pairs, so no SRAM supply pin reaches the
-                 grid.
-R8               The SRAM's address and mask pins carry a 0.04 ns     medium   A run-time SRAM view without the limit, an SDC   Sign-off electrical and sdc (not run yet)
-                 transition limit that no sky130hd cell meets at ss,           limit that a buffer beside the pin meets, and
-                 so all 176 pins fail and repair stops.                        the pins listed as macro pins with the reason.
-R9               Under R90 port 1's address pins wrap the macro's     medium   Port 1's address stage sits in the north strip,  CI floorplan check of pin sides and macro
-                 north corners, so an address stage in the channel             port 0's under the south-east corner, and the    orientation, and placed timing of the
-                 sits 0.4 to 0.6 mm from them.                                 plan lists the real pin sides.                   address paths
-R10              The sign-off adds 6 mW per SRAM to the power its     low      Kept: the drop is then an upper estimate, never  Sign-off ir on every full pass (not run
-                 Liberty already gives, so the analysis uses about             kinder than the assumed 6 mW. The README and     yet)
-                 10.6 mW per SRAM.                                             the plan say so.
-S1               Reset asserted asynchronously forces ``in_ready``    high     ``rst_n`` is synchronized for assertion as well  Bench run ``test=reset_min`` (``rst_n``
-                 low at any time, inside the setup window of a                 as release, so ``in_ready`` and ``out_valid``     falling at several phases of ``clk``, with
-                 displacement estimator that keeps running. It can             change only just after a rising edge. The        a check that the outputs change only after
-                 skip or repeat a beat, and resetting this block               minimum reset length covers the two sync stages. a rising edge)
-                 does not repair the source. Static timing does not
-                 see the path.
-S2               If whole met5 straps are exported as pins and taken  high     Supply pins only at the east and west ends of    Sign-off ir with the strap ends as
-                 as sources, IR analysis sees no drop along met5,              the met5 straps, those ends as the only IR       sources (not run yet)
-                 although the SoC reaches them only at the short               sources, and the met5 width per rail sized for
-                 edges. The four ring straps alone give about 146 mV           the whole block's current before the outline
-                 mid-row against 54 mV.                                        freezes.
-S3               The edge-peak flag of the second late change has no  medium   The interface specification defines it: set when Bench of the second late change (an edge
-                 clear condition. Sticky until reset marks every               a result's best speed is 0 or 63, cleared once   peak followed by an interior one; not
-                 later good result invalid; cleared per result misses          that result's status word is sent, so each       built yet)
-                 past edges for a polling host.                                result describes itself. Host firmware still
-                                                                               has to approve it.
-================ ==================================================== ======== ================================================ ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last beat's samples reach banks 6 and 7 through two write-bus
+       stages. A sequencer started by that beat reads port 0 on the edges of
+       the last masked writes, and port 1 can read word {3, 126} as its high
+       half is written. First-speed lines are wrong.
+     - high
+     - Processing starts on the 8th edge after the last beat, once every bank
+       writer is empty.
+     - Bench run ``test=review`` (lines of the first speed on t = 126 and 127
+       of positions 24 to 31) and the assertion in ``swe_bank`` that no bank
+       reads while it writes. Both pass. Closed.
+   * - R2
+     - Dropping the fraction in each phase: two lanes of 0.5 in different
+       phases give 0 for an exact 1.0, rounding each half gives 2, and the
+       result changes with the lane count.
+     - high
+     - The root carries phase 0's six fraction bits into the phase 1 sum, so
+       the fraction is dropped once per line. The rounding change adds 32 at
+       the same input.
+     - Bench run ``test=review`` (the 0.5 + 0.5 pattern) and the model's
+       self-test at 16 and at 8 lanes. Both pass. Closed.
+   * - R3
+     - With 8 lanes a region needs 32,768 cycles of issue, which fails a fixed
+       16,640 bound although a line every 4 cycles is allowed.
+     - medium
+     - The bound is 16,640 cycles at 16 lanes and 33,024 at 8. The first
+       synthesis chose 16 lanes, so the goal of 16,640 stands.
+     - ``FIGURE process_cycles`` of the bench run ``test=workload``: 16,419.
+       Closed.
+   * - R4
+     - With the maximum reset to the most negative value and a strict compare,
+       a region of all -32768 with s = 0 never updates, and the profile keeps a
+       stale start time.
+     - medium
+     - The first line of each speed is loaded unconditionally. Later ones
+       replace it only when strictly greater.
+     - Bench run ``test=review`` (all samples -32768, every start time inside
+       the range). Passes. Closed.
+   * - R5
+     - A reset at displacement beat 700 leaves the source mid-packet. Beat 701
+       parsed as a header can load displacement into the slope table. A reset
+       at result beat 30 leaves the fabric without ``out_last``.
+     - medium
+     - Headers carry a 28-bit check pattern and codes 0x0 and 0xF are unused,
+       so such beats are consumed to ``in_last`` and reported. The
+       specification and integration notes require the fabric's receiver to be
+       reset with the block.
+     - Bench runs ``test=reset_in`` (beat 700) and ``test=reset_out`` (result
+       beat 30). Both pass. Closed.
+   * - R6
+     - With rounding placed after a registered truncated root, the rounding
+       change needs a bit that synthesis has removed.
+     - medium
+     - Solved by R2: the change acts on the root's carried-fraction input.
+     - Equivalence proof and sign-off run of the rounding change. Not run yet,
+       open.
+   * - R7
+     - Under R90 the SRAM's met4 ring becomes four east-west bars fenced by
+       obstructions. Vertical met5 never meets them, and a fixed-pitch met5
+       cannot land on both pairs, so no SRAM supply pin reaches the grid.
+     - high
+     - met5 runs east-west, and four full-row met5 straps 1.6 um wide are
+       centred on the bars and joined by a macro grid.
+     - Sign-off grid, macros and ir on the first whole run (all pass, drop
+       0.60%) and the floorplan check in CI. Closed.
+   * - R8
+     - The SRAM's address and mask pins carry a 0.04 ns transition limit that
+       no sky130hd cell meets at ss, so all 176 pins fail and repair stops.
+     - medium
+     - A run-time SRAM view with the limit at 0.05 ns, which a buffer beside
+       the pin meets. An SDC cannot set a limit on single macro pins, so the
+       sign-off reads the same view.
+     - Sign-off sdc passes. Sign-off electrical failed on the first whole run
+       (0.117 ns at ss). Open.
+   * - R9
+     - Under R90 port 1's address pins wrap the macro's north corners, so an
+       address stage in the channel sits 0.4 to 0.6 mm from them.
+     - medium
+     - Port 1's address stage sits in the north strip, port 0's under the
+       south-east corner, and the plan lists the real pin sides.
+     - Floorplan check of pin sides and macro orientation in CI, and routed
+       timing of the address paths (setup slack +0.747 ns at ss). Closed.
+   * - R10
+     - The sign-off adds 6 mW per SRAM to the power its Liberty already gives,
+       so the analysis uses about 10.6 mW per SRAM.
+     - low
+     - Kept: the drop is then an upper estimate, never kinder than the
+       assumed 6 mW. The README and the plan say so.
+     - Sign-off ir on every whole run (first run: 122 mW, drop 0.60%). Closed.
+   * - S1
+     - Reset asserted asynchronously forces ``in_ready`` low at any time,
+       inside the setup window of a displacement estimator that keeps running.
+       It can skip or repeat a beat, and resetting this block does not repair
+       the source. Static timing does not see the path.
+     - high
+     - ``rst_n`` is synchronized for assertion as well as release, so
+       ``in_ready`` and ``out_valid`` change only just after a rising edge. The
+       minimum reset length of 4 cycles covers the two stages.
+     - Bench runs ``test=reset_min`` (``rst_n`` falling at seven phases of
+       ``clk``, with a check that the outputs change only just after a rising
+       edge). Pass, and fail on a copy with asynchronous assertion. Closed.
+   * - S2
+     - If whole met5 straps are exported as pins and taken as sources, IR
+       analysis sees no drop along met5, although the SoC reaches them only at
+       the short edges. The four ring straps alone give about 146 mV mid-row
+       against 54 mV.
+     - high
+     - Supply pins only at the east and west ends of the met5 straps, those
+       ends as the only IR sources, and about 227 um of met5 per rail.
+     - Sign-off ir with the strap ends as the only sources (first run: 10.8 mV,
+       0.60%). Closed.
+   * - S3
+     - The edge-peak flag of the second late change has no clear condition.
+       Sticky until reset marks every later good result invalid. Cleared per
+       result misses past edges for a polling host.
+     - medium
+     - The interface specification defines it: set when a result's best speed
+       is 0 or 63, cleared once that result's status word is sent, so each
+       result describes itself. Host firmware still has to approve it.
+     - Bench of the second late change (an edge peak followed by an interior
+       one). Not built yet, open.
