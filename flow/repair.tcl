@@ -49,7 +49,7 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
