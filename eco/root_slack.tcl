@@ -1,0 +1,25 @@
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_sdc $::env(SDC)
+
+# ROOT AND RUNNING MAXIMUM
+# Both groups carry the 9.0 ns bound of the flow constraints, so a slack here is
+# what is left of that bound with ideal clocks and no wires.
+set groups {
+  root {u_line_sum.partial[*/D u_line_sum.root_fraction[*/D}
+  running_maximum {u_run_max.held[*/D u_run_max.maximum[*/D u_run_max.maximum[*/DE u_run_max.maximum_time[*/D u_run_max.maximum_time[*/DE}
+}
+foreach {group patterns} $groups {
+  set pins [get_pins -quiet $patterns]
+  if {[llength $pins] == 0} {
+    puts "root_slack: no pins for $group"
+    exit 1
+  }
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  puts [format "%-16s %3d endpoints, worst slack %.2f ns" $group [llength $pins] $worst]
+}
