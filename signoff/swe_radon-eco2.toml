@@ -1,0 +1,101 @@
+include = "signoff/swe_radon.limits.toml"
+name = "swe_radon-eco2"
+design = "design.json"
+
+# The run starts in build/eco2/src, the patched copy, so paths count from there.
+[files]
+synth = "../synth/swe_radon.v"
+def = "../pnr/final.def"
+gds = "../pnr/final.gds"
+
+# FROZEN BASE
+# The layout change starts from the routed base database. Macros, the clock tree,
+# the pins and the outline stay as they are.
+[frozen]
+start = "../../pnr/final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_peak.edge_peak*"]
+reason = "the edge-peak flag is a new flop on an existing clock leaf and scan chain"
+
+# At most 1% of the placed cells are added or moved.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_moved) / placed_cells"
+max = 1.0
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/swe_radon_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swe_radon_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "../views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# The run-time view holds the address and mask pins to 0.05 ns, the tightest
+# transition that a buffer beside the pin meets at ss; the kit's 0.04 ns is met
+# by no cell, and an SDC cannot set a limit on single macro pins.
+lib = { typical = "../views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after the first global placement"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and passes a two-stage synchronizer for assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer so that scan controls the reset directly"
+
+# STREAM PORTS IN SHIFT
+# The stream ports keep their functional budgets while the chains shift, so
+# that no port is left without a delay in the shift mode.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.2, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.2, 6.0]
+output_ns = [0.0, 6.0]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The scan ports are idle in functional mode, and keep the shift budget's
+# share of half the period outside the block.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+# BROADCAST COPIES
+# Each channel keeps its own copy of the sequencer's broadcast, so that the hop
+# to every channel is one register long. The RTL check's reader joins these
+# copies, which have equal inputs, and then the bank selects that read another
+# channel's copy no longer pair up. The register-by-register equivalence proof
+# of the layout netlist against the RTL covers them.
+[[retimed]]
+registers = ["u_addr_gen.hop_*"]
+reason = "per-channel copies of the broadcast hop, joined by the RTL check's reader; proved register by register by the equivalence check"
