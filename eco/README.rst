@@ -1,0 +1,121 @@
+Late changes
+============
+
+Two functional changes land on the routed base after netlist freeze. The base
+RTL, model, cases and testbench stay as they are, so that make rebuilds the
+frozen database. Each change is a set of patches that make applies to a copy of
+the sources in ``build/eco1/src`` or ``build/eco2/src``.
+
+============== ==================================================== ==================
+Revision       Change                                               Patches
+============== ==================================================== ==================
+swe_radon-eco1 Line sum rounded to nearest, ties up (carry of 32)   ``eco1/*.patch``
+swe_radon-eco2 eco1, and the edge-peak flag in status bit 31        ``eco1/*.patch``,
+                                                                    ``eco2/*.patch``
+============== ==================================================== ==================
+
+The rules are in the interface specification (Line sum, and Result packet for
+the status word). Rounding still needs the algorithm group's approval of the
+bias measurements, and the flag's format still needs the approval of host
+firmware.
+
+Patches
+-------
+
+Each revision has one patch for each area:
+
+* ``rtl.patch``: eco1 sets ``FIRST_CARRY`` at the root to 32. eco2 adds the
+  flag flop in ``swe_peak`` with the block's reset, set when the peak search
+  starts on speed 0 or 63 and cleared when ``swe_egress`` reports the status
+  word transferred (``status_sent``).
+* ``model.patch``: a revision setting (``REVISION``, default the patch's own)
+  that selects the carried fraction and the flag. The self-test checks both
+  rules by hand and the phased sum against the exact one in every revision.
+* ``cases.patch``: every expected output regenerated, and a ``revision`` case.
+* ``design.patch`` (eco1): the ``revision`` run takes the place of
+  ``random`` with seed 3, because the testbench may have twelve runs at most.
+* ``bench.patch`` (eco2): an output reset with a count of zero holds
+  ``out_ready`` low, so the reset cuts a result before its status word. Only
+  this shows that reset clears the flag.
+* ``doc.patch``: the interface specification's rule for the revision.
+
+The ``revision`` case holds two regions where rounding moves the best speed,
+one through a tie that rounding makes (speeds 5 and 6) and one through a tie
+that it breaks (13, 49 and 58). Both also move a profile start time. A third
+region has every line at -0.5, which rounds to 0. eco2 adds an edge result
+withheld by a reset, then interior, edge and interior results (flags 0, 1, 0).
+The ``edges`` case already gives an edge peak followed by an interior one.
+
+Targets
+-------
+
+=================== ==========================================================
+Target              Does
+=================== ==========================================================
+``eco1-src``        copies the sources and applies the patches, with no fuzz
+``eco1-bench``      model self-test, case check and the testbench in the copy
+``eco1-synth``      synthesis of the copy's RTL into ``build/eco1/synth``
+``eco1-cells``      cells by kind against the base netlist in ``build/synth``
+``eco1-slack``      worst slack of the root and running-maximum endpoints
+``eco1-function``   the sign-off function group, run from the copy
+=================== ==========================================================
+
+The eco2 targets are alike. The sign-off configurations
+``signoff/swe_radon-eco1.toml`` and ``-eco2.toml`` include the locked limits,
+and their paths count from the copy.
+
+Results
+-------
+
+Both revisions pass the model self-test (28 and 29 tests), the case check and
+all twelve testbench runs. The sign-off function group passes design, bench,
+coverage and mutants for both. Gate simulation passes every run on the
+synthesized netlist, and fails on the final netlist, which does not exist until
+the layout change is made.
+
+We checked that the cases tell the revisions apart:
+
+=================================== ============
+Cases on RTL                        Runs passed
+=================================== ============
+eco1 cases on base RTL              0 of 12
+base cases on eco1 RTL              0 of 12
+eco2 cases on eco1 RTL              7 of 12
+eco2 RTL, flag not cleared by reset 11 of 12
+eco2 RTL, flag not cleared on send  7 of 12
+=================================== ============
+
+Synthesis of eco1 gives 21,151 cells against 21,290 for the base (362 added,
+501 removed), and eco2 gives 21,160 with one more register. Nearly all of that
+is synthesis restructuring logic that did not change. The rounding itself is
+one gate: the ``nor2b_1`` that gates carry bit 5 becomes an ``or2``, and the
+cone into ``partial`` and ``root_fraction`` goes from 158 to 161 cells. This
+is far below the 60 gates that the plan allowed for.
+
+Worst slack against the 9.0 ns bound of the flow constraints, at the slow
+corner:
+
+=============================== ============= =============
+Endpoints                       Base          eco1
+=============================== ============= =============
+Root, static timing, no wires   3.10 ns       3.15 ns
+Running maximum, same           2.80 ns       3.06 ns
+Root, synthesis estimate        0.90 ns       above 1.44 ns
+Running maximum, same           0.63 ns       0.85 ns
+=============================== ============= =============
+
+The synthesis estimate carries its 20% derate and wire estimate. eco1's root
+endpoints are not among its 200 worst paths, whose last has 1.44 ns. On the current
+routed base, with extracted parasitics at the slow corner and the full 12.0 ns
+period, the root has 3.80 ns of slack and the running maximum 4.22 ns, so both
+keep the 3.0 ns held for the change with at least 0.8 ns to spare.
+
+Not done
+--------
+
+* The layout change scripts, their equivalence proofs against the patched RTL
+  and the full sign-off of either revision.
+* The configurations have no ``[power]`` supply feed points yet. The layout
+  change keeps the base grid, so they are the base's.
+* ``[frozen]`` starts from ``build/pnr/final.odb``, which must be the signed-off
+  base database when the layout change is made.
