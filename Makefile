@@ -67,6 +67,7 @@ $(SYNTH_DIR)/cells.rpt: $(SYNTH_NETLIST) scripts/netlist_report.py
 include tools/tools.mk
 -include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The whole landing test: model, bench with coverage and mutants, the flow
