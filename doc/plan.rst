@@ -138,7 +138,8 @@ Area and outline:
   kept the planned 6.05 mm2, which gives 44.1% and leaves room for the clock
   tree and the two late changes.
 * Core 10,696 sites by 452 rows, 4,920.16 x 1,229.44 um (4.00:1), with a die
-  margin of 17 sites and 3 rows.
+  margin of 17 sites and 3 rows, so the die is 4,935.80 x 1,245.76 um. The
+  outline is frozen with the RTL (commit 4417d8f).
 
 The macros stand in one row across the middle of the core, in bank order west to
 east, all at the same y, rotated R90 so that each is 416.5 um wide and 683.1 um

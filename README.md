@@ -19,6 +19,15 @@ The placed block, 4,920 x 1,229 um core, the eight SRAMs rotated in one row
 routing and the whole sign-off run are under way, and neither late change has
 been made. Open items stand in `signoff/pending` and the table below.
 
+## RTL freeze and outline
+
+The RTL is frozen at commit 4417d8f: the first whole sign-off run asked for no
+RTL change, and later RTL changes need a reason from a report, a review or a
+failing test, named in their commit. The outline is frozen with it: core
+4,920.16 x 1,229.44 um (10,696 sites by 452 rows), die 4,935.80 x 1,245.76 um,
+which gives the measured starting utilization of 44.1% against the 45% target
+after scan replacement and placement repair.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) | State |
