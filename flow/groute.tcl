@@ -13,6 +13,14 @@ foreach {layer adjustment} $route_adjustments {
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(RESULTS)/groute-congestion.rpt -verbose
 
+# ANTENNAS
+# The run-time SRAM view gives each input pin a gate area, so nets into the macros are
+# judged as well. The margin keeps the ratios clear of what detailed routing adds. Diodes
+# go in ahead of repair, which then sees their load.
+repair_antennas $diode_master -ratio_margin $antenna_margin
+detailed_placement
+global_route -congestion_report_file $::env(RESULTS)/groute-congestion.rpt -verbose
+
 # REPAIR
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -20,13 +28,6 @@ report_worst_slack -min -digits 3
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -congestion_report_file $::env(RESULTS)/groute-congestion.rpt -verbose
-
-# ANTENNAS
-# The run-time SRAM view gives each input pin a gate area, so nets into the macros are
-# judged as well. The margin keeps the ratios clear of what detailed routing adds.
-repair_antennas $diode_master -ratio_margin $antenna_margin
 detailed_placement
 check_placement
 global_connect

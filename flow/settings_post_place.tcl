@@ -19,9 +19,10 @@ set npc_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set setup_margin 0.05
 set hold_margin 0.10
 # Extraction at sign-off read broadcast nets 5% slower than the flow's, just over the
-# 1.5 ns limit, so repair keeps a fifth of each limit in hand.
+# 1.5 ns limit, and an SRAM output's load 16% over the flow's, so repair keeps a fifth
+# of each slew limit and almost a third of each load limit in hand.
 set slew_margin 20
-set cap_margin 20
+set cap_margin 30
 # The SRAM address and mask pins get a strong buffer beside them, the only cell that meets
 # their 0.05 ns transition at ss, because the registers that drive them sit up to 450 um
 # away along the macro's edge.
