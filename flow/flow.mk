@@ -220,3 +220,8 @@ signoff:
 	  $(MAKE) check-clock-tree || failed="$$failed check-clock-tree"; \
 	  $(MAKE) scan-check xcheck SCAN_NETLIST=$(PNR_DIR)/final.v || failed="$$failed scan-check/xcheck"; \
 	  test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# COMMITTED PICTURE
+# The routed layout in 32 colours, small enough to keep in runs/.
+runs/route.png: $(PNR_DIR)/final.png
+	convert $< -strip -colors 32 PNG8:$@

@@ -5,3 +5,5 @@ place-2,2026-12-22,65dca74,global placement,-1.086,-3.02,,0,,328212,ripple adder
 place-3,2026-12-22,3f3de10,global placement,0.283,0,,0,,329510,synthesis derate 0.20; loop and root keep 5.4 ns
 route-1,2026-12-22,96a07e9,GDS,0.986,0,0.098,44,0,354551,"trunk with taps, taps unbalanced, skew 1.66 ns at ss; flow's extraction (runs/clock-tree.rst)"
 route-2,2026-12-22,50db5b4,sign-off,0.747,0,0.086,39,9,355590,"taps balanced, skew 0.31 ns; SIGNOFF FAIL on rtl, drc, clocks, electrical, record (runs/signoff-1.rst)"
+route-3,2026-12-22,c09718a,partial sign-off,1.239,0,0.103,0,0,358550,"SRAM clock leaf buffers, buf_12 at SRAM pins, npc.2 padding, 0.10 route adjustment; electrical only failed (runs/signoff-2.rst)"
+route-4,2026-12-23,9d8935c,sign-off,0.689,0,0.100,0,0,356869,"repair margins 20%; SIGNOFF FAIL on electrical only: SRAM pin slew at ss and one SRAM output load (runs/signoff-3.rst)"
