@@ -30,6 +30,7 @@ foreach macro [block_instances] {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name sram_pin -net_name sram_pin_net]
     set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins [string map {\\ {}} [$macro getName]]/$pin]]
 
     # A buffer that lands in a pin register region joins its group, or the legalizer
     # would push it out of the region, up to 50 um from the pin.
