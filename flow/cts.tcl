@@ -7,7 +7,6 @@ set_placement_padding -masters $npc_masters -left 1 -right 1
 set macros [lsort -integer -index 1 [lmap inst [block_instances] {list $inst [[$inst getBBox] xMin]}]]
 set macros [lmap pair $macros {lindex $pair 0}]
 set macro_y [[[lindex $macros 0] getBBox] yMin]
-set depth [ord::microns_to_dbu $clock_tap_depth]
 
 # TAPS
 # One tap stands at the foot of each channel and one in each end region. A sink belongs to
@@ -80,7 +79,7 @@ detailed_placement
 # wire along the south strip. Each tap buffer hangs on the half it lies in.
 set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set trunk_y [expr {$macro_y - $depth}]
+set trunk_y [expr {$macro_y - [ord::microns_to_dbu $clock_tap_depth]}]
 set offset [ord::microns_to_dbu $trunk_offset]
 set trunk_cell [[ord::get_db] findMaster $trunk_master]
 set tap_cell [[ord::get_db] findMaster $clock_tap_master]

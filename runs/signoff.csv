@@ -1,15 +1,15 @@
 name,figure,value
 swe_radon,bench_process_cycles,16419
-swe_radon,cell_area_um2,356869
+swe_radon,cell_area_um2,354385
 swe_radon,core_area_um2,6.04904e+06
 swe_radon,die_area_um2,6.14882e+06
 swe_radon,excepted_endpoints,312
 swe_radon,exceptions,8
-swe_radon,hold_slack_ns,0.100287
+swe_radon,hold_slack_ns,0.099369
 swe_radon,max_delays_ns,12
 swe_radon,period_ns,12
-swe_radon,power_mw,122.658
-swe_radon,setup_slack_ns,0.688604
+swe_radon,power_mw,122.592
+swe_radon,setup_slack_ns,1.32915
 swe_radon,synth_cells,21282
 swe_radon,timed_endpoints,32259
-swe_radon,wire_length_um,1.8462e+06
+swe_radon,wire_length_um,1.81366e+06
