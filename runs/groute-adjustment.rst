@@ -6,8 +6,8 @@ layer adjustment changed and nothing else, then ``flow/droute.tcl`` on the one
 that we kept. Each global route takes under a second, so we judged the
 settings there.
 
-The first routed designs used 0.45, 0.35, 0.10 and 0.10 on met1 to met4, after
-the notes on flat sky130hd blocks with SRAMs. The detailed router still closed
+The first routed designs used 0.45, 0.35, 0.10 and 0.10 on met1 to met4, to keep
+the lower layers for pin access. The detailed router still closed
 with no violations, but global routing ended with 39 gcell edges over (44 on
 commit 96a07e9),
 one or two tracks each, in the north half of the central channel around the
