@@ -7,11 +7,10 @@ that we kept. Each global route takes under a second, so we judged the
 settings there.
 
 The first routed designs used 0.45, 0.35, 0.10 and 0.10 on met1 to met4, to keep
-the lower layers for pin access. The detailed router still closed
-with no violations, but global routing ended with 39 gcell edges over (44 on
-commit 96a07e9),
-one or two tracks each, in the north half of the central channel around the
-profile registers (``u_run_max.g_entry*``)::
+the lower layers for pin access. The detailed router still closed with no
+violations, but global routing ended with 39 gcell edges over (44 on commit
+96a07e9), one or two tracks each, in the north half of the central channel
+around the profile registers (``u_run_max.g_entry*``)::
 
   [INFO GRT-9011] Tightest area (2456.4, 1048.8) (2484.0, 1076.4) um: 101% of what detailed routing can fill
   violation type: Horizontal congestion ... capacity:12 usage:14 congestion:2
