@@ -196,9 +196,26 @@ Clocking and reset
 
 One clock, ``clk``, enters at the centre of the south edge. A buffered trunk
 runs east and west along the south strip with a tap at the foot of each channel,
-and the tree builder works below the taps. The SRAM clock pins are balanced
-against the capture flops beside them. Registers on port paths sit near the
-mean arrival, because the port budgets count from it.
+and the tree builder works below the taps. Registers on port paths sit near the
+mean arrival, because the port budgets count from it. As built
+(``runs/clock-tree.rst``):
+
+* Two ``clkbuf_16`` beside the clock pin drive the east and west halves of the
+  trunk. A ``clkbuf_16`` tap stands 24 um below the macro row at the foot of
+  each channel and in each end region, and every sink joins the tap of the gap
+  it lies in.
+* Each clock gate is moved to the centre of its registers before the tree is
+  built, because the placer leaves the lane gates by their enable logic in the
+  central channel, up to 1.3 mm away. The gated nets are built first, so that
+  the tap trees see the delay behind the gates.
+* The central tap clocks about 4,700 of the 7,523 flops and ends latest.
+  ``clkbuf_2`` cells in front of the earlier taps (32 in all) bring each tap's
+  mean arrival within half a buffer of the central one.
+* Each SRAM clock pin leaves the net while the tree is built, and then gets its
+  own copy of the leaf buffer that clocks the flops capturing that port's data.
+
+At ss the insertion delay is 3.68 ns on the mean and the skew between flops
+0.33 ns (0.13 ns at ff), measured by ``make check-clock-tree``.
 
 Clock gates (``swe_clock_gate``, the kit's ``sdlclkp`` with its test enable on
 ``scan_en``) stop the slope table, the profile, the lane pipelines when idle
