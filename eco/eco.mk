@@ -61,3 +61,48 @@ eco1-slack eco2-slack: eco%-slack: eco%-synth $(ECO_BASE_NETLIST) $(SRAM_LIB)
 	  echo "$$netlist"; \
 	  grep "endpoints, worst slack" $(BUILD)/eco$*/slack.log; \
 	done
+
+# BASE SNAPSHOT
+# The routed base is copied once, with the netlist it was made from and its scan chain
+# listing, so that both revisions start from the same database while the base moves on.
+ECO_BASE := $(BUILD)/eco-base
+ECO_BASE_FILES := final.odb final.def final.v final.gds final_slow.spef final_typical.spef final_fast.spef scan_chains.txt
+
+.PHONY: eco-base
+eco-base: $(ECO_BASE)/final.odb
+
+$(ECO_BASE)/final.odb:
+	mkdir -p $(ECO_BASE)
+	cp -p $(addprefix $(PNR_DIR)/,$(ECO_BASE_FILES)) $(ECO_BASE)/
+	cp -p $(SYNTH_NETLIST) $(ECO_BASE)/synth.v
+
+# LAYOUT CHANGE
+# The registers that each RTL change reaches. Synthesis restructures logic that did not
+# change as well, so only these endpoints take the revision's logic.
+ECO1_REGISTERS := ^u_line_sum\.(partial|root_fraction)\[
+ECO2_REGISTERS := ^u_line_sum\.(partial|root_fraction)\[|^u_egress\.out_data\[31\]
+
+.PHONY: eco1-layout eco2-layout eco1-equiv eco2-equiv eco1-scan eco2-scan eco1-signoff eco2-signoff
+eco1-layout eco2-layout: eco%-layout: eco%-synth $(ECO_BASE)/final.odb
+	rm -rf $(BUILD)/eco$*/pnr
+	mkdir -p $(BUILD)/eco$*/pnr
+	$(PYTHON) eco/eco_patch.py --base $(ECO_BASE)/synth.v --revision $(BUILD)/eco$*/synth/$(TOP).v \
+	  --routed $(ECO_BASE)/final.v $(addprefix --lib ,$(SC_LIB_SLOW) $(SRAM_LIB)) \
+	  --registers '$(ECO$*_REGISTERS)' --prefix eco$* -o $(BUILD)/eco$*/pnr/patch.tcl
+	$(FLOW_ENV) $(CORNER_ENV) RESULTS=$(BUILD)/eco$*/pnr DB=$(ECO_BASE)/final.odb ECO_PATCH=$(BUILD)/eco$*/pnr/patch.tcl \
+	  SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt $(PNR_RUN) -log $(BUILD)/eco$*/pnr/eco.log $(FLOW_DIR)/eco.tcl
+	$(PYTHON) $(FLOW_DIR)/gds.py --def $(BUILD)/eco$*/pnr/final.def --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
+	  --gds $(GDS_FILES) --top $(TOP) --out $(BUILD)/eco$*/pnr/final.tmp.gds
+	mv $(BUILD)/eco$*/pnr/final.tmp.gds $(BUILD)/eco$*/pnr/final.gds
+
+# EQUIVALENCE, SCAN AND SIGN-OFF
+# The layout netlist is proved against the revision's RTL, and its chains are shifted
+# through with the updated listing.
+eco1-equiv eco2-equiv: eco%-equiv:
+	$(MAKE) eqcheck RTL_DIR=$(BUILD)/eco$*/src/rtl BUILD=$(BUILD)/eco$* EQUIV_NETLIST=$(BUILD)/eco$*/pnr/final.v
+
+eco1-scan eco2-scan: eco%-scan:
+	$(MAKE) scan-check BUILD=$(BUILD)/eco$* SCAN_NETLIST=$(BUILD)/eco$*/pnr/final.v SCAN_CHAINS=$(BUILD)/eco$*/pnr/scan_chains.txt
+
+eco1-signoff eco2-signoff: eco%-signoff:
+	cd $(BUILD)/eco$*/src && signoff run signoff/$(TOP)-eco$*.toml -j $(THREADS) --out $(CURDIR)/$(BUILD)/signoff/eco$*

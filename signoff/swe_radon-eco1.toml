@@ -12,7 +12,7 @@ gds = "../pnr/final.gds"
 # The layout change starts from the routed base database. Macros, the clock tree,
 # the pins and the outline stay as they are.
 [frozen]
-start = "../../pnr/final.odb"
+start = "../../eco-base/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 
 # At most 1% of the placed cells are added or moved.

@@ -12,7 +12,7 @@ gds = "../pnr/final.gds"
 # The layout change starts from the routed base database. Macros, the clock tree,
 # the pins and the outline stay as they are.
 [frozen]
-start = "../../pnr/final.odb"
+start = "../../eco-base/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_peak.edge_peak*"]
 reason = "the edge-peak flag is a new flop on an existing clock leaf and scan chain"
