@@ -10,14 +10,18 @@ as a result packet. It is one flat hard block in sky130hd at 83.3 MHz with
 sixteen interpolation lanes and eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros, full scan in 8 chains and clock gating.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The placed block, 4,920 x 1,229 um core, the eight SRAMs rotated in one row
-(run `place-3` of [runs/runs.csv](runs/runs.csv), commit 3f3de10).
+The routed block, core 4,920 x 1,229 um, the eight SRAMs rotated in one row
+(run `route-5` of [runs/runs.csv](runs/runs.csv), commit c69e2d1).
 
-**Status: not signed off.** The base revision is placed; the clock tree,
-routing and the whole sign-off run are under way, and neither late change has
-been made. Open items stand in `signoff/pending` and the table below.
+**Status.** The base revision `swe_radon` gives SIGNOFF PASS (run
+`signoff-5`, configuration of commit 18e19c2 on the layout of commit c69e2d1;
+[runs/signoff-5.rst](runs/signoff-5.rst)). The project's own checks passed on
+the same layout. `make signoff` has not yet been run in one piece from a clean
+checkout. The two late changes (`swe_radon-eco1`, `swe_radon-eco2`) are built
+and tested as RTL patches in `eco/`, but their layout changes are not signed
+off, so the hand-off of both revisions is not complete.
 
 ## RTL freeze and outline
 
@@ -30,25 +34,28 @@ after scan replacement and placement repair.
 
 ## Targets and results
 
+Figures of the base revision. Those that rest on the SRAM's typical-only
+Liberty carry a 10% derate and are estimates. The block is flat, so the
+sign-off timing is the flat timing.
+
 | Target | Specification | Measured | Run (commit) | State |
 | --- | --- | --- | --- | --- |
-| Clock at ss_100C_1v60, OCV 5% | 12.0 ns | WNS +0.283 ns, TNS 0, placed, ideal clocks | place-3 (3f3de10) | open until routed sign-off |
-| Setup / hold uncertainty | 0.36 / 0.05 ns | in every SDC; early sign-off `sdc` passes | ci (e4c876c) | met in constraints |
-| Hold at ff_n40C_1v95 | no violation | not measured yet | | open |
-| Modes | func 12.0 ns, shift 40.0 ns | both SDCs pass early sign-off | ci (e4c876c) | met in constraints |
-| Port budgets | in 4.8 ns, out 6.0 ns outside | `at_mean_arrival`, early `sdc` passes | ci (e4c876c) | open until routed |
-| Throughput | process_cycles <= 16,640 | 16,419 (128 N + 35) | bench `test=workload` (e4c876c) | met |
-| Starting utilization | 45% (cells, taps, macros over core) | 44.08% | place-3 (3f3de10) | met (within 2%) |
-| Outline | about 4:1 | 4,920.16 x 1,229.44 um, 4.00 | place-3 (3f3de10) | met, frozen at RTL freeze |
-| Routing layers | signals met1 to met4, met5 power | floorplan check passes | ci (e4c876c) | met at placement |
-| Static IR drop | 3% per rail, 6 mW per SRAM | 0.74% estimate from the router's own analysis | place stage (cc302e3) | open until sign-off `ir` |
-| Size | about 38,000 placed cells | 24,385 placed cells | place-3 (3f3de10) | under plan at LANES = 16, see doc/plan.rst |
-| Full scan | 8 chains | 8 chains of 938 or 939, all shift | scan-check (e4c876c) | met |
-| Rounding ECO reserve | 3.0 ns on root and loop | 5.8 / 5.4 ns | place-3 (3f3de10) | met at placement |
-| Late changes (rounding, edge-peak flag) | routed ECOs, signed off | not started | | open |
-
-Figures that rest on the SRAM's typical-only Liberty carry a 10% derate and
-are estimates. The block is flat, so sign-off's timing is the flat timing.
+| Setup at ss_100C_1v60, 5% OCV | 12.0 ns, 0.36 ns uncertainty | slack +1.329 ns (func), +4.905 ns (shift), TNS 0 | signoff-5 (c69e2d1) | met |
+| Hold at ss, tt, ff | 0.05 ns uncertainty | slack +0.178, +0.134, +0.099 ns | signoff-5 (c69e2d1) | met |
+| Modes | func 12.0 ns, shift 40.0 ns | both timed at ss, tt, ff | signoff-5 (c69e2d1) | met |
+| Port budgets | in 4.8 ns, out 6.0 ns outside | `sdc` and `slack` pass; port skew 0.171 ns | signoff-5 (c69e2d1) | met |
+| Throughput | process_cycles <= 16,640 | 16,419 (128 N + 35) | bench `test=workload` (signoff-5) | met |
+| Starting utilization | 45% (cells, taps, macros over core) | 44.1% placed, 44.5% routed | place-3 (3f3de10), signoff-5 | met (within 2%) |
+| Outline | about 4:1 | 4,920.16 x 1,229.44 um core, 4.00 | signoff-5 (c69e2d1) | met, frozen |
+| Routing layers | signals met1 to met4, met5 power | `routing` passes, 0 nets above met4 | signoff-5 (c69e2d1) | met |
+| Static IR drop | 3% per rail, 6 mW per SRAM added | 0.60% (10.8 mV) from the strap ends, at 122.6 mW | signoff-5 (c69e2d1) | met |
+| Clock tree | trunk with taps, skew and insertion reported | skew 0.33 / 0.17 / 0.13 ns, insertion 3.68 / 2.01 / 1.31 ns at ss / tt / ff | route-5 (c69e2d1), runs/clock_tree.rst | met |
+| DRC, LVS, antennas | clean | 0 markers, LVS passes, 0 antenna faults | signoff-5 (c69e2d1) | met |
+| Size | about 38,000 placed cells | 25,483 placed cells | signoff-5 (c69e2d1) | under plan at LANES = 16, see doc/plan.rst |
+| Full scan, clock gating | 8 chains, gated clocks | 8 chains of 938 or 939 shift through; 107 clock gates | scan-check (c69e2d1) | met |
+| SRAM address and mask pins | kit limit 0.04 ns, met by no cell | 0.058 to 0.070 ns at ss, listed as macro pins | signoff-5 (18e19c2) | listed (R8) |
+| Rounding ECO reserve | 3.0 ns on root and loop | 3.8 / 4.2 ns routed | eco/README.rst | met |
+| Late changes | routed ECOs, signed off | RTL patches pass the bench; layout not signed off | eco/README.rst | open |
 
 ## Building and testing
 
@@ -58,13 +65,25 @@ The landing test, which CI runs from a clean checkout:
 
 It runs the reference model's self-test and checks the generated cases, the
 sign-off command on the bench with coverage and mutants, synthesis, the
-floorplan, scan insertion and global placement, the equivalence proof of the
-placed netlist against the RTL, the early sign-off run on the placed design, and
-the project's own floorplan, scan-shift and four-state checks. It takes about
-five minutes on 4 threads.
+floorplan, scan insertion and global placement, the register-by-register
+equivalence proof of the placed netlist against the RTL, the early sign-off
+run on the placed design, and the project's own floorplan, scan-shift and
+four-state checks. It takes about eight minutes on 4 threads.
 
-Other targets: `make synth`, `make place`, `make picture`, `make eqcheck`,
-`make lint`, `make scan-check`, `make xcheck`. Build output goes to `build/`,
+The whole flow to GDS and the sign-off, with the own checks on the routed
+netlist:
+
+    make signoff
+
+It runs the flow's stages as needed (each stage reruns when the content of its
+inputs changes) and `signoff run signoff/swe_radon.toml`, then the floorplan,
+clock tree, scan shift and four-state checks. Only SIGNOFF PASS with all of
+these passing is signed off.
+
+Other targets: `make synth`, `make place`, `make cts`, `make route`,
+`make finish`, `make gds`, `make eqcheck`, `make lint`, `make scan-check`,
+`make xcheck`, `make check-clock-tree`, and the late changes' `make eco1-bench`
+and `make eco2-bench`. Build output goes to `build/`,
 which may be a link to a cache folder.
 
 ## Tools
