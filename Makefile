@@ -72,8 +72,9 @@ include eco/eco.mk
 # CONTINUOUS INTEGRATION
 # The whole landing test: model, bench with coverage and mutants, the flow
 # through global placement, equivalence of its netlist, the early sign-off run
-# on the placed design, the floorplan check, the scan shift through every chain
-# and the four-state check of the control outputs after reset.
+# on the placed design, the floorplan check, the scan shift through every chain,
+# the four-state check of the control outputs after reset, and the benches of
+# the two late changes on their patched copies.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := $(BUILD)/ci
 
@@ -95,3 +96,5 @@ ci: model-test function
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check
 	$(MAKE) xcheck
+	$(MAKE) eco1-bench
+	$(MAKE) eco2-bench
