@@ -90,8 +90,45 @@ Models and views
 ----------------
 
 The SRAM has only a typical Liberty view, so timing figures that rest on it
-carry a 10% derate and are estimates. The hand-off views (GDS, LEF, Liberty for
-each corner, netlist, SPEF, SDC) are built by ``make handoff``.
+carry a 10% derate and are estimates. This holds for the timing models below
+at every corner.
+
+The hand-off views are built by ``make handoff`` in ``build/handoff`` from the
+routed design that ``make finish gds`` leaves. They never start the layout
+again, and a view is written again only when the content of its inputs has
+changed. The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and
+``ff_n40C_1v95``, with the maximum, nominal and minimum extraction rules.
+
+================================ ========================================== ==========================
+File                             Contents                                   Made from
+================================ ========================================== ==========================
+``swe_radon.gds``                the block's cell and the cells below it    merged GDS (``make gds``)
+``swe_radon.lef``                abstract: size, pins with their antenna    routed database
+                                 figures, and blockages
+``swe_radon_<corner>.lib``       timing model of the functional mode        routed database and the
+                                                                            corner's SPEF
+``swe_radon.v``                  routed netlist without taps and fill       fill step
+``swe_radon_<corner>.spef``      parasitics of the routed design            final reports
+``swe_radon_func.sdc``,          constraints of each mode                   ``constraints/``
+``swe_radon_shift.sdc``
+================================ ========================================== ==========================
+
+Each timing model is written in a session with only its own corner loaded,
+because a session with several corners mixes the slow corner's timing into the
+fast view and can hide hold misses at the top. The models are written from the
+functional SDC without ``set_driving_cell``, so that the driver of ``clk`` is
+not counted into every arc. They hold ``scan_en`` and ``test_mode`` at 0 and
+carry no shift paths, so shift mode is timed at the top from the netlist and
+SPEF. The abstract blocks every layer over the whole die, met5 included, so a
+top that crosses the block on met5 must take the straps from the GDS. The mode
+SDCs source ``/opt/signoff/sdc.tcl`` for the clock arrival that the port
+budgets count from.
+
+``make handoff`` ends with ``flow/handoff_check.py``, which fails unless every
+view is present and not empty, the LEF has the die size (4,935.80 x
+1,245.76 um) and every port of the netlist on the edge given under Pins, every
+Liberty view has every port and a clock pin, and the fast view's
+clock-to-output is below the slow view's at every output.
 
 Late changes
 ------------

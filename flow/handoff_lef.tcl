@@ -1,0 +1,4 @@
+read_db $::env(DB)
+
+# ABSTRACT
+write_abstract_lef -bloat_occupied_layers $::env(OUT)
