@@ -66,6 +66,7 @@ $(SYNTH_DIR)/cells.rpt: $(SYNTH_NETLIST) scripts/netlist_report.py
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 include checks/checks.mk
 include eco/eco.mk
 
