@@ -9,3 +9,4 @@ route-3,2026-12-22,c09718a,partial sign-off,1.239,0,0.103,0,0,358550,"SRAM clock
 route-4,2026-12-23,9d8935c,sign-off,0.689,0,0.100,0,0,356869,"repair margins 20%; SIGNOFF FAIL on electrical only: SRAM pin slew at ss and one SRAM output load (runs/signoff-3.rst)"
 route-5,2026-12-23,c69e2d1,sign-off,1.329,0,0.099,0,0,354385,"diodes before repair, 30% load margin, SRAM pin nets held; SIGNOFF FAIL on electrical only: 176 SRAM pins at 0.058 to 0.070 ns at ss (runs/signoff-4.rst)"
 signoff-5,2026-12-23,18e19c2,sign-off,1.329,0,0.099,0,0,354385,"SRAM address and mask pins listed as macro pins; SIGNOFF PASS (runs/signoff-5.rst)"
+signoff-clean,2026-12-23,591d5c3,sign-off,1.329,0,0.099,0,0,354385,"make signoff from a clean checkout, 20.5 min; SIGNOFF PASS and own checks pass (runs/signoff-clean.rst)"

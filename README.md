@@ -17,9 +17,10 @@ The routed block, core 4,920 x 1,229 um, the eight SRAMs rotated in one row
 
 **Status.** The base revision `swe_radon` gives SIGNOFF PASS (run
 `signoff-5`, configuration of commit 18e19c2 on the layout of commit c69e2d1;
-[runs/signoff-5.rst](runs/signoff-5.rst)). The project's own checks passed on
-the same layout. `make signoff` has not yet been run in one piece from a clean
-checkout. The two late changes (`swe_radon-eco1`, `swe_radon-eco2`) are built
+[runs/signoff-5.rst](runs/signoff-5.rst)). `make signoff` from a clean checkout of
+commit 591d5c3 rebuilt the same layout, gave SIGNOFF PASS with the same figures
+and passed every own check in 20.5 minutes
+([runs/signoff-clean.rst](runs/signoff-clean.rst)). The two late changes (`swe_radon-eco1`, `swe_radon-eco2`) are built
 and tested as RTL patches in `eco/`, but their layout changes are not signed
 off, so the hand-off of both revisions is not complete.
 
