@@ -82,7 +82,8 @@ $(ECO_BASE)/final.odb:
 ECO1_REGISTERS := ^u_line_sum\.(partial|root_fraction)\[
 ECO2_REGISTERS := ^u_line_sum\.(partial|root_fraction)\[|^u_egress\.out_data\[31\]
 
-.PHONY: eco1-layout eco2-layout eco1-equiv eco2-equiv eco1-scan eco2-scan eco1-signoff eco2-signoff
+.PHONY: eco1-layout eco2-layout eco1-equiv eco2-equiv eco1-scan eco2-scan eco1-reports eco2-reports
+.PHONY: eco1-signoff eco2-signoff
 eco1-layout eco2-layout: eco%-layout: eco%-synth $(ECO_BASE)/final.odb
 	rm -rf $(BUILD)/eco$*/pnr
 	mkdir -p $(BUILD)/eco$*/pnr
@@ -97,12 +98,24 @@ eco1-layout eco2-layout: eco%-layout: eco%-synth $(ECO_BASE)/final.odb
 
 # EQUIVALENCE, SCAN AND SIGN-OFF
 # The layout netlist is proved against the revision's RTL, and its chains are shifted
-# through with the updated listing.
+# through with the updated listing. The base flow's stages point at a folder of their own,
+# or make would rebuild the revision's layout from its RTL in place of the changed one.
+ECO_CHECK_VARIABLES = BUILD=$(BUILD)/eco$* PNR_DIR=$(BUILD)/eco$*/unused-flow
+
 eco1-equiv eco2-equiv: eco%-equiv:
-	$(MAKE) eqcheck RTL_DIR=$(BUILD)/eco$*/src/rtl BUILD=$(BUILD)/eco$* EQUIV_NETLIST=$(BUILD)/eco$*/pnr/final.v
+	test -f $(BUILD)/eco$*/pnr/final.v
+	$(MAKE) eqcheck $(ECO_CHECK_VARIABLES) RTL_DIR=$(BUILD)/eco$*/src/rtl EQUIV_NETLIST=$(BUILD)/eco$*/pnr/final.v
 
 eco1-scan eco2-scan: eco%-scan:
-	$(MAKE) scan-check BUILD=$(BUILD)/eco$* SCAN_NETLIST=$(BUILD)/eco$*/pnr/final.v SCAN_CHAINS=$(BUILD)/eco$*/pnr/scan_chains.txt
+	test -f $(BUILD)/eco$*/pnr/final.v
+	$(MAKE) scan-check $(ECO_CHECK_VARIABLES) SCAN_NETLIST=$(BUILD)/eco$*/pnr/final.v \
+	  SCAN_CHAINS=$(BUILD)/eco$*/pnr/scan_chains.txt
+
+# Extracted timing at both corners, as the base reports its own.
+eco1-reports eco2-reports: eco%-reports:
+	test -f $(BUILD)/eco$*/pnr/final.odb
+	$(FLOW_ENV) $(CORNER_ENV) PDK_ROOT=$(PDK_ROOT) RESULTS=$(BUILD)/eco$*/pnr DB=$(BUILD)/eco$*/pnr/final.odb \
+	  $(PNR_RUN) -log $(BUILD)/eco$*/pnr/final-reports.log $(FLOW_DIR)/final_reports.tcl
 
 eco1-signoff eco2-signoff: eco%-signoff:
 	cd $(BUILD)/eco$*/src && signoff run signoff/$(TOP)-eco$*.toml -j $(THREADS) --out $(CURDIR)/$(BUILD)/signoff/eco$*

@@ -329,7 +329,10 @@ foreach inst $held {
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+# Extraction read the copied root cone of eco2 0.7 ns slower than the placement
+# estimate that repair works from, so repair keeps half a nanosecond in hand here.
+set eco_setup_margin 0.5
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 foreach net [$block getNets] {
   $net setDoNotTouch 0
