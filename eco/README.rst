@@ -70,8 +70,7 @@ Results
 Both revisions pass the model self-test (28 and 29 tests), the case check and
 all twelve testbench runs. The sign-off function group passes design, bench,
 coverage and mutants for both. Gate simulation passes every run on the
-synthesized netlist, and fails on the final netlist, which does not exist until
-the layout change is made.
+synthesized netlist.
 
 We checked that the cases tell the revisions apart:
 
@@ -110,12 +109,52 @@ routed base, with extracted parasitics at the slow corner and the full 12.0 ns
 period, the root has 3.80 ns of slack and the running maximum 4.22 ns, so both
 keep the 3.0 ns held for the change with at least 0.8 ns to spare.
 
+Layout change
+-------------
+
+Both revisions start from one snapshot of the routed base, taken once by
+``make eco-base`` into ``build/eco-base`` (database, DEF, netlist, GDS,
+parasitics, scan chain listing and the synthesized netlist it was made from).
+The ``[frozen]`` start of both sign-off configurations is that snapshot's DEF.
+
+``eco/eco_patch.py`` compares the base and revision netlists with registers,
+macros, ties and ports as leaves. Synthesis lays out unchanged logic differently
+in each run, so only the registers that the RTL change reaches are taken
+(``ECO1_REGISTERS`` and ``ECO2_REGISTERS`` in ``eco.mk``). For those it copies
+every gate of the revision whose structure the base lacks, and stops at nets
+that the routed base still drives. ``flow/eco.tcl`` then:
+
+* adds the gates and new registers, joins each new register to the clock leaf
+  of the nearest register of its module and inserts it behind that register in
+  its scan chain, and writes the new chain listing
+* moves the changed endpoints to the new logic and removes the gates left
+  without loads
+* repairs the new cells alone, with every other cell and net under dont_touch,
+  and places them with the base locked
+* removes the wires of the touched nets, then runs the incremental global route,
+  detailed route, antenna check and repair, and fill
+
+``make eco1-layout`` writes ``build/eco1/pnr`` (eco2 alike). ``eco1-equiv``,
+``eco1-scan`` and ``eco1-reports`` prove the layout netlist against the
+revision's RTL, shift through its chains and report extracted timing.
+``eco1-signoff`` runs the revision's sign-off configuration.
+
+=========== ========= ======= ========= ======= ============ ===========
+Revision    Added     Moved   Removed   WNS     Equivalence  Scan shift
+=========== ========= ======= ========= ======= ============ ===========
+eco1        222       0       210       1.071   equivalent   pass
+eco2        254       0       205       1.071   equivalent   pass
+=========== ========= ======= ========= ======= ============ ===========
+
+The figures are from ``runs/eco1.rst`` and ``runs/eco2.rst``. WNS is in ns at
+ss with extracted parasitics, the same as the base's.
+
 Not done
 --------
 
-* The layout change scripts, their equivalence proofs against the patched RTL
-  and the full sign-off of either revision.
+* The whole sign-off of eco2, and the end of eco1's (see the run records).
+* eco2 adds 0.99% of the placed cells. Most of its copied gates repeat base
+  logic that synthesis laid out differently, so matching nets by function
+  rather than structure would widen the margin.
 * The configurations have no ``[power]`` supply feed points yet. The layout
   change keeps the base grid, so they are the base's.
-* ``[frozen]`` starts from ``build/pnr/final.odb``, which must be the signed-off
-  base database when the layout change is made.

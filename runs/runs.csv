@@ -10,3 +10,5 @@ route-4,2026-12-23,9d8935c,sign-off,0.689,0,0.100,0,0,356869,"repair margins 20%
 route-5,2026-12-23,c69e2d1,sign-off,1.329,0,0.099,0,0,354385,"diodes before repair, 30% load margin, SRAM pin nets held; SIGNOFF FAIL on electrical only: 176 SRAM pins at 0.058 to 0.070 ns at ss (runs/signoff-4.rst)"
 signoff-5,2026-12-23,18e19c2,sign-off,1.329,0,0.099,0,0,354385,"SRAM address and mask pins listed as macro pins; SIGNOFF PASS (runs/signoff-5.rst)"
 signoff-clean,2026-12-23,591d5c3,sign-off,1.329,0,0.099,0,0,354385,"make signoff from a clean checkout, 20.5 min; SIGNOFF PASS and own checks pass (runs/signoff-clean.rst)"
+eco1-layout-1,2026-12-23,91391d3,layout change,1.071,0,0.089,,0,354469,"222 cells added (0.87%), 0 moved, 210 removed; equivalent to the eco1 RTL; scan shift pass; sign-off run not ended (runs/eco1.rst)"
+eco2-layout-1,2026-12-23,91391d3,layout change,1.071,0,0.089,,0,354485,"254 cells added (0.99%), 0 moved, 205 removed; equivalent to the eco2 RTL; scan shift pass with the flag in chain 3; sign-off not run (runs/eco2.rst)"

@@ -1,0 +1,61 @@
+Layout change eco1: line sum rounded to nearest
+===============================================
+
+Run: ``make eco1-layout eco1-equiv eco1-scan eco1-reports`` at commit 91391d3,
+on the snapshot in ``build/eco-base`` of the routed base of commit c69e2d1 (the
+layout that ``runs/signoff-5.rst`` signed off).
+
+The RTL change sets the root's first carried fraction to 32. Synthesis of the
+revision restructures the whole root cone, so ``eco/eco_patch.py`` takes the
+revision's logic into ``u_line_sum.partial`` and ``u_line_sum.root_fraction``
+and copies every gate whose structure the base lacks, down to nets that the base
+already drives (152 gates). The old cone and the repair buffers behind it are
+swept. Repair then runs on the copied cells alone, with the rest of the design
+held by dont_touch, and detailed placement moves only the new cells.
+
+A first try repaired with the base's 0.05 ns setup margin. The copied gates
+took the registers' outputs ahead of the base's buffers, and before repair the
+placement estimate gave::
+
+  u_line_sum.partial[9]$_DFF_P_/D   11.49   13.28   -1.79 (VIOLATED)
+
+Repairing only the touched nets cleared it. On eco2 the extracted slack came
+out 0.7 ns below the estimate that repair works from, so both revisions now
+repair with 0.5 ns in hand.
+
+Results
+-------
+
+===================================== ============ ============
+Figure                                Base         eco1
+===================================== ============ ============
+Placed cells (no fill, tap or decap)  25,491       25,503
+Cells added / moved / removed         .            222 / 0 / 210
+Nets rerouted                         .            318
+Router violations                     0            0
+Setup WNS, ss, extracted (ns)         1.071        1.071
+Root endpoints, worst (ns)            1.52         1.21
+Hold WNS, ff, extracted (ns)          0.089        0.089
+Cell area (um2)                       354,220      354,469
+===================================== ============ ============
+
+Slack is against the flow constraints (``make eco1-reports``), in which the root
+and running-maximum endpoints are bound to 9.0 ns. The worst endpoint is
+``g_bank[6].u_bank.select1_n`` in both. The root figure is the worst of
+``partial`` and ``root_fraction`` at ss, from the same extraction. The added cells are 0.87% of the placed cells by our count
+of the DEF, below the 1% goal.
+
+* Equivalence of ``build/eco1/pnr/final.v`` against the eco1 RTL:
+  EQUIVALENT, register by register with ``scan_en`` held at 0.
+* The base netlist against the eco1 RTL fails (INCONCLUSIVE, a register's data
+  differs), so the proof tells the revisions apart.
+* Scan shift through the 8 chains of the unchanged listing: pass, 7,507 flops.
+* Antennas: 24 found after the first detailed route were cured by the router's
+  jumpers, and ``check_antennas`` then found none.
+
+Not checked
+-----------
+
+The sign-off run ``signoff run signoff/swe_radon-eco1.toml -j 4`` (``make
+eco1-signoff``) had started but not ended when this record was written, so the
+frozen check, the 1% goal as sign-off counts it, DRC, LVS and IR drop are open.
