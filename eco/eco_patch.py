@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import random
 import re
 import sys
 
@@ -30,6 +31,7 @@ class Library:
         self.outputs = collections.defaultdict(set)
         self.inputs = collections.defaultdict(set)
         self.sequential = set()
+        self.functions = {}
         for path in paths:
             self.read(path)
 
@@ -52,6 +54,11 @@ class Library:
                 match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
                 if match and cell and pin:
                     (self.outputs if match.group(1) == "output" else self.inputs)[cell].add(pin)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+                if match and cell and pin:
+                    expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    self.functions[(cell, pin)] = compile(expression, f"{cell}/{pin}", "eval")
                     continue
                 if cell and re.match(r"\s*(ff|latch|memory)\s*\(", line):
                     self.sequential.add(cell)
@@ -165,6 +172,51 @@ class Netlist:
                 stack.pop()
         return signature
 
+    def values(self, width=4096):
+        """Values of every net under random words on the leaves, the same for both netlists."""
+        mask = (1 << width) - 1
+        value = {}
+
+        # A quarter of the bits are mostly ones and a quarter mostly zeros, because long
+        # carries hardly ever show under even odds.
+        def word(*key):
+            generator = random.Random(repr(key))
+            quarter = width // 4
+            even = generator.getrandbits(2 * quarter)
+            ones = generator.getrandbits(quarter) | generator.getrandbits(quarter) | generator.getrandbits(quarter)
+            zeros = generator.getrandbits(quarter) & generator.getrandbits(quarter) & generator.getrandbits(quarter)
+            return even | ones << (2 * quarter) | zeros << (3 * quarter)
+
+        for start in list(self.driver) + list(self.inputs) + list(self.loads) + list(self.outputs):
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in value:
+                    stack.pop()
+                    continue
+                if net in self.inputs and net not in self.driver:
+                    value[net] = word("port", net)
+                elif net not in self.driver:
+                    value[net] = 0
+                else:
+                    name, pin = self.driver[net]
+                    cell = self.cells[name]
+                    if "__conb" in cell:
+                        value[net] = mask if pin == "HI" else 0
+                    elif self.is_leaf(name) or (cell, pin) not in self.library.functions:
+                        value[net] = word("register", name, pin)
+                    else:
+                        inputs = {input_pin: source for input_pin, source in self.pins[name].items()
+                                  if not self.library.is_output(cell, input_pin)}
+                        pending = [source for source in inputs.values() if source not in value]
+                        if pending:
+                            stack.extend(pending)
+                            continue
+                        scope = {input_pin: value[source] for input_pin, source in inputs.items()}
+                        value[net] = eval(self.library.functions[(cell, pin)], {}, scope) & mask
+                stack.pop()
+        return value
+
     def endpoints(self):
         """Input pins of registers and macros, and output ports, each with its net."""
         points = {}
@@ -246,8 +298,17 @@ def main():
             return routed_source(base.pins[name]["A"], depth + 1)
         return None
 
+    # A net of the revision whose values match a base net under random words is taken
+    # from the base as well. The equivalence proof of the layout decides every such match.
+    base_values = base.values()
+    revision_values = revision.values()
+    base_by_value = collections.defaultdict(list)
+    for net, value in base_values.items():
+        if net in base.driver or net in base.inputs:
+            base_by_value[value].append(net)
+
     def reusable(net):
-        for candidate in base_by_signature.get(revision_signature[net], []):
+        for candidate in base_by_signature.get(revision_signature[net], []) + base_by_value.get(revision_values[net], []):
             source = routed_source(candidate)
             if source is not None:
                 return source
