@@ -121,8 +121,9 @@ The ``[frozen]`` start of both sign-off configurations is that snapshot's DEF.
 macros, ties and ports as leaves. Synthesis lays out unchanged logic differently
 in each run, so only the registers that the RTL change reaches are taken
 (``ECO1_REGISTERS`` and ``ECO2_REGISTERS`` in ``eco.mk``). For those it copies
-every gate of the revision whose structure the base lacks, and stops at nets
-that the routed base still drives. ``flow/eco.tcl`` then:
+the revision's gates, and stops at nets that the routed base still drives with
+the same structure or the same values under random words. A wrong match by
+value is caught by the equivalence proof. ``flow/eco.tcl`` then:
 
 * adds the gates and new registers, joins each new register to the clock leaf
   of the nearest register of its module and inserts it behind that register in
@@ -143,7 +144,7 @@ revision's RTL, shift through its chains and report extracted timing.
 Revision    Added     Moved   Removed   WNS     Equivalence  Scan shift
 =========== ========= ======= ========= ======= ============ ===========
 eco1        222       0       210       1.071   equivalent   pass
-eco2        254       0       205       1.071   equivalent   pass
+eco2        97        0       81        0.802   equivalent   pass
 =========== ========= ======= ========= ======= ============ ===========
 
 The figures are from ``runs/eco1.rst`` and ``runs/eco2.rst``. WNS is in ns at
@@ -153,8 +154,7 @@ Not done
 --------
 
 * The whole sign-off of eco2, and the end of eco1's (see the run records).
-* eco2 adds 0.99% of the placed cells. Most of its copied gates repeat base
-  logic that synthesis laid out differently, so matching nets by function
-  rather than structure would widen the margin.
+* eco1 was made before nets were matched by value (222 cells added) and has
+  not been made again while its sign-off run holds its files.
 * The configurations have no ``[power]`` supply feed points yet. The layout
   change keeps the base grid, so they are the base's.

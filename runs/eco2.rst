@@ -1,47 +1,57 @@
 Layout change eco2: edge-peak flag
 ==================================
 
-Run: ``make eco2-layout eco2-equiv eco2-scan eco2-reports`` at commit 91391d3,
-on the same base snapshot as ``runs/eco1.rst``.
+Run: ``make eco2-layout eco2-equiv eco2-scan eco2-reports`` at commit 6972ec5,
+on the same base snapshot as ``runs/eco1.rst`` (the routed base of commit
+c69e2d1).
 
 eco2 holds eco1 and adds ``u_peak.edge_peak`` with its set and clear logic and
-the path into ``u_egress.out_data[31]``. The patch copies 173 gates and the new
-register, which becomes an ``sdfrtp`` like the other flops. It takes the clock
-leaf ``clknet_leaf_46_clock_tap_4`` of the nearest ``u_peak`` register
-(``u_peak.divisor[22]``) and follows that register in scan chain 3, which grows
-from 938 to 939 flops. Repair put one hold buffer on its scan input.
+the path into ``u_egress.out_data[31]``. The new register becomes an ``sdfrtp``
+like the other flops. It takes the clock leaf ``clknet_leaf_46_clock_tap_4`` of
+the nearest ``u_peak`` register (``u_peak.divisor[22]``) and follows that
+register in scan chain 3, which grows from 938 to 939 flops. Repair put one
+hold buffer on its scan input.
+
+The first run (commit 91391d3) copied every gate whose structure the base
+lacked, 173 of them, because synthesis of the revision lays out the whole root
+cone afresh. With repair and two diodes that made 254 added cells, 0.99% of the
+placed cells, too close to the 1% goal. The patch now also takes a net from the
+base wherever its values under 4,096 random words on the registers match, and
+copies 85 gates. A first try with 256 even words matched high sum bits that
+differ only through long carries, and the equivalence check caught it::
+
+  Verdict: INCONCLUSIVE (exit 2): unmatched-registers _2261_[0]:data differs
+
+Half of the 4,096 words are now biased to mostly ones or mostly zeros, and the
+proof passes.
 
 Results
 -------
 
-===================================== ============ ============
-Figure                                Base         eco2
-===================================== ============ ============
-Placed cells (no fill, tap or decap)  25,491       25,540
-Cells added / moved / removed         .            254 / 0 / 205
-Nets rerouted                         .            377
-Router violations                     0            0
-Setup WNS, ss, extracted (ns)         1.071        1.071
-Root endpoints, worst (ns)            1.52         1.07
-Hold WNS, ff, extracted (ns)          0.089        0.089
-Cell area (um2)                       354,220      354,485
-===================================== ============ ============
+===================================== ============ ============ ============
+Figure                                Base         First run    Second run
+===================================== ============ ============ ============
+Placed cells (no fill, tap or decap)  25,491       25,540       25,507
+Cells added / moved / removed         .            254 / 0 / 205 97 / 0 / 81
+Nets rerouted                         .            377          188
+Router violations                     0            0            0
+Setup WNS, ss, extracted (ns)         1.071        1.071        0.802
+Root endpoints, worst (ns)            1.52         1.07         0.80
+Hold WNS, ff, extracted (ns)          0.089        0.089        0.089
+Cell area (um2)                       354,220      354,485      354,410
+===================================== ============ ============ ============
 
-The added cells include two antenna diodes and are 0.99% of the placed cells by
-our count, just inside the 1% goal. With the base's 0.05 ns repair margin eco2
-added fewer buffers, but the root missed its 9.0 ns bound by 0.052 ns after
-extraction::
-
-  u_line_sum.partial[3]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_2)   11.41   11.46   -0.05 (VIOLATED)
+Slack is against the flow constraints (``make eco2-reports``), which bind the
+root endpoints to 9.0 ns, so 0.80 ns there is 3.80 ns at the 12.0 ns period. The
+worst endpoint of the second run is ``u_line_sum.partial[19]``. The added cells
+are 0.38% of the placed cells by our count of the DEF, one antenna diode among
+them.
 
 * Equivalence of ``build/eco2/pnr/final.v`` against the eco2 RTL: EQUIVALENT.
 * Scan shift through the 8 chains with the new listing: pass, 7,508 flops.
-* Reset recovery of the new flop: 0.25 ns of slack at its ``RESET_B``.
 
 Not checked
 -----------
 
-The sign-off run of ``signoff/swe_radon-eco2.toml`` has not been made. The margin
-on the 1% goal is too small to rely on, and fewer copied gates are the way to
-widen it: most of the 173 repeat logic of the base that synthesis laid out
-differently.
+The sign-off run of ``signoff/swe_radon-eco2.toml`` has not been made, so the
+frozen check, the 1% goal as sign-off counts it, DRC, LVS and IR drop are open.

@@ -12,3 +12,4 @@ signoff-5,2026-12-23,18e19c2,sign-off,1.329,0,0.099,0,0,354385,"SRAM address and
 signoff-clean,2026-12-23,591d5c3,sign-off,1.329,0,0.099,0,0,354385,"make signoff from a clean checkout, 20.5 min; SIGNOFF PASS and own checks pass (runs/signoff-clean.rst)"
 eco1-layout-1,2026-12-23,91391d3,layout change,1.071,0,0.089,,0,354469,"222 cells added (0.87%), 0 moved, 210 removed; equivalent to the eco1 RTL; scan shift pass; sign-off run not ended (runs/eco1.rst)"
 eco2-layout-1,2026-12-23,91391d3,layout change,1.071,0,0.089,,0,354485,"254 cells added (0.99%), 0 moved, 205 removed; equivalent to the eco2 RTL; scan shift pass with the flag in chain 3; sign-off not run (runs/eco2.rst)"
+eco2-layout-2,2026-12-23,6972ec5,layout change,0.802,0,0.089,,0,354410,"nets matched by value as well as structure: 97 cells added (0.38%), 0 moved, 81 removed; equivalent to the eco2 RTL; scan shift pass; sign-off not run (runs/eco2.rst)"
