@@ -117,5 +117,10 @@ eco1-reports eco2-reports: eco%-reports:
 	$(FLOW_ENV) $(CORNER_ENV) PDK_ROOT=$(PDK_ROOT) RESULTS=$(BUILD)/eco$*/pnr DB=$(BUILD)/eco$*/pnr/final.odb \
 	  $(PNR_RUN) -log $(BUILD)/eco$*/pnr/final-reports.log $(FLOW_DIR)/final_reports.tcl
 
+# The run starts in the copy, so a run with ECO_SIGNOFF_FLAGS=--record writes the copy's
+# runs/signoff.csv, whose rows for the revision are then added to the project's.
+ECO_SIGNOFF_FLAGS ?=
+
 eco1-signoff eco2-signoff: eco%-signoff:
-	cd $(BUILD)/eco$*/src && signoff run signoff/$(TOP)-eco$*.toml -j $(THREADS) --out $(CURDIR)/$(BUILD)/signoff/eco$*
+	cd $(BUILD)/eco$*/src && signoff run signoff/$(TOP)-eco$*.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
+	  --out $(CURDIR)/$(BUILD)/signoff/eco$*

@@ -53,9 +53,36 @@ of the DEF, below the 1% goal.
 * Antennas: 24 found after the first detailed route were cured by the router's
   jumpers, and ``check_antennas`` then found none.
 
+Sign-off
+--------
+
+``make eco1-signoff`` (``signoff run signoff/swe_radon-eco1.toml -j 4 --out
+build/signoff/eco1``, from ``build/eco1/src``) ran on this layout in 19
+minutes::
+
+  PASS  frozen       5 of 5 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  goals        2 of 2 items passed
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for swe_radon-eco1: run once with --record, and commit it
+  SIGNOFF FAIL swe_radon-eco1 (not signed off): 29 passed; failed: record
+
+Sign-off counts 222 cells added, 0 moved, 0 resized and 210 removed of 25,495
+placed cells (``eco_changed_pct`` 0.87), and 690 nets rerouted. Setup slack is
+1.329 ns at ss and hold 0.099 ns at ff, the base's figures, and the static IR
+drop is 0.60%.
+
+Every check of the design passed. The one failure is the missing row of figures
+for this configuration, which only a run with ``--record`` writes
+(``make eco1-signoff ECO_SIGNOFF_FLAGS=--record``). That run had started and
+not ended when this record was written.
+
 Not checked
 -----------
 
-The sign-off run ``signoff run signoff/swe_radon-eco1.toml -j 4`` (``make
-eco1-signoff``) had started but not ended when this record was written, so the
-frozen check, the 1% goal as sign-off counts it, DRC, LVS and IR drop are open.
+The layout has not been made again with the value matching of commit 6972ec5,
+which cut eco2 from 254 added cells to 97, because the sign-off runs read its
+files.
