@@ -86,3 +86,17 @@ Not checked
 The layout has not been made again with the value matching of commit 6972ec5,
 which cut eco2 from 254 added cells to 97, because the sign-off runs read its
 files.
+
+Sign-off
+--------
+
+``make eco1-signoff ECO_SIGNOFF_FLAGS=--record`` on this layout (base snapshot
+of c69e2d1, layout script of commit f2c6787), from the patched copy::
+
+  SIGNOFF PASS swe_radon-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Setup slack +1.329 ns at ss, hold +0.099 ns at ff, 222 cells added (0.87% of
+25,495 placed), 0 moved, 210 removed, drop 0.60%, DRC and LVS clean, and the
+frozen check passes. The run's figures were added to ``runs/signoff.csv``.
+``lock`` is not applicable in the patched copy, which holds no locked files of
+its own; the base configuration's run checks the lock.

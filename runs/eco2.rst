@@ -55,3 +55,22 @@ Not checked
 
 The sign-off run of ``signoff/swe_radon-eco2.toml`` has not been made, so the
 frozen check, the 1% goal as sign-off counts it, DRC, LVS and IR drop are open.
+
+Sign-off
+--------
+
+``make eco2-signoff ECO_SIGNOFF_FLAGS=--record`` on the second layout (base
+snapshot of c69e2d1) failed only the clock check::
+
+  FAIL  clocks       8 of 10 items passed
+        fail slew/func/tt_025C_1v80: 157.91 ps (at most 150), u_peak.edge_peak$_DFFE_PP0P_/CLK; 12 of 7508 pins over
+
+The new flop joined the leaf of ``u_peak.divisor[22]``, which then drives 12
+sinks, and its slew at typical rose over 150 ps. All other checks passed:
+setup +1.329 ns at ss, hold +0.099 ns at ff, 96 cells added and 81 removed by
+sign-off's count, 0 moved, drop 0.60%. A try that took the least loaded leaf
+among the forty nearest scan registers of any module picked a lane leaf behind
+a channel clock gate, and the equivalence check then gave no answer (exit 2),
+so it was dropped. The fix is to choose among ungated leaves with room, or to
+take the leaf buffer's spare drive into account. Both items stand in
+``signoff/pending``. Because the run failed, it wrote no figure rows.

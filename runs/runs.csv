@@ -14,3 +14,5 @@ eco1-layout-1,2026-12-23,91391d3,layout change,1.071,0,0.089,,0,354469,"222 cell
 eco2-layout-1,2026-12-23,91391d3,layout change,1.071,0,0.089,,0,354485,"254 cells added (0.99%), 0 moved, 205 removed; equivalent to the eco2 RTL; scan shift pass with the flag in chain 3; sign-off not run (runs/eco2.rst)"
 eco2-layout-2,2026-12-23,6972ec5,layout change,0.802,0,0.089,,0,354410,"nets matched by value as well as structure: 97 cells added (0.38%), 0 moved, 81 removed; equivalent to the eco2 RTL; scan shift pass; sign-off not run (runs/eco2.rst)"
 eco1-signoff-1,2026-12-23,6972ec5,sign-off,1.329,0,0.099,0,0,354650,"layout of eco1-layout-1; 29 checks pass, SIGNOFF FAIL on record only (no row for swe_radon-eco1 in runs/signoff.csv); 222 added, 0 moved, eco_changed_pct 0.87 (runs/eco1.rst)"
+eco1-signoff,2026-12-23,f2c6787,sign-off,1.329,0,0.099,0,0,354650,"eco1 layout change, 222 cells added (0.87%); SIGNOFF PASS (runs/eco1.rst)"
+eco2-signoff,2026-12-23,f2c6787,sign-off,1.329,0,0.099,0,0,,"eco2 layout change, 96 cells added; SIGNOFF FAIL on clock slew at tt, 157.9 ps on the new flop's leaf (runs/eco2.rst)"
