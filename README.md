@@ -20,9 +20,12 @@ The routed block, core 4,920 x 1,229 um, the eight SRAMs rotated in one row
 [runs/signoff-5.rst](runs/signoff-5.rst)). `make signoff` from a clean checkout of
 commit 591d5c3 rebuilt the same layout, gave SIGNOFF PASS with the same figures
 and passed every own check in 20.5 minutes
-([runs/signoff-clean.rst](runs/signoff-clean.rst)). The two late changes (`swe_radon-eco1`, `swe_radon-eco2`) are built
-and tested as RTL patches in `eco/`, but their layout changes are not signed
-off, so the hand-off of both revisions is not complete.
+([runs/signoff-clean.rst](runs/signoff-clean.rst)). The first late change, `swe_radon-eco1` (round to nearest), is a
+scripted change of the routed base and gives SIGNOFF PASS
+([runs/eco1.rst](runs/eco1.rst)). The second, `swe_radon-eco2` (edge-peak
+flag), is built, proved equivalent and passes its bench and scan shift, but its
+sign-off fails on the clock slew of the leaf its new flop joined (157.9 ps
+against 150 ps at tt, `signoff/pending`), so eco2 is **not signed off**.
 
 ## RTL freeze and outline
 
@@ -56,7 +59,8 @@ sign-off timing is the flat timing.
 | Full scan, clock gating | 8 chains, gated clocks | 8 chains of 938 or 939 shift through; 107 clock gates | scan-check (c69e2d1) | met |
 | SRAM address and mask pins | kit limit 0.04 ns, met by no cell | 0.058 to 0.070 ns at ss, listed as macro pins | signoff-5 (18e19c2) | listed (R8) |
 | Rounding ECO reserve | 3.0 ns on root and loop | 3.8 / 4.2 ns routed | eco/README.rst | met |
-| Late changes | routed ECOs, signed off | RTL patches pass the bench; layout not signed off | eco/README.rst | open |
+| eco1, rounding | routed ECO, at most 1% cells added or moved, signed off | 222 cells added (0.87%), 0 moved; setup +1.329 ns, hold +0.099 ns; SIGNOFF PASS | eco1-signoff (f2c6787) | met |
+| eco2, edge-peak flag | routed ECO, at most 1% cells added or moved, signed off | 96 cells added (0.38%), 0 moved; clock slew 157.9 ps at tt on one leaf | eco2-signoff (f2c6787) | open |
 
 ## Building and testing
 
