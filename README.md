@@ -58,7 +58,7 @@ sign-off timing is the flat timing.
 | Size | about 38,000 placed cells | 25,483 placed cells | signoff-5 (c69e2d1) | under plan at LANES = 16, see doc/plan.rst |
 | Full scan, clock gating | 8 chains, gated clocks | 8 chains of 938 or 939 shift through; 107 clock gates | scan-check (c69e2d1) | met |
 | SRAM address and mask pins | kit limit 0.04 ns, met by no cell | 0.058 to 0.070 ns at ss, listed as macro pins | signoff-5 (18e19c2) | listed (R8) |
-| Rounding ECO reserve | 3.0 ns on root and loop | 3.8 / 4.2 ns routed | eco/README.rst | met |
+| Rounding ECO reserve | 3.0 ns on root and loop | 3.8 / 4.2 ns routed | route-5 (c69e2d1), eco/README.rst | met |
 | eco1, rounding | routed ECO, at most 1% cells added or moved, signed off | 222 cells added (0.87%), 0 moved; setup +1.329 ns, hold +0.099 ns; SIGNOFF PASS | eco1-signoff (f2c6787) | met |
 | eco2, edge-peak flag | routed ECO, at most 1% cells added or moved, signed off | 96 cells added (0.38%), 0 moved; clock slew 157.9 ps at tt on one leaf | eco2-signoff (f2c6787) | open |
 
