@@ -27,19 +27,19 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/settings.txt $(RTL_FILES) $(SDC) tools/synth.tcl 
 	grep -E "FLOW-04[0-6]|PROOF-001|Warning|ERROR" $(SYNTH_DIR)/synth.log || true
 
 # EQUIVALENCE
-.PHONY: eqcheck lint
+.PHONY: equiv lint
 # eqcheck refuses paths through links and inputs in its own folder, so the job
 # runs in the real build folder with its inputs one level below.
 EQUIV_BUDGET_S ?= 3600
 
-eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py tools/eqcheck.yaml.in
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py tools/eqcheck.yaml.in
 	rm -rf $(EQUIV_DIR)
 	$(PYTHON) tools/eqcheck_job.py --job $(EQUIV_DIR) --template tools/eqcheck.yaml.in --synth $(SYNTH) \
 	  --top $(TOP) --parameter LANES=$(LANES) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
 	  $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(RTL_FILES)
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict|Found difference|diagnosis" run.log; \
-	  test $$status -eq 0 || { echo "eqcheck: exit $$status, only 0 passes"; exit 1; }
+	  test $$status -eq 0 || { echo "equiv: exit $$status, only 0 passes"; exit 1; }
 
 # LINT
 LINT_DIR := $(BUILD)/lint
