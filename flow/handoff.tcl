@@ -1,6 +1,6 @@
 # One corner is loaded per session. With several loaded, the fast view takes on timing of
 # the slow corner, which can hide hold misses at the top.
-foreach name {DB LIB_FILES SDC_FILES SPEF CORNER OUT} {
+foreach name {DB LIB_FILES SDC_FILES SPEF LIBRARY OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "handoff: $name is not set"
   }
@@ -21,7 +21,8 @@ set design [$block getName]
 
 # CONSTRAINTS
 # The SDC has no set_driving_cell, because the model would count the driver of the clock
-# port into every arc and the top adds its own.
+# port into every arc and the top adds its own. The mode's case analysis on scan_en and
+# test_mode is fixed into the model.
 source [file join [file dirname [info script]] checks.tcl]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILES)
@@ -33,4 +34,4 @@ read_spef $::env(SPEF)
 # TIMING MODEL
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design $::env(OUT)
+write_timing_model -library_name $::env(LIBRARY) -cell_name $design $::env(OUT)

@@ -1,24 +1,25 @@
 #!/usr/bin/env python3
-"""Check the hand-off views against the netlist, the integration notes and each other."""
+"""Check a revision's hand-off views against its netlist, the pin table and each other."""
 
 import argparse
 import os
 import re
 import sys
 
-TOLERANCE = 0.001
+import klayout.db as db
 
+from handoff_pins import Fault, pin_rows, read_lef, read_table
 
-class Fault(Exception):
-    pass
+DRAWING = {"met1": (68, 20), "met2": (69, 20), "met3": (70, 20), "met4": (71, 20), "met5": (72, 20)}
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="folder of the views")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--doc", required=True, help="integration notes with the pin table")
+    parser.add_argument("--pins", required=True, help="pin table of the integration notes")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
@@ -51,89 +52,6 @@ def netlist_ports(path, top):
     if not ports:
         raise Fault(f"{path}: module {top} has no ports")
     return ports
-
-
-# PIN TABLE
-def doc_sides(path):
-    lines = open(path).read().splitlines()
-    for index in range(len(lines) - 1):
-        if lines[index].strip() == "Pins" and re.fullmatch(r"-+", lines[index + 1].strip()):
-            break
-    else:
-        raise Fault(f"{path}: no Pins section")
-    borders = [number for number in range(index, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[number])]
-    if len(borders) < 3:
-        raise Fault(f"{path}: no pin table in the Pins section")
-    spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
-    header = lines[borders[0] + 1]
-    if header[spans[1][0]:spans[1][1] + 1].strip() != "Edge":
-        raise Fault(f"{path}: the pin table's second column is not Edge")
-    entries = []
-    for line in lines[borders[1] + 1:borders[2]]:
-        names = re.findall(r"``([^`]+)``", line[:spans[1][0]])
-        edge = line[spans[1][0]:spans[1][1] + 1].strip().rstrip(",")
-        if edge and edge not in ("north", "south", "east", "west"):
-            raise Fault(f"{path}: unknown edge '{edge}' in the pin table")
-        if edge and names:
-            entries.append([names, {edge}])
-        elif names and entries:
-            entries[-1][0].extend(names)
-        elif edge and entries:
-            entries[-1][1].add(edge)
-        elif line.strip():
-            raise Fault(f"{path}: cannot read the pin table line '{line.strip()}'")
-    sides = {}
-    for names, edges in entries:
-        for name in names:
-            for bit in expand(name):
-                sides[bit] = edges
-    return sides
-
-
-# LEF
-def read_lef(path, top):
-    size = None
-    pins = {}
-    macro = pin = layer = None
-    for number, line in enumerate(open(path), 1):
-        words = line.replace(";", " ; ").split()
-        if not words or words[0].startswith("#"):
-            continue
-        if words[0] == "MACRO":
-            macro = words[1]
-        elif macro != top:
-            continue
-        elif words[0] == "SIZE":
-            size = (float(words[1]), float(words[3]))
-        elif words[0] == "PIN":
-            pin = words[1]
-            pins[pin] = []
-        elif words[0] == "LAYER" and pin:
-            layer = words[1]
-        elif words[0] == "RECT" and pin:
-            try:
-                pins[pin].append((layer, *[float(word) for word in words[1:5]]))
-            except ValueError:
-                raise Fault(f"{path}:{number}: cannot read '{line.strip()}'")
-        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-            pin = None
-    if size is None:
-        raise Fault(f"{path}: no SIZE for macro {top}")
-    return size, pins
-
-
-def touched_sides(rects, width, height):
-    sides = set()
-    for _layer, left, bottom, right, top in rects:
-        if abs(bottom) < TOLERANCE:
-            sides.add("south")
-        if abs(top - height) < TOLERANCE:
-            sides.add("north")
-        if abs(left) < TOLERANCE:
-            sides.add("west")
-        if abs(right - width) < TOLERANCE:
-            sides.add("east")
-    return sides
 
 
 # LIBERTY
@@ -213,12 +131,40 @@ def clock_to_output(pin):
     return max(values) if values else None
 
 
+# GDS
+# A pin shape on the pin datatype alone leaves the top's wire ending on no drawn metal.
+def uncovered_pins(gds, top, lef_pins):
+    layout = db.Layout()
+    layout.read(gds)
+    cell = layout.cell(top)
+    if cell is None:
+        raise Fault(f"{gds}: no cell {top}")
+    uncovered = []
+    for pin, rects in sorted(lef_pins.items()):
+        for layer, left, bottom, right, upper in rects:
+            if layer not in DRAWING:
+                raise Fault(f"{gds}: no drawing layer known for {layer}")
+            index = layout.find_layer(*DRAWING[layer])
+            box = db.DBox(left, bottom, right, upper).to_itype(layout.dbu)
+            drawn = db.Region(cell.begin_shapes_rec_overlapping(index, box)) if index is not None else db.Region()
+            if not (db.Region(box) - drawn).is_empty():
+                uncovered.append(pin)
+                break
+    return uncovered
+
+
+def timing_types(pin):
+    return {timing.attributes.get("timing_type") for timing in pin.children if timing.kind == "timing"}
+
+
 # CHECKS
 def check(arguments):
     faults = []
     top = arguments.top
-    views = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}_func.sdc", f"{top}_shift.sdc"]
-    views += [f"{top}_{corner}.{kind}" for corner in arguments.corners for kind in ("lib", "spef")]
+    views = [f"{top}.gds", f"{top}.lef", f"{top}.v"]
+    views += [f"{top}_{mode}.sdc" for mode in arguments.modes]
+    views += [f"{top}_{mode}_{corner}.lib" for mode in arguments.modes for corner in arguments.corners]
+    views += [f"{top}_{corner}.spef" for corner in arguments.corners]
     for view in views:
         path = os.path.join(arguments.dir, view)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -227,70 +173,84 @@ def check(arguments):
         return faults
 
     ports = netlist_ports(os.path.join(arguments.dir, f"{top}.v"), top)
-    sides = doc_sides(arguments.doc)
     print(f"netlist: {len(ports)} ports")
 
     # ABSTRACT
-    width, height = arguments.die
-    size, lef_pins = read_lef(os.path.join(arguments.dir, f"{top}.lef"), top)
-    if abs(size[0] - width) > TOLERANCE or abs(size[1] - height) > TOLERANCE:
-        faults.append(f"lef: size {size[0]} x {size[1]}, the die is {width} x {height}")
+    lef = os.path.join(arguments.dir, f"{top}.lef")
+    size, lef_pins, directions = read_lef(lef, top)
     for port in sorted(ports):
         if port not in lef_pins:
             faults.append(f"lef: no pin {port}")
-        elif not lef_pins[port]:
-            faults.append(f"lef: pin {port} has no shape")
-        elif port not in sides:
-            faults.append(f"lef: {port} has no edge in the pin table of {arguments.doc}")
-        else:
-            touched = touched_sides(lef_pins[port], width, height)
-            if not touched or not touched <= sides[port]:
-                faults.append(f"lef: {port} lies on {sorted(touched) or 'no edge'}, not {sorted(sides[port])}")
-    for pin, rects in sorted(lef_pins.items()):
-        if pin in ports:
-            continue
-        if pin not in sides:
-            faults.append(f"lef: pin {pin} is neither a port of the netlist nor in the pin table")
-        elif touched_sides(rects, width, height) != sides[pin]:
-            faults.append(f"lef: {pin} lies on {sorted(touched_sides(rects, width, height))}, not {sorted(sides[pin])}")
-    print(f"lef: {size[0]} x {size[1]} um, {len(lef_pins)} pins")
+        elif directions.get(port) != ports[port]:
+            faults.append(f"lef: {port} is {directions.get(port)}, the netlist has {ports[port]}")
+
+    # PIN TABLE
+    # The rows are written again from this abstract and compared with the committed table.
+    found = pin_rows(lef, top, arguments.die)
+    listed = read_table(arguments.pins)
+    for row in listed:
+        if row not in found:
+            faults.append(f"pin table: {' | '.join(row)} does not match {lef}")
+    for row in found:
+        if row not in listed:
+            faults.append(f"lef: {' | '.join(row)} is not in {arguments.pins}")
+    print(f"lef: {size[0]} x {size[1]} um, {len(lef_pins)} pins in {len(found)} rows")
+
+    # LAYOUT
+    uncovered = uncovered_pins(os.path.join(arguments.dir, f"{top}.gds"), top, lef_pins)
+    for pin in uncovered:
+        faults.append(f"gds: pin {pin} of the abstract is not wholly on drawn metal")
+    print(f"gds: {len(lef_pins) - len(uncovered)} of {len(lef_pins)} pins on drawn metal")
 
     # TIMING VIEWS
-    largest = {}
-    for corner in arguments.corners:
-        name = f"{top}_{corner}.lib"
-        pins = liberty_cell(os.path.join(arguments.dir, name), top)
-        for port, direction in sorted(ports.items()):
-            if port not in pins:
-                faults.append(f"{name}: no pin {port}")
-            elif pins[port].attributes.get("direction") != direction:
-                faults.append(f"{name}: {port} is {pins[port].attributes.get('direction')}, the netlist has {direction}")
-        for pin in sorted(set(pins) - set(ports)):
-            faults.append(f"{name}: pin {pin} is no port of the netlist")
-        clocks = [pin for pin, group in pins.items() if group.attributes.get("clock") == "true"]
-        if not clocks:
-            faults.append(f"{name}: no clock pin")
-        largest[corner] = {pin: clock_to_output(group) for pin, group in pins.items()
-                           if group.attributes.get("direction") == "output"}
-        arcs = [value for value in largest[corner].values() if value is not None]
-        print(f"{name}: {len(pins)} pins, clock {' '.join(clocks) or 'none'}, "
-              f"{len(arcs)} outputs with clock arcs, largest {max(arcs, default=0):.3f} ns")
+    for mode in arguments.modes:
+        largest = {}
+        for corner in arguments.corners:
+            name = f"{top}_{mode}_{corner}.lib"
+            pins = liberty_cell(os.path.join(arguments.dir, name), top)
+            for port, direction in sorted(ports.items()):
+                if port not in pins:
+                    faults.append(f"{name}: no pin {port}")
+                elif pins[port].attributes.get("direction") != direction:
+                    faults.append(f"{name}: {port} is {pins[port].attributes.get('direction')}, the netlist has {direction}")
+            for pin in sorted(set(pins) - set(ports)):
+                faults.append(f"{name}: pin {pin} is no port of the netlist")
+            clocks = [pin for pin, group in pins.items() if group.attributes.get("clock") == "true"]
+            if not clocks:
+                faults.append(f"{name}: no clock pin")
 
-    # CORNER ORDER
-    # A view written with several corners loaded can carry the slow clock-to-output.
-    slow, fast = largest[arguments.slow], largest[arguments.fast]
-    timed = sorted(pin for pin in slow if slow[pin] is not None)
-    if not timed:
-        faults.append(f"{arguments.slow}: no output has a clock arc")
-    for pin in timed:
-        if fast.get(pin) is None:
-            faults.append(f"{arguments.fast}: {pin} has no clock arc")
-        elif fast[pin] >= slow[pin]:
-            faults.append(f"{pin}: clock-to-output {fast[pin]:.3f} ns at {arguments.fast}, "
-                          f"not below {slow[pin]:.3f} ns at {arguments.slow}")
-    ratios = [fast[pin] / slow[pin] for pin in timed if fast.get(pin)]
-    if ratios:
-        print(f"clock-to-output: {arguments.fast} over {arguments.slow} {min(ratios):.3f} to {max(ratios):.3f}")
+            # SCAN ARCS
+            # The shift view exists for the chains, so every chain end must be timed in it.
+            if mode == "shift":
+                for pin in sorted(pin for pin in pins if pin.startswith("scan_in")):
+                    missing = {"setup_rising", "hold_rising"} - timing_types(pins[pin])
+                    if missing:
+                        faults.append(f"{name}: {pin} has no {' or '.join(sorted(missing))} arc")
+                for pin in sorted(pin for pin in pins if pin.startswith("scan_out")):
+                    if "rising_edge" not in timing_types(pins[pin]):
+                        faults.append(f"{name}: {pin} has no clock-to-output arc")
+
+            largest[corner] = {pin: clock_to_output(group) for pin, group in pins.items()
+                               if group.attributes.get("direction") == "output"}
+            arcs = [value for value in largest[corner].values() if value is not None]
+            print(f"{name}: {len(pins)} pins, clock {' '.join(clocks) or 'none'}, "
+                  f"{len(arcs)} outputs with clock arcs, largest {max(arcs, default=0):.3f} ns")
+
+        # CORNER ORDER
+        # A view written with several corners loaded can carry the slow clock-to-output.
+        slow, fast = largest[arguments.slow], largest[arguments.fast]
+        timed = sorted(pin for pin in slow if slow[pin] is not None)
+        if not timed:
+            faults.append(f"{mode} {arguments.slow}: no output has a clock arc")
+        for pin in timed:
+            if fast.get(pin) is None:
+                faults.append(f"{mode} {arguments.fast}: {pin} has no clock arc")
+            elif fast[pin] >= slow[pin]:
+                faults.append(f"{mode} {pin}: clock-to-output {fast[pin]:.3f} ns at {arguments.fast}, "
+                              f"not below {slow[pin]:.3f} ns at {arguments.slow}")
+        ratios = [fast[pin] / slow[pin] for pin in timed if fast.get(pin)]
+        if ratios:
+            print(f"{mode} clock-to-output: {arguments.fast} over {arguments.slow} {min(ratios):.3f} to {max(ratios):.3f}")
     return faults
 
 
