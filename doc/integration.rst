@@ -1,139 +1,267 @@
 Integration notes
 =================
 
-``swe_radon`` is a hard block for the elastography SoC. It sits between the
-displacement estimator on its south long edge and the system fabric interface
-on its north long edge. These notes give what chip integration needs beyond the
-interface specification.
+``swe_radon`` is the shear-wave speed estimator of the elastography SoC. It is
+a hard block in sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros and a die of 4,935.80 x 1,245.76 um. It sits between the displacement
+estimator on its south long edge and the system fabric interface on its north
+long edge, and it takes its supply at the two short edges. These notes add
+what chip integration needs to the interface specification.
+
+Revisions
+---------
+
+The block comes in three revisions. The later two are layout changes on a copy
+of the routed base, with the macros, the clock tree, the pins and the outline
+frozen, so the top can take any of them without changing its floorplan.
+
+================== ==================================================== =============================
+Revision           Function                                             Meant for
+================== ==================================================== =============================
+``swe_radon``      Line sum truncated, status bit 31 reads 0            Neither change approved
+``swe_radon-eco1`` Line sum rounded to nearest                          Rounding approved, flag not
+``swe_radon-eco2`` Rounding of eco1 and the edge-peak flag in bit 31    Both approved
+================== ==================================================== =============================
+
+Two approvals are still outstanding outside the block:
+
+* The rounding of eco1 waits for the algorithm group to approve the bias
+  measurements from phantom data.
+* The flag format of eco2 waits for the approval of host firmware.
+
+While neither is approved, the base is the revision to integrate. The
+interface specification defines the rounding and the flag (sections "Line sum"
+and "Result packet"), and each revision's patched copy of it gives that
+revision's rule.
+
+Hand-off views
+--------------
+
+Each revision's views are built from its own routed design into a folder of
+their own, under the same file names, so that one revision can replace another
+at the top. ``make handoff`` builds the three one after the other. The targets
+never start the layout again, and a view is written again only when the content
+of its inputs has changed.
+
+================== ======================= ===================== ========================= ========================
+Revision           Target                  Routed design         Made by                   Views
+================== ======================= ===================== ========================= ========================
+``swe_radon``      ``make handoff-base``   ``build/pnr``         ``make finish gds``       ``build/handoff/base``
+``swe_radon-eco1`` ``make handoff-eco1``   ``build/eco1/pnr``    ``make eco1-layout``,     ``build/handoff/eco1``
+                                                                 ``make eco1-reports``
+``swe_radon-eco2`` ``make handoff-eco2``   ``build/eco2/pnr``    ``make eco2-layout``,     ``build/handoff/eco2``
+                                                                 ``make eco2-reports``
+================== ======================= ===================== ========================= ========================
+
+``make handoff-views PNR_DIR=... HANDOFF_DIR=...`` builds the views of any
+routed design. A target stops when a file of the routed design is missing, or
+when its extraction or GDS is older than its database, because they then belong
+to an earlier layout.
+
+Every folder holds the same files. ``<mode>`` is ``func`` or ``shift``, and
+``<corner>`` is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, which
+are extracted with the maximum, nominal and minimum rules.
+
+================================= ============================================ ==============================================
+File                              Contents                                     Made from
+================================= ============================================ ==============================================
+``swe_radon.gds``                 The block's cell and the cells below it      The routed design's merged GDS
+``swe_radon.lef``                 Abstract with pins, antenna figures and      The routed database
+                                  obstructions
+``swe_radon_<mode>_<corner>.lib`` Timing model of the mode                     The routed database, the corner's SPEF, the
+                                                                               corner's cell Liberty, the SRAM's typical
+                                                                               Liberty and the mode's SDC
+``swe_radon.v``                   Routed netlist without supply ports, taps    The routed database
+                                  or fill
+``swe_radon_<corner>.spef``       Parasitics of the routed design              The flow's final extraction
+``swe_radon_<mode>.sdc``          Constraints of the mode                      ``constraints/`` for the base, the revision's
+                                                                               patched copy for eco1 and eco2
+================================= ============================================ ==============================================
+
+The SRAM has only a typical Liberty view, which every corner uses with a 10%
+derate on the SRAM's own delays. Every figure that rests on it is an estimate,
+among them the slack of the SRAM paths inside the block, the power, the IR drop
+and the supply current below. No path from an input port or to an output port
+passes through an SRAM (we checked this with ``sta`` on the base's routed
+netlist), so the arcs of the timing models do not rest on it.
+
+Each timing model is written in a session with only its own corner loaded,
+because with several corners loaded the fast view takes on the slow corner's
+clock-to-output, which can hide hold misses at the top. The models are written
+from the mode's SDC without ``set_driving_cell``, so that the driver of
+``clk`` is not counted into every arc and the top's own drivers apply. Their
+arcs count from the ``clk`` pin and include the block's clock tree, and
+``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for
+the top's tree builder.
+
+We write a model of the shift mode as well, since the top times scan shift as a
+mode of its own and expects a model of the block for it. The two models differ
+at ``rst_n``. With ``test_mode`` at 1 the synchronizer is bypassed, so ``rst_n``
+reaches every register's reset directly and must be released up to 4.65 ns ahead
+of the clock edge at ``clk`` (base, ss_100C_1v60), where the functional model
+holds only the synchronizer's own setup. Neither model has arcs on ``scan_en``
+or ``test_mode``, because each mode holds them constant. A top that times the
+change of ``scan_en`` between shift and capture does so from the netlist and
+SPEF.
+
+The mode SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``),
+which sets the port delays against the mean clock arrival at the block's
+registers. They serve to time the block alone from its netlist and SPEF.
+
+``make handoff-views`` ends with ``flow/handoff_check.py`` on the revision's
+folder. It fails unless every view is there and not empty, every port of the
+netlist is a pin of the abstract with the same direction, the abstract gives
+exactly the pin table below, every pin shape of the abstract lies on drawn
+metal in the GDS, every model has every port and a clock pin, the shift models
+time every scan input and output, and each mode's fast model has a smaller
+clock-to-output than its slow model at every output.
 
 Pins
 ----
 
-================================================ ===== ====================================
-Pins                                             Edge  Notes
-================================================ ===== ====================================
-``clk``, ``rst_n``                               south centre of the edge
-``in_valid``, ``in_last``, ``in_data[31:0]``,    south facing the displacement estimator
-``in_ready``
-``scan_en``, ``test_mode``, ``scan_in[7:0]``     south
-``out_valid``, ``out_last``, ``out_data[31:0]``, north facing the fabric interface
-``out_ready``
-``scan_out[7:0]``                                north
-Power (``VPWR``, ``VGND``) on met5               east, at the ends of the met5 straps only
-                                                 west
-================================================ ===== ====================================
+The table is written by ``make handoff-pins`` from the base's abstract, and the
+hand-off check compares every revision's abstract with it. Positions are the
+centres of the pin shapes in um from the die's south-west corner, along x on
+the north and south edges and along y on the east and west edges.
 
-Signal pins are on met2 to met4 and the block routes signals on met1 to met4
-only. met5 carries power, and the top may cross the block on met5 only where it
-does not short the block's straps.
+.. include:: integration_pins.rst
 
-Clocking and port timing
-------------------------
+Every signal pin is on met2 at a long edge. ``clk`` and the displacement stream
+stand near the middle of the south edge and the result stream near the middle
+of the north edge, while the ends of the scan chains are spread along both. The
+supply pins are the ends of the met5 straps at the short edges.
 
-``clk`` is the only clock: 12.0 ns in functional mode and 40.0 ns for scan
-shift. The port budgets count from the mean clock arrival at the block's
-registers, and the block's own insertion delay is published with each run.
+Keep-outs
+---------
 
-================================ ============================= =====================
-Interface                        Outside the block             Inside the block
-================================ ============================= =====================
-``in_valid``, ``in_last``,       4.8 ns (input delay, max)     7.2 ns
-``in_data``
-``in_ready``                     4.8 ns (output delay)         7.2 ns
-``out_valid``, ``out_last``,     6.0 ns (output delay)         6.0 ns
-``out_data``
-``out_ready``                    6.0 ns (input delay)          6.0 ns
-``scan_in``, ``scan_out``        20.0 ns in shift              20.0 ns in shift
-``rst_n``                        asynchronous                  12.0 ns to the
-                                                               synchronizer
-================================ ============================= =====================
+* The abstract obstructs every layer from nwell to met5 over the whole outline,
+  so the top routes nothing across the block. The block routes signals on met1
+  to met4, and its met5 straps run the full width of the die.
+* The top reaches the signal pins on met2 from outside the north and south
+  edges.
+* The top's met5 meets each supply pin at the east or west edge. The band
+  straps of the two rails alternate at a 20 um pitch with 12 um between them,
+  but the ring straps at y = 283.22 and 286.62 um and at y = 958.46 and
+  961.86 um are only 1.8 um apart. The top's wires to those four pins must be
+  no wider than the pins (1.6 um), which keeps met5's minimum spacing between
+  them.
+* Rows shorter than 14 um beside the block get no tap cells, so the top leaves
+  either no row or one of at least 14 um between its cells and the block.
 
-Inputs are taken as driven by a ``sky130_fd_sc_hd__buf_4`` and outputs as
-loaded by 10 fF. Hold budgets assume at least 0.2 ns outside the block on
-inputs.
+Clocking
+--------
+
+``clk`` is the only clock. Its period is 12.0 ns (83.3 MHz) in functional mode
+and 40.0 ns (25 MHz) in scan shift, with 0.36 ns of setup and 0.05 ns of hold
+uncertainty and a 5% derate on cells and nets.
+
+The insertion delay from ``clk`` to the block's registers was measured on the
+base's routed design by ``make check-clock-tree`` ("Clock tree at each corner",
+``runs/clock_tree.rst``), with a ``sky130_fd_sc_hd__buf_4`` driving ``clk`` as
+the SDC assumes. Times are late rising arrivals in ns.
+
+============== ===== ============= =========== ===== ===============
+Corner         Mean  Earliest flop Latest flop Skew  SRAM clock pins
+============== ===== ============= =========== ===== ===============
+ss_100C_1v60   3.681 3.479         3.805       0.326 3.508 to 3.749
+tt_025C_1v80   2.006 1.903         2.076       0.173 1.917 to 2.037
+ff_n40C_1v95   1.313 1.233         1.361       0.128 1.253 to 1.332
+============== ===== ============= =========== ===== ===============
+
+The port budgets count from the mean arrival at the registers as sign-off takes
+it, midway between early and late. The base's fifth sign-off run
+(``runs/signoff-5.rst``) gives 3.592 ns at ss_100C_1v60, 1.983 ns at
+tt_025C_1v80 and 1.294 ns at ff_n40C_1v95. The layout changes add no clock
+buffer and hang any new register on an existing leaf, and eco1's sign-off run
+(``runs/eco1.rst``) gives mean arrivals within 5 ps of the base's.
+
+Port timing
+-----------
+
+The table gives the time outside the block, as the SDC's input and output
+delays, counted from the mean clock arrival at the block's registers. The rest
+of the period, less the uncertainty, is the block's.
+
+========================================= === ===================== ================
+Ports                                     Dir Functional, max / min Shift, max / min
+========================================= === ===================== ================
+``in_valid``, ``in_last``, ``in_data``    in  4.8 / 0.2 ns          4.8 / 0.2 ns
+``in_ready``                              out 4.8 / 0.0 ns          4.8 / 0.0 ns
+``out_valid``, ``out_last``, ``out_data`` out 6.0 / 0.0 ns          6.0 / 0.0 ns
+``out_ready``                             in  6.0 / 0.2 ns          6.0 / 0.2 ns
+``scan_in``                               in  6.0 / 0.2 ns, idle    20.0 / 0.2 ns
+``scan_out``                              out 6.0 / 0.0 ns, idle    20.0 / 0.0 ns
+``scan_en``                               in  held at 0             held at 1
+``test_mode``                             in  held at 0             held at 1
+``rst_n``                                 in  asynchronous          asynchronous
+========================================= === ===================== ================
+
+* Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4`` and every
+  output as loaded by 10 fF.
+* The stream ports keep their functional budgets while the chains shift, and
+  the idle scan ports keep half the functional period outside the block.
+* ``rst_n`` has no budget. Its delay inside the block is bounded to 12.0 ns,
+  into the synchronizer in functional mode and to every register's reset in
+  shift mode, and it has no hold check.
 
 Reset
 -----
 
-* ``rst_n`` is asynchronous and is synchronized inside the block for assertion
-  and release, so ``in_ready`` and ``out_valid`` change only just after a rising
-  edge of ``clk``. Hold ``rst_n`` low for at least 4 cycles with the clock
+``rst_n`` is active low and asynchronous to ``clk``. What it clears is given in
+the interface specification (section "Reset"). For the top:
+
+* A two-stage synchronizer takes ``rst_n`` for assertion and release, so
+  ``in_ready``, ``out_valid`` and ``out_last`` change only just after a rising
+  edge of ``clk``.
+* ``rst_n`` must stay low for at least 4 cycles of ``clk``, with the clock
   running.
-* A reset during a result cuts the packet short without ``out_last``. The
-  fabric's receiver must be reset together with the block.
+* The internal reset asserts on the second rising edge after ``rst_n`` falls,
+  or on the third if it falls within the synchronizer's setup window, and it
+  releases the same way. ``in_ready`` is high again by the third rising edge
+  after ``rst_n`` rises, unless a packet's handling holds it low.
 * A reset during an incoming packet leaves the displacement estimator
   mid-packet. The block rejects the rest of that packet by its header check
-  and reports it as a header error, so the source need not be reset.
-* After a scan session, apply a reset before functional use.
+  and reports a header error, so the source need not be reset.
+* A reset during a result ends the packet without ``out_last``. The fabric's
+  receiver must be reset together with the block.
+* With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts
+  directly. It must be held high while the chains shift, and a reset must
+  follow a scan session before functional use.
 
 Test
 ----
 
 Eight scan chains run from ``scan_in[i]`` on the south edge to ``scan_out[i]``
-on the north. Shift with ``scan_en = 1`` and ``test_mode = 1`` at up to 25 MHz.
-``test_mode`` bypasses the reset synchronizer so that ``rst_n`` acts directly.
-Both must be held at 0 in functional use. The clock gates pass the clock while
-``scan_en`` is 1.
+on the north edge, with 938 or 939 registers each in the base. Shift with
+``scan_en`` and ``test_mode`` at 1, at up to 25 MHz. The clock gates pass the
+clock while ``scan_en`` is 1. Both pins must be held at 0 in functional use.
+Each layout writes its chain listing (``scan_chains.txt``) beside its routed
+design.
 
-Power
------
+Supply
+------
 
-The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, with the SRAMs'
-``vccd1`` and ``vssd1`` on the same nets. The SoC reaches the block only at the
-ends of its met5 straps on the east and west edges, and the static IR drop is
-computed from those feed points, within 3% (54 mV) per rail. The whole 3% is
-this level's, so the SoC's grid must deliver the nominal supply at the strap
-ends. The SRAMs are taken at 6 mW each on top of their Liberty power, which
-makes the drop an upper estimate.
+The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, and the SRAMs'
+``vccd1`` and ``vssd1`` are on the same nets. The SoC reaches the block only at
+the ends of its met5 straps on the east and west edges, which are the supply
+pins of the abstract, 30 for each rail on each edge.
 
-Models and views
-----------------
+The base's fifth sign-off run (``runs/signoff-5.rst``) gives 122.6 mW at
+tt_025C_1v80 on the workload, of which 85.2 mW is the SRAMs' share (their
+Liberty power plus 6 mW each for full read rate). That is 68.1 mA in each rail.
+The run's static drop analysis, fed at the 60 strap ends of each rail, draws
+about 34 mA through each edge and at most 1.9 mA through a single strap end.
+The top's connection must therefore carry 34 mA per rail at each edge. A
+1.6 um pin on met5 carries 16 mA at the limit of 10.17 mA/um (average, 90 C)
+in the kit's technology LEF, so no strap end comes near it. These currents are
+estimates, because the SRAM power is.
 
-The SRAM has only a typical Liberty view, so timing figures that rest on it
-carry a 10% derate and are estimates. This holds for the timing models below
-at every corner.
+The static drop limit of 3% (54 mV) per rail was met by the block alone, with
+ideal supplies at the strap ends. The drops of the SoC's grid and of the block
+add, so the SoC's grid may drop to the strap ends only what the chip's budget
+leaves after the block's own drop, which is listed for each revision below.
 
-The hand-off views are built by ``make handoff`` in ``build/handoff`` from the
-routed design that ``make finish gds`` leaves. They never start the layout
-again, and a view is written again only when the content of its inputs has
-changed. The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and
-``ff_n40C_1v95``, with the maximum, nominal and minimum extraction rules.
+Figures of each revision
+------------------------
 
-================================ ========================================== ==========================
-File                             Contents                                   Made from
-================================ ========================================== ==========================
-``swe_radon.gds``                the block's cell and the cells below it    merged GDS (``make gds``)
-``swe_radon.lef``                abstract: size, pins with their antenna    routed database
-                                 figures, and blockages
-``swe_radon_<corner>.lib``       timing model of the functional mode        routed database and the
-                                                                            corner's SPEF
-``swe_radon.v``                  routed netlist without taps and fill       fill step
-``swe_radon_<corner>.spef``      parasitics of the routed design            final reports
-``swe_radon_func.sdc``,          constraints of each mode                   ``constraints/``
-``swe_radon_shift.sdc``
-================================ ========================================== ==========================
-
-Each timing model is written in a session with only its own corner loaded,
-because a session with several corners mixes the slow corner's timing into the
-fast view and can hide hold misses at the top. The models are written from the
-functional SDC without ``set_driving_cell``, so that the driver of ``clk`` is
-not counted into every arc. They hold ``scan_en`` and ``test_mode`` at 0 and
-carry no shift paths, so shift mode is timed at the top from the netlist and
-SPEF. The abstract blocks every layer over the whole die, met5 included, so a
-top that crosses the block on met5 must take the straps from the GDS. The mode
-SDCs source ``/opt/signoff/sdc.tcl`` for the clock arrival that the port
-budgets count from.
-
-``make handoff`` ends with ``flow/handoff_check.py``, which fails unless every
-view is present and not empty, the LEF has the die size (4,935.80 x
-1,245.76 um) and every port of the netlist on the edge given under Pins, every
-Liberty view has every port and a clock pin, and the fast view's
-clock-to-output is below the slow view's at every output.
-
-Late changes
-------------
-
-Two functional changes are planned on the routed database: rounding the line
-sum to nearest, and the edge-peak flag in bit 31 of the status word. The flag's
-definition (in the interface specification) still needs host firmware's
-approval. Until the second change is delivered, bit 31 reads 0.
+.. include:: ../runs/figures.rst
