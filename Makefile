@@ -92,10 +92,82 @@ early: place
 
 ci: model-test function
 	$(MAKE) place
-	$(MAKE) eqcheck EQUIV_NETLIST=$(PNR_DIR)/place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/place.v
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check
 	$(MAKE) xcheck
 	$(MAKE) eco1-bench
 	$(MAKE) eco2-bench
+
+# SIGN-OFF OF EVERY REVISION
+# make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
+# changes to that snapshot, and then signs off the three revisions side by side, each
+# with the sign-off command and the project's own checks. Every step runs whatever
+# failed before it, and any failure fails the whole. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv with the rows of all three.
+SIGNOFF_FLAGS ?=
+VERDICTS := $(BUILD)/signoff/verdicts
+ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+
+# step,REVISION,LABEL,COMMAND
+define step
+	@log=$(VERDICTS)/$(1)-$(2).log; start=$$(date +%s); \
+	  if $(3) > $$log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$result $(2) ($$(( $$(date +%s) - start )) s)" >> $(VERDICTS)/$(1).txt; \
+	  echo "$(1): $$result $(2)"
+endef
+
+# verdict,REVISION,SIGNOFF_LOG
+define verdict
+	@line=$$(tail -n 1 $(2) 2>/dev/null); \
+	  case "$$line" in "SIGNOFF PASS"*) result=pass ;; *) result=FAIL ;; esac; \
+	  echo "$$result signoff: $${line:-no verdict in $(2)}" >> $(VERDICTS)/$(1).txt
+endef
+
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
+
+signoff-base:
+	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP).txt
+	$(call step,$(TOP),signoff-run,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full)
+	$(call verdict,$(TOP),$(VERDICTS)/$(TOP)-signoff-run.log)
+	$(call step,$(TOP),equiv,$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v)
+	$(call step,$(TOP),scan-check,$(MAKE) scan-check SCAN_NETLIST=$(PNR_DIR)/final.v)
+	$(call step,$(TOP),xcheck,$(MAKE) xcheck SCAN_NETLIST=$(PNR_DIR)/final.v)
+	$(call step,$(TOP),floorplan,$(PYTHON) checks/floorplan.py --routed --def $(PNR_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl --lef $(LEF_FILES))
+	$(call step,$(TOP),clock-tree,$(MAKE) check-clock-tree)
+
+signoff-eco1 signoff-eco2: signoff-eco%:
+	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP)-eco$*.txt
+	$(call step,$(TOP)-eco$*,layout,$(MAKE) eco$*-layout eco$*-reports)
+	$(call step,$(TOP)-eco$*,signoff-run,$(MAKE) eco$*-signoff)
+	$(call verdict,$(TOP)-eco$*,$(VERDICTS)/$(TOP)-eco$*-signoff-run.log)
+	$(call step,$(TOP)-eco$*,equiv,$(MAKE) eco$*-equiv)
+	$(call step,$(TOP)-eco$*,scan-check,$(MAKE) eco$*-scan)
+	$(call step,$(TOP)-eco$*,xcheck,$(MAKE) eco$*-xcheck)
+	$(call step,$(TOP)-eco$*,floorplan,$(MAKE) eco$*-floorplan)
+	$(call step,$(TOP)-eco$*,clock-tree,$(MAKE) eco$*-clock-tree)
+	$(call step,$(TOP)-eco$*,root-slack,$(MAKE) eco$*-root)
+
+signoff:
+	@start=$$(date +%s); rm -rf $(VERDICTS); mkdir -p $(VERDICTS); \
+	  $(MAKE) base-layout && $(MAKE) eco-base && $(MAKE) $(ECO_LEAVES) || { echo "signoff: the base layout failed"; exit 1; }; \
+	  $(MAKE) -j 3 signoff-base signoff-eco1 signoff-eco2; \
+	  if echo " $(SIGNOFF_FLAGS) " | grep -q -- " --record "; then \
+	    for revision in eco1 eco2; do \
+	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/$$revision/src/runs/signoff.csv \
+	        --name $(TOP)-$$revision || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)-$$revision.txt; \
+	    done; \
+	  fi; \
+	  echo; echo "Base snapshot: $$(head -1 $(ECO_BASE)/base.sha256)"; \
+	  status=0; \
+	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2; do \
+	    file=$(VERDICTS)/$$revision.txt; \
+	    echo "== $$revision"; cat $$file 2>/dev/null || echo "FAIL nothing ran"; \
+	    if [ -s $$file ] && ! grep -qv '^pass' $$file; then verdict="SIGNOFF PASS and own checks pass"; \
+	    else verdict="NOT SIGNED OFF"; status=1; fi; \
+	    echo "$$revision: $$verdict" >> $(VERDICTS)/summary.txt; \
+	  done; \
+	  echo; cat $(VERDICTS)/summary.txt; \
+	  echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	  exit $$status

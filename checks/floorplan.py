@@ -123,6 +123,9 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def skip(self, name, detail, reason):
+        print(f"SKIP {name}: {detail}, not judged because {reason}")
+
 
 def component_box(component, masters, units):
     width, height = masters[component["master"]]["size"]
@@ -234,6 +237,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: utilization and the scan enable tree are placement figures")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -265,9 +270,12 @@ def main():
     utilization = 100 * sum(areas.values()) / core_area
     target = settings["utilization_target"]
     tolerance = settings["utilization_tolerance"]
-    report.check("utilization", abs(utilization - target) <= tolerance,
-                 f"{utilization:.2f} % against {target:.1f} +- {tolerance:.1f} % "
-                 f"(cells {areas['cells']:.0f}, taps {areas['taps']:.0f}, macros {areas['macros']:.0f} um2)")
+    detail = (f"{utilization:.2f} % against {target:.1f} +- {tolerance:.1f} % "
+              f"(cells {areas['cells']:.0f}, taps {areas['taps']:.0f}, macros {areas['macros']:.0f} um2)")
+    if args.routed:
+        report.skip("utilization", detail, "fill, the clock tree and repair follow placement")
+    else:
+        report.check("utilization", abs(utilization - target) <= tolerance, detail)
 
     # MACROS
     macros = {name: c for name, c in design["components"].items() if c["master"] == settings["sram_master"]}
@@ -361,8 +369,13 @@ def main():
         for member in record["members"]:
             net_of[member] = net
     fanout = collections.Counter(net_of.get((flop, "SCE")) for flop in scan_flops)
-    report.check("scan enable tree", None not in fanout and max(fanout.values()) <= settings["scan_fanout"],
-                 f"{len(fanout)} nets drive the enables, at most {max(fanout.values())} each")
+    detail = f"{len(fanout)} nets drive the enables, at most {max(fanout.values())} each"
+    if None in fanout:
+        report.check("scan enable tree", False, detail + ", some enables undriven")
+    elif args.routed:
+        report.skip("scan enable tree", detail, "repair rebuilds the tree after placement")
+    else:
+        report.check("scan enable tree", max(fanout.values()) <= settings["scan_fanout"], detail)
 
     print(f"{'FAIL' if report.failures else 'PASS'} floorplan: {report.failures} failed")
     return 1 if report.failures else 0

@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and
-worked concrete cases through it. Each finding below was shown with a failing
-case. A second reading of the plan later added S1 to S3. The last column names
-the test or run that covers the fix, and whether that has run.
+Before design work the plan was read against the requirements alone, and
+concrete cases were worked through it. Each finding below came with a failing
+case. A second reading of the plan added S1 to S3, and the reading of the
+sign-off results and the hand-off added F1 to F8. The last column names the
+test or run that covers the fix, and whether that has run.
 
 .. list-table::
    :header-rows: 1

@@ -279,3 +279,37 @@ An SDC cannot set a limit on single macro pins, so the limit stands in a
 run-time copy of the SRAM's Liberty (``scripts/sram_views.py``), which the flow
 repairs to and the sign-off configuration reads. The same copy of the LEF gives
 each SRAM input an antenna gate area of 0.06 um2, which the kit's LEF lacks.
+
+Late changes
+------------
+
+Each late change is applied to a snapshot of the routed base by a script
+(``flow/eco.tcl``), never by a new layout. The patch copies only the gates
+whose function the base lacks into the registers that the RTL change reaches,
+takes every other net from the base, and sweeps the gates left without a load.
+Repair and detailed placement then touch the added cells alone, with every base
+cell locked, and only the nets whose pins changed are routed again. At most 1%
+of the placed cells may be added or moved.
+
+A new register is clocked as synthesis of the revision clocks it, by ``clk``
+itself or by the clock gate it names, and joins an existing leaf of that branch:
+
+* The candidates are the leaves of that branch within 400 um of the register's
+  first position, the centre of the pins it connects.
+* A leaf qualifies if its slew at tt, projected with one more sink and 25 um of
+  wire, stays under 135 ps. That keeps 15 ps, or 10% of the 150 ps limit, for
+  the error of the projection. The projection adds to the leaf's extracted slew
+  the load of a sink and of the wire, at the slope of slew on load that the
+  base's leaves with the same driver show (about 1.4 ps/fF for ``clkbuf_8``).
+  Sink and wire loads (about 2.0 fF and 0.16 fF/um) are fitted over every leaf
+  of the base.
+* The nearest qualifying leaf is taken. The register is placed beside that
+  leaf's nearest scan register and follows it in its chain, so that its clock
+  and shift wires stay short, and the added gates move after it.
+* If no leaf qualifies, the script stops. The fix then belongs to the base, as
+  a slew target in the clock tree stage that leaves room for late changes.
+
+In the base tree no leaf lies within 10% of the limit at tt; the worst is
+123 ps (``runs/clock_tree.rst``). Each leaf therefore takes at least 12 ps more
+before the 135 ps mark, which is one more sink and about 40 um of wire on a
+``clkbuf_8`` leaf.

@@ -2,7 +2,7 @@
 # Each revision is a copy of the sources in build/eco1/src or build/eco2/src with
 # its patches applied. eco2 is applied on top of eco1. The base files are never
 # patched in place, so that make still rebuilds the frozen database.
-ECO_SOURCES := rtl model tests tb doc constraints flow signoff design.json
+ECO_SOURCES := rtl model tests tb doc constraints flow signoff design.json runs/signoff.csv
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
 ECO_BASE_NETLIST := $(BUILD)/synth/$(TOP).v
@@ -63,18 +63,34 @@ eco1-slack eco2-slack: eco%-slack: eco%-synth $(ECO_BASE_NETLIST) $(SRAM_LIB)
 	done
 
 # BASE SNAPSHOT
-# The routed base is copied once, with the netlist it was made from and its scan chain
-# listing, so that both revisions start from the same database while the base moves on.
+# make eco-base copies the routed base, with the netlist it was made from and its scan
+# chain listing, so that both revisions start from the same database while the base moves
+# on. The copy is taken only when asked for, and its sums are printed, so that a run can
+# show which base its revisions were built on.
 ECO_BASE := $(BUILD)/eco-base
 ECO_BASE_FILES := final.odb final.def final.v final.gds final_slow.spef final_typical.spef final_fast.spef scan_chains.txt
+ECO_LEAVES := $(ECO_BASE)/clock_leaves_tt.tsv
 
 .PHONY: eco-base
-eco-base: $(ECO_BASE)/final.odb
-
-$(ECO_BASE)/final.odb:
+eco-base:
+	@for file in $(addprefix $(PNR_DIR)/,$(ECO_BASE_FILES)) $(SYNTH_NETLIST); do \
+	  test -s $$file || { echo "eco-base: $$file is missing, route the base first"; exit 1; }; \
+	done
+	rm -rf $(ECO_BASE)
 	mkdir -p $(ECO_BASE)
 	cp -p $(addprefix $(PNR_DIR)/,$(ECO_BASE_FILES)) $(ECO_BASE)/
 	cp -p $(SYNTH_NETLIST) $(ECO_BASE)/synth.v
+	cd $(ECO_BASE) && sha256sum $(ECO_BASE_FILES) synth.v > base.sha256
+	@echo "eco-base: snapshot of $(PNR_DIR), final.odb $$(cut -c1-12 $(ECO_BASE)/base.sha256 | head -1)"
+
+$(ECO_BASE)/final.odb:
+	@echo "eco: no base snapshot in $(ECO_BASE), run make eco-base after the base is routed"; exit 1
+
+# The leaves of the base's clock tree at tt, which the layout change chooses from.
+$(ECO_LEAVES): $(ECO_BASE)/final.odb checks/clock_leaves.tcl
+	DB=$(ECO_BASE)/final.odb LIB_FILES="$(TYPICAL_LIB_FILES)" SDC_FILES=$(SDC_FUNC) SPEF=$(ECO_BASE)/final_typical.spef \
+	  CORNER=tt_025C_1v80 OUT=$@.tmp $(PNR_RUN) -log $(ECO_BASE)/clock_leaves.log checks/clock_leaves.tcl
+	mv $@.tmp $@
 
 # LAYOUT CHANGE
 # The registers that each RTL change reaches. Synthesis restructures logic that did not
@@ -83,15 +99,17 @@ ECO1_REGISTERS := ^u_line_sum\.(partial|root_fraction)\[
 ECO2_REGISTERS := ^u_line_sum\.(partial|root_fraction)\[|^u_egress\.out_data\[31\]
 
 .PHONY: eco1-layout eco2-layout eco1-equiv eco2-equiv eco1-scan eco2-scan eco1-reports eco2-reports
-.PHONY: eco1-signoff eco2-signoff
-eco1-layout eco2-layout: eco%-layout: eco%-synth $(ECO_BASE)/final.odb
+.PHONY: eco1-signoff eco2-signoff eco1-xcheck eco2-xcheck eco1-floorplan eco2-floorplan
+.PHONY: eco1-clock-tree eco2-clock-tree
+eco1-layout eco2-layout: eco%-layout: eco%-synth $(ECO_BASE)/final.odb $(ECO_LEAVES)
 	rm -rf $(BUILD)/eco$*/pnr
 	mkdir -p $(BUILD)/eco$*/pnr
+	@echo "eco$*: base snapshot final.odb $$(cut -c1-12 $(ECO_BASE)/base.sha256 | head -1)"
 	$(PYTHON) eco/eco_patch.py --base $(ECO_BASE)/synth.v --revision $(BUILD)/eco$*/synth/$(TOP).v \
 	  --routed $(ECO_BASE)/final.v $(addprefix --lib ,$(SC_LIB_SLOW) $(SRAM_LIB)) \
 	  --registers '$(ECO$*_REGISTERS)' --prefix eco$* -o $(BUILD)/eco$*/pnr/patch.tcl
 	$(FLOW_ENV) $(CORNER_ENV) RESULTS=$(BUILD)/eco$*/pnr DB=$(ECO_BASE)/final.odb ECO_PATCH=$(BUILD)/eco$*/pnr/patch.tcl \
-	  SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt $(PNR_RUN) -log $(BUILD)/eco$*/pnr/eco.log $(FLOW_DIR)/eco.tcl
+	  SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt LEAVES=$(ECO_LEAVES) $(PNR_RUN) -log $(BUILD)/eco$*/pnr/eco.log $(FLOW_DIR)/eco.tcl
 	$(PYTHON) $(FLOW_DIR)/gds.py --def $(BUILD)/eco$*/pnr/final.def --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
 	  --gds $(GDS_FILES) --top $(TOP) --out $(BUILD)/eco$*/pnr/final.tmp.gds
 	mv $(BUILD)/eco$*/pnr/final.tmp.gds $(BUILD)/eco$*/pnr/final.gds
@@ -104,18 +122,42 @@ ECO_CHECK_VARIABLES = BUILD=$(BUILD)/eco$* PNR_DIR=$(BUILD)/eco$*/unused-flow
 
 eco1-equiv eco2-equiv: eco%-equiv:
 	test -f $(BUILD)/eco$*/pnr/final.v
-	$(MAKE) eqcheck $(ECO_CHECK_VARIABLES) RTL_DIR=$(BUILD)/eco$*/src/rtl EQUIV_NETLIST=$(BUILD)/eco$*/pnr/final.v
+	$(MAKE) equiv $(ECO_CHECK_VARIABLES) RTL_DIR=$(BUILD)/eco$*/src/rtl EQUIV_NETLIST=$(BUILD)/eco$*/pnr/final.v
 
 eco1-scan eco2-scan: eco%-scan:
 	test -f $(BUILD)/eco$*/pnr/final.v
 	$(MAKE) scan-check $(ECO_CHECK_VARIABLES) SCAN_NETLIST=$(BUILD)/eco$*/pnr/final.v \
 	  SCAN_CHAINS=$(BUILD)/eco$*/pnr/scan_chains.txt
 
+eco1-xcheck eco2-xcheck: eco%-xcheck:
+	test -f $(BUILD)/eco$*/pnr/final.v
+	$(MAKE) xcheck $(ECO_CHECK_VARIABLES) RTL_DIR=$(BUILD)/eco$*/src/rtl XCHECK_NETLIST=$(BUILD)/eco$*/pnr/final.v \
+	  SCAN_NETLIST=$(BUILD)/eco$*/pnr/final.v SCAN_CHAINS=$(BUILD)/eco$*/pnr/scan_chains.txt
+
+eco1-floorplan eco2-floorplan: eco%-floorplan:
+	$(PYTHON) checks/floorplan.py --routed --def $(BUILD)/eco$*/pnr/final.def --settings $(FLOW_DIR)/settings.tcl \
+	  --lef $(LEF_FILES)
+
+eco1-clock-tree eco2-clock-tree: eco%-clock-tree: $(CLOCK_TREE_SCRIPTS)
+	test -f $(BUILD)/eco$*/pnr/final_typical.spef
+	$(call clock_tree_check,$(BUILD)/eco$*/pnr,$(BUILD)/eco$*/clock_tree.rst,eco$*-clock-tree)
+
 # Extracted timing at both corners, as the base reports its own.
 eco1-reports eco2-reports: eco%-reports:
 	test -f $(BUILD)/eco$*/pnr/final.odb
 	$(FLOW_ENV) $(CORNER_ENV) PDK_ROOT=$(PDK_ROOT) RESULTS=$(BUILD)/eco$*/pnr DB=$(BUILD)/eco$*/pnr/final.odb \
 	  $(PNR_RUN) -log $(BUILD)/eco$*/pnr/final-reports.log $(FLOW_DIR)/final_reports.tcl
+
+# Root and running-maximum slack of the routed base and the revision, extracted, at ss.
+.PHONY: eco1-root eco2-root
+eco1-root eco2-root: eco%-root:
+	for db in $(ECO_BASE)/final.odb $(BUILD)/eco$*/pnr/final.odb; do \
+	  DB=$$db SPEF=$$(dirname $$db)/final_slow.spef TOP=$(TOP) SDC=$(SDC) LIBS="$(SC_LIB_SLOW) $(SRAM_LIB)" \
+	    $(PNR_RUN) -log $(BUILD)/eco$*/root.log eco/root_slack.tcl > /dev/null 2>&1 || { tail -5 $(BUILD)/eco$*/root.log; exit 1; }; \
+	  test $$(grep -c "endpoints, worst slack" $(BUILD)/eco$*/root.log) -eq 2 || { tail -5 $(BUILD)/eco$*/root.log; exit 1; }; \
+	  echo "$$db"; \
+	  grep "endpoints, worst slack" $(BUILD)/eco$*/root.log; \
+	done
 
 # The run starts in the copy, so a run with ECO_SIGNOFF_FLAGS=--record writes the copy's
 # runs/signoff.csv, whose rows for the revision are then added to the project's.

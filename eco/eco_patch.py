@@ -357,13 +357,24 @@ def main():
             return f"{source[0]} {{{database_name(source[1])}}} {source[2]}"
         return f"{source[0]} {{{source[1]}}}"
 
+    # A new register keeps the clock branch that synthesis gave it: the clock port itself,
+    # or a clock gate that the routed design already has.
+    def clock_branch(name):
+        net = revision.pins[name].get("CLK")
+        if net in revision.inputs and net not in revision.driver:
+            return "clk"
+        gate = revision.driver.get(net, (None,))[0]
+        if gate is None or "dlclkp" not in revision.cells[gate] or gate not in routed.cells:
+            raise SystemExit(f"eco_patch: the clock of {name} is neither clk nor a clock gate of the base")
+        return database_name(gate)
+
     names = {name: f"{arguments.prefix}_{index}" for index, name in enumerate(sorted(added))}
     with open(arguments.output, "w") as handle:
         handle.write(f"# {len(changed)} changed endpoints, {len(added)} gates and {len(new_registers)} registers added\n")
         handle.write("set eco_registers {\n")
         for name in new_registers:
             handle.write(f"  {{{{{database_name(name)}}} {scan_twin(revision.cells[name])} "
-                         f"{{{database_name(name.rsplit('.', 1)[0])}.*}}}}\n")
+                         f"{{{clock_branch(name)}}}}}\n")
         handle.write("}\nset eco_gates {\n")
         for name in sorted(added):
             handle.write(f"  {{{names[name]} {added[name]}}}\n")

@@ -1,7 +1,14 @@
 foreach lib $::env(LIBS) { read_liberty $lib }
-read_verilog $::env(NETLIST)
-link_design $::env(TOP)
-read_sdc $::env(SDC)
+if {[info exists ::env(DB)]} {
+  read_db $::env(DB)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  read_spef $::env(SPEF)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+  read_sdc $::env(SDC)
+}
 
 # ROOT AND RUNNING MAXIMUM
 # Both groups carry the 9.0 ns bound of the flow constraints, so a slack here is

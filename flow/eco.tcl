@@ -210,13 +210,63 @@ foreach inst $added {
 }
 
 # CLOCK LEAVES AND SCAN CHAINS
-# A new register takes the clock leaf of the nearest register of its own module, and
-# joins that register's scan chain right behind it.
-proc distance {first second} {
-  set a [$first getBBox]
-  set b [$second getBBox]
-  return [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+# A new register joins a leaf of its own clock branch, the clock port or the clock gate
+# that synthesis gave it. The leaf must lie within eco_leaf_distance of the register's
+# first position, and its slew at tt, projected with one more sink and a short wire, must
+# stay under eco_leaf_slew, which keeps 15 ps under the 150 ps limit. The nearest such
+# leaf is taken. The projection adds to the leaf's extracted slew the load of a sink and
+# eco_leaf_wire of wire, at the slope that the base's leaves with the same driver show.
+# The register is placed beside the leaf's nearest scan register and follows it in its
+# chain, so that its clock and shift wires stay short.
+set eco_leaf_distance 400.0   ;# um
+set eco_leaf_slew 135.0       ;# ps, at tt
+set eco_leaf_wire 25.0        ;# um
+
+set leaves {}
+set leaf_file [open $::env(LEAVES)]
+foreach line [split [read $leaf_file] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend leaves [split $line "\t"]
+  }
 }
+close $leaf_file
+if {[llength $leaves] == 0} {
+  error "eco: no clock leaves in $::env(LEAVES)"
+}
+
+# Least squares of load on sinks and wire length over every leaf, and of slew on load
+# for each driver master.
+set s11 0.0; set s12 0.0; set s22 0.0; set t1 0.0; set t2 0.0
+foreach leaf $leaves {
+  lassign $leaf net driver master branch sinks others wire load slew
+  set s11 [expr {$s11 + $sinks * $sinks}]
+  set s12 [expr {$s12 + $sinks * $wire}]
+  set s22 [expr {$s22 + $wire * $wire}]
+  set t1 [expr {$t1 + $sinks * $load}]
+  set t2 [expr {$t2 + $wire * $load}]
+  dict lappend by_master $master [list $load $slew]
+}
+set determinant [expr {$s11 * $s22 - $s12 * $s12}]
+set sink_ff [expr {($t1 * $s22 - $t2 * $s12) / $determinant}]
+set wire_ff [expr {($s11 * $t2 - $s12 * $t1) / $determinant}]
+dict for {master points} $by_master {
+  set count [llength $points]
+  set mean_load [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+  set mean_slew [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+  set sxx 0.0
+  set sxy 0.0
+  foreach point $points {
+    lassign $point load slew
+    set sxx [expr {$sxx + ($load - $mean_load) ** 2}]
+    set sxy [expr {$sxy + ($load - $mean_load) * ($slew - $mean_slew)}]
+  }
+  if {$count < 3 || $sxx == 0.0} {
+    continue
+  }
+  dict set slope $master [expr {$sxy / $sxx}]
+}
+puts [format "eco: clock leaves take %.2f fF a sink and %.3f fF/um of wire at tt" $sink_ff $wire_ff]
+set added_load [expr {$sink_ff + $wire_ff * $eco_leaf_wire}]
 
 set chains {}
 set chain_file [open $::env(SCAN_CHAINS)]
@@ -228,51 +278,79 @@ foreach line [split [read $chain_file] "\n"] {
   }
 }
 close $chain_file
+set chained {}
+for {set index 1} {$index < [llength $chains]} {incr index 2} {
+  foreach member [lindex $chains $index] {
+    dict set chained $member $index
+  }
+}
 
-foreach {inst peers} $registers {
-  set nearest "NULL"
-  foreach other [$block getInsts] {
-    if {$other eq $inst || ![string match $peers [$other getName]] || [$other findITerm SCD] eq "NULL"} {
+set dbu [$block getDbUnitsPerMicron]
+foreach {inst branch} $registers {
+  lassign [$inst getLocation] x y
+  set choices {}
+  foreach leaf $leaves {
+    lassign $leaf net_name driver master leaf_branch sinks others wire load slew
+    if {$leaf_branch ne $branch || ![dict exists $slope $master]} {
       continue
     }
-    if {$nearest eq "NULL" || [distance $inst $other] < [distance $inst $nearest]} {
-      set nearest $other
+    set projected [expr {$slew + [dict get $slope $master] * $added_load}]
+    set anchor "NULL"
+    set nearest 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      set other [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $chained [$other getName]]} {
+        continue
+      }
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+      if {$anchor eq "NULL" || $distance < $nearest} {
+        set anchor $other
+        set nearest $distance
+      }
+    }
+    if {$anchor ne "NULL" && $nearest <= $eco_leaf_distance && $projected < $eco_leaf_slew} {
+      lappend choices [list $nearest $net_name $anchor $slew $projected]
     }
   }
-  if {$nearest eq "NULL"} {
-    error "eco: no scan register matches $peers"
+  if {[llength $choices] == 0} {
+    error "eco: no leaf of $branch within $eco_leaf_distance um of [$inst getName] stays under $eco_leaf_slew ps"
   }
-  [find_pin $inst CLK] connect [[find_pin $nearest CLK] getNet]
-  [find_pin $inst SCE] connect [[find_pin $nearest SCE] getNet]
-  lappend touched [[find_pin $nearest CLK] getNet] [[find_pin $nearest SCE] getNet]
+  lassign [lindex [lsort -real -index 0 $choices] 0] nearest net_name anchor slew projected
+  puts [format "eco: %s joins %s (%.1f ps, projected %.1f ps) beside %s, %.0f um from its first position" \
+    [$inst getName] $net_name $slew $projected [$anchor getName] $nearest]
+  $inst setLocation {*}[$anchor getLocation]
+  [find_pin $inst CLK] connect [$block findNet $net_name]
+  [find_pin $inst SCE] connect [[find_pin $anchor SCE] getNet]
+  lappend touched [$block findNet $net_name] [[find_pin $anchor SCE] getNet]
 
-  set found 0
-  for {set index 1} {$index < [llength $chains]} {incr index 2} {
-    set members [lindex $chains $index]
-    set position [lsearch -exact $members [$nearest getName]]
-    if {$position < 0} {
-      continue
-    }
-    set heading [lindex $chains [expr {$index - 1}]]
-    if {$position == [llength $members] - 1} {
-      set next [$block findBTerm [lindex $heading 3]]
-    } else {
-      set next [find_pin [find_inst [lindex $members [expr {$position + 1}]]] SCD]
-    }
-    set shift_net [$next getNet]
-    $next disconnect
-    $next connect [[find_pin $inst Q] getNet]
-    [find_pin $inst SCD] connect $shift_net
-    lappend touched $shift_net [[find_pin $inst Q] getNet]
-    lset chains $index [linsert $members [expr {$position + 1}] [$inst getName]]
-    lset chains [expr {$index - 1}] [lreplace $heading 1 1 [expr {[lindex $heading 1] + 1}]]
-    set found 1
-    break
+  set index [dict get $chained [$anchor getName]]
+  set members [lindex $chains $index]
+  set position [lsearch -exact $members [$anchor getName]]
+  set heading [lindex $chains [expr {$index - 1}]]
+  if {$position == [llength $members] - 1} {
+    set next [$block findBTerm [lindex $heading 3]]
+  } else {
+    set next [find_pin [find_inst [lindex $members [expr {$position + 1}]]] SCD]
   }
-  if {!$found} {
-    error "eco: [$nearest getName] is in no scan chain"
+  set shift_net [$next getNet]
+  $next disconnect
+  $next connect [[find_pin $inst Q] getNet]
+  [find_pin $inst SCD] connect $shift_net
+  lappend touched $shift_net [[find_pin $inst Q] getNet]
+  lset chains $index [linsert $members [expr {$position + 1}] [$inst getName]]
+  lset chains [expr {$index - 1}] [lreplace $heading 1 1 [expr {[lindex $heading 1] + 1}]]
+  dict set chained [$inst getName] $index
+}
+
+# The added gates follow the registers to their leaves.
+set moved_registers [dict keys $registers]
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $added {
+    if {[lsearch -exact $moved_registers $inst] < 0} {
+      $inst setLocation {*}[pin_centre $inst]
+    }
   }
-  puts "eco: [$inst getName] on clock net [[[find_pin $inst CLK] getNet] getName] after [$nearest getName]"
 }
 
 set chain_file [open $::env(RESULTS)/scan_chains.txt w]

@@ -174,52 +174,56 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final-picture.sum | $(PNR_DIR)/final.def
 # CLOCK TREE FIGURES
 # Skew and insertion delay of the routed tree at each corner, one session a corner. The
 # skew between any two flops is held to 3% of the period, the window in which sign-off
-# holds port registers to the mean arrival.
+# holds port registers to the mean arrival. The leaves are listed at tt, where the clock
+# slew limit of 150 ps binds, with the count that lies within 10% of it.
 CLOCK_TREE_TABLE ?= runs/clock_tree.rst
 CLOCK_SKEW_LIMIT ?= 0.36
+CLOCK_LEAF_LIMIT_PS := 150
+CLOCK_TREE_SCRIPTS := checks/clock_tree.tcl checks/clock_leaves.tcl checks/clock_leaves.py
 
-.PHONY: check-clock-tree
-check-clock-tree: $(PNR_DIR)/final-reports.log checks/clock_tree.tcl
-	rm -f $(PNR_DIR)/clock_tree_*.tsv
-	DB=$(PNR_DIR)/final.odb LIB_FILES="$(LIB_FILES)" SPEF=$(PNR_DIR)/final_slow.spef SDC_FILES=$(SDC_FUNC) \
-	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=ss_100C_1v60 OUT=$(PNR_DIR)/clock_tree_1.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_1.log checks/clock_tree.tcl
-	DB=$(PNR_DIR)/final.odb LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF=$(PNR_DIR)/final_typical.spef SDC_FILES=$(SDC_FUNC) \
-	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=tt_025C_1v80 OUT=$(PNR_DIR)/clock_tree_2.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_2.log checks/clock_tree.tcl
-	DB=$(PNR_DIR)/final.odb LIB_FILES="$(FAST_LIB_FILES)" SPEF=$(PNR_DIR)/final_fast.spef SDC_FILES=$(SDC_FUNC) \
-	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=ff_n40C_1v95 OUT=$(PNR_DIR)/clock_tree_3.tsv $(PNR_RUN) -log $(PNR_DIR)/clock_tree_3.log checks/clock_tree.tcl
+# clock_tree_check,PNR_DIR,TABLE,LABEL
+define clock_tree_check
+	rm -f $(1)/clock_tree_*.tsv $(1)/clock_leaves_tt.tsv
+	DB=$(1)/final.odb LIB_FILES="$(LIB_FILES)" SPEF=$(1)/final_slow.spef SDC_FILES=$(SDC_FUNC) \
+	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=ss_100C_1v60 OUT=$(1)/clock_tree_1.tsv $(PNR_RUN) -log $(1)/clock_tree_1.log checks/clock_tree.tcl
+	DB=$(1)/final.odb LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF=$(1)/final_typical.spef SDC_FILES=$(SDC_FUNC) \
+	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=tt_025C_1v80 OUT=$(1)/clock_tree_2.tsv $(PNR_RUN) -log $(1)/clock_tree_2.log checks/clock_tree.tcl
+	DB=$(1)/final.odb LIB_FILES="$(FAST_LIB_FILES)" SPEF=$(1)/final_fast.spef SDC_FILES=$(SDC_FUNC) \
+	  MAX_SKEW=$(CLOCK_SKEW_LIMIT) CORNER=ff_n40C_1v95 OUT=$(1)/clock_tree_3.tsv $(PNR_RUN) -log $(1)/clock_tree_3.log checks/clock_tree.tcl
+	DB=$(1)/final.odb LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF=$(1)/final_typical.spef SDC_FILES=$(SDC_FUNC) \
+	  CORNER=tt_025C_1v80 OUT=$(1)/clock_leaves_tt.tsv $(PNR_RUN) -log $(1)/clock_leaves.log checks/clock_leaves.tcl
 	{ echo "Clock tree at each corner"; echo "========================="; echo; \
-	  echo "Written by make check-clock-tree (checks/clock_tree.tcl) from the routed design of commit $$(git rev-parse --short HEAD)."; \
+	  echo "Written by make $(4) (checks/clock_tree.tcl, checks/clock_leaves.tcl) from the routed design in $(1) at commit $$(git rev-parse --short HEAD)."; \
 	  echo "Times are late rising arrivals at the clock pins in ns, with the parasitics of each corner's extraction."; \
 	  echo "The check fails where the skew between flops exceeds $(CLOCK_SKEW_LIMIT) ns."; echo; \
 	  echo "============= ===== ====== ====== ====== ====== ===== ====== ======"; \
 	  echo "Corner        Flops Least  Mean   Most   Skew   SRAMs Least  Most"; \
 	  echo "============= ===== ====== ====== ====== ====== ===== ====== ======"; \
-	  cat $(PNR_DIR)/clock_tree_[123].tsv | awk -F'\t' '{printf "%-13s %5d %6.3f %6.3f %6.3f %6.3f %5d %6.3f %6.3f\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9}'; \
+	  cat $(1)/clock_tree_[123].tsv | awk -F'\t' '{printf "%-13s %5d %6.3f %6.3f %6.3f %6.3f %5d %6.3f %6.3f\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9}'; \
 	  echo "============= ===== ====== ====== ====== ====== ===== ====== ======"; echo; \
-	  cat $(PNR_DIR)/clock_tree_[123].tsv | awk -F'\t' '{printf "* %s: earliest flop %s, latest %s\n", $$1, $$10, $$11}'; \
-	} > $(CLOCK_TREE_TABLE)
-	cat $(CLOCK_TREE_TABLE)
+	  cat $(1)/clock_tree_[123].tsv | awk -F'\t' '{printf "* %s: earliest flop %s, latest %s\n", $$1, $$10, $$11}'; echo; \
+	  $(PYTHON) checks/clock_leaves.py --leaves $(1)/clock_leaves_tt.tsv --limit $(CLOCK_LEAF_LIMIT_PS); \
+	} > $(2).tmp
+	mv $(2).tmp $(2)
+	cat $(2)
+endef
 
-# SIGN-OFF
-# The whole run from the sources: the flow to the GDS, the sign-off command, and the
-# project's own checks on the routed design. Every part runs, and any failure fails it.
+.PHONY: check-clock-tree
+check-clock-tree: $(PNR_DIR)/final-reports.log $(CLOCK_TREE_SCRIPTS)
+	$(call clock_tree_check,$(PNR_DIR),$(CLOCK_TREE_TABLE),check-clock-tree)
+
+# ROUTED BASE
+# Everything that sign-off and the own checks read from the base layout.
 SIGNOFF_CONFIG ?= signoff/swe_radon.toml
-SIGNOFF_OUT ?= $(BUILD)/signoff/full
 
-.PHONY: signoff check-power-sources
+.PHONY: base-layout check-power-sources
 $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
+base-layout:
+	$(MAKE) gds final-reports routed-picture check-power-sources
 
 check-power-sources: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/power_sources.py
 	$(PYTHON) $(FLOW_DIR)/power_sources.py --written $(PNR_DIR)/power_sources.toml --config $(SIGNOFF_CONFIG)
-
-signoff:
-	$(MAKE) gds final-reports routed-picture check-power-sources
-	failed=""; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	  $(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
-	  $(MAKE) check-clock-tree || failed="$$failed check-clock-tree"; \
-	  $(MAKE) scan-check xcheck SCAN_NETLIST=$(PNR_DIR)/final.v || failed="$$failed scan-check/xcheck"; \
-	  test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # COMMITTED PICTURE
 # The routed layout in 32 colours, small enough to keep in runs/.

@@ -45,10 +45,10 @@ and running-maximum endpoints are bound to 9.0 ns. The worst endpoint is
 ``partial`` and ``root_fraction`` at ss, from the same extraction. The added cells are 0.87% of the placed cells by our count
 of the DEF, below the 1% goal.
 
-* Equivalence of ``build/eco1/pnr/final.v`` against the eco1 RTL:
-  EQUIVALENT, register by register with ``scan_en`` held at 0.
-* The base netlist against the eco1 RTL fails (INCONCLUSIVE, a register's data
-  differs), so the proof tells the revisions apart.
+* Equivalence of ``build/eco1/pnr/final.v`` against the eco1 RTL: the proof
+  passes, register by register with ``scan_en`` held at 0.
+* The base netlist against the eco1 RTL gives no proof (a register's data
+  differs), so the check tells the revisions apart.
 * Scan shift through the 8 chains of the unchanged listing: pass, 7,507 flops.
 * Antennas: 24 found after the first detailed route were cured by the router's
   jumpers, and ``check_antennas`` then found none.

@@ -18,9 +18,9 @@ cone afresh. With repair and two diodes that made 254 added cells, 0.99% of the
 placed cells, too close to the 1% goal. The patch now also takes a net from the
 base wherever its values under 4,096 random words on the registers match, and
 copies 85 gates. A first try with 256 even words matched high sum bits that
-differ only through long carries, and the equivalence check caught it::
-
-  Verdict: INCONCLUSIVE (exit 2): unmatched-registers _2261_[0]:data differs
+differ only through long carries, and the equivalence check caught it: it
+gave no answer (exit 2) and named the data of one register of the root cone as
+different.
 
 Half of the 4,096 words are now biased to mostly ones or mostly zeros, and the
 proof passes.
@@ -47,7 +47,7 @@ worst endpoint of the second run is ``u_line_sum.partial[19]``. The added cells
 are 0.38% of the placed cells by our count of the DEF, one antenna diode among
 them.
 
-* Equivalence of ``build/eco2/pnr/final.v`` against the eco2 RTL: EQUIVALENT.
+* Equivalence of ``build/eco2/pnr/final.v`` against the eco2 RTL: the proof passes.
 * Scan shift through the 8 chains with the new listing: pass, 7,508 flops.
 
 Not checked

@@ -23,7 +23,7 @@ Flow through placement          SDC without the ``rst_n`` lines               ``
 Flow through placement          a constraint on ``nosuch_reg/D``              matches nothing, exit 1
 Flow through placement          overlapping macros                            the macro placer refuses, exit 1
 Flow through placement          ``vccd1`` left out of the global connection   8 supply pins open, exit 1
-Equivalence (``make eqcheck``)  placed netlist with one NAND2 made a NOR2     NOT-EQUIVALENT, exit 1
+Equivalence (``make equiv``)    placed netlist with one NAND2 made a NOR2     proof fails, a difference, exit 1
 Scan shift (``scan-check``)     chain 3 cut at position 400                   length and 4,373 flop readings wrong
 Scan shift                      two neighbours in chain 3 swapped             caught by the flop order readings
 Four-state check (``xcheck``)   RTL copy without ``out_valid``'s reset        unknown on 468 of 468 cycles

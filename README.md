@@ -86,7 +86,7 @@ clock tree, scan shift and four-state checks. Only SIGNOFF PASS with all of
 these passing is signed off.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make finish`, `make gds`, `make eqcheck`, `make lint`, `make scan-check`,
+`make finish`, `make gds`, `make equiv`, `make lint`, `make scan-check`,
 `make xcheck`, `make check-clock-tree`, and the late changes' `make eco1-bench`
 and `make eco2-bench`. Build output goes to `build/`,
 which may be a link to a cache folder.
