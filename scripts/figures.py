@@ -1,0 +1,545 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+import textwrap
+import tomllib
+
+MODES = ("func", "shift")
+SLOW, TYPICAL, FAST = "ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"
+CORNERS = (SLOW, TYPICAL, FAST)
+LAYERS = ("met1", "met2", "met3", "met4")
+SESSIONS = (("func", SLOW, "setup"), ("func", FAST, "hold"), ("shift", SLOW, "setup"), ("shift", FAST, "hold"))
+BANK_CHANNELS = 6
+ECO_LINE = re.compile(r"^eco: (\d+) cells added, (\d+) resized, (\d+) moved, (\d+) removed", re.M)
+PATH_FIELDS = ("rank", "slack", "check", "start", "end", "start_x", "start_y", "start_region", "end_x", "end_y",
+               "end_region", "launch", "capture", "data", "levels", "distance", "west", "east")
+
+
+class Missing(Exception):
+    """A figure whose source is absent or cannot be read."""
+
+
+# SOURCES
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise Missing(f"{path}: cannot be read ({error.strerror})")
+
+
+def number(text, source, what):
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        raise Missing(f"{source}: {what} is not a number ({text!r})")
+
+
+def read_tsv(path):
+    return [line.split("\t") for line in read_text(path).splitlines() if line.strip()]
+
+
+class Report:
+    """One sign-off report.json."""
+
+    def __init__(self, path):
+        self.path = path
+        try:
+            self.data = json.loads(read_text(path))
+        except json.JSONDecodeError as error:
+            raise Missing(f"{path}: not JSON ({error})")
+        for key in ("name", "verdict", "figures", "checks", "inputs"):
+            if key not in self.data:
+                raise Missing(f"{path}: no '{key}'")
+        self.run = os.path.basename(os.path.dirname(os.path.abspath(path)))
+
+    def figure(self, key):
+        value = self.data["figures"].get(key)
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise Missing(f"{self.path}: no figure {key}")
+        return float(value)
+
+    def item(self, check, name, pattern):
+        for entry in self.data["checks"].get(check, {}).get("items", []):
+            if entry.get("name") == name:
+                match = re.match(pattern, entry.get("text", ""))
+                if not match:
+                    raise Missing(f"{self.path}: item {check} {name} does not read as expected: {entry.get('text')!r}")
+                return match.groups()
+        raise Missing(f"{self.path}: no item {check} {name}")
+
+    def layout_sum(self):
+        found = [value for key, value in self.data["inputs"].items() if key.endswith("pnr/final.def")]
+        if len(found) != 1:
+            raise Missing(f"{self.path}: {len(found)} routed DEF inputs, not one")
+        return found[0]
+
+
+def read_congestion(path):
+    usage, boxes, hottest, hottest_usage = {}, {}, None, {}
+    overflow, worst, routed_nets = None, None, None
+    for fields in read_tsv(path):
+        kind = fields[0]
+        if kind == "usage" and len(fields) == 5:
+            usage[(fields[1], fields[2])] = (number(fields[3], path, "routed length"), number(fields[4], path, "free length"))
+        elif kind == "region" and len(fields) == 6:
+            boxes[fields[1]] = tuple(number(value, path, "region corner") for value in fields[2:6])
+        elif kind == "hottest" and len(fields) == 6:
+            hottest = (tuple(number(value, path, "tile corner") for value in fields[1:5]), fields[5])
+        elif kind == "hottest_usage" and len(fields) == 4:
+            hottest_usage[fields[1]] = (number(fields[2], path, "routed length"), number(fields[3], path, "free length"))
+        elif kind == "overflow" and len(fields) == 3:
+            overflow = (int(number(fields[1], path, "gcells")), int(number(fields[2], path, "tracks")))
+        elif kind == "overflow_worst" and len(fields) == 7:
+            worst = (fields[1:5], fields[5], fields[6])
+        elif kind == "global_route" and len(fields) == 2:
+            routed_nets = int(number(fields[1], path, "routed nets"))
+        elif kind != "database":
+            raise Missing(f"{path}: unread line {chr(9).join(fields)!r}")
+    channels = sorted(name for name in boxes if name.startswith("channel "))
+    if "block" not in boxes or "central channel" not in boxes or len(channels) != BANK_CHANNELS:
+        raise Missing(f"{path}: regions {sorted(boxes)}, not the block, the central channel and {BANK_CHANNELS} bank channels")
+    for region in boxes:
+        for layer in LAYERS:
+            if (region, layer) not in usage:
+                raise Missing(f"{path}: no {layer} usage of {region}")
+            if usage[(region, layer)][1] <= 0:
+                raise Missing(f"{path}: {region} has no free {layer} track")
+    if hottest is None or set(hottest_usage) != set(LAYERS):
+        raise Missing(f"{path}: no hottest tile")
+    if overflow is None or routed_nets is None:
+        raise Missing(f"{path}: no global route result")
+    if overflow[0] > 0 and worst is None:
+        raise Missing(f"{path}: overflow without its worst gcell")
+    return {"usage": usage, "boxes": boxes, "channels": channels, "hottest": hottest,
+            "hottest_usage": hottest_usage, "overflow": overflow, "worst": worst, "routed_nets": routed_nets}
+
+
+def read_paths(path, mode, corner, check):
+    session, values, paths = None, {}, []
+    for fields in read_tsv(path):
+        if fields[0] == "session":
+            session = fields[1:]
+        elif fields[0] in ("wns", "tns") and len(fields) == 2:
+            values[fields[0]] = number(fields[1], path, fields[0])
+        elif fields[0] in ("database", "parasitics") and len(fields) == 2:
+            values[fields[0]] = fields[1]
+        elif fields[0] == "path" and len(fields) == len(PATH_FIELDS) + 1:
+            entry = dict(zip(PATH_FIELDS, fields[1:]))
+            for key in ("slack", "start_x", "start_y", "end_x", "end_y", "data", "distance", "west", "east"):
+                entry[key] = number(entry[key], path, key)
+            for key in ("launch", "capture"):
+                entry[key] = None if entry[key] == "port" else number(entry[key], path, key)
+            paths.append(entry)
+        else:
+            raise Missing(f"{path}: unread line {chr(9).join(fields)!r}")
+    if session != [mode, corner, check]:
+        raise Missing(f"{path}: session {session}, not {mode} {corner} {check}")
+    for key in ("wns", "tns", "parasitics"):
+        if key not in values:
+            raise Missing(f"{path}: no {key}")
+    if len(paths) != 3:
+        raise Missing(f"{path}: {len(paths)} paths, not 3")
+    return {**values, "paths": paths}
+
+
+def read_layout_sum(path):
+    sums = {}
+    for line in read_text(path).splitlines():
+        parts = line.split()
+        if len(parts) == 2:
+            sums[parts[1]] = parts[0]
+    if "final.def" not in sums:
+        raise Missing(f"{path}: no sum of final.def")
+    return sums
+
+
+def read_eco_log(path):
+    matches = ECO_LINE.findall(read_text(path))
+    if not matches:
+        raise Missing(f"{path}: no line 'eco: N cells added, N resized, N moved, N removed'")
+    return dict(zip(("added", "resized", "moved", "removed"), (int(value) for value in matches[-1])))
+
+
+def run_commit(runs, name, path, report):
+    """The commit of a sign-off run's row, whose figures must be the report's own."""
+    for row in runs:
+        if row.get("run") != name:
+            continue
+        if not row.get("commit"):
+            raise Missing(f"{path}: run {name} has no commit")
+        checks = (("WNS ns", "setup_slack_ns", 3), ("hold WNS ns", "hold_slack_ns", 3), ("cell area um2", "cell_area_um2", 0))
+        for column, key, digits in checks:
+            if row.get(column) and round(report.figure(key), digits) != round(float(row[column]), digits):
+                raise Missing(f"{report.path}: {key} {report.figure(key)} is not the {row[column]} of run {name} in {path}, "
+                              "so the report is of another run")
+        return row["commit"]
+    raise Missing(f"{path}: no run {name}")
+
+
+# REVISION
+def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_path):
+    if name not in notes:
+        raise Missing(f"notes: no section [{name}]")
+    note = notes[name]
+    for key in ("description", "worst_path"):
+        if not str(note.get(key, "")).strip():
+            raise Missing(f"notes: [{name}] has no {key}")
+    if bool(note.get("signoff_run")) == bool(note.get("signoff_commit")):
+        raise Missing(f"notes: [{name}] needs either signoff_run, a row of the run table, or signoff_commit")
+
+    report = Report(report_path)
+    revision = {"name": name, "note": note, "report": report, "figures_dir": figures_dir}
+    if note.get("signoff_run"):
+        revision["signoff_commit"] = run_commit(runs, note["signoff_run"], runs_path, report)
+    else:
+        revision["signoff_commit"] = note["signoff_commit"]
+    revision["commit"] = read_text(os.path.join(figures_dir, "commit")).strip()
+    if not revision["commit"]:
+        raise Missing(f"{figures_dir}/commit: empty")
+    revision["layout"] = read_layout_sum(os.path.join(figures_dir, "layout.sum"))
+    revision["signed_layout"] = report.layout_sum()
+    revision["congestion"] = read_congestion(os.path.join(figures_dir, "congestion.tsv"))
+    revision["sessions"] = {(mode, corner): read_paths(os.path.join(figures_dir, f"paths-{mode}-{corner}.tsv"), mode, corner, check)
+                            for mode, corner, check in SESSIONS}
+
+    failed = [check for check, entry in report.data["checks"].items() if entry.get("status") not in ("pass", "n/a")]
+    verdict = report.data["verdict"] + (f" ({', '.join(failed)})" if failed else "")
+    signoff = {"verdict": verdict, "placed_cells": report.figure("placed_cells"),
+               "clock_skew": report.figure("clock_skew_ns"), "clock_slew": report.figure("clock_slew_ps"),
+               "power": report.figure("power_mw")}
+    for mode in MODES:
+        for corner in CORNERS:
+            signoff[("setup", mode, corner)] = report.figure(f"setup_slack_{mode}_{corner}_ns")
+            signoff[("hold", mode, corner)] = report.figure(f"hold_slack_{mode}_{corner}_ns")
+    for corner in CORNERS:
+        signoff[("insertion", corner)] = report.figure(f"clock_arrival_clk_func_{corner}_ns")
+        signoff[("port_skew", corner)] = number(report.item("clocks", f"port_skew/func/{corner}/clk", r"([-0-9.eE+]+) ns")[0],
+                                                report_path, "port skew")
+    signoff["slew_pin"] = report.item("clocks", f"slew/func/{TYPICAL}", r"[0-9.]+ ps \(at most [0-9.]+\), (\S+?);")[0]
+    for net in ("VPWR", "VGND"):
+        percent, millivolts = report.item("ir", f"drop/{net}", r"([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV")
+        signoff[("ir", net)] = (number(percent, report_path, "IR drop"), number(millivolts, report_path, "IR drop"))
+    signoff["power_run"] = report.item("power", "total", r"[0-9.]+ mW on the run (\S+), mode (\S+), corner (\S+)$")
+    if eco_log != "none":
+        signoff["changed_pct"] = report.figure("eco_changed_pct")
+        revision["eco"] = read_eco_log(eco_log)
+        revision["eco_log"] = eco_log
+    revision["signoff"] = signoff
+    return revision
+
+
+# FORMATS
+def ns(value):
+    return f"{value:.3f}"
+
+
+def triple(values):
+    return " / ".join(ns(value) for value in values)
+
+
+def usage_of(pair):
+    routed, free = pair
+    return 100.0 * routed / free
+
+
+def short_sum(value):
+    return value[:8]
+
+
+def channel_usage(congestion, layer):
+    usage = congestion["usage"]
+    worst = max(congestion["channels"], key=lambda channel: usage_of(usage[(channel, layer)]))
+    return (f"{usage_of(usage[('block', layer)]):.1f} / {usage_of(usage[('central channel', layer)]):.1f} / "
+            f"{usage_of(usage[(worst, layer)]):.1f} ({worst})")
+
+
+def hottest_text(congestion):
+    (x0, y0, x1, y1), region = congestion["hottest"]
+    tile = congestion["hottest_usage"]
+    total = 100.0 * sum(tile[layer][0] for layer in LAYERS) / sum(tile[layer][1] for layer in LAYERS)
+    layer = max(LAYERS, key=lambda name: usage_of(tile[name]))
+    return f"{total:.0f}% ({layer} {usage_of(tile[layer]):.0f}%) at ({x0:.0f}, {y0:.0f}) to ({x1:.0f}, {y1:.0f}), {region}"
+
+
+def plural(count, word):
+    return f"{count} {word}" + ("" if count == 1 else "s")
+
+
+def overflow_text(congestion):
+    gcells, tracks = congestion["overflow"]
+    if gcells == 0:
+        return "0"
+    corners, excess, region = congestion["worst"]
+    x0, y0 = (float(value) for value in corners[:2])
+    return f"{plural(tracks, 'track')} on {plural(gcells, 'gcell')}, worst at ({x0:.1f}, {y0:.1f}) in the {region}"
+
+
+def figure_rows(revisions):
+    """(figure, source, one value for each revision)."""
+    rows = []
+
+    def add(figure, source, value):
+        rows.append((figure, source, [value(revision) for revision in revisions]))
+
+    add("Sign-off verdict", "sign-off", lambda r: r["report"].data["verdict"])
+    add("Placed cells", "sign-off", lambda r: f"{r['signoff']['placed_cells']:,.0f}")
+    add("Cells added / resized / moved / removed", "layout log",
+        lambda r: " / ".join(str(r["eco"][key]) for key in ("added", "resized", "moved", "removed")) if "eco" in r else "none (base)")
+    add("Changed cells, eco_changed_pct (%)", "sign-off",
+        lambda r: f"{r['signoff']['changed_pct']:.2f}" if "changed_pct" in r["signoff"] else "none (base)")
+    for mode in MODES:
+        for check in ("setup", "hold"):
+            add(f"{check.capitalize()} slack, {mode}, ss / tt / ff (ns)", "sign-off",
+                lambda r, mode=mode, check=check: triple(r["signoff"][(check, mode, corner)] for corner in CORNERS))
+    add("Clock insertion, ss / tt / ff (ns)", "sign-off",
+        lambda r: triple(r["signoff"][("insertion", corner)] for corner in CORNERS))
+    add("Clock skew (ns)", "sign-off", lambda r: ns(r["signoff"]["clock_skew"]))
+    add("Port register skew, ss / tt / ff (ns)", "sign-off",
+        lambda r: triple(r["signoff"][("port_skew", corner)] for corner in CORNERS))
+    add("Worst clock leaf slew at tt (ps)", "sign-off", lambda r: f"{r['signoff']['clock_slew']:.1f}")
+    for net in ("VPWR", "VGND"):
+        add(f"IR drop on {net}, % / mV", "sign-off",
+            lambda r, net=net: f"{r['signoff'][('ir', net)][0]:.3f} / {r['signoff'][('ir', net)][1]:.1f}")
+    add("Power behind the IR drop (mW)", "sign-off", lambda r: f"{r['signoff']['power']:.1f}")
+    add("Global route overflow", "figures", lambda r: overflow_text(r["congestion"]))
+    for layer in LAYERS:
+        add(f"{layer} usage, block / central / worst bank channel (%)", "figures",
+            lambda r, layer=layer: channel_usage(r["congestion"], layer))
+    add("Hottest tile", "figures", lambda r: hottest_text(r["congestion"]))
+    for mode in MODES:
+        add(f"Setup WNS / TNS at ss, {mode} (ns)", "figures",
+            lambda r, mode=mode: f"{ns(r['sessions'][(mode, SLOW)]['wns'])} / {ns(r['sessions'][(mode, SLOW)]['tns'])}")
+    for mode in MODES:
+        add(f"Hold WNS at ff, {mode} (ns)", "figures", lambda r, mode=mode: ns(r["sessions"][(mode, FAST)]["wns"]))
+    return rows
+
+
+def run_rows(revisions):
+    rows = []
+    for revision in revisions:
+        report = revision["report"]
+        figures_def = revision["layout"]["final.def"]
+        if figures_def == revision["signed_layout"]:
+            layout = f"DEF {short_sum(figures_def)}, as signed off"
+        else:
+            layout = f"DEF {short_sum(figures_def)}, not the signed-off {short_sum(revision['signed_layout'])}"
+        rows.append([revision["name"], os.path.dirname(report.path), revision["note"].get("signoff_run") or "none yet",
+                     revision["signoff_commit"], revision["signoff"]["verdict"], revision["figures_dir"],
+                     revision["commit"], layout])
+    return rows
+
+
+def column_name(revision):
+    return revision["name"] + (" (provisional)" if revision["note"].get("provisional") else "")
+
+
+def rst_table(header, rows):
+    cells = [header] + rows
+    widths = [max(len(row[index]) for row in cells) for index in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def markdown_table(header, rows):
+    lines = ["| " + " | ".join(header) + " |", "|" + "|".join(" --- " for _ in header) + "|"]
+    lines += ["| " + " | ".join(row) + " |" for row in rows]
+    return "\n".join(lines)
+
+
+def list_table(header, rows, widths):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(str(width) for width in widths)}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines)
+
+
+def title(text, mark):
+    return f"{text}\n{mark * len(text)}"
+
+
+def literal(text):
+    return f"``{text}``"
+
+
+# DOCUMENTS
+def paragraph(text):
+    return textwrap.fill(text, 90)
+
+
+def bullet(text):
+    return textwrap.fill(text, 90, initial_indent="* ", subsequent_indent="  ")
+
+
+def per_revision(revisions, value):
+    """One value if every revision has it, else each with its revision's name."""
+    values = [value(revision) for revision in revisions]
+    if len(set(values)) == 1:
+        return f"{values[0]} in every revision"
+    return ", ".join(f"{text} ({revision['name']})" for text, revision in zip(values, revisions))
+
+
+def figures_documents(revisions, command):
+    header = ["Figure", "Source"] + [column_name(revision) for revision in revisions]
+    rows = [[figure, source] + values for figure, source, values in figure_rows(revisions)]
+    run_header = ["Revision", "Sign-off run", "Run table row", "Commit", "Verdict", "Figures run", "Commit",
+                  "Layout measured"]
+    runs = run_rows(revisions)
+    described = ", ".join(f"{revision['name']} ({revision['note']['description']})" for revision in revisions)
+    provisional = [f"{revision['name']} {revision['note']['provisional']}" for revision in revisions
+                   if revision["note"].get("provisional")]
+
+    intro = (f"These are the figures of the revisions of ``swe_radon`` that chip integration needs: {described}. "
+             "Each figure comes from one of two runs of its revision. Sign-off figures come from the revision's "
+             "sign-off report, with the row of runs/runs.csv that records the run and the commit it ran at. "
+             "Where the run table has no row yet, the commit is that of the scripts that made the run, as "
+             "runs/figures-notes.toml gives it. "
+             "Congestion and timing figures come from flow/congestion.tcl and flow/paths.tcl, run by make "
+             "figures on the revision's routed database at the commit given.")
+    if provisional:
+        intro += " The figures of " + " and ".join(provisional) + "."
+
+    rst = [title("Figures by revision", "="), "", f"Generated by ``{command}`` (scripts/figures.py).", "",
+           paragraph(intro), "", title("Runs", "-"), "", rst_table(run_header, runs), "",
+           paragraph("The verdict names the checks that did not pass. The layout measured is the routed DEF "
+                     "beside the database that make figures read, compared with the one that the sign-off "
+                     "report lists."), "",
+           title("Figures", "-"), "", rst_table(header, rows), "",
+           "Notes on the figures:", "",
+           bullet("Sign-off extracts its own parasitics, while flow/paths.tcl reads the flow's SPEF of each "
+                  "corner, so their slacks differ. The worst paths are listed in runs/paths.rst."),
+           bullet("Overflow comes from a fresh global route of each revision's placement with the flow's layer "
+                  "adjustments, because the late changes reroute only their touched nets and their logs hold "
+                  "no figure for the whole block."),
+           bullet("Usage is routed wire length over free track length, because all three revisions are "
+                  "detail-routed while the global router saw only part of the late changes, so the drawn wires "
+                  "are the one measure they share. Free tracks are those of each layer's preferred direction, "
+                  "less those that a supply wire, a supply via or a macro takes."),
+           bullet("The hottest tile is the 27.6 um square with the highest usage over met1 to met4, among tiles "
+                  "that keep at least a quarter of their tracks."),
+           bullet("The worst clock leaf slew at tt is at " +
+                  per_revision(revisions, lambda revision: literal(revision["signoff"]["slew_pin"])) + "."),
+           bullet("The IR drop rests on the power of the run " +
+                  per_revision(revisions, lambda revision: "/".join(revision["signoff"]["power_run"])) +
+                  ", with each SRAM's estimate added, so it is an upper estimate."),
+           ""]
+
+    rst += [title("Usage by region", "-"), "",
+            paragraph("Routed wire length over free track length in percent, for each channel of the macro row "
+                      "and the hottest tile. The regions are found from the placed banks:"), "",
+            rst_table(["Region", "West (um)", "South (um)", "East (um)", "North (um)"],
+                      [[name] + [f"{value:.2f}" for value in box]
+                       for name, box in revisions[0]["congestion"]["boxes"].items()]), ""]
+    for revision in revisions:
+        congestion = revision["congestion"]
+        usage_rows = [[region] + [f"{usage_of(congestion['usage'][(region, layer)]):.1f}" for layer in LAYERS]
+                      for region in congestion["boxes"]]
+        usage_rows.append(["hottest tile"] + [f"{usage_of(congestion['hottest_usage'][layer]):.1f}" for layer in LAYERS])
+        rst += [f"{column_name(revision)}, with {congestion['routed_nets']:,} nets in the fresh global route:", "",
+                rst_table(["Region"] + list(LAYERS), usage_rows), ""]
+
+    markdown = [f"Generated by `{command}` (scripts/figures.py).", "",
+                markdown_table(run_header, runs), "", markdown_table(header, rows), ""]
+    return "\n".join(rst), "\n".join(markdown)
+
+
+def place(entry, side):
+    return f"({entry[side + '_x']:.1f}, {entry[side + '_y']:.1f}) {entry[side + '_region']}"
+
+
+def clocks(entry):
+    launch = "port" if entry["launch"] is None else ns(entry["launch"])
+    capture = "port" if entry["capture"] is None else ns(entry["capture"])
+    return f"{launch} / {capture}"
+
+
+def paths_document(revisions, command):
+    lines = [title("Worst paths by revision", "="), "", f"Generated by ``{command}`` (scripts/figures.py).", "",
+             paragraph("Each session loads one corner with that corner's SPEF from the flow's extraction and one mode's "
+             "SDC: setup at ss_100C_1v60 and hold at ff_n40C_1v95, in the functional and the shift mode. "
+             "Places are pin centres in um. Clock times are the arrivals at the launching and capturing clock "
+             "pins, and the data time runs from the launching clock pin to the endpoint. The distance adds up "
+             "the Manhattan lengths of the net hops along the path. The paragraph headed Reading that closes "
+             "each revision is written by hand in runs/figures-notes.toml."), ""]
+    header = ["Slack (ns)", "Check", "Startpoint", "Endpoint", "From", "To", "Clock launch / capture (ns)",
+              "Data (ns)", "Levels", "Distance (um)"]
+    for revision in revisions:
+        lines += [title(column_name(revision), "-"), ""]
+        summary = []
+        for mode in MODES:
+            slow = revision["sessions"][(mode, SLOW)]
+            fast = revision["sessions"][(mode, FAST)]
+            summary.append([mode, ns(slow["wns"]), ns(slow["tns"]), ns(fast["wns"])])
+        database = revision["sessions"][("func", SLOW)]["database"]
+        lines += [paragraph(f"Database {literal(database)} (DEF {short_sum(revision['layout']['final.def'])}), "
+                            f"measured at commit {revision['commit']}."), "",
+                  rst_table(["Mode", "Setup WNS at ss (ns)", "Setup TNS at ss (ns)", "Hold WNS at ff (ns)"], summary), ""]
+        for mode, corner, check in SESSIONS:
+            session = revision["sessions"][(mode, corner)]
+            rows = [[ns(entry["slack"]), entry["check"], literal(entry["start"]), literal(entry["end"]),
+                     place(entry, "start"), place(entry, "end"), clocks(entry), ns(entry["data"]), entry["levels"],
+                     f"{entry['distance']:.0f}"] for entry in session["paths"]]
+            lines += [f"Three worst {check} paths, {mode} mode, {corner} ({literal(os.path.basename(session['parasitics']))}):", "",
+                      list_table(header, rows, [6, 8, 22, 22, 12, 12, 8, 6, 5, 6]), ""]
+        lines += [paragraph("**Reading.** " + " ".join(revision["note"]["worst_path"].split())), ""]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Figure tables of the revisions for chip integration.")
+    parser.add_argument("--notes", required=True)
+    parser.add_argument("--runs", required=True)
+    parser.add_argument("--command", required=True)
+    parser.add_argument("--revision", nargs=4, action="append", required=True,
+                        metavar=("NAME", "FIGURES_DIR", "SIGNOFF_REPORT", "ECO_LOG"))
+    parser.add_argument("--rst", required=True)
+    parser.add_argument("--markdown", required=True)
+    parser.add_argument("--paths", required=True)
+    arguments = parser.parse_args()
+
+    failures = []
+    try:
+        notes = tomllib.loads(read_text(arguments.notes))
+        with open(arguments.runs, newline="") as handle:
+            runs = list(csv.DictReader(handle))
+    except (Missing, tomllib.TOMLDecodeError, OSError) as error:
+        print(f"figures: {error}", file=sys.stderr)
+        return 1
+
+    revisions = []
+    for name, figures_dir, report, eco_log in arguments.revision:
+        try:
+            revisions.append(read_revision(name, figures_dir, report, eco_log, notes, runs, arguments.runs))
+        except Missing as error:
+            failures.append(f"{name}: {error}")
+    if revisions and not failures:
+        boxes = revisions[0]["congestion"]["boxes"]
+        for revision in revisions[1:]:
+            if revision["congestion"]["boxes"] != boxes:
+                failures.append(f"{revision['name']}: regions differ from those of {revisions[0]['name']}")
+    if failures:
+        for failure in failures:
+            print(f"figures: {failure}", file=sys.stderr)
+        print("figures: nothing written", file=sys.stderr)
+        return 1
+
+    rst, markdown = figures_documents(revisions, arguments.command)
+    for path, text in ((arguments.rst, rst), (arguments.markdown, markdown),
+                       (arguments.paths, paths_document(revisions, arguments.command))):
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"figures: wrote {path}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
