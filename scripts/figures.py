@@ -373,11 +373,12 @@ def literal(text):
 
 # DOCUMENTS
 def paragraph(text):
-    return textwrap.fill(text, 90)
+    return textwrap.fill(text, 90, break_on_hyphens=False, break_long_words=False)
 
 
 def bullet(text):
-    return textwrap.fill(text, 90, initial_indent="* ", subsequent_indent="  ")
+    return textwrap.fill(text, 90, initial_indent="* ", subsequent_indent="  ", break_on_hyphens=False,
+                         break_long_words=False)
 
 
 def per_revision(revisions, value):
