@@ -69,6 +69,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 include checks/checks.mk
 include eco/eco.mk
+include flow/figures.mk
 
 # CONTINUOUS INTEGRATION
 # The whole landing test: model, bench with coverage and mutants, the flow
