@@ -33,6 +33,7 @@ OP_INPUT_RESET = 0x2
 OP_OUTPUT_RESET = 0x3
 OP_WAIT = 0x4
 OP_PROCESS_RESET = 0x5
+OP_REPEAT = 0x6            # the packet just before, sent the given number of times more
 OP_END = 0xF
 
 # Result files: a beat, a beat with out_last, and the expected process_cycles of the
@@ -62,6 +63,14 @@ class Case:
         self.send(displacement_packet(samples))
         self.expected_status.append(status_bits)
 
+    def repeated_regions(self, samples, count):
+        """`count` clean regions of the same samples, written once and repeated by the testbench."""
+        assert count >= 1
+        packet = displacement_packet(samples)
+        self.send(packet)
+        self.ops.append(("repeat", count - 1, packet))
+        self.expected_status += [0] * count
+
     def input_reset(self, cycles=4):
         assert 4 <= cycles <= 255
         self.ops.append(("input_reset", cycles))
@@ -78,8 +87,18 @@ class Case:
     def wait(self):
         self.ops.append(("wait",))
 
+    def played(self):
+        """The ops as the testbench plays them, with every repeated packet written out."""
+        for op in self.ops:
+            if op[0] != "repeat":
+                yield op
+                continue
+            for _ in range(op[1]):
+                for data, last in op[2]:
+                    yield ("beat", data, last)
+
     def input_beats(self):
-        return sum(1 for op in self.ops if op[0] == "beat")
+        return sum(1 for op in self.played() if op[0] == "beat")
 
 
 # The internal reset asserts at most this many edges after the bench's reset point.
@@ -95,7 +114,7 @@ def expected_results(case, lanes=16):
     results = []
     pending = 0
     just_triggered = False
-    for op in case.ops:
+    for op in case.played():
         if op[0] == "beat":
             produced = model.beat(op[1], op[2])
             just_triggered = bool(produced)
@@ -136,6 +155,8 @@ def in_lines(case):
             lines.append(f"{OP_OUTPUT_RESET:01x}{op[1]:08x}\n")
         elif op[0] == "process_reset":
             lines.append(f"{OP_PROCESS_RESET:01x}{op[1]:08x}\n")
+        elif op[0] == "repeat":
+            lines.append(f"{OP_REPEAT:01x}{op[1]:08x}\n")
         else:
             lines.append(f"{OP_WAIT:01x}{0:08x}\n")
     lines.append(f"{OP_END:01x}{0:08x}\n")
@@ -487,7 +508,8 @@ def edges():
 
 def review():
     case = Case("review", "first-speed lines reading t = 126 and 127 right after the last write, "
-                          "two lanes of 0.5 in different phases, and all samples -32768 with zero slopes")
+                          "two lanes of 0.5 in different phases, all samples -32768 with zero slopes, "
+                          "and 513 regions of one start time that take the region count past 512")
     rng = random.Random(8)
 
     # Lines of speed 0 read the last words written
@@ -517,6 +539,20 @@ def review():
     case.send(slope_packet([0] * SPEEDS))
     case.send(range_packet(50, 53))
     case.region(np.full((POSITIONS, TIMES), -32768, dtype=np.int64))
+
+    # Region count past 512
+    # The status word carries the stored count plus one, so result 513 is the first to show
+    # bit 9 of the stored count. Whole-sample slopes leave no fraction to round and the peak
+    # is interior, so these results are the same in every revision.
+    slopes = [64 * (v - 32) for v in range(SPEEDS)]
+    samples = uniform_samples(rng, -200, 200)
+    for x in range(POSITIONS):
+        samples[x, 40 + 2 * x] = 3000
+    assert (lane_values(samples, slopes, [40]) % 64 == 0).all()
+    assert best_of(samples, slopes, 40, 40) == 34
+    case.send(slope_packet(slopes))
+    case.send(range_packet(40, 40))
+    case.repeated_regions(samples, 513)
     return case
 
 
@@ -535,8 +571,8 @@ def main():
     cases = all_cases()
     total = sum(case.input_beats() for case in cases)
     for case in cases:
-        print(f"{case.name:10s} {case.input_beats():6d} input beats {len(case.expected_status):3d} results")
-    print(f"{'total':10s} {total:6d} input beats")
+        print(f"{case.name:10s} {case.input_beats():7d} input beats {len(case.expected_status):3d} results")
+    print(f"{'total':10s} {total:7d} input beats")
 
     if not arguments.check:
         write_cases(cases, CASE_FOLDER)
