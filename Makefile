@@ -121,7 +121,7 @@ endef
 
 # verdict,REVISION,SIGNOFF_LOG
 define verdict
-	@line=$$(tail -n 1 $(2) 2>/dev/null); \
+	@line=$$(grep -E '^SIGNOFF ' $(2) 2>/dev/null | tail -n 1); \
 	  case "$$line" in "SIGNOFF PASS"*) result=pass ;; *) result=FAIL ;; esac; \
 	  echo "$$result signoff: $${line:-no verdict in $(2)}" >> $(VERDICTS)/$(1).txt
 endef
