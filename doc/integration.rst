@@ -158,22 +158,21 @@ uncertainty and a 5% derate on cells and nets.
 The insertion delay from ``clk`` to the block's registers was measured on the
 base's routed design by ``make check-clock-tree`` ("Clock tree at each corner",
 ``runs/clock_tree.rst``), with a ``sky130_fd_sc_hd__buf_4`` driving ``clk`` as
-the SDC assumes. Times are late rising arrivals in ns.
+the SDC assumes. Times are late rising arrivals in ns, and the spread is the
+latest flop's arrival less the earliest's.
 
-============== ===== ============= =========== ===== ===============
-Corner         Mean  Earliest flop Latest flop Skew  SRAM clock pins
-============== ===== ============= =========== ===== ===============
-ss_100C_1v60   3.681 3.479         3.805       0.326 3.508 to 3.749
-tt_025C_1v80   2.006 1.903         2.076       0.173 1.917 to 2.037
-ff_n40C_1v95   1.313 1.233         1.361       0.128 1.253 to 1.332
-============== ===== ============= =========== ===== ===============
+============== ===== ============= =========== ====== ===============
+Corner         Mean  Earliest flop Latest flop Spread SRAM clock pins
+============== ===== ============= =========== ====== ===============
+ss_100C_1v60   3.681 3.479         3.805       0.326  3.508 to 3.749
+tt_025C_1v80   2.006 1.903         2.076       0.173  1.917 to 2.037
+ff_n40C_1v95   1.313 1.233         1.361       0.128  1.253 to 1.332
+============== ===== ============= =========== ====== ===============
 
 The port budgets count from the mean arrival at the registers as sign-off takes
-it, midway between early and late. The base's fifth sign-off run
-(``runs/signoff-5.rst``) gives 3.592 ns at ss_100C_1v60, 1.983 ns at
-tt_025C_1v80 and 1.294 ns at ff_n40C_1v95. The layout changes add no clock
-buffer and hang any new register on an existing leaf, and eco1's sign-off run
-(``runs/eco1.rst``) gives mean arrivals within 5 ps of the base's.
+it, midway between early and late, which is listed as the clock insertion of
+each revision at the end of these notes. The layout changes add no clock buffer
+and hang any new register on an existing leaf.
 
 Port timing
 -----------
@@ -246,11 +245,12 @@ The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, and the SRAMs'
 the ends of its met5 straps on the east and west edges, which are the supply
 pins of the abstract, 30 for each rail on each edge.
 
-The base's fifth sign-off run (``runs/signoff-5.rst``) gives 122.6 mW at
-tt_025C_1v80 on the workload, of which 85.2 mW is the SRAMs' share (their
-Liberty power plus 6 mW each for full read rate). That is 68.1 mA in each rail.
-The run's static drop analysis, fed at the 60 strap ends of each rail, draws
-about 34 mA through each edge and at most 1.9 mA through a single strap end.
+At 1.8 V the base's power behind the IR drop (listed at the end of these
+notes, from the fifth sign-off run, ``runs/signoff-5.rst``) is 68.1 mA in each
+rail. The SRAMs draw 47.3 mA of it (85.2 mW), their Liberty power plus 6 mW
+each for full read rate. The run's static drop analysis, fed at the 60 strap
+ends of each rail, draws about 34 mA through each edge and at most 1.9 mA
+through a single strap end.
 The top's connection must therefore carry 34 mA per rail at each edge. A
 1.6 um pin on met5 carries 16 mA at the limit of 10.17 mA/um (average, 90 C)
 in the kit's technology LEF, so no strap end comes near it. These currents are
@@ -264,4 +264,8 @@ leaves after the block's own drop, which is listed for each revision below.
 Figures of each revision
 ------------------------
 
+.. The generated file's own title is skipped, so that its text falls under this
+   section.
+
 .. include:: ../runs/figures.rst
+   :start-line: 2
