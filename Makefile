@@ -114,7 +114,7 @@ ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 # step,REVISION,LABEL,COMMAND
 define step
 	@log=$(VERDICTS)/$(1)-$(2).log; start=$$(date +%s); \
-	  if $(3) > $$log 2>&1; then result=pass; else result=FAIL; fi; \
+	  if { $(3) ; } > $$log 2>&1; then result=pass; else result=FAIL; fi; \
 	  echo "$$result $(2) ($$(( $$(date +%s) - start )) s)" >> $(VERDICTS)/$(1).txt; \
 	  echo "$(1): $$result $(2)"
 endef
@@ -140,7 +140,7 @@ signoff-base:
 
 signoff-eco1 signoff-eco2: signoff-eco%:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP)-eco$*.txt
-	$(call step,$(TOP)-eco$*,layout,$(MAKE) eco$*-layout eco$*-reports)
+	$(call step,$(TOP)-eco$*,layout,$(MAKE) eco$*-layout && $(MAKE) eco$*-reports)
 	$(call step,$(TOP)-eco$*,signoff-run,$(MAKE) eco$*-signoff)
 	$(call verdict,$(TOP)-eco$*,$(VERDICTS)/$(TOP)-eco$*-signoff-run.log)
 	$(call step,$(TOP)-eco$*,equiv,$(MAKE) eco$*-equiv)
