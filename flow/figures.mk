@@ -54,8 +54,12 @@ $(addprefix figures-,$(REVISIONS)): figures-%:
 	@for file in final.odb final.def final_slow.spef final_fast.spef; do \
 	  test -f $(PNR_DIR_$*)/$$file || { echo "figures $*: $(PNR_DIR_$*)/$$file is missing"; exit 1; }; \
 	done
+	@for index in 1 2 3; do \
+	  test -f $(PNR_DIR_$*)/clock_tree_$$index.tsv || { echo "figures $*: $(PNR_DIR_$*)/clock_tree_$$index.tsv is missing, run the clock tree check"; exit 1; }; \
+	done
 	rm -rf $(FIGURES_DIR)/$*
 	mkdir -p $(FIGURES_DIR)/$*
+	cp $(PNR_DIR_$*)/clock_tree_[123].tsv $(FIGURES_DIR)/$*/
 	cd $(PNR_DIR_$*) && sha256sum final.odb final.def final_slow.spef final_fast.spef > $(abspath $(FIGURES_DIR))/$*/layout.sum
 	$(FLOW_ENV) $(CORNER_ENV) RESULTS=$(FIGURES_DIR)/$* DB=$(PNR_DIR_$*)/final.odb OUT=$(FIGURES_DIR)/$*/congestion.tsv \
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$*/congestion.log $(FLOW_DIR)/congestion.tcl

@@ -158,6 +158,21 @@ def read_layout_sum(path):
     return sums
 
 
+def read_clock_tree(figures_dir):
+    """Flop skew and mean insertion at each corner, from the clock tree check's tables."""
+    tree = {}
+    for index, corner in enumerate(CORNERS, 1):
+        path = os.path.join(figures_dir, f"clock_tree_{index}.tsv")
+        fields = read_text(path).strip().split("\t")
+        if len(fields) != 11 or fields[0] != corner:
+            raise Missing(f"{path}: not the clock tree row of {corner}")
+        try:
+            tree[corner] = {"mean": float(fields[3]), "skew": float(fields[5])}
+        except ValueError:
+            raise Missing(f"{path}: does not parse")
+    return tree
+
+
 def read_eco_log(path):
     matches = ECO_LINE.findall(read_text(path))
     if not matches:
@@ -204,6 +219,7 @@ def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_pat
     revision["layout"] = read_layout_sum(os.path.join(figures_dir, "layout.sum"))
     revision["signed_layout"] = report.layout_sum()
     revision["congestion"] = read_congestion(os.path.join(figures_dir, "congestion.tsv"))
+    revision["clock_tree"] = read_clock_tree(figures_dir)
     revision["sessions"] = {(mode, corner): read_paths(os.path.join(figures_dir, f"paths-{mode}-{corner}.tsv"), mode, corner, check)
                             for mode, corner, check in SESSIONS}
 
@@ -299,6 +315,10 @@ def figure_rows(revisions):
     add("Clock insertion, ss / tt / ff (ns)", "sign-off",
         lambda r: triple(r["signoff"][("insertion", corner)] for corner in CORNERS))
     add("Clock skew (ns)", "sign-off", lambda r: ns(r["signoff"]["clock_skew"]))
+    add("Flop clock skew, ss / tt / ff (ns)", "clock tree check",
+        lambda r: triple(r["clock_tree"][corner]["skew"] for corner in CORNERS))
+    add("Flop insertion, mean, ss / tt / ff (ns)", "clock tree check",
+        lambda r: triple(r["clock_tree"][corner]["mean"] for corner in CORNERS))
     add("Port register skew, ss / tt / ff (ns)", "sign-off",
         lambda r: triple(r["signoff"][("port_skew", corner)] for corner in CORNERS))
     add("Worst clock leaf slew at tt (ps)", "sign-off", lambda r: f"{r['signoff']['clock_slew']:.1f}")
@@ -405,7 +425,9 @@ def figures_documents(revisions, command):
              "Where the run table has no row yet, the commit is that of the scripts that made the run, as "
              "runs/figures-notes.toml gives it. "
              "Congestion and timing figures come from flow/congestion.tcl and flow/paths.tcl, run by make "
-             "figures on the revision's routed database at the commit given.")
+             "figures on the revision's routed database at the commit given. The flop skew and insertion at "
+             "each corner come from the clock tree check (checks/clock_tree.tcl) of the same database, "
+             "which make signoff runs.")
     if provisional:
         intro += " The figures of " + " and ".join(provisional) + "."
 
