@@ -139,3 +139,96 @@ test or run that covers the fix, and whether that has run.
      - Bench of revision eco2 (``make eco2-bench``): an edge peak followed by
        an interior one reads 1 then 0, and a reset before the status word
        clears the flag. Passes. The layout change is not signed off yet.
+   * - F1
+     - The signed-off eco1 layout (222 cells added) was made by the
+       layout-change script as it stood before the patch matched base nets
+       by value. The committed script no longer rebuilt it, so its released
+       figures came from no committed script.
+     - medium
+     - eco1 was made again by the committed script: 87 cells added, 0 moved,
+       80 removed (0.34%), root slack 0.77 ns against the 9.0 ns flow bound
+       (1.21 ns before).
+     - ``make signoff`` from a clean checkout (``runs/signoff-all.rst``),
+       which builds eco1 from the script and signs it off, with the proof of
+       equivalence and the shift of every chain. See that record for the
+       verdict.
+   * - F2
+     - ``make signoff`` built and signed off the base alone. The late
+       changes were made from an older snapshot by hand, so nothing showed
+       that they started from the base of the same run.
+     - medium
+     - ``make signoff`` routes the base, takes a fresh snapshot and prints
+       its sum, applies both late changes to it, and signs off all three
+       revisions side by side, each with the sign-off command and the
+       equivalence, scan shift, four-state, floorplan and clock tree
+       checks. It prints one verdict line for each revision and fails
+       unless all pass.
+     - ``runs/signoff-all.rst`` (clean checkout, empty build folder, 4
+       threads).
+   * - F3
+     - The new ``u_peak.edge_peak`` flop of eco2 joined the leaf of the
+       nearest ``u_peak`` register, 390 um from where the flop was placed.
+       The leaf's wire grew from 133 to 494 um and its slew at tt reached
+       157.9 ps against 150 ps.
+     - high
+     - The script takes the flop's clock branch from synthesis and joins the
+       nearest leaf of that branch whose slew at tt, projected with one more
+       sink and 25 um of wire, stays under 135 ps, and places the flop beside
+       that leaf's nearest scan register (implementation plan, section Late
+       changes). The base tree has no leaf within 10% of 150 ps, so the base
+       did not change.
+     - Leaf 38 at 112.4 ps in the base, 119.1 ps after the change by our
+       extraction, 121.5 ps worst in sign-off (``runs/eco2.rst``). The
+       ``clocks`` rows left ``signoff/pending``.
+   * - F4
+     - The hand-off views were built for the base alone, and its timing
+       models for functional mode only.
+     - medium
+     - ``make handoff`` builds the views of all three revisions from their
+       own routed databases into folders of their own, with the same file
+       names. The integration notes list each view, its target and what it
+       rests on, and say how shift timing is handed over.
+     - ``make handoff`` in the checkout of the clean sign-off run
+       (``runs/signoff-all.rst``).
+   * - F5
+     - This document claimed a review by persons.
+     - low
+     - It now says what was done: the plan was read against the requirements
+       alone, and each finding came with a failing case.
+     - This document. Closed.
+   * - F6
+     - The equivalence target was named after its tool in the Makefile, the
+       late changes' rules and the README, and two run records quoted the
+       checker's verdict lines.
+     - low
+     - The target is ``make equiv``. The quoted lines stand in
+       ``tools/logs``, and the run records say in words what the check found.
+     - ``make ci`` and ``make signoff`` call ``make equiv``. Closed.
+   * - F7
+     - The sign-off's mutant check left three control mutants alive. Bit 9 of
+       the stored region count stuck at 0 first shows in the status word of
+       result 513, because that word carries the count plus one, and no bench
+       run gave more than 21 results. The other two, the IDLE match in the
+       logic of ``phase`` and the reset of ``channel_enable`` in
+       ``swe_addr_gen``, change no port.
+     - low
+     - The ``review`` case ends with 513 regions of one start time, written
+       once and repeated by the testbench, so the run gives 516 results and
+       compares every status word with the model. The RTL is unchanged. The
+       testbench notes (section Mutants that no port shows) explain why no
+       port can show the other two.
+     - Bench run ``test=review`` (516 results, 11.1 s of the 15.8 s that the
+       twelve runs take). It catches the bit 9 mutant, and control mutants
+       rise from 17 to 18 of 20, with 30 of 30 caught over all modules. It
+       fails on a copy whose model drops bit 9 of the stored count. Two
+       control mutants survive by design of the test (listed above). Closed.
+   * - F8
+     - The README gave no worst path of the signed-off base, so integration
+       could not see what limits it.
+     - low
+     - ``make figures`` writes the three worst setup paths at ss and hold
+       paths at ff of each revision and mode, with their place on the
+       floorplan, to ``runs/paths.rst``, with a sentence on what limits each
+       revision. The README names the worst of each.
+     - ``runs/paths.rst`` from the routed databases of the clean sign-off
+       run. Closed.

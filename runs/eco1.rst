@@ -100,3 +100,34 @@ Setup slack +1.329 ns at ss, hold +0.099 ns at ff, 222 cells added (0.87% of
 frozen check passes. The run's figures were added to ``runs/signoff.csv``.
 ``lock`` is not applicable in the patched copy, which holds no locked files of
 its own; the base configuration's run checks the lock.
+
+Layout from the committed script
+--------------------------------
+
+The layout above was made before the patch matched base nets by their values
+(commit 6972ec5), so the committed script no longer rebuilt it. ``make
+eco1-layout eco1-equiv eco1-scan eco1-reports eco1-root`` at commit 6eec787, on
+the same base snapshot (``final.odb`` 96837b58f2eb), made it again::
+
+  eco_patch: 26 changed endpoints, 81 gates and 0 registers added
+  eco: 87 cells added, 0 resized, 0 moved, 80 removed, 161 nets to route
+
+===================================== ============ ============ ============
+Figure                                Base         Old layout   Committed
+===================================== ============ ============ ============
+Cells added / moved / removed         .            222 / 0 / 210 87 / 0 / 80
+Changed cells, sign-off count (%)     .            0.87         0.34
+Root endpoints, worst (ns)            1.52         1.21         0.77
+Running maximum, worst (ns)           1.57         1.57         1.57
+Setup slack at ss, sign-off (ns)      1.329        1.329        1.329
+Hold slack at ff, sign-off (ns)       0.099        0.099        0.099
+===================================== ============ ============ ============
+
+The root figures are extracted slack at ss against the 9.0 ns bound of the flow
+constraints (``make eco1-root``), so 0.77 ns there is 3.77 ns at the 12.0 ns
+period. The root loses 0.44 ns of its reserve against the old layout, and no
+sign-off figure moves. The paths behind that loss were not traced. The netlist is
+proved equivalent to the eco1 RTL and all 8 chains shift. Sign-off of this
+layout passed every check and failed only on the missing row of figures, which
+only a run with ``--record`` writes. The recorded run is the whole sign-off in
+``runs/signoff-all.rst``, and the 222-cell layout is no longer built.

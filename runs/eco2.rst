@@ -50,14 +50,8 @@ them.
 * Equivalence of ``build/eco2/pnr/final.v`` against the eco2 RTL: the proof passes.
 * Scan shift through the 8 chains with the new listing: pass, 7,508 flops.
 
-Not checked
------------
-
-The sign-off run of ``signoff/swe_radon-eco2.toml`` has not been made, so the
-frozen check, the 1% goal as sign-off counts it, DRC, LVS and IR drop are open.
-
-Sign-off
---------
+First sign-off and the clock leaf
+---------------------------------
 
 ``make eco2-signoff ECO_SIGNOFF_FLAGS=--record`` on the second layout (base
 snapshot of c69e2d1) failed only the clock check::
@@ -65,12 +59,45 @@ snapshot of c69e2d1) failed only the clock check::
   FAIL  clocks       8 of 10 items passed
         fail slew/func/tt_025C_1v80: 157.91 ps (at most 150), u_peak.edge_peak$_DFFE_PP0P_/CLK; 12 of 7508 pins over
 
-The new flop joined the leaf of ``u_peak.divisor[22]``, which then drives 12
-sinks, and its slew at typical rose over 150 ps. All other checks passed:
-setup +1.329 ns at ss, hold +0.099 ns at ff, 96 cells added and 81 removed by
-sign-off's count, 0 moved, drop 0.60%. A try that took the least loaded leaf
-among the forty nearest scan registers of any module picked a lane leaf behind
-a channel clock gate, and the equivalence check then gave no answer (exit 2),
-so it was dropped. The fix is to choose among ungated leaves with room, or to
-take the leaf buffer's spare drive into account. Both items stand in
-``signoff/pending``. Because the run failed, it wrote no figure rows.
+The script had hung the new flop on the leaf of the nearest ``u_peak``
+register, ``clknet_leaf_46_clock_tap_4``, a ``clkbuf_8`` with 11 sinks at
+85.3 ps in the base. The load was not the cause. The flop had been placed at the
+centre of its data pins, about 390 um south-west of that leaf's sinks, so the
+leaf's routed wire grew from 133 um to 494 um. A try that took the least loaded
+leaf among the forty nearest scan registers of any module picked a lane leaf
+behind a channel clock gate, which is not the flop's clock, and the equivalence
+check then gave no answer (exit 2).
+
+The base tree at tt (``runs/clock_tree.rst``, commit 6eec787) has 670 leaves,
+the worst at 123.3 ps, and none within 10% of 150 ps, so it leaves room and the
+base needs no change. The layout-change script now chooses the leaf by the rule
+in the implementation plan (section Late changes): the branch that synthesis of
+the revision gives the register (here ``clk``, ungated), leaves within 400 um of
+its first position, a slew at tt projected with one more sink and 25 um of wire
+under 135 ps, nearest first. The flop is then placed beside that leaf's nearest
+scan register and follows it in its chain.
+
+=========================================== ============== ===============
+Figure                                      Leaf 46 (old)  Leaf 38 (rule)
+=========================================== ============== ===============
+Sinks with the new flop                     12             16
+Routed wire of the leaf (um)                133 to 494     175 to 186
+Slew at tt, base, own extraction (ps)       85.3           112.4
+Slew at tt, projected (ps)                  .              120.6
+Slew at tt, after the change (ps)           157.9 (sign-off) 119.1 (own)
+Worst clock pin slew at tt, sign-off (ps)   157.9          121.5 (base's)
+=========================================== ============== ===============
+
+The script prints its choice::
+
+  eco: u_peak.edge_peak$_DFFE_PP0P_ joins clknet_leaf_38_clock_tap_4 (112.4 ps, projected 120.6 ps) beside g_bank\[3\].u_bank.data0\[31\]$_DFF_P_, 231 um from its first position
+
+The flop now sits in chain 3 behind ``g_bank[3].u_bank.data0[31]``. The
+layout adds 96 cells and removes 81, moves none (0.38%), and the proof of
+equivalence to the eco2 RTL and the shift through all 8 chains (7,508 flops)
+pass. Sign-off of this layout (commit 6eec787) passed every check of the design,
+clock slew 121.5 ps at tt, setup +1.329 ns at ss and hold +0.099 ns at ff, and
+failed only on the two rows of ``signoff/pending`` under which nothing failed
+any more, and on the missing row of figures. Both rows were removed. The whole
+sign-off of all three revisions from a clean checkout is in
+``runs/signoff-all.rst``.
