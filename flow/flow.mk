@@ -193,7 +193,7 @@ define clock_tree_check
 	DB=$(1)/final.odb LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF=$(1)/final_typical.spef SDC_FILES=$(SDC_FUNC) \
 	  CORNER=tt_025C_1v80 OUT=$(1)/clock_leaves_tt.tsv $(PNR_RUN) -log $(1)/clock_leaves.log checks/clock_leaves.tcl
 	{ echo "Clock tree at each corner"; echo "========================="; echo; \
-	  echo "Written by make $(4) (checks/clock_tree.tcl, checks/clock_leaves.tcl) from the routed design in $(1) at commit $$(git rev-parse --short HEAD)."; \
+	  echo "Written by make $(3) (checks/clock_tree.tcl, checks/clock_leaves.tcl) from the routed design in $(1) at commit $$(git rev-parse --short HEAD)."; \
 	  echo "Times are late rising arrivals at the clock pins in ns, with the parasitics of each corner's extraction."; \
 	  echo "The check fails where the skew between flops exceeds $(CLOCK_SKEW_LIMIT) ns."; echo; \
 	  echo "============= ===== ====== ====== ====== ====== ===== ====== ======"; \
