@@ -1,7 +1,7 @@
 # REVISION FIGURES
 # Congestion and worst paths of each revision's routed database, measured afresh, and the
 # tables in runs/ that join them with each revision's sign-off report. The base's passing
-# sign-off run wrote to full-5, and each late change signs off into a folder of its own.
+# make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
 REVISIONS ?= base eco1 eco2
 FIGURES_NOTES ?= runs/figures-notes.toml
@@ -9,7 +9,7 @@ RUN_TABLE ?= runs/runs.csv
 PNR_DIR_base ?= $(PNR_DIR)
 PNR_DIR_eco1 ?= $(BUILD)/eco1/pnr
 PNR_DIR_eco2 ?= $(BUILD)/eco2/pnr
-SIGNOFF_REPORT_base ?= $(BUILD)/signoff/full-5/report.json
+SIGNOFF_REPORT_base ?= $(BUILD)/signoff/full/report.json
 SIGNOFF_REPORT_eco1 ?= $(BUILD)/signoff/eco1/report.json
 SIGNOFF_REPORT_eco2 ?= $(BUILD)/signoff/eco2/report.json
 ECO_LOG_eco1 ?= $(PNR_DIR_eco1)/eco.log

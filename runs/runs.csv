@@ -16,3 +16,8 @@ eco2-layout-2,2026-12-23,6972ec5,layout change,0.802,0,0.089,,0,354410,"nets mat
 eco1-signoff-1,2026-12-23,6972ec5,sign-off,1.329,0,0.099,0,0,354650,"layout of eco1-layout-1; 29 checks pass, SIGNOFF FAIL on record only (no row for swe_radon-eco1 in runs/signoff.csv); 222 added, 0 moved, eco_changed_pct 0.87 (runs/eco1.rst)"
 eco1-signoff,2026-12-23,f2c6787,sign-off,1.329,0,0.099,0,0,354650,"eco1 layout change, 222 cells added (0.87%); SIGNOFF PASS (runs/eco1.rst)"
 eco2-signoff,2026-12-23,f2c6787,sign-off,1.329,0,0.099,0,0,,"eco2 layout change, 96 cells added; SIGNOFF FAIL on clock slew at tt, 157.9 ps on the new flop's leaf (runs/eco2.rst)"
+eco1-layout-2,2026-12-23,6eec787,sign-off,1.329,0,0.099,,0,354446,"eco1 made again by the committed script: 87 cells added (0.34%), 0 moved, 80 removed; root 0.77 ns against the 9.0 ns flow bound; equivalent, scan shift pass; sign-off fails on the missing record row only (runs/eco1.rst)"
+eco2-layout-3,2026-12-23,6eec787,sign-off,1.329,0,0.099,,0,354576,"clock leaf chosen by rule: leaf 38, 112.4 ps projected 120.6; 96 added, 0 moved, 81 removed; worst clock slew 121.5 ps; sign-off fails only on the two stale pending rows and the missing record row (runs/eco2.rst)"
+signoff-all-base,2026-12-23,f10832c,sign-off,1.329,0,0.099,0,0,354385,"make signoff from a clean checkout, 4 threads, 31 min for all three: SIGNOFF PASS and own checks pass (runs/signoff-all.rst)"
+signoff-all-eco1,2026-12-23,f10832c,sign-off,1.329,0,0.099,,0,354446,"same run, eco1 on the base snapshot of that run: 87 added, 0 moved, 80 removed (0.34%); SIGNOFF PASS and own checks pass (runs/signoff-all.rst)"
+signoff-all-eco2,2026-12-23,f10832c,sign-off,1.329,0,0.099,,0,354576,"same run, eco2 on the same snapshot: 96 added, 0 moved, 81 removed (0.38%), clock slew 121.5 ps at tt; SIGNOFF PASS and own checks pass (runs/signoff-all.rst)"

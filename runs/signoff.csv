@@ -14,17 +14,32 @@ swe_radon,synth_cells,21282
 swe_radon,timed_endpoints,32259
 swe_radon,wire_length_um,1.81366e+06
 swe_radon-eco1,bench_process_cycles,16419
-swe_radon-eco1,cell_area_um2,354650
+swe_radon-eco1,cell_area_um2,354446
 swe_radon-eco1,core_area_um2,6.04904e+06
 swe_radon-eco1,die_area_um2,6.14882e+06
-swe_radon-eco1,eco_changed_pct,0.870759
+swe_radon-eco1,eco_changed_pct,0.34131
 swe_radon-eco1,excepted_endpoints,312
 swe_radon-eco1,exceptions,8
-swe_radon-eco1,hold_slack_ns,0.098772
+swe_radon-eco1,hold_slack_ns,0.09936
 swe_radon-eco1,max_delays_ns,12
 swe_radon-eco1,period_ns,12
-swe_radon-eco1,power_mw,122.738
+swe_radon-eco1,power_mw,122.641
 swe_radon-eco1,setup_slack_ns,1.32915
 swe_radon-eco1,synth_cells,21143
 swe_radon-eco1,timed_endpoints,32259
-swe_radon-eco1,wire_length_um,1.82536e+06
+swe_radon-eco1,wire_length_um,1.81744e+06
+swe_radon-eco2,bench_process_cycles,16419
+swe_radon-eco2,cell_area_um2,354576
+swe_radon-eco2,core_area_um2,6.04904e+06
+swe_radon-eco2,die_area_um2,6.14882e+06
+swe_radon-eco2,eco_changed_pct,0.376485
+swe_radon-eco2,excepted_endpoints,314
+swe_radon-eco2,exceptions,8
+swe_radon-eco2,hold_slack_ns,0.099372
+swe_radon-eco2,max_delays_ns,12
+swe_radon-eco2,period_ns,12
+swe_radon-eco2,power_mw,122.646
+swe_radon-eco2,setup_slack_ns,1.32915
+swe_radon-eco2,synth_cells,21152
+swe_radon-eco2,timed_endpoints,32267
+swe_radon-eco2,wire_length_um,1.8206e+06
