@@ -1,6 +1,6 @@
 # REVISION FIGURES
 # Congestion and worst paths of each revision's routed database, measured afresh, and the
-# tables in runs/ that join them with each revision's sign-off report. The base's passing
+# tables in runs/ that join them with each revision's sign-off report.
 # make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
 REVISIONS ?= base eco1 eco2
