@@ -112,10 +112,14 @@ keep the 3.0 ns held for the change with at least 0.8 ns to spare.
 Layout change
 -------------
 
-Both revisions start from one snapshot of the routed base, taken once by
+Both revisions start from one snapshot of the routed base, taken by
 ``make eco-base`` into ``build/eco-base`` (database, DEF, netlist, GDS,
-parasitics, scan chain listing and the synthesized netlist it was made from).
-The ``[frozen]`` start of both sign-off configurations is that snapshot's DEF.
+parasitics, scan chain listing, the synthesized netlist it was made from, and
+their sums in ``base.sha256``). ``make signoff`` takes it afresh after routing
+the base, so the revisions always start from the base of the same run. The
+``[frozen]`` start of both sign-off configurations is that snapshot's DEF. The
+snapshot's clock leaves at tt (``clock_leaves_tt.tsv``) are listed once from its
+typical extraction.
 
 ``eco/eco_patch.py`` compares the base and revision netlists with registers,
 macros, ties and ports as leaves. Synthesis lays out unchanged logic differently
@@ -125,9 +129,11 @@ the revision's gates, and stops at nets that the routed base still drives with
 the same structure or the same values under random words. A wrong match by
 value is caught by the equivalence proof. ``flow/eco.tcl`` then:
 
-* adds the gates and new registers, joins each new register to the clock leaf
-  of the nearest register of its module and inserts it behind that register in
-  its scan chain, and writes the new chain listing
+* adds the gates and new registers, joins each new register to a leaf of the
+  clock branch that synthesis gave it, the nearest whose projected slew at tt
+  stays under 135 ps (implementation plan, section Late changes), places it
+  beside that leaf's nearest scan register and inserts it behind that register
+  in its chain, and writes the new chain listing
 * moves the changed endpoints to the new logic and removes the gates left
   without loads
 * repairs the new cells alone, with every other cell and net under dont_touch,
@@ -138,23 +144,24 @@ value is caught by the equivalence proof. ``flow/eco.tcl`` then:
 ``make eco1-layout`` writes ``build/eco1/pnr`` (eco2 alike). ``eco1-equiv``,
 ``eco1-scan`` and ``eco1-reports`` prove the layout netlist against the
 revision's RTL, shift through its chains and report extracted timing.
-``eco1-signoff`` runs the revision's sign-off configuration.
+``eco1-xcheck``, ``eco1-floorplan``, ``eco1-clock-tree`` and ``eco1-root``
+run the four-state check, the floorplan check of the routed DEF, the clock tree
+check and the root slack. ``eco1-signoff`` runs the revision's sign-off
+configuration. ``make signoff`` runs all of these for both revisions.
 
 =========== ========= ======= ========= ======= ============ ===========
 Revision    Added     Moved   Removed   WNS     Equivalence  Scan shift
 =========== ========= ======= ========= ======= ============ ===========
-eco1        222       0       210       1.071   equivalent   pass
-eco2        97        0       81        0.802   equivalent   pass
+eco1        87        0       80        1.071   equivalent   pass
+eco2        96        0       81        1.071   equivalent   pass
 =========== ========= ======= ========= ======= ============ ===========
 
-The figures are from ``runs/eco1.rst`` and ``runs/eco2.rst``. WNS is in ns at
-ss with extracted parasitics, the same as the base's.
+The figures are from the clean sign-off run (``runs/signoff-all.rst``) and
+``runs/figures.rst``. WNS is in ns at ss with the flow's extraction, the same
+as the base's. Both revisions give SIGNOFF PASS.
 
 Not done
 --------
 
-* The whole sign-off of eco2, and the end of eco1's (see the run records).
-* eco1 was made before nets were matched by value (222 cells added) and has
-  not been made again while its sign-off run holds its files.
-* The configurations have no ``[power]`` supply feed points yet. The layout
-  change keeps the base grid, so they are the base's.
+* The configurations have no ``[power]`` supply feed points of their own. The
+  layout change keeps the base grid, so they are the base's.
