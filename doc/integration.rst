@@ -246,8 +246,9 @@ the ends of its met5 straps on the east and west edges, which are the supply
 pins of the abstract, 30 for each rail on each edge.
 
 At 1.8 V the base's power behind the IR drop (listed at the end of these
-notes, from the fifth sign-off run, ``runs/signoff-5.rst``) is 68.1 mA in each
-rail. The SRAMs draw 47.3 mA of it (85.2 mW), their Liberty power plus 6 mW
+notes) is 68.1 mA in each rail. The currents below are from the static drop
+analysis of the fifth sign-off run (``runs/signoff-5.rst``), on the same
+layout and at the same 122.6 mW as the clean run of all three revisions. The SRAMs draw 47.3 mA of it (85.2 mW), their Liberty power plus 6 mW
 each for full read rate. The run's static drop analysis, fed at the 60 strap
 ends of each rail, draws about 34 mA through each edge and at most 1.9 mA
 through a single strap end.
