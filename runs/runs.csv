@@ -21,3 +21,8 @@ eco2-layout-3,2026-12-23,6eec787,sign-off,1.329,0,0.099,,0,354576,"clock leaf ch
 signoff-all-base,2026-12-23,f10832c,sign-off,1.329,0,0.099,0,0,354385,"make signoff from a clean checkout, 4 threads, 31 min for all three: SIGNOFF PASS and own checks pass (runs/signoff-all.rst)"
 signoff-all-eco1,2026-12-23,f10832c,sign-off,1.329,0,0.099,,0,354446,"same run, eco1 on the base snapshot of that run: 87 added, 0 moved, 80 removed (0.34%); SIGNOFF PASS and own checks pass (runs/signoff-all.rst)"
 signoff-all-eco2,2026-12-23,f10832c,sign-off,1.329,0,0.099,,0,354576,"same run, eco2 on the same snapshot: 96 added, 0 moved, 81 removed (0.38%), clock slew 121.5 ps at tt; SIGNOFF PASS and own checks pass (runs/signoff-all.rst)"
+figures-1,2026-12-23,9496c91,figures,1.071,0,0.089,0,,,"make figures on the clean run's databases: congestion, worst paths, skew and insertion of all three revisions (runs/figures.rst, runs/paths.rst)"
+handoff-1,2026-12-23,d122aa2,hand-off views,,,,,,,"make handoff in the clean sign-off clone, 54 s: views of base, eco1 and eco2, the check passes on each (runs/signoff-all.rst)"
+release-base,2026-12-23,d122aa2,release,1.329,0,0.099,0,0,354385,"signoff run --release: SIGNOFF PASS, 30 passed, lock and record pass (runs/release-1.0.rst)"
+release-eco1,2026-12-23,d122aa2,release,1.329,0,0.099,,0,354446,"signoff run --release on swe_radon-eco1: SIGNOFF PASS, 30 passed, record pass (runs/release-1.0.rst)"
+release-eco2,2026-12-23,d122aa2,release,1.329,0,0.099,,0,354576,"signoff run --release on swe_radon-eco2: SIGNOFF PASS, 30 passed, record pass (runs/release-1.0.rst)"

@@ -12,55 +12,134 @@ macros, full scan in 8 chains and clock gating.
 
 ![Routed layout](runs/route.png)
 
-The routed block, core 4,920 x 1,229 um, the eight SRAMs rotated in one row
-(run `route-5` of [runs/runs.csv](runs/runs.csv), commit c69e2d1).
+The routed base, core 4,920 x 1,229 um, the eight SRAMs rotated in one row
+(run `route-5` of [runs/runs.csv](runs/runs.csv), commit c69e2d1). The clean
+run of release 1.0 rebuilt this layout byte for byte, and the late changes
+alter fewer than 100 cells of it.
 
-**Status.** The base revision `swe_radon` gives SIGNOFF PASS (run
-`signoff-5`, configuration of commit 18e19c2 on the layout of commit c69e2d1;
-[runs/signoff-5.rst](runs/signoff-5.rst)). `make signoff` from a clean checkout of
-commit 591d5c3 rebuilt the same layout, gave SIGNOFF PASS with the same figures
-and passed every own check in 20.5 minutes
-([runs/signoff-clean.rst](runs/signoff-clean.rst)). The first late change, `swe_radon-eco1` (round to nearest), is a
-scripted change of the routed base and gives SIGNOFF PASS
-([runs/eco1.rst](runs/eco1.rst)). The second, `swe_radon-eco2` (edge-peak
-flag), is built, proved equivalent and passes its bench and scan shift, but its
-sign-off fails on the clock slew of the leaf its new flop joined (157.9 ps
-against 150 ps at tt, `signoff/pending`), so eco2 is **not signed off**.
+## Release 1.0
+
+Release 1.0 is commit d122aa2 (tag `release-1.0`); later commits change only notes and records. All three revisions are signed off:
+
+| Revision | Function | Meant for | Sign-off |
+| --- | --- | --- | --- |
+| `swe_radon` | line sum truncated, status bit 31 reads 0 | neither change approved | SIGNOFF PASS, own checks pass |
+| `swe_radon-eco1` | line sum rounded to nearest | rounding approved, flag not | SIGNOFF PASS, own checks pass |
+| `swe_radon-eco2` | rounding and the edge-peak flag in status bit 31 | both approved | SIGNOFF PASS, own checks pass |
+
+One `make signoff` from a clean checkout of commit f10832c, with `build/`
+empty and 4 threads, rebuilt the base to GDS, applied both late changes to a
+snapshot of that base, and gave SIGNOFF PASS on all three configurations with
+every own check passing, in 31 minutes ([runs/signoff-all.rst](runs/signoff-all.rst),
+runs `signoff-all-base`, `signoff-all-eco1` and `signoff-all-eco2`).
+`signoff run --release` then passed on each configuration at commit
+d122aa2 ([runs/release-1.0.rst](runs/release-1.0.rst)), and
+`signoff/pending` is empty. The late changes are scripted changes of the routed
+base: eco1 adds 87 cells and removes 80, eco2 adds 96 and removes 81, and
+neither moves a cell (0.34% and 0.38% against the 1% bound).
+
+Two approvals are still outstanding outside the block: the rounding needs the
+algorithm group's approval of the bias measurements from phantom data, and the
+flag format needs host firmware's. Until then the base is the revision to
+integrate (doc/integration.rst).
+
+To rebuild the release from a clean checkout:
+
+    make signoff SIGNOFF_FLAGS=--record   # base, eco1 and eco2 to GDS, sign-off and own checks
+    make handoff                          # views of each revision in build/handoff/<revision>
+    make figures                          # runs/figures.rst, runs/figures.md and runs/paths.rst
+
+## Figures of each revision
+
+From [runs/figures.md](runs/figures.md), written by `make figures` on the
+routed databases of the clean sign-off run. Sign-off figures come from each
+revision's sign-off report; congestion and the flow's own timing from
+`flow/congestion.tcl` and `flow/paths.tcl`; skew and insertion per corner from
+the clock tree check. The SRAM has only a typical Liberty view, so every figure
+that rests on it (SRAM paths, power, IR drop) is an estimate.
+
+| Revision | Sign-off run | Run table row | Commit | Verdict | Figures run | Commit | Layout measured |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| base | build/signoff/full | signoff-all-base | f10832c | PASS | build/figures/base | 9496c91 | DEF f09e0a25, as signed off |
+| eco1 | build/signoff/eco1 | signoff-all-eco1 | f10832c | PASS | build/figures/eco1 | 9496c91 | DEF db3a032f, as signed off |
+| eco2 | build/signoff/eco2 | signoff-all-eco2 | f10832c | PASS | build/figures/eco2 | 9496c91 | DEF 798bd4d9, as signed off |
+
+| Figure | Source | base | eco1 | eco2 |
+| --- | --- | --- | --- | --- |
+| Sign-off verdict | sign-off | PASS | PASS | PASS |
+| Placed cells | sign-off | 25,483 | 25,490 | 25,499 |
+| Cells added / resized / moved / removed | layout log | none (base) | 87 / 0 / 0 / 80 | 96 / 0 / 0 / 81 |
+| Changed cells, eco_changed_pct (%) | sign-off | none (base) | 0.34 | 0.38 |
+| Setup slack, func, ss / tt / ff (ns) | sign-off | 1.329 / 4.066 / 4.690 | 1.329 / 4.065 / 4.689 | 1.329 / 3.782 / 4.502 |
+| Hold slack, func, ss / tt / ff (ns) | sign-off | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 |
+| Setup slack, shift, ss / tt / ff (ns) | sign-off | 4.905 / 8.138 / 9.491 | 4.882 / 8.128 / 9.485 | 4.814 / 8.087 / 9.456 |
+| Hold slack, shift, ss / tt / ff (ns) | sign-off | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 |
+| Clock insertion, ss / tt / ff (ns) | sign-off | 3.592 / 1.983 / 1.294 | 3.593 / 1.983 / 1.294 | 3.590 / 1.982 / 1.293 |
+| Clock skew (ns) | sign-off | 0.364 | 0.367 | 0.364 |
+| Flop clock skew, ss / tt / ff (ns) | clock tree check | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 |
+| Flop insertion, mean, ss / tt / ff (ns) | clock tree check | 3.681 / 2.006 / 1.313 | 3.681 / 2.006 / 1.313 | 3.679 / 2.004 / 1.312 |
+| Port register skew, ss / tt / ff (ns) | sign-off | 0.171 / 0.106 / 0.072 | 0.174 / 0.107 / 0.073 | 0.171 / 0.106 / 0.072 |
+| Worst clock leaf slew at tt (ps) | sign-off | 121.5 | 121.5 | 121.5 |
+| IR drop on VPWR, % / mV | sign-off | 0.602 / 10.8 | 0.603 / 10.9 | 0.603 / 10.9 |
+| IR drop on VGND, % / mV | sign-off | 0.595 / 10.7 | 0.596 / 10.7 | 0.596 / 10.7 |
+| Power behind the IR drop (mW) | sign-off | 122.6 | 122.6 | 122.6 |
+| Global route overflow | figures | 0 | 1 track on 1 gcell, worst at (3663.9, 276.0) in the south strip (bank 5) | 0 |
+| met1 usage, block / central / worst bank channel (%) | figures | 6.7 / 4.9 / 8.7 (channel 6-7) | 6.7 / 5.0 / 8.7 (channel 6-7) | 6.7 / 5.1 / 8.7 (channel 6-7) |
+| met2 usage, block / central / worst bank channel (%) | figures | 6.4 / 7.7 / 23.6 (channel 6-7) | 6.4 / 7.7 / 23.6 (channel 6-7) | 6.4 / 7.7 / 23.6 (channel 6-7) |
+| met3 usage, block / central / worst bank channel (%) | figures | 7.8 / 6.0 / 6.3 (channel 1-2) | 7.8 / 6.0 / 6.3 (channel 1-2) | 7.8 / 6.2 / 6.3 (channel 1-2) |
+| met4 usage, block / central / worst bank channel (%) | figures | 6.9 / 12.9 / 32.8 (channel 1-2) | 6.9 / 12.9 / 32.8 (channel 1-2) | 6.9 / 13.2 / 32.8 (channel 1-2) |
+| Hottest tile | figures | 62% (met3 76%) at (1766, 248) to (1794, 276), south strip (channel 2-3) | 62% (met3 75%) at (1766, 248) to (1794, 276), south strip (channel 2-3) | 62% (met3 75%) at (1766, 248) to (1794, 276), south strip (channel 2-3) |
+| Setup WNS / TNS at ss, func (ns) | figures | 1.071 / 0.000 | 1.071 / 0.000 | 1.071 / 0.000 |
+| Setup WNS / TNS at ss, shift (ns) | figures | 4.799 / 0.000 | 4.779 / 0.000 | 4.702 / 0.000 |
+| Hold WNS at ff, func (ns) | figures | 0.089 | 0.089 | 0.089 |
+| Hold WNS at ff, shift (ns) | figures | 0.089 | 0.089 | 0.089 |
+
+The worst setup path of every revision is the port 1 select of bank 6
+(`u_addr_gen.hop_slope[6][0]` to `g_bank[6].u_bank.select1_n`, +1.071 ns at ss
+with the flow's extraction, +1.329 ns in sign-off): 19 levels of lane address
+arithmetic from channel 5-6 to the north strip above bank 6, so logic depth
+limits it, not the wire or the clock. The worst hold path is a scan link in
+bank 6's south strip (+0.089 ns at ff), where the capturing clock arrives
+0.19 ns after the launching one. The three worst of each kind, mode and
+revision, with their places on the floorplan, are in
+[runs/paths.rst](runs/paths.rst). The one overflowing gcell of eco1 comes from a
+fresh global route of its routed design, which the figures run makes to read
+usage; eco1's detailed routing is clean (0 DRC markers in sign-off).
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit 4417d8f: the first whole sign-off run asked for no
 RTL change, and later RTL changes need a reason from a report, a review or a
 failing test, named in their commit. The outline is frozen with it: core
-4,920.16 x 1,229.44 um (10,696 sites by 452 rows), die 4,935.80 x 1,245.76 um,
-which gives the measured starting utilization of 44.1% against the 45% target
-after scan replacement and placement repair.
+4,920.16 x 1,229.44 um (10,696 sites by 452 rows), die 4,935.80 x 1,245.76 um
+(the die area goal of the limits, at most 6,149,000 um2), which gives the
+measured starting utilization of 44.1% against the 45% target after scan
+replacement and placement repair.
 
 ## Targets and results
 
-Figures of the base revision. Those that rest on the SRAM's typical-only
-Liberty carry a 10% derate and are estimates. The block is flat, so the
-sign-off timing is the flat timing.
+Against the specification, for the release. Runs are rows of
+[runs/runs.csv](runs/runs.csv); `signoff-all` is the clean run of commit f10832c.
 
 | Target | Specification | Measured | Run (commit) | State |
 | --- | --- | --- | --- | --- |
-| Setup at ss_100C_1v60, 5% OCV | 12.0 ns, 0.36 ns uncertainty | slack +1.329 ns (func), +4.905 ns (shift), TNS 0 | signoff-5 (c69e2d1) | met |
-| Hold at ss, tt, ff | 0.05 ns uncertainty | slack +0.178, +0.134, +0.099 ns | signoff-5 (c69e2d1) | met |
-| Modes | func 12.0 ns, shift 40.0 ns | both timed at ss, tt, ff | signoff-5 (c69e2d1) | met |
-| Port budgets | in 4.8 ns, out 6.0 ns outside | `sdc` and `slack` pass; port skew 0.171 ns | signoff-5 (c69e2d1) | met |
-| Throughput | process_cycles <= 16,640 | 16,419 (128 N + 35) | bench `test=workload` (signoff-5) | met |
-| Starting utilization | 45% (cells, taps, macros over core) | 44.1% placed, 44.5% routed | place-3 (3f3de10), signoff-5 | met (within 2%) |
-| Outline | about 4:1 | 4,920.16 x 1,229.44 um core, 4.00 | signoff-5 (c69e2d1) | met, frozen |
-| Routing layers | signals met1 to met4, met5 power | `routing` passes, 0 nets above met4 | signoff-5 (c69e2d1) | met |
-| Static IR drop | 3% per rail, 6 mW per SRAM added | 0.60% (10.8 mV) from the strap ends, at 122.6 mW | signoff-5 (c69e2d1) | met |
-| Clock tree | trunk with taps, skew and insertion reported | skew 0.33 / 0.17 / 0.13 ns, insertion 3.68 / 2.01 / 1.31 ns at ss / tt / ff | route-5 (c69e2d1), runs/clock_tree.rst | met |
-| DRC, LVS, antennas | clean | 0 markers, LVS passes, 0 antenna faults | signoff-5 (c69e2d1) | met |
-| Size | about 38,000 placed cells | 25,483 placed cells | signoff-5 (c69e2d1) | under plan at LANES = 16, see doc/plan.rst |
-| Full scan, clock gating | 8 chains, gated clocks | 8 chains of 938 or 939 shift through; 107 clock gates | scan-check (c69e2d1) | met |
-| SRAM address and mask pins | kit limit 0.04 ns, met by no cell | 0.058 to 0.070 ns at ss, listed as macro pins | signoff-5 (18e19c2) | listed (R8) |
-| Rounding ECO reserve | 3.0 ns on root and loop | 3.8 / 4.2 ns routed | route-5 (c69e2d1), eco/README.rst | met |
-| eco1, rounding | routed ECO, at most 1% cells added or moved, signed off | 222 cells added (0.87%), 0 moved; setup +1.329 ns, hold +0.099 ns; SIGNOFF PASS | eco1-signoff (f2c6787) | met |
-| eco2, edge-peak flag | routed ECO, at most 1% cells added or moved, signed off | 96 cells added (0.38%), 0 moved; clock slew 157.9 ps at tt on one leaf | eco2-signoff (f2c6787) | open |
+| Setup at ss_100C_1v60, 5% OCV | 12.0 ns, 0.36 ns uncertainty | slack +1.329 ns (func), +4.814 to +4.905 ns (shift), TNS 0, every revision | signoff-all (f10832c) | met |
+| Hold at ss, tt, ff | 0.05 ns uncertainty | slack +0.178, +0.134, +0.099 ns, every revision | signoff-all (f10832c) | met |
+| Modes | func 12.0 ns, shift 40.0 ns | both timed at ss, tt, ff | signoff-all (f10832c) | met |
+| Port budgets | in 4.8 ns, out 6.0 ns outside | `sdc` and `slack` pass; port skew 0.171 to 0.174 ns at ss | signoff-all (f10832c) | met |
+| Throughput | process_cycles <= 16,640 | 16,419 (128 N + 35) | bench `test=workload` (signoff-all) | met |
+| Starting utilization | 45% (cells, taps, macros over core) | 44.1% placed | place-3 (3f3de10) | met (within 2%) |
+| Outline | about 4:1, die area at most 6,149,000 um2 | 4,920.16 x 1,229.44 um core, 4.00; die 6,148,820 um2 | signoff-all (f10832c) | met, frozen |
+| Routing layers | signals met1 to met4, met5 power | `routing` passes, 0 nets above met4 | signoff-all (f10832c) | met |
+| Static IR drop | 3% per rail, 6 mW per SRAM added | 0.60% (10.8 to 10.9 mV) from the strap ends, at 122.6 mW, every revision | signoff-all (f10832c) | met |
+| Clock tree | trunk with taps, skew and insertion reported | flop skew 0.33 / 0.17 / 0.13 ns, mean insertion 3.68 / 2.01 / 1.31 ns at ss / tt / ff; worst leaf slew 121.5 ps at tt | signoff-all (f10832c), runs/clock_tree.rst | met |
+| DRC, LVS, antennas | clean | 0 markers, LVS passes, 0 antenna faults, every revision | signoff-all (f10832c) | met |
+| Size | about 38,000 placed cells | 25,483 placed cells (base) | signoff-all (f10832c) | under plan at LANES = 16, see doc/plan.rst |
+| Full scan, clock gating | 8 chains, gated clocks | 8 chains shift through in every revision; 107 clock gates | signoff-all (f10832c) | met |
+| SRAM address and mask pins | kit limit 0.04 ns, met by no cell | 0.058 to 0.070 ns at ss, listed as macro pins | signoff-all (f10832c) | listed (R8) |
+| Rounding ECO reserve | 3.0 ns on root and loop | slack against the 9.0 ns bound that keeps it: root +1.52 ns, loop +1.57 ns in the base; root +0.77 ns after eco1 (extracted, ss, `make eco1-root`) | eco1-layout-2 (6eec787), runs/eco1.rst | met |
+| eco1, rounding | routed ECO, at most 1% cells added or moved, signed off | 87 added, 0 moved, 80 removed (0.34%); SIGNOFF PASS | signoff-all-eco1 (f10832c) | met |
+| eco2, edge-peak flag | routed ECO, at most 1% cells added or moved, signed off | 96 added, 0 moved, 81 removed (0.38%); SIGNOFF PASS | signoff-all-eco2 (f10832c) | met |
 
 ## Building and testing
 
@@ -72,24 +151,28 @@ It runs the reference model's self-test and checks the generated cases, the
 sign-off command on the bench with coverage and mutants, synthesis, the
 floorplan, scan insertion and global placement, the register-by-register
 equivalence proof of the placed netlist against the RTL, the early sign-off
-run on the placed design, and the project's own floorplan, scan-shift and
-four-state checks. It takes about eight minutes on 4 threads.
+run on the placed design, the project's own floorplan, scan-shift and
+four-state checks, and the benches of both late changes.
 
-The whole flow to GDS and the sign-off, with the own checks on the routed
-netlist:
+The whole sign-off of every revision:
 
     make signoff
 
-It runs the flow's stages as needed (each stage reruns when the content of its
-inputs changes) and `signoff run signoff/swe_radon.toml`, then the floorplan,
-clock tree, scan shift and four-state checks. Only SIGNOFF PASS with all of
-these passing is signed off.
+It builds the base to GDS (each stage reruns when the content of its inputs
+changes), takes a snapshot of it with `make eco-base`, applies both late
+changes to that snapshot, and runs `signoff run` on `signoff/swe_radon.toml`,
+`signoff/swe_radon-eco1.toml` and `signoff/swe_radon-eco2.toml`, each with its
+own output folder, together with the equivalence, scan shift, four-state,
+floorplan and clock tree checks of each revision. It prints one verdict line
+per revision and fails unless all three give SIGNOFF PASS and every own check
+passes.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make finish`, `make gds`, `make equiv`, `make lint`, `make scan-check`,
-`make xcheck`, `make check-clock-tree`, and the late changes' `make eco1-bench`
-and `make eco2-bench`. Build output goes to `build/`,
-which may be a link to a cache folder.
+`make xcheck`, `make check-clock-tree`, `make handoff`, `make figures`, and for
+each late change `make eco1-bench`, `make eco1-layout`, `make eco1-signoff` and
+the like (eco/README.rst). Build output goes to `build/`, which may be a link
+to a cache folder.
 
 ## Tools
 
@@ -113,9 +196,9 @@ which may be a link to a cache folder.
 | `model/` | bit-exact reference model, case generator, self-test |
 | `tests/cases/` | generated test cases (by `model/gen_cases.py`) |
 | `constraints/` | flow SDC and one SDC per sign-off mode |
-| `flow/` | floorplan, power grid, pins, scan, placement, clock, route scripts |
-| `checks/` | own checks: floorplan and scan targets, scan shift, X check |
-| `scripts/` | SRAM run-time views, netlist report |
+| `flow/` | floorplan, power grid, pins, scan, placement, clock, route, layout change, hand-off and figure scripts |
+| `checks/` | own checks: floorplan and scan targets, scan shift, X check, clock tree and leaves |
+| `scripts/` | SRAM run-time views, netlist report, figure tables, record merge |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | run table, run records, pictures and report excerpts |
