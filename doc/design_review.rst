@@ -148,10 +148,10 @@ test or run that covers the fix, and whether that has run.
      - eco1 was made again by the committed script: 87 cells added, 0 moved,
        80 removed (0.34%), root slack 0.77 ns against the 9.0 ns flow bound
        (1.21 ns before).
-     - ``make signoff`` from a clean checkout (``runs/signoff-all.rst``),
-       which builds eco1 from the script and signs it off, with the proof of
-       equivalence and the shift of every chain. See that record for the
-       verdict.
+     - ``make signoff`` from a clean checkout (``runs/signoff-all.rst``)
+       builds eco1 from the script on the snapshot of the same run: SIGNOFF
+       PASS, equivalence, scan shift and the other own checks pass, and the
+       release run passes (``runs/release-1.0.rst``). Closed.
    * - F2
      - ``make signoff`` built and signed off the base alone. The late
        changes were made from an older snapshot by hand, so nothing showed
@@ -164,7 +164,8 @@ test or run that covers the fix, and whether that has run.
        checks. It prints one verdict line for each revision and fails
        unless all pass.
      - ``runs/signoff-all.rst`` (clean checkout, empty build folder, 4
-       threads).
+       threads, 31 minutes): SIGNOFF PASS and every own check on all three,
+       with the snapshot's sum printed by each late change. Closed.
    * - F3
      - The new ``u_peak.edge_peak`` flop of eco2 joined the leaf of the
        nearest ``u_peak`` register, 390 um from where the flop was placed.
@@ -179,7 +180,8 @@ test or run that covers the fix, and whether that has run.
        did not change.
      - Leaf 38 at 112.4 ps in the base, 119.1 ps after the change by our
        extraction, 121.5 ps worst in sign-off (``runs/eco2.rst``). The
-       ``clocks`` rows left ``signoff/pending``.
+       ``clocks`` rows left ``signoff/pending``, and eco2 gives SIGNOFF PASS
+       in the clean run and the release run. Closed.
    * - F4
      - The hand-off views were built for the base alone, and its timing
        models for functional mode only.
@@ -189,7 +191,8 @@ test or run that covers the fix, and whether that has run.
        names. The integration notes list each view, its target and what it
        rests on, and say how shift timing is handed over.
      - ``make handoff`` in the checkout of the clean sign-off run
-       (``runs/signoff-all.rst``).
+       (``runs/signoff-all.rst``): views of all three revisions, the hand-off
+       check passes on each. Closed.
    * - F5
      - This document claimed a review by persons.
      - low
