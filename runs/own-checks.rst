@@ -30,4 +30,8 @@ Four-state check (``xcheck``)   RTL copy without ``out_valid``'s reset        un
 RTL bank assertion              read enable broken in an RTL copy             the assertion fires
 Revision patches (``eco/``)     a hunk with a wrong context line              ``eco1-src`` fails
 Revision benches                the base RTL against the eco1 cases           0 of 12 runs pass
+Clock leaf choice (eco2 layout) copy of the script with a 40 ps slew bound    stops, no leaf of clk within 400 um
+                                                                              qualifies, exit 1
+Clock leaf summary              a leaf table line with one field              stops on the unparsed line, exit 1
+Record merge                    revision with no rows in the source record    stops, nothing written, exit 1
 =============================== ============================================= ==========================================
