@@ -127,7 +127,7 @@ Against the specification, for the release. Runs are rows of
 | Hold at ss, tt, ff | 0.05 ns uncertainty | slack +0.178, +0.134, +0.099 ns, every revision | signoff-all (f10832c) | met |
 | Modes | func 12.0 ns, shift 40.0 ns | both timed at ss, tt, ff | signoff-all (f10832c) | met |
 | Port budgets | in 4.8 ns, out 6.0 ns outside | `sdc` and `slack` pass; port skew 0.171 to 0.174 ns at ss | signoff-all (f10832c) | met |
-| Throughput | process_cycles <= 16,640 | 16,419 (128 N + 35) | bench `test=workload` (signoff-all) | met |
+| Throughput | process_cycles <= 16,640 | 16,419 (128 N + 35) | bench `test=workload` in signoff-all (f10832c) | met |
 | Starting utilization | 45% (cells, taps, macros over core) | 44.1% placed | place-3 (3f3de10) | met (within 2%) |
 | Outline | about 4:1, die area at most 6,149,000 um2 | 4,920.16 x 1,229.44 um core, 4.00; die 6,148,820 um2 | signoff-all (f10832c) | met, frozen |
 | Routing layers | signals met1 to met4, met5 power | `routing` passes, 0 nets above met4 | signoff-all (f10832c) | met |
