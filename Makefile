@@ -7,9 +7,24 @@ PYTHON ?= python3
 RTL_DIR ?= rtl
 RTL_ALL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 RTL_FILES ?= $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
-SDC := constraints/$(TOP).sdc
-SDC_FUNC := constraints/$(TOP)_func.sdc
-SDC_SHIFT := constraints/$(TOP)_shift.sdc
+
+# SPEED GRADES
+# GRADE=83 (the default) is the 83.3 MHz grade of release 1.0 and its late changes;
+# GRADE=100 is the 100 MHz grade. A grade has its own constraints, sign-off
+# configuration, flow settings (flow/grade_GRADE.tcl) and build folders; the RTL is
+# the same for every grade.
+GRADE ?= 83
+ifeq ($(GRADE),83)
+CONFIG := $(TOP)
+GRADE_SUFFIX :=
+else
+CONFIG := $(TOP)_$(GRADE)
+GRADE_SUFFIX := _$(GRADE)
+endif
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+SDC := constraints/$(CONFIG).sdc
+SDC_FUNC := constraints/$(CONFIG)_func.sdc
+SDC_SHIFT := constraints/$(CONFIG)_shift.sdc
 
 # KIT
 PDK_ROOT ?= /opt/pdk
@@ -37,7 +52,8 @@ SRAM_LIB := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
 
 # SYNTHESIS
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(BUILD)/synth$(GRADE_SUFFIX)
+PNR_DIR := $(BUILD)/pnr$(GRADE_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_LIBS := $(SC_LIB_SLOW) $(SRAM_LIB)
 SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
@@ -45,10 +61,21 @@ SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 # EQUIVALENCE
 # The flow sets EQUIV_NETLIST to its last netlist once it has one.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := $(shell readlink -m $(BUILD))/equiv
+EQUIV_DIR := $(shell readlink -m $(BUILD))/equiv$(GRADE_SUFFIX)
 
-.PHONY: all views synth
+.PHONY: all views synth grade-design
 all: synth
+
+# DESIGN DESCRIPTION OF A GRADE
+# A grade other than 83 takes design.json with its own clock period and constraints.
+GRADE_PERIOD_100 := 10.0
+GRADE_DESIGN := $(BUILD)/grade$(GRADE_SUFFIX)/design.json
+grade-design: $(if $(GRADE_SUFFIX),$(GRADE_DESIGN))
+
+$(BUILD)/grade_%/design.json: design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py --design design.json --period $(GRADE_PERIOD_$*) \
+	  --sdc constraints/$(TOP)_$*.sdc --settings flow/grade_$*.tcl --out $@
 
 views: $(SRAM_LIB) $(SRAM_LEF)
 
@@ -77,7 +104,7 @@ include flow/figures.mk
 # on the placed design, the floorplan check, the scan shift through every chain,
 # the four-state check of the control outputs after reset, and the benches of
 # the two late changes on their patched copies.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci model-test function early
@@ -103,10 +130,10 @@ ci: model-test function
 
 # SIGN-OFF OF EVERY REVISION
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
-# changes to that snapshot, and then signs off the three revisions side by side, each
-# with the sign-off command and the project's own checks. Every step runs whatever
-# failed before it, and any failure fails the whole. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv with the rows of all three.
+# changes to that snapshot, builds the 100 MHz grade to GDS, and then signs off the four
+# configurations side by side, each with the sign-off command and the project's own
+# checks. Every step runs whatever failed before it, and any failure fails the whole.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all four.
 SIGNOFF_FLAGS ?=
 VERDICTS := $(BUILD)/signoff/verdicts
 ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
@@ -126,17 +153,24 @@ define verdict
 	  echo "$$result signoff: $${line:-no verdict in $(2)}" >> $(VERDICTS)/$(1).txt
 endef
 
-.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
+.PHONY: signoff signoff-base signoff-100 signoff-grade signoff-eco1 signoff-eco2
 
+# Each grade signs off its own layout under its own configuration.
 signoff-base:
-	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP).txt
-	$(call step,$(TOP),signoff-run,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full)
-	$(call verdict,$(TOP),$(VERDICTS)/$(TOP)-signoff-run.log)
-	$(call step,$(TOP),equiv,$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v)
-	$(call step,$(TOP),scan-check,$(MAKE) scan-check SCAN_NETLIST=$(PNR_DIR)/final.v)
-	$(call step,$(TOP),xcheck,$(MAKE) xcheck SCAN_NETLIST=$(PNR_DIR)/final.v)
-	$(call step,$(TOP),floorplan,$(PYTHON) checks/floorplan.py --routed --def $(PNR_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl --lef $(LEF_FILES))
-	$(call step,$(TOP),clock-tree,$(MAKE) check-clock-tree)
+	$(MAKE) signoff-grade GRADE=83
+
+signoff-100:
+	$(MAKE) signoff-grade GRADE=100
+
+signoff-grade:
+	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(CONFIG).txt
+	$(call step,$(CONFIG),signoff-run,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full$(GRADE_SUFFIX))
+	$(call verdict,$(CONFIG),$(VERDICTS)/$(CONFIG)-signoff-run.log)
+	$(call step,$(CONFIG),equiv,$(MAKE) equiv GRADE=$(GRADE) EQUIV_NETLIST=$(PNR_DIR)/final.v)
+	$(call step,$(CONFIG),scan-check,$(MAKE) scan-check GRADE=$(GRADE) SCAN_NETLIST=$(PNR_DIR)/final.v)
+	$(call step,$(CONFIG),xcheck,$(MAKE) xcheck GRADE=$(GRADE) SCAN_NETLIST=$(PNR_DIR)/final.v)
+	$(call step,$(CONFIG),floorplan,$(PYTHON) checks/floorplan.py --routed --def $(PNR_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS) --lef $(LEF_FILES))
+	$(call step,$(CONFIG),clock-tree,$(MAKE) check-clock-tree GRADE=$(GRADE))
 
 signoff-eco1 signoff-eco2: signoff-eco%:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP)-eco$*.txt
@@ -153,16 +187,20 @@ signoff-eco1 signoff-eco2: signoff-eco%:
 signoff:
 	@start=$$(date +%s); rm -rf $(VERDICTS); mkdir -p $(VERDICTS); \
 	  $(MAKE) base-layout && $(MAKE) eco-base && $(MAKE) $(ECO_LEAVES) || { echo "signoff: the base layout failed"; exit 1; }; \
-	  $(MAKE) -j 3 signoff-base signoff-eco1 signoff-eco2; \
+	  $(MAKE) base-layout GRADE=100 || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_100.txt; \
+	  $(MAKE) -j 4 signoff-base signoff-eco1 signoff-eco2 $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100); \
 	  if echo " $(SIGNOFF_FLAGS) " | grep -q -- " --record "; then \
 	    for revision in eco1 eco2; do \
 	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/$$revision/src/runs/signoff.csv \
 	        --name $(TOP)-$$revision || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)-$$revision.txt; \
 	    done; \
+	    for revision in $(TOP) $(TOP)_100; do \
+	      grep -q "^$$revision," runs/signoff.csv || echo "FAIL no record in runs/signoff.csv" >> $(VERDICTS)/$$revision.txt; \
+	    done; \
 	  fi; \
 	  echo; echo "Base snapshot: $$(head -1 $(ECO_BASE)/base.sha256)"; \
 	  status=0; \
-	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2; do \
+	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100; do \
 	    file=$(VERDICTS)/$$revision.txt; \
 	    echo "== $$revision"; cat $$file 2>/dev/null || echo "FAIL nothing ran"; \
 	    if [ -s $$file ] && ! grep -qv '^pass' $$file; then verdict="SIGNOFF PASS and own checks pass"; \
@@ -172,3 +210,10 @@ signoff:
 	  echo; cat $(VERDICTS)/summary.txt; \
 	  echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	  exit $$status
+
+# SCRATCH SESSION
+# make flow-run SCRIPT=path DB=path runs an own script on a stage's database with the
+# flow's environment.
+.PHONY: flow-run
+flow-run:
+	$(FLOW_ENV) $(CORNER_ENV) DB=$(DB) $(PNR_RUN) -log $(PNR_DIR)/$(notdir $(basename $(SCRIPT))).log $(SCRIPT)

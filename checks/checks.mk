@@ -1,7 +1,7 @@
 # SCAN SHIFT AND X CHECKS
 # Both run on the placed netlist until a routed one replaces it in SCAN_NETLIST.
 PNR_DIR ?= $(BUILD)/pnr
-CHECKS_DIR := $(shell readlink -m $(BUILD))/checks
+CHECKS_DIR := $(shell readlink -m $(BUILD))/checks$(GRADE_SUFFIX)
 SCAN_NETLIST ?= $(PNR_DIR)/place.v
 SCAN_CHAINS ?= $(dir $(SCAN_NETLIST))scan_chains.txt
 SCAN_CHAIN_COUNT := 8

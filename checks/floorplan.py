@@ -16,9 +16,9 @@ DEF_ORIENT = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
 
 
 # READERS
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             value = match.group(2).strip("{}")
@@ -235,7 +235,7 @@ def first_stage(design, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="later files take precedence")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true",
                         help="a routed DEF: utilization and the scan enable tree are placement figures")

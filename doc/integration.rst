@@ -157,7 +157,7 @@ uncertainty and a 5% derate on cells and nets.
 
 The insertion delay from ``clk`` to the block's registers was measured on the
 base's routed design by ``make check-clock-tree`` ("Clock tree at each corner",
-``runs/clock_tree.rst``), with a ``sky130_fd_sc_hd__buf_4`` driving ``clk`` as
+``runs/clock-skew-and-leaves.rst``), with a ``sky130_fd_sc_hd__buf_4`` driving ``clk`` as
 the SDC assumes. Times are late rising arrivals in ns, and the spread is the
 latest flop's arrival less the earliest's.
 

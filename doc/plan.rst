@@ -310,6 +310,6 @@ itself or by the clock gate it names, and joins an existing leaf of that branch:
   a slew target in the clock tree stage that leaves room for late changes.
 
 In the base tree no leaf lies within 10% of the limit at tt; the worst is
-123 ps (``runs/clock_tree.rst``). Each leaf therefore takes at least 12 ps more
+123 ps (``runs/clock-skew-and-leaves.rst``). Each leaf therefore takes at least 12 ps more
 before the 135 ps mark, which is one more sink and about 40 um of wire on a
 ``clkbuf_8`` leaf.

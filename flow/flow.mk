@@ -3,6 +3,7 @@
 # LEF views, which sign-off reads too.
 PNR ?= $(error PNR is not set, tools/tools.mk names the place-and-route tool)
 THREADS ?= 4
+GRADE ?= 83
 OPENROAD ?= openroad
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
@@ -28,11 +29,12 @@ TYPICAL_LIB_FILES ?= $(SC_LIB_TYPICAL) $(SRAM_LIB)
 # The placed netlist, with its scan chains, is the one that equivalence proves.
 EQUIV_NETLIST := $(PNR_DIR)/place.v
 
-FLOW_ENV = LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" NETLIST="$(NETLIST)" \
+GRADE_SETTINGS ?= $(FLOW_DIR)/grade_83.tcl
+FLOW_ENV = GRADE_SETTINGS="$(GRADE_SETTINGS)" LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" NETLIST="$(NETLIST)" \
   SDC_FILES="$(SDC_FILES)" PLATFORM_DIR="$(PLATFORM_DIR)" RESULTS="$(PNR_DIR)"
 PNR_RUN = $(PNR) -no_init
 
-FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl checks.tcl floorplan.tcl power.tcl pins.tcl scan_replace.tcl) \
+FLOORPLAN_INPUTS = $(GRADE_SETTINGS) $(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl checks.tcl floorplan.tcl power.tcl pins.tcl scan_replace.tcl) \
   $(NETLIST) $(SDC_FILES) $(LEF_FILES) $(LIB_FILES)
 PLACE_INPUTS = $(PNR_DIR)/floorplan.sum $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl reports.tcl)
 PICTURE_INPUTS = $(PNR_DIR)/place.sum $(FLOW_DIR)/picture.tcl
@@ -44,7 +46,7 @@ place: $(PNR_DIR)/place.odb
 picture: $(PNR_DIR)/place.png
 
 check-floorplan: $(PNR_DIR)/place.odb
-	$(PYTHON) checks/floorplan.py --def $(PNR_DIR)/place.def --settings $(FLOW_DIR)/settings.tcl \
+	$(PYTHON) checks/floorplan.py --def $(PNR_DIR)/place.def --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS) \
 	  --lef $(LEF_FILES)
 
 # CONTENT STAMPS
@@ -176,8 +178,10 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final-picture.sum | $(PNR_DIR)/final.def
 # skew between any two flops is held to 3% of the period, the window in which sign-off
 # holds port registers to the mean arrival. The leaves are listed at tt, where the clock
 # slew limit of 150 ps binds, with the count that lies within 10% of it.
-CLOCK_TREE_TABLE ?= runs/clock_tree.rst
-CLOCK_SKEW_LIMIT ?= 0.36
+CLOCK_TREE_TABLE ?= $(PNR_DIR)/clock-skew-and-leaves.rst
+CLOCK_SKEW_LIMIT_83 := 0.36
+CLOCK_SKEW_LIMIT_100 := 0.30
+CLOCK_SKEW_LIMIT ?= $(CLOCK_SKEW_LIMIT_$(GRADE))
 CLOCK_LEAF_LIMIT_PS := 150
 CLOCK_TREE_SCRIPTS := checks/clock_tree.tcl checks/clock_leaves.tcl checks/clock_leaves.py
 
@@ -208,9 +212,14 @@ define clock_tree_check
 	cat $(2)
 endef
 
-.PHONY: check-clock-tree
+.PHONY: check-clock-tree record-clock-tree
 check-clock-tree: $(PNR_DIR)/final-reports.log $(CLOCK_TREE_SCRIPTS)
 	$(call clock_tree_check,$(PNR_DIR),$(CLOCK_TREE_TABLE),check-clock-tree)
+
+# The check writes its table under build/. Recording it in runs/ is a step of its own.
+CLOCK_TREE_RECORD ?= runs/clock-skew-and-leaves$(GRADE_SUFFIX).rst
+record-clock-tree: check-clock-tree
+	cp $(CLOCK_TREE_TABLE) $(CLOCK_TREE_RECORD)
 
 # ROUTED BASE
 # Everything that sign-off and the own checks read from the base layout.

@@ -51,7 +51,13 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
+# Setup repair takes out buffers that it finds needless, the one behind an input port
+# too, and every port that switches must keep a buffer. The nets at the ports are held
+# while it runs, and freed again for antenna repair.
+set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set_dont_touch $port_nets
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $port_nets
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZE

@@ -68,7 +68,7 @@ leaf among the forty nearest scan registers of any module picked a lane leaf
 behind a channel clock gate, which is not the flop's clock, and the equivalence
 check then gave no answer (exit 2).
 
-The base tree at tt (``runs/clock_tree.rst``, commit 6eec787) has 670 leaves,
+The base tree at tt (``runs/clock-skew-and-leaves.rst``, commit 6eec787) has 670 leaves,
 the worst at 123.3 ps, and none within 10% of 150 ps, so it leaves room and the
 base needs no change. The layout-change script now chooses the leaf by the rule
 in the implementation plan (section Late changes): the branch that synthesis of
