@@ -135,12 +135,12 @@ eco1-xcheck eco2-xcheck: eco%-xcheck:
 	  SCAN_NETLIST=$(BUILD)/eco$*/pnr/final.v SCAN_CHAINS=$(BUILD)/eco$*/pnr/scan_chains.txt
 
 eco1-floorplan eco2-floorplan: eco%-floorplan:
-	$(PYTHON) checks/floorplan.py --routed --def $(BUILD)/eco$*/pnr/final.def --settings $(FLOW_DIR)/settings.tcl \
+	$(PYTHON) checks/floorplan.py --routed --def $(BUILD)/eco$*/pnr/final.def --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS) \
 	  --lef $(LEF_FILES)
 
 eco1-clock-tree eco2-clock-tree: eco%-clock-tree: $(CLOCK_TREE_SCRIPTS)
 	test -f $(BUILD)/eco$*/pnr/final_typical.spef
-	$(call clock_tree_check,$(BUILD)/eco$*/pnr,$(BUILD)/eco$*/clock_tree.rst,eco$*-clock-tree)
+	$(call clock_tree_check,$(BUILD)/eco$*/pnr,$(BUILD)/eco$*/clock-skew-and-leaves.rst,eco$*-clock-tree)
 
 # Extracted timing at both corners, as the base reports its own.
 eco1-reports eco2-reports: eco%-reports:
@@ -157,6 +157,18 @@ eco1-root eco2-root: eco%-root:
 	  test $$(grep -c "endpoints, worst slack" $(BUILD)/eco$*/root.log) -eq 2 || { tail -5 $(BUILD)/eco$*/root.log; exit 1; }; \
 	  echo "$$db"; \
 	  grep "endpoints, worst slack" $(BUILD)/eco$*/root.log; \
+	done
+
+# Worst root path of the base and the revision, extracted, at ss, with the place of each stage.
+.PHONY: eco1-root-path eco2-root-path
+eco1-root-path eco2-root-path: eco%-root-path:
+	for db in $(ECO_BASE)/final.odb $(BUILD)/eco$*/pnr/final.odb; do \
+	  log=$(BUILD)/eco$*/root-path-$$(basename $$(dirname $$db)).log; \
+	  DB=$$db SPEF=$$(dirname $$db)/final_slow.spef SDC=$(SDC) LIBS="$(SC_LIB_SLOW) $(SRAM_LIB)" \
+	    $(PNR_RUN) -log $$log eco/root_path.tcl > /dev/null 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep -q "^Driver" $$log || { tail -5 $$log; exit 1; }; \
+	  echo "$$db"; \
+	  sed -n '/^Startpoint/,$$p' $$log; \
 	done
 
 # The run starts in the copy, so a run with ECO_SIGNOFF_FLAGS=--record writes the copy's
