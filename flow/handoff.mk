@@ -6,6 +6,7 @@
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/base
 HANDOFF_SDC_DIR ?= constraints
+HANDOFF_CONFIG ?= $(if $(CONFIG),$(CONFIG),$(TOP))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
@@ -16,9 +17,26 @@ ROUTED_DB = $(PNR_DIR)/final.odb
 handoff_libs_ss_100C_1v60 = $(LIB_FILES)
 handoff_libs_tt_025C_1v80 = $(TYPICAL_LIB_FILES)
 handoff_libs_ff_n40C_1v95 = $(FAST_LIB_FILES)
-handoff_spef_ss_100C_1v60 = $(PNR_DIR)/final_slow.spef
-handoff_spef_tt_025C_1v80 = $(PNR_DIR)/final_typical.spef
-handoff_spef_ff_n40C_1v95 = $(PNR_DIR)/final_fast.spef
+
+# SIGN-OFF RUNS
+# Each revision's views take the parasitics of its sign-off run, so that the SPEF and the
+# models are those that sign-off timed. The flow's own extraction takes the platform's
+# via resistances, which put the clock arrival 87 ps earlier at ss and port slacks up to
+# 110 ps away from sign-off's.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_SIGNOFF_base ?= $(BUILD)/signoff/full
+HANDOFF_SIGNOFF_eco1 ?= $(BUILD)/signoff/eco1
+HANDOFF_SIGNOFF_eco2 ?= $(BUILD)/signoff/eco2
+HANDOFF_SIGNOFF_100 ?= $(BUILD)/signoff/full_100
+
+# A folder of CORNER.spef files from an extraction of the routed design; left empty, the
+# flow's final extraction. Every view of a corner takes the same.
+HANDOFF_PARASITICS ?=
+handoff_extraction = $(if $(HANDOFF_PARASITICS),$(HANDOFF_PARASITICS)/$(1).spef,$(PNR_DIR)/final_$(2).spef)
+handoff_spef_ss_100C_1v60 = $(call handoff_extraction,ss_100C_1v60,slow)
+handoff_spef_tt_025C_1v80 = $(call handoff_extraction,tt_025C_1v80,typical)
+handoff_spef_ff_n40C_1v95 = $(call handoff_extraction,ff_n40C_1v95,fast)
+handoff_mode_sdc = $(HANDOFF_SDC_DIR)/$(HANDOFF_CONFIG)_$(1).sdc
 
 # A model's stem is MODE_CORNER, such as shift_ff_n40C_1v95.
 view_mode = $(firstword $(subst _, ,$(1)))
@@ -27,28 +45,36 @@ view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 VIEW_STEMS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_LIBS := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_DIR)/$(TOP)_$(stem).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_SDCS := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_DIR)/$(TOP)_$(stem).sdc)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) \
   $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 LIB_STAMPS := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_WORK)/lib_$(stem).sum)
 SPEF_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef_$(corner).sum)
-SDC_STAMPS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sum)
-VIEW_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/view_$(mode).sdc)
+SDC_STAMPS := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_WORK)/sdc_$(stem).sum)
+VIEW_SDCS := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_WORK)/view_$(stem).sdc)
+SLACK_TABLES := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_WORK)/slack_$(stem).tsv)
 
 HANDOFF_CHECK = $(PYTHON) $(FLOW_DIR)/handoff_check.py --dir $(HANDOFF_DIR) --top $(TOP) --pins $(HANDOFF_PINS) \
   --die $(HANDOFF_DIE) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --slow ss_100C_1v60 --fast ff_n40C_1v95
 
-.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-views check-handoff handoff-pins
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-views check-handoff handoff-pins
+.PHONY: check-handoff-sdc check-handoff-sdc-base check-handoff-sdc-eco1 check-handoff-sdc-eco2 check-handoff-sdc-100
+.PHONY: check-handoff-sdc-views
 
 # REVISIONS
-# One revision after another, since each model session takes $(THREADS) threads.
+# One revision after another, since each model session takes $(THREADS) threads. The
+# 100 MHz grade comes last, so that the three revisions of the 83.3 MHz grade are
+# written even before its layout exists.
 handoff:
 	$(MAKE) handoff-base
 	$(MAKE) handoff-eco1
 	$(MAKE) handoff-eco2
+	$(MAKE) handoff-100
+	$(MAKE) check-handoff-sdc
 
 handoff-base:
-	$(MAKE) handoff-views PNR_DIR=$(BUILD)/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/base HANDOFF_SDC_DIR=constraints
+	$(MAKE) handoff-views PNR_DIR=$(BUILD)/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/base HANDOFF_SDC_DIR=constraints \
+	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_base)/parasitics
 
 # The revision's mode SDCs come from a patched copy of its own in the hand-off folder.
 # build/eco1/src and build/eco2/src are left alone, because the revisions' checks and
@@ -56,9 +82,17 @@ handoff-base:
 handoff-eco1 handoff-eco2: handoff-eco%:
 	$(call eco_source,handoff/eco$*/work/sources,$(ECO$*_PATCHES))
 	$(MAKE) handoff-views PNR_DIR=$(BUILD)/eco$*/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/eco$* \
-	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/eco$*/work/sources/src/constraints
+	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/eco$*/work/sources/src/constraints \
+	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_eco$*)/parasitics
 
+# The grade's own layout and mode SDCs (constraints/swe_radon_100_func.sdc and _shift).
+handoff-100:
+	$(MAKE) handoff-views GRADE=100 HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_100 HANDOFF_SDC_DIR=constraints \
+	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_100)/parasitics
+
+# The mode SDCs of earlier hand-offs sourced the sign-off helper and are removed.
 handoff-views: $(HANDOFF_VIEWS)
+	rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 	$(HANDOFF_CHECK)
 
 check-handoff:
@@ -86,6 +120,20 @@ define require_after_db
 	done
 endef
 
+# An extraction from a sign-off run must be of this layout: the run's report lists the
+# sums of the files that it read, and the routed DEF must be among them. The flow's own
+# extraction must be newer than the database.
+define require_current_spef
+	@if [ -n "$(HANDOFF_PARASITICS)" ]; then \
+	  report=$(HANDOFF_PARASITICS)/../report.json; \
+	  test -s $$report || { echo "handoff: $$report is missing, run the revision's sign-off first"; exit 1; }; \
+	  grep -q "$$(sha256sum $(PNR_DIR)/final.def | cut -d' ' -f1)" $$report || \
+	    { echo "handoff: $(HANDOFF_PARASITICS) comes from a run of another layout than $(PNR_DIR)/final.def"; exit 1; }; \
+	else \
+	  test ! $(1) -ot $(ROUTED_DB) || { echo "handoff: $(1) is older than $(ROUTED_DB)"; exit 1; }; \
+	fi
+endef
+
 # STAMPS
 $(HANDOFF_WORK)/gds.sum: FORCE
 	$(call require_routed,$(ROUTED_DB) $(PNR_DIR)/final.gds)
@@ -100,23 +148,26 @@ $(HANDOFF_WORK)/netlist.sum: FORCE
 	$(call require_routed,$(PNR_DIR)/final.v)
 	$(call write_stamp,$(PNR_DIR)/final.v)
 
-$(LIB_STAMPS): $(HANDOFF_WORK)/lib_%.sum: $(VIEW_SDCS) FORCE
+$(LIB_STAMPS): $(HANDOFF_WORK)/lib_%.sum: $(HANDOFF_WORK)/view_%.sdc FORCE
 	$(call require_routed,$(ROUTED_DB) $(handoff_spef_$(call view_corner,$*)))
-	$(call require_after_db,$(handoff_spef_$(call view_corner,$*)))
+	$(call require_current_spef,$(handoff_spef_$(call view_corner,$*)))
 	$(call write_stamp,$(ROUTED_DB) $(handoff_spef_$(call view_corner,$*)) $(handoff_libs_$(call view_corner,$*)) \
-	  $(HANDOFF_WORK)/view_$(call view_mode,$*).sdc $(FLOW_DIR)/handoff.tcl)
+	  $(HANDOFF_WORK)/view_$*.sdc $(FLOW_DIR)/handoff.tcl)
 
 $(SPEF_STAMPS): $(HANDOFF_WORK)/spef_%.sum: FORCE
 	$(call require_routed,$(ROUTED_DB) $(handoff_spef_$*))
-	$(call require_after_db,$(handoff_spef_$*))
+	$(call require_current_spef,$(handoff_spef_$*))
 	$(call write_stamp,$(handoff_spef_$*))
 
 $(SDC_STAMPS): $(HANDOFF_WORK)/sdc_%.sum: FORCE
-	$(call write_stamp,$(HANDOFF_SDC_DIR)/$(TOP)_$*.sdc)
+	$(call require_routed,$(ROUTED_DB) $(handoff_spef_$(call view_corner,$*)) $(call handoff_mode_sdc,$(call view_mode,$*)))
+	$(call require_current_spef,$(handoff_spef_$(call view_corner,$*)))
+	$(call write_stamp,$(ROUTED_DB) $(handoff_spef_$(call view_corner,$*)) $(handoff_libs_$(call view_corner,$*)) \
+	  $(call handoff_mode_sdc,$(call view_mode,$*)) $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/checks.tcl)
 
 # TIMING VIEW CONSTRAINTS
-# The mode's SDC without set_driving_cell. The model would otherwise count the slow
-# driver of the clock port into every arc at every corner.
+# The stand-alone SDC of the mode and corner without set_driving_cell. The model would
+# otherwise count the slow driver of the clock port into every arc at every corner.
 $(VIEW_SDCS): $(HANDOFF_WORK)/view_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc
 	@mkdir -p $(@D)
 	! grep -n 'set_driving_cell.*\\$$' $<
@@ -136,7 +187,7 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/lef.sum
 # Each mode and corner is written in a session of its own.
 $(HANDOFF_LIBS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib_%.sum
 	DB=$(ROUTED_DB) LIB_FILES="$(handoff_libs_$(call view_corner,$*))" SPEF=$(handoff_spef_$(call view_corner,$*)) \
-	  SDC_FILES=$(HANDOFF_WORK)/view_$(call view_mode,$*).sdc LIBRARY=$(TOP)_$* OUT=$@.tmp \
+	  SDC_FILES=$(HANDOFF_WORK)/view_$*.sdc LIBRARY=$(TOP)_$* OUT=$@.tmp \
 	  $(PNR_RUN) -log $(HANDOFF_WORK)/lib_$*.log $(FLOW_DIR)/handoff.tcl
 	mv $@.tmp $@
 
@@ -148,6 +199,54 @@ $(HANDOFF_SPEFS): $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/spef_%.sum
 	cp $(handoff_spef_$*) $@.tmp
 	mv $@.tmp $@
 
+# The port delays of the mode SDC become numbers for this layout and corner, in a
+# session of its own with the corner's parasitics.
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/sdc_%.sum
-	cp $(HANDOFF_SDC_DIR)/$(TOP)_$*.sdc $@.tmp
+	DB=$(ROUTED_DB) LIB_FILES="$(handoff_libs_$(call view_corner,$*))" SPEF=$(handoff_spef_$(call view_corner,$*)) \
+	  SDC=$(call handoff_mode_sdc,$(call view_mode,$*)) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
+	  LAYOUT="$(ROUTED_DB) (sha256 $$(sha256sum $(ROUTED_DB) | cut -c1-16))" COMMIT=$$(git rev-parse --short HEAD) \
+	  OUT=$@.tmp $(PNR_RUN) -log $(HANDOFF_WORK)/sdc_$*.log $(FLOW_DIR)/handoff_sdc.tcl
 	mv $@.tmp $@
+
+# STAND-ALONE SDC AGAINST SIGN-OFF
+# Each hand-off SDC is read in a fresh sta session with nothing but the hand-off netlist,
+# the corner's Liberty and the hand-off SPEF, and its port slacks are compared with those
+# of the revision's sign-off run. The tolerance covers the arrival at the reference
+# register, which the router's timer puts 1.2 ps later than sta (base, ss_100C_1v60).
+STA ?= sta
+HANDOFF_TOLERANCE_PS := 3
+
+check-handoff-sdc:
+	$(MAKE) check-handoff-sdc-base
+	$(MAKE) check-handoff-sdc-eco1
+	$(MAKE) check-handoff-sdc-eco2
+	$(MAKE) check-handoff-sdc-100
+
+check-handoff-sdc-base:
+	$(MAKE) check-handoff-sdc-views PNR_DIR=$(BUILD)/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/base \
+	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_base)
+
+check-handoff-sdc-eco1 check-handoff-sdc-eco2: check-handoff-sdc-eco%:
+	$(MAKE) check-handoff-sdc-views PNR_DIR=$(BUILD)/eco$*/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/eco$* \
+	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/eco$*/work/sources/src/constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_eco$*)
+
+check-handoff-sdc-100:
+	$(MAKE) check-handoff-sdc-views GRADE=100 HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_100 \
+	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_100)
+
+# The sign-off run must have timed this layout's DEF with the same mode SDCs.
+check-handoff-sdc-views: $(SLACK_TABLES)
+	$(PYTHON) $(FLOW_DIR)/handoff_sdc_check.py --revision $(notdir $(HANDOFF_DIR)) --signoff $(HANDOFF_SIGNOFF) \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --inputs $(PNR_DIR)/final.def $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(mode))) \
+	  $(foreach stem,$(VIEW_STEMS),--case $(call view_mode,$(stem)) $(call view_corner,$(stem)) $(HANDOFF_WORK)/slack_$(stem).tsv) \
+	  --out $(HANDOFF_WORK)/slack.txt
+
+$(SLACK_TABLES): $(HANDOFF_WORK)/slack_%.tsv: FORCE
+	@for file in $(HANDOFF_DIR)/$(TOP)_$*.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$(call view_corner,$*).spef; do \
+	  test -s $$file || { echo "check-handoff-sdc: $$file is missing, run the hand-off first"; exit 1; }; \
+	done
+	rm -f $@
+	TOP=$(TOP) LIB_FILES="$(handoff_libs_$(call view_corner,$*))" NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	  SPEF=$(HANDOFF_DIR)/$(TOP)_$(call view_corner,$*).spef SDC=$(HANDOFF_DIR)/$(TOP)_$*.sdc OUT=$@ \
+	  $(STA) -no_init -no_splash -exit $(FLOW_DIR)/handoff_sdc_slack.tcl > $(HANDOFF_WORK)/slack_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/slack_$*.log; exit 1; }

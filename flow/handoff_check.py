@@ -162,7 +162,7 @@ def check(arguments):
     faults = []
     top = arguments.top
     views = [f"{top}.gds", f"{top}.lef", f"{top}.v"]
-    views += [f"{top}_{mode}.sdc" for mode in arguments.modes]
+    views += [f"{top}_{mode}_{corner}.sdc" for mode in arguments.modes for corner in arguments.corners]
     views += [f"{top}_{mode}_{corner}.lib" for mode in arguments.modes for corner in arguments.corners]
     views += [f"{top}_{corner}.spef" for corner in arguments.corners]
     for view in views:
@@ -174,6 +174,18 @@ def check(arguments):
 
     ports = netlist_ports(os.path.join(arguments.dir, f"{top}.v"), top)
     print(f"netlist: {len(ports)} ports")
+
+    # CONSTRAINTS
+    # The top reads the SDCs with no file of ours beside them.
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            name = f"{top}_{mode}_{corner}.sdc"
+            before = len(faults)
+            for number, line in enumerate(open(os.path.join(arguments.dir, name)), 1):
+                code = line.split("#", 1)[0]
+                if re.search(r"^\s*(source|proc|package|load)\s|reference_pin|mean_arrival|\{\*\}", code):
+                    faults.append(f"{name}:{number}: needs more than the SDC itself: {line.strip()}")
+            print(f"{name}: {len(faults) - before} lines that need more than the SDC")
 
     # ABSTRACT
     lef = os.path.join(arguments.dir, f"{top}.lef")
