@@ -102,12 +102,13 @@ include flow/figures.mk
 # The whole landing test: model, bench with coverage and mutants, the flow
 # through global placement, equivalence of its netlist, the early sign-off run
 # on the placed design, the floorplan check, the scan shift through every chain,
-# the four-state check of the control outputs after reset, and the benches of
-# the two late changes on their patched copies.
+# the four-state check of the control outputs after reset, the benches of the
+# two late changes on their patched copies, and the 100 MHz grade's bench,
+# placement, floorplan check and early run.
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci model-test function early
+.PHONY: ci ci-100 model-test function early
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
@@ -115,8 +116,16 @@ model-test:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/early
+early: place grade-design
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/early$(GRADE_SUFFIX)
+
+# The 100 MHz grade: the locked bench at 10.0 ns, the placement and its early run.
+ci-100:
+	$(MAKE) grade-design GRADE=100
+	signoff run signoff/$(TOP)_100.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/function_100
+	$(MAKE) place GRADE=100
+	$(MAKE) check-floorplan GRADE=100
+	$(MAKE) early GRADE=100
 
 ci: model-test function
 	$(MAKE) place
@@ -127,6 +136,7 @@ ci: model-test function
 	$(MAKE) xcheck
 	$(MAKE) eco1-bench
 	$(MAKE) eco2-bench
+	$(MAKE) ci-100
 
 # SIGN-OFF OF EVERY REVISION
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
@@ -210,6 +220,16 @@ signoff:
 	  echo; cat $(VERDICTS)/summary.txt; \
 	  echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	  exit $$status
+
+# TREE ROOT AND RUNNING MAXIMUM
+# What a grade's routed layout leaves on the two cones that a late change touches, at ss
+# with the slow extraction, against the grade's flow constraints.
+.PHONY: root-slack
+root-slack: $(PNR_DIR)/final-reports.log eco/root_slack.tcl
+	DB=$(PNR_DIR)/final.odb SPEF=$(PNR_DIR)/final_slow.spef TOP=$(TOP) SDC=$(SDC) LIBS="$(SC_LIB_SLOW) $(SRAM_LIB)" \
+	  $(PNR_RUN) -log $(PNR_DIR)/root.log eco/root_slack.tcl > /dev/null 2>&1 || { tail -5 $(PNR_DIR)/root.log; exit 1; }
+	test $$(grep -c "endpoints, worst slack" $(PNR_DIR)/root.log) -eq 2 || { tail -5 $(PNR_DIR)/root.log; exit 1; }
+	grep "endpoints, worst slack" $(PNR_DIR)/root.log
 
 # SCRATCH SESSION
 # make flow-run SCRIPT=path DB=path runs an own script on a stage's database with the

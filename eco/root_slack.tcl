@@ -11,8 +11,8 @@ if {[info exists ::env(DB)]} {
 }
 
 # ROOT AND RUNNING MAXIMUM
-# Both groups carry the 9.0 ns bound of the flow constraints, so a slack here is
-# what is left of that bound with ideal clocks and no wires.
+# A slack here is against the flow constraints, with ideal clocks: the 9.0 ns bound
+# where they set it (83.3 MHz grade), else the period.
 set groups {
   root {u_line_sum.partial[*/D u_line_sum.root_fraction[*/D}
   running_maximum {u_run_max.held[*/D u_run_max.maximum[*/D u_run_max.maximum[*/DE u_run_max.maximum_time[*/D u_run_max.maximum_time[*/DE}

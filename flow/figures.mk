@@ -3,7 +3,7 @@
 # tables in runs/ that join them with each revision's sign-off report.
 # make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
-REVISIONS ?= base eco1 eco2
+REVISIONS ?= base eco1 eco2 swe_radon_100
 FIGURES_NOTES ?= runs/figures-notes.toml
 RUN_TABLE ?= runs/runs.csv
 PNR_DIR_base ?= $(PNR_DIR)
@@ -12,6 +12,13 @@ PNR_DIR_eco2 ?= $(BUILD)/eco2/pnr
 SIGNOFF_REPORT_base ?= $(BUILD)/signoff/full/report.json
 SIGNOFF_REPORT_eco1 ?= $(BUILD)/signoff/eco1/report.json
 SIGNOFF_REPORT_eco2 ?= $(BUILD)/signoff/eco2/report.json
+PNR_DIR_swe_radon_100 ?= $(BUILD)/pnr_100
+SIGNOFF_REPORT_swe_radon_100 ?= $(BUILD)/signoff/full_100/report.json
+
+# The 100 MHz grade is measured under its own constraints and settings.
+GRADE_OF_swe_radon_100 := 100
+grade_of = $(or $(GRADE_OF_$(1)),83)
+grade_config = $(if $(filter 83,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
 ECO_LOG_eco1 ?= $(PNR_DIR_eco1)/eco.log
 ECO_LOG_eco2 ?= $(PNR_DIR_eco2)/eco.log
 FIGURES_SCRIPTS := $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/paths.tcl scripts/figures.py
@@ -61,12 +68,13 @@ $(addprefix figures-,$(REVISIONS)): figures-%:
 	mkdir -p $(FIGURES_DIR)/$*
 	cp $(PNR_DIR_$*)/clock_tree_[123].tsv $(FIGURES_DIR)/$*/
 	cd $(PNR_DIR_$*) && sha256sum final.odb final.def final_slow.spef final_fast.spef > $(abspath $(FIGURES_DIR))/$*/layout.sum
-	$(FLOW_ENV) $(CORNER_ENV) RESULTS=$(FIGURES_DIR)/$* DB=$(PNR_DIR_$*)/final.odb OUT=$(FIGURES_DIR)/$*/congestion.tsv \
+	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_$(call grade_of,$*).tcl SDC_FILES=constraints/$(call grade_config,$*).sdc \
+	  RESULTS=$(FIGURES_DIR)/$* DB=$(PNR_DIR_$*)/final.odb OUT=$(FIGURES_DIR)/$*/congestion.tsv \
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$*/congestion.log $(FLOW_DIR)/congestion.tcl
-	$(call paths_session,$*,func,$(SDC_FUNC),ss_100C_1v60,setup,$(LIB_FILES),final_slow.spef)
-	$(call paths_session,$*,func,$(SDC_FUNC),ff_n40C_1v95,hold,$(FAST_LIB_FILES),final_fast.spef)
-	$(call paths_session,$*,shift,$(SDC_SHIFT),ss_100C_1v60,setup,$(LIB_FILES),final_slow.spef)
-	$(call paths_session,$*,shift,$(SDC_SHIFT),ff_n40C_1v95,hold,$(FAST_LIB_FILES),final_fast.spef)
+	$(call paths_session,$*,func,constraints/$(call grade_config,$*)_func.sdc,ss_100C_1v60,setup,$(LIB_FILES),final_slow.spef)
+	$(call paths_session,$*,func,constraints/$(call grade_config,$*)_func.sdc,ff_n40C_1v95,hold,$(FAST_LIB_FILES),final_fast.spef)
+	$(call paths_session,$*,shift,constraints/$(call grade_config,$*)_shift.sdc,ss_100C_1v60,setup,$(LIB_FILES),final_slow.spef)
+	$(call paths_session,$*,shift,constraints/$(call grade_config,$*)_shift.sdc,ff_n40C_1v95,hold,$(FAST_LIB_FILES),final_fast.spef)
 	cd $(PNR_DIR_$*) && sha256sum --check --quiet $(abspath $(FIGURES_DIR))/$*/layout.sum || \
 	  { echo "figures $*: the layout in $(PNR_DIR_$*) changed during the run, run it again"; exit 1; }
 	echo "$(FIGURES_COMMIT)" > $(FIGURES_DIR)/$*/commit

@@ -305,9 +305,9 @@ def figure_rows(revisions):
     add("Sign-off verdict", "sign-off", lambda r: r["report"].data["verdict"])
     add("Placed cells", "sign-off", lambda r: f"{r['signoff']['placed_cells']:,.0f}")
     add("Cells added / resized / moved / removed", "layout log",
-        lambda r: " / ".join(str(r["eco"][key]) for key in ("added", "resized", "moved", "removed")) if "eco" in r else "none (base)")
+        lambda r: " / ".join(str(r["eco"][key]) for key in ("added", "resized", "moved", "removed")) if "eco" in r else "none (own layout)")
     add("Changed cells, eco_changed_pct (%)", "sign-off",
-        lambda r: f"{r['signoff']['changed_pct']:.2f}" if "changed_pct" in r["signoff"] else "none (base)")
+        lambda r: f"{r['signoff']['changed_pct']:.2f}" if "changed_pct" in r["signoff"] else "none (own layout)")
     for mode in MODES:
         for check in ("setup", "hold"):
             add(f"{check.capitalize()} slack, {mode}, ss / tt / ff (ns)", "sign-off",
