@@ -174,7 +174,7 @@ signoff-100:
 
 signoff-grade:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(CONFIG).txt
-	$(call step,$(CONFIG),signoff-run,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full$(GRADE_SUFFIX))
+	$(call step,$(CONFIG),signoff-run,$(MAKE) grade-design GRADE=$(GRADE) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full$(GRADE_SUFFIX))
 	$(call verdict,$(CONFIG),$(VERDICTS)/$(CONFIG)-signoff-run.log)
 	$(call step,$(CONFIG),equiv,$(MAKE) equiv GRADE=$(GRADE) EQUIV_NETLIST=$(PNR_DIR)/final.v)
 	$(call step,$(CONFIG),scan-check,$(MAKE) scan-check GRADE=$(GRADE) SCAN_NETLIST=$(PNR_DIR)/final.v)

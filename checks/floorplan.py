@@ -9,7 +9,8 @@ import sys
 
 SOUTH = ["in_*", "clk", "rst_n", "scan_en", "test_mode", "scan_in*"]
 NORTH = ["out_*", "scan_out*"]
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate)")
+BUFFER = re.compile(r"__(buf|clkbuf|clkdlybuf|dlygate)")
+INVERTER = re.compile(r"__(inv|clkinv)_")
 SCAN_FLOP = re.compile(r"__s(e?)df")
 DEF_ORIENT = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
               "FN": "MY", "FW": "MXR90", "FS": "MX", "FE": "MYR90"}
@@ -144,7 +145,7 @@ def bank_index(name):
 
 
 def trace_chains(design, settings):
-    """Follow each chain from its scan input through SCD and Q, and through buffers."""
+    """Follow each chain from its scan input through SCD and Q, buffers and inverter pairs."""
     pin_net = {}
     loads = collections.defaultdict(list)
     for net, record in design["nets"].items():
@@ -156,7 +157,7 @@ def trace_chains(design, settings):
     output_net = {}
     for net, record in design["nets"].items():
         for component, pin in record["members"]:
-            if pin in ("Q", "X"):
+            if pin in ("Q", "X", "Y"):
                 output_net[(component, pin)] = net
 
     components = design["components"]
@@ -171,26 +172,29 @@ def trace_chains(design, settings):
             seen.add(net)
             if any(member == ("PIN", end) for member in design["nets"][net]["members"]):
                 break
-            # Repair can hang several buffers on one output, so search the whole buffer
-            # tree behind the net for the next scan input or the scan output.
+            # Repair can hang several buffers on one output, and pairs of inverters, so
+            # search the whole tree behind the net for the next scan input or the scan
+            # output that it reaches without inversion.
             step = None
-            frontier = [net]
+            frontier = [(net, False)]
             while frontier and step is None:
-                current = frontier.pop(0)
-                if current != net and any(member == ("PIN", end) for member in design["nets"][current]["members"]):
+                current, inverted = frontier.pop(0)
+                if current != net and not inverted and \
+                        any(member == ("PIN", end) for member in design["nets"][current]["members"]):
                     step = ("net", current)
                     break
                 for component, pin in loads[current]:
                     master = components[component]["master"]
-                    if pin == "SCD" and SCAN_FLOP.search(master):
+                    if pin == "SCD" and SCAN_FLOP.search(master) and not inverted:
                         step = (component, "Q")
                         flops.append(component)
                         break
-                    if pin == "A" and BUFFER.search(master):
-                        buffered = output_net.get((component, "X"))
-                        if buffered is not None and buffered not in seen:
-                            seen.add(buffered)
-                            frontier.append(buffered)
+                    if pin == "A" and (BUFFER.search(master) or INVERTER.search(master)):
+                        output = "Y" if INVERTER.search(master) else "X"
+                        following = output_net.get((component, output))
+                        if following is not None and following not in seen:
+                            seen.add(following)
+                            frontier.append((following, inverted != (output == "Y")))
             if step is None:
                 net = None
             elif step[0] == "net":
