@@ -1,5 +1,6 @@
 SYNTH := gatesyn
 PNR := laypnr -exit -threads $(THREADS)
+PNR_HOOKS := tools/hooks.tcl
 SIM := poppy
 EQUIV := eqcheck
 
