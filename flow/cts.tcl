@@ -143,6 +143,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ESTIMATES
+# The router lays most clock wire on met1 and met2, while estimates by wire values alone
+# price clock trunks on met3 and met4, so the wire heavy taps end up to 0.18 ns later
+# after extraction than the balance below sees. With the kit's extraction rules for the
+# slow corner the estimates come within 0.1 ns of the extracted arrivals.
+if {$clock_estimate_rules ne ""} {
+  estimate_by_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$clock_estimate_rules.calibre
+}
+
 # TREE
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
@@ -285,7 +294,7 @@ proc mean_arrival {sinks} {
 }
 
 set tap_sink_lists [lmap net $tap_nets {tap_sinks $net}]
-set step 0.0
+set step $tap_balance_step
 set previous {}
 for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
@@ -303,7 +312,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 
   set inserted 0
   foreach net $tap_nets arrival $arrivals {
-    if {$target - $arrival <= max($balance_tolerance, $step / 2)} {
+    if {$target - $arrival <= max($balance_tolerance, $step * $tap_balance_share)} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -320,6 +329,91 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   if {$inserted == 0} {
     break
   }
+}
+
+# BRANCH BALANCE
+# Taps, gates and leaves whose registers end more than the skew aim before the latest
+# register get a clock buffer in front, as long as none of their registers then ends
+# after it. A branch that cannot take a whole buffer is split into the branches below
+# it, so the buffers go in as high in the tree as possible.
+proc branch_input {inst} {
+  foreach pin {CLK A} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      return [$inst findITerm $pin]
+    }
+  }
+}
+
+proc branch_output {inst} {
+  foreach pin {GCLK X} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc visit_branch {inst} {
+  global branch_arrival branch_high branch_low branch_step lifted
+  set net [[branch_output $inst] getNet]
+  set times [lmap sink [tap_sinks $net] {dict get $branch_arrival $sink}]
+  if {[llength $times] == 0 || [tcl::mathfunc::min {*}$times] >= $branch_low} {
+    return
+  }
+  if {[tcl::mathfunc::max {*}$times] + $branch_step <= $branch_high} {
+    lappend lifted $inst
+    return
+  }
+  foreach iterm [$net getITerms] {
+    set child [$iterm getInst]
+    if {![$iterm isOutputSignal] && [branch_output $child] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+      visit_branch $child
+    }
+  }
+}
+
+set tap_buffers [lmap net $tap_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  set tap
+}]
+set branch_step $branch_balance_step
+set branch_buffers 0
+for {set round 0} {$round < $branch_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set branch_arrival [dict create]
+  foreach net $tap_nets {
+    foreach sink [tap_sinks $net] {
+      dict set branch_arrival $sink [get_property [get_pins [string map {\\ {}} $sink]] arrival_max_rise]
+    }
+  }
+  set times [dict values $branch_arrival]
+  if {$round == 0} {
+    set branch_high [tcl::mathfunc::max {*}$times]
+    set branch_low [expr {$branch_high - $branch_skew_aim}]
+  }
+  set lifted {}
+  foreach tap $tap_buffers {
+    visit_branch $tap
+  }
+  puts [format "clock: branch round %d, registers %.3f to %.3f ns, %d branches below %.3f ns" $round \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $lifted] $branch_low]
+  if {[llength $lifted] == 0 || $branch_buffers + [llength $lifted] > $branch_buffer_limit} {
+    break
+  }
+  foreach inst $lifted {
+    set box [$inst getBBox]
+    set input [branch_input $inst]
+    insert_buffer -buffer_cell $balance_master \
+      -load_pins [get_pins [string map {\\ {}} [$inst getName]]/[[$input getMTerm] getName]] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMin] - [$box dy]}]]] \
+      -buffer_name clock_balance -net_name clock_balance
+  }
+  incr branch_buffers [llength $lifted]
 }
 
 # LEGALIZE

@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # DETAILED ROUTE
 detailed_route -output_drc $::env(RESULTS)/droute-drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 check_antennas
-check_wiring
+check_routed_wiring
 
 # SAVE
 # The database and DEF are written before any extraction.

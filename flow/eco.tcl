@@ -504,7 +504,7 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route -output_drc $::env(RESULTS)/droute-drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 check_antennas
-check_wiring
+check_routed_wiring
 
 # FILL
 filler_placement $fill_masters

@@ -30,11 +30,12 @@ TYPICAL_LIB_FILES ?= $(SC_LIB_TYPICAL) $(SRAM_LIB)
 EQUIV_NETLIST := $(PNR_DIR)/place.v
 
 GRADE_SETTINGS ?= $(FLOW_DIR)/grade_83.tcl
-FLOW_ENV = GRADE_SETTINGS="$(GRADE_SETTINGS)" LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" NETLIST="$(NETLIST)" \
+PNR_HOOKS ?= $(error PNR_HOOKS is not set, tools/tools.mk names the router's hooks)
+FLOW_ENV = GRADE_SETTINGS="$(GRADE_SETTINGS)" PNR_HOOKS=$(PNR_HOOKS) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" NETLIST="$(NETLIST)" \
   SDC_FILES="$(SDC_FILES)" PLATFORM_DIR="$(PLATFORM_DIR)" RESULTS="$(PNR_DIR)"
 PNR_RUN = $(PNR) -no_init
 
-FLOORPLAN_INPUTS = $(GRADE_SETTINGS) $(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl checks.tcl floorplan.tcl power.tcl pins.tcl scan_replace.tcl) \
+FLOORPLAN_INPUTS = $(GRADE_SETTINGS) $(PNR_HOOKS) $(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl checks.tcl floorplan.tcl power.tcl pins.tcl scan_replace.tcl) \
   $(NETLIST) $(SDC_FILES) $(LEF_FILES) $(LIB_FILES)
 PLACE_INPUTS = $(PNR_DIR)/floorplan.sum $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl reports.tcl)
 PICTURE_INPUTS = $(PNR_DIR)/place.sum $(FLOW_DIR)/picture.tcl
@@ -85,7 +86,7 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/picture.sum | $(PNR_DIR)/place.odb
 
 # CLOCK TREE AND REPAIR
 # Stages from the clock tree on repair and report the slow and fast corners.
-CORNER_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES)"
+CORNER_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES)" PDK_ROOT=$(PDK_ROOT)
 CTS_INPUTS = $(PNR_DIR)/place.sum $(FLOW_DIR)/settings_post_place.tcl $(FLOW_DIR)/cts.tcl
 REPAIR_INPUTS = $(PNR_DIR)/cts.sum $(FLOW_DIR)/repair.tcl
 
@@ -131,7 +132,8 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sum | $(PNR_DIR)/groute.odb
 # FILL, REPORTS AND LAYOUT
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt
 GDS_FILES ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
-FILL_INPUTS = $(PNR_DIR)/route.sum $(FLOW_DIR)/fill.tcl
+CLOCK_BALANCE_INPUTS = $(PNR_DIR)/route.sum $(FLOW_DIR)/clock_balance.tcl
+FILL_INPUTS = $(PNR_DIR)/clock_balance.sum $(FLOW_DIR)/fill.tcl
 REPORT_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/final_reports.tcl
 GDS_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/gds.py $(KLAYOUT_TECH) $(GDS_FILES)
 ROUTED_PICTURE_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/routed_picture.tcl
@@ -142,7 +144,12 @@ final-reports: $(PNR_DIR)/final-reports.log
 gds: $(PNR_DIR)/final.gds
 routed-picture: $(PNR_DIR)/final.png
 
-$(PNR_DIR)/final.sum: $(PNR_DIR)/route.sum FORCE
+# The clock balance on the extracted, routed design is switched on per grade, and
+# passes the routed database on unchanged where it is off.
+$(PNR_DIR)/clock_balance.sum: $(PNR_DIR)/route.sum FORCE
+	$(call write_stamp,$(CLOCK_BALANCE_INPUTS))
+
+$(PNR_DIR)/final.sum: $(PNR_DIR)/clock_balance.sum FORCE
 	$(call write_stamp,$(FILL_INPUTS))
 
 $(PNR_DIR)/final-reports.sum: $(PNR_DIR)/final.sum FORCE
@@ -154,9 +161,13 @@ $(PNR_DIR)/gds.sum: $(PNR_DIR)/final.sum FORCE
 $(PNR_DIR)/final-picture.sum: $(PNR_DIR)/final.sum FORCE
 	$(call write_stamp,$(ROUTED_PICTURE_INPUTS))
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sum | $(PNR_DIR)/route.odb
+$(PNR_DIR)/clock_balance.odb: $(PNR_DIR)/clock_balance.sum | $(PNR_DIR)/route.odb
+	rm -f $@ $(PNR_DIR)/clock_balance.def
+	$(FLOW_ENV) $(CORNER_ENV) DB=$(PNR_DIR)/route.odb $(PNR_RUN) -log $(PNR_DIR)/clock_balance.log $(FLOW_DIR)/clock_balance.tcl
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sum | $(PNR_DIR)/clock_balance.odb
 	rm -f $@ $(PNR_DIR)/final.def
-	$(FLOW_ENV) $(CORNER_ENV) DB=$(PNR_DIR)/route.odb $(PNR_RUN) -log $(PNR_DIR)/fill.log $(FLOW_DIR)/fill.tcl
+	$(FLOW_ENV) $(CORNER_ENV) DB=$(PNR_DIR)/clock_balance.odb $(PNR_RUN) -log $(PNR_DIR)/fill.log $(FLOW_DIR)/fill.tcl
 
 $(PNR_DIR)/final.def: $(PNR_DIR)/final.odb
 

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 # The settings that differ between speed grades come last and take precedence.
 source $::env(GRADE_SETTINGS)
+source $::env(PNR_HOOKS)
 source $flow_dir/checks.tcl
 
 # LIBRARIES
