@@ -5,8 +5,9 @@ Integration notes
 a hard block in sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and a die of 4,935.80 x 1,245.76 um. It sits between the displacement
 estimator on its south long edge and the system fabric interface on its north
-long edge, and it takes its supply at the two short edges. These notes add
-what chip integration needs to the interface specification.
+long edge, and it takes its supply at the two short edges. It comes in two
+speed grades in the same outline, 83.3 MHz and 100 MHz. These notes add what
+chip integration needs to the interface specification.
 
 Revisions
 ---------
@@ -34,12 +35,43 @@ interface specification defines the rounding and the flag (sections "Line sum"
 and "Result packet"), and each revision's patched copy of it gives that
 revision's rule.
 
+Speed grades
+------------
+
+Both grades are built from the same RTL, floorplan, pins and supply feeds, so
+that either drops into the same SoC floorplan. They differ in the clock period,
+the port budgets and the flow settings of the clock tree (``flow/grade_83.tcl``,
+``flow/grade_100.tcl``).
+
+================== ======== ================================= ==============================
+Configuration      Clock    Meant for                         Region of 64 speeds
+================== ======== ================================= ==============================
+``swe_radon``      83.3 MHz The current SoC, in the three     197 us (16,419 cycles)
+                            revisions above
+``swe_radon_100``  100 MHz  The next product's SoC, as a      164 us (16,419 cycles)
+                            drop-in replacement
+================== ======== ================================= ==============================
+
+The 100 MHz grade carries the base's function (line sum truncated, status bit
+31 reads 0). Neither late change has been made at this grade. Its layout leaves
+1.24 ns of slack on the tree root and 1.66 ns on the running-maximum loop at
+10.0 ns (``make root-slack GRADE=100``, commit c111a6a, ideal clocks and the
+slow extraction), where the 83.3 MHz grade keeps 3.0 ns of its 12.0 ns for the
+rounding change. The rounding change took 0.75 ns of the root at 83.3 MHz, so it
+would leave about 0.5 ns at this grade, and a change there needs its own layout
+work.
+
+The port budgets keep the same shares of the period in both grades, so they
+differ in nanoseconds (section Port timing). A top that integrates the 100 MHz
+grade must meet the tighter external budgets.
+
 Hand-off views
 --------------
 
 Each revision's views are built from its own routed design into a folder of
-their own, under the same file names, so that one revision can replace another
-at the top. ``make handoff`` builds the three one after the other. The targets
+their own, under the same file names, so that one revision or grade can
+replace another at the top. ``make handoff`` builds the four one after the
+other and then checks their SDCs against sign-off. The targets
 never start the layout again, and a view is written again only when the content
 of its inputs has changed.
 
@@ -51,12 +83,16 @@ Revision           Target                  Routed design         Made by        
                                                                  ``make eco1-reports``
 ``swe_radon-eco2`` ``make handoff-eco2``   ``build/eco2/pnr``    ``make eco2-layout``,     ``build/handoff/eco2``
                                                                  ``make eco2-reports``
+``swe_radon_100``  ``make handoff-100``    ``build/pnr_100``     ``make finish gds         ``build/handoff/
+                                                                 GRADE=100``               swe_radon_100``
 ================== ======================= ===================== ========================= ========================
 
 ``make handoff-views PNR_DIR=... HANDOFF_DIR=...`` builds the views of any
-routed design. A target stops when a file of the routed design is missing, or
-when its extraction or GDS is older than its database, because they then belong
-to an earlier layout.
+routed design. The views take the parasitics of the configuration's sign-off
+run (``build/signoff/<run>/parasitics``), so ``make signoff`` must have run
+first. A target stops when a file of the routed design is missing, when its GDS
+is older than its database, or when the sign-off run did not read this
+layout's DEF, because they then belong to another layout.
 
 Every folder holds the same files. ``<mode>`` is ``func`` or ``shift``, and
 ``<corner>`` is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, which
@@ -70,12 +106,13 @@ File                              Contents                                     M
                                   obstructions
 ``swe_radon_<mode>_<corner>.lib`` Timing model of the mode                     The routed database, the corner's SPEF, the
                                                                                corner's cell Liberty, the SRAM's typical
-                                                                               Liberty and the mode's SDC
+                                                                               Liberty and the stand-alone SDC
 ``swe_radon.v``                   Routed netlist without supply ports, taps    The routed database
                                   or fill
-``swe_radon_<corner>.spef``       Parasitics of the routed design              The flow's final extraction
-``swe_radon_<mode>.sdc``          Constraints of the mode                      ``constraints/`` for the base, the revision's
-                                                                               patched copy for eco1 and eco2
+``swe_radon_<corner>.spef``       Parasitics of the routed design              The sign-off run's extraction
+``swe_radon_<mode>_<corner>.sdc`` Stand-alone constraints of the mode at the   The mode's SDC (``constraints/``, or the
+                                  corner                                       revision's patched copy), the routed
+                                                                               database and the corner's SPEF
 ================================= ============================================ ==============================================
 
 The SRAM has only a typical Liberty view, which every corner uses with a 10%
@@ -88,7 +125,7 @@ netlist), so the arcs of the timing models do not rest on it.
 Each timing model is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes on the slow corner's
 clock-to-output, which can hide hold misses at the top. The models are written
-from the mode's SDC without ``set_driving_cell``, so that the driver of
+from the stand-alone SDC without ``set_driving_cell``, so that the driver of
 ``clk`` is not counted into every arc and the top's own drivers apply. Their
 arcs count from the ``clk`` pin and include the block's clock tree, and
 ``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for
@@ -104,17 +141,27 @@ or ``test_mode``, because each mode holds them constant. A top that times the
 change of ``scan_en`` between shift and capture does so from the netlist and
 SPEF.
 
-The mode SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``),
-which sets the port delays against the mean clock arrival at the block's
-registers. They serve to time the block alone from its netlist and SPEF.
+The project's mode SDCs set the port delays against the clock arrival at the
+block's registers through a helper of the sign-off machine, so they cannot be
+loaded elsewhere. The hand-off SDCs stand alone instead, one per mode and
+corner. Each port delay is written as a number, the mode's budget plus the
+block's clock arrival at that corner, added for an input and taken off for an
+output. The arrival is that of the register nearest the mean arrival, late for
+``-max`` and early for ``-min``, as sign-off times it. Every file sets
+propagated clocks, because the delays count from the arrival through the routed
+tree, and its header names the layout, corner, commit and generator. Read in
+``sta`` with only the hand-off netlist, the corner's Liberty and the hand-off
+SPEF, every port group's worst setup and hold slack agrees with the sign-off
+run within 3 ps (``make check-handoff-sdc``, run by ``make handoff``).
 
 ``make handoff-views`` ends with ``flow/handoff_check.py`` on the revision's
 folder. It fails unless every view is there and not empty, every port of the
 netlist is a pin of the abstract with the same direction, the abstract gives
 exactly the pin table below, every pin shape of the abstract lies on drawn
 metal in the GDS, every model has every port and a clock pin, the shift models
-time every scan input and output, and each mode's fast model has a smaller
-clock-to-output than its slow model at every output.
+time every scan input and output, each mode's fast model has a smaller
+clock-to-output than its slow model at every output, and no SDC sources a file,
+defines a procedure or refers to a reference register.
 
 Pins
 ----
@@ -151,9 +198,10 @@ Keep-outs
 Clocking
 --------
 
-``clk`` is the only clock. Its period is 12.0 ns (83.3 MHz) in functional mode
-and 40.0 ns (25 MHz) in scan shift, with 0.36 ns of setup and 0.05 ns of hold
-uncertainty and a 5% derate on cells and nets.
+``clk`` is the only clock. Its period is 12.0 ns (83.3 MHz) or 10.0 ns
+(100 MHz) in functional mode, by grade, and 40.0 ns (25 MHz) in scan shift in
+both, with 0.36 ns of setup and 0.05 ns of hold uncertainty and a 5% derate on
+cells and nets.
 
 The insertion delay from ``clk`` to the block's registers was measured on the
 base's routed design by ``make check-clock-tree`` ("Clock tree at each corner",
@@ -169,6 +217,11 @@ tt_025C_1v80   2.006 1.903         2.076       0.173  1.917 to 2.037
 ff_n40C_1v95   1.313 1.233         1.361       0.128  1.253 to 1.332
 ============== ===== ============= =========== ====== ===============
 
+The 100 MHz grade's tree is balanced again after routing, on the extracted
+slow corner (``runs/grade-100.rst``). Its spread is 0.258, 0.191 and 0.140 ns
+at ss, tt and ff, with a mean insertion of 3.550 ns at ss. Both grades hold
+the spread to 3% of their period.
+
 The port budgets count from the mean arrival at the registers as sign-off takes
 it, midway between early and late, which is listed as the clock insertion of
 each revision at the end of these notes. The layout changes add no clock buffer
@@ -181,25 +234,33 @@ The table gives the time outside the block, as the SDC's input and output
 delays, counted from the mean clock arrival at the block's registers. The rest
 of the period, less the uncertainty, is the block's.
 
-========================================= === ===================== ================
-Ports                                     Dir Functional, max / min Shift, max / min
-========================================= === ===================== ================
-``in_valid``, ``in_last``, ``in_data``    in  4.8 / 0.2 ns          4.8 / 0.2 ns
-``in_ready``                              out 4.8 / 0.0 ns          4.8 / 0.0 ns
-``out_valid``, ``out_last``, ``out_data`` out 6.0 / 0.0 ns          6.0 / 0.0 ns
-``out_ready``                             in  6.0 / 0.2 ns          6.0 / 0.2 ns
-``scan_in``                               in  6.0 / 0.2 ns, idle    20.0 / 0.2 ns
-``scan_out``                              out 6.0 / 0.0 ns, idle    20.0 / 0.0 ns
-``scan_en``                               in  held at 0             held at 1
-``test_mode``                             in  held at 0             held at 1
-``rst_n``                                 in  asynchronous          asynchronous
-========================================= === ===================== ================
+========================================= === ============== ============== ===============
+Ports                                     Dir 83.3 MHz,      100 MHz,       Shift,
+                                              max / min      max / min      max / min
+========================================= === ============== ============== ===============
+``in_valid``, ``in_last``, ``in_data``    in  4.8 / 0.2 ns   4.0 / 0.2 ns   grade's
+                                                                            functional
+``in_ready``                              out 4.8 / 0.0 ns   4.0 / 0.0 ns   grade's
+                                                                            functional
+``out_valid``, ``out_last``, ``out_data`` out 6.0 / 0.0 ns   5.0 / 0.0 ns   grade's
+                                                                            functional
+``out_ready``                             in  6.0 / 0.2 ns   5.0 / 0.2 ns   grade's
+                                                                            functional
+``scan_in``                               in  6.0 / 0.2 ns,  5.0 / 0.2 ns,  20.0 / 0.2 ns
+                                              idle           idle
+``scan_out``                              out 6.0 / 0.0 ns,  5.0 / 0.0 ns,  20.0 / 0.0 ns
+                                              idle           idle
+``scan_en``                               in  held at 0      held at 0      held at 1
+``test_mode``                             in  held at 0      held at 0      held at 1
+``rst_n``                                 in  asynchronous   asynchronous   asynchronous
+========================================= === ============== ============== ===============
 
 * Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4`` and every
   output as loaded by 10 fF.
 * The stream ports keep their functional budgets while the chains shift, and
   the idle scan ports keep half the functional period outside the block.
-* ``rst_n`` has no budget. Its delay inside the block is bounded to 12.0 ns,
+* ``rst_n`` has no budget. Its delay inside the block is bounded to one
+  functional period (12.0 or 10.0 ns),
   into the synchronizer in functional mode and to every register's reset in
   shift mode, and it has no hold check.
 
@@ -262,8 +323,8 @@ ideal supplies at the strap ends. The drops of the SoC's grid and of the block
 add, so the SoC's grid may drop to the strap ends only what the chip's budget
 leaves after the block's own drop, which is listed for each revision below.
 
-Figures of each revision
-------------------------
+Figures of each revision and grade
+--------------------------------------
 
 .. The generated file's own title is skipped, so that its text falls under this
    section.

@@ -34,4 +34,10 @@ Clock leaf choice (eco2 layout) copy of the script with a 40 ps slew bound    st
                                                                               qualifies, exit 1
 Clock leaf summary              a leaf table line with one field              stops on the unparsed line, exit 1
 Record merge                    revision with no rows in the source record    stops, nothing written, exit 1
+Floorplan check, chain tracing  routed DEF of the 100 MHz grade with one      chain 5 stops at 713 flops, chain count,
+                                inverter of a pair made a buffer              lengths and cover fail
+Hand-off SDC check              base func ss SDC with the ``in_*`` budget     setup of the ``in_*`` group 101 ps off
+(``check-handoff-sdc``)         raised by 0.1 ns                              sign-off, FAIL, exit 2
+Root path report                a ``TO`` pattern that matches no pin          stops, exit 1
+(``make eco1-root-path``)
 =============================== ============================================= ==========================================

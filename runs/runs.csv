@@ -26,3 +26,7 @@ handoff-1,2026-12-23,d122aa2,hand-off views,,,,,,,"make handoff in the clean sig
 release-base,2026-12-23,d122aa2,release,1.329,0,0.099,0,0,354385,"signoff run --release: SIGNOFF PASS, 30 passed, lock and record pass (runs/release-1.0.rst)"
 release-eco1,2026-12-23,d122aa2,release,1.329,0,0.099,,0,354446,"signoff run --release on swe_radon-eco1: SIGNOFF PASS, 30 passed, record pass (runs/release-1.0.rst)"
 release-eco2,2026-12-23,d122aa2,release,1.329,0,0.099,,0,354576,"signoff run --release on swe_radon-eco2: SIGNOFF PASS, 30 passed, record pass (runs/release-1.0.rst)"
+g100-place,2026-12-23,5c7c104,placement,-0.610,,,,,,"100 MHz grade, working tree on 5c7c104: 20 worst endpoints are scan-enable pins (scan_en budget 5.0 ns); 0.12 ns with scan_en held; budget set to 4.0 ns, then -0.031 ns (runs/grade-100.rst)"
+g100-run1,2026-12-23,5c7c104,sign-off,0.307,0,0.059,0,0,,"100 MHz grade routed, flow figures; sign-off fails port_buffers only (rst_n buffer taken out by setup repair) (runs/grade-100.rst)"
+g100-run2,2026-12-23,cee460c,sign-off,0.550,0,0.089,0,0,360810,"port nets held during setup repair; sign-off passes every check but the record; clock tree check fails, skew 0.583 ns at ss against 0.30 (runs/grade-100.rst)"
+g100-skew,2026-12-23,c111a6a,GDS,0.834,0,0.072,0,0,359245,"rule-based clock estimates, branch balance and post-route balance: skew 0.258 / 0.191 / 0.140 ns at ss / tt / ff; flow figures (runs/grade-100.rst)"
