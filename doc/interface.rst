@@ -102,17 +102,17 @@ The ingress never stalls on a malformed packet. It consumes beats up to and
 including the next ``in_last`` and sets an error flag. A malformed packet
 changes no configuration and starts no processing.
 
-======================================================= ======================= ==========
-Case                                                    Outcome                 Status bit
-======================================================= ======================= ==========
-Header type not 0x1, 0x2 or 0x3, or bits 27:0 not the   consumed to ``in_last`` 16
+========================================================= ======================= ==========
+Case                                                      Outcome                 Status bit
+========================================================= ======================= ==========
+Header type not 0x1, 0x2 or 0x3, or bits 27:0 not the     consumed to ``in_last`` 16
 check pattern (also when the header carries ``in_last``)
-``in_last`` on the header or on a payload beat before   packet dropped          17
+``in_last`` on the header or on a payload beat before     packet dropped          17
 the last one
-No ``in_last`` on the last payload beat                 consumed to ``in_last`` 17
-Range packet of correct length with                     range unchanged         18
+No ``in_last`` on the last payload beat                   consumed to ``in_last`` 17
+Range packet of correct length with                       range unchanged         18
 ``t0_first > t0_last``
-======================================================= ======================= ==========
+========================================================= ======================= ==========
 
 A short or long displacement packet has already written some samples, so the
 bank contents are then undefined. Nothing reads them before the next good

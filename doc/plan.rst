@@ -23,25 +23,25 @@ positions. Sixteen lanes gather sixteen positions a cycle, so one line takes two
 cycles (two phases) and a region of 64 speeds by 128 start times takes 16,384
 cycles of issue.
 
-========================== ================== =========================================
-Unit                       Module             Job
-========================== ================== =========================================
-Ingress and bank writer    ``swe_ingress``    Parses packets, holds the slope table and
-                                              range, writes samples on port 0
-Trajectory addresses       ``swe_addr_gen``   Sequencer (speeds outer, start times inner)
-                                              and one address stage per lane
-Interpolation lanes        ``swe_lane``       ``64 a + f (b - a)``, 22 bits, two stages
-Line-sum adder tree        ``swe_line_sum``   Adds one phase's lanes and the carried
-                                              fraction, passes on the integer part
-Running maximum            ``swe_run_max``    Adds the two half-lines, keeps the largest
-                                              per speed, 64-entry profile in flops
-Peak search                ``swe_peak``       Argmax and parabolic refinement, sequential
-                                              divider
-Result packet              ``swe_egress``     Forms and sends the 68-beat result
-Wrappers                   ``swe_bank``,      SRAM, ``sky130_fd_sc_hd__sdlclkp`` clock
-                           ``swe_clock_gate``, gate, reset synchronizer
+========================== ==================== =========================================
+Unit                       Module               Job
+========================== ==================== =========================================
+Ingress and bank writer    ``swe_ingress``      Parses packets, holds the slope table and
+                                                range, writes samples on port 0
+Trajectory addresses       ``swe_addr_gen``     Sequencer (speeds outer, start times inner)
+                                                and one address stage per lane
+Interpolation lanes        ``swe_lane``         ``64 a + f (b - a)``, 22 bits, two stages
+Line-sum adder tree        ``swe_line_sum``     Adds one phase's lanes and the carried
+                                                fraction, passes on the integer part
+Running maximum            ``swe_run_max``      Adds the two half-lines, keeps the largest
+                                                per speed, 64-entry profile in flops
+Peak search                ``swe_peak``         Argmax and parabolic refinement, sequential
+                                                divider
+Result packet              ``swe_egress``       Forms and sends the 68-beat result
+Wrappers                   ``swe_bank``,        SRAM, ``sky130_fd_sc_hd__sdlclkp`` clock
+                           ``swe_clock_gate``,  gate, reset synchronizer
                            ``swe_reset_sync``
-========================== ================== =========================================
+========================== ==================== =========================================
 
 Memories
 --------
@@ -216,6 +216,19 @@ mean arrival, because the port budgets count from it. As built
 
 At ss the insertion delay is 3.68 ns on the mean and the skew between flops
 0.33 ns (0.13 ns at ff), measured by ``make check-clock-tree``.
+
+The 100 MHz grade builds the same tree with three more steps, which the
+83.3 MHz grade leaves off (``runs/grade-100.rst``):
+
+* The tree is estimated with the kit's slow extraction rules, because the
+  router lays most clock wire on met1 and met2 and estimates by wire values
+  priced it on met3 and met4, up to 0.18 ns early per tap.
+* After the tap balance, whole taps, gates or leaves that end more than 0.22 ns
+  before the latest register take a ``clkbuf_2`` in front, as long as none of
+  their registers then ends after it.
+* After routing, the same rule runs twice more on the extracted slow corner,
+  and the added buffers are routed. This brings the skew to 0.26 ns at ss
+  against the grade's 0.30 ns.
 
 Clock gates (``swe_clock_gate``, the kit's ``sdlclkp`` with its test enable on
 ``scan_en``) stop the slope table, the profile, the lane pipelines when idle

@@ -28,18 +28,18 @@ proof passes.
 Results
 -------
 
-===================================== ============ ============ ============
-Figure                                Base         First run    Second run
-===================================== ============ ============ ============
-Placed cells (no fill, tap or decap)  25,491       25,540       25,507
-Cells added / moved / removed         .            254 / 0 / 205 97 / 0 / 81
-Nets rerouted                         .            377          188
-Router violations                     0            0            0
-Setup WNS, ss, extracted (ns)         1.071        1.071        0.802
-Root endpoints, worst (ns)            1.52         1.07         0.80
-Hold WNS, ff, extracted (ns)          0.089        0.089        0.089
-Cell area (um2)                       354,220      354,485      354,410
-===================================== ============ ============ ============
+==================================== ======= ============= ===========
+Figure                               Base    First run     Second run
+==================================== ======= ============= ===========
+Placed cells (no fill, tap or decap) 25,491  25,540        25,507
+Cells added / moved / removed        .       254 / 0 / 205 97 / 0 / 81
+Nets rerouted                        .       377           188
+Router violations                    0       0             0
+Setup WNS, ss, extracted (ns)        1.071   1.071         0.802
+Root endpoints, worst (ns)           1.52    1.07          0.80
+Hold WNS, ff, extracted (ns)         0.089   0.089         0.089
+Cell area (um2)                      354,220 354,485       354,410
+==================================== ======= ============= ===========
 
 Slack is against the flow constraints (``make eco2-reports``), which bind the
 root endpoints to 9.0 ns, so 0.80 ns there is 3.80 ns at the 12.0 ns period. The
@@ -77,16 +77,16 @@ its first position, a slew at tt projected with one more sink and 25 um of wire
 under 135 ps, nearest first. The flop is then placed beside that leaf's nearest
 scan register and follows it in its chain.
 
-=========================================== ============== ===============
-Figure                                      Leaf 46 (old)  Leaf 38 (rule)
-=========================================== ============== ===============
-Sinks with the new flop                     12             16
-Routed wire of the leaf (um)                133 to 494     175 to 186
-Slew at tt, base, own extraction (ps)       85.3           112.4
-Slew at tt, projected (ps)                  .              120.6
+=========================================== ================ ===============
+Figure                                      Leaf 46 (old)    Leaf 38 (rule)
+=========================================== ================ ===============
+Sinks with the new flop                     12               16
+Routed wire of the leaf (um)                133 to 494       175 to 186
+Slew at tt, base, own extraction (ps)       85.3             112.4
+Slew at tt, projected (ps)                  .                120.6
 Slew at tt, after the change (ps)           157.9 (sign-off) 119.1 (own)
-Worst clock pin slew at tt, sign-off (ps)   157.9          121.5 (base's)
-=========================================== ============== ===============
+Worst clock pin slew at tt, sign-off (ps)   157.9            121.5 (base's)
+=========================================== ================ ===============
 
 The script prints its choice::
 

@@ -11,20 +11,20 @@ Timing passed in both modes at all three corners, and so did the layout checks,
 LVS, power and the static drop from the 60 feed points of each rail at the
 strap ends:
 
-=========================== ============ ===========================
-Figure                      Value        Limit
-=========================== ============ ===========================
-Setup slack, func, ss       +0.747 ns    0
-Hold slack, func, ff        +0.086 ns    0
-Clock skew                  0.311 ns
-Port skew                   0.172 ns     0.36 ns (3% of 12 ns)
-Static drop                 0.60% (10.8 mV) 3.0%
-Power, workload             122.3 mW     (85.2 mW of it the SRAMs)
-Router violations           0            0
-DRC markers                 9            0
-Cell area                   355,590 um2
-Utilization                 44.5%
-=========================== ============ ===========================
+===================== =============== =========================
+Figure                Value           Limit
+===================== =============== =========================
+Setup slack, func, ss +0.747 ns       0
+Hold slack, func, ff  +0.086 ns       0
+Clock skew            0.311 ns
+Port skew             0.172 ns        0.36 ns (3% of 12 ns)
+Static drop           0.60% (10.8 mV) 3.0%
+Power, workload       122.3 mW        (85.2 mW of it the SRAMs)
+Router violations     0               0
+DRC markers           9               0
+Cell area             355,590 um2
+Utilization           44.5%
+===================== =============== =========================
 
 The failures:
 
