@@ -284,6 +284,12 @@ foreach {layer adjustment} $route_adjustments {
 }
 set congestion_file [file rootname $out_file]-groute.rpt
 file delete -force $congestion_file
+# Markers of an earlier global route stay in the database, and the router would write
+# them into this route's report, so they go first.
+set earlier [$block findMarkerCategory "Global route"]
+if {$earlier ne "NULL"} {
+  odb::dbMarkerCategory_destroy $earlier
+}
 global_route -allow_congestion -congestion_report_file $congestion_file
 
 set routed_nets 0
