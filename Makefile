@@ -143,7 +143,9 @@ ci: model-test function
 # changes to that snapshot, builds the 100 MHz grade to GDS, and then signs off the four
 # configurations side by side, each with the sign-off command and the project's own
 # checks. Every step runs whatever failed before it, and any failure fails the whole.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all four.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all four. Two runs go
+# side by side: with four, the routing check's tiles (up to 7.2 GB each) ran the 47 GB
+# machine out of memory.
 SIGNOFF_FLAGS ?=
 VERDICTS := $(BUILD)/signoff/verdicts
 ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
@@ -198,7 +200,8 @@ signoff:
 	@start=$$(date +%s); rm -rf $(VERDICTS); mkdir -p $(VERDICTS); \
 	  $(MAKE) base-layout && $(MAKE) eco-base && $(MAKE) $(ECO_LEAVES) || { echo "signoff: the base layout failed"; exit 1; }; \
 	  $(MAKE) base-layout GRADE=100 || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_100.txt; \
-	  $(MAKE) -j 4 signoff-base signoff-eco1 signoff-eco2 $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100); \
+	  $(MAKE) -j 2 signoff-base $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100); \
+	  $(MAKE) -j 2 signoff-eco1 signoff-eco2; \
 	  if echo " $(SIGNOFF_FLAGS) " | grep -q -- " --record "; then \
 	    for revision in eco1 eco2; do \
 	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/$$revision/src/runs/signoff.csv \
