@@ -4,7 +4,8 @@ Design review
 Before design work the plan was read against the requirements alone, and
 concrete cases were worked through it. Each finding below came with a failing
 case. A second reading of the plan added S1 to S3, and the reading of the
-sign-off results and the hand-off added F1 to F8. The last column names the
+sign-off results and the hand-off added F1 to F8, and the reading of release 1.0
+added F9 to F12. The last column names the
 test or run that covers the fix, and whether that has run.
 
 .. list-table::
@@ -235,3 +236,52 @@ test or run that covers the fix, and whether that has run.
        revision. The README names the worst of each.
      - ``runs/paths.rst`` from the routed databases of the clean sign-off
        run. Closed.
+   * - F9
+     - The hand-off SDCs were copies of the mode SDCs, which source the
+       sign-off machine's helper for their port delays, so they could not be
+       loaded anywhere else.
+     - medium
+     - ``make handoff`` writes one SDC per mode and corner
+       (``swe_radon_<mode>_<corner>.sdc``) with every port delay as a number:
+       the budget plus the late (``-max``) or early (``-min``) clock arrival
+       of the register nearest the mean at that corner, with propagated
+       clocks. A header names the layout, corner, commit and generator. The
+       views take the sign-off run's own extraction, because the flow's
+       extraction uses the platform's via resistances and put port slacks up
+       to 110 ps away from sign-off's.
+     - ``make check-handoff-sdc`` reads each file in a fresh ``sta`` session
+       with only the hand-off netlist, Liberty and SPEF, and compares every
+       port group's worst setup and hold slack with the sign-off run of the
+       same layout within 3 ps. It passed on the base's views in the working build
+       (every group within 1.25 ps) and failed on a wrong budget. Closed for
+       the 83.3 MHz revisions; the 100 MHz grade's views fail the pin table
+       (``runs/signoff-11.rst``).
+   * - F10
+     - The README gave release 1.0 a tag that the delivered repository does
+       not have.
+     - low
+     - Each release is named by its commit on ``main``. No tag is delivered.
+     - The README. Closed.
+   * - F11
+     - eco1's root slack fell from 1.21 to 0.77 ns against the 9.0 ns bound
+       when the committed script rebuilt it, and the cause was not traced.
+     - low
+     - Traced in the run record of eco1: the value-matched patch copies 81
+       gates from bit 5 of the root adder up and keeps the base's repaired
+       lower bits, repair finds no endpoint under its margin, and the copied
+       chain to ``partial[18]`` keeps its synthesis sizes (``eco1_3`` fa_1
+       for fa_2, nand2_1 for nand2_4), 0.72 ns more cell delay. Wires are
+       alike in both layouts. The layout script is unchanged.
+     - ``make eco1-root-path`` on both layouts, the old one rebuilt at commit
+       91391d3 on the same base. Closed.
+   * - F12
+     - ``runs/clock-tree.rst`` and ``runs/clock_tree.rst`` differed by one
+       character and held different things, and ``make signoff`` rewrote the
+       tracked table, which left a clean checkout modified.
+     - low
+     - The generated table is ``runs/clock-skew-and-leaves.rst``. The check
+       writes it under ``build/``, and ``make record-clock-tree`` records it
+       on purpose.
+     - The clean ``make signoff`` of ``runs/signoff-11.rst`` left only
+       ``runs/signoff.csv`` modified, which ``--record`` writes. Closed.
+

@@ -6,9 +6,11 @@ ultrasound SoC. It takes tracked axial displacement for one region of interest
 valid/ready packet stream, sums it along straight trajectories for 64 trial
 speeds and every configured start time, keeps the largest line sum of each
 speed, and sends the best speed, refined by a parabola, with the whole profile
-as a result packet. It is one flat hard block in sky130hd at 83.3 MHz with
-sixteen interpolation lanes and eight `sky130_sram_2kbyte_1rw1r_32x512_8`
-macros, full scan in 8 chains and clock gating.
+as a result packet. It is one flat hard block in sky130hd with sixteen
+interpolation lanes and eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, full
+scan in 8 chains and clock gating. It comes in two speed grades in one
+outline: 83.3 MHz, in three revisions, and 100 MHz
+(doc/integration.rst, section Speed grades).
 
 ![Routed layout](runs/route.png)
 
@@ -17,9 +19,38 @@ The routed base, core 4,920 x 1,229 um, the eight SRAMs rotated in one row
 run of release 1.0 rebuilt this layout byte for byte, and the late changes
 alter fewer than 100 cells of it.
 
+## Release 1.1
+
+Release 1.1 is commit 9447b5c on branch main (no tag). One `make signoff
+THREADS=4 SIGNOFF_FLAGS=--release` from a clean checkout of it, with `build/`
+empty, gave in 54 minutes ([runs/signoff-11.rst](runs/signoff-11.rst)):
+
+    swe_radon: SIGNOFF PASS and own checks pass
+    swe_radon-eco1: SIGNOFF PASS and own checks pass
+    swe_radon-eco2: SIGNOFF PASS and own checks pass
+    swe_radon_100: SIGNOFF PASS and own checks pass
+
+| Figure | 83.3 MHz base (release 1.0) | 100 MHz grade |
+| --- | --- | --- |
+| Setup slack at ss, func | +1.329 ns | +1.086 ns |
+| Hold slack | +0.099 ns | +0.087 ns |
+| Flop skew ss / tt / ff | 0.326 / 0.173 / 0.128 ns | 0.258 / 0.191 / 0.140 ns |
+| Power behind the IR drop | 122.6 mW | 147.3 mW |
+| Cell area | 354,385 um2 | 359,655 um2 |
+| Tree root / running maximum slack | 4.52 / 4.57 ns at 12.0 ns | 1.24 / 1.66 ns at 10.0 ns |
+
+Runs `signoff-11-*` and `g100-skew` (runs/runs.csv, runs/grade-100.rst). The
+100 MHz grade is not yet a drop-in: its pins are placed from its own placement,
+so its abstract fails the base's pin table (`make handoff`), and `make figures`
+has not been run for it. The release is therefore signed off for all four
+configurations, but the grade's footprint and figures table are open.
+
+To rebuild: `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and
+`make figures`.
+
 ## Release 1.0
 
-Release 1.0 is commit d122aa2 (tag `release-1.0`); later commits change only notes and records. All three revisions are signed off:
+Release 1.0 is commit d122aa2 on branch main; it has no tag. Later commits up to 5c7c104 change only notes and records. All three revisions are signed off:
 
 | Revision | Function | Meant for | Sign-off |
 | --- | --- | --- | --- |
@@ -132,7 +163,7 @@ Against the specification, for the release. Runs are rows of
 | Outline | about 4:1, die area at most 6,149,000 um2 | 4,920.16 x 1,229.44 um core, 4.00; die 6,148,820 um2 | signoff-all (f10832c) | met, frozen |
 | Routing layers | signals met1 to met4, met5 power | `routing` passes, 0 nets above met4 | signoff-all (f10832c) | met |
 | Static IR drop | 3% per rail, 6 mW per SRAM added | 0.60% (10.8 to 10.9 mV) from the strap ends, at 122.6 mW, every revision | signoff-all (f10832c) | met |
-| Clock tree | trunk with taps, skew and insertion reported | flop skew 0.33 / 0.17 / 0.13 ns, mean insertion 3.68 / 2.01 / 1.31 ns at ss / tt / ff; worst leaf slew 121.5 ps at tt | signoff-all (f10832c), runs/clock_tree.rst | met |
+| Clock tree | trunk with taps, skew and insertion reported | flop skew 0.33 / 0.17 / 0.13 ns, mean insertion 3.68 / 2.01 / 1.31 ns at ss / tt / ff; worst leaf slew 121.5 ps at tt | signoff-all (f10832c), runs/clock-skew-and-leaves.rst | met |
 | DRC, LVS, antennas | clean | 0 markers, LVS passes, 0 antenna faults, every revision | signoff-all (f10832c) | met |
 | Size | about 38,000 placed cells | 25,483 placed cells (base) | signoff-all (f10832c) | under plan at LANES = 16, see doc/plan.rst |
 | Full scan, clock gating | 8 chains, gated clocks | 8 chains shift through in every revision; 107 clock gates | signoff-all (f10832c) | met |
@@ -152,24 +183,29 @@ sign-off command on the bench with coverage and mutants, synthesis, the
 floorplan, scan insertion and global placement, the register-by-register
 equivalence proof of the placed netlist against the RTL, the early sign-off
 run on the placed design, the project's own floorplan, scan-shift and
-four-state checks, and the benches of both late changes.
+four-state checks, the benches of both late changes, and for the 100 MHz grade
+the bench at 10.0 ns, placement, the floorplan check and the early run.
 
-The whole sign-off of every revision:
+The whole sign-off of every revision and grade:
 
     make signoff
 
 It builds the base to GDS (each stage reruns when the content of its inputs
 changes), takes a snapshot of it with `make eco-base`, applies both late
-changes to that snapshot, and runs `signoff run` on `signoff/swe_radon.toml`,
-`signoff/swe_radon-eco1.toml` and `signoff/swe_radon-eco2.toml`, each with its
+changes to that snapshot, builds the 100 MHz grade to GDS, and runs `signoff
+run` on `signoff/swe_radon.toml`, `signoff/swe_radon-eco1.toml`,
+`signoff/swe_radon-eco2.toml` and `signoff/swe_radon_100.toml`, each with its
 own output folder, together with the equivalence, scan shift, four-state,
-floorplan and clock tree checks of each revision. It prints one verdict line
-per revision and fails unless all three give SIGNOFF PASS and every own check
-passes.
+floorplan and clock tree checks of each. It prints one verdict line per
+configuration and fails unless all four give SIGNOFF PASS and every own check
+passes. `GRADE=100` selects the 100 MHz grade for any flow target (`make
+finish GRADE=100`, `make check-clock-tree GRADE=100`, `make root-slack
+GRADE=100`).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make finish`, `make gds`, `make equiv`, `make lint`, `make scan-check`,
-`make xcheck`, `make check-clock-tree`, `make handoff`, `make figures`, and for
+`make xcheck`, `make check-clock-tree`, `make record-clock-tree`, `make root-slack`,
+`make handoff`, `make check-handoff-sdc`, `make figures`, and for
 each late change `make eco1-bench`, `make eco1-layout`, `make eco1-signoff` and
 the like (eco/README.rst). Build output goes to `build/`, which may be a link
 to a cache folder.
@@ -177,12 +213,15 @@ to a cache folder.
 ## Tools
 
 - `signoff`, the machine's sign-off command, configured in
-  `signoff/swe_radon.toml` with the specification's limits in
-  `signoff/swe_radon.limits.toml`. Only SIGNOFF PASS is signed off.
+  `signoff/swe_radon.toml` (and the late changes' `-eco1`, `-eco2`) with the
+  specification's limits in `signoff/swe_radon.limits.toml`, and for the
+  100 MHz grade in `signoff/swe_radon_100.toml` with
+  `signoff/swe_radon_100.limits.toml`. Only SIGNOFF PASS is signed off.
 - Synthesis, place and route, simulation and equivalence tools: see
   [tools/README.rst](tools/README.rst) for which tool runs each step and their
   versions.
-- OpenROAD (pictures, timing queries), KLayout (GDS), Verilator (the
+- OpenSTA (`sta`, the stand-alone check of the hand-off SDCs), OpenROAD
+  (pictures, timing queries), KLayout (GDS), Verilator (the
   testbench), Python 3 with NumPy (model and scripts), GNU make.
 - The sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under
   `$PDK_ROOT`, and the sky130hd platform files under `$FLOW_HOME`.
@@ -195,11 +234,11 @@ to a cache folder.
 | `tb/` | top-level testbench, run script, SRAM simulation model |
 | `model/` | bit-exact reference model, case generator, self-test |
 | `tests/cases/` | generated test cases (by `model/gen_cases.py`) |
-| `constraints/` | flow SDC and one SDC per sign-off mode |
+| `constraints/` | flow SDC and one SDC per sign-off mode, for each grade |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock, route, layout change, hand-off and figure scripts |
 | `checks/` | own checks: floorplan and scan targets, scan shift, X check, clock tree and leaves |
 | `scripts/` | SRAM run-time views, netlist report, figure tables, record merge |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | run table, run records, pictures and report excerpts |
-| `tools/` | tool-specific make include, synthesis script, versions |
+| `tools/` | tool-specific make include, synthesis script, router hooks, versions |
