@@ -39,7 +39,8 @@ empty, gave in 54 minutes ([runs/signoff-11.rst](runs/signoff-11.rst)):
 | Cell area | 354,385 um2 | 359,655 um2 |
 | Tree root / running maximum slack | 4.52 / 4.57 ns at 12.0 ns | 1.24 / 1.66 ns at 10.0 ns |
 
-Runs `signoff-11-*` and `g100-skew` (runs/runs.csv, runs/grade-100.rst). The
+Runs `signoff-11-*` and `g100-skew` (runs/runs.csv, runs/grade-100.rst); the
+grade's routed layout is [runs/route_100.png](runs/route_100.png) (commit c111a6a). The
 100 MHz grade is not yet a drop-in: its pins are placed from its own placement,
 so its abstract fails the base's pin table (`make handoff`), and `make figures`
 has not been run for it. The release is therefore signed off for all four
@@ -171,6 +172,13 @@ Against the specification, for the release. Runs are rows of
 | Rounding ECO reserve | 3.0 ns on root and loop | slack against the 9.0 ns bound that keeps it: root +1.52 ns, loop +1.57 ns in the base; root +0.77 ns after eco1 (extracted, ss, `make eco1-root`) | eco1-layout-2 (6eec787), runs/eco1.rst | met |
 | eco1, rounding | routed ECO, at most 1% cells added or moved, signed off | 87 added, 0 moved, 80 removed (0.34%); SIGNOFF PASS | signoff-all-eco1 (f10832c) | met |
 | eco2, edge-peak flag | routed ECO, at most 1% cells added or moved, signed off | 96 added, 0 moved, 81 removed (0.38%); SIGNOFF PASS | signoff-all-eco2 (f10832c) | met |
+| 100 MHz grade, setup at ss | 10.0 ns, 0.36 ns uncertainty | slack +1.086 ns, TNS 0; SIGNOFF PASS with --release | signoff-11-100 (c111a6a), release run (9447b5c), runs/signoff-11.rst | met |
+| 100 MHz grade, hold | 0.05 ns uncertainty | slack +0.087 ns | signoff-11-100 (c111a6a) | met |
+| 100 MHz grade, port budgets | in 4.0 ns, out 5.0 ns outside | `sdc` and `slack` pass | signoff-11-100 (c111a6a) | met |
+| 100 MHz grade, IR drop | 3% per rail, 7.2 mW per SRAM | `ir` passes at 147.3 mW | signoff-11-100 (c111a6a) | met |
+| 100 MHz grade, clock tree | flop skew within 3% of 10.0 ns | 0.258 / 0.191 / 0.140 ns at ss / tt / ff | g100-skew (c111a6a), runs/grade-100.rst | met |
+| 100 MHz grade, footprint | same die, pin positions and supply feeds as release 1.0 | die and supply feeds equal; 28 pins at other x positions (`make handoff` pin table check fails) | runs/signoff-11.rst (9447b5c) | open |
+| 100 MHz grade, root and loop reserve | slack stated | root +1.24 ns, loop +1.66 ns at 10.0 ns | `make root-slack GRADE=100` (c111a6a) | stated |
 
 ## Building and testing
 
