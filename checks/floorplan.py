@@ -4,6 +4,7 @@
 import argparse
 import collections
 import fnmatch
+import os
 import re
 import sys
 
@@ -324,6 +325,30 @@ def main():
     off_edge = [s for s in supply_shapes if s[0] != settings["power_layer"] or not (s[1] <= die[0] or s[3] >= die[2])]
     report.check("supply pins", supply_shapes and not off_edge,
                  f"{len(supply_shapes)} shapes on {settings['power_layer']} at the east and west edges, {len(off_edge)} elsewhere")
+
+    # PINS OF AN EARLIER RELEASE
+    # A grade that names an earlier release's pin shapes must have each signal pin's
+    # shape exactly as recorded, and no signal pin that the record lacks.
+    recorded_name = str(settings.get("pin_positions", "")).strip('"')
+    if recorded_name:
+        path = os.path.join(os.path.dirname(args.settings[0]), recorded_name)
+        recorded = {}
+        for line in open(path):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise SystemExit(f"floorplan: cannot read the line {line.strip()!r} of {path}")
+            recorded[fields[0]] = (fields[1], *(round(float(v) * units) for v in fields[2:]))
+        signal = {name: pin["shapes"] for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        moved = sorted(name for name in recorded if name in signal and signal[name] != [recorded[name]])
+        unknown = sorted(set(recorded) - set(signal))
+        unrecorded = sorted(set(signal) - set(recorded))
+        report.check("pin positions", recorded and not moved and not unknown and not unrecorded,
+                     f"{len(recorded)} recorded in {recorded_name}, {len(moved)} moved {moved[:4]}, "
+                     f"{len(unknown)} not in the design {unknown[:4]}, {len(unrecorded)} not recorded {unrecorded[:4]}")
+    else:
+        report.skip("pin positions", "no recorded pin shapes named", "the grade places its own pins")
 
     # ROUTING LAYERS
     top_signal = settings["signal_layers"].split("-")[-1]

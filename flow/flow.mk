@@ -35,8 +35,11 @@ FLOW_ENV = GRADE_SETTINGS="$(GRADE_SETTINGS)" PNR_HOOKS=$(PNR_HOOKS) LEF_FILES="
   SDC_FILES="$(SDC_FILES)" PLATFORM_DIR="$(PLATFORM_DIR)" RESULTS="$(PNR_DIR)"
 PNR_RUN = $(PNR) -no_init
 
+# A grade that drops into an earlier release's floorplan names that release's pin shapes
+# in its settings (pin_positions); the others leave it empty.
+PIN_POSITIONS := $(addprefix $(FLOW_DIR)/,$(shell sed -n 's/^set pin_positions  *\([^ ";]\{1,\}\).*/\1/p' $(GRADE_SETTINGS)))
 FLOORPLAN_INPUTS = $(GRADE_SETTINGS) $(PNR_HOOKS) $(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl checks.tcl floorplan.tcl power.tcl pins.tcl scan_replace.tcl) \
-  $(NETLIST) $(SDC_FILES) $(LEF_FILES) $(LIB_FILES)
+  $(NETLIST) $(SDC_FILES) $(LEF_FILES) $(LIB_FILES) $(PIN_POSITIONS)
 PLACE_INPUTS = $(PNR_DIR)/floorplan.sum $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl reports.tcl)
 PICTURE_INPUTS = $(PNR_DIR)/place.sum $(FLOW_DIR)/picture.tcl
 
@@ -49,6 +52,19 @@ picture: $(PNR_DIR)/place.png
 check-floorplan: $(PNR_DIR)/place.odb
 	$(PYTHON) checks/floorplan.py --def $(PNR_DIR)/place.def --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS) \
 	  --lef $(LEF_FILES)
+
+# PIN POSITIONS OF RELEASE 1.0
+# make pin-positions writes flow/pins_release_1.0.tsv from the routed base revision, and
+# refuses any layout but release 1.0's, whose final.def has the sum below.
+RELEASE_1_0_DEF := f09e0a2599e329f1b0a01f19cf668b8caa207799bea2a3a21e6baa615ce76c17
+.PHONY: pin-positions
+pin-positions:
+	test "$$(sha256sum < $(BUILD)/pnr/final.def | cut -d' ' -f1)" = $(RELEASE_1_0_DEF) || \
+	  { echo "pin-positions: $(BUILD)/pnr/final.def is not the layout of release 1.0"; exit 1; }
+	DB=$(BUILD)/pnr/final.odb OUT=$(FLOW_DIR)/pins_release_1.0.tsv \
+	  SOURCE="the routed base revision of release 1.0 (final.def sha256 $(RELEASE_1_0_DEF))" \
+	  $(PNR_RUN) -log $(BUILD)/pin-positions.log $(FLOW_DIR)/pin_positions.tcl > /dev/null || { tail -5 $(BUILD)/pin-positions.log; exit 1; }
+	grep "signal pins written" $(BUILD)/pin-positions.log
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, whatever their dates. Each

@@ -9,8 +9,15 @@ set tap_balance_share 1.0               ;# share of that delay that a tap may la
 set branch_balance_rounds 6
 set branch_balance_step 0.26
 set branch_skew_aim 0.22
-set branch_buffer_limit 150
+# With release 1.0's pins, the gated branches of the central tap spread from 3.45 to
+# 3.93 ns at the tree and the balance needed 228 buffers over three rounds; at 150 it
+# stopped after the first with 71 branches early. The limits only guard against a
+# runaway balance.
+set branch_buffer_limit 400
 set routed_balance_rounds 2
 set routed_balance_step 0.26
 set routed_skew_aim 0.25
-set routed_buffer_limit 60
+set routed_buffer_limit 200
+
+# PINS
+set pin_positions pins_release_1.0.tsv ;# signal pins of release 1.0, the same floorplan (flow folder)

@@ -14,3 +14,6 @@ set routed_balance_rounds 0
 set routed_balance_step 0.0
 set routed_skew_aim 0.0
 set routed_buffer_limit 0
+
+# PINS
+set pin_positions ""                  ;# signal pins placed by the pin placer and the scan stitcher

@@ -1,3 +1,64 @@
+# PINS OF AN EARLIER RELEASE
+# A grade that must drop into an earlier release's floorplan takes that release's pin
+# shapes as they stand in pin_positions, and the pin placer runs only without them.
+proc place_recorded_pins {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set signal_ports [lmap bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    $bterm getName
+  }]
+  set placed {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} {
+      error "pins: cannot read the line '$line' of $file"
+    }
+    lassign $fields name layer x1 y1 x2 y2
+    if {[lsearch -exact $signal_ports $name] < 0} {
+      error "pins: $file names $name, which is no signal port"
+    }
+    if {[lsearch -exact $placed $name] >= 0} {
+      error "pins: $file names $name twice"
+    }
+    # The shape is drawn as recorded: the pin placer centres a shape on a point and
+    # would round an odd height such as 0.485 um.
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "pins: $file names the layer $layer, which the technology lacks"
+    }
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tech_layer {*}[lmap value [list $x1 $y1 $x2 $y2] {
+      expr {round($value * $dbu)}
+    }]
+    $bpin setPlacementStatus PLACED
+    lappend placed $name
+  }
+  close $in
+  set missing [lmap name $signal_ports {
+    if {[lsearch -exact $placed $name] >= 0} continue
+    set name
+  }]
+  if {[llength $missing] > 0} {
+    error "pins: $file has no row for [lrange $missing 0 5]"
+  }
+  puts "pins: [llength $placed] signal pins placed from $file"
+}
+
+if {$pin_positions ne ""} {
+  place_recorded_pins [file join $flow_dir $pin_positions]
+  return
+}
+
 # STREAM PINS
 # Both streams sit over the central channel, the ingress under its south end and the
 # result packet at its north end.

@@ -151,11 +151,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts $chain_file "  [$inst getName]"
   }
 
-  place_pin -pin_name $scan_in_port\[$chain\] -layer $pin_layer_vertical \
-    -location [list [scan_pin_x [lindex $insts 0]] 0] -force_to_die_boundary
-  place_pin -pin_name $scan_out_port\[$chain\] -layer $pin_layer_vertical \
-    -location [list [scan_pin_x [lindex $insts end]] [ord::dbu_to_microns [[$block getDieArea] yMax]]] \
-    -force_to_die_boundary
+  # Pins of an earlier release stay where they are.
+  if {$pin_positions eq ""} {
+    place_pin -pin_name $scan_in_port\[$chain\] -layer $pin_layer_vertical \
+      -location [list [scan_pin_x [lindex $insts 0]] 0] -force_to_die_boundary
+    place_pin -pin_name $scan_out_port\[$chain\] -layer $pin_layer_vertical \
+      -location [list [scan_pin_x [lindex $insts end]] [ord::dbu_to_microns [[$block getDieArea] yMax]]] \
+      -force_to_die_boundary
+  }
 }
 close $chain_file
 puts "scan: [llength $chains] chains of [lmap insts $chains {llength $insts}] flops"
