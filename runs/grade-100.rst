@@ -116,10 +116,69 @@ The rounding change took 0.75 ns of the root in the 83.3 MHz grade (eco1, from
 1.52 to 0.77 ns under the bound), so the same change would leave about 0.5 ns
 here, against the 3.0 ns that the 83.3 MHz grade keeps for it.
 
+Pins of release 1.0
+-------------------
+
+The layouts above placed their pins from the grade's own netlist and placement:
+the pin placer at the floorplan and the scan stitcher after placement. Synthesis
+at 10.0 ns gives another netlist, so 68 pins already moved at the floorplan and
+81 of the 90 signal pins after placement, and the abstract failed release 1.0's
+pin table in ``make handoff`` (28 faults). The grade must drop into the same
+SoC floorplan, so its pins may not depend on its own netlist.
+
+``make pin-positions`` now records every signal pin's shape of the routed base
+(``flow/pins_release_1.0.tsv``, written by ``flow/pin_positions.tcl``; it
+refuses any base layout whose ``final.def`` is not release 1.0's, f09e0a25).
+The grade's settings name that file (``pin_positions``), the floorplan draws
+each pin's shape as recorded, and the scan stitcher leaves the pins where they
+are. Drawing through the pin placer's own command was tried first and gave
+shapes 0.49 um high in place of 0.485 um, reaching 2 nm below the die, because
+it centres an even-sized shape on a point; the shapes are therefore written
+directly. The floorplan check compares each signal pin with the record: it
+passes on the new layout and fails on the previous one (``81 moved``). The
+83.3 MHz grade, which names no record, is unchanged (``final.def`` f09e0a25).
+
+The first layout with the recorded pins (run ``g100-pins``, ``final.def``
+0975bd85) met timing in the flow (setup +0.816 ns, hold +0.095 ns) but failed
+the clock tree check: skew 0.439 ns at ss against 0.30. Per tap at ss, the
+central tap (4,705 flops) now spread from 3.571 to 3.953 ns, where the previous
+layout had 3.459 to 3.630 ns; the latest registers sit behind the clock gates
+of nets ``_00524_`` and ``_00579_``. The branch balance found 138 early branches
+in its first round and 71 in the second, and stopped there, because 209 buffers
+exceed its limit of 150; the balance after routing then found 103 branches
+against its limit of 60 and added none. The limits had been set on the first
+placement only, as a guard against a runaway balance.
+
+With the limits at 400 and 200 (run ``g100-pins-a``, ``final.def`` af666289)
+the branch balance ended after three rounds (228 buffers, then 0 early
+branches) and the routed balance after two (73 buffers):
+
+=================================== ============= ============= =============
+Figure                              g100-skew     g100-pins     g100-pins-a
+=================================== ============= ============= =============
+Signal pins at release 1.0's shapes 9 of 90       90 of 90      90 of 90
+Flop skew at ss (ns)                0.258         0.439         0.286
+Flop skew at tt / ff (ns)           0.191 / 0.140 not run       0.179 / 0.123
+Flow setup / hold slack (ns)        0.834 / 0.072 0.816 / 0.095 0.699 / 0.011
+Cell area, flow (um2)               359,245       361,134       363,954
+Tree root / running maximum (ns)    1.24 / 1.66   1.09 / 1.47   1.81 / 1.51
+=================================== ============= ============= =============
+
+The flow's worst hold after the routed balance is at the ports ``out_data[20]``
+to ``out_data[23]`` (0.01 to 0.02 ns against the flow SDC's output budget); the
+sign-off timing checks of the same layout (``signoff run --only
+parasitics,corners,electrical,slack,clocks,constrained``, all passed) read
+setup +0.883 ns and hold +0.055 ns. Detailed routing and the routed balance
+ended with no violation. The skew leaves 0.014 ns under the bound at ss, so
+the balance is still the grade's narrowest margin; its steps and aims were
+left as they were.
+
 Not checked
 -----------
 
-* The steps of the clock balance were not tried on another placement seed.
+* The steps of the clock balance have now met two placements (the first layout
+  and the one with release 1.0's pins); the second needed larger buffer limits,
+  and no third placement was tried.
 * The flow's own extraction still takes the platform's via resistances. The
   hand-off views take the sign-off run's extraction for that reason.
 * Before the clock balance the same command read 1.09 and 1.59 ns, so the

@@ -30,6 +30,8 @@ g100-place,2026-12-23,5c7c104,placement,-0.610,,,,,,"100 MHz grade, working tree
 g100-run1,2026-12-23,5c7c104,sign-off,0.307,0,0.059,0,0,,"100 MHz grade routed, flow figures; sign-off fails port_buffers only (rst_n buffer taken out by setup repair) (runs/grade-100.rst)"
 g100-run2,2026-12-23,cee460c,sign-off,0.550,0,0.089,0,0,360810,"port nets held during setup repair; sign-off passes every check but the record; clock tree check fails, skew 0.583 ns at ss against 0.30 (runs/grade-100.rst)"
 g100-skew,2026-12-23,c111a6a,GDS,0.834,0,0.072,0,0,359245,"rule-based clock estimates, branch balance and post-route balance: skew 0.258 / 0.191 / 0.140 ns at ss / tt / ff; flow figures (runs/grade-100.rst)"
+g100-pins,2026-12-23,7071d28,GDS,0.816,0,0.095,0,0,361134,"working tree on 7071d28: release 1.0's pin shapes drawn as recorded; clock tree check fails, skew 0.439 ns at ss, the branch balance stopped at its 150-buffer limit with 71 branches early (runs/grade-100.rst)"
+g100-pins-a,2026-12-23,052686c,sign-off,0.699,0,0.011,0,0,363954,"balance limits 400 and 200: skew 0.286 / 0.179 / 0.123 ns at ss / tt / ff; flow figures; make signoff-100 SIGNOFF_FLAGS=--record: SIGNOFF PASS, 29 passed, setup +0.883 ns, hold +0.055 ns (runs/grade-100.rst)"
 signoff-11-base,2026-12-23,c111a6a,sign-off,1.329,0,0.099,0,0,354385,"make signoff from a clean checkout: SIGNOFF PASS and own checks pass (runs/signoff-11.rst)"
 signoff-11-eco1,2026-12-23,c111a6a,sign-off,1.329,0,0.099,,0,354446,"make signoff from a clean checkout: SIGNOFF PASS and own checks pass (runs/signoff-11.rst)"
 signoff-11-eco2,2026-12-23,c111a6a,sign-off,1.329,0,0.099,,0,354576,"make signoff from a clean checkout: SIGNOFF PASS and own checks pass (runs/signoff-11.rst)"

@@ -44,16 +44,16 @@ swe_radon-eco2,synth_cells,21152
 swe_radon-eco2,timed_endpoints,32267
 swe_radon-eco2,wire_length_um,1.8206e+06
 swe_radon_100,bench_process_cycles,16419
-swe_radon_100,cell_area_um2,359655
+swe_radon_100,cell_area_um2,364124
 swe_radon_100,core_area_um2,6.04904e+06
 swe_radon_100,die_area_um2,6.14882e+06
-swe_radon_100,excepted_endpoints,312
+swe_radon_100,excepted_endpoints,314
 swe_radon_100,exceptions,8
-swe_radon_100,hold_slack_ns,0.086781
+swe_radon_100,hold_slack_ns,0.054573
 swe_radon_100,max_delays_ns,10
 swe_radon_100,period_ns,10
-swe_radon_100,power_mw,147.263
-swe_radon_100,setup_slack_ns,1.08613
+swe_radon_100,power_mw,148.855
+swe_radon_100,setup_slack_ns,0.882763
 swe_radon_100,synth_cells,22083
-swe_radon_100,timed_endpoints,32259
-swe_radon_100,wire_length_um,1.87782e+06
+swe_radon_100,timed_endpoints,32260
+swe_radon_100,wire_length_um,1.86096e+06
