@@ -39,9 +39,12 @@ Speed grades
 ------------
 
 Both grades are built from the same RTL, floorplan, pins and supply feeds, so
-that either drops into the same SoC floorplan. They differ in the clock period,
-the port budgets and the flow settings of the clock tree (``flow/grade_83.tcl``,
-``flow/grade_100.tcl``).
+that either drops into the same SoC floorplan. The 100 MHz grade draws every
+signal pin from the shapes recorded from release 1.0's routed base
+(``flow/pins_release_1.0.tsv``, ``make pin-positions``), and its routed
+floorplan check compares each pin with that record. The grades differ in the
+clock period, the port budgets and the flow settings of the clock tree and the
+pins (``flow/grade_83.tcl``, ``flow/grade_100.tcl``).
 
 ================== ======== ================================= ==============================
 Configuration      Clock    Meant for                         Region of 64 speeds
@@ -54,12 +57,13 @@ Configuration      Clock    Meant for                         Region of 64 speed
 
 The 100 MHz grade carries the base's function (line sum truncated, status bit
 31 reads 0). Neither late change has been made at this grade. Its layout leaves
-1.24 ns of slack on the tree root and 1.66 ns on the running-maximum loop at
-10.0 ns (``make root-slack GRADE=100``, commit c111a6a, ideal clocks and the
+1.81 ns of slack on the tree root and 1.51 ns on the running-maximum loop at
+10.0 ns (``make root-slack GRADE=100``, commit cdd0126, ideal clocks and the
 slow extraction), where the 83.3 MHz grade keeps 3.0 ns of its 12.0 ns for the
 rounding change. The rounding change took 0.75 ns of the root at 83.3 MHz, so it
-would leave about 0.5 ns at this grade, and a change there needs its own layout
-work.
+would leave about 1.1 ns at this grade; these figures moved by up to 0.7 ns
+between layouts of the grade with other clock trees, so a change there needs its
+own layout work.
 
 The port budgets keep the same shares of the period in both grades, so they
 differ in nanoseconds (section Port timing). A top that integrates the 100 MHz

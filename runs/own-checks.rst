@@ -19,6 +19,10 @@ Model self-test                 best-speed tie rule changed to ``>=``         tw
 Case check (``--check``)        one expected word edited by hand              reports the file as different
 Floorplan check                 placed DEF with bank 5 turned to MXR90        orientation fails, exit 1
 Floorplan check                 placed DEF with one SCD pin cut               chain count, lengths and cover fail
+Floorplan check, pin positions  the 100 MHz grade's placed DEF of commit      "81 moved", exit 1
+                                7071d28, pins from its own placement
+Pin record (``pin-positions``)  the grade's routed DEF offered as the base    "is not the layout of release 1.0",
+                                                                              exit 1, the record unchanged
 Flow through placement          SDC without the ``rst_n`` lines               ``check_setup`` not clean, exit 1
 Flow through placement          a constraint on ``nosuch_reg/D``              matches nothing, exit 1
 Flow through placement          overlapping macros                            the macro placer refuses, exit 1
