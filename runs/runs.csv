@@ -36,3 +36,7 @@ signoff-11-base,2026-12-23,c111a6a,sign-off,1.329,0,0.099,0,0,354385,"make signo
 signoff-11-eco1,2026-12-23,c111a6a,sign-off,1.329,0,0.099,,0,354446,"make signoff from a clean checkout: SIGNOFF PASS and own checks pass (runs/signoff-11.rst)"
 signoff-11-eco2,2026-12-23,c111a6a,sign-off,1.329,0,0.099,,0,354576,"make signoff from a clean checkout: SIGNOFF PASS and own checks pass (runs/signoff-11.rst)"
 signoff-11-100,2026-12-23,c111a6a,sign-off,1.086,0,0.087,0,0,359655,"in make signoff the routing check was killed out of memory (NOT SIGNED OFF); run alone in the same checkout: SIGNOFF PASS, 28 passed, own checks pass (runs/signoff-11.rst)"
+signoff-12-base,2026-12-23,cdd0126,sign-off,1.329,0,0.099,0,0,354385,"make signoff THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass (runs/signoff-12.rst)"
+signoff-12-eco1,2026-12-23,cdd0126,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass (runs/signoff-12.rst)"
+signoff-12-eco2,2026-12-23,cdd0126,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass (runs/signoff-12.rst)"
+signoff-12-100,2026-12-23,cdd0126,sign-off,0.883,0,0.055,0,0,364124,"make signoff THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass (runs/signoff-12.rst); release 1.0's pins"
