@@ -73,7 +73,7 @@ class Report:
         raise Missing(f"{self.path}: no item {check} {name}")
 
     def layout_sum(self):
-        found = [value for key, value in self.data["inputs"].items() if key.endswith("pnr/final.def")]
+        found = [value for key, value in self.data["inputs"].items() if re.search(r"pnr(_\d+)?/final\.def$", key)]
         if len(found) != 1:
             raise Missing(f"{self.path}: {len(found)} routed DEF inputs, not one")
         return found[0]
