@@ -21,33 +21,41 @@ alter fewer than 100 cells of it.
 
 ## Release 1.1
 
-Release 1.1 is commit 9447b5c on branch main (no tag). One `make signoff
-THREADS=4 SIGNOFF_FLAGS=--release` from a clean checkout of it, with `build/`
-empty, gave in 54 minutes ([runs/signoff-11.rst](runs/signoff-11.rst)):
+Release 1.1 is commit cdd0126 on branch main (no tag); later commits change
+only notes and records. One `make signoff THREADS=4 SIGNOFF_FLAGS=--release`
+from a clean checkout of it, with `build/` and `HOME` empty, gave in 70 minutes
+([runs/signoff-12.rst](runs/signoff-12.rst), runs `signoff-12-*`):
 
     swe_radon: SIGNOFF PASS and own checks pass
     swe_radon-eco1: SIGNOFF PASS and own checks pass
     swe_radon-eco2: SIGNOFF PASS and own checks pass
     swe_radon_100: SIGNOFF PASS and own checks pass
 
+All four configurations are signed off. The 100 MHz grade has release 1.0's
+die, supply feeds and pin shapes (every signal pin drawn from
+`flow/pins_release_1.0.tsv`, recorded from release 1.0's routed base), so it
+drops into the same SoC floorplan; `make handoff` in the same checkout wrote
+and checked the views of all four, the grade's pin table included.
+
 | Figure | 83.3 MHz base (release 1.0) | 100 MHz grade |
 | --- | --- | --- |
-| Setup slack at ss, func | +1.329 ns | +1.086 ns |
-| Hold slack | +0.099 ns | +0.087 ns |
-| Flop skew ss / tt / ff | 0.326 / 0.173 / 0.128 ns | 0.258 / 0.191 / 0.140 ns |
-| Power behind the IR drop | 122.6 mW | 147.3 mW |
-| Cell area | 354,385 um2 | 359,655 um2 |
-| Tree root / running maximum slack | 4.52 / 4.57 ns at 12.0 ns | 1.24 / 1.66 ns at 10.0 ns |
+| Setup slack at ss, func | +1.329 ns | +0.883 ns |
+| Hold slack | +0.099 ns | +0.055 ns |
+| Flop skew ss / tt / ff | 0.326 / 0.173 / 0.128 ns | 0.286 / 0.179 / 0.123 ns |
+| Power behind the IR drop | 122.6 mW | 148.9 mW |
+| Cell area | 354,385 um2 | 364,124 um2 |
+| Tree root / running maximum slack | 4.52 / 4.57 ns at 12.0 ns | 1.81 / 1.51 ns at 10.0 ns |
 
-Runs `signoff-11-*` and `g100-skew` (runs/runs.csv, runs/grade-100.rst); the
-grade's routed layout is [runs/route_100.png](runs/route_100.png) (commit c111a6a). The
-100 MHz grade is not yet a drop-in: its pins are placed from its own placement,
-so its abstract fails the base's pin table (`make handoff`), and `make figures`
-has not been run for it. The release is therefore signed off for all four
-configurations, but the grade's footprint and figures table are open.
+Runs `signoff-12-base` and `signoff-12-100` (commit cdd0126); the root and loop
+slack from `make root-slack` at the same commit (runs/grade-100.rst). The
+grade's routed layout is [runs/route_100.png](runs/route_100.png) (run
+`g100-pins-a`, commit 052686c, the same DEF af666289). An earlier candidate,
+commit 9447b5c ([runs/signoff-11.rst](runs/signoff-11.rst)), also signed off,
+but its 100 MHz pins were placed from the grade's own placement and failed
+release 1.0's pin table; it is superseded.
 
-To rebuild: `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and
-`make figures`.
+To rebuild from a clean checkout: `make signoff SIGNOFF_FLAGS=--release`, then
+`make handoff` and `make figures`.
 
 ## Release 1.0
 
@@ -92,41 +100,42 @@ that rests on it (SRAM paths, power, IR drop) is an estimate.
 
 | Revision | Sign-off run | Run table row | Commit | Verdict | Figures run | Commit | Layout measured |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| base | build/signoff/full | signoff-all-base | f10832c | PASS | build/figures/base | 9496c91 | DEF f09e0a25, as signed off |
-| eco1 | build/signoff/eco1 | signoff-all-eco1 | f10832c | PASS | build/figures/eco1 | 9496c91 | DEF db3a032f, as signed off |
-| eco2 | build/signoff/eco2 | signoff-all-eco2 | f10832c | PASS | build/figures/eco2 | 9496c91 | DEF 798bd4d9, as signed off |
+| base | build/signoff/full | signoff-12-base | cdd0126 | PASS | build/figures/base | cdd0126 | DEF f09e0a25, as signed off |
+| eco1 | build/signoff/eco1 | signoff-12-eco1 | cdd0126 | PASS | build/figures/eco1 | cdd0126 | DEF db3a032f, as signed off |
+| eco2 | build/signoff/eco2 | signoff-12-eco2 | cdd0126 | PASS | build/figures/eco2 | cdd0126 | DEF 798bd4d9, as signed off |
+| swe_radon_100 | build/signoff/full_100 | signoff-12-100 | cdd0126 | PASS | build/figures/swe_radon_100 | cdd0126 | DEF af666289, as signed off |
 
-| Figure | Source | base | eco1 | eco2 |
-| --- | --- | --- | --- | --- |
-| Sign-off verdict | sign-off | PASS | PASS | PASS |
-| Placed cells | sign-off | 25,483 | 25,490 | 25,499 |
-| Cells added / resized / moved / removed | layout log | none (base) | 87 / 0 / 0 / 80 | 96 / 0 / 0 / 81 |
-| Changed cells, eco_changed_pct (%) | sign-off | none (base) | 0.34 | 0.38 |
-| Setup slack, func, ss / tt / ff (ns) | sign-off | 1.329 / 4.066 / 4.690 | 1.329 / 4.065 / 4.689 | 1.329 / 3.782 / 4.502 |
-| Hold slack, func, ss / tt / ff (ns) | sign-off | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 |
-| Setup slack, shift, ss / tt / ff (ns) | sign-off | 4.905 / 8.138 / 9.491 | 4.882 / 8.128 / 9.485 | 4.814 / 8.087 / 9.456 |
-| Hold slack, shift, ss / tt / ff (ns) | sign-off | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 |
-| Clock insertion, ss / tt / ff (ns) | sign-off | 3.592 / 1.983 / 1.294 | 3.593 / 1.983 / 1.294 | 3.590 / 1.982 / 1.293 |
-| Clock skew (ns) | sign-off | 0.364 | 0.367 | 0.364 |
-| Flop clock skew, ss / tt / ff (ns) | clock tree check | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 |
-| Flop insertion, mean, ss / tt / ff (ns) | clock tree check | 3.681 / 2.006 / 1.313 | 3.681 / 2.006 / 1.313 | 3.679 / 2.004 / 1.312 |
-| Port register skew, ss / tt / ff (ns) | sign-off | 0.171 / 0.106 / 0.072 | 0.174 / 0.107 / 0.073 | 0.171 / 0.106 / 0.072 |
-| Worst clock leaf slew at tt (ps) | sign-off | 121.5 | 121.5 | 121.5 |
-| IR drop on VPWR, % / mV | sign-off | 0.602 / 10.8 | 0.603 / 10.9 | 0.603 / 10.9 |
-| IR drop on VGND, % / mV | sign-off | 0.595 / 10.7 | 0.596 / 10.7 | 0.596 / 10.7 |
-| Power behind the IR drop (mW) | sign-off | 122.6 | 122.6 | 122.6 |
-| Global route overflow | figures | 0 | 1 track on 1 gcell, worst at (3663.9, 276.0) in the south strip (bank 5) | 0 |
-| met1 usage, block / central / worst bank channel (%) | figures | 6.7 / 4.9 / 8.7 (channel 6-7) | 6.7 / 5.0 / 8.7 (channel 6-7) | 6.7 / 5.1 / 8.7 (channel 6-7) |
-| met2 usage, block / central / worst bank channel (%) | figures | 6.4 / 7.7 / 23.6 (channel 6-7) | 6.4 / 7.7 / 23.6 (channel 6-7) | 6.4 / 7.7 / 23.6 (channel 6-7) |
-| met3 usage, block / central / worst bank channel (%) | figures | 7.8 / 6.0 / 6.3 (channel 1-2) | 7.8 / 6.0 / 6.3 (channel 1-2) | 7.8 / 6.2 / 6.3 (channel 1-2) |
-| met4 usage, block / central / worst bank channel (%) | figures | 6.9 / 12.9 / 32.8 (channel 1-2) | 6.9 / 12.9 / 32.8 (channel 1-2) | 6.9 / 13.2 / 32.8 (channel 1-2) |
-| Hottest tile | figures | 62% (met3 76%) at (1766, 248) to (1794, 276), south strip (channel 2-3) | 62% (met3 75%) at (1766, 248) to (1794, 276), south strip (channel 2-3) | 62% (met3 75%) at (1766, 248) to (1794, 276), south strip (channel 2-3) |
-| Setup WNS / TNS at ss, func (ns) | figures | 1.071 / 0.000 | 1.071 / 0.000 | 1.071 / 0.000 |
-| Setup WNS / TNS at ss, shift (ns) | figures | 4.799 / 0.000 | 4.779 / 0.000 | 4.702 / 0.000 |
-| Hold WNS at ff, func (ns) | figures | 0.089 | 0.089 | 0.089 |
-| Hold WNS at ff, shift (ns) | figures | 0.089 | 0.089 | 0.089 |
+| Figure | Source | base | eco1 | eco2 | swe_radon_100 |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off verdict | sign-off | PASS | PASS | PASS | PASS |
+| Placed cells | sign-off | 25,483 | 25,490 | 25,499 | 27,196 |
+| Cells added / resized / moved / removed | layout log | none (own layout) | 87 / 0 / 0 / 80 | 96 / 0 / 0 / 81 | none (own layout) |
+| Changed cells, eco_changed_pct (%) | sign-off | none (own layout) | 0.34 | 0.38 | none (own layout) |
+| Setup slack, func, ss / tt / ff (ns) | sign-off | 1.329 / 4.066 / 4.690 | 1.329 / 4.065 / 4.689 | 1.329 / 3.782 / 4.502 | 0.883 / 2.835 / 3.525 |
+| Hold slack, func, ss / tt / ff (ns) | sign-off | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.176 / 0.134 / 0.055 |
+| Setup slack, shift, ss / tt / ff (ns) | sign-off | 4.905 / 8.138 / 9.491 | 4.882 / 8.128 / 9.485 | 4.814 / 8.087 / 9.456 | 2.558 / 6.009 / 7.419 |
+| Hold slack, shift, ss / tt / ff (ns) | sign-off | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.176 / 0.134 / 0.055 |
+| Clock insertion, ss / tt / ff (ns) | sign-off | 3.592 / 1.983 / 1.294 | 3.593 / 1.983 / 1.294 | 3.590 / 1.982 / 1.293 | 3.730 / 2.053 / 1.344 |
+| Clock skew (ns) | sign-off | 0.364 | 0.367 | 0.364 | 0.373 |
+| Flop clock skew, ss / tt / ff (ns) | clock tree check | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 | 0.286 / 0.179 / 0.123 |
+| Flop insertion, mean, ss / tt / ff (ns) | clock tree check | 3.681 / 2.006 / 1.313 | 3.681 / 2.006 / 1.313 | 3.679 / 2.004 / 1.312 | 3.814 / 2.072 / 1.359 |
+| Port register skew, ss / tt / ff (ns) | sign-off | 0.171 / 0.106 / 0.072 | 0.174 / 0.107 / 0.073 | 0.171 / 0.106 / 0.072 | 0.153 / 0.097 / 0.067 |
+| Worst clock leaf slew at tt (ps) | sign-off | 121.5 | 121.5 | 121.5 | 112.8 |
+| IR drop on VPWR, % / mV | sign-off | 0.602 / 10.8 | 0.603 / 10.9 | 0.603 / 10.9 | 0.725 / 13.0 |
+| IR drop on VGND, % / mV | sign-off | 0.595 / 10.7 | 0.596 / 10.7 | 0.596 / 10.7 | 0.716 / 12.9 |
+| Power behind the IR drop (mW) | sign-off | 122.6 | 122.6 | 122.6 | 148.9 |
+| Global route overflow | figures | 0 | 1 track on 1 gcell, worst at (3663.9, 276.0) in the south strip (bank 5) | 0 | 0 |
+| met1 usage, block / central / worst bank channel (%) | figures | 6.7 / 4.9 / 8.7 (channel 6-7) | 6.7 / 5.0 / 8.7 (channel 6-7) | 6.7 / 5.1 / 8.7 (channel 6-7) | 6.6 / 14.5 / 8.0 (channel 6-7) |
+| met2 usage, block / central / worst bank channel (%) | figures | 6.4 / 7.7 / 23.6 (channel 6-7) | 6.4 / 7.7 / 23.6 (channel 6-7) | 6.4 / 7.7 / 23.6 (channel 6-7) | 6.9 / 22.6 / 23.0 (channel 1-2) |
+| met3 usage, block / central / worst bank channel (%) | figures | 7.8 / 6.0 / 6.3 (channel 1-2) | 7.8 / 6.0 / 6.3 (channel 1-2) | 7.8 / 6.2 / 6.3 (channel 1-2) | 7.9 / 14.7 / 6.1 (channel 1-2) |
+| met4 usage, block / central / worst bank channel (%) | figures | 6.9 / 12.9 / 32.8 (channel 1-2) | 6.9 / 12.9 / 32.8 (channel 1-2) | 6.9 / 13.2 / 32.8 (channel 1-2) | 7.0 / 20.9 / 33.6 (channel 1-2) |
+| Hottest tile | figures | 62% (met3 76%) at (1766, 248) to (1794, 276), south strip (channel 2-3) | 62% (met3 75%) at (1766, 248) to (1794, 276), south strip (channel 2-3) | 62% (met3 75%) at (1766, 248) to (1794, 276), south strip (channel 2-3) | 61% (met3 84%) at (2208, 248) to (2236, 276), south strip (central channel) |
+| Setup WNS / TNS at ss, func (ns) | figures | 1.071 / 0.000 | 1.071 / 0.000 | 1.071 / 0.000 | 0.699 / 0.000 |
+| Setup WNS / TNS at ss, shift (ns) | figures | 4.799 / 0.000 | 4.779 / 0.000 | 4.702 / 0.000 | 2.446 / 0.000 |
+| Hold WNS at ff, func (ns) | figures | 0.089 | 0.089 | 0.089 | 0.063 |
+| Hold WNS at ff, shift (ns) | figures | 0.089 | 0.089 | 0.089 | 0.063 |
 
-The worst setup path of every revision is the port 1 select of bank 6
+The worst setup path of every 83.3 MHz revision is the port 1 select of bank 6
 (`u_addr_gen.hop_slope[6][0]` to `g_bank[6].u_bank.select1_n`, +1.071 ns at ss
 with the flow's extraction, +1.329 ns in sign-off): 19 levels of lane address
 arithmetic from channel 5-6 to the north strip above bank 6, so logic depth
@@ -137,6 +146,12 @@ revision, with their places on the floorplan, are in
 [runs/paths.rst](runs/paths.rst). The one overflowing gcell of eco1 comes from a
 fresh global route of its routed design, which the figures run makes to read
 usage; eco1's detailed routing is clean (0 DRC markers in sign-off).
+
+At 100 MHz the worst setup path is a lane interpolation of bank 6 (port 0,
+base_fraction to value, 14 levels in channel 6-7, +0.699 ns with the flow's
+extraction, +0.883 ns in sign-off), and the worst hold paths are short links
+from the ingress staging rows into the active table in the south strip
+(+0.063 ns at ff with the flow's extraction, +0.055 ns in sign-off).
 
 ## RTL freeze and outline
 
@@ -172,13 +187,13 @@ Against the specification, for the release. Runs are rows of
 | Rounding ECO reserve | 3.0 ns on root and loop | slack against the 9.0 ns bound that keeps it: root +1.52 ns, loop +1.57 ns in the base; root +0.77 ns after eco1 (extracted, ss, `make eco1-root`) | eco1-layout-2 (6eec787), runs/eco1.rst | met |
 | eco1, rounding | routed ECO, at most 1% cells added or moved, signed off | 87 added, 0 moved, 80 removed (0.34%); SIGNOFF PASS | signoff-all-eco1 (f10832c) | met |
 | eco2, edge-peak flag | routed ECO, at most 1% cells added or moved, signed off | 96 added, 0 moved, 81 removed (0.38%); SIGNOFF PASS | signoff-all-eco2 (f10832c) | met |
-| 100 MHz grade, setup at ss | 10.0 ns, 0.36 ns uncertainty | slack +1.086 ns, TNS 0; SIGNOFF PASS with --release | signoff-11-100 (c111a6a), release run (9447b5c), runs/signoff-11.rst | met |
-| 100 MHz grade, hold | 0.05 ns uncertainty | slack +0.087 ns | signoff-11-100 (c111a6a) | met |
-| 100 MHz grade, port budgets | in 4.0 ns, out 5.0 ns outside | `sdc` and `slack` pass | signoff-11-100 (c111a6a) | met |
-| 100 MHz grade, IR drop | 3% per rail, 7.2 mW per SRAM | `ir` passes at 147.3 mW | signoff-11-100 (c111a6a) | met |
-| 100 MHz grade, clock tree | flop skew within 3% of 10.0 ns | 0.258 / 0.191 / 0.140 ns at ss / tt / ff | g100-skew (c111a6a), runs/grade-100.rst | met |
-| 100 MHz grade, footprint | same die, pin positions and supply feeds as release 1.0 | die and supply feeds equal; 28 pins at other x positions (`make handoff` pin table check fails) | runs/signoff-11.rst (9447b5c) | open |
-| 100 MHz grade, root and loop reserve | slack stated | root +1.24 ns, loop +1.66 ns at 10.0 ns | `make root-slack GRADE=100` (c111a6a) | stated |
+| 100 MHz grade, setup at ss | 10.0 ns, 0.36 ns uncertainty | slack +0.883 ns, TNS 0; SIGNOFF PASS with --release | signoff-12-100 (cdd0126), runs/signoff-12.rst | met |
+| 100 MHz grade, hold | 0.05 ns uncertainty | slack +0.055 ns | signoff-12-100 (cdd0126) | met |
+| 100 MHz grade, port budgets | in 4.0 ns, out 5.0 ns outside | `sdc` and `slack` pass | signoff-12-100 (cdd0126) | met |
+| 100 MHz grade, IR drop | 3% per rail, 7.2 mW per SRAM | `ir` passes at 148.9 mW | signoff-12-100 (cdd0126) | met |
+| 100 MHz grade, clock tree | flop skew within 3% of 10.0 ns | 0.286 / 0.179 / 0.123 ns at ss / tt / ff | signoff-12-100 (cdd0126), runs/clock-skew-and-leaves_100.rst | met |
+| 100 MHz grade, footprint | same die, pin positions and supply feeds as release 1.0 | die and supply feeds equal; all 90 signal pins drawn from release 1.0's shapes (`flow/pins_release_1.0.tsv`), the routed floorplan check and the hand-off pin table pass | signoff-12-100 (cdd0126), runs/signoff-12.rst | met |
+| 100 MHz grade, root and loop reserve | slack stated | root +1.81 ns, loop +1.51 ns at 10.0 ns | `make root-slack GRADE=100` (cdd0126) | stated |
 
 ## Building and testing
 
