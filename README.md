@@ -47,12 +47,23 @@ and checked the views of all four, the grade's pin table included.
 | Tree root / running maximum slack | 4.52 / 4.57 ns at 12.0 ns | 1.81 / 1.51 ns at 10.0 ns |
 
 Runs `signoff-12-base` and `signoff-12-100` (commit cdd0126); the root and loop
-slack from `make root-slack` at the same commit (runs/grade-100.rst). The
+slack from `make root-slack GRADE=100` on the layout that cdd0126 rebuilds
+(DEF af666289, runs/grade-100.rst). The
 grade's routed layout is [runs/route_100.png](runs/route_100.png) (run
 `g100-pins-a`, commit 052686c, the same DEF af666289). An earlier candidate,
 commit 9447b5c ([runs/signoff-11.rst](runs/signoff-11.rst)), also signed off,
 but its 100 MHz pins were placed from the grade's own placement and failed
 release 1.0's pin table; it is superseded.
+
+Weak points of the grade, listed rather than hidden:
+- Its flop skew at ss is 0.286 ns against the 0.30 ns bound. The clock balance
+  steps were set on the grade's first placement; on the placement with release
+  1.0's pins they needed larger buffer limits (runs/grade-100.rst), and no third
+  placement was tried.
+- Its hold slack in sign-off is +0.055 ns, against +0.087 ns before the pin
+  change; the flow's own final report reads +0.011 ns at the `out_data` ports.
+- The flow's own extraction takes the platform's via resistances; the hand-off
+  views take the sign-off run's parasitics for that reason.
 
 To rebuild from a clean checkout: `make signoff SIGNOFF_FLAGS=--release`, then
 `make handoff` and `make figures`.
