@@ -22,7 +22,8 @@ alter fewer than 100 cells of it.
 ## Release 1.1
 
 Release 1.1 is commit cdd0126 on branch main (no tag); later commits change
-only notes and records. One `make signoff THREADS=4 SIGNOFF_FLAGS=--release`
+notes and records, and one line of `scripts/figures.py` that finds a grade's
+own build folder in its sign-off report (no layout or check changes). One `make signoff THREADS=4 SIGNOFF_FLAGS=--release`
 from a clean checkout of it, with `build/` and `HOME` empty, gave in 70 minutes
 ([runs/signoff-12.rst](runs/signoff-12.rst), runs `signoff-12-*`):
 
