@@ -53,6 +53,13 @@ configurations. ``make figures`` measured
 the four routed layouts there (runs/figures.rst, runs/figures.md,
 runs/paths.rst).
 
+With the flow's extraction, the base's worst hold path is a scan link in bank
+6's south strip (+0.089 ns at ff), where the capturing clock arrives 0.19 ns
+after the launching one. The one overflowing gcell of eco1 (1 track, in the
+south strip at bank 5) comes from the fresh global route that the figures run
+makes to read usage. The detailed routing of eco1 is clean, with 0 DRC markers
+in sign-off.
+
 After the runs the checkout held three modified tracked files, the tables that
 ``make figures`` writes on purpose; they are committed from that run.
 ``scripts/figures.py`` first stopped on the grade's report, because it looked
