@@ -8,11 +8,12 @@ RTL_DIR ?= rtl
 RTL_ALL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 RTL_FILES ?= $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 
-# SPEED GRADES
-# GRADE=83 (the default) is the 83.3 MHz grade of release 1.0 and its late changes;
-# GRADE=100 is the 100 MHz grade. A grade has its own constraints, sign-off
+# LAYOUTS
+# GRADE=83 (the default) is the 83.3 MHz layout of release 1.0 and its late changes,
+# GRADE=100 the 100 MHz grade in the same outline, and GRADE=compact the 83.3 MHz
+# derivative in the 4,100 x 1,025 um slot. A layout has its own sign-off
 # configuration, flow settings (flow/grade_GRADE.tcl) and build folders; the RTL is
-# the same for every grade.
+# the same for every layout. The derivative keeps the base's constraints and netlist.
 GRADE ?= 83
 ifeq ($(GRADE),83)
 CONFIG := $(TOP)
@@ -22,9 +23,11 @@ CONFIG := $(TOP)_$(GRADE)
 GRADE_SUFFIX := _$(GRADE)
 endif
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
-SDC := constraints/$(CONFIG).sdc
-SDC_FUNC := constraints/$(CONFIG)_func.sdc
-SDC_SHIFT := constraints/$(CONFIG)_shift.sdc
+SDC_NAME_compact := $(TOP)
+SDC_NAME := $(or $(SDC_NAME_$(GRADE)),$(CONFIG))
+SDC := constraints/$(SDC_NAME).sdc
+SDC_FUNC := constraints/$(SDC_NAME)_func.sdc
+SDC_SHIFT := constraints/$(SDC_NAME)_shift.sdc
 
 # KIT
 PDK_ROOT ?= /opt/pdk
@@ -52,7 +55,7 @@ SRAM_LIB := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
 
 # SYNTHESIS
-SYNTH_DIR := $(BUILD)/synth$(GRADE_SUFFIX)
+SYNTH_DIR := $(BUILD)/synth$(if $(filter compact,$(GRADE)),,$(GRADE_SUFFIX))
 PNR_DIR := $(BUILD)/pnr$(GRADE_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_LIBS := $(SC_LIB_SLOW) $(SRAM_LIB)
@@ -69,13 +72,14 @@ all: synth
 # DESIGN DESCRIPTION OF A GRADE
 # A grade other than 83 takes design.json with its own clock period and constraints.
 GRADE_PERIOD_100 := 10.0
+GRADE_PERIOD_compact := 12.0
 GRADE_DESIGN := $(BUILD)/grade$(GRADE_SUFFIX)/design.json
 grade-design: $(if $(GRADE_SUFFIX),$(GRADE_DESIGN))
 
 $(BUILD)/grade_%/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/grade_design.py --design design.json --period $(GRADE_PERIOD_$*) \
-	  --sdc constraints/$(TOP)_$*.sdc --settings flow/grade_$*.tcl --out $@
+	  --sdc constraints/$(or $(SDC_NAME_$*),$(TOP)_$*).sdc --settings flow/grade_$*.tcl --out $@
 
 views: $(SRAM_LIB) $(SRAM_LEF)
 

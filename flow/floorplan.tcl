@@ -54,7 +54,7 @@ if {$end_region < $channel_width / 2} {
 }
 
 lassign $macro_y_grid pitch offset
-set macro_y [expr {$core_y + ($core_height - $macro_height) / 2}]
+set macro_y [expr {$core_y + ($core_height - $macro_height) / 2 + $macro_row_shift}]
 set macro_y [expr {floor(($macro_y - $offset) / $pitch) * $pitch + $offset}]
 set macro_y [expr {round($macro_y * 1000) / 1000.0}]
 set macro_top [expr {$macro_y + $macro_height}]

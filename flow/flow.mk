@@ -208,6 +208,7 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final-picture.sum | $(PNR_DIR)/final.def
 CLOCK_TREE_TABLE ?= $(PNR_DIR)/clock-skew-and-leaves.rst
 CLOCK_SKEW_LIMIT_83 := 0.36
 CLOCK_SKEW_LIMIT_100 := 0.30
+CLOCK_SKEW_LIMIT_compact := 0.36
 CLOCK_SKEW_LIMIT ?= $(CLOCK_SKEW_LIMIT_$(GRADE))
 CLOCK_LEAF_LIMIT_PS := 150
 CLOCK_TREE_SCRIPTS := checks/clock_tree.tcl checks/clock_leaves.tcl checks/clock_leaves.py
@@ -265,3 +266,13 @@ check-power-sources: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/power_sources.py
 # The routed layout in 32 colours, small enough to keep in runs/.
 runs/route.png: $(PNR_DIR)/final.png
 	convert $< -strip -colors 32 PNG8:$@
+
+# TRACK BUDGET
+# Nets through each channel mouth and past each bank in the strips, against the tracks
+# there, and the cell area of each region, from a placed or routed database.
+.PHONY: track-budget
+TRACK_BUDGET_DB ?= $(PNR_DIR)/place.odb
+track-budget: $(TRACK_BUDGET_DB) $(FLOW_DIR)/track_budget.tcl $(FLOW_DIR)/regions.tcl
+	$(FLOW_ENV) DB=$(TRACK_BUDGET_DB) OUT=$(PNR_DIR)/track_budget.tsv \
+	  $(PNR_RUN) -log $(PNR_DIR)/track_budget.log $(FLOW_DIR)/track_budget.tcl > /dev/null || { tail -5 $(PNR_DIR)/track_budget.log; exit 1; }
+	cat $(PNR_DIR)/track_budget.tsv

@@ -1,6 +1,25 @@
 # FLOW SETTINGS OF THE 83.3 MHZ GRADE
-# The settings that differ between speed grades. Each grade's file sets the same
-# names; flow/settings.tcl and flow/settings_post_place.tcl hold the rest.
+# The settings that differ between layouts. Each layout's file sets the same names;
+# flow/settings.tcl and flow/settings_post_place.tcl hold the rest.
+
+# FLOORPLAN
+# Release 1.0's outline, frozen with the RTL: core 4,920.16 x 1,229.44 um at 45%
+# starting utilization.
+set core_sites 10696
+set core_rows 452
+set utilization_target 45.0
+set channel_width 120.0
+set central_channel_width 500.0
+set macro_row_shift 0.0                 ;# row north of the core's centre line
+set mouth_depth 40.0                    ;# soft blockage into each end of a channel
+set pin_strip_depth 40.0                ;# regions of the pin registers above and below a macro
+
+# PLACEMENT
+set place_density 0.60
+set central_density 70.0                ;# partial blockage over the central channel, percent
+
+# PARASITICS
+set wire_rc_file ""                     ;# the platform's layer and via values
 
 # CLOCK TREE
 set clock_estimate_rules ""
@@ -16,4 +35,5 @@ set routed_skew_aim 0.0
 set routed_buffer_limit 0
 
 # PINS
+set pin_span 300.0                      ;# width of the stream pin groups, centred on the core
 set pin_positions ""                  ;# signal pins placed by the pin placer and the scan stitcher

@@ -9,22 +9,15 @@ set power_layer met5
 # FLOORPLAN
 # The die margin is a whole number of sites and rows, so rows and tracks stay in step.
 set site unithd
-set core_sites 10696
-set core_rows 452
 set margin_sites 17
 set margin_rows 3
-set utilization_target 45.0
 set utilization_tolerance 2.0
-set channel_width 120.0
-set central_channel_width 500.0
 set central_channel_after_bank 3
 set macro_orientation R90
 set macro_halo 6.0
 # The rotated macro's east and west pins sit 0.19 um above a multiple of 0.68 um, so a
 # south edge at 0.15 um past the grid puts them on met3 tracks.
 set macro_y_grid {0.68 0.15}
-set mouth_depth 40.0                    ;# soft blockage into each end of a channel
-set pin_strip_depth 40.0                ;# regions of the pin registers above and below a macro
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set row_min_width 14.0
@@ -35,7 +28,6 @@ set pin_layer_horizontal met3
 set pin_spacing_tracks 4
 set south_pins {clk rst_n in_valid in_last in_data* in_ready scan_en test_mode}
 set north_pins {out_valid out_last out_data* out_ready}
-set pin_span 300.0                      ;# width of the stream pin groups, centred on the core
 
 # POWER
 set power_net VPWR
@@ -59,6 +51,4 @@ set scan_buffer sky130_fd_sc_hd__buf_4
 set scan_fanout 16
 
 # PLACEMENT
-set place_density 0.60
 set place_seed 1
-set central_density 70.0                ;# partial blockage over the central channel, percent

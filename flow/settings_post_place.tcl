@@ -40,6 +40,6 @@ set diode_master sky130_fd_sc_hd__diode_2
 # FILL
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# SPEED GRADE
-# The settings that differ between speed grades take precedence over the above.
+# LAYOUT
+# The settings that differ between layouts take precedence over the above.
 source $::env(GRADE_SETTINGS)

@@ -40,8 +40,12 @@ read_constraints $::env(SDC_FILES)
 set_dont_use $dont_use
 
 # PARASITICS
-# Layer values come from the platform. Estimates average the first horizontal and
-# vertical layers above the rails, because met1 alone overstates resistance on long buses.
+# Layer values come from the platform unless the layout names its own. Estimates average
+# the first horizontal and vertical layers above the rails, because met1 alone overstates
+# resistance on long buses.
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$wire_rc_file ne ""} {
+  source [file join $flow_dir $wire_rc_file]
+}
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
