@@ -326,3 +326,186 @@ In the base tree no leaf lies within 10% of the limit at tt; the worst is
 123 ps (``runs/clock-skew-and-leaves.rst``). Each leaf therefore takes at least 12 ps more
 before the 135 ps mark, which is one more sink and about 40 um of wire on a
 ``clkbuf_8`` leaf.
+
+Compact derivative
+------------------
+
+The next SoC gives the estimator a slot of at most 4,100 um east-west by
+1,025 um north-south, with the same neighbours: the displacement estimator on
+the south long edge and the fabric on the north. The derivative keeps the base
+revision's RTL, netlist, constraints (12.0 ns at ss) and all eight macros, and
+recovers area from the channels and strips, which release 1.0 left at 6 to 8%
+routing usage. Its settings stand in ``flow/grade_compact.tcl`` and its layout is
+built with ``make ... GRADE=compact``.
+
+Outline
+~~~~~~~
+
+* Core 8,879 sites by 370 rows, 4,084.34 x 1,006.40 um (4,110,480 um2), with
+  the base's die margin of 17 sites and 3 rows. The die is 4,099.98 x
+  1,022.72 um, 4,193,132 um2 against the slot's 4,202,500 um2.
+* Starting utilization: macros 2.276 mm2, standard cells 0.330 mm2 as in
+  release 1.0, and taps about 0.028 mm2 (half of release 1.0's, since half the
+  free rows remain), over the core, gives 64.1%. The placed layout measures
+  64.06% (cells 328,558 um2, taps 28,183 um2). The floorplan check holds it to
+  64.0 +- 2.0%.
+
+Widths along the row
+~~~~~~~~~~~~~~~~~~~~
+
+The macros keep R90, bank order and one row, so the rotated pins face the
+channels as in release 1.0. Eight macros take 3,332.32 um of the 4,084.34 um
+core, which leaves 752.0 um for seven channels and two end regions.
+
+========================= ========= ==================================================
+Region                    Width um  Contents
+========================= ========= ==================================================
+End regions               41.01     the lane of one port each (bank 0 port 1 in the
+                                    west, bank 7 port 0 in the east), at least half a
+                                    channel
+Bank channels (six)       80        capture flops, two lanes and the first adder level
+Central channel           190       the rest of the row: sequencer, slope table, tree
+                                    root; the running maximum, peak search and result
+                                    packet lie in the strips beside it
+========================= ========= ==================================================
+
+We sized the bank channels from release 1.0's placement, measured with
+``make track-budget`` on its place stage:
+
+* A bank channel of release 1.0 holds 17,400 to 22,100 um2 of cells. An 80 um
+  channel leaves (80 - 2 x 6) x (683.1 - 2 x 40) = 41,000 um2 between its halos
+  and mouth blockages, so the cells fill 42 to 54% of it.
+* Between 246 and 303 nets of each of release 1.0's bank channels leave through
+  its two mouths. An 80 um mouth holds 147 met2 and 68 met4 tracks, so both
+  mouths together give 430 tracks, and the nets take 57 to 70%. A 70 um channel
+  would give 376 tracks (up to 81%) and 52 to 63% density, too little room for
+  repair buffers and the late changes.
+* The central channel takes what is left. In release 1.0 it held only
+  30,000 um2 in 500 um, because the placer puts the centre logic in the strips
+  beside it, where its nets to the tree and the pins run.
+
+Height and row position
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro row is 683.1 um tall, which leaves 323.3 um for the two strips. The row
+stands 20 um south of the core's centre line, snapped to the grid that puts the
+rotated pins on met3 tracks, so the south strip is 141.59 um and the north strip
+181.71 um.
+
+* The first layouts with the row centred (161.3 and 162.0 um) ended global
+  routing with 30 overflowing gcell edges, all horizontal and all in the north
+  strip over bank 3 (``runs/compact.rst``, run ``compact-2``). The running
+  maximum's profile, about 53,000 um2, spreads there at about 60% density, and
+  221 nets pass bank 3's centre line in the north strip against 229 met3 tracks.
+* 20 um more gives the north strip 258 met3 tracks. The south strip keeps 199
+  met3 and 300 free met1 tracks for the 249 nets that pass bank 3 there, mostly
+  tree levels and the broadcast hops. At 30 um the south strip overflowed
+  instead (39 edges, ``compact-4``).
+* The placer's target density is 0.45, below the base's 0.60, so that the centre
+  logic spreads further along the strips instead of filling their whole height.
+
+Track budget
+~~~~~~~~~~~~
+
+Counted by ``make track-budget GRADE=compact`` on the derivative's placement
+(``compact-6``). A net with a pin in a channel and one beyond it crosses a
+mouth. A net with pins on both sides of a bank's centre line passes it in a
+strip, since the macro blocks met1 to met4. "Either" nets reach only other
+columns of the row and may use either mouth or strip.
+
+==================== ===== ===== ====== ============ ======================
+Channel mouth        South North Either Tracks/mouth Share of both mouths
+==================== ===== ===== ====== ============ ======================
+channel 0-1          69    25    145    147 + 68     56%
+channel 1-2          99    40    134    147 + 67     64%
+channel 2-3          93    56    118    147 + 70     62%
+central channel      95    45    115    387 + 179    23%
+channel 4-5          83    53    134    147 + 68     63%
+channel 5-6          97    51    154    147 + 69     70%
+channel 6-7          104   32    152    147 + 70     66%
+==================== ===== ===== ====== ============ ======================
+
+============ ===== ===== ====== ====================== ======================
+Strip at     South North Either South met1 + met3     North met1 + met3
+============ ===== ===== ====== ====================== ======================
+bank 0       21    7     29     300 + 199              388 + 258
+bank 1       75    29    22     300 + 199              388 + 258
+bank 2       109   32    13     300 + 199              388 + 258
+bank 3       236   173   13     300 + 199              388 + 258
+bank 4       214   196   3      300 + 199              388 + 258
+bank 5       159   49    36     300 + 199              388 + 258
+bank 6       126   31    21     300 + 199              388 + 258
+bank 7       46    20    36     300 + 199              388 + 258
+============ ===== ===== ====== ====================== ======================
+
+The narrowest strip is the south strip at bank 3, where 249 nets need more than
+its 199 met3 tracks and take about 50 of the 300 met1 tracks that the rails and
+cell pins leave. The busiest mouth is channel 5-6 at 70% of its met2 and met4
+tracks. Both are the limits of this outline: a shorter die or a narrower channel
+would need a second macro row or a fifth routing layer.
+
+Pins
+~~~~
+
+The derivative places its own pins from its data flow, so they differ from
+release 1.0's. The stream pins (``in_*``, ``clk``, ``rst_n``, ``scan_en``,
+``test_mode``) sit on the south edge within 180 um centred on the central
+channel, and ``out_*`` on the north edge within the same span. Each scan chain
+starts on the south edge and ends on the north edge over the eighth of the core
+it covers. The pin table is part of the derivative's abstract (``make handoff``).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.0's layers and pitches: met1 rails, met4 straps of
+1.6 um at 54.28 um, met5 straps of 8 um at 40 um in three bands, and the four
+ring straps on the macros' supply bars. The supplies are fed at the east and
+west ends of 25 met5 straps per net (100 feed points). Each strap carries the
+power over 25 straps instead of 30, but over 4,084 um instead of 4,920 um, so
+the mid-strap drop, which scales with both, stays about release 1.0's 0.60%
+(10.8 mV) at the same 6.0 mW per SRAM.
+
+Clock trunk and taps
+~~~~~~~~~~~~~~~~~~~~
+
+The trunk runs in the south strip, 24 um below the row, from the clock pin at
+the centre. Nine taps stand at the foot of each channel and in the end regions.
+The central tap's registers end latest, so the derivative uses the balance steps
+of the 100 MHz grade, with values derived here:
+
+* Measured on ``compact-5``: after the tree, the nine taps' mean arrivals spread
+  from 2.72 to 3.50 ns at ss, and the clock slew at the inputs of the 1,255 tree
+  buffers and gates is 0.106 ns on the median and 0.176 ns at the 90th
+  percentile.
+* The balance buffer is ``clkbuf_2``. Its rising delay at ss with a 5.35 fF load
+  (one branch input and a short wire) is 0.189 ns at 0.079 ns input slew,
+  0.240 ns at 0.176 ns and 0.262 ns at 0.224 ns (the kit's ss Liberty table).
+  The branch and routed steps are 0.24 ns, so a lifted branch ends after the
+  latest register only for the slowest tenth of inputs, and then by at most
+  0.02 ns.
+* A branch that cannot take a whole step is split into its children, and a leaf
+  cannot be split, so after the balance the skew is at most the step plus a
+  leaf's own spread. A smaller step lets more branches rise, at the risk of
+  overshoot on slow inputs.
+* The branch aim of 0.26 ns leaves 0.10 ns for the estimates' error before
+  routing. The routed aim is 0.28 ns, 0.08 ns under the 0.36 ns bound, and a
+  third routed round measures the buffers of the second, which speed up their
+  siblings by up to 0.04 ns.
+
+The routed tree reaches 0.289 ns at ss, a margin of 0.071 ns
+(``runs/clock-skew-and-leaves_compact.rst``).
+
+Parasitics
+~~~~~~~~~~
+
+The derivative's flow takes the kit's layer and via resistances
+(``flow/kit_rc.tcl``) instead of the platform's, whose via3 and via4 values are
+about a ninth and a sixtieth of the kit's. The released layouts keep the
+platform's values so that they rebuild byte for byte.
+
+Timing
+~~~~~~
+
+Constraints and budgets are the base revision's. The tree root and the
+running-maximum loop are held to 9.0 ns, which keeps the 3.0 ns reserve for the
+rounding change.
