@@ -22,19 +22,21 @@ set central_density 70.0                ;# partial blockage over the central cha
 set wire_rc_file kit_rc.tcl             ;# the kit's layer and via resistances (flow folder)
 
 # CLOCK TREE
-# The balance steps are the balance buffer's delay at ss at the slowest branch input
-# slew, so that a lifted branch never ends after the latest register, and the aims keep
-# the estimates' error and a margin under the 0.36 ns bound. The plan derives them.
+# The balance step is the balance buffer's delay at ss for the slowest tenth of branch
+# input slews, so that a lifted branch rarely ends after the latest register. The aims
+# keep the estimates' error and a margin under the 0.36 ns bound, and a third routed
+# round measures the second's buffers, which speed up their siblings. The plan derives
+# these values.
 set clock_estimate_rules max            ;# extraction rules behind the tree's estimates
 set tap_balance_step 0.0                ;# taken from the first round's own change
 set tap_balance_share 0.5
 set branch_balance_rounds 6
-set branch_balance_step 0.26
+set branch_balance_step 0.24
 set branch_skew_aim 0.26
 set branch_buffer_limit 400
-set routed_balance_rounds 2
-set routed_balance_step 0.26
-set routed_skew_aim 0.30
+set routed_balance_rounds 3
+set routed_balance_step 0.24
+set routed_skew_aim 0.28
 set routed_buffer_limit 200
 
 # PINS
