@@ -107,12 +107,13 @@ include flow/figures.mk
 # through global placement, equivalence of its netlist, the early sign-off run
 # on the placed design, the floorplan check, the scan shift through every chain,
 # the four-state check of the control outputs after reset, the benches of the
-# two late changes on their patched copies, and the 100 MHz grade's bench,
-# placement, floorplan check and early run.
+# two late changes on their patched copies, the 100 MHz grade's bench,
+# placement, floorplan check and early run, and the compact derivative's placement,
+# floorplan check and early run.
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-100 model-test function early
+.PHONY: ci ci-100 ci-compact model-test function early
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
@@ -122,6 +123,12 @@ function:
 
 early: place grade-design
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/early$(GRADE_SUFFIX)
+
+# The compact derivative: its placement, floorplan check and early run.
+ci-compact:
+	$(MAKE) place GRADE=compact
+	$(MAKE) check-floorplan GRADE=compact
+	$(MAKE) early GRADE=compact
 
 # The 100 MHz grade: the locked bench at 10.0 ns, the placement and its early run.
 ci-100:
@@ -141,15 +148,16 @@ ci: model-test function
 	$(MAKE) eco1-bench
 	$(MAKE) eco2-bench
 	$(MAKE) ci-100
+	$(MAKE) ci-compact
 
 # SIGN-OFF OF EVERY REVISION
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
-# changes to that snapshot, builds the 100 MHz grade to GDS, and then signs off the four
-# configurations side by side, each with the sign-off command and the project's own
-# checks. Every step runs whatever failed before it, and any failure fails the whole.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all four. Two runs go
-# side by side: with four, the routing check's tiles (up to 7.2 GB each) ran the 47 GB
-# machine out of memory.
+# changes to that snapshot, builds the 100 MHz grade and the compact derivative to GDS,
+# and then signs off the five configurations, each with the sign-off command and the
+# project's own checks. Every step runs whatever failed before it, and any failure fails
+# the whole. SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all five.
+# Two runs go side by side: with four, the routing check's tiles (up to 7.2 GB each) ran
+# the 47 GB machine out of memory.
 SIGNOFF_FLAGS ?=
 VERDICTS := $(BUILD)/signoff/verdicts
 ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
@@ -169,7 +177,7 @@ define verdict
 	  echo "$$result signoff: $${line:-no verdict in $(2)}" >> $(VERDICTS)/$(1).txt
 endef
 
-.PHONY: signoff signoff-base signoff-100 signoff-grade signoff-eco1 signoff-eco2
+.PHONY: signoff signoff-base signoff-100 signoff-compact signoff-grade signoff-eco1 signoff-eco2
 
 # Each grade signs off its own layout under its own configuration.
 signoff-base:
@@ -177,6 +185,9 @@ signoff-base:
 
 signoff-100:
 	$(MAKE) signoff-grade GRADE=100
+
+signoff-compact:
+	$(MAKE) signoff-grade GRADE=compact
 
 signoff-grade:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(CONFIG).txt
@@ -204,20 +215,21 @@ signoff:
 	@start=$$(date +%s); rm -rf $(VERDICTS); mkdir -p $(VERDICTS); \
 	  $(MAKE) base-layout && $(MAKE) eco-base && $(MAKE) $(ECO_LEAVES) || { echo "signoff: the base layout failed"; exit 1; }; \
 	  $(MAKE) base-layout GRADE=100 || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_100.txt; \
-	  $(MAKE) -j 2 signoff-base $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100); \
-	  $(MAKE) -j 2 signoff-eco1 signoff-eco2; \
+	  $(MAKE) base-layout GRADE=compact || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_compact.txt; \
+	  $(MAKE) -j 2 signoff-base $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100) signoff-eco1 signoff-eco2 \
+	    $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact); \
 	  if echo " $(SIGNOFF_FLAGS) " | grep -q -- " --record "; then \
 	    for revision in eco1 eco2; do \
 	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/$$revision/src/runs/signoff.csv \
 	        --name $(TOP)-$$revision || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)-$$revision.txt; \
 	    done; \
-	    for revision in $(TOP) $(TOP)_100; do \
+	    for revision in $(TOP) $(TOP)_100 $(TOP)_compact; do \
 	      grep -q "^$$revision," runs/signoff.csv || echo "FAIL no record in runs/signoff.csv" >> $(VERDICTS)/$$revision.txt; \
 	    done; \
 	  fi; \
 	  echo; echo "Base snapshot: $$(head -1 $(ECO_BASE)/base.sha256)"; \
 	  status=0; \
-	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100; do \
+	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact; do \
 	    file=$(VERDICTS)/$$revision.txt; \
 	    echo "== $$revision"; cat $$file 2>/dev/null || echo "FAIL nothing ran"; \
 	    if [ -s $$file ] && ! grep -qv '^pass' $$file; then verdict="SIGNOFF PASS and own checks pass"; \
