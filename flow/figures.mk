@@ -3,7 +3,7 @@
 # tables in runs/ that join them with each revision's sign-off report.
 # make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
-REVISIONS ?= base eco1 eco2 swe_radon_100
+REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact
 FIGURES_NOTES ?= runs/figures-notes.toml
 RUN_TABLE ?= runs/runs.csv
 PNR_DIR_base ?= $(PNR_DIR)
@@ -14,11 +14,15 @@ SIGNOFF_REPORT_eco1 ?= $(BUILD)/signoff/eco1/report.json
 SIGNOFF_REPORT_eco2 ?= $(BUILD)/signoff/eco2/report.json
 PNR_DIR_swe_radon_100 ?= $(BUILD)/pnr_100
 SIGNOFF_REPORT_swe_radon_100 ?= $(BUILD)/signoff/full_100/report.json
+PNR_DIR_swe_radon_compact ?= $(BUILD)/pnr_compact
+SIGNOFF_REPORT_swe_radon_compact ?= $(BUILD)/signoff/full_compact/report.json
 
-# The 100 MHz grade is measured under its own constraints and settings.
+# The 100 MHz grade is measured under its own constraints and settings, the compact
+# derivative under its own settings and the base's constraints.
 GRADE_OF_swe_radon_100 := 100
+GRADE_OF_swe_radon_compact := compact
 grade_of = $(or $(GRADE_OF_$(1)),83)
-grade_config = $(if $(filter 83,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
+grade_config = $(if $(filter 83 compact,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
 ECO_LOG_eco1 ?= $(PNR_DIR_eco1)/eco.log
 ECO_LOG_eco2 ?= $(PNR_DIR_eco2)/eco.log
 FIGURES_SCRIPTS := $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/paths.tcl scripts/figures.py

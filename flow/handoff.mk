@@ -6,12 +6,14 @@
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/base
 HANDOFF_SDC_DIR ?= constraints
-HANDOFF_CONFIG ?= $(if $(CONFIG),$(CONFIG),$(TOP))
+HANDOFF_CONFIG ?= $(if $(SDC_NAME),$(SDC_NAME),$(TOP))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
-HANDOFF_DIE := 4935.80 1245.76
-HANDOFF_PINS := doc/integration_pins.rst
+HANDOFF_DIE ?= 4935.80 1245.76
+HANDOFF_PINS ?= doc/integration_pins.rst
+HANDOFF_DIE_compact := 4099.98 1022.72
+HANDOFF_PINS_compact := doc/integration_pins_compact.rst
 ROUTED_DB = $(PNR_DIR)/final.odb
 
 handoff_libs_ss_100C_1v60 = $(LIB_FILES)
@@ -28,6 +30,7 @@ HANDOFF_SIGNOFF_base ?= $(BUILD)/signoff/full
 HANDOFF_SIGNOFF_eco1 ?= $(BUILD)/signoff/eco1
 HANDOFF_SIGNOFF_eco2 ?= $(BUILD)/signoff/eco2
 HANDOFF_SIGNOFF_100 ?= $(BUILD)/signoff/full_100
+HANDOFF_SIGNOFF_compact ?= $(BUILD)/signoff/full_compact
 
 # A folder of CORNER.spef files from an extraction of the routed design; left empty, the
 # flow's final extraction. Every view of a corner takes the same.
@@ -57,8 +60,10 @@ SLACK_TABLES := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_WORK)/slack_$(stem).tsv)
 HANDOFF_CHECK = $(PYTHON) $(FLOW_DIR)/handoff_check.py --dir $(HANDOFF_DIR) --top $(TOP) --pins $(HANDOFF_PINS) \
   --die $(HANDOFF_DIE) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --slow ss_100C_1v60 --fast ff_n40C_1v95
 
-.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-views check-handoff handoff-pins
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-compact handoff-views check-handoff
+.PHONY: handoff-pins handoff-pins-compact
 .PHONY: check-handoff-sdc check-handoff-sdc-base check-handoff-sdc-eco1 check-handoff-sdc-eco2 check-handoff-sdc-100
+.PHONY: check-handoff-sdc-compact
 .PHONY: check-handoff-sdc-views
 
 # REVISIONS
@@ -70,6 +75,7 @@ handoff:
 	$(MAKE) handoff-eco1
 	$(MAKE) handoff-eco2
 	$(MAKE) handoff-100
+	$(MAKE) handoff-compact
 	$(MAKE) check-handoff-sdc
 
 handoff-base:
@@ -90,6 +96,13 @@ handoff-100:
 	$(MAKE) handoff-views GRADE=100 HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_100 HANDOFF_SDC_DIR=constraints \
 	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_100)/parasitics
 
+# The derivative has its own outline and pins, so its abstract is held to a pin table of
+# its own, and its views take the base's mode SDCs.
+handoff-compact:
+	$(MAKE) handoff-views GRADE=compact HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact HANDOFF_SDC_DIR=constraints \
+	  HANDOFF_DIE="$(HANDOFF_DIE_compact)" HANDOFF_PINS=$(HANDOFF_PINS_compact) \
+	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_compact)/parasitics
+
 # The mode SDCs of earlier hand-offs sourced the sign-off helper and are removed.
 handoff-views: $(HANDOFF_VIEWS)
 	rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
@@ -103,6 +116,10 @@ check-handoff:
 # against it, so that a revision cannot move a pin unseen.
 handoff-pins: $(HANDOFF_ROOT)/base/$(TOP).lef $(FLOW_DIR)/handoff_pins.py
 	$(PYTHON) $(FLOW_DIR)/handoff_pins.py --lef $< --top $(TOP) --die $(HANDOFF_DIE) -o $(HANDOFF_PINS)
+
+handoff-pins-compact: $(HANDOFF_ROOT)/$(TOP)_compact/$(TOP).lef $(FLOW_DIR)/handoff_pins.py
+	$(PYTHON) $(FLOW_DIR)/handoff_pins.py --lef $< --top $(TOP) --die $(HANDOFF_DIE_compact) \
+	  --source "compact derivative" --target handoff-pins-compact -o $(HANDOFF_PINS_compact)
 
 # ROUTED DESIGN
 # The extraction and the merged GDS come from later steps than the database. One older
@@ -221,6 +238,7 @@ check-handoff-sdc:
 	$(MAKE) check-handoff-sdc-eco1
 	$(MAKE) check-handoff-sdc-eco2
 	$(MAKE) check-handoff-sdc-100
+	$(MAKE) check-handoff-sdc-compact
 
 check-handoff-sdc-base:
 	$(MAKE) check-handoff-sdc-views PNR_DIR=$(BUILD)/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/base \
@@ -233,6 +251,10 @@ check-handoff-sdc-eco1 check-handoff-sdc-eco2: check-handoff-sdc-eco%:
 check-handoff-sdc-100:
 	$(MAKE) check-handoff-sdc-views GRADE=100 HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_100 \
 	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_100)
+
+check-handoff-sdc-compact:
+	$(MAKE) check-handoff-sdc-views GRADE=compact HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact \
+	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_compact)
 
 # The sign-off run must have timed this layout's DEF with the same mode SDCs.
 check-handoff-sdc-views: $(SLACK_TABLES)
