@@ -276,3 +276,32 @@ track-budget: $(TRACK_BUDGET_DB) $(FLOW_DIR)/track_budget.tcl $(FLOW_DIR)/region
 	$(FLOW_ENV) DB=$(TRACK_BUDGET_DB) OUT=$(PNR_DIR)/track_budget.tsv \
 	  $(PNR_RUN) -log $(PNR_DIR)/track_budget.log $(FLOW_DIR)/track_budget.tcl > /dev/null || { tail -5 $(PNR_DIR)/track_budget.log; exit 1; }
 	cat $(PNR_DIR)/track_budget.tsv
+
+# FLOW AGAINST SIGN-OFF
+# A sign-off run's 20 worst setup endpoints at ss and hold endpoints at ff in the
+# functional mode, timed again on the flow's own extraction with the platform's and
+# with the kit's wire values.
+RC_SIGNOFF ?= $(BUILD)/signoff/full$(GRADE_SUFFIX)
+RC_DIR := $(PNR_DIR)/rc-compare
+
+# rc_session,CHECK,LIBS,RULES,VALUES
+define rc_session
+	$(FLOW_ENV) DB=$(PNR_DIR)/final.odb LIB_FILES="$(2)" SDC_FILES=$(SDC_FUNC) PDK_ROOT=$(PDK_ROOT) \
+	  RC=$(4) RULES=$(3) CHECK=$(1) ENDPOINTS=$(RC_DIR)/$(1).txt OUT=$(RC_DIR)/$(1)-$(4).tsv \
+	  $(PNR_RUN) -log $(RC_DIR)/$(1)-$(4).log $(FLOW_DIR)/rc_compare.tcl > /dev/null || { tail -5 $(RC_DIR)/$(1)-$(4).log; exit 1; }
+endef
+
+.PHONY: rc-compare
+rc-compare: $(PNR_DIR)/final.odb $(FLOW_DIR)/rc_compare.tcl $(FLOW_DIR)/kit_rc.tcl scripts/rc_compare.py
+	rm -rf $(RC_DIR) && mkdir -p $(RC_DIR)
+	$(PYTHON) scripts/rc_compare.py select --signoff $(RC_SIGNOFF)/timing/func/ss_100C_1v60/sta.tsv --check setup -o $(RC_DIR)/setup.txt
+	$(PYTHON) scripts/rc_compare.py select --signoff $(RC_SIGNOFF)/timing/func/ff_n40C_1v95/sta.tsv --check hold -o $(RC_DIR)/hold.txt
+	$(call rc_session,setup,$(LIB_FILES),max,platform)
+	$(call rc_session,setup,$(LIB_FILES),max,kit)
+	$(call rc_session,hold,$(FAST_LIB_FILES),min,platform)
+	$(call rc_session,hold,$(FAST_LIB_FILES),min,kit)
+	{ $(PYTHON) scripts/rc_compare.py table --signoff $(RC_SIGNOFF)/timing/func/ss_100C_1v60/sta.tsv --check setup \
+	    --corner ss_100C_1v60 --flow platform $(RC_DIR)/setup-platform.tsv --flow kit $(RC_DIR)/setup-kit.tsv && \
+	  $(PYTHON) scripts/rc_compare.py table --signoff $(RC_SIGNOFF)/timing/func/ff_n40C_1v95/sta.tsv --check hold \
+	    --corner ff_n40C_1v95 --flow platform $(RC_DIR)/hold-platform.tsv --flow kit $(RC_DIR)/hold-kit.tsv; } > $(RC_DIR)/table.rst
+	cat $(RC_DIR)/table.rst
