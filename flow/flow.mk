@@ -292,7 +292,10 @@ define rc_session
 endef
 
 .PHONY: rc-compare
-rc-compare: $(PNR_DIR)/final.odb $(FLOW_DIR)/rc_compare.tcl $(FLOW_DIR)/kit_rc.tcl scripts/rc_compare.py
+# The routed database is read as it stands, because asking for it would check every stage
+# behind it under the current settings and could lay it out again.
+rc-compare: $(FLOW_DIR)/rc_compare.tcl $(FLOW_DIR)/kit_rc.tcl scripts/rc_compare.py
+	test -s $(PNR_DIR)/final.odb || { echo "rc-compare: $(PNR_DIR)/final.odb is missing"; exit 1; }
 	rm -rf $(RC_DIR) && mkdir -p $(RC_DIR)
 	$(PYTHON) scripts/rc_compare.py select --signoff $(RC_SIGNOFF)/timing/func/ss_100C_1v60/sta.tsv --check setup -o $(RC_DIR)/setup.txt
 	$(PYTHON) scripts/rc_compare.py select --signoff $(RC_SIGNOFF)/timing/func/ff_n40C_1v95/sta.tsv --check hold -o $(RC_DIR)/hold.txt
