@@ -272,7 +272,8 @@ runs/route.png: $(PNR_DIR)/final.png
 # there, and the cell area of each region, from a placed or routed database.
 .PHONY: track-budget
 TRACK_BUDGET_DB ?= $(PNR_DIR)/place.odb
-track-budget: $(TRACK_BUDGET_DB) $(FLOW_DIR)/track_budget.tcl $(FLOW_DIR)/regions.tcl
+track-budget: $(FLOW_DIR)/track_budget.tcl $(FLOW_DIR)/regions.tcl
+	test -s $(TRACK_BUDGET_DB) || { echo "track-budget: $(TRACK_BUDGET_DB) is missing"; exit 1; }
 	$(FLOW_ENV) DB=$(TRACK_BUDGET_DB) OUT=$(PNR_DIR)/track_budget.tsv \
 	  $(PNR_RUN) -log $(PNR_DIR)/track_budget.log $(FLOW_DIR)/track_budget.tcl > /dev/null || { tail -5 $(PNR_DIR)/track_budget.log; exit 1; }
 	cat $(PNR_DIR)/track_budget.tsv
