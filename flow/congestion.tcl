@@ -56,10 +56,18 @@ proc add_span {array_name layer along_x cross start end {sign 1}} {
   }
 }
 
+# REGIONS
+# Regions are {name x0 y0 x1 y1} in database units. The strips span the core's width
+# below and above the macro row.
+set core [$block getCoreArea]
+set strip_boxes [list \
+  [list "south strip" [$core xMin] [$core yMin] [$core xMax] $row_bottom] \
+  [list "north strip" [$core xMin] $row_top [$core xMax] [$core yMax]]]
+set regions [concat [list [list block [$die xMin] [$die yMin] [$die xMax] [$die yMax]]] $channel_boxes $strip_boxes]
+
 # ROUTED WIRE
 # Wire length is the centre line of each drawn segment on the signal layers, so it
-# matches report_wire_length. Regions are {name x0 y0 x1 y1} in database units.
-set regions [concat [list [list block [$die xMin] [$die yMin] [$die xMax] [$die yMax]]] $channel_boxes]
+# matches report_wire_length.
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {

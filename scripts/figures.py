@@ -12,9 +12,13 @@ MODES = ("func", "shift")
 SLOW, TYPICAL, FAST = "ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"
 CORNERS = (SLOW, TYPICAL, FAST)
 LAYERS = ("met1", "met2", "met3", "met4")
+STRIPS = ("south strip", "north strip")
 SESSIONS = (("func", SLOW, "setup"), ("func", FAST, "hold"), ("shift", SLOW, "setup"), ("shift", FAST, "hold"))
 BANK_CHANNELS = 6
 ECO_LINE = re.compile(r"^eco: (\d+) cells added, (\d+) resized, (\d+) moved, (\d+) removed", re.M)
+UTILIZATION_LINE = re.compile(r"^utilization: ([0-9.]+) % \(cells [0-9.]+ um2, taps [0-9.]+ um2, macros [0-9.]+ um2, "
+                              r"core [0-9.]+ um2\)$", re.M)
+BASE, COMPACT = "base", "swe_radon_compact"
 PATH_FIELDS = ("rank", "slack", "check", "start", "end", "start_x", "start_y", "start_region", "end_x", "end_y",
                "end_region", "launch", "capture", "data", "levels", "distance", "west", "east")
 
@@ -73,7 +77,7 @@ class Report:
         raise Missing(f"{self.path}: no item {check} {name}")
 
     def layout_sum(self):
-        found = [value for key, value in self.data["inputs"].items() if re.search(r"pnr(_\d+)?/final\.def$", key)]
+        found = [value for key, value in self.data["inputs"].items() if re.search(r"pnr(_[0-9a-z]+)?/final\.def$", key)]
         if len(found) != 1:
             raise Missing(f"{self.path}: {len(found)} routed DEF inputs, not one")
         return found[0]
@@ -81,10 +85,12 @@ class Report:
 
 def read_congestion(path):
     usage, boxes, hottest, hottest_usage = {}, {}, None, {}
-    overflow, worst, routed_nets = None, None, None
+    overflow, worst, routed_nets, database = None, None, None, None
     for fields in read_tsv(path):
         kind = fields[0]
-        if kind == "usage" and len(fields) == 5:
+        if kind == "database" and len(fields) == 2:
+            database = fields[1]
+        elif kind == "usage" and len(fields) == 5:
             usage[(fields[1], fields[2])] = (number(fields[3], path, "routed length"), number(fields[4], path, "free length"))
         elif kind == "region" and len(fields) == 6:
             boxes[fields[1]] = tuple(number(value, path, "region corner") for value in fields[2:6])
@@ -98,11 +104,14 @@ def read_congestion(path):
             worst = (fields[1:5], fields[5], fields[6])
         elif kind == "global_route" and len(fields) == 2:
             routed_nets = int(number(fields[1], path, "routed nets"))
-        elif kind != "database":
+        else:
             raise Missing(f"{path}: unread line {chr(9).join(fields)!r}")
+    if database is None:
+        raise Missing(f"{path}: no database")
     channels = sorted(name for name in boxes if name.startswith("channel "))
-    if "block" not in boxes or "central channel" not in boxes or len(channels) != BANK_CHANNELS:
-        raise Missing(f"{path}: regions {sorted(boxes)}, not the block, the central channel and {BANK_CHANNELS} bank channels")
+    if any(name not in boxes for name in ("block", "central channel") + STRIPS) or len(channels) != BANK_CHANNELS:
+        raise Missing(f"{path}: regions {sorted(boxes)}, not the block, the central channel, {BANK_CHANNELS} bank channels "
+                      "and both strips")
     for region in boxes:
         for layer in LAYERS:
             if (region, layer) not in usage:
@@ -115,8 +124,8 @@ def read_congestion(path):
         raise Missing(f"{path}: no global route result")
     if overflow[0] > 0 and worst is None:
         raise Missing(f"{path}: overflow without its worst gcell")
-    return {"usage": usage, "boxes": boxes, "channels": channels, "hottest": hottest,
-            "hottest_usage": hottest_usage, "overflow": overflow, "worst": worst, "routed_nets": routed_nets}
+    return {"usage": usage, "boxes": boxes, "channels": channels, "hottest": hottest, "hottest_usage": hottest_usage,
+            "overflow": overflow, "worst": worst, "routed_nets": routed_nets, "database": database}
 
 
 def read_paths(path, mode, corner, check):
@@ -173,6 +182,14 @@ def read_clock_tree(figures_dir):
     return tree
 
 
+def read_utilization(path):
+    """The placement's utilization in percent, from the one line that the flow's reports write."""
+    matches = UTILIZATION_LINE.findall(read_text(path))
+    if len(matches) != 1:
+        raise Missing(f"{path}: {len(matches)} lines 'utilization: NN.NN % (cells ..., taps ..., macros ..., core ...)', not one")
+    return number(matches[0], path, "utilization")
+
+
 def read_eco_log(path):
     matches = ECO_LINE.findall(read_text(path))
     if not matches:
@@ -204,6 +221,8 @@ def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_pat
     for key in ("description", "worst_path"):
         if not str(note.get(key, "")).strip():
             raise Missing(f"notes: [{name}] has no {key}")
+    if bool(note.get("release")) != bool(note.get("release_def")):
+        raise Missing(f"notes: [{name}] needs both release and release_def, or neither")
     if bool(note.get("signoff_run")) == bool(note.get("signoff_commit")):
         raise Missing(f"notes: [{name}] needs either signoff_run, a row of the run table, or signoff_commit")
 
@@ -219,13 +238,16 @@ def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_pat
     revision["layout"] = read_layout_sum(os.path.join(figures_dir, "layout.sum"))
     revision["signed_layout"] = report.layout_sum()
     revision["congestion"] = read_congestion(os.path.join(figures_dir, "congestion.tsv"))
+    if not note.get("placement"):
+        place_log = os.path.join(os.path.dirname(revision["congestion"]["database"]), "place.log")
+        revision["utilization"] = read_utilization(place_log)
     revision["clock_tree"] = read_clock_tree(figures_dir)
     revision["sessions"] = {(mode, corner): read_paths(os.path.join(figures_dir, f"paths-{mode}-{corner}.tsv"), mode, corner, check)
                             for mode, corner, check in SESSIONS}
 
     failed = [check for check, entry in report.data["checks"].items() if entry.get("status") not in ("pass", "n/a")]
     verdict = report.data["verdict"] + (f" ({', '.join(failed)})" if failed else "")
-    signoff = {"verdict": verdict, "placed_cells": report.figure("placed_cells"),
+    signoff = {"verdict": verdict, "placed_cells": report.figure("placed_cells"), "die_area": report.figure("die_area_um2"),
                "clock_skew": report.figure("clock_skew_ns"), "clock_slew": report.figure("clock_slew_ps"),
                "power": report.figure("power_mw")}
     for mode in MODES:
@@ -282,6 +304,12 @@ def hottest_text(congestion):
     return f"{total:.0f}% ({layer} {usage_of(tile[layer]):.0f}%) at ({x0:.0f}, {y0:.0f}) to ({x1:.0f}, {y1:.0f}), {region}"
 
 
+def utilization_text(revision):
+    text = f"{revision['utilization']:.2f}"
+    placement = revision["note"].get("placement")
+    return f"{text} ({placement}'s placement)" if placement else text
+
+
 def plural(count, word):
     return f"{count} {word}" + ("" if count == 1 else "s")
 
@@ -303,6 +331,8 @@ def figure_rows(revisions):
         rows.append((figure, source, [value(revision) for revision in revisions]))
 
     add("Sign-off verdict", "sign-off", lambda r: r["report"].data["verdict"])
+    add("Die area (um2)", "sign-off", lambda r: f"{r['signoff']['die_area']:,.0f}")
+    add("Starting utilization (%)", "placement log", utilization_text)
     add("Placed cells", "sign-off", lambda r: f"{r['signoff']['placed_cells']:,.0f}")
     add("Cells added / resized / moved / removed", "layout log",
         lambda r: " / ".join(str(r["eco"][key]) for key in ("added", "resized", "moved", "removed")) if "eco" in r else "none (own layout)")
@@ -330,6 +360,9 @@ def figure_rows(revisions):
     for layer in LAYERS:
         add(f"{layer} usage, block / central / worst bank channel (%)", "figures",
             lambda r, layer=layer: channel_usage(r["congestion"], layer))
+    for layer in LAYERS:
+        add(f"{layer} usage, south / north strip (%)", "figures",
+            lambda r, layer=layer: " / ".join(f"{usage_of(r['congestion']['usage'][(strip, layer)]):.1f}" for strip in STRIPS))
     add("Hottest tile", "figures", lambda r: hottest_text(r["congestion"]))
     for mode in MODES:
         add(f"Setup WNS / TNS at ss, {mode} (ns)", "figures",
@@ -337,6 +370,27 @@ def figure_rows(revisions):
     for mode in MODES:
         add(f"Hold WNS at ff, {mode} (ns)", "figures", lambda r, mode=mode: ns(r["sessions"][(mode, FAST)]["wns"]))
     return rows
+
+
+def change_rows(base, compact):
+    """(figure, source, base, compact, change in percent of the base) of the derivative."""
+    rows = [("Die area (um2)", "sign-off", lambda r: r["signoff"]["die_area"], "{:,.0f}"),
+            ("Starting utilization (%)", "placement log", lambda r: r["utilization"], "{:.2f}")]
+    for layer in LAYERS:
+        rows.append((f"{layer} usage over the block (%)", "figures",
+                     lambda r, layer=layer: usage_of(r["congestion"]["usage"][("block", layer)]), "{:.1f}"))
+    for label, corner in zip(("ss", "tt", "ff"), CORNERS):
+        rows.append((f"Flop insertion, mean at {label} (ns)", "clock tree check",
+                     lambda r, corner=corner: r["clock_tree"][corner]["mean"], "{:.3f}"))
+    rows += [("Power behind the IR drop (mW)", "sign-off", lambda r: r["signoff"]["power"], "{:.1f}"),
+             ("Placed cells", "sign-off", lambda r: r["signoff"]["placed_cells"], "{:,.0f}")]
+    table = []
+    for figure, source, value, style in rows:
+        before, after = value(base), value(compact)
+        if before == 0:
+            raise Missing(f"{base['name']}: {figure} is zero, so no change can be given")
+        table.append([figure, source, style.format(before), style.format(after), f"{100.0 * (after - before) / before:+.1f}"])
+    return table
 
 
 def run_rows(revisions):
@@ -443,10 +497,14 @@ def figures_documents(revisions, command):
            bullet("Overflow comes from a fresh global route of each revision's placement with the flow's layer "
                   "adjustments, because the late changes reroute only their touched nets and their logs hold "
                   "no figure for the whole block."),
-           bullet("Usage is routed wire length over free track length, because all three revisions are "
+           bullet("The starting utilization is the area of cells, taps and macros over the core area, as the "
+                  "placement's log (place.log beside the routed database) gives it. A late change keeps the "
+                  "placement of the revision it changes, so it shows that revision's figure."),
+           bullet("Usage is routed wire length over free track length, because every revision is "
                   "detail-routed while the global router saw only part of the late changes, so the drawn wires "
                   "are the one measure they share. Free tracks are those of each layer's preferred direction, "
-                  "less those that a supply wire, a supply via or a macro takes."),
+                  "less those that a supply wire, a supply via or a macro takes. The south and north strips "
+                  "span the core's width below and above the macro row."),
            bullet("The hottest tile is the 27.6 um square with the highest usage over met1 to met4, among tiles "
                   "that keep at least a quarter of their tracks."),
            bullet("The worst clock leaf slew at tt is at " +
@@ -456,12 +514,41 @@ def figures_documents(revisions, command):
                   ", with each SRAM's estimate added, so it is an upper estimate."),
            ""]
 
+    comparison = None
+    by_name = {revision["name"]: revision for revision in revisions}
+    if BASE in by_name and COMPACT in by_name:
+        base = by_name[BASE]
+        compact_header = ["Figure", "Source", column_name(base), column_name(by_name[COMPACT]), "Change (%)"]
+        compact_rows = change_rows(base, by_name[COMPACT])
+        layout = f"DEF {short_sum(base['layout']['final.def'])}"
+        if base["note"].get("release"):
+            if not base["layout"]["final.def"].startswith(base["note"]["release_def"]):
+                raise Missing(f"{BASE}: measured {layout}, not release {base['note']['release']}'s "
+                              f"DEF {base['note']['release_def']}")
+            layout = f"release {base['note']['release']}'s layout, {layout}"
+        comparison = (paragraph(f"The compact derivative against the base ({layout}), with the sources of the table "
+                                "above. The change is the derivative's figure less the base's, in percent of "
+                                "the base's figure."), compact_header, compact_rows)
+        rst += [title("Compact derivative against the base", "-"), "", comparison[0], "",
+                rst_table(compact_header, compact_rows), ""]
+
+    outlines = []
+    for revision in revisions:
+        boxes = revision["congestion"]["boxes"]
+        for outline in outlines:
+            if outline[0] == boxes:
+                outline[1].append(revision["name"])
+                break
+        else:
+            outlines.append((boxes, [revision["name"]]))
     rst += [title("Usage by region", "-"), "",
-            paragraph("Routed wire length over free track length in percent, for each channel of the macro row "
-                      "and the hottest tile. The regions are found from the placed banks:"), "",
-            rst_table(["Region", "West (um)", "South (um)", "East (um)", "North (um)"],
-                      [[name] + [f"{value:.2f}" for value in box]
-                       for name, box in revisions[0]["congestion"]["boxes"].items()]), ""]
+            paragraph("Routed wire length over free track length in percent, for each channel of the macro row, "
+                      "the strips below and above it, and the hottest tile. The regions are found from the "
+                      "placed banks in each outline:"), ""]
+    for boxes, names in outlines:
+        rst += [f"{', '.join(names)}:", "",
+                rst_table(["Region", "West (um)", "South (um)", "East (um)", "North (um)"],
+                          [[name] + [f"{value:.2f}" for value in box] for name, box in boxes.items()]), ""]
     for revision in revisions:
         congestion = revision["congestion"]
         usage_rows = [[region] + [f"{usage_of(congestion['usage'][(region, layer)]):.1f}" for layer in LAYERS]
@@ -472,6 +559,9 @@ def figures_documents(revisions, command):
 
     markdown = [f"Generated by `{command}` (scripts/figures.py).", "",
                 markdown_table(run_header, runs), "", markdown_table(header, rows), ""]
+    if comparison:
+        markdown += ["## Compact derivative against the base", "", comparison[0], "",
+                     markdown_table(comparison[1], comparison[2]), ""]
     return "\n".join(rst), "\n".join(markdown)
 
 
@@ -545,17 +635,34 @@ def main():
         except Missing as error:
             failures.append(f"{name}: {error}")
     if revisions and not failures:
-        boxes = revisions[0]["congestion"]["boxes"]
+        names = list(revisions[0]["congestion"]["boxes"])
         for revision in revisions[1:]:
-            if revision["congestion"]["boxes"] != boxes:
-                failures.append(f"{revision['name']}: regions differ from those of {revisions[0]['name']}")
+            if list(revision["congestion"]["boxes"]) != names:
+                failures.append(f"{revision['name']}: regions {list(revision['congestion']['boxes'])} are not those of "
+                                f"{revisions[0]['name']}")
+
+    # The late changes keep another revision's placement, which must be listed too.
+    by_name = {revision["name"]: revision for revision in revisions}
+    for revision in revisions:
+        placement = revision["note"].get("placement")
+        if not placement:
+            continue
+        if placement not in by_name or "utilization" not in by_name[placement]:
+            failures.append(f"{revision['name']}: keeps the placement of {placement}, which is not measured here")
+            continue
+        revision["utilization"] = by_name[placement]["utilization"]
     if failures:
         for failure in failures:
             print(f"figures: {failure}", file=sys.stderr)
         print("figures: nothing written", file=sys.stderr)
         return 1
 
-    rst, markdown = figures_documents(revisions, arguments.command)
+    try:
+        rst, markdown = figures_documents(revisions, arguments.command)
+    except Missing as error:
+        print(f"figures: {error}", file=sys.stderr)
+        print("figures: nothing written", file=sys.stderr)
+        return 1
     for path, text in ((arguments.rst, rst), (arguments.markdown, markdown),
                        (arguments.paths, paths_document(revisions, arguments.command))):
         with open(path, "w") as handle:
