@@ -40,3 +40,11 @@ signoff-12-base,2026-12-23,cdd0126,sign-off,1.329,0,0.099,0,0,354385,"make signo
 signoff-12-eco1,2026-12-23,cdd0126,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass (runs/signoff-12.rst)"
 signoff-12-eco2,2026-12-23,cdd0126,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass (runs/signoff-12.rst)"
 signoff-12-100,2026-12-23,cdd0126,sign-off,0.883,0,0.055,0,0,364124,"make signoff THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass (runs/signoff-12.rst); release 1.0's pins"
+compact-1,2026-12-23,b6be919,GDS,0.913,0,0.095,4,0,358121,"compact derivative, working tree on b6be919: row centred, density 0.60, no clock balance; clock tree check fails, skew 0.450 ns at ss against 0.36 (runs/compact.rst)"
+compact-2,2026-12-23,b6be919,GDS,0.705,0,0.054,30,0,,"branch and routed clock balance: skew 0.264 ns at ss; 30 horizontal edges over in the north strip over bank 3, running maximum at 50 to 70% density (runs/compact.rst)"
+compact-3,2026-12-23,b6be919,global route,,,,54851,,,"running maximum held in the central channel: 2,709 nets across the region edge against 1,146 tracks, global route fails; region removed (runs/compact.rst)"
+compact-4,2026-12-23,b6be919,GDS,,,,,0,,"nine placements side by side, row shift 0 to -30 um and density 0.60 to 0.45: overflow 1 to 103 edges (runs/compact.rst)"
+compact-5,2026-12-23,a21fae4,sign-off,1.063,0,0.029,1,0,,"row 20 um south, density 0.45: one edge over at the south mouth of channel 4-5, skew 0.328 ns at ss; signoff-13-compact-a passes all but the record (runs/compact.rst)"
+signoff-13-compact-a,2026-12-23,a21fae4,sign-off,1.265,0,0.028,,0,,"signoff run on compact-5 without --record: 29 passed, record failed (no row yet) (runs/compact.rst)"
+compact-6,2026-12-23,2ccb46c,sign-off,0.966,0,0.028,1,0,368726,"balance step 0.24 ns, routed aim 0.28 ns, three routed rounds: skew 0.289 / 0.167 / 0.128 ns at ss / tt / ff; final.def 7b887ebc (runs/compact.rst)"
+signoff-13-compact-b,2026-12-23,2ccb46c,sign-off,1.093,0,0.039,1,0,369107,"signoff run --record on compact-6: SIGNOFF PASS, 29 passed, IR 0.691% at 124.7 mW, die 4,193,131 um2; make rc-compare against it (runs/compact.rst)"
