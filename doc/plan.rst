@@ -336,7 +336,9 @@ the south long edge and the fabric on the north. The derivative keeps the base
 revision's RTL, netlist, constraints (12.0 ns at ss) and all eight macros, and
 recovers area from the channels and strips, which release 1.0 left at 6 to 8%
 routing usage. Its settings stand in ``flow/grade_compact.tcl`` and its layout is
-built with ``make ... GRADE=compact``.
+built with ``make ... GRADE=compact`` from the base's synthesized netlist; scan
+stitching, repair and the clock tree then make its own layout netlist, which
+the equivalence check proves against the RTL.
 
 Outline
 ~~~~~~~
@@ -378,8 +380,11 @@ We sized the bank channels from release 1.0's placement, measured with
 * Between 246 and 303 nets of each of release 1.0's bank channels leave through
   its two mouths. An 80 um mouth holds 147 met2 and 68 met4 tracks, so both
   mouths together give 430 tracks, and the nets take 57 to 70%. A 70 um channel
-  would give 376 tracks (up to 81%) and 52 to 63% density, too little room for
+  would give 376 tracks (up to 81%) and 50 to 63% density, too little room for
   repair buffers and the late changes.
+* The derivative's own placement (``compact-6``) puts 17,100 to 18,300 um2 in
+  each bank channel, 42 to 45% of the open area, close to the placer's target
+  density of 0.45, and 6,700 and 7,800 um2 in the end regions.
 * The central channel takes what is left. In release 1.0 it held only
   30,000 um2 in 500 um, because the placer puts the centre logic in the strips
   beside it, where its nets to the tree and the pins run.
@@ -398,9 +403,14 @@ rotated pins on met3 tracks, so the south strip is 141.59 um and the north strip
   maximum's profile, about 53,000 um2, spreads there at about 60% density, and
   221 nets pass bank 3's centre line in the north strip against 229 met3 tracks.
 * 20 um more gives the north strip 258 met3 tracks. The south strip keeps 199
-  met3 and 300 free met1 tracks for the 249 nets that pass bank 3 there, mostly
-  tree levels and the broadcast hops. At 30 um the south strip overflowed
-  instead (39 edges, ``compact-4``).
+  met3 tracks for the 249 nets that pass bank 3 and the 217 that pass bank 4
+  there, mostly tree levels and the broadcast hops, and the rest go on met1.
+  At 30 um the south strip overflowed instead (39 edges, ``compact-4``).
+* At the chosen position global routing ends with one gcell edge over (usage 17
+  against 16, beside the south mouth of channel 4-5), which detailed routing
+  closes with no violations (``compact-6``). The router's capacity counts the
+  power grid's via stacks and the cell pins, which the track counts below do
+  not.
 * The placer's target density is 0.45, below the base's 0.60, so that the centre
   logic spreads further along the strips instead of filling their whole height.
 
@@ -438,11 +448,18 @@ bank 6       126   31    21     300 + 199              388 + 258
 bank 7       46    20    36     300 + 199              388 + 258
 ============ ===== ===== ====== ====================== ======================
 
-The narrowest strip is the south strip at bank 3, where 249 nets need more than
-its 199 met3 tracks and take about 50 of the 300 met1 tracks that the rails and
-cell pins leave. The busiest mouth is channel 5-6 at 70% of its met2 and met4
-tracks. Both are the limits of this outline: a shorter die or a narrower channel
-would need a second macro row or a fifth routing layer.
+The met1 counts leave out only the tracks under the rails. Cell pins and local
+nets take more of them, and the stacked vias from the rails to each met4 strap
+cut two of every four met3 tracks at the strap, so only about half of a strip's
+met3 tracks run straight past a bank. An "either" net is counted by column: its
+far pins may still all lie in one strip, so a mouth's own load can exceed the
+even share in the table.
+
+The narrowest strip is the south strip at banks 3 and 4, where 249 and 217 nets
+need more than its 199 met3 tracks and use met1 beside them. The busiest mouth is
+channel 5-6 at 70% of its met2 and met4 tracks. Both are the limits of this
+outline: a shorter die or a narrower channel would need a second macro row or a
+fifth routing layer.
 
 Pins
 ~~~~
@@ -450,9 +467,9 @@ Pins
 The derivative places its own pins from its data flow, so they differ from
 release 1.0's. The stream pins (``in_*``, ``clk``, ``rst_n``, ``scan_en``,
 ``test_mode``) sit on the south edge within 180 um centred on the central
-channel, and ``out_*`` on the north edge within the same span. Each scan chain
-starts on the south edge and ends on the north edge over the eighth of the core
-it covers. The pin table is part of the derivative's abstract (``make handoff``).
+channel, and ``out_*`` on the north edge within the same span. The scan chains
+have equal lengths and are stitched by location; each starts on the south edge
+and ends on the north edge, and the stitcher moves both pins over its chain. The pin table is part of the derivative's abstract (``make handoff``).
 
 Power grid
 ~~~~~~~~~~
@@ -461,9 +478,15 @@ The grid keeps release 1.0's layers and pitches: met1 rails, met4 straps of
 1.6 um at 54.28 um, met5 straps of 8 um at 40 um in three bands, and the four
 ring straps on the macros' supply bars. The supplies are fed at the east and
 west ends of 25 met5 straps per net (100 feed points). Each strap carries the
-power over 25 straps instead of 30, but over 4,084 um instead of 4,920 um, so
-the mid-strap drop, which scales with both, stays about release 1.0's 0.60%
-(10.8 mV) at the same 6.0 mW per SRAM.
+power over 25 straps instead of 30, but over 4,084 um instead of 4,920 um. If
+every strap carried an equal share the drop would stay at release 1.0's 0.60%
+(10.8 mV). The strips, which hold most of the cells, lose more straps than the
+row, so the cells' share grows by about 1.4 times, to about 14 mV, still far
+inside the 54 mV of 3%. Sign-off gives 0.69% (12.4 mV) with 124.7 mW, which
+counts each SRAM at its Liberty power plus 6.0 mW (``signoff-13-compact-b``).
+The met4 strap offset is the base's, so a strap may stand inside a halo beside
+the macro pins. Detailed routing and sign-off's DRC found no violation there on
+``compact-6``.
 
 Clock trunk and taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -474,26 +497,39 @@ The central tap's registers end latest, so the derivative uses the balance steps
 of the 100 MHz grade, with values derived here:
 
 * Measured on ``compact-5``: after the tree, the nine taps' mean arrivals spread
-  from 2.72 to 3.50 ns at ss, and the clock slew at the inputs of the 1,255 tree
-  buffers and gates is 0.106 ns on the median and 0.176 ns at the 90th
-  percentile.
+  from 2.72 to 3.50 ns at ss, which the tap balance closes with up to four
+  ``clkbuf_2`` in front of the earliest taps. The clock slew at the inputs of
+  the 1,255 tree buffers and gates is 0.106 ns on the median, 0.176 ns at the
+  90th percentile and 0.255 ns at most.
 * The balance buffer is ``clkbuf_2``. Its rising delay at ss with a 5.35 fF load
-  (one branch input and a short wire) is 0.189 ns at 0.079 ns input slew,
-  0.240 ns at 0.176 ns and 0.262 ns at 0.224 ns (the kit's ss Liberty table).
-  The branch and routed steps are 0.24 ns, so a lifted branch ends after the
-  latest register only for the slowest tenth of inputs, and then by at most
-  0.02 ns.
+  (a gate or leaf buffer input and a short wire) is 0.189 ns at 0.079 ns input
+  slew, 0.233 ns at 0.176 ns and 0.255 ns at 0.224 ns (the kit's ss Liberty
+  table). In front of a ``clkbuf_16`` tap (7.45 fF) it is 0.252 ns at 0.176 ns.
+  The branch and routed steps are 0.24 ns, just above the delay at the 90th
+  percentile slew, so a lifted branch ends after the latest register only on
+  the slowest inputs and in front of taps, by up to 0.03 ns.
 * A branch that cannot take a whole step is split into its children, and a leaf
-  cannot be split, so after the balance the skew is at most the step plus a
-  leaf's own spread. A smaller step lets more branches rise, at the risk of
-  overshoot on slow inputs.
-* The branch aim of 0.26 ns leaves 0.10 ns for the estimates' error before
-  routing. The routed aim is 0.28 ns, 0.08 ns under the 0.36 ns bound, and a
-  third routed round measures the buffers of the second, which speed up their
-  siblings by up to 0.04 ns.
+  cannot be split, so after the balance the skew is at most the larger of the
+  step and the buffer's actual delay, plus a leaf's own spread.
+* The tree is estimated with the kit's slow extraction rules, as in the 100 MHz
+  grade. The branch aim of 0.26 ns leaves 0.10 ns for the estimates' error
+  before routing, and the routed balance works on the extracted slow corner.
+  The routed aim is 0.28 ns, 0.08 ns under the 0.36 ns bound, and a third routed
+  round measures the buffers of the second, which speed up their siblings by up
+  to 0.04 ns.
 
-The routed tree reaches 0.289 ns at ss, a margin of 0.071 ns
-(``runs/clock-skew-and-leaves_compact.rst``).
+The routed tree reaches 0.289 ns at ss, a margin of 0.071 ns, with a mean
+insertion of 3.56 ns (``runs/clock-skew-and-leaves_compact.rst``).
+
+Pin registers
+~~~~~~~~~~~~~
+
+As in release 1.0, port 1's address registers are held in a region 40 um deep
+above their macro (416.54 um wide), and port 0's in a region 40 um deep under
+the macro's south-east half (208.27 um), outside the 6 um halos. The ``buf_12`` beside each address and mask pin reaches
+0.05 ns only up to about 10 fF, and the buffers are placed, not fixed. On
+``compact-6`` the flow reads up to 0.08 ns at ss at these pins (0.058 to
+0.070 ns in release 1.0), and sign-off holds them to the design-wide limit.
 
 Parasitics
 ~~~~~~~~~~
@@ -508,4 +544,25 @@ Timing
 
 Constraints and budgets are the base revision's. The tree root and the
 running-maximum loop are held to 9.0 ns, which keeps the 3.0 ns reserve for the
-rounding change.
+rounding change. On ``compact-6`` they keep 1.31 and 1.10 ns of slack
+(``make root-slack GRADE=compact``).
+
+Results
+~~~~~~~
+
+Sign-off run ``signoff-13-compact-b`` on ``compact-6`` at commit 2ccb46c:
+
+======================================== ================== ==================
+Target                                   Limit              Derivative
+======================================== ================== ==================
+Die area                                 4,202,500 um2      4,193,131 um2
+Starting utilization                     64.0 +- 2.0%       64.06%
+Setup slack at ss, func                  >= 0               +1.093 ns
+Hold slack, worst corner                 >= 0               +0.039 ns
+Flop skew at ss / tt / ff                0.36 ns            0.289 / 0.167 /
+                                                            0.128 ns
+IR drop per rail                         3%                 0.69%
+DRC, LVS, antennas                       clean              clean
+process_cycles                           16,640             16,419
+Tree root / running maximum at 9.0 ns    >= 0               +1.31 / +1.10 ns
+======================================== ================== ==================
