@@ -5,8 +5,11 @@ Before design work the plan was read against the requirements alone, and
 concrete cases were worked through it. Each finding below came with a failing
 case. A second reading of the plan added S1 to S3, and the reading of the
 sign-off results and the hand-off added F1 to F8, and the reading of release 1.0
-added F9 to F12. The last column names the
-test or run that covers the fix, and whether that has run.
+added F9 to F12, and the reading of release 1.1 added F13 to F17. The compact
+derivative's floorplan had a plan review of its own (C1 to C16): a reviewer who
+had no part in it read only the interface specification, the plan and the
+derivative's targets, and worked concrete cases through them. The last column
+names the test or run that covers the fix, and whether that has run.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +256,10 @@ test or run that covers the fix, and whether that has run.
        with only the hand-off netlist, Liberty and SPEF, and compares every
        port group's worst setup and hold slack with the sign-off run of the
        same layout within 3 ps. It passed on the base's views in the working build
-       (every group within 1.25 ps) and failed on a wrong budget. Closed for
-       the 83.3 MHz revisions; the 100 MHz grade's views fail the pin table
-       (``runs/signoff-11.rst``).
+       (every group within 1.25 ps) and failed on a wrong budget. In the
+       release 1.1 checkout ``make handoff`` passed for all four
+       configurations, the 100 MHz grade's pin table included, and every port
+       group matched sign-off within 3 ps (``runs/signoff-12.rst``). Closed.
    * - F10
      - The README gave release 1.0 a tag that the delivered repository does
        not have.
@@ -284,4 +288,170 @@ test or run that covers the fix, and whether that has run.
        on purpose.
      - The clean ``make signoff`` of ``runs/signoff-11.rst`` left only
        ``runs/signoff.csv`` modified, which ``--record`` writes. Closed.
-
+   * - F13
+     - The F9 row still said that the 100 MHz grade's views fail the pin table,
+       which release 1.1 fixed.
+     - low
+     - The row now states what the release 1.1 checkout showed.
+     - The F9 row. Closed.
+   * - F14
+     - The flow's extraction takes the platform's via resistances (via3 and
+       via4 about a ninth and a sixtieth of the kit's). Its port slacks came up
+       to 110 ps away from sign-off's, and on the 100 MHz layout it reads
+       +0.011 ns hold at ``out_data`` where sign-off reads +0.055 ns, so repair
+       works on figures that sign-off does not see.
+     - medium
+     - The derivative's flow takes the kit's layer and via resistances
+       (``flow/kit_rc.tcl``, from the sky130A Magic technology file, section
+       extract). ``make rc-compare`` times sign-off's 20 worst setup endpoints
+       at ss and hold endpoints at ff on the flow's extraction with both sets.
+       The kit's values move those slacks by at most 4 ps. The flow reads setup
+       89 to 305 ps and hold 7 to 11 ps below sign-off, on the safe side; the
+       setup gap comes from data and clock delays, not from the vias, and is
+       not traced further. The released layouts keep the platform's values, so
+       that they rebuild byte for byte.
+     - ``make rc-compare GRADE=compact`` against ``signoff-13-compact-b``
+       (``runs/compact.rst``). The gap stays open.
+   * - F15
+     - The 100 MHz grade's balance steps and aims came from trial insertions
+       and leave 0.014 ns under its 0.30 ns skew bound.
+     - low
+     - The values stand. The step of 0.26 ns is the ``clkbuf_2`` rise delay at
+       ss at the slowest branch-input slew (0.255 ns at 0.224 ns and 5.35 fF in
+       the kit's Liberty), the choice that never lifts a branch past the
+       latest register. After the balance the skew is bounded by the step plus
+       a leaf's own spread, about 0.29 ns, which is why the margin is small. A
+       smaller step and a third routed round, as in the derivative, would lay
+       the grade out again and need its sign-off and pins checked again; we
+       kept release 1.1's signed-off layout.
+     - The derivation in the plan (section Clock trunk and taps) and the
+       grade's clock tree check in every ``make signoff``. The 0.014 ns margin
+       stays listed.
+   * - F16
+     - The README was 20 kB, with its targets after the release sections and a
+       29-row figure table.
+     - low
+     - The README holds the design, the picture, one table of targets against
+       results per configuration with run and commit, what is closed and open,
+       building and testing, and the tools. Per-revision figures stay in the
+       integration notes and ``runs/figures.md``.
+     - The README (7.5 kB). Closed.
+   * - F17
+     - ``.ci/run`` ended by printing a typed count, "16 passed, 0 failed", that
+       no run computed.
+     - low
+     - The line is gone; CI ends with the output of ``make ci``.
+     - ``.ci/run``. Closed.
+   * - C1
+     - The chosen row position was not shown to route. The south strip carries
+       249 nets past bank 3 and 217 past bank 4 against 199 met3 tracks, and the
+       runs on either side of the choice overflowed.
+     - high
+     - The plan states the routed result: one gcell edge over at the south
+       mouth of channel 4-5 (usage 17 against 16), closed by detailed routing
+       with no violations. Holding the tree and broadcast registers in their
+       channels was not tried.
+     - ``compact-6`` and ``signoff-13-compact-b`` (routing and DRC pass). The
+       edge over stays listed.
+   * - C2
+     - The 300 free met1 tracks subtract only the rails, not cell pins and
+       local nets.
+     - medium
+     - The plan says so and relies on the global router's capacity, which
+       counts pin blockage.
+     - ``compact-6`` global route. Closed.
+   * - C3
+     - The stacked vias from the rails to each met4 strap cut two of every four
+       met3 tracks, so only about half of a strip's met3 tracks run straight
+       past a bank.
+     - medium
+     - The plan says so. The router's capacity includes the via stacks, and
+       the congestion map shows no overflow at the strap columns.
+     - ``compact-6`` global route. Closed.
+   * - C4
+     - "Either" nets are counted by column, so a mouth's own load can exceed
+       the even share (up to 118% at channel 6-7 if all its either nets need
+       the south mouth).
+     - medium
+     - The plan says so. The routed usage of the worst bank channel stands in
+       the figures.
+     - ``make figures`` (usage in the worst bank channel). Open as a count.
+   * - C5
+     - Release 1.0's channel fill (42 to 54%) is above the placer's target
+       density of 0.45, so channel cells could spill into the mouths and strips.
+     - medium
+     - Measured on the derivative: 42 to 45% in each bank channel, within the
+       target.
+     - ``make track-budget GRADE=compact`` on ``compact-6``. Closed.
+   * - C6
+     - The running maximum's profile needs more of the north strip than the
+       central channel and bank 3 give, and the plan gave no slack for the
+       9.0 ns root and loop bound.
+     - medium
+     - The profile spreads over banks 3 and 4's strips (runs/compact.rst). The
+       root and loop keep 1.31 and 1.10 ns against 9.0 ns.
+     - ``make root-slack GRADE=compact`` on ``compact-6``. Closed.
+   * - C7
+     - The balance buffer's delays were misread from the table (0.240 and
+       0.262 ns for 0.233 and 0.255 ns), the overshoot in front of a tap reaches
+       0.034 ns, and the skew bound should use the actual buffer delay.
+     - medium
+     - The plan now gives the table values, the tap case and the bound as the
+       larger of step and buffer delay plus a leaf's spread.
+     - Clock tree check on ``compact-6``: 0.289 ns at ss. Closed.
+   * - C8
+     - The 0.10 ns allowance for estimate error is below release 1.0's 0.18 ns
+       per tap with wire values.
+     - low
+     - The derivative estimates the tree with the kit's slow extraction rules,
+       as the 100 MHz grade does, and the plan says so.
+     - ``compact-6`` clock balance log. Closed.
+   * - C9
+     - The plan gave no setup, hold, IR, DRC, LVS or antenna result and no
+       insertion after balancing.
+     - medium
+     - A results table against every target and the mean insertion.
+     - ``signoff-13-compact-b`` and the release run. Closed.
+   * - C10
+     - The IR scaling assumed every strap carries an equal share, while the
+       strips lose more straps than the row.
+     - low
+     - Corrected in the plan (about 14 mV); sign-off gives 12.4 mV (0.69%).
+     - ``signoff-13-compact-b``. Closed.
+   * - C11
+     - The met4 strap offset can put a strap inside a halo beside the macro's
+       pins.
+     - low
+     - Kept as in the base. Detailed routing and DRC found no violation at the
+       pins.
+     - ``signoff-13-compact-b`` (routing, DRC). Closed.
+   * - C12
+     - The ``buf_12`` beside the address pins meets 0.05 ns only up to about
+       10 fF and is not fixed.
+     - low
+     - Stated in the plan; the flow reads up to 0.08 ns at ss at these pins,
+       which sign-off holds to the design-wide limit, as in release 1.0.
+     - ``signoff-13-compact-b`` (electrical). Open as in release 1.0 (R8).
+   * - C13
+     - Equal scan chains cannot each cover an eighth of the core.
+     - low
+     - The plan says that the chains have equal lengths, are stitched by
+       location, and have their pins moved over them.
+     - The floorplan check (chain lengths 938 and 939). Closed.
+   * - C14
+     - The derivative cannot keep the base's netlist, since scan stitching and
+       repair change it.
+     - low
+     - The plan says that it starts from the base's synthesized netlist and
+       that its own layout netlist is proved against the RTL.
+     - ``make equiv GRADE=compact`` in ``make signoff``. Closed.
+   * - C15
+     - The pin register regions had no size in the plan.
+     - low
+     - Sizes added (40 um deep, over the macro or its south-east half).
+     - The plan. Closed.
+   * - C16
+     - A 70 um channel's density was given as 52 to 63%, where it is 50 to 63%.
+     - low
+     - Corrected.
+     - The plan. Closed.
