@@ -6,7 +6,8 @@ a hard block in sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and a die of 4,935.80 x 1,245.76 um. It sits between the displacement
 estimator on its south long edge and the system fabric interface on its north
 long edge, and it takes its supply at the two short edges. It comes in two
-speed grades in the same outline, 83.3 MHz and 100 MHz. These notes add what
+speed grades in the same outline, 83.3 MHz and 100 MHz, and as a compact
+derivative at 83.3 MHz in a die of 4,099.98 x 1,022.72 um. These notes add what
 chip integration needs to the interface specification.
 
 Revisions
@@ -69,27 +70,64 @@ The port budgets keep the same shares of the period in both grades, so they
 differ in nanoseconds (section Port timing). A top that integrates the 100 MHz
 grade must meet the tighter external budgets.
 
+Compact derivative
+------------------
+
+``swe_radon_compact`` is the base revision (line sum truncated, status bit 31
+reads 0) at 83.3 MHz, with the base's constraints and port budgets, laid out in
+the slot of the next SoC: at most 4,100 um east-west by 1,025 um north-south,
+with the same neighbours on the long edges. Its die is 4,099.98 x 1,022.72 um
+(4,193,131 um2, 68% of release 1.0's). It holds the same eight SRAMs, all
+sixteen lanes, eight scan chains and the clock gates.
+
+====================== ========================== ==============================
+Configuration          Outline                    Meant for
+====================== ========================== ==============================
+``swe_radon``          4,935.80 x 1,245.76 um     The current SoC, and its late
+                                                  changes
+``swe_radon_100``      4,935.80 x 1,245.76 um     The next product's SoC in the
+                                                  current floorplan
+``swe_radon_compact``  4,099.98 x 1,022.72 um     The next SoC's 4,100 x
+                                                  1,025 um slot
+====================== ========================== ==============================
+
+The derivative's pins are its own, placed from its data flow, and differ from
+release 1.0's: the streams sit over its central channel near x = 2,042 um, and
+the scan pins over its chains. Its abstract is held to its own pin table:
+
+.. include:: integration_pins_compact.rst
+
+Its supply pins are the ends of 25 met5 straps per rail on each short edge
+(100 in all). The ring straps at y = 151.98 and 155.38 um and at y = 827.22
+and 830.62 um are 1.8 um apart, so the top's wires to those four pins must be
+no wider than the pins (1.6 um). Its tree root and running-maximum loop keep
+1.31 and 1.10 ns against their 9.0 ns bound (``make root-slack GRADE=compact``,
+commit 2ccb46c), so the rounding change keeps the same 3.0 ns reserve as on the
+base. Neither late change has been made on the derivative.
+
 Hand-off views
 --------------
 
 Each revision's views are built from its own routed design into a folder of
 their own, under the same file names, so that one revision or grade can
-replace another at the top. ``make handoff`` builds the four one after the
+replace another at the top. ``make handoff`` builds the five one after the
 other and then checks their SDCs against sign-off. The targets
 never start the layout again, and a view is written again only when the content
 of its inputs has changed.
 
-================== ======================= ===================== ========================= ========================
-Revision           Target                  Routed design         Made by                   Views
-================== ======================= ===================== ========================= ========================
-``swe_radon``      ``make handoff-base``   ``build/pnr``         ``make finish gds``       ``build/handoff/base``
-``swe_radon-eco1`` ``make handoff-eco1``   ``build/eco1/pnr``    ``make eco1-layout``,     ``build/handoff/eco1``
-                                                                 ``make eco1-reports``
-``swe_radon-eco2`` ``make handoff-eco2``   ``build/eco2/pnr``    ``make eco2-layout``,     ``build/handoff/eco2``
-                                                                 ``make eco2-reports``
-``swe_radon_100``  ``make handoff-100``    ``build/pnr_100``     ``make finish gds         ``build/handoff/
-                                                                 GRADE=100``               swe_radon_100``
-================== ======================= ===================== ========================= ========================
+===================== ======================== ===================== ===================== ======================
+Revision              Target                   Routed design         Made by               Views
+===================== ======================== ===================== ===================== ======================
+``swe_radon``         ``make handoff-base``    ``build/pnr``         ``make finish gds``   ``build/handoff/base``
+``swe_radon-eco1``    ``make handoff-eco1``    ``build/eco1/pnr``    ``make eco1-layout``, ``build/handoff/eco1``
+                                                                     ``make eco1-reports``
+``swe_radon-eco2``    ``make handoff-eco2``    ``build/eco2/pnr``    ``make eco2-layout``, ``build/handoff/eco2``
+                                                                     ``make eco2-reports``
+``swe_radon_100``     ``make handoff-100``     ``build/pnr_100``     ``make finish gds``   ``build/handoff/``
+                                                                     ``GRADE=100``         ``swe_radon_100``
+``swe_radon_compact`` ``make handoff-compact`` ``build/pnr_compact`` ``make finish gds``   ``build/handoff/``
+                                                                     ``GRADE=compact``     ``swe_radon_compact``
+===================== ======================== ===================== ===================== ======================
 
 ``make handoff-views PNR_DIR=... HANDOFF_DIR=...`` builds the views of any
 routed design. The views take the parasitics of the configuration's sign-off
@@ -223,8 +261,11 @@ ff_n40C_1v95   1.313 1.233         1.361       0.128  1.253 to 1.332
 
 The 100 MHz grade's tree is balanced again after routing, on the extracted
 slow corner (``runs/grade-100.rst``). Its spread is 0.258, 0.191 and 0.140 ns
-at ss, tt and ff, with a mean insertion of 3.550 ns at ss. Both grades hold
-the spread to 3% of their period.
+at ss, tt and ff, with a mean insertion of 3.550 ns at ss. The compact
+derivative's tree is balanced the same way (``runs/clock-skew-and-leaves_compact.rst``):
+its spread is 0.289, 0.167 and 0.128 ns, with a mean insertion of 3.558, 1.944
+and 1.275 ns at ss, tt and ff. Every layout holds the spread to 3% of its
+period.
 
 The port budgets count from the mean arrival at the registers as sign-off takes
 it, midway between early and late, which is listed as the clock insertion of
@@ -259,6 +300,7 @@ Ports                                     Dir 83.3 MHz,      100 MHz,       Shif
 ``rst_n``                                 in  asynchronous   asynchronous   asynchronous
 ========================================= === ============== ============== ===============
 
+* The compact derivative has the 83.3 MHz budgets.
 * Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4`` and every
   output as loaded by 10 fF.
 * The stream ports keep their functional budgets while the chains shift, and
