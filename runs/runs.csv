@@ -48,3 +48,8 @@ compact-5,2026-12-23,a21fae4,sign-off,1.063,0,0.029,1,0,,"row 20 um south, densi
 signoff-13-compact-a,2026-12-23,a21fae4,sign-off,1.265,0,0.028,,0,,"signoff run on compact-5 without --record: 29 passed, record failed (no row yet) (runs/compact.rst)"
 compact-6,2026-12-23,2ccb46c,sign-off,0.966,0,0.028,1,0,368726,"balance step 0.24 ns, routed aim 0.28 ns, three routed rounds: skew 0.289 / 0.167 / 0.128 ns at ss / tt / ff; final.def 7b887ebc (runs/compact.rst)"
 signoff-13-compact-b,2026-12-23,2ccb46c,sign-off,1.093,0,0.039,1,0,369107,"signoff run --record on compact-6: SIGNOFF PASS, 29 passed, IR 0.691% at 124.7 mW, die 4,193,131 um2; make rc-compare against it (runs/compact.rst)"
+signoff-14-base,2026-12-23,e136c3d,sign-off,1.329,0,0.099,0,0,354385,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def f09e0a25 (runs/signoff-14.rst)"
+signoff-14-eco1,2026-12-23,e136c3d,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def db3a032f (runs/signoff-14.rst)"
+signoff-14-eco2,2026-12-23,e136c3d,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 798bd4d9 (runs/signoff-14.rst)"
+signoff-14-100,2026-12-23,e136c3d,sign-off,0.883,0,0.055,0,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def af666289 (runs/signoff-14.rst)"
+signoff-14-compact,2026-12-23,e136c3d,sign-off,1.093,0,0.039,1,0,369107,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 7b887ebc (runs/signoff-14.rst)"
