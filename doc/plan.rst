@@ -349,7 +349,7 @@ Outline
 * Starting utilization: macros 2.276 mm2, standard cells 0.330 mm2 as in
   release 1.0, and taps about 0.028 mm2 (half of release 1.0's, since half the
   free rows remain), over the core, gives 64.1%. The placed layout measures
-  64.06% (cells 328,558 um2, taps 28,183 um2). The floorplan check holds it to
+  64.09% (cells 330,220 um2, taps 28,023 um2, ``compact-6``). The floorplan check holds it to
   64.0 +- 2.0%.
 
 Widths along the row
@@ -556,7 +556,7 @@ Sign-off run ``signoff-13-compact-b`` on ``compact-6`` at commit 2ccb46c:
 Target                                   Limit              Derivative
 ======================================== ================== ==================
 Die area                                 4,202,500 um2      4,193,131 um2
-Starting utilization                     64.0 +- 2.0%       64.06%
+Starting utilization                     64.0 +- 2.0%       64.09%
 Setup slack at ss, func                  >= 0               +1.093 ns
 Hold slack, worst corner                 >= 0               +0.039 ns
 Flop skew at ss / tt / ff                0.36 ns            0.289 / 0.167 /
