@@ -641,6 +641,14 @@ def main():
                 failures.append(f"{revision['name']}: regions {list(revision['congestion']['boxes'])} are not those of "
                                 f"{revisions[0]['name']}")
 
+        # Layouts in one outline must find the same regions, box for box.
+        first_of_outline = {}
+        for revision in revisions:
+            boxes = revision["congestion"]["boxes"]
+            first = first_of_outline.setdefault(boxes["block"], revision)
+            if boxes != first["congestion"]["boxes"]:
+                failures.append(f"{revision['name']}: regions differ from those of {first['name']}, in the same outline")
+
     # The late changes keep another revision's placement, which must be listed too.
     by_name = {revision["name"]: revision for revision in revisions}
     for revision in revisions:
