@@ -44,7 +44,7 @@ estimates.
 | Scan, clock gating | 8 chains | shift passes, 107 gates (signoff-all-base, f10832c) | shift passes | shift passes | shift passes | shift passes |
 | Placed cells, cell area (um2) | about 38,000 cells | 25,483, 354,385 | 25,490, 354,446 | 25,499, 354,576 | 27,196, 364,124 | 28,203, 369,107 |
 | Late change, cells | at most 1% added or moved | own layout | 87 added, 0 moved, 80 removed (0.34%) | 96 added, 0 moved, 81 removed (0.38%) | own layout | own layout |
-| Tree root / loop slack (ns) | 3.0 ns kept at 83.3 MHz (9.0 ns bound) | +1.52 / +1.57 (eco1-layout-2, 6eec787) | root +0.77 (eco1-layout-2, 6eec787) | root check passes | 1.81 / 1.51 at 10.0 ns, no bound (`make root-slack`, cdd0126) | +1.31 / +1.10 at the 9.0 ns bound (`make root-slack`, compact-6) |
+| Tree root / loop slack (ns) | 3.0 ns kept at 83.3 MHz (9.0 ns bound) | +1.52 / +1.57 (eco1-layout-2, 6eec787) | root +0.77 (eco1-layout-2, 6eec787) | root check passes | 1.81 / 1.51 at 10.0 ns, no bound (`make root-slack`, cdd0126) | +1.31 / +1.10 at the 9.0 ns bound (`make root-slack`, compact-6, 2ccb46c) |
 
 Congestion, clock insertion and the flow's own timing of each revision are in
 [runs/figures.md](runs/figures.md), and its worst paths in
