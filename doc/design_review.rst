@@ -8,8 +8,11 @@ sign-off results and the hand-off added F1 to F8, and the reading of release 1.0
 added F9 to F12, and the reading of release 1.1 added F13 to F17. The compact
 derivative's floorplan had a plan review of its own (C1 to C16): a reviewer who
 had no part in it read only the interface specification, the plan and the
-derivative's targets, and worked concrete cases through them. The last column
-names the test or run that covers the fix, and whether that has run.
+derivative's targets, and worked concrete cases through them. The reading of
+release 1.2 added F18 to F20. The plan for spare cells and metal-only changes had
+a review of the same kind (P1 to P18), with the derivative's floorplan section
+and the targets of release 1.3. The last column names the test or run that
+covers the fix, and whether that has run.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +458,156 @@ names the test or run that covers the fix, and whether that has run.
      - low
      - Corrected.
      - The plan. Closed.
+   * - F18
+     - The settings files said that ``macro_row_shift`` is the row's distance
+       north of the core's centre line, while the derivative's -20.0 puts it
+       20 um south.
+     - low
+     - The comment now says that the value is the row's offset from the
+       centre line, positive to the north and negative to the south.
+     - ``flow/grade_*.tcl``. Closed.
+   * - F19
+     - On the derivative the flow read setup 89 to 305 ps below sign-off
+       (mean 177 ps), and the gap was recorded but not traced.
+     - medium
+     - One path traced stage by stage, flow against sign-off, in
+       ``runs/compact-spares.rst`` (section Flow against sign-off).
+     - See the record.
+   * - F20
+     - The derivative's floorplan section was written after its first five
+       layout runs, so the review judged a floorplan already chosen.
+     - medium
+     - The spare plan was committed before the first layout with spares and
+       reviewed (P1 to P18). One trial layout with spares ran while that review
+       was under way; the review's findings were entered before any layout
+       with spares was committed or signed off.
+     - Commit order of ``doc/plan.rst`` and this table. Closed.
+   * - P1
+     - The timing round laid the router's extraction of the changed nets over
+       sign-off's parasitics of the start layout, so moved neighbours would
+       keep their old parasitics.
+     - high
+     - The round ranks mappings on the start layout's sign-off extraction and
+       then times the whole patched layout with sign-off's own extraction at
+       every corner, in both modes.
+     - ``compact-eco1`` rounds (``signoff run --only parasitics,slack``).
+   * - P2
+     - eco1's gate stands about 2 um from the clock trunk at the south mouth of
+       channel 4-5. An incremental route can move the trunk, and the clock
+       tree item of the frozen check compares cells, places and sinks only.
+     - high
+     - The own DEF count lists every net whose wiring changed, and the stage
+       fails if any net outside the edits changed. The scratch session with
+       held nets made special is the fallback.
+     - ``eco/def_diff.py`` on each ``compact-eco1`` round.
+   * - P3
+     - A structure allow entry for ``spare_*`` would not cover the cut cell
+       ``_18589_``, and would hide a spare taken into use with an input left on
+       a tie.
+     - high
+     - No pattern entry: sign-off's structure check passed on the first layout
+       with spares with no entry, and a cut cell is listed by its exact name
+       only if reported. The own spare check finds unused spares' inputs on
+       their ties.
+     - Structure check on the trial layout (pass) and in the revision's
+       sign-off.
+   * - P4
+     - Stitching the spares by location moves the chain ends, and the
+       stitcher moves the scan pins with them, away from release 1.2's pins.
+     - high
+     - The derivative now reads release 1.2's pin shapes
+       (``flow/pins_release_1.2_compact.tsv``), and the stitcher leaves them.
+     - ``make handoff`` pin table against release 1.2's.
+   * - P5
+     - eco2's flag needs ``RESET_B`` on the synchronized reset and adds
+       recovery and removal arcs, which the round did not time.
+     - medium
+     - The plan names the nearest branch of the synchronized reset, and the
+       round's sign-off timing includes recovery and removal.
+     - eco2 count from the netlists; no eco2 layout is made.
+   * - P6
+     - eco2 was counted at about 10 gates; decoding ``beat == 0`` and
+       ``edge_speed`` anew takes up to 17 two-input gates more.
+     - medium
+     - The plan gives up to about 23 gates for eco2, and the record counts it
+       from the netlists.
+     - eco2 count in the revision's record.
+   * - P7
+     - "7 clusters and 112 spares within 300 um of eco1's gate" did not follow
+       from the pattern; about 4 or 5 do.
+     - medium
+     - The record measures the clusters within 300 um from the placed layout.
+     - ``checks/spares.py --near`` on the layout with spares.
+   * - P8
+     - Channel clusters at a third and two thirds of the row reach only 222 um,
+       and end-region cells lay beyond 300 um of any cluster.
+     - medium
+     - Clusters at a quarter and three quarters of the row, in the bank
+       channels and in both end regions (58 clusters).
+     - The layout with spares; reach in the record.
+   * - P9
+     - The hold mend gave no delays and did not recheck the endpoint's setup
+       after the detour.
+     - medium
+     - Delays from the kit's Liberty (``dlygate4sd3_1`` 0.39 ns at ff, 1.07 ns
+       at ss; ``buf_2`` 0.09 and 0.19 ns) and a setup check after each mend.
+     - The round's sign-off timing.
+   * - P10
+     - A strip cluster can land in front of a channel mouth, among the busiest
+       gcells, and inserting spares moves the dense centre's cells.
+     - medium
+     - Strip clusters move 40 um beside a mouth, and the derivative with spares
+       is signed off against every target again.
+     - The layout with spares and its sign-off run.
+   * - P11
+     - No equivalence, structure or simulation step after the change, and no
+       rule for unmatched spare registers.
+     - medium
+     - The revision runs equivalence against the eco1 netlist, the RTL check,
+       structure, the eco1 bench, scan shift and the four-state check. Spare
+       flops reach only scan inputs and passed sign-off's equivalence and RTL
+       checks unmatched.
+     - Trial layout (equiv, rtl pass) and the revision's sign-off steps.
+   * - P12
+     - The plan said the tester's patterns stay; capture responses change, and
+       unused spare gates are untestable.
+     - medium
+     - Stated: shift patterns stay, capture patterns are generated again after
+       a change, spare gates count as untestable faults.
+     - The plan. Closed.
+   * - P13
+     - Held layers, antenna mending and fill were not consistent, and the
+       layers below met1 went unnamed.
+     - medium
+     - met4 and via3 always held; li1 and mcon change with any new pin
+       connection; antennas only by the router's jumpers or a split through a
+       spare buffer; the flow uses no metal fill.
+     - ``eco/def_diff.py`` layers of each round.
+   * - P14
+     - The 1% limit's denominator was not fixed.
+     - low
+     - Placed cells as sign-off counts them, spares and tie cells included.
+     - The revision's record. Closed.
+   * - P15
+     - The spare count came from a pitch, with the reserve asserted.
+     - medium
+     - The plan derives the reserve per region from both pending changes.
+     - The plan; the measured reach in the record.
+   * - P16
+     - "Every spare input is tied" was untrue for the flops' clock and scan
+       pins, and the flops are not dont_touch.
+     - low
+     - Worded as every functional input; a resized spare flop stays usable,
+       and the own check counts kinds by their base name.
+     - ``checks/spares.py``. Closed.
+   * - P17
+     - The three eco1 mappings drew on the same cluster and route.
+     - low
+     - The ``mux2`` mapping is taken from the nearest channel cluster.
+     - The mapping files under ``eco/compact_eco1``.
+   * - P18
+     - Tying the cut cell's inputs to a LO net 120 um away added a changed net.
+     - low
+     - Inputs move to a tie only within 25 um, and otherwise stay on their
+       nets.
+     - ``compact-eco1`` round (4 nets rerouted, met4 unchanged).

@@ -574,10 +574,14 @@ Release 1.2's layouts carry no spare cells, so a functional change after the
 derivative's base masks are made would need every mask again. The derivative
 therefore carries spare cells, and a late change on it lands in metal only: the
 cells, their places and the fill stay as they are, and only wires and vias
-change. This section was written before the first layout with spares. The
-first case is the rounding change (the ``eco1`` patches), laid out as the
-configuration ``swe_radon_compact-eco1``. The base, its two late-change
-revisions and the 100 MHz grade carry no spares and do not change.
+change. The first version of this section was committed before the first layout
+with spares, and a plan review (P1 to P18 in the design review) changed it as
+marked below. The first case is the rounding change (the ``eco1`` patches), laid
+out as the configuration ``swe_radon_compact-eco1``. The base, its two
+late-change revisions and the 100 MHz grade carry no spares and do not change.
+
+Coordinates are die coordinates in um. The core starts 7.82 um east and 8.16 um
+north of the die's corner.
 
 What the pending changes need
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,21 +598,20 @@ count fits a metal-only change, which must map the RTL change itself onto gates:
   netlist. eco1 makes it ``first_phase | root_fraction[5]``: one ``or2``, or a
   ``mux2`` with its second input tied high (the RTL's own form), or a ``nor2``
   and an inverter. One cell is cut out of use.
-* eco2: the edge-peak flag is one register with the block's asynchronous reset,
-  whose next state is ``set | (flag & !status_sent)`` with
-  ``set = idle & start & edge_speed`` and ``status_sent = transfer & beat == 0``,
-  and status bit 31 takes the flag where it now takes 0. Where the netlist
-  already has the decoded terms, that is one scan flop with reset and 3 gates
-  (``nand2``, ``a21oi`` or ``o21ai``, an inverter, and the gate that feeds
-  ``out_data[31]``); where ``beat == 0`` or ``edge_speed`` must be decoded
-  again, up to 5 more (``nor2`` and ``nand2`` trees on 7 and 12 bits).
-  Section 4 of the derivative's record counts this from the netlists.
+* eco2: the edge-peak flag is one register with the block's reset, whose next
+  state is ``set | (flag & !status_sent)`` with ``set = idle & start &
+  edge_speed`` and ``status_sent = transfer & beat == 0``, and status bit 31
+  takes the flag where it now takes 0. Where the netlist already has the decoded
+  terms, that is one scan flop with reset and 4 to 6 gates. Where ``beat == 0``
+  (7 bits) and ``edge_speed`` (two 6-bit compares) must be decoded again, a tree
+  of two-input gates adds up to 17 more, so eco2 takes up to about 23 gates
+  (P6). The flag's ``RESET_B`` joins the nearest branch of the synchronized
+  reset, which adds recovery and removal arcs that sign-off's slack check times.
+  The record of the metal-only revision counts eco2 from the netlists.
 
-Both changes together thus need at most 1 flop and about 10 gates of the
-simple kinds, within about 300 um of the tree root (eco1) and of the peak
-search and result packet (eco2). The spare set holds four times that within
-reach of each of those places, and the same kinds everywhere else at a lower
-density, for changes not yet known.
+Both changes together thus need at most 1 flop and about 25 gates, most of them
+two-input gates and inverters, within 300 um of the tree root (eco1) and of the
+peak search and result packet (eco2).
 
 The spare set
 ~~~~~~~~~~~~~
@@ -632,112 +635,141 @@ Tie                          ``conb_1``                                3.75
 Cluster                      17 cells                                  170.16
 ============================ ========================================= ========
 
-Drive 2 lets a spare drive the 200 to 300 um of wire to its loads; the buffers
+Drive 2 lets a spare drive the 200 to 300 um of wire to its loads. The buffers
 and the delay cell mend slew and hold without resizing. The majority cell is a
 full adder's carry, so a changed adder bit maps onto ``maj3`` and ``xor2``.
 ``sdfrtp_1`` serves a register with or without the asynchronous reset.
 
 The clusters stand on a regular pattern, denser where a late change is likeliest:
 
-* Strips: one cluster every 300 um along the middle of each strip, and every
-  150 um within 750 um of the central channel's centre (about x = 1,299 to
+* Strips: one cluster every 300 um or less along the middle of each strip, and
+  every 150 um within 750 um of the central channel's centre (x = 1,299 to
   2,799 um), where the tree root, the running maximum, the peak search and the
   result packet lie (``compact-6``: running maximum at x = 1,363 to 2,744 um,
   peak search 2,065 to 2,662 um, result packet 1,940 to 2,342 um, the root's
   registers 2,103 to 2,761 um). That gives 4 + 10 + 4 clusters in each strip.
-  The middle of a strip lies outside the 40 um regions of the pin registers.
-* Bank channels: two clusters on each channel's centre line, at one and two
-  thirds of the row's height (12 in all).
+  A cluster that would stand in front of a channel's mouth moves 40 um beside
+  it, since the mouths carry the channels' nets (P10). The middle of a strip
+  lies outside the 40 um regions of the pin registers.
+* Bank channels and end regions: two clusters on the centre line, at a quarter
+  and three quarters of the row's height (16 in all, P8).
 * Central channel: two columns of three (6).
 
-That is 54 clusters: 864 spares and 54 tie cells, 918 cells and 9,189 um2, about
-3.3% of the derivative's 28,203 placed cells and 2.5% of its 369,107 um2 of
-cells (``compact-6``). The spares do not count toward the specification's
-planned 38,000 cells. From any cell in a strip the nearest cluster is at most
-161 + 91 = 252 um away (Manhattan) outside the dense span and 75 + 91 = 166 um
-within it, and in a bank channel at most 114 + 40 = 154 um. The 41 um end
-regions, which hold one lane port each, reach the strips' clusters only, over
-up to 340 um. Within 300 um of eco1's gate (x = 2,626, y = 128 um on
-``compact-6``) stand 5 strip clusters and 2 channel clusters, 112 spares.
+That is 58 clusters: 928 spares and 58 tie cells, 986 cells and 9,869 um2. The
+spares do not count toward the specification's planned 38,000 cells. The
+derivative's record gives the measured share of placed cells and cell area, the
+count by kind and region, and the reach from the placed clusters (P7, P8).
 
-The starting utilization counts the spares: 9,189 um2 over the 4,110,480 um2
-core adds 0.22 points, so about 64.3% against the floorplan check's 64.0 +- 2.0%.
+The count follows from the reserve, not the other way round (P15). Within 300 um
+of eco1's gate the dense strip pattern puts 3 or 4 clusters, 45 to 60 gates and
+3 or 4 flops, against 1 to 2 gates needed. Within 300 um of the peak search's
+centre (about x = 2,320, y = 968) the north strip puts 4 or 5 clusters: 16 to 20
+two-input gates, 8 to 10 inverters, 8 to 10 and-or-invert gates and 4 or 5
+flops, against eco2's 1 flop and up to about 23 gates, 17 of them two-input
+gates in the worst case. The dense span therefore holds both pending changes
+with a reserve of at least 3 for eco1 and about 1.2 for the worst case of eco2.
+Outside it, a cluster every 300 um holds one unknown change of about 15 gates
+within reach.
+
+The starting utilization counts the spares: 9,869 um2 over the 4,110,480 um2
+core adds 0.24 points, about 64.3% against the floorplan check's 64.0 +- 2.0%.
 
 How spares are made
 ~~~~~~~~~~~~~~~~~~~
 
+* The derivative's pins are release 1.2's (``flow/pins_release_1.2_compact.tsv``,
+  written from that release's routed layout by ``make pin-positions-compact``).
+  The pin placer and the scan stitcher leave them where they are, so adding
+  spares moves no pin (P4). ``make handoff`` compares the pin table with release
+  1.2's.
 * The flow's placement stage inserts the clusters after global placement and
   before scan stitching (``flow/spares.tcl``; the settings ``spare_*`` of the
   derivative's settings file; the released layouts set none and are unchanged).
   Each cluster's cells are set in a row pair around its point and legalized
   with the rest by detailed placement, with the tie cell's one-site padding.
-* Every spare input is tied through the cluster's ``conb_1``: ``LO`` for gate
-  inputs, the flop's ``D``, and ``HI`` for its ``RESET_B``. The tie nets and the
-  spare gates are set dont_touch, so that repair neither buffers nor resizes
-  them. Inputs are never left floating.
+* Every functional input of a spare is tied through the cluster's ``conb_1``:
+  ``LO`` for gate inputs and the flop's ``D``, and ``HI`` for its ``RESET_B``
+  (P16). The tie nets and the spare gates are set dont_touch, so that repair
+  neither buffers nor resizes them. Inputs are never left floating.
 * Spare flops are left free for the tree builder, which refuses a dont_touch
-  flop (the sign-off command's closing notes on ECOs). Their clock pins are on
-  ``clk``, the net of the ungated registers, before the tree is built, so the
-  tree gives them leaves like any register: a spare taken into use for a
-  register on ``clk`` (eco2's flag) then needs no clock change, and the clock
-  tree stays frozen. The cost is 54 clock pins (0.7% of 7,589 sinks). A register
-  behind a lane's clock gate cannot use them without a clock change; no pending
-  change needs one.
+  flop (the sign-off command's closing notes on ECOs). Repair may resize them,
+  which leaves them fit for use. Their clock pins are on ``clk``, the net of the
+  ungated registers, before the tree is built, so the tree gives them leaves
+  like any register: a spare taken into use for a register on ``clk`` (eco2's
+  flag) then needs no clock change, and the clock tree stays frozen. The cost
+  is 58 clock pins (0.8% of the sinks). A register behind a lane's clock gate
+  cannot use them without a clock change; no pending change needs one.
 * Spare flops sit on the scan chains: the stitcher takes every scan flop, the
-  spares included. A spare taken into use is then scan-tested without a chain
-  edit, a chain edit in metal only (two rerouted chain nets a flop) is never
-  needed, and the chains' lengths and the tester's patterns stay as they were.
-  The spares themselves are tested too. Each chain grows by 6 or 7 flops.
-* The spares' outputs are read by nothing (the flops' by the next flop's scan
-  input). The structure check is given an ``allow`` entry by name pattern for
-  what it reports on them (spare instance names start with ``spare_``), with
-  this reason. Equivalence sees them in functional mode, with ``scan_en`` at 0,
-  as registers and gates that reach no output.
-* An own check counts the spares in the routed layout by kind and cluster
-  against the settings, and finds each spare's inputs on the tie nets.
+  spares included. A spare taken into use then needs no chain edit, and the
+  chains' lengths and order stay as they were, so the shift patterns stay. The
+  capture responses do change with any functional change, so the capture
+  patterns must be generated again after it, and the spare gates, read by
+  nothing, are untestable faults (P12). Each chain grows by 7 or 8 flops.
+* An own check (``checks/spares.py``, in the derivative's sign-off steps)
+  finds every listed spare in the routed layout, of its kind, with every unused
+  spare's inputs on its cluster's tie nets and its output read by nothing, and
+  counts them by kind and region.
+* Sign-off's structure, equivalence and RTL checks were run on the first layout
+  with spares and passed with no entry for them (P3, P11): the unused spares
+  and their unread outputs are not reported, and the spare flops, which reach
+  only the next flop's scan input, are not compare points with ``scan_en`` at 0.
+  A cell cut out of use is listed under ``allow`` by its exact name if the
+  structure check reports it.
 
 Metal-only method
 ~~~~~~~~~~~~~~~~~
 
 Frozen: every cell, its place and orientation, and the fill (``base_layers``);
 the ports, pin shapes and order, the outline and the clock tree; the power grid
-on met4 and met5 with via3 and via4. The sign-off configuration names
-``met5`` and ``via4`` in ``[frozen] layers``, and also ``met4`` and ``via3``
-while the change routes on met1 to met3 only. Each changed layer is a mask made
-again, so the change is routed on the lowest layers that reach.
+on met4 and met5 with via3 and via4. The sign-off configuration names ``met5``,
+``via4``, ``met4`` and ``via3`` in ``[frozen] layers``. Each changed layer is a
+mask made again, so the change is routed on the lowest layers that reach. Every
+sky130hd cell pin is on li1, so any new connection changes li1 and mcon, and
+routing on met1 to met3 changes met1, via, met2, via2 and met3 (P13).
 
 1. Mapping. The change is written by hand as a short list in terms of the
    base's nets, named by the pins of cells that the layout keeps (for eco1:
    cut ``_18589_``, drive its output net with ``or2(tag_flags[2][3],
-   root_fraction[5])``). A script picks for each new gate the nearest free
-   spare of its kind, by the distance to the centre of the pins it connects,
-   and writes the connection edits. Three mappings are kept ready for eco1: the
-   ``or2``, the ``mux2`` with its second input on the cluster's ``HI``, and a
-   ``nor2`` with an inverter.
+   root_fraction[5])``). ``eco/spare_map.py`` picks for each new gate the nearest
+   free spare of its kind, by the distance to the centre of the pins it
+   connects, and writes the connection edits. Three mappings are kept ready for
+   eco1, which differ in kind and in cluster (P17): the ``or2`` of the nearest
+   strip cluster, the ``mux2`` of the nearest channel cluster with its second
+   input on that cluster's ``HI``, and a ``nor2`` with an inverter.
 2. Edits. A spare's inputs leave the tie net and join their nets; its output
    takes the loads of the net that it now drives. A cell cut out of use loses
-   its output's loads, and its inputs move to the nearest cluster's ``LO`` net,
-   so that it neither loads its old drivers nor floats. No cell is created,
-   removed, moved or resized.
+   its output's loads. Its inputs move to a cluster's ``LO`` only where one lies
+   within 25 um. Otherwise they stay on their nets, where they load their
+   drivers exactly as signed off, since a longer tie route would be one more
+   changed net (P18). No cell is created, removed, moved or resized, and the
+   script stops if one is.
 3. Routing. Only the nets whose pins changed are routed again: their wires are
-   removed, the global router adds them incrementally, and the detailed router
-   routes them. The router can also move its neighbours' wires. Should that
-   reach held layers, the changed nets are routed in a scratch session from the
-   DEF in which every held net is a special net with its shapes as special
-   wires, and their wiring is spliced into the patched DEF (the sign-off
-   command's closing notes). Antennas are checked and mended by the router's
-   jumpers; a diode would be a new cell.
-4. Timing. The round reads the sign-off run's extracted parasitics of the
-   start layout for every corner, and the router's extraction of the rerouted
-   nets over them, and reports setup and hold at ss, tt and ff in both modes.
-   A hold miss is mended by moving the late endpoint's input through a spare
-   ``dlygate4sd3_1`` or buffer of the nearest cluster, and a slew miss by
-   moving the load to a spare of higher drive (``buf_6``, ``inv_4``): both are
-   connection edits. Nothing is resized or added.
-5. Counts. An own count of the two DEFs gives the spares taken into use by
-   kind, the cells cut out of use, the rerouted nets and the changed layers,
-   wire and via shapes layer by layer. Spares taken into use plus cells cut out
-   of use stay within 1% of the placed cells. The sign-off run gives
+   removed, the global router adds them on met1 to met3, and the detailed
+   router routes them. The router can move its neighbours' wires, the clock's
+   too, so the own count of the two DEFs lists every net whose wiring changed,
+   and the stage fails if any net outside the edits changed (P2). The
+   fallback is a scratch session from the DEF in which every held net is a
+   special net with its shapes as special wires, whose wiring of the changed
+   nets is spliced into the patched DEF (the sign-off command's closing notes).
+   Antennas may only be mended by the router's jumpers on met1 to met3; a diode
+   would be a new cell, and a long net would instead be split through a spare
+   buffer (a connection edit). Metal fill is not used in this flow.
+4. Timing. The round is timed on sign-off's parasitics: the mapping is ranked
+   on the start layout's sign-off extraction, and after routing the sign-off
+   command extracts the whole patched layout and times setup, hold, recovery
+   and removal at ss, tt and ff in both modes (``--only parasitics,slack``),
+   so that moved neighbours cannot go unseen (P1). A hold miss is mended by
+   moving the early endpoint's input through a spare ``dlygate4sd3_1`` (0.39 ns
+   at ff and 1.07 ns at ss, with 0.1 ns input slew and 4 fF, the kit's Liberty)
+   or ``buf_2`` (0.09 and 0.19 ns) of the nearest cluster, and the endpoint's
+   setup is then checked again with the detour (P9). A slew miss is mended by
+   moving the load to a spare of higher drive (``buf_6``, ``inv_4``). Both are
+   connection edits.
+5. Counts. ``eco/def_diff.py`` compares the two DEFs: cells added, removed,
+   resized and moved (all 0), nets with changed connections and changed
+   wiring, and the wire and via shapes removed and added on each layer. Spares
+   taken into use plus cells cut out of use stay within 1% of the placed cells
+   as sign-off counts them, spares and tie cells included (P14). Sign-off gives
    ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``,
    all 0, and ``nets_rerouted``.
 
