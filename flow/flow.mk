@@ -40,7 +40,7 @@ PNR_RUN = $(PNR) -no_init
 PIN_POSITIONS := $(addprefix $(FLOW_DIR)/,$(shell sed -n 's/^set pin_positions  *\([^ ";]\{1,\}\).*/\1/p' $(GRADE_SETTINGS)))
 FLOORPLAN_INPUTS = $(GRADE_SETTINGS) $(PNR_HOOKS) $(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl checks.tcl floorplan.tcl power.tcl pins.tcl scan_replace.tcl) \
   $(NETLIST) $(SDC_FILES) $(LEF_FILES) $(LIB_FILES) $(PIN_POSITIONS)
-PLACE_INPUTS = $(PNR_DIR)/floorplan.sum $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl reports.tcl)
+PLACE_INPUTS = $(PNR_DIR)/floorplan.sum $(addprefix $(FLOW_DIR)/,place.tcl spares.tcl scan_stitch.tcl reports.tcl)
 PICTURE_INPUTS = $(PNR_DIR)/place.sum $(FLOW_DIR)/picture.tcl
 
 .PHONY: floorplan place picture check-floorplan FORCE
@@ -61,10 +61,24 @@ RELEASE_1_0_DEF := f09e0a2599e329f1b0a01f19cf668b8caa207799bea2a3a21e6baa615ce76
 pin-positions:
 	test "$$(sha256sum < $(BUILD)/pnr/final.def | cut -d' ' -f1)" = $(RELEASE_1_0_DEF) || \
 	  { echo "pin-positions: $(BUILD)/pnr/final.def is not the layout of release 1.0"; exit 1; }
-	DB=$(BUILD)/pnr/final.odb OUT=$(FLOW_DIR)/pins_release_1.0.tsv \
+	DB=$(BUILD)/pnr/final.odb OUT=$(FLOW_DIR)/pins_release_1.0.tsv TARGET=pin-positions \
 	  SOURCE="the routed base revision of release 1.0 (final.def sha256 $(RELEASE_1_0_DEF))" \
 	  $(PNR_RUN) -log $(BUILD)/pin-positions.log $(FLOW_DIR)/pin_positions.tcl > /dev/null || { tail -5 $(BUILD)/pin-positions.log; exit 1; }
 	grep "signal pins written" $(BUILD)/pin-positions.log
+
+# PIN POSITIONS OF THE DERIVATIVE IN RELEASE 1.2
+# Release 1.3 keeps the derivative's pins of release 1.2, whose routed layout make builds
+# in a checkout of that release (commit e136c3d). PIN_SOURCE names its folder.
+RELEASE_1_2_COMPACT_DEF := 7b887ebcf2f89c5d8c4ced19b5cfa704aadc326e04879f078fc0e184800c2eb2
+PIN_SOURCE ?= $(BUILD)/pnr_compact
+.PHONY: pin-positions-compact
+pin-positions-compact:
+	test "$$(sha256sum < $(PIN_SOURCE)/final.def | cut -d' ' -f1)" = $(RELEASE_1_2_COMPACT_DEF) || \
+	  { echo "pin-positions-compact: $(PIN_SOURCE)/final.def is not the derivative of release 1.2"; exit 1; }
+	DB=$(PIN_SOURCE)/final.odb OUT=$(FLOW_DIR)/pins_release_1.2_compact.tsv TARGET=pin-positions-compact \
+	  SOURCE="the routed compact derivative of release 1.2 (final.def sha256 $(RELEASE_1_2_COMPACT_DEF))" \
+	  $(PNR_RUN) -log $(BUILD)/pin-positions-compact.log $(FLOW_DIR)/pin_positions.tcl > /dev/null || { tail -5 $(BUILD)/pin-positions-compact.log; exit 1; }
+	grep "signal pins written" $(BUILD)/pin-positions-compact.log
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, whatever their dates. Each

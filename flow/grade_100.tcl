@@ -10,7 +10,7 @@ set core_rows 452
 set utilization_target 45.0
 set channel_width 120.0
 set central_channel_width 500.0
-set macro_row_shift 0.0                 ;# row north of the core's centre line
+set macro_row_shift 0.0                 ;# offset of the row from the core's centre line: positive north, negative south
 set mouth_depth 40.0                    ;# soft blockage into each end of a channel
 set pin_strip_depth 40.0                ;# regions of the pin registers above and below a macro
 
@@ -41,3 +41,6 @@ set routed_buffer_limit 200
 # PINS
 set pin_span 300.0                      ;# width of the stream pin groups, centred on the core
 set pin_positions pins_release_1.0.tsv ;# signal pins of release 1.0, the same floorplan (flow folder)
+
+# SPARE CELLS
+set spare_cells {}

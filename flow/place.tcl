@@ -27,6 +27,11 @@ $cap setMaxDensity $central_density
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 odb::dbBlockage_destroy $cap
 
+# SPARE CELLS
+if {[llength $spare_cells] > 0} {
+  source $flow_dir/spares.tcl
+}
+
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 require_constrained
