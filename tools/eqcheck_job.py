@@ -26,6 +26,28 @@ def remove_output(text, top, port):
     return text
 
 
+# An unused spare flop reads its cluster's tie and feeds only the next flop's scan input,
+# which the proof holds unread with the scan enable at 0. It has no partner in the
+# reference, so the copy of the netlist drives its output low in its place.
+SPARE_FLOP = re.compile(r"^\s*sky130_fd_sc_hd__s\w*df\w*_\d+\s+(spare_\d+_\w+)\s*\((.*?)\);\n",
+                        re.MULTILINE | re.DOTALL)
+
+
+def drop_unused_spare_flops(text):
+    dropped = 0
+
+    def replace(match):
+        nonlocal dropped
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(2)))
+        if not re.fullmatch(r"spare_\d+_lo", pins.get("D", "")):
+            return match.group(0)
+        dropped += 1
+        return f"  assign {pins['Q']} = 1'b0;\n" if pins.get("Q") else ""
+
+    text = SPARE_FLOP.sub(replace, text)
+    return text, dropped
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lay out an eqcheck job")
     parser.add_argument("rtl", nargs="+")
@@ -50,8 +72,10 @@ def main():
 
     netlist = args.netlist.read_text()
     scan = {"yes": True, "no": False}.get(args.scan, bool(SCAN_CELL.search(netlist)))
+    spares = 0
     if scan:
         netlist = remove_output(netlist, args.top, args.scan_output)
+        netlist, spares = drop_unused_spare_flops(netlist)
     (inputs / "net.v").write_text(netlist)
 
     reference = [args.synth, "ref", "--top", args.top, "--threads", str(args.threads),
@@ -91,7 +115,8 @@ def main():
     (job / "job.yaml").write_text(text)
 
     print(f"eqcheck_job: {job / 'job.yaml'}, scan {'stitched' if scan else 'absent'}, "
-          f"registers paired, x in the reference: {', '.join(loose) if loose else 'none'}")
+          f"registers paired, unused spare flops tied low: {spares}, "
+          f"x in the reference: {', '.join(loose) if loose else 'none'}")
 
 
 if __name__ == "__main__":
