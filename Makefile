@@ -153,9 +153,10 @@ ci: model-test function
 # SIGN-OFF OF EVERY REVISION
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
 # changes to that snapshot, builds the 100 MHz grade and the compact derivative to GDS,
-# and then signs off the five configurations, each with the sign-off command and the
-# project's own checks. Every step runs whatever failed before it, and any failure fails
-# the whole. SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all five.
+# takes a snapshot of the derivative for its metal-only revision, and then signs off the
+# six configurations, each with the sign-off command and the project's own checks. Every
+# step runs whatever failed before it, and any failure fails the whole.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all six.
 # Two runs go side by side: with four, the routing check's tiles (up to 7.2 GB each) ran
 # the 47 GB machine out of memory.
 SIGNOFF_FLAGS ?=
@@ -198,6 +199,25 @@ signoff-grade:
 	$(call step,$(CONFIG),xcheck,$(MAKE) xcheck GRADE=$(GRADE) SCAN_NETLIST=$(PNR_DIR)/final.v)
 	$(call step,$(CONFIG),floorplan,$(PYTHON) checks/floorplan.py --routed --def $(PNR_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS) --lef $(LEF_FILES))
 	$(call step,$(CONFIG),clock-tree,$(MAKE) check-clock-tree GRADE=$(GRADE))
+	$(if $(filter compact,$(GRADE)),$(call step,$(CONFIG),spares,$(PYTHON) checks/spares.py --def $(PNR_DIR)/final.def \
+	  --spares $(PNR_DIR)/spares.txt --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS)))
+
+# The derivative's metal-only revision: the layout change on the derivative's snapshot, its
+# sign-off run from its own copy of the sources, and the own checks.
+.PHONY: signoff-compact-eco1
+signoff-compact-eco1:
+	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP)_compact-eco1.txt
+	$(call step,$(TOP)_compact-eco1,layout,$(MAKE) compact-eco1-layout && $(MAKE) compact-eco1-reports)
+	$(call step,$(TOP)_compact-eco1,signoff-run,$(MAKE) compact-eco1-signoff)
+	$(call verdict,$(TOP)_compact-eco1,$(VERDICTS)/$(TOP)_compact-eco1-signoff-run.log)
+	$(call step,$(TOP)_compact-eco1,equiv,$(MAKE) compact-eco1-equiv)
+	$(call step,$(TOP)_compact-eco1,scan-check,$(MAKE) compact-eco1-scan)
+	$(call step,$(TOP)_compact-eco1,xcheck,$(MAKE) compact-eco1-xcheck)
+	$(call step,$(TOP)_compact-eco1,floorplan,$(MAKE) compact-eco1-floorplan)
+	$(call step,$(TOP)_compact-eco1,spares,$(MAKE) compact-eco1-spares)
+	$(call step,$(TOP)_compact-eco1,clock-tree,$(MAKE) compact-eco1-clock-tree)
+	$(call step,$(TOP)_compact-eco1,root-slack,$(MAKE) compact-eco1-root)
+	$(call step,$(TOP)_compact-eco1,eco2-count,$(MAKE) compact-eco2-count)
 
 signoff-eco1 signoff-eco2: signoff-eco%:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP)-eco$*.txt
@@ -215,21 +235,24 @@ signoff:
 	@start=$$(date +%s); rm -rf $(VERDICTS); mkdir -p $(VERDICTS); \
 	  $(MAKE) base-layout && $(MAKE) eco-base && $(MAKE) $(ECO_LEAVES) || { echo "signoff: the base layout failed"; exit 1; }; \
 	  $(MAKE) base-layout GRADE=100 || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_100.txt; \
-	  $(MAKE) base-layout GRADE=compact || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_compact.txt; \
+	  $(MAKE) base-layout GRADE=compact && $(MAKE) compact-base || \
+	    { echo "FAIL layout" >> $(VERDICTS)/$(TOP)_compact.txt; echo "FAIL no derivative" >> $(VERDICTS)/$(TOP)_compact-eco1.txt; }; \
 	  $(MAKE) -j 2 signoff-base $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100) signoff-eco1 signoff-eco2 \
-	    $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact); \
+	    $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact signoff-compact-eco1); \
 	  if echo " $(SIGNOFF_FLAGS) " | grep -q -- " --record "; then \
 	    for revision in eco1 eco2; do \
 	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/$$revision/src/runs/signoff.csv \
 	        --name $(TOP)-$$revision || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)-$$revision.txt; \
 	    done; \
+	    $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/compact-eco1/src/runs/signoff.csv \
+	      --name $(TOP)_compact-eco1 || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)_compact-eco1.txt; \
 	    for revision in $(TOP) $(TOP)_100 $(TOP)_compact; do \
 	      grep -q "^$$revision," runs/signoff.csv || echo "FAIL no record in runs/signoff.csv" >> $(VERDICTS)/$$revision.txt; \
 	    done; \
 	  fi; \
 	  echo; echo "Base snapshot: $$(head -1 $(ECO_BASE)/base.sha256)"; \
 	  status=0; \
-	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact; do \
+	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact $(TOP)_compact-eco1; do \
 	    file=$(VERDICTS)/$$revision.txt; \
 	    echo "== $$revision"; cat $$file 2>/dev/null || echo "FAIL nothing ran"; \
 	    if [ -s $$file ] && ! grep -qv '^pass' $$file; then verdict="SIGNOFF PASS and own checks pass"; \

@@ -178,3 +178,143 @@ ECO_SIGNOFF_FLAGS ?=
 eco1-signoff eco2-signoff: eco%-signoff:
 	cd $(BUILD)/eco$*/src && signoff run signoff/$(TOP)-eco$*.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
 	  --out $(CURDIR)/$(BUILD)/signoff/eco$*
+
+# METAL-ONLY CHANGE ON THE COMPACT DERIVATIVE
+# make compact-base copies the derivative's routed layout, with its scan chain and spare
+# listings. The rounding change is mapped by hand onto that layout's spare cells
+# (COMPACT_ECO1_MAP, one of eco/compact_eco1/*.map) and routed in metal only. The
+# revision has its own copy of the sources with the eco1 patches, and its own synthesis,
+# so that it can run beside eco1, and its sign-off run starts in that copy.
+COMPACT_BASE := $(BUILD)/compact-base
+COMPACT_BASE_FILES := final.odb final.def final.v final.gds final_slow.spef final_typical.spef final_fast.spef \
+  scan_chains.txt spares.txt
+COMPACT_ECO1 := $(BUILD)/compact-eco1
+COMPACT_ECO1_MAP ?= eco/compact_eco1/or2.map
+COMPACT_SETTINGS := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/grade_compact.tcl
+COMPACT_DESIGN := $(COMPACT_ECO1)/src/build/grade_compact/design.json
+
+.PHONY: compact-base compact-eco1-layout compact-eco1-reports compact-eco1-changes compact-eco1-equiv
+.PHONY: compact-eco1-scan compact-eco1-xcheck compact-eco1-floorplan compact-eco1-clock-tree compact-eco1-root
+.PHONY: compact-eco1-spares compact-eco1-signoff compact-eco1-round compact-eco2-count compact-eco1-design
+
+compact-base:
+	@for file in $(addprefix $(BUILD)/pnr_compact/,$(COMPACT_BASE_FILES)); do \
+	  test -s $$file || { echo "compact-base: $$file is missing, route the derivative first"; exit 1; }; \
+	done
+	rm -rf $(COMPACT_BASE)
+	mkdir -p $(COMPACT_BASE)
+	cp -p $(addprefix $(BUILD)/pnr_compact/,$(COMPACT_BASE_FILES)) $(COMPACT_BASE)/
+	cd $(COMPACT_BASE) && sha256sum $(COMPACT_BASE_FILES) > base.sha256
+	@echo "compact-base: snapshot of $(BUILD)/pnr_compact, final.def $$(sed -n 2p $(COMPACT_BASE)/base.sha256 | cut -c1-12)"
+
+$(COMPACT_BASE)/final.odb:
+	@echo "compact-eco1: no snapshot in $(COMPACT_BASE), run make compact-base after the derivative is routed"; exit 1
+
+.PHONY: compact-eco1-src compact-eco1-synth
+compact-eco1-src:
+	$(call eco_source,compact-eco1,$(ECO1_PATCHES))
+
+compact-eco1-synth: compact-eco1-src
+	$(MAKE) synth RTL_DIR=$(COMPACT_ECO1)/src/rtl BUILD=$(COMPACT_ECO1)
+
+# LAYOUT CHANGE
+compact-eco1-layout: compact-eco1-synth $(COMPACT_BASE)/final.odb
+	rm -rf $(COMPACT_ECO1)/pnr
+	mkdir -p $(COMPACT_ECO1)/pnr
+	@echo "compact-eco1: snapshot final.def $$(sed -n 2p $(COMPACT_BASE)/base.sha256 | cut -c1-12), map $(COMPACT_ECO1_MAP)"
+	$(PYTHON) eco/spare_map.py --def $(COMPACT_BASE)/final.def --spares $(COMPACT_BASE)/spares.txt --map $(COMPACT_ECO1_MAP) \
+	  -o $(COMPACT_ECO1)/pnr/patch.tcl --taken $(COMPACT_ECO1)/pnr/spares_taken.txt | tee $(COMPACT_ECO1)/pnr/map.log
+	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO1)/pnr \
+	  DB=$(COMPACT_BASE)/final.odb ECO_PATCH=$(COMPACT_ECO1)/pnr/patch.tcl \
+	  $(PNR_RUN) -log $(COMPACT_ECO1)/pnr/eco.log $(FLOW_DIR)/eco_metal.tcl
+	$(PYTHON) eco/splice_def.py $(COMPACT_ECO1)/pnr/patched.def $(COMPACT_ECO1)/pnr/scratch.def \
+	  --nets $(COMPACT_ECO1)/pnr/rerouted_nets.txt -o $(COMPACT_ECO1)/pnr/final.def
+	$(FLOW_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO1)/pnr \
+	  $(PNR_RUN) -log $(COMPACT_ECO1)/pnr/final.log $(FLOW_DIR)/eco_metal_final.tcl
+	cp $(COMPACT_BASE)/scan_chains.txt $(COMPACT_BASE)/spares.txt $(COMPACT_ECO1)/pnr/
+	$(PYTHON) $(FLOW_DIR)/gds.py --def $(COMPACT_ECO1)/pnr/final.def --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
+	  --gds $(GDS_FILES) --top $(TOP) --out $(COMPACT_ECO1)/pnr/final.tmp.gds
+	mv $(COMPACT_ECO1)/pnr/final.tmp.gds $(COMPACT_ECO1)/pnr/final.gds
+	$(MAKE) compact-eco1-changes
+
+# What changed between the two DEFs, layer by layer. A changed cell, or any net rerouted
+# beyond those that the edits touched, fails the layout.
+compact-eco1-changes:
+	$(PYTHON) eco/def_diff.py $(COMPACT_BASE)/final.def $(COMPACT_ECO1)/pnr/final.def --lef $(LEF_FILES) \
+	  --spares $(COMPACT_BASE)/spares.txt --expect $(COMPACT_ECO1)/pnr/rerouted_nets.txt > $(COMPACT_ECO1)/pnr/changes.tmp \
+	  || { cat $(COMPACT_ECO1)/pnr/changes.tmp; exit 1; }
+	mv $(COMPACT_ECO1)/pnr/changes.tmp $(COMPACT_ECO1)/pnr/changes.txt
+	cat $(COMPACT_ECO1)/pnr/changes.txt
+
+# Extracted timing and parasitics from the router's own extraction, for the checks below.
+compact-eco1-reports:
+	test -f $(COMPACT_ECO1)/pnr/final.odb
+	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO1)/pnr \
+	  DB=$(COMPACT_ECO1)/pnr/final.odb $(PNR_RUN) -log $(COMPACT_ECO1)/pnr/final-reports.log $(FLOW_DIR)/final_reports.tcl
+
+# EQUIVALENCE, SCAN AND CHECKS
+COMPACT_CHECK_VARIABLES = BUILD=$(COMPACT_ECO1) PNR_DIR=$(COMPACT_ECO1)/unused-flow
+
+compact-eco1-equiv:
+	test -f $(COMPACT_ECO1)/pnr/final.v
+	$(MAKE) equiv $(COMPACT_CHECK_VARIABLES) RTL_DIR=$(COMPACT_ECO1)/src/rtl EQUIV_NETLIST=$(COMPACT_ECO1)/pnr/final.v
+
+compact-eco1-scan:
+	test -f $(COMPACT_ECO1)/pnr/final.v
+	$(MAKE) scan-check $(COMPACT_CHECK_VARIABLES) SCAN_NETLIST=$(COMPACT_ECO1)/pnr/final.v \
+	  SCAN_CHAINS=$(COMPACT_ECO1)/pnr/scan_chains.txt
+
+compact-eco1-xcheck:
+	test -f $(COMPACT_ECO1)/pnr/final.v
+	$(MAKE) xcheck $(COMPACT_CHECK_VARIABLES) RTL_DIR=$(COMPACT_ECO1)/src/rtl XCHECK_NETLIST=$(COMPACT_ECO1)/pnr/final.v \
+	  SCAN_NETLIST=$(COMPACT_ECO1)/pnr/final.v SCAN_CHAINS=$(COMPACT_ECO1)/pnr/scan_chains.txt
+
+compact-eco1-floorplan:
+	$(PYTHON) checks/floorplan.py --routed --def $(COMPACT_ECO1)/pnr/final.def --settings $(COMPACT_SETTINGS) --lef $(LEF_FILES)
+
+compact-eco1-spares:
+	$(PYTHON) checks/spares.py --def $(COMPACT_ECO1)/pnr/final.def --spares $(COMPACT_ECO1)/pnr/spares.txt \
+	  --settings $(COMPACT_SETTINGS) --taken $(COMPACT_ECO1)/pnr/spares_taken.txt
+
+compact-eco1-clock-tree: $(CLOCK_TREE_SCRIPTS)
+	test -f $(COMPACT_ECO1)/pnr/final_typical.spef
+	$(MAKE) compact-eco1-clock-tree-grade GRADE=compact
+
+.PHONY: compact-eco1-clock-tree-grade
+compact-eco1-clock-tree-grade:
+	$(call clock_tree_check,$(COMPACT_ECO1)/pnr,$(COMPACT_ECO1)/clock-skew-and-leaves.rst,compact-eco1-clock-tree)
+
+# Root and running-maximum slack of the derivative and the revision, extracted, at ss.
+compact-eco1-root:
+	for db in $(COMPACT_BASE)/final.odb $(COMPACT_ECO1)/pnr/final.odb; do \
+	  DB=$$db SPEF=$$(dirname $$db)/final_slow.spef TOP=$(TOP) SDC=$(SDC) LIBS="$(SC_LIB_SLOW) $(SRAM_LIB)" \
+	    $(PNR_RUN) -log $(COMPACT_ECO1)/root.log eco/root_slack.tcl > /dev/null 2>&1 || { tail -5 $(COMPACT_ECO1)/root.log; exit 1; }; \
+	  test $$(grep -c "endpoints, worst slack" $(COMPACT_ECO1)/root.log) -eq 2 || { tail -5 $(COMPACT_ECO1)/root.log; exit 1; }; \
+	  echo "$$db"; \
+	  grep "endpoints, worst slack" $(COMPACT_ECO1)/root.log; \
+	done
+
+# SIGN-OFF
+# The design description is the copy's, with the derivative's period and settings.
+compact-eco1-design:
+	test -f $(COMPACT_ECO1)/src/design.json
+	mkdir -p $(dir $(COMPACT_DESIGN))
+	$(PYTHON) scripts/grade_design.py --design $(COMPACT_ECO1)/src/design.json --period $(GRADE_PERIOD_compact) \
+	  --sdc constraints/$(TOP).sdc --settings flow/grade_compact.tcl --out $(COMPACT_DESIGN)
+
+compact-eco1-signoff: compact-eco1-design
+	cd $(COMPACT_ECO1)/src && signoff run signoff/$(TOP)_compact-eco1.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
+	  --out $(CURDIR)/$(BUILD)/signoff/compact-eco1
+
+# The round's timing: sign-off extracts the whole patched layout and times every corner
+# and mode.
+compact-eco1-round: compact-eco1-design
+	cd $(COMPACT_ECO1)/src && signoff run signoff/$(TOP)_compact-eco1.toml --only parasitics,slack -j $(THREADS) \
+	  --out $(CURDIR)/$(BUILD)/signoff/compact-eco1-round
+
+# Whether eco2's cells and flag flop would still map onto the spares that eco1 leaves:
+# a count from the netlists, with no layout.
+compact-eco2-count:
+	test -f $(COMPACT_ECO1)/pnr/spares_taken.txt
+	$(PYTHON) eco/spare_map.py --count --def $(COMPACT_ECO1)/pnr/final.def --spares $(COMPACT_BASE)/spares.txt \
+	  --map eco/compact_eco2.map --used $(COMPACT_ECO1)/pnr/spares_taken.txt
