@@ -79,8 +79,7 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set added 0
 for {set round 0} {$round < $routed_balance_rounds} {incr round} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(RESULTS)/clock_balance.spef
+  extract_routed $rules $::env(RESULTS)/clock_balance.spef
   read_spef -corner slow $::env(RESULTS)/clock_balance.spef
 
   set arrival [dict create]

@@ -1,4 +1,5 @@
 set ::clock_tree_built 1
+set ::constraints_after_parasitics 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings_post_place.tcl
 set report $::env(RESULTS)/final
@@ -8,11 +9,11 @@ set report $::env(RESULTS)/final
 # slow, minimum for fast and nominal for typical.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach {corner rules} {slow max fast min typical nom} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $::env(RESULTS)/final_$corner.spef
+  extract_routed $rules_dir/rules.openrcx.sky130A.$rules.calibre $::env(RESULTS)/final_$corner.spef
 }
 read_spef -corner slow $::env(RESULTS)/final_slow.spef
 read_spef -corner fast $::env(RESULTS)/final_fast.spef
+read_constraints $::env(SDC_FILES)
 
 # TIMING
 report_worst_slack -max -digits 3

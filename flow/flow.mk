@@ -162,9 +162,9 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sum | $(PNR_DIR)/groute.odb
 # FILL, REPORTS AND LAYOUT
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt
 GDS_FILES ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
-CLOCK_BALANCE_INPUTS = $(PNR_DIR)/route.sum $(FLOW_DIR)/clock_balance.tcl
+CLOCK_BALANCE_INPUTS = $(PNR_DIR)/route.sum $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/extract.tcl
 FILL_INPUTS = $(PNR_DIR)/clock_balance.sum $(FLOW_DIR)/fill.tcl
-REPORT_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/final_reports.tcl
+REPORT_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/final_reports.tcl $(FLOW_DIR)/extract.tcl
 GDS_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/gds.py $(KLAYOUT_TECH) $(GDS_FILES)
 ROUTED_PICTURE_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/routed_picture.tcl
 

@@ -20,6 +20,7 @@ set central_density 70.0                ;# partial blockage over the central cha
 
 # PARASITICS
 set wire_rc_file ""                     ;# the platform's layer and via values
+set routed_extractor ""                 ;# the router extracts the routed design
 
 # CLOCK TREE
 set clock_estimate_rules ""

@@ -38,6 +38,10 @@ set eco_top_layer met3
 
 # PARASITICS
 set wire_rc_file kit_rc.tcl             ;# the kit's layer and via resistances (flow folder)
+# The routed design is extracted by sign-off's extractor. The router's own extraction of
+# the same wires with the same rules reads data nets up to a third heavier and the clock
+# trunks a sixth lighter, which put the flow's setup slack 90 to 300 ps under sign-off's.
+set routed_extractor openroad
 
 # CLOCK TREE
 # The balance step is the balance buffer's delay at ss for the slowest tenth of branch

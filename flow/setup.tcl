@@ -36,7 +36,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # CONSTRAINTS
-read_constraints $::env(SDC_FILES)
+# A timing session of the routed design reads them only after its SPEF, so that the port
+# budgets count from the mean arrival of the extracted tree, as at sign-off.
+if {![info exists ::constraints_after_parasitics]} {
+  read_constraints $::env(SDC_FILES)
+}
 set_dont_use $dont_use
 
 # PARASITICS
@@ -49,3 +53,19 @@ if {$wire_rc_file ne ""} {
 }
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
+
+# ROUTED EXTRACTION
+# With routed_extractor set, the design goes out as DEF and that tool extracts it with the
+# same rules and cut resistances (flow/extract.tcl).
+proc extract_routed {rules spef} {
+  global routed_extractor flow_dir wire_rc_file
+  if {$routed_extractor eq ""} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    return
+  }
+  write_def $spef.def
+  exec env DEF=$spef.def RULES=$rules SPEF=$spef WIRE_RC=[file join $flow_dir $wire_rc_file] \
+    $routed_extractor -no_init -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  file delete $spef.def
+}
