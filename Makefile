@@ -109,7 +109,7 @@ include flow/figures.mk
 # the four-state check of the control outputs after reset, the benches of the
 # two late changes on their patched copies, the 100 MHz grade's bench,
 # placement, floorplan check and early run, and the compact derivative's placement,
-# floorplan check and early run.
+# floorplan and spare checks and early run.
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
@@ -124,10 +124,12 @@ function:
 early: place grade-design
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def -j $(THREADS) --out $(CI_DIR)/early$(GRADE_SUFFIX)
 
-# The compact derivative: its placement, floorplan check and early run.
+# The compact derivative: its placement with spares, floorplan and spare checks, and early run.
 ci-compact:
 	$(MAKE) place GRADE=compact
 	$(MAKE) check-floorplan GRADE=compact
+	$(PYTHON) checks/spares.py --def $(BUILD)/pnr_compact/place.def --spares $(BUILD)/pnr_compact/spares.txt \
+	  --settings $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/grade_compact.tcl
 	$(MAKE) early GRADE=compact
 
 # The 100 MHz grade: the locked bench at 10.0 ns, the placement and its early run.

@@ -212,7 +212,7 @@ $(COMPACT_BASE)/final.odb:
 
 .PHONY: compact-eco1-src compact-eco1-synth
 compact-eco1-src:
-	$(call eco_source,compact-eco1,$(ECO1_PATCHES))
+	$(call eco_source,$(patsubst $(BUILD)/%,%,$(COMPACT_ECO1)),$(ECO1_PATCHES))
 
 compact-eco1-synth: compact-eco1-src
 	$(MAKE) synth RTL_DIR=$(COMPACT_ECO1)/src/rtl BUILD=$(COMPACT_ECO1)
