@@ -3,7 +3,7 @@
 # tables in runs/ that join them with each revision's sign-off report.
 # make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
-REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact
+REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1
 FIGURES_NOTES ?= runs/figures-notes.toml
 RUN_TABLE ?= runs/runs.csv
 PNR_DIR_base ?= $(PNR_DIR)
@@ -16,15 +16,25 @@ PNR_DIR_swe_radon_100 ?= $(BUILD)/pnr_100
 SIGNOFF_REPORT_swe_radon_100 ?= $(BUILD)/signoff/full_100/report.json
 PNR_DIR_swe_radon_compact ?= $(BUILD)/pnr_compact
 SIGNOFF_REPORT_swe_radon_compact ?= $(BUILD)/signoff/full_compact/report.json
+PNR_DIR_swe_radon_compact-eco1 ?= $(BUILD)/compact-eco1/pnr
+SIGNOFF_REPORT_swe_radon_compact-eco1 ?= $(BUILD)/signoff/compact-eco1/report.json
 
 # The 100 MHz grade is measured under its own constraints and settings, the compact
-# derivative under its own settings and the base's constraints.
+# derivative and its metal-only revision under the derivative's settings and the base's
+# constraints.
 GRADE_OF_swe_radon_100 := 100
 GRADE_OF_swe_radon_compact := compact
+GRADE_OF_swe_radon_compact-eco1 := compact
 grade_of = $(or $(GRADE_OF_$(1)),83)
 grade_config = $(if $(filter 83 compact,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
 ECO_LOG_eco1 ?= $(PNR_DIR_eco1)/eco.log
 ECO_LOG_eco2 ?= $(PNR_DIR_eco2)/eco.log
+ECO_LOG_swe_radon_compact-eco1 ?= $(PNR_DIR_swe_radon_compact-eco1)/eco.log
+
+# Listings beside a layout that the tables read: the derivative's spare cells, and the
+# metal-only revision's comparison of its DEF with the snapshot's (make compact-eco1-changes).
+LISTINGS_swe_radon_compact := spares.txt
+LISTINGS_swe_radon_compact-eco1 := spares.txt changes.txt
 FIGURES_SCRIPTS := $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/paths.tcl scripts/figures.py
 
 # The figures name the commit that measured them, marked where the scripts differ from it.
@@ -56,13 +66,15 @@ figures-measure: $(addprefix figures-,$(REVISIONS))
 figures-tables:
 	$(PYTHON) scripts/figures.py --notes $(FIGURES_NOTES) --runs $(RUN_TABLE) --command "$(FIGURES_COMMAND)" \
 	  $(foreach revision,$(REVISIONS),--revision $(revision) $(FIGURES_DIR)/$(revision) $(SIGNOFF_REPORT_$(revision)) $(or $(ECO_LOG_$(revision)),none)) \
+	  $(foreach revision,$(REVISIONS),$(if $(filter spares.txt,$(LISTINGS_$(revision))),--spares $(revision) $(FIGURES_DIR)/$(revision)/spares.txt)) \
+	  $(foreach revision,$(REVISIONS),$(if $(filter changes.txt,$(LISTINGS_$(revision))),--changes $(revision) $(FIGURES_DIR)/$(revision)/changes.txt)) \
 	  --rst runs/figures.rst --markdown runs/figures.md --paths runs/paths.rst
 
 # The layout folders of the late changes can be made again while this runs, so the inputs'
 # sums are taken before and compared after.
 $(addprefix figures-,$(REVISIONS)): figures-%:
 	@test "$(THREADS)" = "$(FIGURES_THREADS)" || { echo "figures $*: THREADS is $(THREADS), run make figures"; exit 1; }
-	@for file in final.odb final.def final_slow.spef final_fast.spef; do \
+	@for file in final.odb final.def final_slow.spef final_fast.spef $(LISTINGS_$*); do \
 	  test -f $(PNR_DIR_$*)/$$file || { echo "figures $*: $(PNR_DIR_$*)/$$file is missing"; exit 1; }; \
 	done
 	@for index in 1 2 3; do \
@@ -70,8 +82,8 @@ $(addprefix figures-,$(REVISIONS)): figures-%:
 	done
 	rm -rf $(FIGURES_DIR)/$*
 	mkdir -p $(FIGURES_DIR)/$*
-	cp $(PNR_DIR_$*)/clock_tree_[123].tsv $(FIGURES_DIR)/$*/
-	cd $(PNR_DIR_$*) && sha256sum final.odb final.def final_slow.spef final_fast.spef > $(abspath $(FIGURES_DIR))/$*/layout.sum
+	cp $(PNR_DIR_$*)/clock_tree_[123].tsv $(addprefix $(PNR_DIR_$*)/,$(LISTINGS_$*)) $(FIGURES_DIR)/$*/
+	cd $(PNR_DIR_$*) && sha256sum final.odb final.def final_slow.spef final_fast.spef $(LISTINGS_$*) > $(abspath $(FIGURES_DIR))/$*/layout.sum
 	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_$(call grade_of,$*).tcl SDC_FILES=constraints/$(call grade_config,$*).sdc \
 	  RESULTS=$(FIGURES_DIR)/$* DB=$(PNR_DIR_$*)/final.odb OUT=$(FIGURES_DIR)/$*/congestion.tsv \
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$*/congestion.log $(FLOW_DIR)/congestion.tcl
@@ -82,3 +94,74 @@ $(addprefix figures-,$(REVISIONS)): figures-%:
 	cd $(PNR_DIR_$*) && sha256sum --check --quiet $(abspath $(FIGURES_DIR))/$*/layout.sum || \
 	  { echo "figures $*: the layout in $(PNR_DIR_$*) changed during the run, run it again"; exit 1; }
 	echo "$(FIGURES_COMMIT)" > $(FIGURES_DIR)/$*/commit
+
+# PICTURES OF THE DERIVATIVE AND ITS METAL-ONLY REVISION
+# The derivative's routed layout with its spare clusters numbered as in spares.txt, and the
+# revision's with its rerouted nets, whole and zoomed. Each picture in runs/ carries the
+# sum of the DEF that it shows, which check-pictures compares with the layout as it stands.
+PICTURE_DIR := $(BUILD)/pictures
+SPARES_LAYOUT := $(BUILD)/pnr_compact
+REROUTED_LAYOUT := $(BUILD)/compact-eco1/pnr
+
+.PHONY: routed-picture-spares routed-picture-compact-eco1 check-pictures
+routed-picture-spares: runs/route_compact_spares.png
+routed-picture-compact-eco1: runs/route_compact-eco1.png
+
+# picture_stamp,FILES
+define picture_stamp
+	@for file in $(1); do \
+	  test -s $$file || { echo "pictures: $$file is missing, run the layout first"; exit 1; }; \
+	done
+	$(call write_stamp,$(1))
+endef
+
+# picture_run,SCRIPT,DEF,IMAGE,VARIABLES
+define picture_run
+	LEF_FILES="$(LEF_FILES)" DEF=$(2) IMAGE=$(3) $(strip $(4)) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(basename $(3)).log $(FLOW_DIR)/$(1) > /dev/null || { tail -5 $(basename $(3)).log; exit 1; }
+endef
+
+# The sum comes from the stamp, and the DEF must still have it after the session.
+# picture_keep,IMAGE,PICTURE,DEF,STAMP,TARGET,SCRIPT
+define picture_keep
+	sum=$$(grep " $(3)$$" $(4) | cut -d' ' -f1); \
+	  test "$$sum" = "$$(sha256sum < $(3) | cut -d' ' -f1)" || { echo "pictures: $(3) changed during the run, run it again"; exit 1; }; \
+	  commit=$$(git rev-parse --short HEAD)$$(git status --porcelain -- $(FLOW_DIR)/$(6) | grep -q . && echo +changes); \
+	  convert $(1) -strip -colors 32 -set comment "Made by make $(strip $(5)) at commit $$commit from $(3) sha256 $$sum" \
+	    -define png:include-chunk=tEXt PNG8:$(2)
+endef
+
+$(PICTURE_DIR)/spares.sum: FORCE
+	$(call picture_stamp,$(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/spares.txt $(FLOW_DIR)/spares_picture.tcl)
+
+$(PICTURE_DIR)/rerouted.sum: FORCE
+	$(call picture_stamp,$(REROUTED_LAYOUT)/final.def $(REROUTED_LAYOUT)/rerouted_nets.txt $(REROUTED_LAYOUT)/spares_taken.txt \
+	  $(FLOW_DIR)/rerouted_picture.tcl)
+
+runs/route_compact_spares.png: $(PICTURE_DIR)/spares.sum
+	$(call picture_run,spares_picture.tcl,$(SPARES_LAYOUT)/final.def,$(PICTURE_DIR)/route_compact_spares.png,SPARES=$(SPARES_LAYOUT)/spares.txt)
+	$(call picture_keep,$(PICTURE_DIR)/route_compact_spares.png,$@,$(SPARES_LAYOUT)/final.def,$<,routed-picture-spares,spares_picture.tcl)
+
+runs/route_compact-eco1.png runs/route_compact-eco1_zoom.png &: $(PICTURE_DIR)/rerouted.sum
+	$(call picture_run,rerouted_picture.tcl,$(REROUTED_LAYOUT)/final.def,$(PICTURE_DIR)/route_compact-eco1.png,\
+	  NETS=$(REROUTED_LAYOUT)/rerouted_nets.txt TAKEN=$(REROUTED_LAYOUT)/spares_taken.txt)
+	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco1.png,runs/route_compact-eco1.png,$(REROUTED_LAYOUT)/final.def,$<,\
+	  routed-picture-compact-eco1,rerouted_picture.tcl)
+	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco1_zoom.png,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT)/final.def,$<,\
+	  routed-picture-compact-eco1,rerouted_picture.tcl)
+
+# picture_check,PICTURE,DEF
+define picture_check
+	@test -s $(1) || { echo "check-pictures: $(1) is missing"; exit 1; }
+	@test -s $(2) || { echo "check-pictures: $(2) is missing"; exit 1; }
+	@made=$$(identify -format '%c' $(1) | sed -n 's/.* sha256 \([0-9a-f]\{64\}\)$$/\1/p'); \
+	  test -n "$$made" || { echo "check-pictures: $(1) names no layout"; exit 1; }; \
+	  test "$$made" = "$$(sha256sum < $(2) | cut -d' ' -f1)" || \
+	    { echo "check-pictures: $(1) shows DEF $$(echo $$made | cut -c1-12), not $(2) as it stands"; exit 1; }; \
+	  echo "check-pictures: $(1) shows $(2) ($$(echo $$made | cut -c1-12))"
+endef
+
+check-pictures:
+	$(call picture_check,runs/route_compact_spares.png,$(SPARES_LAYOUT)/final.def)
+	$(call picture_check,runs/route_compact-eco1.png,$(REROUTED_LAYOUT)/final.def)
+	$(call picture_check,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT)/final.def)

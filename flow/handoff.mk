@@ -2,7 +2,8 @@
 # Each revision's views are taken from its routed design as it stands in $(PNR_DIR) and go
 # to a folder of their own under the same file names. No rule here names a target of the
 # flow, because asking for one would check every stage behind it and can run the layout
-# again. make finish gds (base) or make ecoN-layout ecoN-reports must have been run first.
+# again. make finish gds (base), make ecoN-layout ecoN-reports or make compact-eco1-layout
+# compact-eco1-reports must have been run first.
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/base
 HANDOFF_SDC_DIR ?= constraints
@@ -31,6 +32,7 @@ HANDOFF_SIGNOFF_eco1 ?= $(BUILD)/signoff/eco1
 HANDOFF_SIGNOFF_eco2 ?= $(BUILD)/signoff/eco2
 HANDOFF_SIGNOFF_100 ?= $(BUILD)/signoff/full_100
 HANDOFF_SIGNOFF_compact ?= $(BUILD)/signoff/full_compact
+HANDOFF_SIGNOFF_compact-eco1 ?= $(BUILD)/signoff/compact-eco1
 
 # A folder of CORNER.spef files from an extraction of the routed design; left empty, the
 # flow's final extraction. Every view of a corner takes the same.
@@ -60,22 +62,23 @@ SLACK_TABLES := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_WORK)/slack_$(stem).tsv)
 HANDOFF_CHECK = $(PYTHON) $(FLOW_DIR)/handoff_check.py --dir $(HANDOFF_DIR) --top $(TOP) --pins $(HANDOFF_PINS) \
   --die $(HANDOFF_DIE) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --slow ss_100C_1v60 --fast ff_n40C_1v95
 
-.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-compact handoff-views check-handoff
-.PHONY: handoff-pins handoff-pins-compact
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-compact handoff-compact-eco1
+.PHONY: handoff-views check-handoff handoff-pins handoff-pins-compact
 .PHONY: check-handoff-sdc check-handoff-sdc-base check-handoff-sdc-eco1 check-handoff-sdc-eco2 check-handoff-sdc-100
-.PHONY: check-handoff-sdc-compact
+.PHONY: check-handoff-sdc-compact check-handoff-sdc-compact-eco1
 .PHONY: check-handoff-sdc-views
 
 # REVISIONS
 # One revision after another, since each model session takes $(THREADS) threads. The
-# 100 MHz grade comes last, so that the three revisions of the 83.3 MHz grade are
-# written even before its layout exists.
+# 100 MHz grade and the derivative come after the three revisions of the 83.3 MHz grade,
+# so that those are written even before the other layouts exist.
 handoff:
 	$(MAKE) handoff-base
 	$(MAKE) handoff-eco1
 	$(MAKE) handoff-eco2
 	$(MAKE) handoff-100
 	$(MAKE) handoff-compact
+	$(MAKE) handoff-compact-eco1
 	$(MAKE) check-handoff-sdc
 
 handoff-base:
@@ -103,6 +106,16 @@ handoff-compact:
 	  HANDOFF_DIE="$(HANDOFF_DIE_compact)" HANDOFF_PINS=$(HANDOFF_PINS_compact) \
 	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_compact)/parasitics
 
+# The derivative's metal-only revision keeps the derivative's outline and pins, so its
+# abstract is held to the derivative's pin table. Its mode SDCs come from a patched copy in
+# the hand-off folder, because its sign-off run reads build/compact-eco1/src.
+handoff-compact-eco1:
+	$(call eco_source,handoff/$(TOP)_compact-eco1/work/sources,$(ECO1_PATCHES))
+	$(MAKE) handoff-views GRADE=compact PNR_DIR=$(BUILD)/compact-eco1/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1 \
+	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1/work/sources/src/constraints \
+	  HANDOFF_DIE="$(HANDOFF_DIE_compact)" HANDOFF_PINS=$(HANDOFF_PINS_compact) \
+	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_compact-eco1)/parasitics
+
 # The mode SDCs of earlier hand-offs sourced the sign-off helper and are removed.
 handoff-views: $(HANDOFF_VIEWS)
 	rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
@@ -127,7 +140,7 @@ handoff-pins-compact: $(HANDOFF_ROOT)/$(TOP)_compact/$(TOP).lef $(FLOW_DIR)/hand
 # changed again before make ecoN-reports.
 define require_routed
 	@for file in $(1); do \
-	  test -s $$file || { echo "handoff: $$file is missing, run make finish gds or make ecoN-layout ecoN-reports first"; exit 1; }; \
+	  test -s $$file || { echo "handoff: $$file is missing, run the revision's layout and reports first"; exit 1; }; \
 	done
 endef
 
@@ -239,6 +252,7 @@ check-handoff-sdc:
 	$(MAKE) check-handoff-sdc-eco2
 	$(MAKE) check-handoff-sdc-100
 	$(MAKE) check-handoff-sdc-compact
+	$(MAKE) check-handoff-sdc-compact-eco1
 
 check-handoff-sdc-base:
 	$(MAKE) check-handoff-sdc-views PNR_DIR=$(BUILD)/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/base \
@@ -255,6 +269,11 @@ check-handoff-sdc-100:
 check-handoff-sdc-compact:
 	$(MAKE) check-handoff-sdc-views GRADE=compact HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact \
 	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_compact)
+
+check-handoff-sdc-compact-eco1:
+	$(MAKE) check-handoff-sdc-views GRADE=compact PNR_DIR=$(BUILD)/compact-eco1/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1 \
+	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1/work/sources/src/constraints \
+	  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_compact-eco1)
 
 # The sign-off run must have timed this layout's DEF with the same mode SDCs.
 check-handoff-sdc-views: $(SLACK_TABLES)

@@ -16,9 +16,13 @@ STRIPS = ("south strip", "north strip")
 SESSIONS = (("func", SLOW, "setup"), ("func", FAST, "hold"), ("shift", SLOW, "setup"), ("shift", FAST, "hold"))
 BANK_CHANNELS = 6
 ECO_LINE = re.compile(r"^eco: (\d+) cells added, (\d+) resized, (\d+) moved, (\d+) removed", re.M)
+METAL_LINE = re.compile(r"^eco: (\d+) spares taken, (\d+) cells cut, (\d+) nets to route$", re.M)
 UTILIZATION_LINE = re.compile(r"^utilization: ([0-9.]+) % \(cells [0-9.]+ um2, taps [0-9.]+ um2, macros [0-9.]+ um2, "
                               r"core [0-9.]+ um2\)$", re.M)
 BASE, COMPACT = "base", "swe_radon_compact"
+STACK = ("li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5")
+SPARE_REGIONS = {"strip": "strips", "channel": "bank channels", "central": "central channel", "end": "end regions"}
+SPARE_ROLES = ("gate", "flop", "tie")
 PATH_FIELDS = ("rank", "slack", "check", "start", "end", "start_x", "start_y", "start_region", "end_x", "end_y",
                "end_region", "launch", "capture", "data", "levels", "distance", "west", "east")
 
@@ -197,6 +201,85 @@ def read_eco_log(path):
     return dict(zip(("added", "resized", "moved", "removed"), (int(value) for value in matches[-1])))
 
 
+def read_metal_log(path):
+    matches = METAL_LINE.findall(read_text(path))
+    if len(matches) != 1:
+        raise Missing(f"{path}: {len(matches)} lines 'eco: N spares taken, N cells cut, N nets to route', not one")
+    return dict(zip(("spares", "cut", "nets"), (int(value) for value in matches[0])))
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_changes(path):
+    """The layout step's comparison of a metal-only revision's DEF with its start (eco/def_diff.py)."""
+    patterns = {
+        "cells": r"cells: (\d+) before, (\d+) after, (\d+) added, (\d+) removed, (\d+) resized, (\d+) moved",
+        "nets": r"nets: (\d+) with changed connections, (\d+) with changed wiring",
+        "rerouted": r"  rerouted (\S+)",
+        "layers_head": r"layers changed \(shapes removed, added\):",
+        "layer": r"  (\w+) (\d+) (\d+)",
+        "layers": r"layers: (.+)",
+        "pass": r"PASS wiring changed only on the (\d+) nets that the change touched",
+        "spares": r"spares taken: (\d+)((?:, \d+ \S+ \(\w+\))*)",
+        "others": r"other cells with changed connections: (\d+)",
+    }
+    found = {"rerouted": [], "layer": []}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        for kind, pattern in patterns.items():
+            match = re.fullmatch(pattern, line)
+            if match and (kind != "layer" or "layers_head" in found):
+                break
+        else:
+            raise Missing(f"{path}:{number}: unread line {line!r}")
+        if kind in ("rerouted", "layer"):
+            found[kind].append(match.groups())
+        elif kind in found:
+            raise Missing(f"{path}:{number}: a second line of its kind {line!r}")
+        else:
+            found[kind] = match.groups()
+    for kind in patterns:
+        if kind not in found:
+            raise Missing(f"{path}: no line of the form {patterns[kind]!r}")
+    before, after, added, removed, resized, moved = (int(value) for value in found["cells"])
+    connections, rerouted = (int(value) for value in found["nets"])
+    names = [unescape(name) for (name,) in found["rerouted"]]
+    if len(names) != rerouted or int(found["pass"][0]) != rerouted:
+        raise Missing(f"{path}: {len(names)} rerouted nets listed against {rerouted} with changed wiring")
+    layers = {name: (int(removed_shapes), int(added_shapes)) for name, removed_shapes, added_shapes in found["layer"]}
+    if sorted(layers) != sorted(found["layers"][0].split()):
+        raise Missing(f"{path}: the layers line does not name the layers of the table")
+    taken = [(int(count), kind, region) for count, kind, region in re.findall(r", (\d+) (\S+) \((\w+)\)", found["spares"][1])]
+    if sum(count for count, _, _ in taken) != int(found["spares"][0]):
+        raise Missing(f"{path}: the spares taken by kind do not add up")
+    order = sorted(layers, key=lambda name: (STACK.index(name) if name in STACK else len(STACK), name))
+    return {"before": before, "after": after, "added": added, "removed": removed, "resized": resized, "moved": moved,
+            "connections": connections, "rerouted": names, "layers": [(name, *layers[name]) for name in order],
+            "taken": taken, "others": int(found["others"][0])}
+
+
+def read_spares(path):
+    """The flow's listing of spare cells: cluster, region, instance and role on each line."""
+    clusters = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 4 or not fields[0].isdigit() or fields[3] not in SPARE_ROLES \
+                or not fields[2].startswith(f"spare_{fields[0]}_"):
+            raise Missing(f"{path}:{number}: unread line {line!r}")
+        cluster, region, name, role = fields
+        entry = clusters.setdefault(int(cluster), {"region": region, "cells": []})
+        if entry["region"] != region:
+            raise Missing(f"{path}:{number}: cluster {cluster} lies in both {entry['region']} and {region}")
+        entry["cells"].append((name.split("_", 2)[2], role))
+    if not clusters:
+        raise Missing(f"{path}: no spare cells")
+    for cluster, entry in clusters.items():
+        if [role for _, role in entry["cells"]].count("tie") != 1:
+            raise Missing(f"{path}: cluster {cluster} has no single tie cell")
+    return clusters
+
+
 def run_commit(runs, name, path, report):
     """The commit of a sign-off run's row, whose figures must be the report's own."""
     for row in runs:
@@ -214,7 +297,7 @@ def run_commit(runs, name, path, report):
 
 
 # REVISION
-def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_path):
+def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_path, spares, changes):
     if name not in notes:
         raise Missing(f"notes: no section [{name}]")
     note = notes[name]
@@ -263,10 +346,23 @@ def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_pat
         percent, millivolts = report.item("ir", f"drop/{net}", r"([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV")
         signoff[("ir", net)] = (number(percent, report_path, "IR drop"), number(millivolts, report_path, "IR drop"))
     signoff["power_run"] = report.item("power", "total", r"[0-9.]+ mW on the run (\S+), mode (\S+), corner (\S+)$")
+    if spares:
+        revision["spares"] = read_spares(spares)
+        revision["spares_path"] = spares
+    if changes and eco_log == "none":
+        raise Missing(f"{changes}: a metal-only change needs its layout log")
     if eco_log != "none":
-        signoff["changed_pct"] = report.figure("eco_changed_pct")
-        revision["eco"] = read_eco_log(eco_log)
+        signoff["nets_rerouted"] = report.figure("nets_rerouted")
         revision["eco_log"] = eco_log
+        if changes:
+            signoff["changed_cells"] = ("eco_cells_changed", f"{report.figure('eco_cells_changed'):.0f}")
+            revision["metal"] = read_metal_log(eco_log)
+            revision["changes"] = read_changes(changes)
+            revision["changes_path"] = changes
+            revision["eco"] = {key: revision["changes"][key] for key in ("added", "resized", "moved", "removed")}
+        else:
+            signoff["changed_cells"] = ("eco_changed_pct", f"{report.figure('eco_changed_pct'):.2f}%")
+            revision["eco"] = read_eco_log(eco_log)
     revision["signoff"] = signoff
     return revision
 
@@ -334,10 +430,14 @@ def figure_rows(revisions):
     add("Die area (um2)", "sign-off", lambda r: f"{r['signoff']['die_area']:,.0f}")
     add("Starting utilization (%)", "placement log", utilization_text)
     add("Placed cells", "sign-off", lambda r: f"{r['signoff']['placed_cells']:,.0f}")
+    add("Spare cells / clusters", "spare listing",
+        lambda r: f"{spare_count(r['spares'])} / {len(r['spares'])}" if "spares" in r else "none")
     add("Cells added / resized / moved / removed", "layout log",
-        lambda r: " / ".join(str(r["eco"][key]) for key in ("added", "resized", "moved", "removed")) if "eco" in r else "none (own layout)")
-    add("Changed cells, eco_changed_pct (%)", "sign-off",
-        lambda r: f"{r['signoff']['changed_pct']:.2f}" if "changed_pct" in r["signoff"] else "none (own layout)")
+        lambda r: eco_cells_text(r) if "eco" in r else "none (own layout)")
+    add("Changed cells, sign-off goal", "sign-off",
+        lambda r: " ".join(r["signoff"]["changed_cells"]) if "changed_cells" in r["signoff"] else "none (own layout)")
+    add("Nets rerouted", "sign-off",
+        lambda r: f"{r['signoff']['nets_rerouted']:,.0f}" if "nets_rerouted" in r["signoff"] else "none (own layout)")
     for mode in MODES:
         for check in ("setup", "hold"):
             add(f"{check.capitalize()} slack, {mode}, ss / tt / ff (ns)", "sign-off",
@@ -370,6 +470,83 @@ def figure_rows(revisions):
     for mode in MODES:
         add(f"Hold WNS at ff, {mode} (ns)", "figures", lambda r, mode=mode: ns(r["sessions"][(mode, FAST)]["wns"]))
     return rows
+
+
+def eco_cells_text(revision):
+    text = " / ".join(str(revision["eco"][key]) for key in ("added", "resized", "moved", "removed"))
+    return text + " (DEF comparison)" if "changes" in revision else text
+
+
+def spare_count(clusters):
+    return sum(role != "tie" for entry in clusters.values() for _, role in entry["cells"])
+
+
+def spare_rows(clusters):
+    """(region, clusters, gates, flops, ties) in the order of the listing, and the total."""
+    counts = {}
+    for entry in clusters.values():
+        row = counts.setdefault(entry["region"], [0, 0, 0, 0])
+        row[0] += 1
+        for _, role in entry["cells"]:
+            row[1 + SPARE_ROLES.index(role)] += 1
+    rows = [[SPARE_REGIONS.get(region, region)] + [f"{value:,}" for value in row] for region, row in counts.items()]
+    totals = [sum(row[index] for row in counts.values()) for index in range(4)]
+    return rows + [["all"] + [f"{value:,}" for value in totals]]
+
+
+def spare_kinds_text(clusters):
+    kinds = {}
+    for entry in clusters.values():
+        for kind, role in entry["cells"]:
+            if role != "tie":
+                kinds[kind] = kinds.get(kind, 0) + 1
+    if all(count == len(clusters) for count in kinds.values()):
+        return (f"Every cluster holds one spare of each of these {len(kinds)} kinds and one tie cell: "
+                + ", ".join(literal(kind) for kind in kinds) + ".")
+    return "The spares by kind: " + ", ".join(f"{count} {literal(kind)}" for kind, count in kinds.items()) + "."
+
+
+def spare_section(revisions):
+    """One table for each distinct spare listing, with the revisions that share it."""
+    listings = []
+    for revision in revisions:
+        if "spares" not in revision:
+            continue
+        for listing in listings:
+            if listing[0] == revision["spares"]:
+                listing[1].append(revision)
+                break
+        else:
+            listings.append((revision["spares"], [revision]))
+    parts = []
+    for clusters, owners in listings:
+        names = " and ".join(owner["name"] for owner in owners)
+        sources = ", ".join(owner["spares_path"] for owner in owners)
+        text = (f"The spare cells of {names} come from the flow's listing, which make figures copies from beside "
+                f"each routed layout ({sources}). There are {len(clusters)} clusters with "
+                f"{spare_count(clusters):,} spares and {len(clusters)} tie cells. " + spare_kinds_text(clusters))
+        header = ["Region", "Clusters", "Spare gates", "Spare flops", "Tie cells"]
+        parts.append((f"Spare cells of {names}", paragraph(text), header, spare_rows(clusters)))
+    return parts
+
+
+def metal_section(revision):
+    changes, metal = revision["changes"], revision["metal"]
+    taken = ", ".join(f"{count} {literal(kind)} in the {SPARE_REGIONS.get(region, region)}"
+                      for count, kind, region in changes["taken"]) or "none"
+    start = revision["note"].get("placement") or "its start"
+    text = (f"{revision['name']} changes the routed layout of {start} in metal only. The layout step compares "
+            f"its DEF with the snapshot's ({revision['changes_path']}, written by eco/def_diff.py): "
+            f"{changes['before']:,} cells before and {changes['after']:,} after, with {changes['added']} added, "
+            f"{changes['removed']} removed, {changes['resized']} resized and {changes['moved']} moved. "
+            f"Connections changed on {changes['connections']} nets and wiring on {len(changes['rerouted'])}, "
+            f"and sign-off counts {revision['signoff']['nets_rerouted']:.0f} nets rerouted. "
+            f"The layout log ({revision['eco_log']}) gives {plural(metal['spares'], 'spare')} taken into use "
+            f"({taken}) and {plural(metal['cut'], 'cell')} cut out of use. "
+            f"The wiring changed on these layers, each of which is a mask made again:")
+    rows = [[literal(name), str(removed), str(added)] for name, removed, added in changes["layers"]]
+    nets = [literal(name) for name in changes["rerouted"]]
+    return paragraph(text), ["Layer", "Shapes removed", "Shapes added"], rows, nets
 
 
 def change_rows(base, compact):
@@ -532,6 +709,14 @@ def figures_documents(revisions, command):
         rst += [title("Compact derivative against the base", "-"), "", comparison[0], "",
                 rst_table(compact_header, compact_rows), ""]
 
+    spares = spare_section(revisions)
+    for heading, spare_text, spare_header, spare_table in spares:
+        rst += [title(heading, "-"), "", spare_text, "", rst_table(spare_header, spare_table), ""]
+    metal = [(revision, metal_section(revision)) for revision in revisions if "changes" in revision]
+    for revision, (metal_text, layer_header, layer_rows, nets) in metal:
+        rst += [title(f"Metal-only change of {revision['name']}", "-"), "", metal_text, "",
+                rst_table(layer_header, layer_rows), "", "Nets whose wiring changed:", ""] + [f"* {net}" for net in nets] + [""]
+
     outlines = []
     for revision in revisions:
         boxes = revision["congestion"]["boxes"]
@@ -562,6 +747,12 @@ def figures_documents(revisions, command):
     if comparison:
         markdown += ["## Compact derivative against the base", "", comparison[0], "",
                      markdown_table(comparison[1], comparison[2]), ""]
+    for heading, spare_text, spare_header, spare_table in spares:
+        markdown += [f"## {heading}", "", spare_text.replace("``", "`"), "", markdown_table(spare_header, spare_table), ""]
+    for revision, (metal_text, layer_header, layer_rows, nets) in metal:
+        markdown += [f"## Metal-only change of {revision['name']}", "", metal_text.replace("``", "`"), "",
+                     markdown_table(layer_header, [[cell.replace("``", "`") for cell in row] for row in layer_rows]), "",
+                     "Nets whose wiring changed:", ""] + [f"- {net.replace('``', '`')}" for net in nets] + [""]
     return "\n".join(rst), "\n".join(markdown)
 
 
@@ -614,6 +805,10 @@ def main():
     parser.add_argument("--command", required=True)
     parser.add_argument("--revision", nargs=4, action="append", required=True,
                         metavar=("NAME", "FIGURES_DIR", "SIGNOFF_REPORT", "ECO_LOG"))
+    parser.add_argument("--spares", nargs=2, action="append", default=[], metavar=("NAME", "LISTING"),
+                        help="the flow's spare listing of a revision")
+    parser.add_argument("--changes", nargs=2, action="append", default=[], metavar=("NAME", "LISTING"),
+                        help="the DEF comparison of a metal-only revision")
     parser.add_argument("--rst", required=True)
     parser.add_argument("--markdown", required=True)
     parser.add_argument("--paths", required=True)
@@ -628,10 +823,15 @@ def main():
         print(f"figures: {error}", file=sys.stderr)
         return 1
 
+    names = [name for name, _, _, _ in arguments.revision]
+    spares, changes = dict(arguments.spares), dict(arguments.changes)
+    for name in sorted((set(spares) | set(changes)) - set(names)):
+        failures.append(f"{name}: a listing is given for a revision that is not measured")
     revisions = []
     for name, figures_dir, report, eco_log in arguments.revision:
         try:
-            revisions.append(read_revision(name, figures_dir, report, eco_log, notes, runs, arguments.runs))
+            revisions.append(read_revision(name, figures_dir, report, eco_log, notes, runs, arguments.runs,
+                                           spares.get(name), changes.get(name)))
         except Missing as error:
             failures.append(f"{name}: {error}")
     if revisions and not failures:
