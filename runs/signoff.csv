@@ -58,16 +58,31 @@ swe_radon_100,synth_cells,22083
 swe_radon_100,timed_endpoints,32260
 swe_radon_100,wire_length_um,1.86096e+06
 swe_radon_compact,bench_process_cycles,16419
-swe_radon_compact,cell_area_um2,369107
+swe_radon_compact,cell_area_um2,384095
 swe_radon_compact,core_area_um2,4.11048e+06
 swe_radon_compact,die_area_um2,4.19313e+06
 swe_radon_compact,excepted_endpoints,312
 swe_radon_compact,exceptions,8
-swe_radon_compact,hold_slack_ns,0.038601
+swe_radon_compact,hold_slack_ns,0.023734
 swe_radon_compact,max_delays_ns,12
 swe_radon_compact,period_ns,12
-swe_radon_compact,power_mw,124.715
-swe_radon_compact,setup_slack_ns,1.09276
+swe_radon_compact,power_mw,123.824
+swe_radon_compact,setup_slack_ns,1.04098
 swe_radon_compact,synth_cells,21282
-swe_radon_compact,timed_endpoints,32259
-swe_radon_compact,wire_length_um,2.02573e+06
+swe_radon_compact,timed_endpoints,32375
+swe_radon_compact,wire_length_um,1.98049e+06
+swe_radon_compact-eco1,bench_process_cycles,16419
+swe_radon_compact-eco1,cell_area_um2,384095
+swe_radon_compact-eco1,core_area_um2,4.11048e+06
+swe_radon_compact-eco1,die_area_um2,4.19313e+06
+swe_radon_compact-eco1,eco_cells_changed,0
+swe_radon_compact-eco1,excepted_endpoints,312
+swe_radon_compact-eco1,exceptions,8
+swe_radon_compact-eco1,hold_slack_ns,0.023734
+swe_radon_compact-eco1,max_delays_ns,12
+swe_radon_compact-eco1,period_ns,12
+swe_radon_compact-eco1,power_mw,123.83
+swe_radon_compact-eco1,setup_slack_ns,1.04098
+swe_radon_compact-eco1,synth_cells,21143
+swe_radon_compact-eco1,timed_endpoints,32375
+swe_radon_compact-eco1,wire_length_um,1.98082e+06
