@@ -470,9 +470,13 @@ covers the fix, and whether that has run.
      - On the derivative the flow read setup 89 to 305 ps below sign-off
        (mean 177 ps), and the gap was recorded but not traced.
      - medium
-     - One path traced stage by stage, flow against sign-off, in
-       ``runs/compact-spares.rst`` (section Flow against sign-off).
-     - See the record.
+     - Traced stage by stage: the router's own extraction read small nets 8 to
+       32% heavier and the clock trunks 8 to 16% lighter than sign-off's (-182
+       and -10 ps on the lane path), and the final reports read the
+       constraints before the parasitics (port budgets). The derivative now
+       extracts with sign-off's extractor and reads the constraints after.
+     - ``compact-9``: flow and sign-off both give setup +1.041 ns and hold
+       +0.024 ns. Closed.
    * - F20
      - The derivative's floorplan section was written after its first five
        layout runs, so the review judged a floorplan already chosen.
@@ -490,7 +494,8 @@ covers the fix, and whether that has run.
      - The round ranks mappings on the start layout's sign-off extraction and
        then times the whole patched layout with sign-off's own extraction at
        every corner, in both modes.
-     - ``compact-eco1`` rounds (``signoff run --only parasitics,slack``).
+     - ``compact-eco1-4`` sign-off run (slack at every corner and mode on its
+       own extraction). Closed.
    * - P2
      - eco1's gate stands about 2 um from the clock trunk at the south mouth of
        channel 4-5. An incremental route can move the trunk, and the clock
@@ -499,7 +504,8 @@ covers the fix, and whether that has run.
      - The own DEF count lists every net whose wiring changed, and the stage
        fails if any net outside the edits changed. The scratch session with
        held nets made special is the fallback.
-     - ``eco/def_diff.py`` on each ``compact-eco1`` round.
+     - ``compact-eco1-1`` failed on a moved neighbour (``_03326_``);
+       ``compact-eco1-3`` and ``-4`` change only the 4 touched nets. Closed.
    * - P3
      - A structure allow entry for ``spare_*`` would not cover the cut cell
        ``_18589_``, and would hide a spare taken into use with an input left on
@@ -509,56 +515,60 @@ covers the fix, and whether that has run.
        with spares with no entry, and a cut cell is listed by its exact name
        only if reported. The own spare check finds unused spares' inputs on
        their ties.
-     - Structure check on the trial layout (pass) and in the revision's
-       sign-off.
+     - Structure check on ``compact-7``, ``compact-9`` and ``compact-eco1-4``
+       (pass, no entry). Closed.
    * - P4
      - Stitching the spares by location moves the chain ends, and the
        stitcher moves the scan pins with them, away from release 1.2's pins.
      - high
      - The derivative now reads release 1.2's pin shapes
        (``flow/pins_release_1.2_compact.tsv``), and the stitcher leaves them.
-     - ``make handoff`` pin table against release 1.2's.
+     - Floorplan check on ``compact-8`` and ``compact-9`` (90 pins at release
+       1.2's) and ``make handoff`` pin table. Closed.
    * - P5
      - eco2's flag needs ``RESET_B`` on the synchronized reset and adds
        recovery and removal arcs, which the round did not time.
      - medium
      - The plan names the nearest branch of the synchronized reset, and the
        round's sign-off timing includes recovery and removal.
-     - eco2 count from the netlists; no eco2 layout is made.
+     - ``make compact-eco2-count`` (the flag's reset on the peak search's
+       branch). No eco2 layout is made, so recovery and removal stay untimed
+       for it.
    * - P6
      - eco2 was counted at about 10 gates; decoding ``beat == 0`` and
        ``edge_speed`` anew takes up to 17 two-input gates more.
      - medium
      - The plan gives up to about 23 gates for eco2, and the record counts it
        from the netlists.
-     - eco2 count in the revision's record.
+     - ``make compact-eco2-count``: 12 spares. Closed.
    * - P7
      - "7 clusters and 112 spares within 300 um of eco1's gate" did not follow
        from the pattern; about 4 or 5 do.
      - medium
      - The record measures the clusters within 300 um from the placed layout.
-     - ``checks/spares.py --near`` on the layout with spares.
+     - ``checks/spares.py --near`` on ``compact-9``: 4 clusters. Closed.
    * - P8
      - Channel clusters at a third and two thirds of the row reach only 222 um,
        and end-region cells lay beyond 300 um of any cluster.
      - medium
      - Clusters at a quarter and three quarters of the row, in the bank
        channels and in both end regions (58 clusters).
-     - The layout with spares; reach in the record.
+     - ``compact-9``: no logic cell more than 254 um from a cluster. Closed.
    * - P9
      - The hold mend gave no delays and did not recheck the endpoint's setup
        after the detour.
      - medium
      - Delays from the kit's Liberty (``dlygate4sd3_1`` 0.39 ns at ff, 1.07 ns
        at ss; ``buf_2`` 0.09 and 0.19 ns) and a setup check after each mend.
-     - The round's sign-off timing.
+     - Not exercised: ``compact-eco1-4`` met hold (+0.024 ns at ff) with no
+       mend.
    * - P10
      - A strip cluster can land in front of a channel mouth, among the busiest
        gcells, and inserting spares moves the dense centre's cells.
      - medium
      - Strip clusters move 40 um beside a mouth, and the derivative with spares
        is signed off against every target again.
-     - The layout with spares and its sign-off run.
+     - ``compact-9`` sign-off: SIGNOFF PASS. Closed.
    * - P11
      - No equivalence, structure or simulation step after the change, and no
        rule for unmatched spare registers.
@@ -567,7 +577,8 @@ covers the fix, and whether that has run.
        structure, the eco1 bench, scan shift and the four-state check. Spare
        flops reach only scan inputs and passed sign-off's equivalence and RTL
        checks unmatched.
-     - Trial layout (equiv, rtl pass) and the revision's sign-off steps.
+     - ``compact-7`` (equiv, rtl pass), ``compact-eco1-4`` sign-off and own
+       checks. Closed.
    * - P12
      - The plan said the tester's patterns stay; capture responses change, and
        unused spare gates are untestable.
@@ -582,17 +593,17 @@ covers the fix, and whether that has run.
      - met4 and via3 always held; li1 and mcon change with any new pin
        connection; antennas only by the router's jumpers or a split through a
        spare buffer; the flow uses no metal fill.
-     - ``eco/def_diff.py`` layers of each round.
+     - ``compact-eco1-3`` and ``-4``: met4 and via3 unchanged. Closed.
    * - P14
      - The 1% limit's denominator was not fixed.
      - low
      - Placed cells as sign-off counts them, spares and tie cells included.
-     - The revision's record. Closed.
+     - ``runs/compact-spares.rst``: 2 of 29,257 cells. Closed.
    * - P15
      - The spare count came from a pitch, with the reserve asserted.
      - medium
      - The plan derives the reserve per region from both pending changes.
-     - The plan; the measured reach in the record.
+     - The plan's results. Closed.
    * - P16
      - "Every spare input is tied" was untrue for the flops' clock and scan
        pins, and the flops are not dont_touch.
@@ -604,10 +615,12 @@ covers the fix, and whether that has run.
      - The three eco1 mappings drew on the same cluster and route.
      - low
      - The ``mux2`` mapping is taken from the nearest channel cluster.
-     - The mapping files under ``eco/compact_eco1``.
+     - ``compact-eco1-mux2`` (cluster 49) and ``compact-eco1-nor2-inv``
+       (cluster 31), both routed with met4 held. Closed.
    * - P18
      - Tying the cut cell's inputs to a LO net 120 um away added a changed net.
      - low
      - Inputs move to a tie only within 25 um, and otherwise stay on their
        nets.
-     - ``compact-eco1`` round (4 nets rerouted, met4 unchanged).
+     - ``compact-eco1-3`` and ``-4`` (4 nets rerouted, met4 unchanged).
+       Closed.

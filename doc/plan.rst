@@ -436,7 +436,7 @@ channel 6-7          104   32    152    147 + 70     66%
 ==================== ===== ===== ====== ============ ======================
 
 ============ ===== ===== ====== ====================== ======================
-Strip at     South North Either South met1 + met3     North met1 + met3
+Strip at     South North Either South met1 + met3      North met1 + met3
 ============ ===== ===== ====== ====================== ======================
 bank 0       21    7     29     300 + 199              388 + 258
 bank 1       75    29    22     300 + 199              388 + 258
@@ -778,3 +778,29 @@ cannot be routed on the allowed layers, or if no spare of a kind lies within
 300 um. If all three mappings fail, the miss stays open in the pending list
 with its best figure and what limits it, and this section records what the
 spare set lacked.
+
+Results
+~~~~~~~
+
+Measured on ``compact-9`` and ``compact-eco1-4`` (``runs/compact-spares.rst``):
+
+=============================================== ==========================================
+Figure                                          Result
+=============================================== ==========================================
+Spares                                          928 in 58 clusters, with 58 tie cells:
+                                                3.4% of 29,257 placed cells, 2.6% of
+                                                384,100 um2 of cell area
+Starting utilization                            64.30%
+Farthest logic cell from a cluster              254 um (south strip), 224 um (north
+                                                strip), 203 um (channels and end areas)
+Clusters within 300 um of eco1's gate           4
+eco1 in metal only                              1 ``or2_2`` taken, 1 cell cut, 4 nets
+                                                rerouted, met4, via3, met5 and via4 held
+eco2 on what eco1 leaves                        12 spares within 300 um, counted from the
+                                                netlists; the map with ``nor2`` alone
+                                                missed by one
+Sign-off                                        SIGNOFF PASS for both configurations
+=============================================== ==========================================
+
+The spare set lacked only a second ``nor2`` near the result packet for the
+first eco2 map; an ``a21oi`` with one input high stands in for it.

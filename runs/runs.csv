@@ -53,3 +53,12 @@ signoff-14-eco1,2026-12-23,e136c3d,sign-off,1.329,0,0.099,,0,354446,"make signof
 signoff-14-eco2,2026-12-23,e136c3d,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 798bd4d9 (runs/signoff-14.rst)"
 signoff-14-100,2026-12-23,e136c3d,sign-off,0.883,0,0.055,0,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def af666289 (runs/signoff-14.rst)"
 signoff-14-compact,2026-12-23,e136c3d,sign-off,1.093,0,0.039,1,0,369107,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 7b887ebc (runs/signoff-14.rst)"
+compact-7,2026-12-23,64ea61b+,sign-off (partial),1.380,0,0.066,1,0,,"trial: 54 spare clusters, pins placed anew; signoff --only slack,parasitics,structure,equiv,rtl,clocks,electrical all pass; ran while the plan review was under way (runs/compact-spares.rst)"
+compact-8,2026-12-23,d5243a2,sign-off,0.855,0,0.042,1,0,383990,"58 clusters, end regions, clear of the mouths, release 1.2's pins; whole sign-off 29 passed, record failed on cell area and wire length against release 1.2's row (runs/compact-spares.rst)"
+compact-9,2026-12-23,6bacb79,sign-off,1.041,0,0.024,1,0,384100,"routed clock balance and final reports on sign-off's extraction (F19); signoff --record: SIGNOFF PASS (29 passed), final.def 83f07f70; flow's report equals sign-off's (runs/compact-spares.rst)"
+compact-eco1-1,2026-12-23,af28ce4+,metal-only route,,,,,,,"or2 map on the compact-8 snapshot, incremental route: neighbour _03326_ rerouted and met4 changed; own DEF count fails"
+compact-eco1-2,2026-12-23,af28ce4+,metal-only route,,,,,,,"other nets held as special wires, detailed route up to met4: only the 4 touched nets change, met4 still takes 1 shape"
+compact-eco1-3,2026-12-23,af28ce4,metal-only route,,,,,0,,"touched nets routed on met1 to met3: met4 and via3 held, layers li1 mcon met1 via met2 via2 met3"
+compact-eco1-4,2026-12-23,af28ce4,sign-off,1.041,0,0.024,,0,384100,"or2 map on the compact-9 snapshot (83f07f70): 1 spare taken, 1 cell cut, 4 nets rerouted, met4 via3 held; signoff --record: SIGNOFF PASS (29 passed), final.def e62efe7f"
+compact-eco1-mux2,2026-12-23,11c3416,metal-only route,,,,,0,,"second mapping: mux2 of channel cluster 49 with A1 on HI; 5 nets rerouted, met4 held; not signed off"
+compact-eco1-nor2-inv,2026-12-23,11c3416,metal-only route,,,,,0,,"third mapping: nor2 and inv_2 of cluster 31; 5 nets rerouted, met4 held; not signed off"
