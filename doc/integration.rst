@@ -91,26 +91,69 @@ Configuration          Outline                    Meant for
                                                   1,025 um slot
 ====================== ========================== ==============================
 
-The derivative's pins are its own, placed from its data flow, and differ from
-release 1.0's: the streams sit over its central channel near x = 2,042 um, and
-the scan pins over its chains. Its abstract is held to its own pin table:
+The derivative's pins are its own, placed from its data flow in release 1.2,
+and differ from release 1.0's: the streams sit over its central channel near
+x = 2,042 um, and the scan pins over its chains. Release 1.3 keeps release
+1.2's pins exactly, so its abstract is held to the same pin table:
 
 .. include:: integration_pins_compact.rst
 
 Its supply pins are the ends of 25 met5 straps per rail on each short edge
 (100 in all). The ring straps at y = 151.98 and 155.38 um and at y = 827.22
 and 830.62 um are 1.8 um apart, so the top's wires to those four pins must be
-no wider than the pins (1.6 um). Its tree root and running-maximum loop keep
-1.31 and 1.10 ns against their 9.0 ns bound (``make root-slack GRADE=compact``,
-commit 2ccb46c), so the rounding change keeps the same 3.0 ns reserve as on the
-base. Neither late change has been made on the derivative.
+no wider than the pins (1.6 um).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the derivative carries 58 clusters of spare cells, so that a
+late change after its base masks lands in metal only. Each cluster holds one
+each of ``inv_2``, ``inv_4``, ``buf_2``, ``buf_6``, ``nand2_2``, ``nor2_2``,
+``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_2``, ``xor2_2``, ``xnor2_2``,
+``mux2_2``, ``maj3_2``, ``dlygate4sd3_1`` and ``sdfrtp_1``, and a ``conb_1``
+that ties their inputs (run ``compact-9``):
+
+========================== ======== ============= =========== ===============
+Region                     Clusters Spares        Each kind   Pitch
+========================== ======== ============= =========== ===============
+Strips                     36       576           36          300 um, 150 um
+                                                              near the centre
+Bank channels              12       192           12          2 a channel
+End areas                  4        64            4           2 an area
+Central channel            6        96            6           2 by 3
+========================== ======== ============= =========== ===============
+
+The 928 spares and 58 tie cells are 3.4% of the 29,257 placed cells and 2.6%
+of the 384,100 um2 of cell area. Spare gates are named ``spare_<cluster>_<kind>``
+and read by nothing. Spare flops are on ``clk`` and on the scan chains (945 or
+946 flops a chain), with ``D`` tied low and ``RESET_B`` high, so a register
+taken from them needs no clock or chain change. Capture test patterns must be
+generated again after any functional change; the chains' lengths and order
+stay.
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+``swe_radon_compact-eco1`` is the rounding change (line sum rounded to nearest,
+as ``swe_radon-eco1``) on the derivative's routed layout, in metal only: one
+spare ``or2_2`` (cluster 30, north strip) replaces the ``nor2b_1`` that gated
+bit 5 of the carried fraction, and 4 nets are rerouted. No cell is added,
+removed, moved or resized, and the fill stays. The masks from li1 to met3
+(li1, mcon, met1, via, met2, via2, met3) are made again; met4, via3, via4,
+met5 and every layer below li1 are those of the derivative. Its pins, views
+and timing are the derivative's within a few picoseconds: setup +1.041 ns,
+hold +0.024 ns at ff, tree root +1.06 ns and running maximum +1.29 ns against
+their 9.0 ns bound (4.06 and 4.29 ns at 12.0 ns). After it, 927 spares remain,
+and the edge-peak flag of ``swe_radon-eco2`` maps onto 12 of them within
+300 um (``make compact-eco2-count``); that revision has not been laid out on
+the derivative.
 
 Hand-off views
 --------------
 
 Each revision's views are built from its own routed design into a folder of
 their own, under the same file names, so that one revision or grade can
-replace another at the top. ``make handoff`` builds the five one after the
+replace another at the top. ``make handoff`` builds the six one after the
 other and then checks their SDCs against sign-off. The targets
 never start the layout again, and a view is written again only when the content
 of its inputs has changed.
@@ -128,6 +171,11 @@ Revision              Target                   Routed design         Made by    
 ``swe_radon_compact`` ``make handoff-compact`` ``build/pnr_compact`` ``make finish gds``   ``build/handoff/``
                                                                      ``GRADE=compact``     ``swe_radon_compact``
 ===================== ======================== ===================== ===================== ======================
+
+The metal-only revision ``swe_radon_compact-eco1`` has ``make
+handoff-compact-eco1``, from ``build/compact-eco1/pnr`` (made by ``make
+compact-eco1-layout compact-eco1-reports``) into
+``build/handoff/swe_radon_compact-eco1``.
 
 ``make handoff-views PNR_DIR=... HANDOFF_DIR=...`` builds the views of any
 routed design. The views take the parasitics of the configuration's sign-off

@@ -165,3 +165,34 @@ Not done
 
 * The configurations have no ``[power]`` supply feed points of their own. The
   layout change keeps the base grid, so they are the base's.
+
+Metal-only revision of the derivative
+-------------------------------------
+
+The compact derivative carries spare cells, so the rounding change lands on it
+in metal only as ``swe_radon_compact-eco1``. The change is written by hand as a
+map in terms of the derivative's nets (``compact_eco1/or2.map``, with
+``mux2.map`` and ``nor2_inv.map`` as other mappings), and ``spare_map.py``
+takes the nearest free spare of each kind. ``flow/eco_metal.tcl`` edits the
+connections only, routes the touched nets on met1 to met3 in a scratch session
+in which every other routed net is held as special wiring, and
+``splice_def.py`` takes their wiring into the patched DEF. ``def_diff.py``
+compares the two DEFs and fails on any changed cell or any other rerouted net.
+
+======================== =====================================================
+Target                   Does
+======================== =====================================================
+``compact-base``         snapshot of the routed derivative, with its chain and
+                         spare listings
+``compact-eco1-layout``  the mapping (``COMPACT_ECO1_MAP``), edits, routing,
+                         GDS and the DEF comparison
+``compact-eco1-reports`` the router's timing reports and parasitics
+``compact-eco1-signoff`` the sign-off run from ``build/compact-eco1/src``
+``compact-eco1-equiv``   equivalence with the eco1 RTL (also ``-scan``,
+                         ``-xcheck``, ``-floorplan``, ``-spares``,
+                         ``-clock-tree``, ``-root``)
+``compact-eco2-count``   whether eco2 maps onto the spares that eco1 leaves
+                         (``compact_eco2.map``), from the netlists
+======================== =====================================================
+
+The record is ``runs/compact-spares.rst``.
