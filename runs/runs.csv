@@ -62,3 +62,9 @@ compact-eco1-3,2026-12-23,af28ce4,metal-only route,,,,,0,,"touched nets routed o
 compact-eco1-4,2026-12-23,af28ce4,sign-off,1.041,0,0.024,,0,384100,"or2 map on the compact-9 snapshot (83f07f70): 1 spare taken, 1 cell cut, 4 nets rerouted, met4 via3 held; signoff --record: SIGNOFF PASS (29 passed), final.def e62efe7f"
 compact-eco1-mux2,2026-12-23,11c3416,metal-only route,,,,,0,,"second mapping: mux2 of channel cluster 49 with A1 on HI; 5 nets rerouted, met4 held; not signed off"
 compact-eco1-nor2-inv,2026-12-23,11c3416,metal-only route,,,,,0,,"third mapping: nor2 and inv_2 of cluster 31; 5 nets rerouted, met4 held; not signed off"
+signoff-16-base,2026-12-24,66c7592,sign-off,1.329,0,0.099,0,0,354385,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def f09e0a25 (runs/signoff-16.rst)"
+signoff-16-eco1,2026-12-24,66c7592,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def db3a032f (runs/signoff-16.rst)"
+signoff-16-eco2,2026-12-24,66c7592,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 798bd4d9 (runs/signoff-16.rst)"
+signoff-16-100,2026-12-24,66c7592,sign-off,0.883,0,0.055,0,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def af666289 (runs/signoff-16.rst)"
+signoff-16-compact,2026-12-24,66c7592,sign-off,1.041,0,0.024,1,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 83f07f70, 928 spares in 58 clusters (runs/signoff-16.rst)"
+signoff-16-compact-eco1,2026-12-24,66c7592,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def e62efe7f, 0 cells added/removed/moved/resized, 4 nets rerouted (runs/signoff-16.rst)"
