@@ -55,3 +55,41 @@ Nets rerouted                  own       283       345       own       own      
 
 Figures are from each run's ``report.json``; "own" marks a configuration laid
 out on its own, which the frozen check does not judge.
+
+Root and running maximum
+------------------------
+
+``make root-slack`` (and the revisions' own root-slack steps) on the same
+build, at ss with the slow extraction against the flow constraints, with the
+9.0 ns bound at 83.3 MHz:
+
+====================== ======= ===============
+Configuration          Root ns Running max. ns
+====================== ======= ===============
+swe_radon              +1.52   +1.57
+swe_radon-eco1         +0.77   +1.57
+swe_radon-eco2         +0.83   +1.57
+swe_radon_100 (10 ns)  +1.81   +1.51
+swe_radon_compact      +1.22   +1.29
+swe_radon_compact-eco1 +1.06   +1.29
+====================== ======= ===============
+
+Against the 12.0 ns period the revision keeps +4.06 ns on the root and +4.29 ns
+on the running maximum.
+
+Hand-off and figures
+--------------------
+
+In the same checkout at 66c7592, ``make handoff THREADS=6`` wrote and checked
+the views of all six configurations in 443 s: ``handoff check: PASS`` six
+times, the derivative's and the revision's abstracts against release 1.2's pin
+table of the derivative, and every port group of every stand-alone hand-off SDC
+within 3 ps of its sign-off run. ``make record-clock-tree GRADE=compact`` wrote
+runs/clock-skew-and-leaves_compact.rst there. After pulling e727cf3 (these
+run rows and the figures' notes naming them; no layout or check changed),
+``make figures`` measured the six routed layouts (runs/figures.rst,
+runs/figures.md, runs/paths.rst), with the derivative's spares by region and
+the revision's changed layers and rerouted nets. The figures' own congestion
+pass counts 4 tracks over on 4 gcells of the derivative and 2 on 2 of the
+revision, where the flow's last global route of the derivative reported one
+gcell edge over; detailed routing ended with no violation on both.
