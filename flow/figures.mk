@@ -132,11 +132,11 @@ define picture_keep
 endef
 
 $(PICTURE_DIR)/spares.sum: FORCE
-	$(call picture_stamp,$(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/spares.txt $(FLOW_DIR)/spares_picture.tcl)
+	$(call picture_stamp,$(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/spares.txt $(FLOW_DIR)/spares_picture.tcl $(FLOW_DIR)/picture_gui.tcl)
 
 $(PICTURE_DIR)/rerouted.sum: FORCE
 	$(call picture_stamp,$(REROUTED_LAYOUT)/final.def $(REROUTED_LAYOUT)/rerouted_nets.txt $(REROUTED_LAYOUT)/spares_taken.txt \
-	  $(FLOW_DIR)/rerouted_picture.tcl)
+	  $(FLOW_DIR)/rerouted_picture.tcl $(FLOW_DIR)/picture_gui.tcl)
 
 runs/route_compact_spares.png: $(PICTURE_DIR)/spares.sum
 	$(call picture_run,spares_picture.tcl,$(SPARES_LAYOUT)/final.def,$(PICTURE_DIR)/route_compact_spares.png,SPARES=$(SPARES_LAYOUT)/spares.txt)

@@ -1,13 +1,7 @@
 # Highlights and labels work only in the GUI, so this file is read twice: once to load the
 # layout, and once more inside a GUI session, which closes when the file ends.
-if {![gui::enabled]} {
-  foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-  }
-  read_def $::env(DEF)
-  gui::show "source [file normalize [info script]]" false
-  exit
-}
+source [file join [file dirname [info script]] picture_gui.tcl]
+picture_open [info script]
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -17,14 +11,9 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set xs {}
 set ys {}
 set drivers {}
-set handle [open $::env(NETS)]
-set nets [split [string trim [read $handle]] "\n"]
-close $handle
-foreach name $nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "rerouted picture: net $name of $::env(NETS) is not in $::env(DEF)"
-  }
+set nets {}
+foreach {name net} [picture_objects "rerouted picture" NETS findNet net] {
+  lappend nets $name
   gui::highlight_net $name 1
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
@@ -36,14 +25,9 @@ foreach name $nets {
   }
 }
 
-set handle [open $::env(TAKEN)]
-set taken [split [string trim [read $handle]] "\n"]
-close $handle
-foreach name $taken {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "rerouted picture: spare $name of $::env(TAKEN) is not in $::env(DEF)"
-  }
+set taken {}
+foreach {name inst} [picture_objects "rerouted picture" TAKEN findInst spare] {
+  lappend taken $name
   gui::highlight_inst $name 2
   set box [$inst getBBox]
   lappend xs [$box xMin] [$box xMax]
@@ -57,10 +41,7 @@ set area [list [expr {[tcl::mathfunc::min {*}$xs] / $micron - $margin}] [expr {[
 
 # WHOLE LAYOUT
 # The nets are too short to see at this scale, so the arrow that ends a label points at them.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Instances/Physical/Welltap" visible false
+picture_hide_supply_and_fill
 lassign $area left bottom right top
 add_label -position [list [expr {($left + $right) / 2 + 6}] [expr {$top - $margin}]] -anchor "bottom right" \
   -color white -size 16 "rerouted nets \u25bc"

@@ -1,21 +1,13 @@
 # Highlights and labels work only in the GUI, so this file is read twice: once to load the
 # layout, and once more inside a GUI session, which closes when the file ends.
-if {![gui::enabled]} {
-  foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-  }
-  read_def $::env(DEF)
-  gui::show "source [file normalize [info script]]" false
-  exit
-}
+source [file join [file dirname [info script]] picture_gui.tcl]
+picture_open [info script]
 
 # SPARE CLUSTERS
 # Every cell named spare_* must be in the flow's listing and the other way round.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set handle [open $::env(SPARES)]
-set listing [split [string trim [read $handle]] "\n"]
-close $handle
+set listing [picture_lines SPARES]
 
 set listed {}
 set boxes [dict create]
@@ -52,8 +44,5 @@ dict for {cluster cells} $boxes {
 puts "spares picture: [llength $listed] cells in [dict size $boxes] clusters"
 
 # LAYOUT
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Instances/Physical/Welltap" visible false
+picture_hide_supply_and_fill
 save_image -width 2000 $::env(IMAGE)
