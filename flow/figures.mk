@@ -50,7 +50,23 @@ define paths_session
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$(1)/paths-$(2)-$(4).log $(FLOW_DIR)/paths.tcl
 endef
 
-.PHONY: figures figures-measure figures-tables $(addprefix figures-,$(REVISIONS))
+.PHONY: figures figures-measure figures-tables power-breakdown $(addprefix figures-,$(REVISIONS))
+
+# POWER BREAKDOWN
+# Each revision's sign-off power by group, unit and cell kind, from the files of its
+# sign-off run (runs/power-breakdown.rst). The SRAM estimate is the specification's.
+SRAM_ESTIMATE_MW := 6.0
+signoff_run_dir = $(patsubst %/,%,$(dir $(SIGNOFF_REPORT_$(1))))
+define power_breakdown
+	$(PYTHON) scripts/power_breakdown.py --name $(1) --macro-mw $(SRAM_ESTIMATE_MW) --report $(SIGNOFF_REPORT_$(1)) \
+	  --instances $(call signoff_run_dir,$(1))/power/instances.tsv --netlist $(call signoff_run_dir,$(1))/layout/final.v \
+	  --activity $(call signoff_run_dir,$(1))/activity/activity.tcl --json $(2)
+
+endef
+
+power-breakdown:
+	@mkdir -p $(FIGURES_DIR)/power
+	$(foreach revision,$(REVISIONS),$(call power_breakdown,$(revision),$(FIGURES_DIR)/power/$(revision).json))
 
 # The sessions run on four threads, whatever THREADS says elsewhere, so that a second run
 # routes and times the same way. The revisions run one after another.
