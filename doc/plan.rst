@@ -804,3 +804,135 @@ Sign-off                                        SIGNOFF PASS for both configurat
 
 The spare set lacked only a second ``nor2`` near the result packet for the
 first eco2 map; an ``a21oi`` with one input high stands in for it.
+
+Low-power revision
+------------------
+
+``swe_radon_lp`` is a drop-in replacement for the base in its slot: the same
+function, outline, core, pins (release 1.0's), modes, clocks, constraints and
+timing targets, at no more than 110.0 mW on the workload run at tt. The six
+released configurations do not change. The figures below come from release
+1.3's sign-off of the base (``signoff-16-base``) as broken down in
+``runs/power-breakdown.rst``.
+
+Budget
+~~~~~~
+
+The base signs off at 122.59 mW. Of that, 85.16 mW belongs to the SRAMs: their
+Liberty charges both clock pins on every edge whatever the select (37.16 mW),
+and the specification adds 6.0 mW per macro at full read rate (48.0 mW). The
+SRAM clocks stay free-running, as the clocking section requires, and we claim
+nothing from reading less. The standard cells draw 37.43 mW, so the revision
+must take 12.6 mW out of them, about a third:
+
+=========================== ======= ==========================================
+Group                       mW      Main lines
+=========================== ======= ==========================================
+Clock network               10.91   618 ``buf_16`` leaves of 6 to 10 registers
+Registers                   15.81   lanes 5.71, read capture 2.33, tree 2.02,
+                                    bank pins 1.77, slope broadcast 1.58
+Logic                       10.71   lanes 3.77, tree 2.67, bank pins and
+                                    SRAM pin buffers 2.82, repeaters
+=========================== ======= ==========================================
+
+Levers
+~~~~~~
+
+The revision is the base's RTL built with ``SWE_LOW_POWER`` defined, which sets
+the top's ``LOW_POWER`` parameter. Without the define every unit elaborates as
+before and synthesis gives the released netlist byte for byte (sha256
+``817d8034...``). The layout is the base's flow from that netlist, with the
+revision's own settings (``flow/grade_lp.tcl``). Estimates are from the
+breakdown: a free-running ``sdfxtp_1`` that reloads its value draws 3.3 to
+4.2 uW, almost all in its clock pin, and the free-running tree costs about
+3 uW per register that it clocks, most of it in the leaves.
+
+1. Register gates. Every group of free-running registers that mostly reloads
+   its value gets a ``swe_clock_gate`` that opens on the group's load
+   condition:
+
+   ================================ ========== ================= ======== =========
+   Group                            Registers  Gate opens on     Gates    Estimate
+                                                                          mW
+   ================================ ========== ================= ======== =========
+   Bank write data and mask         288        the bank's write  8        0.97
+   Ingress beat and pair registers  207        a displacement    5        0.85
+                                               beat, a pair load
+   Centre slope and channel copies  160        the edge after a  10       0.53
+                                               new speed
+   Peak search datapath             97         start or busy     1        0.39
+   Running maximum groups           123        line end, new     6        0.38
+                                               speed, copy, argmax
+   Their leaves of the free tree    875                                   1.5 to 2.0
+   ================================ ========== ================= ======== =========
+
+   About 4.6 mW in all, for 30 gates and 10 enable flops (about 0.1 mW and
+   900 um2). Every enable comes from registers, one or two gates deep, except
+   the beat gate's, which starts at ``in_valid`` inside the port's 7.2 ns
+   budget. The gates are placed at the centre of their registers, like the
+   existing ones, and the tree is built behind them. Where a held register
+   differs from what a free-running one would hold, an assertion in the RTL
+   checks with ``$past`` that every read sees the free-running value (the
+   bank's write data at each write, the beat at each beat, the slopes at each
+   valid line, the quotient at each result). The running maximum's gates open
+   exactly on its load enables, so its registers never differ.
+
+2. Clock tree. Trials of the tree builder on release 1.3's placement, timed
+   with placement parasitics at tt and the workload's activity:
+
+   ===================================== ============= ============ ============
+   Tree                                  Clock cells   Clock power  Clock pins
+                                                       mW           over 150 ps
+   ===================================== ============= ============ ============
+   As released                           944           11.08        0
+   Clusters of 40 sinks, 200 um          880           9.56         24
+   Clusters of 64 sinks, 300 um          586           8.67         many
+   Leaves cut to the smallest that       944           10.59        0
+   keeps 0.16 ns at ss
+   Slew aim 0.19 ns, or only ``clkbuf``  830 to 1,440  8.3 to 10.9  9 to 4,241
+   ===================================== ============= ============ ============
+
+   Sign-off allows 150 ps at the clock pins at tt. The tree's power is set by
+   that limit and by the spread of the registers along the channels, which
+   leaves a leaf only 6 to 10 sinks within reach, so cell choice alone gains
+   little. We take the clusters of 40 sinks within 200 um (about 1.5 mW) only
+   if the revision's routed tree holds the slew limit, and otherwise keep the
+   base's tree settings.
+
+3. Sizing with the slack. The base keeps +1.33 ns of setup at ss, and its
+   setup repair upsized 3,014 cells on paths that met. A power recovery pass
+   after setup repair (``repair_timing -recover_power``) gives back the slack
+   above the repair margins: about 1 mW of the 10.7 mW of logic, judged at
+   global route. Hold repair runs after it, and every corner is signed off.
+
+4. Buses and operands, considered:
+
+   * The SRAM address registers of an idle port: rejected. The read enable is
+     the end of the longest lane-address path, and a gate there would give that
+     path the gate's earlier clock (0.5 to 1 ns at ss) for about 0.2 mW.
+   * The read capture registers of a port that did not read: its ``dout``
+     holds, so they only reload, about 0.3 mW, for 16 gates behind the channel
+     gates. Kept for a second attempt.
+   * Lane operands out of the record: they are already zero, and their
+     registers reload zero, about 0.4 mW of clock. Kept for a second attempt.
+   * The write bus is still while regions are processed, and the read data
+     bus changes only when a port reads.
+
+The levers add up to about 6 to 8 mW, so the first attempt is expected near
+115 mW, short of the goal. A second attempt adds the capture and operand gates
+of item 4; a third changes the tree where the first two show it pays. A layout
+that misses timing, IR drop or the function is not an attempt. If three attempts
+miss, the best figure and what limits it stay in the pending list, and the
+README says that the revision misses its power target.
+
+Checks
+~~~~~~
+
+* The locked testbench, the model comparison, coverage and mutants on the
+  revision's RTL, with the assertions above; equivalence of its layout netlist
+  against its own RTL.
+* Scan: every new gate has its test enable on ``scan_en``, the shift simulation
+  runs through all 8 chains, and the four-state run leaves no control output
+  unknown after reset.
+* Release 1.0's pins: the hand-off's pin check against the base's pin table.
+* Release 1.0's to 1.3's layouts rebuild byte for byte.
