@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--template", required=True, type=pathlib.Path)
     parser.add_argument("--synth", default="gatesyn")
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
+    parser.add_argument("--define", action="append", default=[], help="a macro that the RTL is read with")
     parser.add_argument("--job", required=True, type=pathlib.Path, help="folder of the job, a real path")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
@@ -82,6 +83,8 @@ def main():
                  "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.findings")]
     for parameter in args.parameter:
         reference += ["-G", parameter]
+    for define in args.define:
+        reference += ["-D", define]
     for lib in args.lib:
         reference += ["--lib", str(lib)]
     if scan:

@@ -18,7 +18,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # RTL
-read_rtl -top [setting top] -parameter LANES=[setting lanes] [setting rtl]
+set defines {}
+foreach name [setting defines] { lappend defines -define $name }
+read_rtl -top [setting top] -parameter LANES=[setting lanes] {*}$defines [setting rtl]
 link_design [setting top]
 
 # An always-enabled clock gate would otherwise be swept.

@@ -16,14 +16,14 @@ SYNTH_DONT_USE := \
   sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn*
 
 SYNTH_ESTIMATE ?= pin_trees 4 derate 0.20
-SYNTH_SETTINGS := $(TOP) LANES=$(LANES) $(RTL_FILES) $(SYNTH_ESTIMATE)
+SYNTH_SETTINGS := $(TOP) LANES=$(LANES) $(RTL_FILES) $(SYNTH_ESTIMATE)$(if $(RTL_DEFINES), defines $(RTL_DEFINES))
 $(shell mkdir -p $(SYNTH_DIR) && echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_DIR)/settings.txt || echo '$(SYNTH_SETTINGS)' > $(SYNTH_DIR)/settings.txt)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/settings.txt $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIB) $(SRAM_LEF)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in $(RTL_DIR)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) tools/synth.tcl top $(TOP) lanes $(LANES) threads $(THREADS) out $(SYNTH_DIR) sdc $(SDC) \
-	  estimate "$(SYNTH_ESTIMATE)" libs "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use "$(SYNTH_DONT_USE)" rtl "$(RTL_FILES)" \
+	  estimate "$(SYNTH_ESTIMATE)" defines "$(RTL_DEFINES)" libs "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use "$(SYNTH_DONT_USE)" rtl "$(RTL_FILES)" \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001|Warning|ERROR" $(SYNTH_DIR)/synth.log || true
 
@@ -36,7 +36,7 @@ EQUIV_BUDGET_S ?= 3600
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py tools/eqcheck.yaml.in
 	rm -rf $(EQUIV_DIR)
 	$(PYTHON) tools/eqcheck_job.py --job $(EQUIV_DIR) --template tools/eqcheck.yaml.in --synth $(SYNTH) \
-	  --top $(TOP) --parameter LANES=$(LANES) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
+	  --top $(TOP) --parameter LANES=$(LANES) $(addprefix --define ,$(RTL_DEFINES)) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
 	  $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(RTL_FILES)
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict|Found difference|diagnosis" run.log; \
@@ -50,5 +50,5 @@ lint: $(RTL_FILES) $(SRAM_LIB) scripts/cell_stubs.py
 	mkdir -p $(LINT_DIR)
 	$(PYTHON) scripts/cell_stubs.py --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) \
 	  --cells 'sky130_fd_sc_hd__sdlclkp_*' '$(SRAM)' -o $(LINT_DIR)/cells.v
-	$(SYNTH) lint --top $(TOP) -G LANES=$(LANES) --threads $(THREADS) --rules chip --portable --no-three-state --rising-only \
+	$(SYNTH) lint --top $(TOP) -G LANES=$(LANES) $(addprefix -D ,$(RTL_DEFINES)) --threads $(THREADS) --rules chip --portable --no-three-state --rising-only \
 	  --ours $(LINT_DIR)/cells.v --empty-blackboxes $(RTL_FILES)
