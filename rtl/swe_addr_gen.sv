@@ -2,10 +2,12 @@
 module swe_addr_gen
   import swe_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter bit LOW_POWER = 1'b0
 ) (
   input  logic                                             clk,
   input  logic                                             reset_n,
+  input  logic                                             scan_en,
 
   input  logic [SPEEDS-1:0][SLOPE_WIDTH-1:0]               slope_table,
   input  logic [6:0]                                       time_first,
@@ -146,11 +148,46 @@ module swe_addr_gen
     end
   end
 
-  always_ff @(posedge clk) begin
+  // SLOPE HOLD
+  // The slope changes only with the speed, and the table stays still while a region
+  // runs. The low-power revision therefore loads the slope registers only on the edge
+  // after a new speed, and their copies in the channels one edge later.
+  logic slope_change;
+  logic slope_clk;
+
+  if (LOW_POWER) begin : g_slope_gate
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        slope_change <= 1'b0;
+      end else begin
+        slope_change <= start || ((state == ISSUE) && phase_last && line_last);
+      end
+    end
+
+    swe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slope_change),
+      .scan_en   (scan_en),
+      .gated_clk (slope_clk)
+    );
+  end else begin : g_slope_clock
+    assign slope_change = 1'b0;
+    assign slope_clk = clk;
+  end
+
+  always_ff @(posedge slope_clk) begin
     centre_slope <= slope;
+  end
+
+  always_ff @(posedge clk) begin
     centre_base <= TIME_WIDTH'({start_time, 6'b000000}) + phase_offset;
     centre_phase <= phase;
     centre_flags <= {phase == '0, phase_last, start_time == time_first, line_last};
+  end
+
+  if (LOW_POWER) begin : g_held_check
+    assert property (@(posedge clk) disable iff (!reset_n)
+      centre_valid |-> centre_slope == $past(slope));
   end
 
   // BROADCAST HOP
@@ -170,8 +207,37 @@ module swe_addr_gen
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic hop_slope_clk;
+
+    if (LOW_POWER) begin : g_hop_gate
+      logic hop_slope_load;
+
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          hop_slope_load <= 1'b0;
+        end else begin
+          hop_slope_load <= slope_change;
+        end
+      end
+
+      swe_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (hop_slope_load),
+        .scan_en   (scan_en),
+        .gated_clk (hop_slope_clk)
+      );
+
+      assert property (@(posedge clk) disable iff (!reset_n)
+        hop_valid[channel] |-> hop_slope[channel] == $past(centre_slope));
+    end else begin : g_hop_clock
+      assign hop_slope_clk = clk;
+    end
+
+    always_ff @(posedge hop_slope_clk) begin
       hop_slope[channel] <= centre_slope;
+    end
+
+    always_ff @(posedge clk) begin
       hop_base[channel] <= centre_base;
       hop_phase[channel] <= centre_phase;
     end

@@ -2,10 +2,12 @@
 module swe_bank
   import swe_pkg::*;
 #(
-  parameter bit PORT0_READS = 1'b1
+  parameter bit PORT0_READS = 1'b1,
+  parameter bit LOW_POWER = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     reset_n,
+  input  logic                     scan_en,
   input  logic                     capture0_clk,     // channel east of the bank
   input  logic                     capture1_clk,     // channel west of the bank
 
@@ -48,9 +50,30 @@ module swe_bank
 
   always_ff @(posedge clk) begin
     address0 <= write_enable ? write_address : read0_address;
+    address1 <= read1_address;
+  end
+
+  // The low-power revision loads the write data and mask only for a write, because the
+  // macro ignores them on a read.
+  logic write_clk;
+
+  if (LOW_POWER) begin : g_write_gate
+    swe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_enable),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    assert property (@(posedge clk) disable iff (!reset_n)
+      !select0_n && !write0_n |-> data0 == $past(write_data) && mask0 == $past(write_mask));
+  end else begin : g_write_clock
+    assign write_clk = clk;
+  end
+
+  always_ff @(posedge write_clk) begin
     data0 <= write_data;
     mask0 <= write_mask;
-    address1 <= read1_address;
   end
 
   // MACRO

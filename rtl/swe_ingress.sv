@@ -1,7 +1,9 @@
 // Packet parser, configuration registers and sample bank writer.
 module swe_ingress
   import swe_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0
+) (
   input  logic                                  clk,
   input  logic                                  reset_n,
   input  logic                                  scan_en,
@@ -225,9 +227,28 @@ module swe_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The low-power revision takes a beat only when one of a displacement packet arrives.
+  logic beat_clk;
+
+  if (LOW_POWER) begin : g_beat_gate
+    swe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (payload_transfer && is_displacement),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk)
+    );
+  end else begin : g_beat_clock
+    assign beat_clk = clk;
+  end
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= in_data;
     beat_index <= beat;
+  end
+
+  if (LOW_POWER) begin : g_held_check
+    assert property (@(posedge clk) disable iff (!reset_n)
+      beat_valid |-> beat_data == $past(in_data) && beat_index == $past(beat));
   end
 
   for (genvar pair = 0; pair < BANKS / 2; pair++) begin : g_pair
@@ -250,8 +271,22 @@ module swe_ingress
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pair_load) begin
+    // A gate in place of the load enable, in the low-power revision.
+    logic pair_clk;
+
+    if (LOW_POWER) begin : g_pair_gate
+      swe_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (pair_load),
+        .scan_en   (scan_en),
+        .gated_clk (pair_clk)
+      );
+    end else begin : g_pair_clock
+      assign pair_clk = clk;
+    end
+
+    always_ff @(posedge pair_clk) begin
+      if (LOW_POWER || pair_load) begin
         pair_data <= beat_data;
         pair_word <= beat_index[3:2];
         pair_time <= beat_index[10:4];

@@ -1,9 +1,12 @@
 // Parabolic refinement of the best speed with a sequential divider.
 module swe_peak
   import swe_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 1'b0
+) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   input  logic                  start,
   input  logic [5:0]            best_speed,
@@ -96,7 +99,31 @@ module swe_peak
     end
   end
 
-  always_ff @(posedge clk) begin
+  // SEARCH GATE
+  // The low-power revision stops the search registers between searches. The quotient and
+  // sign are then cleared on the start edge, not on every idle edge, and they are read
+  // only while done is high.
+  logic search_clk;
+
+  if (LOW_POWER) begin : g_search_gate
+    logic search_enable;
+
+    assign search_enable = start || (state != IDLE);
+
+    swe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (search_enable),
+      .scan_en   (scan_en),
+      .gated_clk (search_clk)
+    );
+
+    assert property (@(posedge clk) disable iff (!reset_n)
+      done |-> $past(search_enable));
+  end else begin : g_search_clock
+    assign search_clk = clk;
+  end
+
+  always_ff @(posedge search_clk) begin
     case (state)
       IDLE: begin
         quotient <= '0;

@@ -1,6 +1,15 @@
 // Constants and widths shared by the estimator's units.
 package swe_pkg;
 
+  // REVISION
+  // The low-power revision is built with SWE_LOW_POWER defined, and the released
+  // configurations without it.
+`ifdef SWE_LOW_POWER
+  localparam bit LOW_POWER_REVISION = 1'b1;
+`else
+  localparam bit LOW_POWER_REVISION = 1'b0;
+`endif
+
   // GEOMETRY
   localparam int BANKS = 8;
   localparam int SPEEDS = 64;

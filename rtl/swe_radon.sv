@@ -2,7 +2,8 @@
 module swe_radon
   import swe_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter bit LOW_POWER = LOW_POWER_REVISION   // finer clock gates of the low-power revision
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -53,7 +54,9 @@ module swe_radon
   logic [BANKS-1:0][31:0]               write_data;
   logic [BANKS-1:0][3:0]                write_mask;
 
-  swe_ingress u_ingress (
+  swe_ingress #(
+    .LOW_POWER (LOW_POWER)
+  ) u_ingress (
     .clk            (clk),
     .reset_n        (reset_n),
     .scan_en        (scan_en),
@@ -91,10 +94,12 @@ module swe_radon
   logic                                          lane_last_line;
 
   swe_addr_gen #(
-    .LANES (LANES)
+    .LANES     (LANES),
+    .LOW_POWER (LOW_POWER)
   ) u_addr_gen (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .slope_table      (slope_table),
     .time_first       (time_first),
     .time_last        (time_last),
@@ -138,10 +143,12 @@ module swe_radon
     logic [1:0][31:0] read_data;
 
     swe_bank #(
-      .PORT0_READS (PORT0_READS)
+      .PORT0_READS (PORT0_READS),
+      .LOW_POWER   (LOW_POWER)
     ) u_bank (
       .clk           (clk),
       .reset_n       (reset_n),
+      .scan_en       (scan_en),
       .capture0_clk  (lane_clk[bank + 1]),
       .capture1_clk  (lane_clk[bank]),
       .write_enable  (write_enable[bank]),
@@ -208,7 +215,8 @@ module swe_radon
   logic                  profile_done;
 
   swe_run_max #(
-    .LANES (LANES)
+    .LANES     (LANES),
+    .LOW_POWER (LOW_POWER)
   ) u_run_max (
     .clk                 (clk),
     .reset_n             (reset_n),
@@ -235,9 +243,12 @@ module swe_radon
   logic [13:0] refined;
   logic        edge_peak;
 
-  swe_peak u_peak (
+  swe_peak #(
+    .LOW_POWER (LOW_POWER)
+  ) u_peak (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .start        (profile_done),
     .best_speed   (best_speed),
     .best_maximum (best_maximum),

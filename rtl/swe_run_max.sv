@@ -2,7 +2,8 @@
 module swe_run_max
   import swe_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter bit LOW_POWER = 1'b0
 ) (
   input  logic                         clk,
   input  logic                         reset_n,
@@ -58,15 +59,81 @@ module swe_run_max
   assign line_end = partial_valid && partial_last_phase;
   assign take_line = line_end && (partial_first_line || greater);
 
+  // REGISTER GATES
+  // The low-power revision clocks each group only on the edges that may load it: the
+  // held sum and the maximum every second cycle of the line rhythm, the rest once per
+  // speed. Each gate opens on the load condition of its group, so the registers take
+  // the same values as with load enables on the free clock.
+  logic hold_enable;
+  logic held_clk;
+  logic maximum_clk;
+  logic line_clk;
+  logic speed_clk;
+  logic copy_clk;
+  logic best_clk;
+
+  assign hold_enable = (PHASES == 2) ? partial_valid && partial_first_phase : partial_valid && !partial_last_phase;
+
+  if (LOW_POWER) begin : g_gates
+    swe_clock_gate u_held_gate (
+      .clk       (clk),
+      .enable    (hold_enable),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    swe_clock_gate u_maximum_gate (
+      .clk       (clk),
+      .enable    (line_end),
+      .scan_en   (scan_en),
+      .gated_clk (maximum_clk)
+    );
+
+    swe_clock_gate u_line_gate (
+      .clk       (clk),
+      .enable    (region_start || line_end),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    swe_clock_gate u_speed_gate (
+      .clk       (clk),
+      .enable    (region_start || write_pending),
+      .scan_en   (scan_en),
+      .gated_clk (speed_clk)
+    );
+
+    swe_clock_gate u_copy_gate (
+      .clk       (clk),
+      .enable    (write_pending),
+      .scan_en   (scan_en),
+      .gated_clk (copy_clk)
+    );
+
+    swe_clock_gate u_best_gate (
+      .clk       (clk),
+      .enable    (entry_valid),
+      .scan_en   (scan_en),
+      .gated_clk (best_clk)
+    );
+  end else begin : g_clocks
+    assign held_clk = clk;
+    assign maximum_clk = clk;
+    assign line_clk = clk;
+    assign speed_clk = clk;
+    assign copy_clk = clk;
+    assign best_clk = clk;
+  end
+
   // HELD PARTIAL SUM
   if (PHASES == 2) begin : g_half_line
-    always_ff @(posedge clk) begin
+    always_ff @(posedge held_clk) begin
       if (partial_valid && partial_first_phase) begin
         held <= partial_wide;
       end
     end
   end else begin : g_quarter_line
-    always_ff @(posedge clk) begin
+    always_ff @(posedge held_clk) begin
       if (partial_valid && !partial_last_phase) begin
         held <= partial_first_phase ? partial_wide : line_sum;
       end
@@ -75,14 +142,14 @@ module swe_run_max
 
   // RUNNING MAXIMUM
   // The first line of a speed is taken whatever its sum, later ones only when greater.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge maximum_clk) begin
     if (take_line) begin
       maximum <= line_sum;
       maximum_time <= line_time;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clk) begin
     if (region_start) begin
       line_time <= time_first;
     end else if (line_end) begin
@@ -90,7 +157,7 @@ module swe_run_max
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge speed_clk) begin
     if (region_start) begin
       speed <= '0;
     end else if (write_pending) begin
@@ -113,7 +180,7 @@ module swe_run_max
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (write_pending) begin
       entry_index <= speed;
       entry_value <= maximum;
@@ -151,7 +218,7 @@ module swe_run_max
 
   // ARGMAX
   // Entries are written in speed order, so a strict compare keeps the lowest speed on ties.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge best_clk) begin
     if (entry_valid && ((entry_index == 6'd0) || (entry_value > $signed(best_maximum)))) begin
       best_maximum <= entry_value;
       best_speed <= entry_index;
