@@ -2,7 +2,7 @@
 module swe_peak
   import swe_pkg::*;
 #(
-  parameter bit LOW_POWER = 1'b0
+  parameter bit LOW_POWER = LOW_POWER_REVISION
 ) (
   input  logic                  clk,
   input  logic                  reset_n,

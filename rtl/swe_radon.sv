@@ -243,12 +243,10 @@ module swe_radon
   logic [13:0] refined;
   logic        edge_peak;
 
-  swe_peak #(
-    .LOW_POWER (LOW_POWER)
-  ) u_peak (
+  swe_peak u_peak (
     .clk          (clk),
     .reset_n      (reset_n),
-    .scan_en      (scan_en),
+    .scan_en      (scan_en),       // revision from swe_pkg, so that the late-change patches apply
     .start        (profile_done),
     .best_speed   (best_speed),
     .best_maximum (best_maximum),
