@@ -16,21 +16,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  return $inst
-}
-
-proc find_pin {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco: no pin $pin on [$inst getName]"
-  }
-  return $iterm
-}
+source $flow_dir/eco_lookup.tcl
 
 # A source names an existing output pin, an added cell's output, a port or a tie.
 proc source_net {source} {

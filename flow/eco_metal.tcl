@@ -12,21 +12,7 @@ foreach inst [$block getInsts] {
   set start_state([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  return $inst
-}
-
-proc find_pin {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco: no pin $pin on [$inst getName]"
-  }
-  return $iterm
-}
+source $flow_dir/eco_lookup.tcl
 
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
