@@ -24,6 +24,11 @@ GRADE_SUFFIX := _$(GRADE)
 endif
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 SDC_NAME_compact := $(TOP)
+# The low-power revision is the base's RTL built with SWE_LOW_POWER defined, in the
+# base's outline and pins and under its constraints (doc/plan.rst).
+SDC_NAME_lp := $(TOP)
+RTL_DEFINES_lp := SWE_LOW_POWER
+RTL_DEFINES := $(RTL_DEFINES_$(GRADE))
 SDC_NAME := $(or $(SDC_NAME_$(GRADE)),$(CONFIG))
 SDC := constraints/$(SDC_NAME).sdc
 SDC_FUNC := constraints/$(SDC_NAME)_func.sdc
@@ -73,13 +78,15 @@ all: synth
 # A grade other than 83 takes design.json with its own clock period and constraints.
 GRADE_PERIOD_100 := 10.0
 GRADE_PERIOD_compact := 12.0
+GRADE_PERIOD_lp := 12.0
 GRADE_DESIGN := $(BUILD)/grade$(GRADE_SUFFIX)/design.json
 grade-design: $(if $(GRADE_SUFFIX),$(GRADE_DESIGN))
 
 $(BUILD)/grade_%/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/grade_design.py --design design.json --period $(GRADE_PERIOD_$*) \
-	  --sdc constraints/$(or $(SDC_NAME_$*),$(TOP)_$*).sdc --settings flow/grade_$*.tcl --out $@
+	  --sdc constraints/$(or $(SDC_NAME_$*),$(TOP)_$*).sdc --settings flow/grade_$*.tcl \
+	  $(addprefix --define ,$(RTL_DEFINES_$*)) --out $@
 
 views: $(SRAM_LIB) $(SRAM_LEF)
 

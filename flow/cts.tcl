@@ -155,9 +155,9 @@ if {$clock_estimate_rules ne ""} {
 # TREE
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
-  -buf_list $cts_buffers -max_skew $cts_max_skew
+  -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_cluster_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
-  -buf_list $cts_buffers -max_skew $cts_max_skew
+  -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_cluster_options
 
 # SRAM CLOCKS
 # Each SRAM clock pin is timed like the ungated leaf net that clocks most of the flops

@@ -57,6 +57,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_lim
 set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 set_dont_touch $port_nets
 repair_timing -setup -setup_margin $setup_margin
+# The low-power revision gives the setup slack above its margin back as smaller cells.
+if {$power_recovery > 0} {
+  repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+  report_worst_slack -max -digits 3
+}
 unset_dont_touch $port_nets
 repair_timing -hold -hold_margin $hold_margin
 

@@ -52,3 +52,10 @@ set scan_fanout 16
 
 # PLACEMENT
 set place_seed 1
+
+# POWER
+# The released layouts leave these off. The low-power revision sets them in its own
+# settings file, which is read after this one.
+set cts_cluster_options {}              ;# sink clustering options of the tree builder
+set power_recovery 0                    ;# percent of paths whose spare setup slack goes to power
+set power_recovery_margin 0.0           ;# setup slack that the recovery keeps, ns

@@ -2,8 +2,9 @@
 """Write the design description of a speed grade from design.json.
 
 The grade shares design.json's RTL, bench, model and specification; only the clock
-period, the clock target and the flow's constraints differ. The file is written
-under build/, so that the one design.json stays the source of all grades.
+period, the clock target, the flow's constraints and the macros that the RTL is read
+with differ. The file is written under build/, so that the one design.json stays the
+source of all grades.
 """
 import argparse
 import json
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("--period", type=float, required=True, help="clock period in ns")
     parser.add_argument("--sdc", required=True, help="the grade's flow constraints")
     parser.add_argument("--settings", required=True, help="the grade's flow settings")
+    parser.add_argument("--define", action="append", default=[], help="a macro that the grade's RTL is read with")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -29,6 +31,8 @@ def main():
     clocks[0]["period_ns"] = args.period
     clocks[0]["target_ns"] = args.period
     design["flow"] = {"config": args.settings, "sdc": [args.sdc]}
+    if args.define:
+        design["defines"] = args.define
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -1,0 +1,50 @@
+# FLOW SETTINGS OF THE LOW-POWER REVISION
+# The settings that differ between layouts. Each layout's file sets the same names;
+# flow/settings.tcl and flow/settings_post_place.tcl hold the rest.
+
+# FLOORPLAN
+# Release 1.0's outline, frozen with the RTL: core 4,920.16 x 1,229.44 um at 45%
+# starting utilization.
+set core_sites 10696
+set core_rows 452
+set utilization_target 45.0
+set channel_width 120.0
+set central_channel_width 500.0
+set macro_row_shift 0.0                 ;# offset of the row from the core's centre line: positive north, negative south
+set mouth_depth 40.0                    ;# soft blockage into each end of a channel
+set pin_strip_depth 40.0                ;# regions of the pin registers above and below a macro
+
+# PLACEMENT
+set place_density 0.60
+set central_density 70.0                ;# partial blockage over the central channel, percent
+
+# PARASITICS
+set wire_rc_file ""                     ;# the platform's layer and via values
+set routed_extractor ""                 ;# the router extracts the routed design
+
+# CLOCK TREE
+set clock_estimate_rules ""
+set tap_balance_step 0.0
+set tap_balance_share 0.5
+set branch_balance_rounds 0
+set branch_balance_step 0.0
+set branch_skew_aim 0.0
+set branch_buffer_limit 0
+set routed_balance_rounds 0
+set routed_balance_step 0.0
+set routed_skew_aim 0.0
+set routed_buffer_limit 0
+
+# PINS
+set pin_span 300.0                      ;# width of the stream pin groups, centred on the core
+set pin_positions pins_release_1.0.tsv ;# signal pins of release 1.0, the same floorplan (flow folder)
+
+# SPARE CELLS
+set spare_cells {}
+
+# POWER
+# Sink clusters of up to 40 registers within 200 um, in place of the tree builder's
+# defaults, and the setup slack above 0.5 ns given back as smaller cells (doc/plan.rst).
+set cts_cluster_options {-sink_clustering_size 40 -sink_clustering_max_diameter 200}
+set power_recovery 100
+set power_recovery_margin 0.5
