@@ -227,13 +227,15 @@ module swe_ingress
     end
   end
 
-  // The low-power revision takes a beat only when one of a displacement packet arrives.
+  // The low-power revision clocks the beat registers only while a displacement payload
+  // may arrive. The gate opens on registered state alone, so that in_valid keeps its
+  // whole port budget.
   logic beat_clk;
 
   if (LOW_POWER) begin : g_beat_gate
     swe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (payload_transfer && is_displacement),
+      .enable    (in_ready && (state == PAYLOAD) && is_displacement),
       .scan_en   (scan_en),
       .gated_clk (beat_clk)
     );
