@@ -11,7 +11,10 @@ had no part in it read only the interface specification, the plan and the
 derivative's targets, and worked concrete cases through them. The reading of
 release 1.2 added F18 to F20. The plan for spare cells and metal-only changes had
 a review of the same kind (P1 to P18), with the derivative's floorplan section
-and the targets of release 1.3. The last column names the test or run that
+and the targets of release 1.3. The reading of release 1.3 added F21 to F23.
+The plan for the low-power revision had a review of the same kind (L1 to L7),
+with the interface specification, the requirements, the power and floorplan
+sections and the revision's targets. The last column names the test or run that
 covers the fix, and whether that has run.
 
 .. list-table::
@@ -624,3 +627,97 @@ covers the fix, and whether that has run.
        nets.
      - ``compact-eco1-3`` and ``-4`` (4 nets rerouted, met4 unchanged).
        Closed.
+   * - F21
+     - The derivative's hold slack at ff fell from +0.039 to +0.024 ns, and the
+       cause of the 0.19 ns between launch and capture on its three worst paths
+       (``u_ingress.g_staged[26].row_data`` into ``u_ingress.active_table``)
+       was not traced.
+     - low
+     - Traced (``runs/f21-hold-skew.rst``): the staged rows' gates hang on taps
+       3 and 5 and the active table's gate on tap 4, so the pair shares only
+       0.300 ns of clock. 0.055 ns of real skew and 0.108 ns of derate on the
+       unshared branches make the gap, and the routed balance buffer in the
+       capture branch is its largest step. The base keeps every ingress gate on
+       tap 4 and shares 0.753 ns. The low-power revision keeps the base's
+       floorplan and taps.
+     - The revision's sign-off run: the same pairs' hold at ff and their shared
+       clock path. Open until that run.
+   * - F22
+     - The lookup procedures were copied between ``flow/eco_metal.tcl`` and
+       ``flow/eco.tcl``.
+     - low
+     - One copy in ``flow/eco_lookup.tcl``, sourced by both.
+     - The six released layouts rebuild byte for byte. Open until the clean
+       sign-off run.
+   * - F23
+     - Every configuration's power was recorded as one figure, so nothing
+       showed where it goes.
+     - medium
+     - ``make power-breakdown`` (``scripts/power_breakdown.py``) splits a
+       sign-off run's power by group, unit, cell kind and clock gate, and make
+       figures adds the main lines for every configuration.
+     - ``runs/power-breakdown.rst`` on ``signoff-16-base``; the figures of the
+       clean sign-off run. Open until that run.
+   * - L1
+     - The slope gate opened only on a new speed. After a reset, or a slope
+       packet taken while the sequencer idles at speed 0, the next region's
+       speed-0 lines would read a stale or unknown slope.
+     - high
+     - The centre gate opens at the start of every region and on every speed
+       advance, the channel copies one edge later from their own flops, which
+       a reset clears. The table can change only while no region runs.
+     - The ``$past`` slope assertions in every bench run of the revision, and a
+       mutant without the start term (``runs/held-values.rst``).
+   * - L2
+     - With every lever at the top of its estimate the revision reaches about
+       114 mW, and 115 to 116 mW realistically, while the plan did not say so.
+       The tree trial also counted leaves that the new gates already stop.
+     - high
+     - The plan now states the expected miss before any layout and takes the
+       overlap out of the tree's estimate. Gating the SRAM clocks, which the
+       review proposed, is rejected: the clocking section keeps them
+       free-running and the specification takes each SRAM at full read rate.
+     - The revision's sign-off runs, with each lever against its estimate.
+   * - L3
+     - A gate that opens exactly on the running maximum's load would put the
+       loop's compare on the gate's enable, whose clock is 0.5 to 1 ns earlier;
+       a gate on the line end opens every second edge, so the estimate was high.
+     - medium
+     - The gates open on the half-line valid and the line end, each register
+       keeps its own load enable, and the estimate is 0.11 mW for these groups.
+     - The loop's slack against 9.0 ns on the revision's layout.
+   * - L4
+     - The power recovery could downsize the tree root and the running-maximum
+       loop past their 9.0 ns bounds, and the tree's acceptance ignored the
+       skew limit.
+     - medium
+     - The bounds stand in the constraints as maximum delays, which the
+       recovery reads. Both slacks are reported, and the tree stands only with
+       the flop skew within 3% of the period.
+     - ``make root-slack GRADE=lp`` and the clock tree check on the revision.
+   * - L5
+     - The new gates' test enable is on ``scan_en``, while the revision's
+       targets name the test mode; in capture a gate on ``scan_en`` follows its
+       enable.
+     - medium
+     - None. The test enable stays on ``scan_en``, as for the base's 107 gates:
+       it opens every gate while the chains shift in the test mode, and in
+       capture the enables are tested. A test enable on ``test_mode`` would
+       hold every gate open in capture and leave that logic untested.
+     - The scan shift simulation through all 8 chains and the four-state run.
+   * - L6
+     - The beat gate's enable started at ``in_valid``, whose budget is 6.84 ns
+       with the uncertainty, less the gate's earlier clock and setup.
+     - low
+     - The beat gate opens on registered state (``in_ready``, the payload
+       state and a displacement packet), and the registers load on every open
+       edge as in the base.
+     - Setup from ``in_valid`` at ss in the revision's sign-off.
+   * - L7
+     - A gate tied open reloads as the base does, so no assertion or
+       comparison catches it.
+     - medium
+     - The mutant check replaces a mutant that a proof shows changes no output,
+       which covers a gate held open. A gate duty check on the workload run
+       bounds each new gate's open share instead.
+     - ``checks/gate_duty.py`` on the revision's sign-off run.

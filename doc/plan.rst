@@ -845,37 +845,50 @@ before and synthesis gives the released netlist byte for byte (sha256
 revision's own settings (``flow/grade_lp.tcl``). Estimates are from the
 breakdown: a free-running ``sdfxtp_1`` that reloads its value draws 3.3 to
 4.2 uW, almost all in its clock pin, and the free-running tree costs about
-3 uW per register that it clocks, most of it in the leaves.
+3 uW per register that it clocks, most of it in the leaves. The plan review
+(L1 to L7 in the design review) changed this section as marked.
 
 1. Register gates. Every group of free-running registers that mostly reloads
    its value gets a ``swe_clock_gate`` that opens on the group's load
-   condition:
+   condition, from registered state only:
 
-   ================================ ========== ================= ======== =========
-   Group                            Registers  Gate opens on     Gates    Estimate
-                                                                          mW
-   ================================ ========== ================= ======== =========
-   Bank write data and mask         288        the bank's write  8        0.97
-   Ingress beat and pair registers  207        a displacement    5        0.85
-                                               beat, a pair load
-   Centre slope and channel copies  160        the edge after a  10       0.53
-                                               new speed
-   Peak search datapath             97         start or busy     1        0.39
-   Running maximum groups           123        line end, new     6        0.38
-                                               speed, copy, argmax
-   Their leaves of the free tree    875                                   1.5 to 2.0
-   ================================ ========== ================= ======== =========
+   ================================ ========== ======================= ======== =========
+   Group                            Registers  Gate opens on           Gates    Estimate
+                                                                                mW
+   ================================ ========== ======================= ======== =========
+   Bank write data and mask         288        the bank's write        8        0.97
+   Ingress beat registers           43         a displacement payload  1        0.17
+                                               that may arrive (L6)
+   Ingress pair registers           164        a pair load             4        0.68
+   Centre slope                     16         the start of a region   1        0.05
+                                               or a new speed (L1)
+   Channel copies of the slope      144        one edge after the      9        0.48
+                                               centre, from own flops
+   Peak search datapath             97         start or busy           1        0.39
+   Running maximum, once per speed  67         new speed, copy, argmax 3        0.27
+   Held sum, maximum, line time     56         half-line valid, line   3        0.11
+                                               end (every second edge,
+                                               L3)
+   Their leaves of the free tree    875                                         1.3 to 1.7
+   ================================ ========== ======================= ======== =========
 
-   About 4.6 mW in all, for 30 gates and 10 enable flops (about 0.1 mW and
-   900 um2). Every enable comes from registers, one or two gates deep, except
-   the beat gate's, which starts at ``in_valid`` inside the port's 7.2 ns
-   budget. The gates are placed at the centre of their registers, like the
-   existing ones, and the tree is built behind them. Where a held register
-   differs from what a free-running one would hold, an assertion in the RTL
-   checks with ``$past`` that every read sees the free-running value (the
-   bank's write data at each write, the beat at each beat, the slopes at each
-   valid line, the quotient at each result). The running maximum's gates open
-   exactly on its load enables, so its registers never differ.
+   About 4.4 to 4.8 mW in all, for 30 gates and 10 enable flops with reset
+   (about 0.1 mW and 900 um2). The gates are placed at the centre of their
+   registers, like the existing ones, and the tree is built behind them. Each
+   register keeps its own load enable inside the gate, so the running maximum's
+   compare never reaches a gate's enable (L3) and its registers take exactly the
+   values they take in the base. Where a held register differs from what a
+   free-running one would hold, an assertion in the RTL checks with ``$past``
+   that every read sees the free-running value: the bank's write data at each
+   write, the beat at each beat, the slopes at each valid line and the search
+   registers at each result. The slope gates open at the start of every region,
+   because the table can change only while no region runs (L1), and a reset
+   clears their enable flops.
+
+   Every new gate has its test enable on ``scan_en``, as the 107 gates of the
+   base have, so every gate is open while the chains shift in the test mode,
+   and in capture the gates follow their enables, whose logic is then tested
+   too (L5).
 
 2. Clock tree. Trials of the tree builder on release 1.3's placement, timed
    with placement parasitics at tt and the workload's activity:
@@ -895,15 +908,20 @@ breakdown: a free-running ``sdfxtp_1`` that reloads its value draws 3.3 to
    Sign-off allows 150 ps at the clock pins at tt. The tree's power is set by
    that limit and by the spread of the registers along the channels, which
    leaves a leaf only 6 to 10 sinks within reach, so cell choice alone gains
-   little. We take the clusters of 40 sinks within 200 um (about 1.5 mW) only
-   if the revision's routed tree holds the slew limit, and otherwise keep the
-   base's tree settings.
+   little. The first attempt takes the clusters of 40 sinks within 200 um, about
+   1.2 mW once the 0.2 to 0.4 mW that lever 1 already takes from the gated
+   leaves is removed (L2). It stands only if the routed tree holds the slew
+   limit and the flop skew stays within 3% of the period; otherwise the base's
+   tree settings return.
 
 3. Sizing with the slack. The base keeps +1.33 ns of setup at ss, and its
    setup repair upsized 3,014 cells on paths that met. A power recovery pass
    after setup repair (``repair_timing -recover_power``) gives back the slack
-   above the repair margins: about 1 mW of the 10.7 mW of logic, judged at
-   global route. Hold repair runs after it, and every corner is signed off.
+   above 0.5 ns: about 1 mW of the 10.7 mW of logic, judged at global route. The
+   tree root and the running-maximum loop keep their 9.0 ns bounds, because
+   these stand in the constraints as maximum delays that every repair reads, and
+   both slacks are reported (L4). Hold repair runs after the recovery, and every
+   corner is signed off.
 
 4. Buses and operands, considered:
 
@@ -918,9 +936,20 @@ breakdown: a free-running ``sdfxtp_1`` that reloads its value draws 3.3 to
    * The write bus is still while regions are processed, and the read data
      bus changes only when a port reads.
 
-The levers add up to about 6 to 8 mW, so the first attempt is expected near
-115 mW, short of the goal. A second attempt adds the capture and operand gates
-of item 4; a third changes the tree where the first two show it pays. A layout
+5. SRAM clocks, rejected (L2). Gating a macro's clock on the cycles that do
+   not access it would cut the Liberty's clock-pin charge by 2 to 8 mW, as the
+   ports are idle 11 to 28% of the run. The clocking section keeps the SRAM
+   clocks free-running, and the specification takes each SRAM at full read
+   rate, so a saving from clocking an idle macro less is one from reading less,
+   which we do not claim.
+
+Expected outcome
+~~~~~~~~~~~~~~~~
+
+The levers add up to about 6.5 to 7.5 mW, so the first attempt is expected at
+115 to 116 mW, short of the goal by about 5 mW. The plan states this before any
+layout (L2). A second attempt adds the capture and operand gates of item 4; a
+third changes the tree or the sizing where the first two show it pays. A layout
 that misses timing, IR drop or the function is not an attempt. If three attempts
 miss, the best figure and what limits it stay in the pending list, and the
 README says that the revision misses its power target.
@@ -930,9 +959,16 @@ Checks
 
 * The locked testbench, the model comparison, coverage and mutants on the
   revision's RTL, with the assertions above; equivalence of its layout netlist
-  against its own RTL.
-* Scan: every new gate has its test enable on ``scan_en``, the shift simulation
-  runs through all 8 chains, and the four-state run leaves no control output
-  unknown after reset.
+  against its own RTL. A gate held open changes no output, and the mutant
+  check's proof replaces such a mutant as equivalent; the gate duty check
+  below covers it instead (L7).
+* A gate duty check on the revision's sign-off run: each new gate's open share
+  of the workload, from the power breakdown, must stay under a bound derived
+  from the interface (for example a bank writes on 5.5% of the cycles).
+* Scan: the shift simulation runs through all 8 chains, and the four-state run
+  leaves no control output unknown after reset.
+* Timing: setup and hold at every corner in both modes, the tree root and the
+  running-maximum loop against 9.0 ns, flop skew within 3% of the period, and
+  the clock slew limit.
 * Release 1.0's pins: the hand-off's pin check against the base's pin table.
 * Release 1.0's to 1.3's layouts rebuild byte for byte.
