@@ -72,3 +72,13 @@ checks-faults: $(SCAN_NETLIST) $(SCAN_CHAINS) $(XCHECK_RTL) checks/faults.py che
 	$(call expect_failure,$(call scan_check,$(FAULTS_DIR)/cut.v,$(SCAN_CHAINS),$(FAULTS_DIR)/scan-cut),scan-cut)
 	$(call expect_failure,$(call scan_check,$(FAULTS_DIR)/swap.v,$(SCAN_CHAINS),$(FAULTS_DIR)/scan-swap),scan-swap)
 	$(call expect_failure,$(call xcheck,$(addprefix $(FAULTS_DIR)/rtl/,$(notdir $(XCHECK_RTL))),$(FAULTS_DIR)/xcheck-reset,rtl),xcheck-reset)
+
+# HELD VALUE ASSERTIONS
+# The low-power revision's assertions on gated registers must pass on its RTL and fire
+# on a copy with a wrong gate enable.
+HELD_DIR ?= $(shell readlink -m $(BUILD))/held
+
+.PHONY: held-check
+
+held-check: checks/held_values.py design.json $(RTL_FILES) tb/swe_radon_tb.sv $(SRAM_MODEL)
+	$(PYTHON) checks/held_values.py --rtl $(RTL_DIR) --out $(HELD_DIR) --pdk $(PDK_ROOT) --build-jobs $(THREADS)
