@@ -161,11 +161,12 @@ ci: model-test function
 
 # SIGN-OFF OF EVERY REVISION
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
-# changes to that snapshot, builds the 100 MHz grade and the compact derivative to GDS,
-# takes a snapshot of the derivative for its metal-only revision, and then signs off the
-# six configurations, each with the sign-off command and the project's own checks. Every
-# step runs whatever failed before it, and any failure fails the whole.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all six.
+# changes to that snapshot, builds the 100 MHz grade, the compact derivative and the
+# low-power revision to GDS, takes a snapshot of the derivative for its metal-only
+# revision, and then signs off the seven configurations, each with the sign-off command
+# and the project's own checks. Every step runs whatever failed before it, and any
+# failure fails the whole.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all seven.
 # Two runs go side by side: with four, the routing check's tiles (up to 7.2 GB each) ran
 # the 47 GB machine out of memory.
 SIGNOFF_FLAGS ?=
@@ -187,7 +188,7 @@ define verdict
 	  echo "$$result signoff: $${line:-no verdict in $(2)}" >> $(VERDICTS)/$(1).txt
 endef
 
-.PHONY: signoff signoff-base signoff-100 signoff-compact signoff-grade signoff-eco1 signoff-eco2
+.PHONY: signoff signoff-base signoff-100 signoff-compact signoff-lp signoff-grade signoff-eco1 signoff-eco2
 
 # Each grade signs off its own layout under its own configuration.
 signoff-base:
@@ -198,6 +199,9 @@ signoff-100:
 
 signoff-compact:
 	$(MAKE) signoff-grade GRADE=compact
+
+signoff-lp:
+	$(MAKE) signoff-grade GRADE=lp
 
 signoff-grade:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(CONFIG).txt
@@ -210,6 +214,19 @@ signoff-grade:
 	$(call step,$(CONFIG),clock-tree,$(MAKE) check-clock-tree GRADE=$(GRADE))
 	$(if $(filter compact,$(GRADE)),$(call step,$(CONFIG),spares,$(PYTHON) checks/spares.py --def $(PNR_DIR)/final.def \
 	  --spares $(PNR_DIR)/spares.txt --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS)))
+	$(if $(filter lp,$(GRADE)),$(call step,$(CONFIG),root-slack,$(MAKE) root-slack GRADE=$(GRADE)))
+	$(if $(filter lp,$(GRADE)),$(call step,$(CONFIG),gate-duty,$(MAKE) gate-duty GRADE=$(GRADE)))
+
+# GATE DUTY
+# The open share of each clock gate that the low-power revision adds, from the power
+# breakdown of its sign-off run, against the bounds that the interface gives.
+.PHONY: gate-duty
+gate-duty:
+	@mkdir -p $(BUILD)/signoff/duty$(GRADE_SUFFIX)
+	$(PYTHON) scripts/power_breakdown.py --name $(CONFIG) --macro-mw 6.0 --report $(BUILD)/signoff/full$(GRADE_SUFFIX)/report.json \
+	  --instances $(BUILD)/signoff/full$(GRADE_SUFFIX)/power/instances.tsv --netlist $(BUILD)/signoff/full$(GRADE_SUFFIX)/layout/final.v \
+	  --activity $(BUILD)/signoff/full$(GRADE_SUFFIX)/activity/activity.tcl --json $(BUILD)/signoff/duty$(GRADE_SUFFIX)/power.json
+	$(PYTHON) checks/gate_duty.py $(BUILD)/signoff/duty$(GRADE_SUFFIX)/power.json
 
 # The derivative's metal-only revision: the layout change on the derivative's snapshot, its
 # sign-off run from its own copy of the sources, and the own checks.
@@ -246,8 +263,10 @@ signoff:
 	  $(MAKE) base-layout GRADE=100 || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_100.txt; \
 	  $(MAKE) base-layout GRADE=compact && $(MAKE) compact-base || \
 	    { echo "FAIL layout" >> $(VERDICTS)/$(TOP)_compact.txt; echo "FAIL no derivative" >> $(VERDICTS)/$(TOP)_compact-eco1.txt; }; \
+	  $(MAKE) base-layout GRADE=lp || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_lp.txt; \
 	  $(MAKE) -j 2 signoff-base $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100) signoff-eco1 signoff-eco2 \
-	    $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact signoff-compact-eco1); \
+	    $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact signoff-compact-eco1) \
+	    $$(test -s $(VERDICTS)/$(TOP)_lp.txt || echo signoff-lp); \
 	  if echo " $(SIGNOFF_FLAGS) " | grep -q -- " --record "; then \
 	    for revision in eco1 eco2; do \
 	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/$$revision/src/runs/signoff.csv \
@@ -255,13 +274,13 @@ signoff:
 	    done; \
 	    $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/compact-eco1/src/runs/signoff.csv \
 	      --name $(TOP)_compact-eco1 || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)_compact-eco1.txt; \
-	    for revision in $(TOP) $(TOP)_100 $(TOP)_compact; do \
+	    for revision in $(TOP) $(TOP)_100 $(TOP)_compact $(TOP)_lp; do \
 	      grep -q "^$$revision," runs/signoff.csv || echo "FAIL no record in runs/signoff.csv" >> $(VERDICTS)/$$revision.txt; \
 	    done; \
 	  fi; \
 	  echo; echo "Base snapshot: $$(head -1 $(ECO_BASE)/base.sha256)"; \
 	  status=0; \
-	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact $(TOP)_compact-eco1; do \
+	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact $(TOP)_compact-eco1 $(TOP)_lp; do \
 	    file=$(VERDICTS)/$$revision.txt; \
 	    echo "== $$revision"; cat $$file 2>/dev/null || echo "FAIL nothing ran"; \
 	    if [ -s $$file ] && ! grep -qv '^pass' $$file; then verdict="SIGNOFF PASS and own checks pass"; \

@@ -43,8 +43,9 @@ set pin_positions pins_release_1.0.tsv ;# signal pins of release 1.0, the same f
 set spare_cells {}
 
 # POWER
-# Sink clusters of up to 40 registers within 200 um, in place of the tree builder's
-# defaults, and the setup slack above 0.5 ns given back as smaller cells (doc/plan.rst).
-set cts_cluster_options {-sink_clustering_size 40 -sink_clustering_max_diameter 200}
-set power_recovery 100
-set power_recovery_margin 0.5
+# Sink clusters of up to 36 registers within 180 um, in place of the tree builder's
+# defaults: 40 within 200 um left 22 flops over sign-off's 150 ps at tt. Setup repair
+# takes only the failing paths, a few cells at a time, aiming for 0.5 ns (doc/plan.rst).
+set cts_cluster_options {-sink_clustering_size 36 -sink_clustering_max_diameter 180}
+set setup_repair_options {-few_cells}
+set setup_repair_margin 0.5

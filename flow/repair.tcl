@@ -56,12 +56,10 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_lim
 # while it runs, and freed again for antenna repair.
 set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 set_dont_touch $port_nets
-repair_timing -setup -setup_margin $setup_margin
-# The low-power revision gives the setup slack above its margin back as smaller cells.
-if {$power_recovery > 0} {
-  repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
-  report_worst_slack -max -digits 3
-}
+# The low-power revision repairs only the paths that fail, a few cells at a time, because
+# the whole-design sizing upsizes thousands of cells on paths that already meet.
+set repair_margin [expr {$setup_repair_margin ne "" ? $setup_repair_margin : $setup_margin}]
+repair_timing -setup -setup_margin $repair_margin {*}$setup_repair_options
 unset_dont_touch $port_nets
 repair_timing -hold -hold_margin $hold_margin
 

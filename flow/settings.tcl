@@ -57,5 +57,5 @@ set place_seed 1
 # The released layouts leave these off. The low-power revision sets them in its own
 # settings file, which is read after this one.
 set cts_cluster_options {}              ;# sink clustering options of the tree builder
-set power_recovery 0                    ;# percent of paths whose spare setup slack goes to power
-set power_recovery_margin 0.0           ;# setup slack that the recovery keeps, ns
+set setup_repair_options {}             ;# further options of setup repair
+set setup_repair_margin ""              ;# setup slack that setup repair aims for, ns; empty for the flow's margin
