@@ -44,8 +44,9 @@ set spare_cells {}
 
 # POWER
 # Sink clusters of up to 36 registers within 180 um, in place of the tree builder's
-# defaults: 40 within 200 um left 22 flops over sign-off's 150 ps at tt. Setup repair
-# takes only the failing paths, a few cells at a time, aiming for 0.5 ns (doc/plan.rst).
+# defaults: 40 within 200 um left 22 flops over sign-off's 150 ps at tt. Setup repair is
+# the base's, because repairing only the failing paths left more buffers and a slow net
+# after routing (doc/plan.rst).
 set cts_cluster_options {-sink_clustering_size 36 -sink_clustering_max_diameter 180}
-set setup_repair_options {-few_cells}
-set setup_repair_margin 0.5
+set setup_repair_options {}
+set setup_repair_margin ""
