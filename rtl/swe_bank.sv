@@ -91,67 +91,17 @@ module swe_bank
     .dout1  (macro_data1)
   );
 
-  // CAPTURE GATES
-  // The macro's output holds between reads, so the low-power revision clocks a port's
-  // capture registers only on the edge after the macro read it.
-  logic read0_clk;
-  logic read1_clk;
-
-  if (LOW_POWER) begin : g_capture_gates
-    logic read0_done;
-    logic read1_done;
-
-    always_ff @(posedge capture0_clk or negedge reset_n) begin
-      if (!reset_n) begin
-        read0_done <= 1'b0;
-      end else begin
-        read0_done <= !select0_n && write0_n;
-      end
-    end
-
-    always_ff @(posedge capture1_clk or negedge reset_n) begin
-      if (!reset_n) begin
-        read1_done <= 1'b0;
-      end else begin
-        read1_done <= !select1_n;
-      end
-    end
-
-    swe_clock_gate u_read0_gate (
-      .clk       (capture0_clk),
-      .enable    (read0_done),
-      .scan_en   (scan_en),
-      .gated_clk (read0_clk)
-    );
-
-    swe_clock_gate u_read1_gate (
-      .clk       (capture1_clk),
-      .enable    (read1_done),
-      .scan_en   (scan_en),
-      .gated_clk (read1_clk)
-    );
-
-    // A new word on a port opens its gate for the next edge.
-    assert property (@(posedge clk) disable iff (!reset_n)
-      PORT0_READS && macro_data0 != $past(macro_data0) |-> read0_done);
-    assert property (@(posedge clk) disable iff (!reset_n)
-      macro_data1 != $past(macro_data1) |-> read1_done);
-  end else begin : g_capture_clocks
-    assign read0_clk = capture0_clk;
-    assign read1_clk = capture1_clk;
-  end
-
   // CAPTURE REGISTERS
   // Read data leaves the macro after the falling edge and is taken on the next rising edge.
   if (PORT0_READS) begin : g_capture0
-    always_ff @(posedge read0_clk) begin
+    always_ff @(posedge capture0_clk) begin
       read0_data <= macro_data0;
     end
   end else begin : g_no_capture0
     assign read0_data = '0;
   end
 
-  always_ff @(posedge read1_clk) begin
+  always_ff @(posedge capture1_clk) begin
     read1_data <= macro_data1;
   end
 
