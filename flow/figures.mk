@@ -3,7 +3,7 @@
 # tables in runs/ that join them with each revision's sign-off report.
 # make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
-REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1
+REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1 swe_radon_lp
 FIGURES_NOTES ?= runs/figures-notes.toml
 RUN_TABLE ?= runs/runs.csv
 PNR_DIR_base ?= $(PNR_DIR)
@@ -18,15 +18,18 @@ PNR_DIR_swe_radon_compact ?= $(BUILD)/pnr_compact
 SIGNOFF_REPORT_swe_radon_compact ?= $(BUILD)/signoff/full_compact/report.json
 PNR_DIR_swe_radon_compact-eco1 ?= $(BUILD)/compact-eco1/pnr
 SIGNOFF_REPORT_swe_radon_compact-eco1 ?= $(BUILD)/signoff/compact-eco1/report.json
+PNR_DIR_swe_radon_lp ?= $(BUILD)/pnr_lp
+SIGNOFF_REPORT_swe_radon_lp ?= $(BUILD)/signoff/full_lp/report.json
 
 # The 100 MHz grade is measured under its own constraints and settings, the compact
-# derivative and its metal-only revision under the derivative's settings and the base's
-# constraints.
+# derivative, its metal-only revision and the low-power revision under their own settings
+# and the base's constraints.
 GRADE_OF_swe_radon_100 := 100
 GRADE_OF_swe_radon_compact := compact
 GRADE_OF_swe_radon_compact-eco1 := compact
+GRADE_OF_swe_radon_lp := lp
 grade_of = $(or $(GRADE_OF_$(1)),83)
-grade_config = $(if $(filter 83 compact,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
+grade_config = $(if $(filter 83 compact lp,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
 ECO_LOG_eco1 ?= $(PNR_DIR_eco1)/eco.log
 ECO_LOG_eco2 ?= $(PNR_DIR_eco2)/eco.log
 ECO_LOG_swe_radon_compact-eco1 ?= $(PNR_DIR_swe_radon_compact-eco1)/eco.log
@@ -35,7 +38,7 @@ ECO_LOG_swe_radon_compact-eco1 ?= $(PNR_DIR_swe_radon_compact-eco1)/eco.log
 # metal-only revision's comparison of its DEF with the snapshot's (make compact-eco1-changes).
 LISTINGS_swe_radon_compact := spares.txt
 LISTINGS_swe_radon_compact-eco1 := spares.txt changes.txt
-FIGURES_SCRIPTS := $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/paths.tcl scripts/figures.py
+FIGURES_SCRIPTS := $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/paths.tcl scripts/figures.py scripts/power_breakdown.py
 
 # The figures name the commit that measured them, marked where the scripts differ from it.
 FIGURES_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- $(FIGURES_SCRIPTS)),+changes)
@@ -100,6 +103,7 @@ $(addprefix figures-,$(REVISIONS)): figures-%:
 	mkdir -p $(FIGURES_DIR)/$*
 	cp $(PNR_DIR_$*)/clock_tree_[123].tsv $(addprefix $(PNR_DIR_$*)/,$(LISTINGS_$*)) $(FIGURES_DIR)/$*/
 	cd $(PNR_DIR_$*) && sha256sum final.odb final.def final_slow.spef final_fast.spef $(LISTINGS_$*) > $(abspath $(FIGURES_DIR))/$*/layout.sum
+	$(call power_breakdown,$*,$(FIGURES_DIR)/$*/power.json)
 	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_$(call grade_of,$*).tcl SDC_FILES=constraints/$(call grade_config,$*).sdc \
 	  RESULTS=$(FIGURES_DIR)/$* DB=$(PNR_DIR_$*)/final.odb OUT=$(FIGURES_DIR)/$*/congestion.tsv \
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$*/congestion.log $(FLOW_DIR)/congestion.tcl

@@ -186,6 +186,35 @@ def read_clock_tree(figures_dir):
     return tree
 
 
+POWER_UNITS = ("Lanes", "Adder tree", "Bank pin registers", "Read capture", "Slope broadcast", "SRAM pin buffers",
+               "Ingress", "Running maximum", "Peak search")
+POWER_UNIT_KEYS = {"Lanes": "lanes", "Adder tree": "adder tree", "Bank pin registers": "bank pins",
+                   "Read capture": "read capture", "Slope broadcast": "slope broadcast",
+                   "SRAM pin buffers": "SRAM pin drive", "Ingress": "ingress", "Running maximum": "running maximum",
+                   "Peak search": "peak search"}
+
+
+def read_power(path, report):
+    """The power breakdown of the revision's sign-off run (scripts/power_breakdown.py)."""
+    try:
+        breakdown = json.loads(read_text(path))
+    except json.JSONDecodeError:
+        raise Missing(f"{path}: does not parse")
+    for key in ("power_mw", "groups", "units", "gates", "registers", "macro_estimate_mw"):
+        if key not in breakdown:
+            raise Missing(f"{path}: no {key}")
+    if breakdown["power_mw"] is None or abs(breakdown["power_mw"] - report.figure("power_mw")) > 1e-6:
+        raise Missing(f"{path}: not the breakdown of the sign-off report's power")
+    for unit in POWER_UNIT_KEYS.values():
+        if unit not in breakdown["units"]:
+            raise Missing(f"{path}: no unit {unit}")
+    return breakdown
+
+
+def power_text(revision, *groups):
+    return f"{sum(revision['power']['groups'][group]['total_mw'] for group in groups):.2f}"
+
+
 def read_utilization(path):
     """The placement's utilization in percent, from the one line that the flow's reports write."""
     matches = UTILIZATION_LINE.findall(read_text(path))
@@ -325,6 +354,7 @@ def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_pat
         place_log = os.path.join(os.path.dirname(revision["congestion"]["database"]), "place.log")
         revision["utilization"] = read_utilization(place_log)
     revision["clock_tree"] = read_clock_tree(figures_dir)
+    revision["power"] = read_power(os.path.join(figures_dir, "power.json"), report)
     revision["sessions"] = {(mode, corner): read_paths(os.path.join(figures_dir, f"paths-{mode}-{corner}.tsv"), mode, corner, check)
                             for mode, corner, check in SESSIONS}
 
@@ -456,6 +486,20 @@ def figure_rows(revisions):
         add(f"IR drop on {net}, % / mV", "sign-off",
             lambda r, net=net: f"{r['signoff'][('ir', net)][0]:.3f} / {r['signoff'][('ir', net)][1]:.1f}")
     add("Power behind the IR drop (mW)", "sign-off", lambda r: f"{r['signoff']['power']:.1f}")
+    add("Power: SRAM Liberty + estimates (mW)", "power breakdown",
+        lambda r: f"{r['power']['groups']['SRAM Liberty']['total_mw']:.2f} + {r['power']['macro_estimate_mw']:.1f}")
+    add("Power: clock buffers / gates (mW)", "power breakdown",
+        lambda r: f"{power_text(r, 'clock buffers')} / {power_text(r, 'clock gates')}")
+    add("Power: registers / logic (mW)", "power breakdown",
+        lambda r: f"{power_text(r, 'registers')} / {power_text(r, 'logic')}")
+    for unit in POWER_UNITS:
+        add(f"Power: {unit.lower()}, registers and logic (mW)", "power breakdown",
+            lambda r, unit=unit: f"{r['power']['units'][POWER_UNIT_KEYS[unit]]['total_mw']:.2f}")
+    add("Registers behind clock gates / all", "power breakdown",
+        lambda r: f"{sum(gate['registers'] for gate in r['power']['gates']):,} / "
+                  f"{sum(entry['registers'] for entry in r['power']['registers'].values()):,}")
+    add("Free-running registers that reload their value", "power breakdown",
+        lambda r: f"{sum(entry['reloading'] for entry in r['power']['registers'].values()):,.0f}")
     add("Global route overflow", "figures", lambda r: overflow_text(r["congestion"]))
     for layer in LAYERS:
         add(f"{layer} usage, block / central / worst bank channel (%)", "figures",
