@@ -25,7 +25,8 @@ global_route -congestion_report_file $::env(RESULTS)/groute-congestion.rpt -verb
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
+repair_design -slew_margin [expr {$repair_slew_margin ne "" ? $repair_slew_margin : $slew_margin}] \
+  -cap_margin $cap_margin -spare_tight_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -50,7 +50,8 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -spare_tight_limits
+repair_design -slew_margin [expr {$repair_slew_margin ne "" ? $repair_slew_margin : $slew_margin}] \
+  -cap_margin $cap_margin -spare_tight_limits
 # Setup repair takes out buffers that it finds needless, the one behind an input port
 # too, and every port that switches must keep a buffer. The nets at the ports are held
 # while it runs, and freed again for antenna repair.

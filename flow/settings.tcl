@@ -59,3 +59,4 @@ set place_seed 1
 set cts_cluster_options {}              ;# sink clustering options of the tree builder
 set setup_repair_options {}             ;# further options of setup repair
 set setup_repair_margin ""              ;# setup slack that setup repair aims for, ns; empty for the flow's margin
+set repair_slew_margin ""               ;# slew margin of design repair, percent; empty for the flow's margin
