@@ -154,10 +154,16 @@ if {$clock_estimate_rules ne ""} {
 
 # TREE
 estimate_parasitics -placement
+if {[llength $cts_dont_use] > 0} {
+  set_dont_use $cts_dont_use
+}
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
   -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_cluster_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
   -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_cluster_options
+if {[llength $cts_dont_use] > 0} {
+  unset_dont_use $cts_dont_use
+}
 
 # SRAM CLOCKS
 # Each SRAM clock pin is timed like the ungated leaf net that clocks most of the flops

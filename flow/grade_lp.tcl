@@ -44,9 +44,12 @@ set spare_cells {}
 
 # POWER
 # Sink clusters of up to 36 registers within 180 um, in place of the tree builder's
-# defaults: 40 within 200 um left 22 flops over sign-off's 150 ps at tt. Setup repair is
-# the base's, because repairing only the failing paths left more buffers and a slow net
-# after routing (doc/plan.rst).
+# defaults: 40 within 200 um left 22 flops over sign-off's 150 ps at tt. The tree takes
+# clock buffers only, because it picked buf_16 for most leaves of 6 to 10 sinks. The
+# long broadcast nets are repaired with a 35% slew margin, since at 20% two of them
+# ended at 1.55 ns at ss. Setup repair is the base's (doc/plan.rst).
 set cts_cluster_options {-sink_clustering_size 36 -sink_clustering_max_diameter 180}
+set cts_dont_use {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set setup_repair_options {}
 set setup_repair_margin ""
+set repair_slew_margin 35

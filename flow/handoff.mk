@@ -33,6 +33,7 @@ HANDOFF_SIGNOFF_eco2 ?= $(BUILD)/signoff/eco2
 HANDOFF_SIGNOFF_100 ?= $(BUILD)/signoff/full_100
 HANDOFF_SIGNOFF_compact ?= $(BUILD)/signoff/full_compact
 HANDOFF_SIGNOFF_compact-eco1 ?= $(BUILD)/signoff/compact-eco1
+HANDOFF_SIGNOFF_lp ?= $(BUILD)/signoff/full_lp
 
 # A folder of CORNER.spef files from an extraction of the routed design; left empty, the
 # flow's final extraction. Every view of a corner takes the same.
@@ -62,16 +63,16 @@ SLACK_TABLES := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_WORK)/slack_$(stem).tsv)
 HANDOFF_CHECK = $(PYTHON) $(FLOW_DIR)/handoff_check.py --dir $(HANDOFF_DIR) --top $(TOP) --pins $(HANDOFF_PINS) \
   --die $(HANDOFF_DIE) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --slow ss_100C_1v60 --fast ff_n40C_1v95
 
-.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-compact handoff-compact-eco1
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-compact handoff-compact-eco1 handoff-lp
 .PHONY: handoff-views check-handoff handoff-pins handoff-pins-compact
 .PHONY: check-handoff-sdc check-handoff-sdc-base check-handoff-sdc-eco1 check-handoff-sdc-eco2 check-handoff-sdc-100
-.PHONY: check-handoff-sdc-compact check-handoff-sdc-compact-eco1
+.PHONY: check-handoff-sdc-compact check-handoff-sdc-compact-eco1 check-handoff-sdc-lp
 .PHONY: check-handoff-sdc-views
 
 # REVISIONS
 # One revision after another, since each model session takes $(THREADS) threads. The
-# 100 MHz grade and the derivative come after the three revisions of the 83.3 MHz grade,
-# so that those are written even before the other layouts exist.
+# 100 MHz grade, the derivative and the low-power revision come after the three revisions
+# of the 83.3 MHz grade, so that those are written even before the other layouts exist.
 handoff:
 	$(MAKE) handoff-base
 	$(MAKE) handoff-eco1
@@ -79,6 +80,7 @@ handoff:
 	$(MAKE) handoff-100
 	$(MAKE) handoff-compact
 	$(MAKE) handoff-compact-eco1
+	$(MAKE) handoff-lp
 	$(MAKE) check-handoff-sdc
 
 handoff-base:
@@ -98,6 +100,12 @@ handoff-eco1 handoff-eco2: handoff-eco%:
 handoff-100:
 	$(MAKE) handoff-views GRADE=100 HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_100 HANDOFF_SDC_DIR=constraints \
 	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_100)/parasitics
+
+# The low-power revision drops into the base's slot, so its abstract is held to the base's
+# pin table and outline, and its models come from the base's mode SDCs.
+handoff-lp:
+	$(MAKE) handoff-views GRADE=lp HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_lp HANDOFF_SDC_DIR=constraints \
+	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_lp)/parasitics
 
 # The derivative has its own outline and pins, so its abstract is held to a pin table of
 # its own, and its views take the base's mode SDCs.
@@ -253,6 +261,7 @@ check-handoff-sdc:
 	$(MAKE) check-handoff-sdc-100
 	$(MAKE) check-handoff-sdc-compact
 	$(MAKE) check-handoff-sdc-compact-eco1
+	$(MAKE) check-handoff-sdc-lp
 
 check-handoff-sdc-base:
 	$(MAKE) check-handoff-sdc-views PNR_DIR=$(BUILD)/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/base \
@@ -269,6 +278,10 @@ check-handoff-sdc-100:
 check-handoff-sdc-compact:
 	$(MAKE) check-handoff-sdc-views GRADE=compact HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact \
 	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_compact)
+
+check-handoff-sdc-lp:
+	$(MAKE) check-handoff-sdc-views GRADE=lp HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_lp \
+	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_lp)
 
 check-handoff-sdc-compact-eco1:
 	$(MAKE) check-handoff-sdc-views GRADE=compact PNR_DIR=$(BUILD)/compact-eco1/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1 \

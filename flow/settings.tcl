@@ -57,6 +57,7 @@ set place_seed 1
 # The released layouts leave these off. The low-power revision sets them in its own
 # settings file, which is read after this one.
 set cts_cluster_options {}              ;# sink clustering options of the tree builder
+set cts_dont_use {}                     ;# cells that the tree builder may not pick, besides the flow's
 set setup_repair_options {}             ;# further options of setup repair
 set setup_repair_margin ""              ;# setup slack that setup repair aims for, ns; empty for the flow's margin
 set repair_slew_margin ""               ;# slew margin of design repair, percent; empty for the flow's margin

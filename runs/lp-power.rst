@@ -1,0 +1,104 @@
+Low-power revision layouts
+==========================
+
+Runs ``lp-1`` to ``lp-3`` and ``lp-a1`` to ``lp-a3``: ``make base-layout
+GRADE=lp THREADS=6`` on the revision's RTL (``SWE_LOW_POWER``), each followed by
+``signoff run ... --only power,slack,clocks,electrical`` on its routed layout
+(the power is sign-off's figure at tt on the workload run). ``lp-a1`` and
+``lp-a2`` ran side by side in their own layout folders with their settings
+passed as ``GRADE_SETTINGS``; ``lp-a3`` is the committed ``flow/grade_lp.tcl``.
+The breakdown comes from ``scripts/power_breakdown.py`` on each run. Commits are
+those of the settings the run used.
+
+Runs
+----
+
+======= ======= ==================================================== ========== ==============================
+Run     Commit  Levers                                               Power mW   Checks of the early run
+======= ======= ==================================================== ========== ==============================
+base    66c7592 release 1.3 (``signoff-16-base``)                    122.59     all pass
+lp-1    969fc14 register gates, clusters of 40 within 200 um,        118.28     clocks fail: 22 flops over
+                power recovery                                                  150 ps at tt (151.6 ps)
+lp-2    611e5d3 register gates, clusters of 36 within 180 um,        117.95     electrical fail: one net at
+                repair of failing paths only                                    1.5 ns at ss
+lp-3    dfecccb as lp-2 with the flow's setup repair, capture gates  118.51     electrical fail (1.55 ns at
+                                                                                ss), port register 0.549 ns
+                                                                                from the mean arrival
+lp-a1   b0e818e register gates alone, the base's tree and repair     118.64     pass, setup +1.019 ns, hold
+                                                                                +0.093 ns
+lp-a2   b0e818e register gates, clusters of 36 within 180 um,        117.56     pass, setup +1.144 ns, hold
+                35% slew margin in repair                                       +0.089 ns
+======= ======= ==================================================== ========== ==============================
+
+A layout that fails a check is not an attempt, so ``lp-1`` to ``lp-3`` only
+taught us which lever costs what.
+
+Diagnosis
+---------
+
+* ``lp-1``: the power recovery (``repair_timing -recover_power 100``) resized no
+  cell and swapped 47 buffers for 65, while the setup repair before it had
+  upsized 2,485 cells on paths that met. The clusters of 40 left 22 flops over
+  the limit, the worst ``u_ingress.time_last[6]`` at 151.6 ps.
+* ``lp-2``: repairing only the failing paths (``-few_cells``) resized 52 cells
+  at placement, but global route then found the slack at +0.08 ns and its own
+  repair upsized 292 cells and added buffers; logic rose by 0.35 mW and the
+  broadcast net into ``u_addr_gen.hop_base[2][2]`` and ``[3][2]`` ended at 1.5
+  ns at ss.
+* ``lp-3``: the capture gates were open 75 to 81% of the cycles against 88% for
+  the channel clocks, so their registers saved little, while 16 gates, 16 enable
+  flops and a deeper branch under each raised read capture from 2.75 to 2.93 mW.
+  The extra stage put ``g_bank[0].u_bank.read1_data[3]`` 0.549 ns after the mean
+  arrival at ss. The gates were taken out of the RTL again.
+* ``lp-a2``: the broadcast nets that ended at 1.55 ns are repaired with a 35%
+  slew margin, and the clusters of 36 within 180 um keep every flop under
+  150 ps (137 ps at the clock stage, timed at tt with placement parasitics).
+
+By group and unit
+-----------------
+
+======================= ======= ======= ======= =======
+mW                      base    lp-a1   lp-a2   lp-3
+======================= ======= ======= ======= =======
+Total                   122.59  118.64  117.56  118.51
+SRAM Liberty            37.16   37.19   37.18   37.16
+Clock buffers           10.60   9.39    8.32    9.14
+Clock gates             0.31    0.40    0.41    0.54
+Registers               15.81   12.86   12.84   12.80
+Logic                   10.71   10.80   10.81   10.87
+Lanes                   9.47    9.64    9.61    9.42
+Adder tree              4.69    4.68    4.66    4.67
+Bank pin registers      3.30    2.32    2.31    2.39
+Read capture            2.82    2.78    2.84    2.93
+Slope broadcast         2.15    1.66    1.67    1.68
+SRAM pin buffers        1.29    1.31    1.26    1.34
+Ingress                 1.19    0.43    0.43    0.41
+Running maximum         0.68    0.29    0.29    0.29
+Peak search             0.43    0.07    0.07    0.03
+======================= ======= ======= ======= =======
+
+The register gates put 875 more registers behind gates (6,944 of 7,517), and the
+free-running registers that reload their value fall from 1,056 to 274. The
+remaining ones are lane tags, egress and sequencer bits, and slope broadcast
+registers that change with the line.
+
+Levers as built
+---------------
+
+============================== =============== ============== =================================
+Lever                          Estimate (mW)   Built (mW)     Read from
+============================== =============== ============== =================================
+Register gates, registers      3.12            2.95           base to lp-a1, registers
+Register gates, their leaves   1.3 to 1.7      1.12           base to lp-a1, clock network
+Clusters of 36 within 180 um   1.2             1.06           lp-a1 to lp-a2, clock network
+Power recovery                 about 1         0              lp-1, no cell resized
+Repair of failing paths only   (not planned)   -0.35          lp-2, logic
+Read capture gates             0.3             -0.18          lp-3, read capture
+============================== =============== ============== =================================
+
+What was not checked
+--------------------
+
+The early runs cover power, slack, clocks and electrical only. DRC, LVS,
+antennas, IR drop, equivalence and the bench on the layout netlist come from the
+full sign-off run of the layout that is kept.
