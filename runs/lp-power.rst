@@ -28,10 +28,15 @@ lp-a1   b0e818e register gates alone, the base's tree and repair     118.64     
                                                                                 +0.093 ns
 lp-a2   b0e818e register gates, clusters of 36 within 180 um,        117.56     pass, setup +1.144 ns, hold
                 35% slew margin in repair                                       +0.089 ns
+lp-a3   5b69c9f as lp-a2, clock buffers only in the tree             117.16     pass, setup +1.251 ns, hold
+                                                                                +0.095 ns
 ======= ======= ==================================================== ========== ==============================
 
 A layout that fails a check is not an attempt, so ``lp-1`` to ``lp-3`` only
-taught us which lever costs what.
+taught us which lever costs what. The three attempts are ``lp-a1`` (the register
+gates alone), ``lp-a2`` (with the tree's clusters) and ``lp-a3`` (with clock
+buffers only in the tree). All three miss the 110.0 mW goal, the best by
+7.16 mW, and ``lp-a3`` is the layout that the committed settings build.
 
 Diagnosis
 ---------
@@ -53,29 +58,41 @@ Diagnosis
 * ``lp-a2``: the broadcast nets that ended at 1.55 ns are repaired with a 35%
   slew margin, and the clusters of 36 within 180 um keep every flop under
   150 ps (137 ps at the clock stage, timed at tt with placement parasitics).
+* ``lp-a3``: the tree builder had picked ``buf_16`` for most leaves, and with the
+  plain buffers barred during the tree it takes ``clkbuf_16`` and smaller clock
+  buffers (827 ``clkbuf_16``, 91 ``clkbuf_8``, 72 ``clkbuf_4`` and 35
+  ``clkbuf_2`` balance cells). The clock buffers fall from 8.32 to 7.90 mW.
+
+The goal is out of reach of these levers because 85.19 mW of every layout is the
+SRAMs': 37.19 mW that their Liberty charges on each edge of their free-running
+clocks and the 48.0 mW of the specification's estimate. The standard cells of
+``lp-a3`` draw 31.97 mW against 37.43 mW in the base, so 110.0 mW would need
+them at 24.8 mW, another 22% less. The largest lines left are the lanes
+(9.62 mW), the clock network (8.29 mW) and the adder tree (4.66 mW), all busy on
+88% of the cycles with data that changes every cycle.
 
 By group and unit
 -----------------
 
-======================= ======= ======= ======= =======
-mW                      base    lp-a1   lp-a2   lp-3
-======================= ======= ======= ======= =======
-Total                   122.59  118.64  117.56  118.51
-SRAM Liberty            37.16   37.19   37.18   37.16
-Clock buffers           10.60   9.39    8.32    9.14
-Clock gates             0.31    0.40    0.41    0.54
-Registers               15.81   12.86   12.84   12.80
-Logic                   10.71   10.80   10.81   10.87
-Lanes                   9.47    9.64    9.61    9.42
-Adder tree              4.69    4.68    4.66    4.67
-Bank pin registers      3.30    2.32    2.31    2.39
-Read capture            2.82    2.78    2.84    2.93
-Slope broadcast         2.15    1.66    1.67    1.68
-SRAM pin buffers        1.29    1.31    1.26    1.34
-Ingress                 1.19    0.43    0.43    0.41
-Running maximum         0.68    0.29    0.29    0.29
-Peak search             0.43    0.07    0.07    0.03
-======================= ======= ======= ======= =======
+======================= ======= ======= ======= ======= =======
+mW                      base    lp-a1   lp-a2   lp-a3   lp-3
+======================= ======= ======= ======= ======= =======
+Total                   122.59  118.64  117.56  117.16  118.51
+SRAM Liberty            37.16   37.19   37.18   37.19   37.16
+Clock buffers           10.60   9.39    8.32    7.90    9.14
+Clock gates             0.31    0.40    0.41    0.39    0.54
+Registers               15.81   12.86   12.84   12.86   12.80
+Logic                   10.71   10.80   10.81   10.81   10.87
+Lanes                   9.47    9.64    9.61    9.62    9.42
+Adder tree              4.69    4.68    4.66    4.66    4.67
+Bank pin registers      3.30    2.32    2.31    2.33    2.39
+Read capture            2.82    2.78    2.84    2.80    2.93
+Slope broadcast         2.15    1.66    1.67    1.66    1.68
+SRAM pin buffers        1.29    1.31    1.26    1.31    1.34
+Ingress                 1.19    0.43    0.43    0.43    0.41
+Running maximum         0.68    0.29    0.29    0.28    0.29
+Peak search             0.43    0.07    0.07    0.07    0.03
+======================= ======= ======= ======= ======= =======
 
 The register gates put 875 more registers behind gates (6,944 of 7,517), and the
 free-running registers that reload their value fall from 1,056 to 274. The
@@ -94,7 +111,13 @@ Clusters of 36 within 180 um   1.2             1.06           lp-a1 to lp-a2, cl
 Power recovery                 about 1         0              lp-1, no cell resized
 Repair of failing paths only   (not planned)   -0.35          lp-2, logic
 Read capture gates             0.3             -0.18          lp-3, read capture
+Clock buffers only in the tree (not planned)   0.42           lp-a2 to lp-a3, clock buffers
 ============================== =============== ============== =================================
+
+In all, ``lp-a3`` draws 5.43 mW less than the base: 4.07 mW from the register
+gates and their leaves, 1.49 mW from the tree's clusters and cells, and 0.10 mW
+more in logic. Its gates pass the gate duty check (every new gate under its
+bound; the write data gates open 5.46% of the cycles).
 
 What was not checked
 --------------------
