@@ -115,12 +115,13 @@ include flow/figures.mk
 # on the placed design, the floorplan check, the scan shift through every chain,
 # the four-state check of the control outputs after reset, the benches of the
 # two late changes on their patched copies, the 100 MHz grade's bench,
-# placement, floorplan check and early run, and the compact derivative's placement,
-# floorplan and spare checks and early run.
+# placement, floorplan check and early run, the compact derivative's placement,
+# floorplan and spare checks and early run, and the low-power revision's bench and
+# held-value check.
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-100 ci-compact model-test function early
+.PHONY: ci ci-100 ci-compact ci-lp model-test function early
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
@@ -147,6 +148,12 @@ ci-100:
 	$(MAKE) check-floorplan GRADE=100
 	$(MAKE) early GRADE=100
 
+# The low-power revision: the locked bench on its RTL and the held-value assertions.
+ci-lp:
+	$(MAKE) grade-design GRADE=lp
+	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/function_lp
+	$(MAKE) held-check
+
 ci: model-test function
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/place.v
@@ -158,6 +165,7 @@ ci: model-test function
 	$(MAKE) eco2-bench
 	$(MAKE) ci-100
 	$(MAKE) ci-compact
+	$(MAKE) ci-lp
 
 # SIGN-OFF OF EVERY REVISION
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
