@@ -170,6 +170,33 @@ runs/route_compact-eco1.png runs/route_compact-eco1_zoom.png &: $(PICTURE_DIR)/r
 	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco1_zoom.png,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT)/final.def,$<,\
 	  routed-picture-compact-eco1,rerouted_picture.tcl)
 
+# PICTURES OF THE LOW-POWER REVISION
+# The revision's routed layout, and its clock nets beside the base's.
+CLOCK_LAYOUT_base := $(BUILD)/pnr
+CLOCK_LAYOUT_lp := $(BUILD)/pnr_lp
+
+.PHONY: routed-picture-lp clock-pictures
+routed-picture-lp: runs/route_lp.png
+clock-pictures: runs/clock_tree.png runs/clock_tree_lp.png
+
+$(PICTURE_DIR)/route_lp.sum: FORCE
+	$(call picture_stamp,$(CLOCK_LAYOUT_lp)/final.def $(FLOW_DIR)/routed_picture.tcl)
+
+$(PICTURE_DIR)/clock_base.sum $(PICTURE_DIR)/clock_lp.sum: $(PICTURE_DIR)/clock_%.sum: FORCE
+	$(call picture_stamp,$(CLOCK_LAYOUT_$*)/final.def $(FLOW_DIR)/clock_picture.tcl)
+
+runs/route_lp.png: $(PICTURE_DIR)/route_lp.sum
+	$(call picture_run,routed_picture.tcl,$(CLOCK_LAYOUT_lp)/final.def,$(PICTURE_DIR)/route_lp.png,)
+	$(call picture_keep,$(PICTURE_DIR)/route_lp.png,$@,$(CLOCK_LAYOUT_lp)/final.def,$<,routed-picture-lp,routed_picture.tcl)
+
+runs/clock_tree.png: $(PICTURE_DIR)/clock_base.sum
+	$(call picture_run,clock_picture.tcl,$(CLOCK_LAYOUT_base)/final.def,$(PICTURE_DIR)/clock_base.png,)
+	$(call picture_keep,$(PICTURE_DIR)/clock_base.png,$@,$(CLOCK_LAYOUT_base)/final.def,$<,clock-pictures,clock_picture.tcl)
+
+runs/clock_tree_lp.png: $(PICTURE_DIR)/clock_lp.sum
+	$(call picture_run,clock_picture.tcl,$(CLOCK_LAYOUT_lp)/final.def,$(PICTURE_DIR)/clock_lp.png,)
+	$(call picture_keep,$(PICTURE_DIR)/clock_lp.png,$@,$(CLOCK_LAYOUT_lp)/final.def,$<,clock-pictures,clock_picture.tcl)
+
 # picture_check,PICTURE,DEF
 define picture_check
 	@test -s $(1) || { echo "check-pictures: $(1) is missing"; exit 1; }
@@ -182,6 +209,9 @@ define picture_check
 endef
 
 check-pictures:
+	$(call picture_check,runs/route_lp.png,$(CLOCK_LAYOUT_lp)/final.def)
+	$(call picture_check,runs/clock_tree.png,$(CLOCK_LAYOUT_base)/final.def)
+	$(call picture_check,runs/clock_tree_lp.png,$(CLOCK_LAYOUT_lp)/final.def)
 	$(call picture_check,runs/route_compact_spares.png,$(SPARES_LAYOUT)/final.def)
 	$(call picture_check,runs/route_compact-eco1.png,$(REROUTED_LAYOUT)/final.def)
 	$(call picture_check,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT)/final.def)
