@@ -70,6 +70,30 @@ The port budgets keep the same shares of the period in both grades, so they
 differ in nanoseconds (section Port timing). A top that integrates the 100 MHz
 grade must meet the tighter external budgets.
 
+Low-power revision
+------------------
+
+``swe_radon_lp`` is the base built with ``SWE_LOW_POWER`` defined: the same
+function, outline, core, pins (release 1.0's, ``flow/pins_release_1.0.tsv``),
+supply feeds, modes, constraints and port budgets, so it replaces the base in
+its slot without a change at the top. Its RTL holds 30 more clock gates (137 in
+all), and its flow builds the clock tree from clock buffers in clusters of up
+to 36 registers (``flow/grade_lp.tcl``). The late changes have not been made on
+it.
+
+================== ======== ============================= ==============================
+Configuration      Clock    Power on the workload (tt)    Meant for
+================== ======== ============================= ==============================
+``swe_radon``      83.3 MHz 122.6 mW                      The current SoC
+``swe_radon_lp``   83.3 MHz 117.2 mW, against a goal of   The same slot, where power
+                            110.0 mW that it misses       counts
+================== ======== ============================= ==============================
+
+85.2 mW of either figure is the SRAMs' (their Liberty at full rate and 6 mW
+each), and the standard cells draw 32.0 mW in the revision against 37.4 mW in
+the base (``runs/lp-power.rst``). The figures at the end of these notes give the
+revision's breakdown beside the other configurations'.
+
 Compact derivative
 ------------------
 
@@ -153,7 +177,7 @@ Hand-off views
 
 Each revision's views are built from its own routed design into a folder of
 their own, under the same file names, so that one revision or grade can
-replace another at the top. ``make handoff`` builds the six one after the
+replace another at the top. ``make handoff`` builds the seven one after the
 other and then checks their SDCs against sign-off. The targets
 never start the layout again, and a view is written again only when the content
 of its inputs has changed.
@@ -170,6 +194,8 @@ Revision              Target                   Routed design         Made by    
                                                                      ``GRADE=100``         ``swe_radon_100``
 ``swe_radon_compact`` ``make handoff-compact`` ``build/pnr_compact`` ``make finish gds``   ``build/handoff/``
                                                                      ``GRADE=compact``     ``swe_radon_compact``
+``swe_radon_lp``      ``make handoff-lp``      ``build/pnr_lp``      ``make finish gds``   ``build/handoff/``
+                                                                     ``GRADE=lp``          ``swe_radon_lp``
 ===================== ======================== ===================== ===================== ======================
 
 The metal-only revision ``swe_radon_compact-eco1`` has ``make
