@@ -954,6 +954,30 @@ that misses timing, IR drop or the function is not an attempt. If three attempts
 miss, the best figure and what limits it stay in the pending list, and the
 README says that the revision misses its power target.
 
+Results
+~~~~~~~
+
+The first three layouts each failed a check and count as no attempt: clusters of
+40 left 22 flops over 150 ps, repairing only the failing paths left a slow
+broadcast net and more logic, and the read capture gates cost more than they
+saved and put a port register 0.549 ns from the mean arrival
+(``runs/lp-power.rst``). The power recovery resized no cell. The three attempts
+that pass timing, clocks and electrical all miss the goal:
+
+=========================================== ========= =============================
+Layout                                      Power mW  Against the base's 122.59 mW
+=========================================== ========= =============================
+``lp-a1``: register gates alone             118.64    -3.95
+``lp-a2``: and sink clusters of 36, 180 um  117.56    -5.03
+``lp-a3``: and clock buffers only in the    117.16    -5.43
+tree (the kept settings)
+=========================================== ========= =============================
+
+In ``lp-a3`` the register gates took 2.95 mW from the registers and 1.12 mW from
+their leaves, against 3.12 and 1.3 to 1.7 mW estimated, and the tree's clusters
+and cells took 1.49 mW more. The standard cells draw 31.97 mW against 37.43 mW,
+and 85.19 mW remains the SRAMs'. The miss stands in the pending list.
+
 Checks
 ~~~~~~
 
