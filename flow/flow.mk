@@ -223,6 +223,7 @@ CLOCK_TREE_TABLE ?= $(PNR_DIR)/clock-skew-and-leaves.rst
 CLOCK_SKEW_LIMIT_83 := 0.36
 CLOCK_SKEW_LIMIT_100 := 0.30
 CLOCK_SKEW_LIMIT_compact := 0.36
+CLOCK_SKEW_LIMIT_lp := 0.36
 CLOCK_SKEW_LIMIT ?= $(CLOCK_SKEW_LIMIT_$(GRADE))
 CLOCK_LEAF_LIMIT_PS := 150
 CLOCK_TREE_SCRIPTS := checks/clock_tree.tcl checks/clock_leaves.tcl checks/clock_leaves.py

@@ -207,10 +207,12 @@ module swe_addr_gen
       end
     end
 
-    logic hop_slope_clk;
-
+    // Each gated copy is a register of its own, because copies of one array on
+    // different clocks would be read as a memory.
     if (LOW_POWER) begin : g_hop_gate
-      logic hop_slope_load;
+      logic                          hop_slope_load;
+      logic                          hop_slope_clk;
+      logic signed [SLOPE_WIDTH-1:0] held_slope;
 
       always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -227,14 +229,18 @@ module swe_addr_gen
         .gated_clk (hop_slope_clk)
       );
 
+      always_ff @(posedge hop_slope_clk) begin
+        held_slope <= centre_slope;
+      end
+
+      assign hop_slope[channel] = held_slope;
+
       assert property (@(posedge clk) disable iff (!reset_n)
         hop_valid[channel] |-> hop_slope[channel] == $past(centre_slope));
     end else begin : g_hop_clock
-      assign hop_slope_clk = clk;
-    end
-
-    always_ff @(posedge hop_slope_clk) begin
-      hop_slope[channel] <= centre_slope;
+      always_ff @(posedge clk) begin
+        hop_slope[channel] <= centre_slope;
+      end
     end
 
     always_ff @(posedge clk) begin

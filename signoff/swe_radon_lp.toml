@@ -220,5 +220,5 @@ output_ns = [0.0, 6.0]
 # channel's copy no longer pair up. The register-by-register equivalence proof
 # of the layout netlist against the RTL covers them.
 [[retimed]]
-registers = ["u_addr_gen.hop_*"]
-reason = "per-channel copies of the broadcast hop, joined by the RTL check's reader; proved register by register by the equivalence check"
+registers = ["u_addr_gen.hop_*", "u_addr_gen.g_channel*.g_hop_gate.*"]
+reason = "per-channel copies of the broadcast hop, with the low-power revision's held slope and its enable flop in each channel, joined by the RTL check's reader; proved register by register by the equivalence check"
