@@ -640,10 +640,10 @@ covers the fix, and whether that has run.
        capture branch is its largest step. The base keeps every ingress gate on
        tap 4 and shares 0.753 ns. The low-power revision keeps the base's
        floorplan and taps.
-     - ``lp-a3`` at ff on sign-off's extraction: the same pair shares 0.69 ns
-       of clock down to a tap-4 leaf, 0.013 ns of real skew, and the worst
-       staged-row transfer keeps +0.100 ns (``runs/f21-hold-skew.rst``). The
-       derivative itself keeps its tree. Closed for the revision.
+     - ``lp-a4`` at ff on sign-off's extraction: the same pair shares 0.74 ns
+       of clock down to a tap-4 leaf with 0.038 ns of real skew, and the worst
+       staged-row transfers keep +0.093 ns (``runs/f21-hold-skew.rst``). The
+       derivative keeps its tree. Closed for the revision.
    * - F22
      - The lookup procedures were copied between ``flow/eco_metal.tcl`` and
        ``flow/eco.tcl``.

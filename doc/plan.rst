@@ -976,7 +976,10 @@ tree (the kept settings)
 In ``lp-a3`` the register gates took 2.95 mW from the registers and 1.12 mW from
 their leaves, against 3.12 and 1.3 to 1.7 mW estimated, and the tree's clusters
 and cells took 1.49 mW more. The standard cells draw 31.97 mW against 37.43 mW,
-and 85.19 mW remains the SRAMs'. The miss stands in the pending list.
+and 85.19 mW remains the SRAMs'. The miss stands in the pending list. The kept
+layout ``lp-a4`` has ``lp-a3``'s settings and RTL in which each channel's held
+slope is a register of its own (117.18 mW), because the sign-off RTL check read
+the gated copies of one array as a memory.
 
 Checks
 ~~~~~~

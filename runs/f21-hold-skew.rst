@@ -174,12 +174,14 @@ The low-power revision
 ----------------------
 
 The low-power revision keeps the base's floorplan, and its tree hangs every
-ingress gate on tap 4 again. On its layout ``lp-a3``, timed at ff with
+ingress gate on tap 4 again. On its kept layout ``lp-a4``, timed at ff with
 sign-off's extraction in the same way, the pair ``g_staged[26].row_data[10]``
 to ``active_table[842]`` shares the trunk, the tap-4 delay cell, the tap buffer
-and ``clkbuf_leaf_0_clock_tap_4``, 0.69 ns of clock, before the row gate and the
-active gate part. The capture clock arrives 0.013 ns after the launch clock
-without derate, and 0.137 ns with the derates of both sides, against 0.193 ns
-on the derivative. The worst hold paths of the revision are +0.095 ns (a lane
-tag), +0.099 ns (a channel sum into the scan path) and +0.100 ns
-(``g_staged[19].row_data[7]`` to ``active_table[615]``).
+and ``clkbuf_leaf_0_clock_tap_4``, 0.74 ns of clock, before the row gate and the
+active gate part. The capture clock arrives 0.038 ns after the launch clock
+without derate, and 0.167 ns with the derates of both sides, against 0.055 and
+0.193 ns on the derivative. The revision's worst hold paths are still transfers
+of this kind (``g_staged[28].row_data[7]`` to ``active_table[903]`` and two
+more of row 28), at +0.093 ns, against +0.099 ns in the base and +0.024 ns on
+the derivative. The earlier layout ``lp-a3`` gave 0.013 ns of real skew on the
+same pair.

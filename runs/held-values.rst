@@ -13,7 +13,9 @@ block. A mutant that only makes the bench fail counts as a failure of the
 check.
 
 We ran ``make held-check`` at commit ``6bee93a``, with ``HELD_DIR`` set to a
-scratch folder and four build jobs. The bench runs went four at a time.
+scratch folder and four build jobs, and again at commit ``e9485aa``, after each
+channel's held slope became a register of its own, with the same verdicts (the
+hop assertion now at line 238). The bench runs went four at a time.
 
 Results
 -------
@@ -26,7 +28,7 @@ baseline       none                                                    ``random 
 bank-write     write gate enable ``&& !write_mask[3]``                 ``random +seed=1``   ``swe_bank.sv:68`` in ``g_bank[0].u_bank.g_write_gate``
 ingress-beat   beat gate enable ``&& !in_last``                        ``random +seed=1``   ``swe_ingress.sv:252`` in ``u_ingress.g_held_check``
 addr-slope     ``start`` dropped from ``slope_change``                 ``random +seed=1``   ``swe_addr_gen.sv:189`` in ``u_addr_gen.g_held_check``
-addr-hop       ``hop_slope_load <= slope_change && centre_valid``      ``random +seed=1``   ``swe_addr_gen.sv:230`` in ``g_channel[0].g_hop_gate``
+addr-hop       ``hop_slope_load <= slope_change && centre_valid``      ``random +seed=1``   ``swe_addr_gen.sv:238`` in ``g_channel[0].g_hop_gate``
 peak-search    ``start`` dropped from ``search_enable``                ``edges``            ``swe_peak.sv:120`` in ``u_peak.g_search_gate``
 ============== ======================================================= ==================== ==========================================================
 

@@ -30,13 +30,18 @@ lp-a2   b0e818e register gates, clusters of 36 within 180 um,        117.56     
                 35% slew margin in repair                                       +0.089 ns
 lp-a3   5b69c9f as lp-a2, clock buffers only in the tree             117.16     pass, setup +1.251 ns, hold
                                                                                 +0.095 ns
+lp-a4   e9485aa lp-a3's settings, each channel's held slope its own  117.18     pass, setup +0.703 ns, hold
+                register                                                        +0.093 ns
 ======= ======= ==================================================== ========== ==============================
 
 A layout that fails a check is not an attempt, so ``lp-1`` to ``lp-3`` only
 taught us which lever costs what. The three attempts are ``lp-a1`` (the register
 gates alone), ``lp-a2`` (with the tree's clusters) and ``lp-a3`` (with clock
 buffers only in the tree). All three miss the 110.0 mW goal, the best by
-7.16 mW, and ``lp-a3`` is the layout that the committed settings build.
+7.16 mW. The full sign-off of ``lp-a3`` then failed its RTL check, because the
+nine gated copies of one array were read as a memory, so each copy became a
+register of its own. ``lp-a4`` is that RTL with ``lp-a3``'s settings, the
+layout that the committed files build; it draws 117.18 mW.
 
 Diagnosis
 ---------
