@@ -68,3 +68,11 @@ signoff-16-eco2,2026-12-24,66c7592,sign-off,1.329,0,0.099,,0,354576,"make signof
 signoff-16-100,2026-12-24,66c7592,sign-off,0.883,0,0.055,0,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def af666289 (runs/signoff-16.rst)"
 signoff-16-compact,2026-12-24,66c7592,sign-off,1.041,0,0.024,1,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 83f07f70, 928 spares in 58 clusters (runs/signoff-16.rst)"
 signoff-16-compact-eco1,2026-12-24,66c7592,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def e62efe7f, 0 cells added/removed/moved/resized, 4 nets rerouted (runs/signoff-16.rst)"
+power-breakdown-base,2026-12-24,669e1b5,analysis,,,,,,,"release 1.3's base sign-off (signoff-16-base) by unit: 37.43 mW of standard cells beside 85.16 mW of SRAM, 1,056 free-running registers reload their value (runs/power-breakdown.rst)"
+lp-1,2026-12-24,969fc14,route + early sign-off,0.480,0,0.104,0,,,"register gates, clusters of 40 within 200 um, power recovery: 118.28 mW; clocks fail, 22 flops over 150 ps at tt (151.6 ps); recovery resized no cell (runs/lp-power.rst)"
+lp-2,2026-12-24,611e5d3,route + early sign-off,1.069,0,0.094,0,,,"clusters of 36 within 180 um, repair of failing paths only: 117.95 mW; electrical fail, one net at 1.5 ns at ss; logic +0.35 mW (runs/lp-power.rst)"
+lp-3,2026-12-24,dfecccb,route + early sign-off,1.252,0,0.090,0,,,"read capture gates: 118.51 mW; electrical fail (1.55 ns at ss), a port register 0.549 ns from the mean arrival; gates taken out (runs/lp-power.rst)"
+lp-a1,2026-12-24,b0e818e,route + early sign-off,1.019,0,0.093,0,,,"attempt 1, register gates alone: 118.64 mW, power, slack, clocks and electrical pass (runs/lp-power.rst)"
+lp-a2,2026-12-24,b0e818e,route + early sign-off,1.144,0,0.089,0,,,"attempt 2, with clusters of 36 within 180 um and a 35% slew margin: 117.56 mW, the four checks pass; full run failed only rtl (array read as a memory) and record (runs/lp-power.rst)"
+lp-a3,2026-12-24,5b69c9f,route + full sign-off,1.251,0,0.095,0,0,,"attempt 3, clock buffers only in the tree: 117.16 mW; full run failed rtl (array read as a memory), record, clock tree limit not set; goal open (runs/lp-power.rst)"
+lp-a4,2026-12-24,e9485aa,route + early sign-off,0.703,0,0.093,0,,,"kept layout: lp-a3's settings, each held slope copy its own register: 117.18 mW, the four checks pass, rtl check passes on its netlist (runs/lp-power.rst)"
