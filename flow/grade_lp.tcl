@@ -23,17 +23,20 @@ set wire_rc_file ""                     ;# the platform's layer and via values
 set routed_extractor ""                 ;# the router extracts the routed design
 
 # CLOCK TREE
-set clock_estimate_rules ""
-set tap_balance_step 0.0
-set tap_balance_share 0.5
-set branch_balance_rounds 0
-set branch_balance_step 0.0
-set branch_skew_aim 0.0
-set branch_buffer_limit 0
-set routed_balance_rounds 0
-set routed_balance_step 0.0
-set routed_skew_aim 0.0
-set routed_buffer_limit 0
+# The revision's gated branches left 0.56 ns between the east end's pin registers and
+# the north strip above bank 0 at ss, against 0.36 ns allowed, so the tree is balanced
+# as in the 100 MHz grade, with aims inside that limit.
+set clock_estimate_rules max            ;# extraction rules behind the tree's estimates
+set tap_balance_step 0.18               ;# first guess of a balance buffer's delay
+set tap_balance_share 1.0               ;# share of that delay that a tap may lag
+set branch_balance_rounds 6
+set branch_balance_step 0.26
+set branch_skew_aim 0.28
+set branch_buffer_limit 400
+set routed_balance_rounds 2
+set routed_balance_step 0.26
+set routed_skew_aim 0.30
+set routed_buffer_limit 200
 
 # PINS
 set pin_span 300.0                      ;# width of the stream pin groups, centred on the core
