@@ -31,7 +31,10 @@ lp-a2   b0e818e register gates, clusters of 36 within 180 um,        117.56     
 lp-a3   5b69c9f as lp-a2, clock buffers only in the tree             117.16     pass, setup +1.251 ns, hold
                                                                                 +0.095 ns
 lp-a4   e9485aa lp-a3's settings, each channel's held slope its own  117.18     pass, setup +0.703 ns, hold
-                register                                                        +0.093 ns
+                register                                                        +0.093 ns; own clock tree
+                                                                                check fails, 0.558 ns at ss
+lp-a5   4c3eab1 lp-a4 with the clock balance of the 100 MHz grade    117.79     full run OPEN (goal only), own
+                                                                                clock tree check 0.316 ns at ss
 ======= ======= ==================================================== ========== ==============================
 
 A layout that fails a check is not an attempt, so ``lp-1`` to ``lp-3`` only
@@ -40,8 +43,18 @@ gates alone), ``lp-a2`` (with the tree's clusters) and ``lp-a3`` (with clock
 buffers only in the tree). All three miss the 110.0 mW goal, the best by
 7.16 mW. The full sign-off of ``lp-a3`` then failed its RTL check, because the
 nine gated copies of one array were read as a memory, so each copy became a
-register of its own. ``lp-a4`` is that RTL with ``lp-a3``'s settings, the
-layout that the committed files build; it draws 117.18 mW.
+register of its own. ``lp-a4`` is that RTL with ``lp-a3``'s settings; it draws
+117.18 mW, and its full sign-off run gave SIGNOFF OPEN with only the power goal
+open. Its own clock tree check then found 0.558 ns between flops at ss against
+the 0.36 ns limit: the east end's pin registers (``g_bank[7].u_bank.address0``)
+arrive at 3.37 ns, while the tree of tap 1 climbs from the south strip to the
+north strip above bank 0 through four ``clkbuf_4`` and ``clkbuf_8`` stages and
+clocks ``g_bank[0].u_bank.address1`` at 3.92 ns. The same check on ``lp-a1`` and
+``lp-a2`` gives 0.452 and 0.448 ns, so none of the three attempts meets the flop
+skew target either; their power figures stand as measurements of the levers, not
+as signed-off layouts. ``lp-a5`` adds the 100 MHz grade's branch and routed
+clock balance with aims of 0.28 and 0.30 ns and is the layout that the committed
+files build.
 
 Diagnosis
 ---------
