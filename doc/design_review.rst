@@ -641,9 +641,11 @@ covers the fix, and whether that has run.
        tap 4 and shares 0.753 ns. The low-power revision keeps the base's
        floorplan and taps.
      - ``lp-a4`` at ff on sign-off's extraction: the same pair shares 0.74 ns
-       of clock down to a tap-4 leaf with 0.038 ns of real skew, and the worst
-       staged-row transfers keep +0.093 ns (``runs/f21-hold-skew.rst``). The
-       derivative keeps its tree. Closed for the revision.
+       of clock down to a tap-4 leaf with 0.038 ns of real skew; on the kept
+       ``lp-a5`` it is captured 0.004 ns before launch, and the worst hold paths
+       are scan paths between profile entries at +0.050 ns
+       (``runs/f21-hold-skew.rst``). The derivative keeps its tree. Closed for
+       the revision.
    * - F22
      - The lookup procedures were copied between ``flow/eco_metal.tcl`` and
        ``flow/eco.tcl``.

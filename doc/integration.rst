@@ -78,19 +78,19 @@ function, outline, core, pins (release 1.0's, ``flow/pins_release_1.0.tsv``),
 supply feeds, modes, constraints and port budgets, so it replaces the base in
 its slot without a change at the top. Its RTL holds 30 more clock gates (137 in
 all), and its flow builds the clock tree from clock buffers in clusters of up
-to 36 registers (``flow/grade_lp.tcl``). The late changes have not been made on
+to 36 registers, balanced as in the 100 MHz grade (``flow/grade_lp.tcl``). The late changes have not been made on
 it.
 
 ================== ======== ============================= ==============================
 Configuration      Clock    Power on the workload (tt)    Meant for
 ================== ======== ============================= ==============================
 ``swe_radon``      83.3 MHz 122.6 mW                      The current SoC
-``swe_radon_lp``   83.3 MHz 117.2 mW, against a goal of   The same slot, where power
+``swe_radon_lp``   83.3 MHz 117.8 mW, against a goal of   The same slot, where power
                             110.0 mW that it misses       counts
 ================== ======== ============================= ==============================
 
 85.2 mW of either figure is the SRAMs' (their Liberty at full rate and 6 mW
-each), and the standard cells draw 32.0 mW in the revision against 37.4 mW in
+each), and the standard cells draw 32.6 mW in the revision against 37.4 mW in
 the base (``runs/lp-power.rst``). The figures at the end of these notes give the
 revision's breakdown beside the other configurations'.
 

@@ -976,10 +976,12 @@ tree (the kept settings)
 In ``lp-a3`` the register gates took 2.95 mW from the registers and 1.12 mW from
 their leaves, against 3.12 and 1.3 to 1.7 mW estimated, and the tree's clusters
 and cells took 1.49 mW more. The standard cells draw 31.97 mW against 37.43 mW,
-and 85.19 mW remains the SRAMs'. The miss stands in the pending list. The kept
-layout ``lp-a4`` has ``lp-a3``'s settings and RTL in which each channel's held
-slope is a register of its own (117.18 mW), because the sign-off RTL check read
-the gated copies of one array as a memory.
+and 85.19 mW remains the SRAMs'. The miss stands in the pending list. Each channel's held
+slope then became a register of its own (``lp-a4``, 117.18 mW), because the
+sign-off RTL check read the gated copies of one array as a memory. That layout
+and the three attempts left 0.45 to 0.56 ns of flop skew at ss against 0.36 ns,
+so the kept layout ``lp-a5`` adds the 100 MHz grade's clock balance: 0.316 ns at
+117.79 mW, signed off with only the power goal open.
 
 Checks
 ~~~~~~

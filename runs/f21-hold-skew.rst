@@ -184,4 +184,7 @@ without derate, and 0.167 ns with the derates of both sides, against 0.055 and
 of this kind (``g_staged[28].row_data[7]`` to ``active_table[903]`` and two
 more of row 28), at +0.093 ns, against +0.099 ns in the base and +0.024 ns on
 the derivative. The earlier layout ``lp-a3`` gave 0.013 ns of real skew on the
-same pair.
+same pair. The kept layout ``lp-a5``, with the clock balance, captures the pair
+0.004 ns before launch, and its worst hold paths at ff are no longer these
+transfers but scan paths between profile entries (+0.050 ns) and a pair register
+into a bank's write data (+0.060 ns).

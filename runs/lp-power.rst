@@ -54,7 +54,14 @@ clocks ``g_bank[0].u_bank.address1`` at 3.92 ns. The same check on ``lp-a1`` and
 skew target either; their power figures stand as measurements of the levers, not
 as signed-off layouts. ``lp-a5`` adds the 100 MHz grade's branch and routed
 clock balance with aims of 0.28 and 0.30 ns and is the layout that the committed
-files build.
+files build. Its 150 more clock cells cost 0.40 mW of clock buffers, and with
+the repair that followed it draws 117.79 mW (clock network 8.69, registers
+12.88, logic 11.05, SRAM Liberty 37.18 mW). Its full sign-off run with
+``--record`` gave SIGNOFF OPEN with only the power goal open, and every own check
+passed: equivalence, scan shift, four-state, routed floorplan, flop skew
+0.316 / 0.180 / 0.110 ns, tree root +1.97 ns and running maximum +1.40 ns at the
+9.0 ns bound, and the gate duty check. Its hold slack at ff is +0.050 ns, on a
+scan path between profile entries, against +0.099 ns in the base.
 
 Diagnosis
 ---------

@@ -76,3 +76,4 @@ lp-a1,2026-12-24,b0e818e,route + early sign-off,1.019,0,0.093,0,,,"attempt 1, re
 lp-a2,2026-12-24,b0e818e,route + early sign-off,1.144,0,0.089,0,,,"attempt 2, with clusters of 36 within 180 um and a 35% slew margin: 117.56 mW, the four checks pass; full run failed only rtl (array read as a memory) and record (runs/lp-power.rst)"
 lp-a3,2026-12-24,5b69c9f,route + full sign-off,1.251,0,0.095,0,0,,"attempt 3, clock buffers only in the tree: 117.16 mW; full run failed rtl (array read as a memory), record, clock tree limit not set; goal open (runs/lp-power.rst)"
 lp-a4,2026-12-24,e9485aa,route + early sign-off,0.703,0,0.093,0,,,"kept layout: lp-a3's settings, each held slope copy its own register: 117.18 mW, the four checks pass, rtl check passes on its netlist (runs/lp-power.rst)"
+lp-a5,2026-12-24,4c3eab1,sign-off,1.461,0,0.050,0,0,362840,"kept layout, lp-a4 with the 100 MHz grade's clock balance: 117.79 mW, SIGNOFF OPEN (power goal only), own checks pass, flop skew 0.316 ns at ss (runs/lp-power.rst)"
