@@ -57,11 +57,13 @@ endef
 
 # POWER BREAKDOWN
 # Each revision's sign-off power by group, unit and cell kind, from the files of its
-# sign-off run (runs/power-breakdown.rst). The SRAM estimate is the specification's.
+# sign-off run (runs/power-breakdown.rst). The SRAM estimate is the specification's,
+# 7.2 mW at 100 MHz.
 SRAM_ESTIMATE_MW := 6.0
+SRAM_ESTIMATE_MW_swe_radon_100 := 7.2
 signoff_run_dir = $(patsubst %/,%,$(dir $(SIGNOFF_REPORT_$(1))))
 define power_breakdown
-	$(PYTHON) scripts/power_breakdown.py --name $(1) --macro-mw $(SRAM_ESTIMATE_MW) --report $(SIGNOFF_REPORT_$(1)) \
+	$(PYTHON) scripts/power_breakdown.py --name $(1) --macro-mw $(or $(SRAM_ESTIMATE_MW_$(1)),$(SRAM_ESTIMATE_MW)) --report $(SIGNOFF_REPORT_$(1)) \
 	  --instances $(call signoff_run_dir,$(1))/power/instances.tsv --netlist $(call signoff_run_dir,$(1))/layout/final.v \
 	  --activity $(call signoff_run_dir,$(1))/activity/activity.tcl --json $(2)
 

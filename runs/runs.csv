@@ -77,3 +77,10 @@ lp-a2,2026-12-24,b0e818e,route + early sign-off,1.144,0,0.089,0,,,"attempt 2, wi
 lp-a3,2026-12-24,5b69c9f,route + full sign-off,1.251,0,0.095,0,0,,"attempt 3, clock buffers only in the tree: 117.16 mW; full run failed rtl (array read as a memory), record, clock tree limit not set; goal open (runs/lp-power.rst)"
 lp-a4,2026-12-24,e9485aa,route + early sign-off,0.703,0,0.093,0,,,"kept layout: lp-a3's settings, each held slope copy its own register: 117.18 mW, the four checks pass, rtl check passes on its netlist (runs/lp-power.rst)"
 lp-a5,2026-12-24,4c3eab1,sign-off,1.461,0,0.050,0,0,362840,"kept layout, lp-a4 with the 100 MHz grade's clock balance: 117.79 mW, SIGNOFF OPEN (power goal only), own checks pass, flop skew 0.316 ns at ss (runs/lp-power.rst)"
+signoff-17-base,2026-12-24,7fb6b2e,sign-off,1.329,0,0.099,,0,354385,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def f09e0a25 (runs/signoff-17.rst)"
+signoff-17-eco1,2026-12-24,7fb6b2e,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def db3a032f (runs/signoff-17.rst)"
+signoff-17-eco2,2026-12-24,7fb6b2e,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 798bd4d9 (runs/signoff-17.rst)"
+signoff-17-100,2026-12-24,7fb6b2e,sign-off,0.883,0,0.055,,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def af666289 (runs/signoff-17.rst)"
+signoff-17-compact,2026-12-24,7fb6b2e,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 83f07f70 (runs/signoff-17.rst)"
+signoff-17-compact-eco1,2026-12-24,7fb6b2e,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def e62efe7f (runs/signoff-17.rst)"
+signoff-17-lp,2026-12-24,7fb6b2e,sign-off,1.461,0,0.050,,0,362844,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: 29 passed, the power goal failed (117.79 mW against 110.0, pending); own checks pass, final.def 2f0b1508 (runs/signoff-17.rst)"
