@@ -27,6 +27,7 @@ UNITS = [
     ("peak search", r"^u_peak\."),
     ("egress", r"^u_egress\."),
     ("reset", r"^u_reset_sync\."),
+    ("spare cells", r"^spare_"),
 ]
 
 
