@@ -133,10 +133,18 @@ Tools:
 
 Release 1.4 is commit 7fb6b2e (no tag): the six configurations of release 1.3 and
 the low-power revision `swe_radon_lp`. `make signoff THREADS=6
-SIGNOFF_FLAGS=--release` from a clean checkout runs as `signoff-17-*` (
-its record follows in runs/signoff-17.rst). The working build rebuilt the six
-released layouts byte for byte (DEFs f09e0a25, db3a032f, 798bd4d9, af666289,
-83f07f70, e62efe7f) and `lp-a5` as DEF 2f0b1508.
+SIGNOFF_FLAGS=--release` from a clean checkout took 82 min 43 s (runs
+`signoff-17-*`, [runs/signoff-17.rst](runs/signoff-17.rst)) and rebuilt every
+layout byte for byte (DEFs f09e0a25, db3a032f, 798bd4d9, af666289, 83f07f70,
+e62efe7f, and 2f0b1508 for `lp-a5`); `make handoff` passed for all seven:
+
+    swe_radon: SIGNOFF PASS and own checks pass
+    swe_radon-eco1: SIGNOFF PASS and own checks pass
+    swe_radon-eco2: SIGNOFF PASS and own checks pass
+    swe_radon_100: SIGNOFF PASS and own checks pass
+    swe_radon_compact: SIGNOFF PASS and own checks pass
+    swe_radon_compact-eco1: SIGNOFF PASS and own checks pass
+    swe_radon_lp: NOT SIGNED OFF (power goal, 117.8 mW against 110.0; own checks pass)
 
 Release 1.3 is commit 66c7592 (runs `signoff-16-*`), 1.2 is e136c3d
 (`signoff-14-*`), 1.1 is cdd0126 (`signoff-12-*`) and 1.0 is d122aa2
