@@ -19,10 +19,10 @@ The picture is the routed base (run `route-5`, commit c69e2d1, core 4,920 x
 100 MHz grade (`route_100.png`, run `g100-pins-a`), the derivative with its 58
 spare clusters (`route_compact_spares.png`, run `compact-9`), its metal-only
 revision (`route_compact-eco1.png` and `_zoom.png`, run `compact-eco1-4`), the
-low-power revision (`route_lp.png`, run `lp-a4`), and the clock nets of the base
-and of `lp-a4` side by side (`clock_tree.png`, `clock_tree_lp.png`). Each PNG
+low-power revision (`route_lp.png`, run `lp-a3`), and the clock nets of the base
+and of `lp-a3` side by side (`clock_tree.png`, `clock_tree_lp.png`). Each PNG
 names the DEF and commit that made it; the kept low-power layout is `lp-a5`,
-whose DEF differs from `lp-a4`'s by its clock balance.
+whose DEF differs from `lp-a3`'s by its RTL fix and clock balance.
 
 ## Targets and results
 
