@@ -106,6 +106,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 include checks/checks.mk
+include scripts/sram_activity.mk
 include eco/eco.mk
 include flow/figures.mk
 
