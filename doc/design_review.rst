@@ -681,6 +681,7 @@ covers the fix, and whether that has run.
        overlap out of the tree's estimate. Gating the SRAM clocks, which the
        review proposed, is rejected: the clocking section keeps them
        free-running and the specification takes each SRAM at full read rate.
+       That rejection was wrong and is withdrawn in release 1.5 (F25).
      - The revision's sign-off runs, with each lever against its estimate.
    * - L3
      - A gate that opens exactly on the running maximum's load would put the

@@ -943,6 +943,13 @@ breakdown: a free-running ``sdfxtp_1`` that reloads its value draws 3.3 to
    rate, so a saving from clocking an idle macro less is one from reading less,
    which we do not claim.
 
+   Corrected for release 1.5 (F25). Both reasons were wrong. The clocking
+   section is the project's own, and the revision may change it together with
+   its timing. A gated port still reads on exactly the edges on which the base
+   reads, so the saving comes from idle edges of the clock pin and not from
+   fewer reads, and the 6.0 mW per SRAM of the specification stays as it is.
+   The lever is planned under "SRAM clock gates" below.
+
 Expected outcome
 ~~~~~~~~~~~~~~~~
 
@@ -1001,3 +1008,128 @@ Checks
   the clock slew limit.
 * Release 1.0's pins: the hand-off's pin check against the base's pin table.
 * Release 1.0's to 1.3's layouts rebuild byte for byte.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Release 1.4's kept layout ``lp-a5`` draws 117.79 mW, 7.79 mW over the goal, and
+85.18 mW of it are the SRAMs. The macro Liberty charges 13.81 pJ on each rise
+and each fall of ``clk0`` and ``clk1`` whatever the select, which is 2.30 mW per
+clock pin at 83.3 MHz and 36.82 mW for the 16 pins. The workload run of the
+revision's RTL (``runs/sram-port-activity.rst``, run ``sram-activity-lp``)
+counts 37,340 edges from reset to the end:
+
+============ ====== ============================ ============================
+Phase        Edges  Port 0 selected              Port 1 selected
+============ ====== ============================ ============================
+Ingress      4,096  0.497 (writes only)          0
+Wait         22     0.09 to 0.18 (last writes)   0
+Processing   32,814 0.927 (bank 0) to 0.866      0.856 (bank 0) to 0.793
+                    (bank 7)                     (bank 7)
+Output       69     0                            0
+Idle         339    0                            0
+Whole run    37,340 0.870 to 0.815               0.753 to 0.697
+============ ====== ============================ ============================
+
+The counts agree with the select duty of ``lp-a5``'s sign-off run
+(``signoff-17-lp``) to 0.0002. The ports are idle on 13.0 to 30.3% of the edges,
+more on the higher banks and on port 1, because a lane reads only while its line
+lies inside the record.
+
+Gates
+^^^^^
+
+Each macro clock pin gets its own ``swe_clock_gate`` in ``swe_bank``, 16 in
+all, behind ``SWE_LOW_POWER`` as the other gates are. The gate of port 0 opens
+on ``!select0_n`` and that of port 1 on ``!select1_n``. These are the pin
+registers that drive ``csb0`` and ``csb1``, so the enable is registered state
+and equals exactly the select that the macro samples on the gated edge. A write
+is a select on port 0, so every write and every read gets its edge, and no
+other edge reaches the macro.
+
+* Read timing. The macro reads on the falling edge and its capture registers
+  take ``dout`` on the next rising edge. In ``lp-a5`` that path has +4.56 to
+  +5.03 ns at ss, so a gate delay in the macro's branch costs nothing that
+  matters there.
+* Balance. The tree builder gives the SRAM pins no tree. Today each pin hangs on
+  a copy of the leaf buffer that clocks its capture registers, fed from that
+  leaf's input. The gate takes the copy's place: its clock input joins the
+  leaf's input net, and it stands beside the pin. A ``sdlclkp`` driving one pin
+  has about the delay of the leaf buffer, so the macro's edge stays within about
+  0.1 ns of its capture registers, as it is now. The gates join no leaf and are
+  not moved to the centre of their sinks like the other gates.
+* Hold into the macro at ff. In ``lp-a5`` the pin registers meet hold at the
+  macro by +0.111 ns (``din0``), +0.184 ns (``csb``) and +0.289 ns (``addr``).
+  A macro edge that comes up to 0.1 ns later eats into this, and the flow's hold
+  repair at ff covers the rest. Setup into the macro has over 4 ns.
+* The gate's own check. ``GATE`` comes from a pin register through an
+  inverter, so it settles within about 1 ns of the edge, against a full period
+  before the gate's next rising clock. For hold, the gate's clock comes from the
+  leaf's input, a buffer ahead of the pin registers' own clock, so the enable
+  changes only after the gate's latch has closed.
+* Data while stopped. The locked SRAM model drives ``dout`` only on a falling
+  edge with the port selected, so a deselected port holds its last read whether
+  its clock runs or not. The kit's own model sets ``dout`` unknown after every
+  rising edge, and its Liberty times ``dout`` from the falling edge only. With
+  the gate, a stopped port keeps its last word instead, so the capture
+  registers load a held value where the base loaded either that value or an
+  unknown. No lane uses the data of a port that did not read.
+* Scan. The gates' test enable is ``scan_en``, as for the revision's other
+  gates. While the chains shift every gate is open and the macros are clocked
+  as in the base, with the selects that the pin registers shift through. The
+  base does not deselect the macros in the test mode, and shifting corrupts
+  their contents there as well. In capture the gates follow the shifted
+  selects, so their enables are tested, and the macros stay outside the scan
+  model as before.
+
+Estimate: the idle edges of the 16 pins are worth 7.95 mW. The 16 gates
+replace the 16 ``sram_clock_*`` buffers that drive the pins today (0.151 mW), and
+a gate open most of the run draws about 0.01 mW, so the net saving is 7.94 to
+8.07 mW, and ``lp-a5`` with the gates would come to about 109.8 mW. The margin is
+0.2 mW, within the error of the estimate.
+
+Cost: 16 gates and 16 inverters (about 400 um2), no new register.
+
+Checks:
+
+* An assertion bound into each bank in the held-value check fires when a port
+  is selected on an edge that its gate holds closed, or clocked without its
+  select, and compares each port's ``dout`` at every edge with a free-running
+  copy of the locked SRAM model. Mutants with a wrong gate enable (closed on
+  writes, closed on every second address, always open) and one with a wrong
+  write data must each fire it.
+* The gate duty check bounds each SRAM gate's open share by the interface: a
+  region takes at least 2,049 beats and 16,384 cycles of processing, in which
+  port 0 is selected on at most 1,024 writes and 16,384 reads, so port 0 is
+  open on at most 94.5% and port 1 on at most 88.9% of the edges.
+* Timing as for every attempt, with the macro pins' hold at ff read from the
+  sign-off run.
+
+Other levers
+^^^^^^^^^^^^
+
+* Lane operands out of the record (item 4): ``base_sample``, ``base_difference``
+  and ``base_fraction`` of each lane, 39 registers in 32 lanes, reload zero
+  while the line lies outside the record, on 7 to 21% of the processing edges.
+  About 0.4 mW for 32 gates and 32 enable flops, less their leaves' share. The
+  enable would be the registered ``capture_in_range`` or its copy one edge
+  later, so that the registers load zero once. The lane registers carry no
+  reset, so the enables come up unknown until the first line, and the
+  four-state run must show that they settle. This is the second attempt's
+  lever if the first misses.
+* Power recovery (F26). ``lp-1``'s recovery resized no cell. The cause is
+  traced in ``runs/f26-power-recovery.rst``; a recovery that pays at global
+  route without touching the 9.0 ns bounds joins the second attempt.
+* The read capture registers of a port that did not read (item 4) stay out:
+  ``lp-3`` showed that their gates cost more than they saved.
+
+Attempts
+^^^^^^^^
+
+``lp-a5`` is the first valid attempt. The second (``lp-b1``) adds the SRAM
+gates to ``lp-a5``'s settings and nothing else. If it misses, the third
+(``lp-b2``) adds the lane operand gates or the recovery, whichever the
+figures show to pay, so that it differs from the second in a lever. An
+attempt counts only if it passes every check but power, as listed above. We
+stop at 110.0 mW or after the third valid attempt and keep the best valid
+layout.
