@@ -14,8 +14,12 @@ a review of the same kind (P1 to P18), with the derivative's floorplan section
 and the targets of release 1.3. The reading of release 1.3 added F21 to F23.
 The plan for the low-power revision had a review of the same kind (L1 to L7),
 with the interface specification, the requirements, the power and floorplan
-sections and the revision's targets. The last column names the test or run that
-covers the fix, and whether that has run.
+sections and the revision's targets. The SRAM clock gates of release 1.5 had one
+as well (G1 to G9): a reviewer who had no part in them read only the interface
+specification, the specification's clocking and floorplan sections, the plan's
+section on the gates and the targets, and worked concrete cases through them.
+The last column names the test or run that covers the fix, and whether that has
+run.
 
 .. list-table::
    :header-rows: 1
@@ -726,3 +730,88 @@ covers the fix, and whether that has run.
        which covers a gate held open. A gate duty check on the workload run
        bounds each new gate's open share instead.
      - ``checks/gate_duty.py`` on the revision's sign-off run.
+   * - G1
+     - A gate that closes after the last access of a burst leaves the macro
+       with its clock low and an active select sampled, so its word line stays
+       on. Port 1's last read of a region would rest so through the result and
+       the next ingress, over 2,060 edges, and each write pair of the ingress
+       would rest after a write. The base never stops the macro's clock, and
+       its views describe only a running clock.
+     - high
+     - Each gate also opens on the second idle edge after a burst, from two
+       history flops per port, so the macro samples the deselect and no
+       selected low phase lasts over 18 ns, less than the base's 20 ns in
+       shift. The reset opens both gates. The closing edges cost 0.63 mW of
+       the 7.95 mW.
+     - The held-value check's closing, reset and edge assertions, with the
+       no-closing and reset mutants (``make held-check``); the gated edge
+       counts in ``runs/sram-port-activity.rst``.
+   * - G2
+     - The estimate's margin was 0.15 mW, not 0.2 mW, the upper figure could
+       not be derived, and the enables, hold buffers and any closing edges
+       were not counted.
+     - medium
+     - The estimate is stated once as 7.19 mW net with the closing edges and
+       the history flops, on the macro's Liberty, which puts ``lp-b1`` about
+       0.6 mW over the goal. The third attempt's levers are planned before
+       ``lp-b1`` runs.
+     - The sign-off power of ``lp-b1`` and ``lp-b2``, with the lever against
+       its estimate.
+   * - G3
+     - A macro edge more than 0.111 ns later than today's would break hold on
+       ``din0`` at ff, and the plan gave no delay of the gate against the copy
+       it replaces, nor figures for ``web0``, ``wmask0`` or port 1.
+     - low
+     - The flow's hold repair at ff covers the macro pins. The record gives the
+       16 arrivals, the gates' cells and the hold slack of each macro pin
+       group from the sign-off run.
+     - The sign-off run of ``lp-b1``, hold at ff in both modes.
+   * - G4
+     - The free-running copy in the held-value check takes its inputs from the
+       macro's pins, so a wrong write upstream of the pins reaches both and
+       the check cannot see it.
+     - medium
+     - None in the check, whose job is the gate: the copy shows what the
+       base's macro gives on the same pins. A wrong write upstream is caught
+       by the locked testbench's result comparison. The data mutant alters
+       the macro's own input.
+     - The ``sram-data`` mutant and the locked testbench.
+   * - G5
+     - With the kit's model a free-running copy sets ``dout`` unknown after
+       every rising edge, so a comparison at every edge fails on a netlist,
+       and the edge assertion would fire on every shift edge.
+     - low
+     - The check runs on RTL with the locked model only, and the edge
+       assertions are off while ``scan_en`` is 1.
+     - ``make held-check``.
+   * - G6
+     - Faults on the gates' enables and the gates themselves cannot be
+       observed by scan, because each gate drives only a macro, which stays
+       outside the scan model.
+     - low
+     - The plan says so. The functional tests cover the enables, and the
+       stuck-at count of the revision lists these faults as unobserved.
+     - The held-value check and the locked testbench.
+   * - G7
+     - The plan did not say that the select pin registers are reset. Without a
+       reset the enables would be unknown after power-on.
+     - low
+     - The pin registers and the history flops are reset, and the plan says
+       so. Before a good slope table the selects follow the address logic in
+       the base as well.
+     - The four-state run of the revision's layout netlist.
+   * - G8
+     - The gate duty bound took at least 16,384 cycles of processing, where a
+       region takes 128N + 35, and it catches only a gate open on almost every
+       edge.
+     - low
+     - The bound is derived from 128N + 35 at N = 128 (88.91% for port 1).
+       Port 0 has no bound below the whole run and is left out, and the plan
+       names the assertion block as the real test of the enables.
+     - ``make gate-duty GRADE=lp`` on the sign-off run.
+   * - G9
+     - The plan's clocking section still said that the SRAM clocks are not
+       gated.
+     - low
+     - The clocking section names the revision's SRAM gates.
+     - This plan.

@@ -233,7 +233,9 @@ The 100 MHz grade builds the same tree with three more steps, which the
 Clock gates (``swe_clock_gate``, the kit's ``sdlclkp`` with its test enable on
 ``scan_en``) stop the slope table, the profile, the lane pipelines when idle
 and the result registers. The SRAM clocks are free running; their chip selects
-gate them.
+gate them. The low-power revision gives each SRAM clock pin a gate of its own,
+which opens on the port's accesses and on the edge that deselects it after them
+(see "SRAM clock gates").
 
 ``rst_n`` passes a two-stage synchronizer for assertion and release, so that
 every output changes in step with ``clk``. ``test_mode`` bypasses it for scan.
@@ -1040,12 +1042,29 @@ Gates
 ^^^^^
 
 Each macro clock pin gets its own ``swe_clock_gate`` in ``swe_bank``, 16 in
-all, behind ``SWE_LOW_POWER`` as the other gates are. The gate of port 0 opens
-on ``!select0_n`` and that of port 1 on ``!select1_n``. These are the pin
-registers that drive ``csb0`` and ``csb1``, so the enable is registered state
-and equals exactly the select that the macro samples on the gated edge. A write
-is a select on port 0, so every write and every read gets its edge, and no
-other edge reaches the macro.
+all, behind ``SWE_LOW_POWER`` as the other gates are. The plan review (G1 to G9
+in the design review) changed this section as marked.
+
+The gate of port 0 opens on ``!select0_n`` and that of port 1 on
+``!select1_n``. These are the pin registers that drive ``csb0`` and ``csb1``,
+and a reset clears them to deselect, so the enable is registered state and
+equals exactly the select that the macro samples on the gated edge. A write is
+a select on port 0, so every write and every read gets its edge.
+
+A selected macro keeps its word line on for as long as its clock is low: its
+control logic enables the word line from the clock's low phase and the select
+sampled on the last rising edge. A port whose gate simply closed after an access
+would rest in that state through the whole next phase, for thousands of edges,
+which the base never does and which the macro's views do not describe (G1).
+Each gate therefore also opens on the second idle edge after a burst, so that
+the macro samples the deselect and rests as the base's deselected macro does.
+Two flops per port (``history0``, ``history1``) hold the selects of the two
+edges before, and the gate opens when the pair reads selected, then idle. No low
+phase with a select then lasts longer than 18 ns, which is less than the 20 ns
+that the base's macros see in every shift cycle. A single idle edge between
+accesses stays closed. The reset sets the pair to selected, then idle, so both
+gates stay open while the reset is asserted, and the macro is deselected as the
+base's free clock deselects it.
 
 * Read timing. The macro reads on the falling edge and its capture registers
   take ``dout`` on the next rising edge. In ``lp-a5`` that path has +4.56 to
@@ -1053,20 +1072,25 @@ other edge reaches the macro.
   matters there.
 * Balance. The tree builder gives the SRAM pins no tree. Today each pin hangs on
   a copy of the leaf buffer that clocks its capture registers, fed from that
-  leaf's input. The gate takes the copy's place: its clock input joins the
-  leaf's input net, and it stands beside the pin. A ``sdlclkp`` driving one pin
-  has about the delay of the leaf buffer, so the macro's edge stays within about
-  0.1 ns of its capture registers, as it is now. The gates join no leaf and are
-  not moved to the centre of their sinks like the other gates.
+  leaf's input, and no constraint names those copies. The gate takes the copy's
+  place: the flow takes the gate's clock input off the net before the tree is
+  built, as it takes the pins off today, places the gate 4 um outside the pin's
+  macro edge, and after the tree joins its clock input to the leaf's input net.
+  The gate is left out of the move of gates to their registers and out of the
+  gated nets that the tree builder is given. An ``sdlclkp`` driving one pin has
+  about the delay of the leaf buffer, so the macro's edge stays within about
+  0.1 ns of its capture registers. The routed layout gives the 16 arrivals and
+  the gates' drive strengths against the copies they replace (G3).
 * Hold into the macro at ff. In ``lp-a5`` the pin registers meet hold at the
   macro by +0.111 ns (``din0``), +0.184 ns (``csb``) and +0.289 ns (``addr``).
-  A macro edge that comes up to 0.1 ns later eats into this, and the flow's hold
-  repair at ff covers the rest. Setup into the macro has over 4 ns.
-* The gate's own check. ``GATE`` comes from a pin register through an
-  inverter, so it settles within about 1 ns of the edge, against a full period
-  before the gate's next rising clock. For hold, the gate's clock comes from the
-  leaf's input, a buffer ahead of the pin registers' own clock, so the enable
-  changes only after the gate's latch has closed.
+  A later macro edge eats into this, and the flow's hold repair at ff covers the
+  rest. The revision's sign-off run gives the hold slack of every macro pin
+  group (G3). Setup into the macro has over 4 ns.
+* The gate's own check. ``GATE`` comes from a pin register and two history
+  flops through two gates, so it settles within about 1 ns of the edge, against
+  a full period before the gate's next rising clock. For hold, the gate's clock
+  comes from a leaf's input net, a buffer ahead of the registers' own leaves.
+  The sign-off run's clock gating checks at ff in both modes give the 16 slacks.
 * Data while stopped. The locked SRAM model drives ``dout`` only on a falling
   edge with the port selected, so a deselected port holds its last read whether
   its clock runs or not. The kit's own model sets ``dout`` unknown after every
@@ -1078,32 +1102,48 @@ other edge reaches the macro.
   gates. While the chains shift every gate is open and the macros are clocked
   as in the base, with the selects that the pin registers shift through. The
   base does not deselect the macros in the test mode, and shifting corrupts
-  their contents there as well. In capture the gates follow the shifted
-  selects, so their enables are tested, and the macros stay outside the scan
-  model as before.
+  their contents there as well. In capture the gates follow the shifted state,
+  but each gate drives only a macro, which stays outside the scan model, so
+  faults on the enables, the history flops' outputs and the gates cannot be
+  observed by scan (G6). The locked testbench and the held-value check cover
+  them functionally.
 
-Estimate: the idle edges of the 16 pins are worth 7.95 mW. The 16 gates
-replace the 16 ``sram_clock_*`` buffers that drive the pins today (0.151 mW), and
-a gate open most of the run draws about 0.01 mW, so the net saving is 7.94 to
-8.07 mW, and ``lp-a5`` with the gates would come to about 109.8 mW. The margin is
-0.2 mW, within the error of the estimate.
+Estimate: the workload run counts the gated edges of every port
+(``runs/sram-port-activity.rst``). Selected edges alone would leave 7.95 mW of
+idle edges, and the closing edges take 0.63 mW of it back, so the gates save
+7.33 mW of clock-pin charge. The 16 gates replace the 16 ``sram_clock_*``
+buffers that drive the pins today (0.15 mW). A gate open most of the run draws
+about 0.01 mW and a free-running flop with reset about 0.004 mW, so the gates
+and the 32 history flops cost 0.29 mW. The net saving is 7.19 mW, an estimate
+on the macro's Liberty, which charges each edge whatever the select. ``lp-a5``
+with the gates would come to about 110.6 mW, 0.6 mW over the goal (G2).
 
-Cost: 16 gates and 16 inverters (about 400 um2), no new register.
+Cost: 16 gates, 32 flops with reset and their logic, about 1,100 um2.
 
 Checks:
 
-* An assertion bound into each bank in the held-value check fires when a port
-  is selected on an edge that its gate holds closed, or clocked without its
-  select, and compares each port's ``dout`` at every edge with a free-running
-  copy of the locked SRAM model. Mutants with a wrong gate enable (closed on
-  writes, closed on every second address, always open) and one with a wrong
-  write data must each fire it.
-* The gate duty check bounds each SRAM gate's open share by the interface: a
-  region takes at least 2,049 beats and 16,384 cycles of processing, in which
-  port 0 is selected on at most 1,024 writes and 16,384 reads, so port 0 is
-  open on at most 94.5% and port 1 on at most 88.9% of the edges.
-* Timing as for every attempt, with the macro pins' hold at ff read from the
-  sign-off run.
+* The held-value check binds an assertion block into each bank. It counts each
+  port's gated edges and fires when a port is selected on an edge that its gate
+  holds closed, when it is not clocked on the second idle edge after a burst or
+  during reset, and when it is clocked on any other edge outside shift. It also
+  compares each port's ``dout`` at every edge with a copy of the locked SRAM
+  model on the free clock, fed from the same macro pins, so that the copy
+  shows what the base's macro would give on the same inputs. A wrong write
+  upstream of the pins reaches both models, and the locked testbench's result
+  comparison covers it (G4). The check runs with the locked model only, on RTL
+  (G5). Mutants with a wrong gate enable (closed on writes, closed on every
+  second address, always open, no closing edge, closed during reset) and one
+  with wrong write data at the macro must each fire it.
+* The gate duty check bounds the open share of each port 1 gate by the
+  interface. A region of N start times takes 2,049 beats and 128N + 35 cycles
+  of processing, and port 1 reads only in processing, so its gate is open on
+  at most 88.91% of the edges at N = 128. Port 0 writes 1,024 times a region, and
+  with gaps in the beats each write can take a closing edge, so the interface
+  bounds port 0 by nearly the whole run and the check leaves it out. The bound
+  only catches a gate open on almost every edge. The assertion block is the
+  real test of the enables (G8).
+* Timing as for every attempt, with the macro pins' hold and the gates' checks
+  at ff read from the sign-off run.
 
 Other levers
 ^^^^^^^^^^^^
@@ -1115,11 +1155,11 @@ Other levers
   enable would be the registered ``capture_in_range`` or its copy one edge
   later, so that the registers load zero once. The lane registers carry no
   reset, so the enables come up unknown until the first line, and the
-  four-state run must show that they settle. This is the second attempt's
-  lever if the first misses.
+  four-state run must show that they settle. They join the third attempt.
 * Power recovery (F26). ``lp-1``'s recovery resized no cell. The cause is
-  traced in ``runs/f26-power-recovery.rst``; a recovery that pays at global
-  route without touching the 9.0 ns bounds joins the second attempt.
+  traced in ``runs/f26-power-recovery.rst``. Sizing only, after the setup
+  repair on global routes, it gives 0.23 to 0.26 mW at +0.6 ns at global
+  route, with the root at +0.90 ns and the loop at +1.50 ns against 9.0 ns.
 * The read capture registers of a port that did not read (item 4) stay out:
   ``lp-3`` showed that their gates cost more than they saved.
 
@@ -1127,9 +1167,10 @@ Attempts
 ^^^^^^^^
 
 ``lp-a5`` is the first valid attempt. The second (``lp-b1``) adds the SRAM
-gates to ``lp-a5``'s settings and nothing else. If it misses, the third
-(``lp-b2``) adds the lane operand gates or the recovery, whichever the
-figures show to pay, so that it differs from the second in a lever. An
+gates to ``lp-a5``'s settings and nothing else, and is expected at about
+110.6 mW. The third (``lp-b2``) adds the lane operand gates and the recovery of
+F26, about 0.6 mW together, so that it differs from the second in a lever and
+is expected near 110.0 mW. An
 attempt counts only if it passes every check but power, as listed above. We
 stop at 110.0 mW or after the third valid attempt and keep the best valid
 layout.
