@@ -11,12 +11,12 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 BENCH_TOP = "swe_radon_tb"
-BENCH_FILES = ["tb/swe_radon_tb.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+BENCH_FILES = ["tb/swe_radon_tb.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "checks/sram_gate_check.sv"]
 PERIOD_NS = 12
 BUILD_SECONDS = 900
 RUN_SECONDS = 300
 
-ASSERTION = re.compile(r"%Error: (\S+):(\d+): Assertion failed in (\S+?):? '")
+ASSERTION = re.compile(r"%Error: (\S+):(\d+): Assertion failed in (\S+?):? ")
 
 
 @dataclass
@@ -27,15 +27,17 @@ class Case:
     old: str = ""
     new: str = ""
     block: str = ""
+    checker: str = ""
     problem: str = ""
     build_seconds: float = 0.0
     results: list = field(default_factory=list)
 
 
 # MUTANTS
-# Each one loads a held register on fewer edges than a free-running register would, and
-# the named block's assertion must fire. The peak case needs a best speed at a table end,
-# which only the edges case gives, because a start at an edge speed ends the search at once.
+# Each one loads a held register, or clocks an SRAM port, on other edges than it must,
+# and the named block's assertion must fire. The peak case needs a best speed at a
+# table end, which only the edges case gives, because a start at an edge speed ends the
+# search at once.
 MUTANTS = [
     Case("bank-write", ["+test=random +seed=1"], "swe_bank.sv",
          ".enable    (write_enable),",
@@ -57,6 +59,30 @@ MUTANTS = [
          "assign search_enable = start || (state != IDLE);",
          "assign search_enable = state != IDLE;",
          "g_search_gate"),
+    Case("sram-write", ["+test=workload"], "swe_bank.sv",
+         ".enable    (!select0_n || (history0 == 2'b10)),",
+         ".enable    ((!select0_n && write0_n) || (history0 == 2'b10)),",
+         "u_sram_gate_check", "sram_gate_check.sv"),
+    Case("sram-read", ["+test=random +seed=1"], "swe_bank.sv",
+         ".enable    (!select1_n || (history1 == 2'b10)),",
+         ".enable    ((!select1_n && !address1[0]) || (history1 == 2'b10)),",
+         "u_sram_gate_check", "sram_gate_check.sv"),
+    Case("sram-open", ["+test=random +seed=1"], "swe_bank.sv",
+         ".enable    (!select1_n || (history1 == 2'b10)),",
+         ".enable    (1'b1),",
+         "u_sram_gate_check", "sram_gate_check.sv"),
+    Case("sram-rest", ["+test=workload"], "swe_bank.sv",
+         ".enable    (!select1_n || (history1 == 2'b10)),",
+         ".enable    (!select1_n || (history1 == 2'b10 && !reset_n)),",
+         "u_sram_gate_check", "sram_gate_check.sv"),
+    Case("sram-reset", ["+test=random +seed=1"], "swe_bank.sv",
+         "history1 <= 2'b10;",
+         "history1 <= 2'b00;",
+         "u_sram_gate_check", "sram_gate_check.sv"),
+    Case("sram-data", ["+test=random +seed=1"], "swe_bank.sv",
+         ".din0   (data0),",
+         ".din0   (data0 ^ 32'd1),",
+         "u_sram_gate_check", "sram_gate_check.sv"),
 ]
 
 
@@ -151,9 +177,9 @@ def verdict(case, run, status, text):
 
     if fired:
         name = Path(fired.group(1)).name
-        if name == case.file and f".{case.block}" in fired.group(3):
+        if name == (case.checker or case.file) and f".{case.block}" in fired.group(3):
             return True, f"assertion failed at {location}"
-        return False, f"assertion failed at {location}, expected {case.file} {case.block}"
+        return False, f"assertion failed at {location}, expected {case.checker or case.file} {case.block}"
     if "BENCH FAIL" in text:
         return False, "BENCH FAIL but no assertion failed"
     return False, f"mutant not detected, run ended with: {last}"

@@ -789,8 +789,8 @@ run.
        observed by scan, because each gate drives only a macro, which stays
        outside the scan model.
      - low
-     - The plan says so. The functional tests cover the enables, and the
-       stuck-at count of the revision lists these faults as unobserved.
+     - The plan says so. The functional tests cover the enables. No stuck-at
+       count of the revision was made.
      - The held-value check and the locked testbench.
    * - G7
      - The plan did not say that the select pin registers are reset. Without a

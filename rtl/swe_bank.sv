@@ -76,16 +76,57 @@ module swe_bank
     mask0 <= write_mask;
   end
 
+  // MACRO CLOCKS
+  // The low-power revision clocks each port on the edges that access it and on the second
+  // idle edge after them. A selected macro holds its word line while its clock is low, so
+  // each burst ends with an edge that samples the deselect, and no low phase lasts longer
+  // than the 20 ns of scan shift. The reset opens both gates, as the base's free clock
+  // deselects the macro during reset.
+  logic macro0_clk;
+  logic macro1_clk;
+
+  if (LOW_POWER) begin : g_macro_gates
+    logic [1:0] history0;    // selects of the two edges before
+    logic [1:0] history1;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        history0 <= 2'b10;
+        history1 <= 2'b10;
+      end else begin
+        history0 <= {history0[0], !select0_n};
+        history1 <= {history1[0], !select1_n};
+      end
+    end
+
+    swe_clock_gate u_gate0 (
+      .clk       (clk),
+      .enable    (!select0_n || (history0 == 2'b10)),
+      .scan_en   (scan_en),
+      .gated_clk (macro0_clk)
+    );
+
+    swe_clock_gate u_gate1 (
+      .clk       (clk),
+      .enable    (!select1_n || (history1 == 2'b10)),
+      .scan_en   (scan_en),
+      .gated_clk (macro1_clk)
+    );
+  end else begin : g_macro_clocks
+    assign macro0_clk = clk;
+    assign macro1_clk = clk;
+  end
+
   // MACRO
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro0_clk),
     .csb0   (select0_n),
     .web0   (write0_n),
     .wmask0 (mask0),
     .addr0  (address0),
     .din0   (data0),
     .dout0  (macro_data0),
-    .clk1   (clk),
+    .clk1   (macro1_clk),
     .csb1   (select1_n),
     .addr1  (address1),
     .dout1  (macro_data1)

@@ -169,6 +169,34 @@ These are estimates. They rest on the typical-only Liberty of the macro, and
 they leave the 6.0 mW per SRAM of the specification at full read rate as it
 is.
 
+Gated edges
+-----------
+
+The gates that were built open on the selected edges, on the second idle edge
+after each burst and during reset. The assertion block of the held-value check
+counts each port's gated edges, and its baseline run of ``+test=workload``
+(``make held-check``, run ``held-check-lp-workload``) gave, over the whole run
+from time 0 (37,348 edges with the reset):
+
+==== ============ ============
+Bank Port 0 edges Port 1 edges
+==== ============ ============
+0    33,503       28,241
+1    33,367       27,953
+2    33,095       27,641
+3    32,815       27,359
+4    32,509       27,051
+5    32,211       26,755
+6    31,909       26,453
+7    31,611       26,155
+==== ============ ============
+
+The 16 ports take 478,628 of 597,568 edges, so 19.9% are idle, against 23.4%
+with the selected edges alone. At 2.3014 mW per pin that is 7.33 mW of
+clock-pin charge, 0.63 mW less than the 7.95 mW above. Port 0 takes 1,036 to
+1,100 closing edges, almost all after the write pairs of the ingress, and port
+1 only 139 to 160.
+
 Fault runs
 ----------
 
