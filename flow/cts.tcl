@@ -46,8 +46,42 @@ foreach iterm [$clock_net getITerms] {
     lappend sram_pins $iterm
   }
 }
+
+# The low-power revision gates each SRAM clock pin beside its macro. The gate stands in
+# for the pin on the tree, so its clock input leaves the net in the pin's place.
+set sram_gates [dict create]
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^clk[0-9]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "GCLK"} {
+        set gate_clock [[$driver getInst] findITerm CLK]
+        if {[$gate_clock getNet] eq $clock_net} {
+          dict set sram_gates [$driver getInst] $iterm
+          lappend sram_pins $gate_clock
+        }
+      }
+    }
+  }
+}
 foreach iterm $sram_pins {
   $iterm disconnect
+}
+set sram_gate_gap [ord::microns_to_dbu 4.0]
+dict for {gate iterm} $sram_gates {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                  [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+  switch [lindex [lsort -stride 2 -index 0 -integer $edges] 1] {
+    west {set x [expr {[$box xMin] - $sram_gate_gap - [[$gate getMaster] getWidth]}]}
+    east {set x [expr {[$box xMax] + $sram_gate_gap}]}
+    south {set y [expr {[$box yMin] - $sram_gate_gap - [[$gate getMaster] getHeight]}]}
+    north {set y [expr {[$box yMax] + $sram_gate_gap}]}
+  }
+  $gate setLocation $x $y
 }
 
 # CLOCK GATES
@@ -56,7 +90,7 @@ foreach iterm $sram_pins {
 # that its branch is as short as those of the free running registers around it.
 foreach inst [$block getInsts] {
   set gclk [$inst findITerm GCLK]
-  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL" || [dict exists $sram_gates $inst]} {
     continue
   }
   set xs {}
@@ -138,7 +172,7 @@ detailed_placement
 set gated_nets {}
 foreach inst [$block getInsts] {
   set gclk [$inst findITerm GCLK]
-  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL" && ![dict exists $sram_gates $inst]} {
     lappend gated_nets [$gclk getNet]
   }
 }
@@ -210,6 +244,10 @@ set leaves [lmap net [leaf_nets] {
 }]
 
 foreach iterm $sram_pins {
+  set gate [$iterm getInst]
+  if {[dict exists $sram_gates $gate]} {
+    set iterm [dict get $sram_gates $gate]
+  }
   set inst [$iterm getInst]
   set port [string index [[$iterm getMTerm] getName] end]
   set counts [dict create]
@@ -255,8 +293,13 @@ foreach iterm $sram_pins {
   set name sram_clock_[lsearch $macros $inst]_[[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] found x y
   set parent [[$leaf_buffer findITerm A] getNet]
-  set net [clock_buffer [$leaf_buffer getMaster] $name $x $y $parent]
-  $iterm connect $net
+  if {[dict exists $sram_gates $gate]} {
+    # The gate takes the copy's place, so the macro's branch ends with the leaf.
+    [$gate findITerm CLK] connect $parent
+  } else {
+    set net [clock_buffer [$leaf_buffer getMaster] $name $x $y $parent]
+    $iterm connect $net
+  }
   puts "clock: [$inst getName]/[[$iterm getMTerm] getName] beside [$leaf getName], from [$parent getName]"
 }
 
