@@ -18,6 +18,7 @@ UNITS = [
     ("sequencer", r"^u_addr_gen\.(state|delay|speed|start_time|phase)"),
     ("slope broadcast", r"^u_addr_gen\.((centre|hop)_(slope|base|phase|valid|enable|flags)|g_slope_gate\.|g_channel\[\d+\]\.g_hop_gate\.)"),
     ("lane tags", r"^u_addr_gen\."),
+    ("SRAM clock gates", r"^g_bank\[\d\]\.u_bank\.g_macro_gates\."),
     ("bank pins", r"^g_bank\[\d\]\.u_bank\.(address\d|data0|mask0|select\d_n|write0_n)"),
     ("read capture", r"^g_bank\[\d\]\.u_bank\.(read\d_data|g_capture_gates\.read\d_done)"),
     ("lanes", r"^g_bank\[\d\]\.g_port\[\d\]\.g_lane\."),
