@@ -11,8 +11,7 @@ import sys
 # and a pair loads once for every four. The sequencer starts a region and moves through
 # 64 speeds in 16,384 cycles. The running maximum works on every second edge of a line.
 # Port 1 of an SRAM reads only while a region is processed, 16,419 of at least 18,468
-# cycles, and a lane's operands load only within the 16,640 cycles from the last beat to
-# the result. Port 0 has no bound below the whole run, since each write may close apart.
+# cycles. Port 0 has no bound below the whole run, since each write may close apart.
 GATES = [
     ("bank write data", "g_bank[[]*[]].u_bank.g_write_gate.u_gate.u_cell", 8, 0.056),
     ("ingress beat", "u_ingress.g_beat_gate.u_gate.u_cell", 1, 0.12),
@@ -26,7 +25,6 @@ GATES = [
     ("speed", "u_run_max.g_gates.u_speed_gate.u_cell", 1, 0.005),
     ("profile copy", "u_run_max.g_gates.u_copy_gate.u_cell", 1, 0.005),
     ("argmax", "u_run_max.g_gates.u_best_gate.u_cell", 1, 0.005),
-    ("lane operands", "g_bank[[]*[]].g_port[[]*[]].g_lane.u_lane.g_operand_gate.u_gate.u_cell", 32, 0.901),
     ("SRAM port 1", "g_bank[[]*[]].u_bank.g_macro_gates.u_gate1.u_cell", 8, 0.890),
 ]
 

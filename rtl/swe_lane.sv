@@ -1,13 +1,8 @@
 // Interpolation lane: the sample at floor(T) and its successor, weighted by the fraction of T.
 module swe_lane
   import swe_pkg::*;
-#(
-  parameter bit LOW_POWER = 1'b0
-) (
+(
   input  logic                      clk,
-  input  logic                      free_clk,     // ahead of the channel gate
-  input  logic                      channel_enable,
-  input  logic                      scan_en,
   input  logic [FRACTION_WIDTH-1:0] fraction,     // with the address at the macro pins
   input  logic                      in_range,
   input  logic [31:0]               word,         // capture register
@@ -44,35 +39,7 @@ module swe_lane
   assign successor = word[31:16];
   assign difference = (SAMPLE_WIDTH + 1)'(successor) - (SAMPLE_WIDTH + 1)'(sample);
 
-  // The low-power revision loads the operands only on channel edges with the line in the
-  // record and on the one after, which clears them, because outside it they reload zero.
-  // Their gate sits beside the channel gate on the free clock, so that the operands keep
-  // the channel's clock arrival.
-  logic operand_clk;
-
-  if (LOW_POWER) begin : g_operand_gate
-    logic base_in_range;
-
-    always_ff @(posedge clk) begin
-      base_in_range <= capture_in_range;
-    end
-
-    swe_clock_gate u_gate (
-      .clk       (free_clk),
-      .enable    (channel_enable && (capture_in_range || base_in_range)),
-      .scan_en   (scan_en),
-      .gated_clk (operand_clk)
-    );
-
-    assert property (@(posedge clk) !$isunknown($past(capture_in_range)) |->
-      base_sample == ($past(capture_in_range) ? $past(sample) : '0) &&
-      base_difference == ($past(capture_in_range) ? $past(difference) : '0) &&
-      (!$past(capture_in_range) || base_fraction == $past(capture_fraction)));
-  end else begin : g_operand_clock
-    assign operand_clk = clk;
-  end
-
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge clk) begin
     base_sample <= capture_in_range ? sample : '0;
     base_difference <= capture_in_range ? difference : '0;
     base_fraction <= capture_fraction;

@@ -165,17 +165,12 @@ module swe_radon
 
     for (genvar port = 0; port < 2; port++) begin : g_port
       if (PORT0_READS || port == 1) begin : g_lane
-        swe_lane #(
-          .LOW_POWER (LOW_POWER)
-        ) u_lane (
-          .clk            (lane_clk[bank + 1 - port]),
-          .free_clk       (clk),
-          .channel_enable (channel_enable[bank + 1 - port]),
-          .scan_en        (scan_en),
-          .fraction       (fraction[port][bank]),
-          .in_range       (in_range[port][bank]),
-          .word           (read_data[port]),
-          .value          (lane_value[port][bank])
+        swe_lane u_lane (
+          .clk      (lane_clk[bank + 1 - port]),
+          .fraction (fraction[port][bank]),
+          .in_range (in_range[port][bank]),
+          .word     (read_data[port]),
+          .value    (lane_value[port][bank])
         );
       end else begin : g_no_lane
         assign lane_value[port][bank] = '0;
