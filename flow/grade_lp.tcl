@@ -56,8 +56,3 @@ set cts_dont_use {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd_
 set setup_repair_options {}
 set setup_repair_margin ""
 set repair_slew_margin 35
-
-# Power recovery after the setup repair on global routes only resizes cells, because its
-# buffer moves spend the slack and leave nothing for sizing. Its 0.5 ns margin holds the
-# tree root and the running-maximum loop too, which it reads against their 9.0 ns bounds.
-set power_recovery_options {-recover_power 100 -setup_margin 0.5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}

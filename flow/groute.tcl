@@ -28,12 +28,6 @@ report_worst_slack -min -digits 3
 repair_design -slew_margin [expr {$repair_slew_margin ne "" ? $repair_slew_margin : $slew_margin}] \
   -cap_margin $cap_margin -spare_tight_limits
 repair_timing -setup -setup_margin $setup_margin
-# Setup repair on global routes upsizes cells on paths that already meet, so a layout
-# that counts power takes that slack back down to its margin before hold repair.
-if {$power_recovery_options ne ""} {
-  repair_timing {*}$power_recovery_options
-  report_worst_slack -max -digits 3
-}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

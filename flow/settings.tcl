@@ -61,4 +61,3 @@ set cts_dont_use {}                     ;# cells that the tree builder may not p
 set setup_repair_options {}             ;# further options of setup repair
 set setup_repair_margin ""              ;# setup slack that setup repair aims for, ns; empty for the flow's margin
 set repair_slew_margin ""               ;# slew margin of design repair, percent; empty for the flow's margin
-set power_recovery_options {}           ;# options of power recovery after setup repair on global routes; empty for none
