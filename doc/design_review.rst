@@ -12,7 +12,8 @@ derivative's targets, and worked concrete cases through them. The reading of
 release 1.2 added F18 to F20. The plan for spare cells and metal-only changes had
 a review of the same kind (P1 to P18), with the derivative's floorplan section
 and the targets of release 1.3. The reading of release 1.3 added F21 to F23.
-The plan for the low-power revision had a review of the same kind (L1 to L7),
+The reading of release 1.4 added F24 to F27. The plan for the low-power
+revision had a review of the same kind (L1 to L7),
 with the interface specification, the requirements, the power and floorplan
 sections and the revision's targets. The SRAM clock gates of release 1.5 had one
 as well (G1 to G9): a reviewer who had no part in them read only the interface
@@ -730,6 +731,45 @@ run.
        which covers a gate held open. A gate duty check on the workload run
        bounds each new gate's open share instead.
      - ``checks/gate_duty.py`` on the revision's sign-off run.
+   * - F24
+     - The committed pictures of the low-power revision (``runs/route_lp.png``,
+       ``runs/clock_tree_lp.png``) showed ``lp-a3``'s layout (DEF a62aa921),
+       not the kept ``lp-a5``.
+     - low
+     - Both pictures are made again from the kept layout ``lp-b1`` (DEF
+       5d516624), and each names its DEF's sum in its comment.
+     - ``make routed-picture-lp clock-pictures`` on ``lp-b1``.
+   * - F25
+     - The plan rejected gating the SRAM clocks because the clocking section
+       keeps them free-running and the specification takes each SRAM at full
+       read rate. The clocking section is the project's own, and a gated port
+       reads on exactly the base's edges, so 37.16 mW of clock-pin charge was
+       left untouched.
+     - high
+     - Item 5 and L2 are corrected, and the plan's section on SRAM clock gates
+       sets one gate per macro clock pin, after a measurement of each port's
+       selected edges and a review (G1 to G9).
+     - ``runs/sram-port-activity.rst``; ``lp-b1`` at 110.37 mW
+       (``runs/lp-sram-gates.rst``).
+   * - F26
+     - The power recovery resized no cell on ``lp-1``, while the setup repair
+       before it had upsized 2,485 cells on paths that met, and the plan had
+       counted about 1 mW from it.
+     - medium
+     - Traced: the recovery reruns the setup repair's steps toward its margin
+       and keeps a step only while the worst slack stays at its aim, so on
+       ``lp-1`` its buffering spent the slack before its sizing ran. Sizing
+       alone after the setup repair on global routes gives 0.23 to 0.26 mW,
+       because the upsized cells cost little power. It was built only with the
+       lane operand gates in ``lp-b2`` and is not in the kept layout.
+     - ``runs/f26-power-recovery.rst`` (runs ``f26-0`` to ``f26-5``).
+   * - F27
+     - The README gave ``_lp``'s starting utilization as 44.6% from sign-off's
+       figure, while the other columns give the placement log's.
+     - low
+     - The README takes ``_lp``'s starting utilization from its placement log,
+       as ``runs/figures.md`` does.
+     - ``make figures`` on the release run.
    * - G1
      - A gate that closes after the last access of a burst leaves the macro
        with its clock low and an active select sampled, so its word line stays

@@ -1149,9 +1149,9 @@ Other levers
 ^^^^^^^^^^^^
 
 * Lane operands out of the record (item 4): ``base_sample``, ``base_difference``
-  and ``base_fraction`` of each lane, 39 registers in 32 lanes, reload zero
+  and ``base_fraction`` of each lane, 39 registers in 16 lanes, reload zero
   while the line lies outside the record, on 7 to 21% of the processing edges.
-  About 0.4 mW for 32 gates and 32 enable flops, less their leaves' share. The
+  About 0.4 mW for 16 gates and 16 enable flops, less their leaves' share. The
   enable would be the registered ``capture_in_range`` or its copy one edge
   later, so that the registers load zero once. The lane registers carry no
   reset, so the enables come up unknown until the first line, and the
@@ -1174,3 +1174,17 @@ is expected near 110.0 mW. An
 attempt counts only if it passes every check but power, as listed above. We
 stop at 110.0 mW or after the third valid attempt and keep the best valid
 layout.
+
+Results of the SRAM clock gates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``lp-b1`` (the gates alone) draws 110.37 mW and passes every check but power,
+so it is the second valid attempt and the kept layout. The clock pins took
+7.34 mW against 7.33 mW estimated, and the whole layout 7.42 mW against 7.19 mW.
+``lp-b2`` added the lane operand gates and the recovery. Its gate-level runs
+failed from random power-up values, because a lane whose first lines lie
+outside the record never clears operands that no reset sets, and its clock
+network grew by 1.5 mW, so it is no attempt and the operand gates were taken
+out. A third attempt with the recovery alone, expected near 110.1 mW, was not
+run. The revision misses its goal by 0.37 mW (``runs/lp-sram-gates.rst``).
+

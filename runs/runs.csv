@@ -84,3 +84,8 @@ signoff-17-100,2026-12-24,7fb6b2e,sign-off,0.883,0,0.055,,0,364124,"make signoff
 signoff-17-compact,2026-12-24,7fb6b2e,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def 83f07f70 (runs/signoff-17.rst)"
 signoff-17-compact-eco1,2026-12-24,7fb6b2e,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS (30 passed) and own checks pass, final.def e62efe7f (runs/signoff-17.rst)"
 signoff-17-lp,2026-12-24,7fb6b2e,sign-off,1.461,0,0.050,,0,362844,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: 29 passed, the power goal failed (117.79 mW against 110.0, pending); own checks pass, final.def 2f0b1508 (runs/signoff-17.rst)"
+sram-activity-lp,2026-12-24,bd69c50,RTL workload run,,,,,,,"SRAM ports selected on 69.7 to 87.0% of 37,340 edges, idle edges worth 7.95 mW of clock-pin charge (runs/sram-port-activity.rst)"
+f26-3,2026-12-24,39e4f22,global route,0.611,0,0.101,0,,,"sizing-only power recovery after global-route setup repair on lp-a5's databases: -0.23 mW, root +0.90 / loop +1.50 ns (runs/f26-power-recovery.rst)"
+held-check-lp-workload,2026-12-24,d254d11,RTL workload run,,,,,,,"SRAM gates with closing edges: 478,628 of 597,568 port edges clocked, 7.33 mW of idle edges (runs/sram-port-activity.rst)"
+lp-b1,2026-12-24,345ccdf,sign-off,1.407,0,0.101,0,0,358117,"kept layout, SRAM clock gates: 110.37 mW against 110.0, every other check passes, flop skew 0.289 ns at ss, root +1.81 / loop +1.80 ns (runs/lp-sram-gates.rst)"
+lp-b2,2026-12-24,d87f2ba,sign-off,0.610,0,0.094,0,,361497,"lp-b1 with lane operand gates and power recovery: 111.40 mW, gate-level runs fail from random power-up values, operand gates taken out (runs/lp-sram-gates.rst)"
