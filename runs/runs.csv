@@ -89,3 +89,10 @@ f26-3,2026-12-24,39e4f22,global route,0.611,0,0.101,0,,,"sizing-only power recov
 held-check-lp-workload,2026-12-24,d254d11,RTL workload run,,,,,,,"SRAM gates with closing edges: 478,628 of 597,568 port edges clocked, 7.33 mW of idle edges (runs/sram-port-activity.rst)"
 lp-b1,2026-12-24,345ccdf,sign-off,1.407,0,0.101,0,0,358117,"kept layout, SRAM clock gates: 110.37 mW against 110.0, every other check passes, flop skew 0.289 ns at ss, root +1.81 / loop +1.80 ns (runs/lp-sram-gates.rst)"
 lp-b2,2026-12-24,d87f2ba,sign-off,0.610,0,0.094,0,,361497,"lp-b1 with lane operand gates and power recovery: 111.40 mW, gate-level runs fail from random power-up values, operand gates taken out (runs/lp-sram-gates.rst)"
+signoff-18-base,2026-12-24,4ca086d,sign-off,1.329,0,0.099,,0,354385,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.59 mW (runs/signoff-18.rst)"
+signoff-18-eco1,2026-12-24,4ca086d,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.64 mW (runs/signoff-18.rst)"
+signoff-18-eco2,2026-12-24,4ca086d,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.65 mW (runs/signoff-18.rst)"
+signoff-18-100,2026-12-24,4ca086d,sign-off,0.883,0,0.055,,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 148.85 mW (runs/signoff-18.rst)"
+signoff-18-compact,2026-12-24,4ca086d,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.82 mW (runs/signoff-18.rst)"
+signoff-18-compact-eco1,2026-12-24,4ca086d,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW (runs/signoff-18.rst)"
+signoff-18-lp,2026-12-24,4ca086d,sign-off,1.407,0,0.101,,0,358117,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.37 mW against 110.0), own checks pass, 110.37 mW (runs/signoff-18.rst)"
