@@ -19,10 +19,9 @@ The picture is the routed base (run `route-5`, commit c69e2d1, core 4,920 x
 100 MHz grade (`route_100.png`, run `g100-pins-a`), the derivative with its 58
 spare clusters (`route_compact_spares.png`, run `compact-9`), its metal-only
 revision (`route_compact-eco1.png` and `_zoom.png`, run `compact-eco1-4`), the
-low-power revision (`route_lp.png`, run `lp-a3`), and the clock nets of the base
-and of `lp-a3` side by side (`clock_tree.png`, `clock_tree_lp.png`). Each PNG
-names the DEF and commit that made it; the kept low-power layout is `lp-a5`,
-whose DEF differs from `lp-a3`'s by its RTL fix and clock balance.
+low-power revision's kept layout (`route_lp.png`, run `lp-b1`), and the clock
+nets of the base (`clock_tree.png`) and of `lp-b1` (`clock_tree_lp.png`). Each
+PNG names the DEF and commit that made it.
 
 ## Targets and results
 
@@ -34,24 +33,24 @@ estimates. `_compact` is `swe_radon_compact`, the derivative with spares,
 
 | Target | Limit | `swe_radon` | `-eco1` | `-eco2` | `_100` | `_compact` | `_compact-eco1` | `_lp` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Run, commit | | signoff-17-base, 7fb6b2e | signoff-17-eco1, 7fb6b2e | signoff-17-eco2, 7fb6b2e | signoff-17-100, 7fb6b2e | signoff-17-compact, 7fb6b2e | signoff-17-compact-eco1, 7fb6b2e | signoff-17-lp, 7fb6b2e |
+| Run, commit | | signoff-18-base, 4ca086d | signoff-18-eco1, 4ca086d | signoff-18-eco2, 4ca086d | signoff-18-100, 4ca086d | signoff-18-compact, 4ca086d | signoff-18-compact-eco1, 4ca086d | signoff-18-lp, 4ca086d |
 | Sign-off with `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | FAIL: power goal open |
-| Setup slack, func / shift, ss (ns) | 12.0 ns (100 MHz: 10.0), 0.36 ns uncertainty, 5% OCV; shift 40.0 ns | +1.329 / +4.905 | +1.329 / +4.882 | +1.329 / +4.814 | +0.883 / +2.558 | +1.041 / +5.566 | +1.041 / +5.566 | +1.461 / +3.971 |
-| Hold slack, ss / tt / ff (ns) | 0.05 ns uncertainty | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.176 / 0.134 / 0.055 | 0.110 / 0.089 / 0.024 | 0.110 / 0.089 / 0.024 | 0.263 / 0.124 / 0.050 |
-| Port budgets, port register skew at ss (ns) | in 4.8, out 6.0 ns (100 MHz: 4.0, 5.0) | met, 0.171 | met, 0.174 | met, 0.171 | met, 0.153 | met, 0.158 | met, 0.158 | met, 0.139 |
+| Setup slack, func / shift, ss (ns) | 12.0 ns (100 MHz: 10.0), 0.36 ns uncertainty, 5% OCV; shift 40.0 ns | +1.329 / +4.905 | +1.329 / +4.882 | +1.329 / +4.814 | +0.883 / +2.558 | +1.041 / +5.566 | +1.041 / +5.566 | +1.407 / +4.816 |
+| Hold slack, ss / tt / ff (ns) | 0.05 ns uncertainty | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.176 / 0.134 / 0.055 | 0.110 / 0.089 / 0.024 | 0.110 / 0.089 / 0.024 | 0.281 / 0.194 / 0.101 |
+| Port budgets, port register skew at ss (ns) | in 4.8, out 6.0 ns (100 MHz: 4.0, 5.0) | met, 0.171 | met, 0.174 | met, 0.171 | met, 0.153 | met, 0.158 | met, 0.158 | met, 0.111 |
 | Cycles per region | at most 16,640 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 |
 | Die area (um2) | 6,149,000 (derivative 4,202,500) | 6,148,822 | 6,148,822 | 6,148,822 | 6,148,822 | 4,193,132 | 4,193,132 | 6,148,822 |
-| Starting utilization | 45% (derivative 64 +- 2%) | 44.1% (place-3, 3f3de10) | as base | as base | 44.14% (placement log) | 64.30%, spares counted (placement log) | as `_compact` | 44.6% (sign-off) |
-| Static IR drop, VPWR / VGND | 3% per rail, 6 mW per SRAM (100 MHz: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | 0.684 / 0.686% | 0.588 / 0.581% at 117.8 mW |
-| Power on the workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.7 | 148.9 | 123.8 | 123.8 | 117.8, missed |
-| Flop skew, ss / tt / ff (ns) | 3% of the period | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 | 0.286 / 0.179 / 0.123 | 0.304 / 0.188 / 0.126 | 0.304 / 0.188 / 0.126 | 0.316 / 0.180 / 0.110 |
+| Starting utilization | 45% (derivative 64 +- 2%) | 44.1% (place-3, 3f3de10) | as base | as base | 44.14% (placement log) | 64.30%, spares counted (placement log) | as `_compact` | 44.09% (placement log) |
+| Static IR drop, VPWR / VGND | 3% per rail, 6 mW per SRAM (100 MHz: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | 0.684 / 0.686% | 0.545 / 0.538% at 110.4 mW |
+| Power on the workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.7 | 148.9 | 123.8 | 123.8 | 110.4, missed |
+| Flop skew, ss / tt / ff (ns) | 3% of the period | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 | 0.286 / 0.179 / 0.123 | 0.304 / 0.188 / 0.126 | 0.304 / 0.188 / 0.126 | 0.289 / 0.166 / 0.113 |
 | Routing on met1 to met4, DRC, LVS, antennas | clean | pass, 0 DRC | pass | pass | pass | pass, 0 DRC | pass | pass, 0 DRC |
-| Scan, clock gating | 8 chains | shift passes, 107 gates (signoff-all-base, f10832c) | shift passes | shift passes | shift passes | shift passes, 58 spare flops on the chains | shift passes | shift passes, 137 gates |
-| Placed cells, cell area (um2) | about 38,000 cells | 25,483, 354,385 | 25,490, 354,446 | 25,499, 354,576 | 27,196, 364,124 | 29,257, 384,095 | 29,257, 384,095 | 26,644, 362,844 |
+| Scan, clock gating | 8 chains | shift passes, 107 gates (signoff-all-base, f10832c) | shift passes | shift passes | shift passes | shift passes, 58 spare flops on the chains | shift passes | shift passes, 153 gates |
+| Placed cells, cell area (um2) | about 38,000 cells | 25,483, 354,385 | 25,490, 354,446 | 25,499, 354,576 | 27,196, 364,124 | 29,257, 384,095 | 29,257, 384,095 | 25,851, 358,117 |
 | Spare cells | for a metal-only change | none | none | none | none | 928 in 58 clusters + 58 ties: 3.4% of cells, 2.6% of area | 1 `or2_2` taken, 927 left; eco2 would take 12 | none |
 | Late change, cells | at most 1% | own layout | 87 added, 80 removed (0.34%) | 96 added, 81 removed (0.38%) | own layout | own layout | 0 added, removed, moved or resized; 1 spare used, 1 cut (0.007%) | own layout |
 | Late change, wiring | | own layout | 283 nets rerouted | 345 nets rerouted | own layout | own layout | 4 nets rerouted; 7 masks remade (li1 to met3), met4 to met5 held | own layout |
-| Tree root / loop slack (ns), `make root-slack` on the run's build | 9.0 ns bound at 83.3 MHz | +1.52 / +1.57 | +0.77 / +1.57 | +0.83 / +1.57 | +1.81 / +1.51 at 10.0 ns, no bound | +1.22 / +1.29 | +1.06 / +1.29; at 12.0 ns +4.06 / +4.29 | +1.97 / +1.40 |
+| Tree root / loop slack (ns), `make root-slack` on the run's build | 9.0 ns bound at 83.3 MHz | +1.52 / +1.57 | +0.77 / +1.57 | +0.83 / +1.57 | +1.81 / +1.51 at 10.0 ns, no bound | +1.22 / +1.29 | +1.06 / +1.29; at 12.0 ns +4.06 / +4.29 | +1.81 / +1.80 |
 
 Congestion, clock insertion, the power of each by group and unit, the spares by
 region and the revision's changed layers are in [runs/figures.md](runs/figures.md),
@@ -61,27 +60,27 @@ revision are recorded in [runs/compact-spares.rst](runs/compact-spares.rst).
 
 ## Status
 
-The six configurations of release 1.3 are signed off again in release 1.4. The low-power revision
-`swe_radon_lp` misses its power goal: it draws 117.8 mW on the workload
-against 110.0 mW (the base 122.6 mW), and the miss stands in
-`signoff/pending`, so it is not signed off. Its every other check passes. The
-SRAMs take 85.2 mW of every layout (their Liberty at full rate, 37.2 mW, and
-the specification's 6 mW each), and their clocks stay free-running, so the
-standard cells would have to fall from 37.4 to 24.8 mW. They fall to 32.6 mW:
+The six configurations of release 1.3 are signed off again in release 1.5. The
+low-power revision `swe_radon_lp` misses its power target: its kept layout
+`lp-b1` draws 110.37 mW on the workload against 110.0 mW, and the miss stands
+in `signoff/pending`, so it is not signed off. Its every other check passes.
+Release 1.5 gates each SRAM clock pin on the edges that access the port and on
+the second idle edge after each burst, which deselects the macro so that it
+never rests with its word line on ([runs/lp-sram-gates.rst](runs/lp-sram-gates.rst)):
 
-| Group (mW), run | base, signoff-16-base | `_lp`, lp-a5 |
-| --- | --- | --- |
-| Clock buffers / gates | 10.60 / 0.31 | 8.30 / 0.39 |
-| Registers / logic | 15.81 / 10.71 | 12.88 / 11.05 |
-| Lanes / adder tree | 9.47 / 4.69 | 9.65 / 4.86 |
-| Bank pins / read capture / slope broadcast | 3.30 / 2.82 / 2.15 | 2.36 / 2.79 / 1.67 |
-| Ingress / running maximum / peak search | 1.19 / 0.68 / 0.43 | 0.41 / 0.28 / 0.05 |
+| Group (mW) | base, signoff-17-base | `lp-a5`, signoff-17-lp | `lp-b1`, signoff-18-lp |
+| --- | --- | --- | --- |
+| SRAM Liberty / estimates | 37.16 / 48.0 | 37.18 / 48.0 | 29.84 / 48.0 |
+| Clock buffers / gates | 10.60 / 0.31 | 8.30 / 0.39 | 8.26 / 0.49 |
+| Registers / logic | 15.81 / 10.71 | 12.88 / 11.05 | 13.02 / 10.76 |
+| Total | 122.59 | 117.79 | 110.37 |
 
-The 30 new clock gates (behind `SWE_LOW_POWER`, off in every released
-configuration) took 4.1 mW and the clock tree's clusters and cells 1.5 mW,
-while the clock balance that holds flop skew within 0.36 ns gave 0.6 mW back.
-Three attempts gave 118.6, 117.6 and 117.2 mW, but each left 0.45 to 0.56 ns of
-flop skew at ss ([runs/lp-power.rst](runs/lp-power.rst)).
+The SRAM gates took 7.34 mW from the macros' clock pins (7.33 estimated from
+the workload's selects); the closing edges, which the plan review asked for,
+cost 0.63 mW of that lever, and without them the goal would have been met.
+`lp-b2` added lane operand gates and a power recovery, failed the gate-level
+runs from random power-up values and drew 111.40 mW, so it is no attempt. A
+third attempt with the recovery alone (about 0.25 mW) was not run.
 
 Open items and weak points:
 
@@ -92,7 +91,10 @@ Open items and weak points:
   test patterns were not generated again.
 - The derivative's hold slack is +0.024 ns at ff, traced to gate branches on
   different taps (design review F21); its global route ends with one gcell edge
-  over, detailed routing with none. `_lp` holds +0.050 ns at ff.
+  over, detailed routing with none.
+- The SRAM gates' bound of 18 ns on a selected macro's low phase rests on the
+  macro's netlist and the base's 20 ns shift phase, not on a simulation of
+  the macro with a stopped clock; the saving rests on its typical-only Liberty.
 - The 100 MHz grade's flop skew margin is 0.014 ns (F15).
 - The released layouts keep the router's extraction so that they rebuild byte
   for byte; `make rc-compare` compares only that extraction.
@@ -131,12 +133,12 @@ Tools:
 
 ## Releases
 
-Release 1.4 is commit 7fb6b2e (no tag): the six configurations of release 1.3 and
-the low-power revision `swe_radon_lp`. `make signoff THREADS=6
-SIGNOFF_FLAGS=--release` from a clean checkout took 82 min 43 s (runs
-`signoff-17-*`, [runs/signoff-17.rst](runs/signoff-17.rst)) and rebuilt every
-layout byte for byte (DEFs f09e0a25, db3a032f, 798bd4d9, af666289, 83f07f70,
-e62efe7f, and 2f0b1508 for `lp-a5`); `make handoff` passed for all seven:
+Release 1.5 is commit 4ca086d (no tag): the six configurations of release
+1.4 and `swe_radon_lp` on its SRAM clock gates. `make signoff THREADS=6
+SIGNOFF_FLAGS=--release` from a clean checkout took 94 min 6 s (runs `signoff-18-*`,
+[runs/signoff-18.rst](runs/signoff-18.rst)) and rebuilt every layout byte for
+byte (DEFs f09e0a25, db3a032f, 798bd4d9, af666289, 83f07f70, e62efe7f, and
+5d516624 for `lp-b1`):
 
     swe_radon: SIGNOFF PASS and own checks pass
     swe_radon-eco1: SIGNOFF PASS and own checks pass
@@ -144,8 +146,12 @@ e62efe7f, and 2f0b1508 for `lp-a5`); `make handoff` passed for all seven:
     swe_radon_100: SIGNOFF PASS and own checks pass
     swe_radon_compact: SIGNOFF PASS and own checks pass
     swe_radon_compact-eco1: SIGNOFF PASS and own checks pass
-    swe_radon_lp: NOT SIGNED OFF (power goal, 117.8 mW against 110.0; own checks pass)
+    swe_radon_lp: NOT SIGNED OFF (power goal, 110.37 mW against 110.0; own checks pass)
 
-Release 1.3 is commit 66c7592 (runs `signoff-16-*`), 1.2 is e136c3d
+`make handoff-lp` passed on `lp-b1`'s layout; the six released configurations
+keep release 1.4's hand-off, with the same DEFs.
+
+Release 1.4 is commit 7fb6b2e (`signoff-17-*`, `swe_radon_lp` at 117.8 mW),
+release 1.3 is 66c7592 (runs `signoff-16-*`), 1.2 is e136c3d
 (`signoff-14-*`), 1.1 is cdd0126 (`signoff-12-*`) and 1.0 is d122aa2
 ([runs/release-1.0.rst](runs/release-1.0.rst)).
