@@ -31,7 +31,9 @@ and its hold slack +0.281 / +0.194 / +0.101 ns at ss / tt / ff. The flop skew is
 0.289 / 0.166 / 0.113 ns, and the IR drop 0.545%. Equivalence, scan shift
 through the 8 chains, the four-state runs, the routed floorplan check and
 release 1.0's pins pass, as do DRC, LVS, antennas and routing on met1 to met4.
-It misses the goal by 0.37 mW, and the miss stands in ``signoff/pending``. The
+It misses the goal by 0.37 mW, and the miss stands in ``signoff/pending``. Its
+sign-off record was then written by a run of its own (``signoff run --record``,
+commit 4ca086d), and the release run ``signoff-18-lp`` gave the same figures. The
 gate duty check of that run first stopped because the breakdown had no unit for
 the history flops. With the unit added (commit 3497452) it passes, and port 1's
 gates are open on at most 75.6% of the edges against the bound of 89.0%.

@@ -42,7 +42,7 @@ estimates. `_compact` is `swe_radon_compact`, the derivative with spares,
 | Die area (um2) | 6,149,000 (derivative 4,202,500) | 6,148,822 | 6,148,822 | 6,148,822 | 6,148,822 | 4,193,132 | 4,193,132 | 6,148,822 |
 | Starting utilization | 45% (derivative 64 +- 2%) | 44.1% (place-3, 3f3de10) | as base | as base | 44.14% (placement log) | 64.30%, spares counted (placement log) | as `_compact` | 44.09% (placement log) |
 | Static IR drop, VPWR / VGND | 3% per rail, 6 mW per SRAM (100 MHz: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | 0.684 / 0.686% | 0.545 / 0.538% at 110.4 mW |
-| Power on the workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.7 | 148.9 | 123.8 | 123.8 | 110.4, missed |
+| Power on the workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.6 | 148.9 | 123.8 | 123.8 | 110.4, missed |
 | Flop skew, ss / tt / ff (ns) | 3% of the period | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 | 0.286 / 0.179 / 0.123 | 0.304 / 0.188 / 0.126 | 0.304 / 0.188 / 0.126 | 0.289 / 0.166 / 0.113 |
 | Routing on met1 to met4, DRC, LVS, antennas | clean | pass, 0 DRC | pass | pass | pass | pass, 0 DRC | pass | pass, 0 DRC |
 | Scan, clock gating | 8 chains | shift passes, 107 gates (signoff-all-base, f10832c) | shift passes | shift passes | shift passes | shift passes, 58 spare flops on the chains | shift passes | shift passes, 153 gates |
@@ -68,7 +68,7 @@ Release 1.5 gates each SRAM clock pin on the edges that access the port and on
 the second idle edge after each burst, which deselects the macro so that it
 never rests with its word line on ([runs/lp-sram-gates.rst](runs/lp-sram-gates.rst)):
 
-| Group (mW) | base, signoff-17-base | `lp-a5`, signoff-17-lp | `lp-b1`, signoff-18-lp |
+| Group (mW) | base, signoff-18-base | `lp-a5`, signoff-17-lp | `lp-b1`, signoff-18-lp |
 | --- | --- | --- | --- |
 | SRAM Liberty / estimates | 37.16 / 48.0 | 37.18 / 48.0 | 29.84 / 48.0 |
 | Clock buffers / gates | 10.60 / 0.31 | 8.30 / 0.39 | 8.26 / 0.49 |
