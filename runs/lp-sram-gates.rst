@@ -88,10 +88,43 @@ Power recovery (F26)                0.23 to 0.26    0.40 with the  lp-b1 to lp-b
 =================================== =============== ============== ==========================
 
 In all ``lp-b1`` draws 7.42 mW less than ``lp-a5``, against 7.19 mW estimated.
-The logic fell by 0.29 mW as well, which we have not traced. Without the closing edges
-the gates would have saved 7.95 mW, and ``lp-b1`` would have met the goal, but a
-macro would then rest with a select sampled and its word line on for thousands
-of edges (G1 in the design review).
+The logic fell by 0.30 mW as well (F29, traced below). The closing edges are part
+of the macro's control, not an option: without them a macro would rest with a
+select sampled and its word line on for thousands of edges (G1 in the design
+review). The 7.95 mW of idle clock-pin charge without them is an estimate from
+the workload's selects (``runs/sram-port-activity.rst``). No layout without the
+closing edges was built, so this record makes no claim about one.
+
+Logic from lp-a5 to lp-b1 (F29)
+-------------------------------
+
+The logic group fell from 11.05 to 10.76 mW. We split it by unit with the
+breakdown's cone rule, and within each unit into cells of synthesis and cells
+that the layout's repair added (``rebuffer``, ``load_slew``, ``remap`` and the
+like), from the ``power/instances.tsv`` of ``signoff-17-lp`` and ``signoff-18-lp``:
+
+=============== ========== ================ ============== ========
+Unit            Cells      lp-a5 mW         lp-b1 mW       Change
+=============== ========== ================ ============== ========
+Adder tree      synthesis  0.919 (1,492)    0.783 (1,419)  -0.137
+Adder tree      repair     1.876 (330)      1.864 (376)    -0.012
+Lanes           synthesis  3.405 (7,411)    3.341 (7,269)  -0.064
+Lanes           repair     0.515 (218)      0.419 (262)    -0.096
+Bank pins       both       1.493            1.455          -0.038
+Read capture    repair     0.470 (255)      0.549 (317)    +0.079
+Peak search     repair     0.024            0.000          -0.024
+Others                                                     -0.003
+Total                      11.05            10.76          -0.295
+=============== ========== ================ ============== ========
+
+The two synthesis netlists differ by five cells, so the change comes from the
+layouts. The setup repair on placement of ``lp-b1`` rebuilt 173 cones of logic
+and replaced 355 cells of synthesis (94 inverters, 41 ``nand2``, 24 ``xnor2``
+and others) with 263 ``remap`` cells, mostly in the adder tree and the lanes.
+On ``lp-a5`` the same step had been taken back, and only 61 inverters of
+synthesis were removed. The lanes' repair buffers drew less in ``lp-b1`` and
+the read capture's more, which we did not trace net by net. The fall is layout-to-layout variation of the
+repair, not an effect of the SRAM gates, and ``lp-c1`` can give it back.
 
 Diagnosis of lp-b2
 ------------------

@@ -76,8 +76,9 @@ never rests with its word line on ([runs/lp-sram-gates.rst](runs/lp-sram-gates.r
 | Total | 122.59 | 117.79 | 110.37 |
 
 The SRAM gates took 7.34 mW from the macros' clock pins (7.33 estimated from
-the workload's selects); the closing edges, which the plan review asked for,
-cost 0.63 mW of that lever, and without them the goal would have been met.
+the workload's selects). The closing edges, which keep each macro deselected
+between bursts, are part of that design; the 7.95 mW that the idle edges alone
+would give is an estimate, and no layout without them was built.
 `lp-b2` added lane operand gates and a power recovery, failed the gate-level
 runs from random power-up values and drew 111.40 mW, so it is no attempt. A
 third attempt with the recovery alone (about 0.25 mW) was not run.
