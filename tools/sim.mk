@@ -13,3 +13,15 @@ sim_run = cd $(2) && timeout $(SIM_TIMEOUT_S) $(SIM) sim --top $(1) -I . $(SIM_F
 # sim_run_defines,TOP,RUN_DIR,FILES,PLUSARGS,DEFINES is sim_run with each macro of DEFINES defined.
 sim_run_defines = cd $(2) && timeout $(SIM_TIMEOUT_S) $(SIM) sim --top $(1) -I . $(SIM_FLAGS) $(addprefix -D,$(5)) \
   $(abspath $(3)) $(4) > sim.log 2>&1
+
+# sim_run_start,TOP,RUN_DIR,FILES,PLUSARGS,DEFINES,START,MODULE is sim_run_defines with every
+# register, memory word and cell state inside MODULE started at power-up value START
+# (random1, random2 or ones) instead of X. MODULE's own assertions are dropped, because
+# the held-value assertions read their past value on the first edge, before the bench's
+# reset, and fire there from the all-one start and from some draws.
+sim_start_random1 := random:1
+sim_start_random2 := random:2
+sim_start_ones := 1
+sim_run_start = cd $(2) && timeout $(SIM_TIMEOUT_S) $(SIM) sim --top $(1) -I . $(SIM_FLAGS) $(addprefix -D,$(5)) \
+  --two-state=$(sim_start_$(6)) --two-state-module $(7) --two-state-no-assert \
+  $(abspath $(3)) $(4) > sim.log 2>&1
