@@ -114,8 +114,9 @@ include flow/figures.mk
 # The whole landing test: model, bench with coverage and mutants, the flow
 # through global placement, equivalence of its netlist, the early sign-off run
 # on the placed design, the floorplan check, the scan shift through every chain,
-# the four-state check of the control outputs after reset, the benches of the
-# two late changes on their patched copies, the 100 MHz grade's bench,
+# the four-state check of the control outputs after reset, the bench from random and
+# all-one power-up states on the base's and the low-power revision's RTL, the benches
+# of the two late changes on their patched copies, the 100 MHz grade's bench,
 # placement, floorplan check and early run, the compact derivative's placement,
 # floorplan and spare checks and early run, and the low-power revision's bench and
 # held-value check.
@@ -162,6 +163,7 @@ ci: model-test function
 	$(MAKE) check-floorplan
 	$(MAKE) scan-check
 	$(MAKE) xcheck
+	$(MAKE) powerup-check
 	$(MAKE) eco1-bench
 	$(MAKE) eco2-bench
 	$(MAKE) ci-100

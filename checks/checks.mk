@@ -82,3 +82,60 @@ HELD_DIR ?= $(shell readlink -m $(BUILD))/held
 
 held-check: checks/held_values.py checks/sram_gate_check.sv design.json $(RTL_FILES) tb/swe_radon_tb.sv $(SRAM_MODEL)
 	$(PYTHON) checks/held_values.py --rtl $(RTL_DIR) --out $(HELD_DIR) --pdk $(PDK_ROOT) --build-jobs $(THREADS)
+
+# POWER-UP STATES
+# The testbench runs on the base's RTL and on the revision's, with the block's registers,
+# the SRAM model's words and the clock gate latches started from two random draws and from
+# all ones. A register without reset that a gate holds keeps such a value, where a
+# free-running one reloads it. A run passes only on BENCH PASS with exit status 0.
+POWERUP_DIR ?= $(shell readlink -m $(BUILD))/powerup
+POWERUP_REVISIONS := base lp
+POWERUP_DEFINES_base :=
+POWERUP_DEFINES_lp := SWE_LOW_POWER
+POWERUP_STARTS := random1 random2 ones
+POWERUP_TESTS := random.1 edges reset_min.1 malformed.1
+POWERUP_TIMEOUT_S := 60
+POWERUP_FILES = $(RTL_FILES) tb/swe_radon_tb.sv $(SRAM_MODEL) $(CELL_MODELS)
+POWERUP_VERDICTS := $(foreach revision,$(POWERUP_REVISIONS),$(foreach start,$(POWERUP_STARTS), \
+  $(foreach test,$(POWERUP_TESTS),$(POWERUP_DIR)/$(revision)/$(start)/$(test)/verdict.txt)))
+
+# powerup_field,N,STEM is field N of REVISION/START/TEST.
+powerup_field = $(word $(1),$(subst /, ,$(2)))
+
+# A test named NAME.SEED runs +test=NAME +seed=SEED.
+powerup_plusargs = +test=$(basename $(1)) $(patsubst .%,+seed=%,$(suffix $(1))) +period_ns=12
+
+.PHONY: powerup-check powerup-runs
+
+# Runs go THREADS at a time on one thread each, because more threads did not shorten one.
+powerup-check: $(POWERUP_FILES) tools/sim.mk
+	@test -n "$(strip $(RTL_FILES))" || { echo "FAIL  powerup-check: no RTL in $(RTL_DIR)"; exit 1; }
+	@command -v $(SIM) > /dev/null || { echo "FAIL  powerup-check: no simulator $(SIM) on PATH"; exit 1; }
+	rm -rf $(POWERUP_DIR)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j $(THREADS) THREADS=1 SIM_TIMEOUT_S=$(POWERUP_TIMEOUT_S) powerup-runs; \
+	  failed=0; \
+	  for verdict in $(POWERUP_VERDICTS); do \
+	    if [ -s $$verdict ]; then cat $$verdict; else echo "FAIL  $${verdict%/verdict.txt}: no verdict"; fi; \
+	    grep -q '^PASS' $$verdict 2> /dev/null || failed=$$((failed + 1)); \
+	  done; \
+	  echo "powerup-check: $(words $(POWERUP_VERDICTS)) runs, $$failed failed, $$(( $$(date +%s) - start )) s, logs in $(POWERUP_DIR)"; \
+	  test $$failed -eq 0
+
+powerup-runs: $(POWERUP_VERDICTS)
+
+$(POWERUP_DIR)/%/verdict.txt:
+	@mkdir -p $(@D) && ln -sfn $(abspath tests) $(@D)/tests
+	@name="$(subst /, ,$*)"; begin=$$(date +%s.%N); \
+	  ( $(call sim_run_start,swe_radon_tb,$(@D),$(POWERUP_FILES),$(call powerup_plusargs,$(call powerup_field,3,$*)),$(POWERUP_DEFINES_$(call powerup_field,1,$*)),$(call powerup_field,2,$*),$(TOP)) ); \
+	  status=$$?; log=$(@D)/sim.log; \
+	  seconds=$$(awk -v begin=$$begin -v end=$$(date +%s.%N) 'BEGIN { printf "%5.1f", end - begin }'); \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^ERROR\|BENCH FAIL' $$log; then \
+	    result="PASS  BENCH PASS"; \
+	  elif [ $$status -eq 124 ]; then \
+	    result="FAIL  timed out after $(POWERUP_TIMEOUT_S) s"; \
+	  else \
+	    verdict=$$(grep -m 1 -x 'BENCH FAIL.*' $$log); error=$$(grep -m 1 '^ERROR' $$log); \
+	    result="FAIL  $${verdict:-no BENCH PASS (exit $$status)}$${error:+, $$error}"; \
+	  fi; \
+	  printf '%-4s  %-4s %-8s %-12s %s s  %s\n' $${result%% *} $$name "$$seconds" "$${result#*  }" > $@
