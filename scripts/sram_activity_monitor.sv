@@ -10,7 +10,14 @@ module sram_activity_monitor
   input logic             displacement_payload,   // ingress parser inside a displacement packet
   input logic             region_pending,
   input logic             hop_valid,
-  input logic             out_valid
+  input logic             out_valid,
+  input logic             reset_n,                // synchronized reset of the banks
+  input logic [BANKS-1:0] gate0_enable,
+  input logic [BANKS-1:0] gate1_enable,
+  input logic [BANKS-1:0][ADDRESS_WIDTH-1:0] address0,
+  input logic [BANKS-1:0][ADDRESS_WIDTH-1:0] address1,
+  input logic [BANKS-1:0][31:0] data0,
+  input logic [BANKS-1:0][3:0]  mask0
 );
 
   localparam int PHASES = 5;
@@ -37,6 +44,22 @@ module sram_activity_monitor
   logic       region_reading = 1'b0;
   logic [1:0] last_select [BANKS];
 
+  // EDGE TRACE
+  // With +sram_trace=FILE every edge from time 0 is written to FILE, one line an edge with
+  // the pin register values the macro samples on it.
+  int trace_file = 0;
+  longint trace_edge = 0;
+
+  initial begin
+    string trace_name;
+    if ($value$plusargs("sram_trace=%s", trace_name)) begin
+      trace_file = $fopen(trace_name, "w");
+      if (trace_file == 0) begin
+        $error("sram-activity: cannot open trace file %s", trace_name);
+      end
+    end
+  end
+
   initial begin
     for (int phase = 0; phase < PHASES; phase++) begin
       phase_edges[phase] = 0;
@@ -60,6 +83,8 @@ module sram_activity_monitor
   always @(posedge clk) begin
     phase_t phase;
     logic [1:0] select;
+
+    phase = IDLE;
 
     if (rst_n === 1'b1) begin
       if (!region_pending) begin
@@ -107,10 +132,24 @@ module sram_activity_monitor
     end
 
     read_issued = hop_valid === 1'b1;
+
+    if (trace_file != 0) begin
+      $fwrite(trace_file, "%0d %s %b %b %h %h %h %h %h", trace_edge,
+              rst_n === 1'b1 ? phase_name[phase] : "reset", rst_n, reset_n,
+              select0_n, write0_n, select1_n, gate0_enable, gate1_enable);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        $fwrite(trace_file, " %h %h %h %h", address0[bank], address1[bank], data0[bank], mask0[bank]);
+      end
+      $fwrite(trace_file, "\n");
+      trace_edge++;
+    end
   end
 
   // REPORT
   final begin
+    if (trace_file != 0) begin
+      $fclose(trace_file);
+    end
     $display("sram-activity total edges=%0d output_in_ingress=%0d", total_edges, output_in_ingress);
     for (int phase = 0; phase < PHASES; phase++) begin
       $display("sram-activity phase=%s edges=%0d", phase_name[phase], phase_edges[phase]);
@@ -146,5 +185,30 @@ bind swe_radon sram_activity_monitor u_sram_activity_monitor (
   .displacement_payload (u_ingress.state == 2'd1 && u_ingress.is_displacement),
   .region_pending       (region_pending),
   .hop_valid            (u_addr_gen.hop_valid[0]),
-  .out_valid            (out_valid)
+  .out_valid            (out_valid),
+  .reset_n              (reset_n),
+  .gate0_enable         ({g_bank[7].u_bank.g_macro_gates.u_gate0.enable, g_bank[6].u_bank.g_macro_gates.u_gate0.enable,
+                          g_bank[5].u_bank.g_macro_gates.u_gate0.enable, g_bank[4].u_bank.g_macro_gates.u_gate0.enable,
+                          g_bank[3].u_bank.g_macro_gates.u_gate0.enable, g_bank[2].u_bank.g_macro_gates.u_gate0.enable,
+                          g_bank[1].u_bank.g_macro_gates.u_gate0.enable, g_bank[0].u_bank.g_macro_gates.u_gate0.enable}),
+  .gate1_enable         ({g_bank[7].u_bank.g_macro_gates.u_gate1.enable, g_bank[6].u_bank.g_macro_gates.u_gate1.enable,
+                          g_bank[5].u_bank.g_macro_gates.u_gate1.enable, g_bank[4].u_bank.g_macro_gates.u_gate1.enable,
+                          g_bank[3].u_bank.g_macro_gates.u_gate1.enable, g_bank[2].u_bank.g_macro_gates.u_gate1.enable,
+                          g_bank[1].u_bank.g_macro_gates.u_gate1.enable, g_bank[0].u_bank.g_macro_gates.u_gate1.enable}),
+  .address0             ({g_bank[7].u_bank.address0, g_bank[6].u_bank.address0,
+                          g_bank[5].u_bank.address0, g_bank[4].u_bank.address0,
+                          g_bank[3].u_bank.address0, g_bank[2].u_bank.address0,
+                          g_bank[1].u_bank.address0, g_bank[0].u_bank.address0}),
+  .address1             ({g_bank[7].u_bank.address1, g_bank[6].u_bank.address1,
+                          g_bank[5].u_bank.address1, g_bank[4].u_bank.address1,
+                          g_bank[3].u_bank.address1, g_bank[2].u_bank.address1,
+                          g_bank[1].u_bank.address1, g_bank[0].u_bank.address1}),
+  .data0                ({g_bank[7].u_bank.data0, g_bank[6].u_bank.data0,
+                          g_bank[5].u_bank.data0, g_bank[4].u_bank.data0,
+                          g_bank[3].u_bank.data0, g_bank[2].u_bank.data0,
+                          g_bank[1].u_bank.data0, g_bank[0].u_bank.data0}),
+  .mask0                ({g_bank[7].u_bank.mask0, g_bank[6].u_bank.mask0,
+                          g_bank[5].u_bank.mask0, g_bank[4].u_bank.mask0,
+                          g_bank[3].u_bank.mask0, g_bank[2].u_bank.mask0,
+                          g_bank[1].u_bank.mask0, g_bank[0].u_bank.mask0})
 );
