@@ -199,6 +199,39 @@ if {[llength $cts_dont_use] > 0} {
   unset_dont_use $cts_dont_use
 }
 
+# LEAF SIZES
+# The tree builder drives most leaves of 6 to 36 registers with clkbuf_16. A smaller
+# leaf buffer draws about half the internal power, and the balance below evens out
+# the later arrivals.
+if {$cts_leaf_buffer ne ""} {
+  set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set registers_only 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        set registers_only 0
+        break
+      }
+    }
+    if {$registers_only} {
+      $inst swapMaster $leaf_master
+      incr resized
+    }
+  }
+  puts "clock: $resized leaf buffers made $cts_leaf_buffer"
+}
+
 # SRAM CLOCKS
 # Each SRAM clock pin is timed like the ungated leaf net that clocks most of the flops
 # capturing that port's read data, and otherwise like the ungated leaf whose driver is
