@@ -96,3 +96,11 @@ signoff-18-100,2026-12-24,4ca086d,sign-off,0.883,0,0.055,,0,364124,"make signoff
 signoff-18-compact,2026-12-24,4ca086d,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.82 mW (runs/signoff-18.rst)"
 signoff-18-compact-eco1,2026-12-24,4ca086d,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW (runs/signoff-18.rst)"
 signoff-18-lp,2026-12-24,4ca086d,sign-off,1.407,0,0.101,,0,358117,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.37 mW against 110.0), own checks pass, 110.37 mW (runs/signoff-18.rst)"
+powerup-rtl-released,2026-12-24,2c23905,RTL simulation,,,,,,,"make powerup-check THREADS=4: 24 runs (base and SWE_LOW_POWER, random draws 1 and 2 and all ones, random seed 1, edges, reset_min seed 1, malformed seed 1) pass in 14 s (runs/powerup-rtl.rst)"
+powerup-rtl-e6eb290,2026-12-24,e6eb290,RTL simulation,,,,,,,"make powerup-check on lp-b2's RTL: 2 of 24 fail, revision random seed 1 from both random draws (BENCH FAIL, 10 and 6 errors), 17 s (runs/powerup-rtl.rst)"
+levers-sram-ports,2026-12-24,f15502e,RTL workload run,,,,,,,"SRAM port levers priced from lp-b1 data: closing edges 0.63 mW today, one write per sample +0.51 mW, address registers held by a gate per port +0.36 mW (runs/lp-levers-ports.rst)"
+levers-lanes,2026-12-24,f15502e,RTL workload run,,,,,,,"lane operand isolation outside the record: word and difference already still (0 toggles), best form -0.02 mW, no lever (runs/lp-levers-lanes.rst)"
+levers-clock,2026-12-24,f15502e,analysis,,,,,,,"lp-b1's clock network 8.75 mW split: leaf clkbuf_16 to clkbuf_8 about 0.8 mW, padding needed for skew, hold buffers 0.007 mW, rebuffer cells 4.76 mW mostly load (runs/lp-levers-clock.rst)"
+c0-rec,2026-12-24,bae3a16,global route,0.643,0,0.085,,,,"lp-b1's global route with the sizing-only recovery of F26: 1,529 cells resized, then taken back by the tool, 32.871 mW against 32.870 (runs/lp-levers.rst)"
+hop-base-activity,2026-12-24,bae3a16,RTL workload run,,,,,,,"hop_base differs from centre_base on 32,768 of 37,340 edges, so a word gate on the base copies saves almost nothing (runs/lp-levers.rst)"
+c1-leaf-groute,2026-12-24,3ea3e45,global route,0.930,0,0.095,,,,"lp-b1's RTL with clkbuf_16 leaves resized to clkbuf_8 before the balance: 640 resized, 32.107 mW of standard cells against 32.870 (runs/lp-levers.rst)"
