@@ -1188,3 +1188,111 @@ network grew by 1.5 mW, so it is no attempt and the operand gates were taken
 out. A third attempt with the recovery alone, expected near 110.1 mW, was not
 run. The revision misses its goal by 0.37 mW (``runs/lp-sram-gates.rst``).
 
+
+Third attempt
+~~~~~~~~~~~~~
+
+``lp-b1`` misses the goal by 0.37 mW. The third valid attempt ``lp-c1`` takes two
+levers that were measured on ``lp-b1`` (``runs/lp-levers.rst``) and together are
+estimated at 1.27 mW, so it aims at about 109.1 mW. Everything else stays as in
+``lp-b1``, and the released configurations do not change.
+
+Leaf buffers
+^^^^^^^^^^^^
+
+The tree builder drives most leaves of 6 to 36 registers with ``clkbuf_16``,
+whatever buffer list it is given. The flow resizes every ``clkbuf_16`` whose net
+reaches register clock pins alone to ``clkbuf_8`` right after the tree is built,
+so that the tap and branch balance, the routed balance and the hold repair all
+see the smaller cells. Buffers that drive gates, taps or macro pins keep their
+size. Estimate: 0.76 mW, from ``lp-b1``'s RTL laid out to global route
+(``c1-leaf-groute``).
+
+Failure cases:
+
+* Skew. A ``clkbuf_8`` leaf is about 20 ps slower than a ``clkbuf_16`` at the
+  same load, more on the larger clusters. The branch balance evened the
+  registers to 3.701 to 3.967 ns at ss, as in ``lp-b1``. The routed skew must
+  stay within 0.36 ns at ss, and the clock tree check gives it.
+* SRAM edges and hold into the macros. Each SRAM gate takes its clock from the
+  input net of a leaf, and the capture and pin registers hang on leaves. Later
+  leaves move those registers against the macro edge, so the hold of the pin
+  groups at ff (``din0`` +0.128 ns in ``lp-b1``) must be read again from the
+  sign-off run.
+* Slew at the registers. A ``clkbuf_8`` driving 36 sinks over 180 um stays
+  under the library's limit at ss, and the electrical check reads every pin.
+* Root and loop bounds. Later leaves delay every register alike, and the two
+  9.0 ns bounds had +1.81 and +1.80 ns.
+* Scan shift. The shift mode runs on the same tree at 20 ns, and its hold is
+  read at ff from the sign-off run.
+
+One write per sample
+^^^^^^^^^^^^^^^^^^^^
+
+Each displacement beat carries one sample for each bank of a pair, and the
+beats of one word of one pair come 16 beats apart. Today each sample is written
+twice, the low half of word t and then the high half of word t - 1, so each bank
+writes on two edges and rests on two, and its SRAM gate passes three edges of
+every four in the ingress. The revision keeps the last sample pair of each pair
+and word (16 registers of 32 bits, each on a clock gate that opens on that
+word's write edge) and writes word t - 1 whole, {sample t, sample t - 1}, when
+sample t arrives. Time 127 also writes word 127 whole with a zero successor on
+the next edge, and time 0 writes nothing. Writes fall from 1,020 to 512 per bank
+and region, and the memory holds exactly today's words at the end of every
+packet (all 452,078 reads of the workload compared in ``levers-sram-ports``).
+Estimate: 0.51 mW (0.45 to 0.53), of which 0.505 mW are 8,192 fewer port-0 clock
+edges and 0.042 mW the held mask and data pins, less 0.05 to 0.07 mW for the
+registers and gates.
+
+Failure cases:
+
+* Reset. The new registers have no reset. Each is loaded at time 0 of its word,
+  before its first use at time 1, in every packet, so no reset value is needed.
+  The bank selects keep their reset, and no write can happen in reset because
+  ``pair_valid`` is reset.
+* Power-up values. Until its word's first beat a register holds its power-up
+  value, which no write uses. ``make powerup-check`` runs the revision from two
+  random draws and from all ones.
+* Scan shift and the mode change. The gates open on ``scan_en`` like the
+  revision's other gates, and the registers sit in the chains. After a shift
+  their contents are arbitrary, and the next packet reloads them before use. A
+  packet is never in flight across the change from test to functional mode,
+  which passes a reset.
+* Cut or long packets. A displacement packet that ends early or late leaves the
+  ingress as today. The words that it wrote differ from today's only in the
+  halves that today's second write would have filled, and such a region is
+  flagged and not processed.
+* Write timing at the macro. The write data and mask now change once per write
+  and the mask stays 1111. The data and mask registers keep their write gate, so
+  the hold of ``din0`` and ``wmask0`` at ff is read from the sign-off run as
+  before.
+* The late changes. The rounding and the edge-peak flag touch the line sum, the
+  peak search and the egress, not the ingress, and they apply to the base only.
+* Checks. An assertion compares each held sample at every use with a
+  free-running copy kept by the checker, and a mutant with a wrong gate enable
+  must fire it in ``make held-check``. The gate duty check bounds the new gates
+  by the interface, and the locked testbench compares every result.
+
+Levers left out
+^^^^^^^^^^^^^^^
+
+* Addresses held on idle edges: 0.36 mW with a clock gate per port, but the gate
+  would move the pin registers' clock against the macro edge, whose hold at ff is
+  the tightest of the revision. With enable flops it gives only 0.10 to 0.12 mW.
+* Closing edges in processing: each pin already has one long gap per speed, and
+  gathering further by read order is worth at most 0.11 mW. A reversed sweep
+  changes the reported start time on ties, which the interface fixes.
+* Power recovery (F26): the tool took the recovery back on ``lp-b1``, 0 mW.
+* Lane operand isolation: the capture words and differences are already still
+  outside the record, and every form costs about as much as it saves.
+* Balance padding: needed for the 0.36 ns skew. Hold buffers: 0.007 mW.
+* Placement without its timing-driven repair: up to 1.0 mW of buffer loads, at
+  the risk of the broadcast nets, which setup needs.
+
+Attempts
+^^^^^^^^
+
+``lp-c1`` is the third valid attempt if it passes every check but possibly
+power. A layout that fails another check is no attempt and is laid out again,
+fixed at its cause, as ``lp-c2``. We stop at the first valid attempt at or under
+110.0 mW, or after the third valid attempt.
