@@ -1258,10 +1258,10 @@ Failure cases:
   their contents are arbitrary, and the next packet reloads them before use. A
   packet is never in flight across the change from test to functional mode,
   which passes a reset.
-* Cut or long packets. A displacement packet that ends early or late leaves the
-  ingress as today. The words that it wrote differ from today's only in the
-  halves that today's second write would have filled, and such a region is
-  flagged and not processed.
+* Cut or long packets. A displacement packet whose last beat is not beat 2,047
+  sets the length flag and starts no region, as today. Its words may differ
+  from today's, but no region reads them, and the next complete packet rewrites
+  every word of every bank whole, from registers that it loads itself.
 * Write timing at the macro. The write data and mask now change once per write
   and the mask stays 1111. The data and mask registers keep their write gate, so
   the hold of ``din0`` and ``wmask0`` at ff is read from the sign-off run as
