@@ -12,7 +12,7 @@ derivative's targets, and worked concrete cases through them. The reading of
 release 1.2 added F18 to F20. The plan for spare cells and metal-only changes had
 a review of the same kind (P1 to P18), with the derivative's floorplan section
 and the targets of release 1.3. The reading of release 1.3 added F21 to F23.
-The reading of release 1.4 added F24 to F27. The plan for the low-power
+The reading of release 1.4 added F24 to F27, and that of release 1.5 F28 to F30. The plan for the low-power
 revision had a review of the same kind (L1 to L7),
 with the interface specification, the requirements, the power and floorplan
 sections and the revision's targets. The SRAM clock gates of release 1.5 had one
@@ -770,6 +770,38 @@ run.
      - The README takes ``_lp``'s starting utilization from its placement log,
        as ``runs/figures.md`` does.
      - ``make figures`` on the release run.
+   * - F28
+     - The README and the SRAM gate record said that without the closing
+       edges the gates would have saved 7.95 mW and ``lp-b1`` would have met
+       the goal. No layout without them was built, and G1 makes them part of
+       the macro's control.
+     - low
+     - Both state the 7.95 mW as an estimate from the workload's selects and
+       drop the claim.
+     - ``runs/lp-sram-gates.rst``; the README of release 1.6.
+   * - F29
+     - From ``lp-a5`` to ``lp-b1`` the logic fell by 0.29 mW, and nobody knew
+       why, so the next attempt's estimate could not rest on it.
+     - low
+     - Traced by unit and by cell origin: ``lp-b1``'s setup repair on
+       placement rebuilt 173 cones of logic (355 cells of synthesis into 263),
+       mostly in the adder tree (-0.14 mW) and the lanes (-0.16 mW). It is
+       layout-to-layout variation of the repair, not an effect of the gates.
+     - ``runs/lp-sram-gates.rst`` (the power tables of ``signoff-17-lp`` and
+       ``signoff-18-lp``).
+   * - F30
+     - The RTL runs started every register at zero, so ``lp-b2``'s operand
+       registers without reset, which kept their power-up value while their
+       gate was closed, passed every RTL run and failed only sign-off's
+       gate-level runs.
+     - medium
+     - ``make powerup-check`` runs the testbench on the base's and the
+       revision's RTL from two random draws and from all ones, in ``make ci``.
+       The block's own assertions are off in these runs, because the
+       held-value assertions compare with their past value before the first
+       reset.
+     - ``powerup-rtl-e6eb290`` fails on ``lp-b2``'s RTL (random test, both
+       draws), ``powerup-rtl-released`` passes (``runs/powerup-rtl.rst``).
    * - G1
      - A gate that closes after the last access of a burst leaves the macro
        with its clock low and an active select sampled, so its word line stays
