@@ -80,7 +80,7 @@ HELD_DIR ?= $(shell readlink -m $(BUILD))/held
 
 .PHONY: held-check
 
-held-check: checks/held_values.py checks/sram_gate_check.sv design.json $(RTL_FILES) tb/swe_radon_tb.sv $(SRAM_MODEL)
+held-check: checks/held_values.py checks/sram_gate_check.sv checks/previous_sample_check.sv design.json $(RTL_FILES) tb/swe_radon_tb.sv $(SRAM_MODEL)
 	$(PYTHON) checks/held_values.py --rtl $(RTL_DIR) --out $(HELD_DIR) --pdk $(PDK_ROOT) --build-jobs $(THREADS)
 
 # POWER-UP STATES

@@ -7,15 +7,18 @@ import sys
 # GATES OF THE LOW-POWER REVISION
 # Each bound is the largest open share that the interface allows on a workload of
 # full regions: a region takes 2,049 beats and at least 16,384 cycles of processing,
-# so beats fill at most 11.2% of the cycles. A bank writes twice for every four beats,
-# and a pair loads once for every four. The sequencer starts a region and moves through
-# 64 speeds in 16,384 cycles. The running maximum works on every second edge of a line.
+# so beats fill at most 11.2% of the cycles. A bank writes once for every four beats,
+# and so does a pair load. A word of a pair keeps its previous sample once for every
+# sixteen beats (128 of at least 18,433 cycles, 0.69%). The sequencer starts a region
+# and moves through 64 speeds in 16,384 cycles. The running maximum works on every
+# second edge of a line.
 # Port 1 of an SRAM reads only while a region is processed, 16,419 of at least 18,468
 # cycles. Port 0 has no bound below the whole run, since each write may close apart.
 GATES = [
-    ("bank write data", "g_bank[[]*[]].u_bank.g_write_gate.u_gate.u_cell", 8, 0.056),
+    ("bank write data", "g_bank[[]*[]].u_bank.g_write_gate.u_gate.u_cell", 8, 0.03),
     ("ingress beat", "u_ingress.g_beat_gate.u_gate.u_cell", 1, 0.12),
     ("ingress pair", "u_ingress.g_pair[[]*[]].g_pair_gate.u_gate.u_cell", 4, 0.03),
+    ("previous sample", "u_ingress.g_pair[[]*[]].g_previous.g_word[[]*[]].u_gate.u_cell", 16, 0.007),
     ("centre slope", "u_addr_gen.g_slope_gate.u_gate.u_cell", 1, 0.005),
     ("channel slope", "u_addr_gen.g_channel[[]*[]].g_hop_gate.u_gate.u_cell", 9, 0.005),
     ("peak search", "u_peak.g_search_gate.u_gate.u_cell", 1, 0.002),

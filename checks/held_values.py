@@ -11,7 +11,8 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 BENCH_TOP = "swe_radon_tb"
-BENCH_FILES = ["tb/swe_radon_tb.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "checks/sram_gate_check.sv"]
+BENCH_FILES = ["tb/swe_radon_tb.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "checks/sram_gate_check.sv",
+               "checks/previous_sample_check.sv"]
 PERIOD_NS = 12
 BUILD_SECONDS = 900
 RUN_SECONDS = 300
@@ -47,6 +48,14 @@ MUTANTS = [
          ".enable    (in_ready && (state == PAYLOAD) && is_displacement),",
          ".enable    (in_ready && (state == PAYLOAD) && is_displacement && !in_last),",
          "g_held_check"),
+    Case("ingress-word", ["+test=random +seed=1"], "swe_ingress.sv",
+         ".enable    (pair_valid && (pair_word == 2'(word))),",
+         ".enable    (pair_valid && (pair_word == 2'(word + 1))),",
+         "u_previous_sample_check", "previous_sample_check.sv"),
+    Case("ingress-every", ["+test=random +seed=1"], "swe_ingress.sv",
+         ".enable    (pair_valid && (pair_word == 2'(word))),",
+         ".enable    (pair_valid),",
+         "u_previous_sample_check", "previous_sample_check.sv"),
     Case("addr-slope", ["+test=random +seed=1"], "swe_addr_gen.sv",
          "slope_change <= start || ((state == ISSUE) && phase_last && line_last);",
          "slope_change <= (state == ISSUE) && phase_last && line_last;",

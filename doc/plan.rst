@@ -55,7 +55,10 @@ in bits 31:16, so one read feeds one interpolation. The successor of
 Loading writes each sample twice on port 0 with byte masks: into the low half
 of word ``t`` and the high half of word ``t - 1``. The two samples of a beat
 belong to different banks, and a bank receives one sample every four beats, so
-loading runs at one beat per cycle with port 0 busy half the time.
+loading runs at one beat per cycle with port 0 busy half the time. The
+low-power revision keeps the last sample of each position and writes word
+``t - 1`` whole when sample ``t`` arrives, and word 127 on the next edge, so its
+port 0 is busy a quarter of the time (section Third attempt).
 
 During processing both ports of every bank read. In phase ``c`` of a line,
 port ``q`` of bank ``b`` serves position ``b + 8q + 16c``. The sixteen lanes of a

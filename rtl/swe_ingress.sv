@@ -269,7 +269,7 @@ module swe_ingress
         pair_second <= 1'b0;
       end else begin
         pair_valid <= pair_load;
-        pair_second <= pair_valid && (pair_time != 7'd0);
+        pair_second <= pair_valid && (LOW_POWER ? (pair_time == 7'd127) : (pair_time != 7'd0));
       end
     end
 
@@ -295,9 +295,37 @@ module swe_ingress
       end
     end
 
+    // PREVIOUS SAMPLE PAIRS
+    logic [3:0][31:0] previous_pairs;
+
+    if (LOW_POWER) begin : g_previous
+      for (genvar word = 0; word < 4; word++) begin : g_word
+        logic        word_clk;
+        logic [31:0] previous_pair;
+
+        swe_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (pair_valid && (pair_word == 2'(word))),
+          .scan_en   (scan_en),
+          .gated_clk (word_clk)
+        );
+
+        // Left without reset, because t = 0 of each word loads it before any write reads it.
+        always_ff @(posedge word_clk) begin
+          previous_pair <= pair_data;
+        end
+
+        assign previous_pairs[word] = previous_pair;
+      end
+    end else begin : g_no_previous
+      assign previous_pairs = '0;
+    end
+
     // BANK WRITERS
-    // Each sample goes twice to its bank: the low half of word t, then the high half of
-    // word t - 1. The word of t = 127 is written whole, with a zero successor.
+    // The base writes each sample twice to its bank: the low half of word t, then the
+    // high half of word t - 1. The word of t = 127 is written whole, with a zero successor.
+    // The low-power revision writes word t - 1 whole when sample t arrives, nothing at
+    // t = 0, and word 127 on the edge after t = 127. Both leave the same words in the banks.
     for (genvar half = 0; half < 2; half++) begin : g_bank
       localparam int BANK = 2 * pair + half;
 
@@ -307,10 +335,21 @@ module swe_ingress
       assign sample = pair_data[SAMPLE_WIDTH * half +: SAMPLE_WIDTH];
       assign time_end = pair_time == 7'd127;
 
-      assign write_enable[BANK] = pair_valid || pair_second;
-      assign write_address[BANK] = pair_second ? {pair_word, pair_time - 7'd1} : {pair_word, pair_time};
-      assign write_data[BANK] = {(time_end && !pair_second) ? 16'h0000 : sample, sample};
-      assign write_mask[BANK] = pair_second ? 4'b1100 : (time_end ? 4'b1111 : 4'b0011);
+      if (LOW_POWER) begin : g_one_write
+        logic [SAMPLE_WIDTH-1:0] previous_sample;
+
+        assign previous_sample = previous_pairs[pair_word][SAMPLE_WIDTH * half +: SAMPLE_WIDTH];
+
+        assign write_enable[BANK] = (pair_valid && (pair_time != 7'd0)) || pair_second;
+        assign write_address[BANK] = pair_second ? {pair_word, pair_time} : {pair_word, pair_time - 7'd1};
+        assign write_data[BANK] = pair_second ? {16'h0000, sample} : {sample, previous_sample};
+        assign write_mask[BANK] = 4'b1111;
+      end else begin : g_two_writes
+        assign write_enable[BANK] = pair_valid || pair_second;
+        assign write_address[BANK] = pair_second ? {pair_word, pair_time - 7'd1} : {pair_word, pair_time};
+        assign write_data[BANK] = {(time_end && !pair_second) ? 16'h0000 : sample, sample};
+        assign write_mask[BANK] = pair_second ? 4'b1100 : (time_end ? 4'b1111 : 4'b0011);
+      end
     end
   end
 
