@@ -201,11 +201,15 @@ if {[llength $cts_dont_use] > 0} {
 
 # LEAF SIZES
 # The tree builder drives most leaves of 6 to 36 registers with clkbuf_16. A smaller
-# leaf buffer draws about half the internal power, and the balance below evens out
-# the later arrivals.
+# leaf buffer draws about half the internal power, and the balance below evens out the
+# later arrivals. A leaf is resized only while its estimated load stays within the
+# limit, so that the smaller cell keeps the register pins under sign-off's clock slew
+# limit of 150 ps at tt.
 if {$cts_leaf_buffer ne ""} {
+  estimate_parasitics -placement
   set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
   set resized 0
+  set kept 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
       continue
@@ -224,12 +228,18 @@ if {$cts_leaf_buffer ne ""} {
         break
       }
     }
-    if {$registers_only} {
+    if {!$registers_only} {
+      continue
+    }
+    set load [expr {[[lindex [get_nets [[$output getNet] getName]] 0] capacitance [sta::cmd_corner] max] * 1e15}]
+    if {$load <= $cts_leaf_load_limit} {
       $inst swapMaster $leaf_master
       incr resized
+    } else {
+      incr kept
     }
   }
-  puts "clock: $resized leaf buffers made $cts_leaf_buffer"
+  puts "clock: $resized leaf buffers made $cts_leaf_buffer, $kept over $cts_leaf_load_limit fF kept"
 }
 
 # SRAM CLOCKS

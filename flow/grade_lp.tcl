@@ -51,11 +51,14 @@ set spare_cells {}
 # clock buffers only, because it picked buf_16 for most leaves of 6 to 10 sinks. The
 # long broadcast nets are repaired with a 35% slew margin, since at 20% two of them
 # ended at 1.55 ns at ss. Setup repair is the base's (doc/plan.rst). The tree builder
-# drove 646 leaves of about 10 registers with clkbuf_16, so leaves that drive registers
-# alone are made clkbuf_8 before the balance, 0.76 mW less at global route.
+# drove 640 leaves of about 10 registers with clkbuf_16, so leaves that drive registers
+# alone are made clkbuf_8 before the balance, 0.76 mW less at global route when all are.
+# Leaves over 60 fF keep clkbuf_16: clkbuf_8 reaches 139 ps at 74.5 fF at tt, against
+# sign-off's 150 ps at the register pins.
 set cts_cluster_options {-sink_clustering_size 36 -sink_clustering_max_diameter 180}
 set cts_dont_use {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_leaf_load_limit 60.0
 set setup_repair_options {}
 set setup_repair_margin ""
 set repair_slew_margin 35

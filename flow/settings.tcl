@@ -59,6 +59,7 @@ set place_seed 1
 set cts_cluster_options {}              ;# sink clustering options of the tree builder
 set cts_dont_use {}                     ;# cells that the tree builder may not pick, besides the flow's
 set cts_leaf_buffer ""                  ;# cell for the clock buffers that drive registers alone; empty for the tree builder's
+set cts_leaf_load_limit 0.0              ;# largest estimated load of a resized leaf, fF
 set setup_repair_options {}             ;# further options of setup repair
 set setup_repair_margin ""              ;# setup slack that setup repair aims for, ns; empty for the flow's margin
 set repair_slew_margin ""               ;# slew margin of design repair, percent; empty for the flow's margin
