@@ -158,6 +158,7 @@ ci-lp:
 
 ci: model-test function
 	$(MAKE) place
+	$(MAKE) check-base-netlist
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/place.v
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -139,3 +139,17 @@ $(POWERUP_DIR)/%/verdict.txt:
 	    result="FAIL  $${verdict:-no BENCH PASS (exit $$status)}$${error:+, $$error}"; \
 	  fi; \
 	  printf '%-4s  %-4s %-8s %-12s %s s  %s\n' $${result%% *} $$name "$$seconds" "$${result#*  }" > $@
+
+# BASE NETLIST
+# The late changes and the derivative's metal-only change name cells of the base's
+# synthesized netlist, so the low-power revision's RTL changes must leave it as frozen.
+BASE_NETLIST := $(BUILD)/synth/$(TOP).v
+BASE_NETLIST_SHA256 := 817d8034cfd6b230f28ea9ea7a91842d1d238a895a5182bc0a88625f2065eba1
+
+.PHONY: check-base-netlist
+
+check-base-netlist:
+	@test -s $(BASE_NETLIST) || { echo "FAIL  check-base-netlist: no netlist $(BASE_NETLIST)"; exit 1; }
+	@sum=$$(sha256sum < $(BASE_NETLIST) | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(BASE_NETLIST_SHA256)" ]; then echo "PASS  base netlist $$sum"; \
+	  else echo "FAIL  base netlist $$sum, frozen $(BASE_NETLIST_SHA256)"; exit 1; fi
