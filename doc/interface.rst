@@ -86,7 +86,9 @@ Displacement
 Payload beat ``j`` (0 to 2,047) carries time sample ``t = j / 16`` (integer
 division) of lateral positions ``2k`` in bits 15:0 and ``2k + 1`` in bits 31:16,
 where ``k = j mod 16``. Samples are 16-bit two's complement. Each beat is
-written into the sample banks as it arrives.
+written into the sample banks as it arrives, or in the low-power revision
+together with the next beat of the same positions. Either way every sample is
+in the banks by the end of the packet, and processing starts only after it.
 
 After reset
 ~~~~~~~~~~~

@@ -1237,8 +1237,8 @@ beats of one word of one pair come 16 beats apart. Today each sample is written
 twice, the low half of word t and then the high half of word t - 1, so each bank
 writes on two edges and rests on two, and its SRAM gate passes three edges of
 every four in the ingress. The revision keeps the last sample pair of each pair
-and word (16 registers of 32 bits, each on a clock gate that opens on that
-word's write edge) and writes word t - 1 whole, {sample t, sample t - 1}, when
+and word (16 registers of 32 bits, each on a clock gate that opens on every
+edge that brings that word's sample pair, t = 0 included) and writes word t - 1 whole, {sample t, sample t - 1}, when
 sample t arrives. Time 127 also writes word 127 whole with a zero successor on
 the next edge, and time 0 writes nothing. Writes fall from 1,020 to 512 per bank
 and region, and the memory holds exactly today's words at the end of every

@@ -47,8 +47,9 @@ on 87.8% of the edges, so a word gate saves almost nothing.
 Leaf buffers
 ------------
 
-The tree builder drove 646 of the leaves, about 10 registers each, with
-``clkbuf_16`` (1.63 mW of internal power). Neither ``-sink_clustering_buffer``
+The tree builder drove 640 of the leaves that reach registers alone, about 10
+registers each, with ``clkbuf_16`` (``lp-b1``'s routed leaf table; 1.63 mW of
+internal power). Neither ``-sink_clustering_buffer``
 nor a buffer list without ``clkbuf_16`` for the gated nets changed that: runs
 ``c1-leaf-option`` and ``c1-leaf-list`` still gave 719 and 742 ``clkbuf_16``
 leaves, at 32.886 and 33.594 mW. The flow now resizes every ``clkbuf_16``
@@ -59,7 +60,7 @@ tree is built, ahead of the tap and branch balance (commit 3ea3e45). Run
 =============================== =============== ===============
 Figure                          lp-b1           c1-leaf-groute
 =============================== =============== ===============
-Leaf buffers clkbuf_16 / _8     646 / 48        13 / 681
+Leaf cells clkbuf_16 / _8       646 / 48        13 / 681
 Balance buffers                 99              99
 Registers after branch balance  3.704-3.967 ns  3.701-3.967 ns
 Worst setup at global route     +1.211 ns       +0.930 ns
@@ -67,7 +68,9 @@ Worst hold at global route      +0.097 ns       +0.095 ns
 Standard cells at global route  32.870 mW       32.107 mW
 =============================== =============== ===============
 
-The leaf resize takes 0.76 mW at global route, against about 0.8 mW estimated
+The leaf cells are counted by name in each ``groute.def``, taps' leaves
+included, so they differ from the 640 of the leaf table. The leaf resize takes
+0.76 mW at global route, against about 0.8 mW estimated
 from the energy per transition of the two cells. Routed skew, the macro pins'
 arrivals and the hold into the macros were not measured at this stage.
 
@@ -94,3 +97,12 @@ Placement without timing-driven repair      up to 1.0       no        levers-clo
 The two chosen levers come to 1.27 mW, so ``lp-c1`` aims at about 109.1 mW.
 The plan gives the reasons for the others and the failure cases of the two
 chosen ones.
+
+The plan review (H1) found that ``clkbuf_8`` on the heaviest leaves would take
+the register clock pins over sign-off's 150 ps at tt: 86 of the 640 leaves
+carried over 80 fF in ``lp-b1``, up to 118.8 fF, where ``clkbuf_8`` reaches
+about 212 ps. The flow therefore resizes only leaves with an estimated load of
+60 fF or less. ``lp-b1``'s routed table has 530 such leaves, so the saving falls
+to about 0.63 mW, and the two levers come to about 1.14 mW, an aim near
+109.2 mW. ``lp-c1`` resized 669 leaves and kept 118, and its routed register
+leaves reach at most 133.3 ps at tt (``clkbuf_4`` on tap 2).
