@@ -19,6 +19,10 @@ sections and the revision's targets. The SRAM clock gates of release 1.5 had one
 as well (G1 to G9): a reviewer who had no part in them read only the interface
 specification, the specification's clocking and floorplan sections, the plan's
 section on the gates and the targets, and worked concrete cases through them.
+The third attempt of release 1.6 had one before its layout (H1 to H9), by a
+reviewer new to the design, who read the requirements, the interface
+specification, the plan's sections on the low-power revision, the lever records
+and the changed RTL and flow.
 The last column names the test or run that covers the fix, and whether that has
 run.
 
@@ -887,3 +891,82 @@ run.
      - low
      - The clocking section names the revision's SRAM gates.
      - This plan.
+   * - H1
+     - The plan resized every ``clkbuf_16`` leaf to ``clkbuf_8``. 86 of
+       ``lp-b1``'s 640 such leaves carry over 80 fF (up to 118.8 fF), where
+       ``clkbuf_8`` reaches about 212 ps at tt, so about 2,500 register clock
+       pins would exceed sign-off's 150 ps. The plan named the library's limit
+       at ss instead.
+     - high
+     - Only leaves with an estimated load of 60 fF or less are resized, and
+       the saving is restated at about 0.63 mW.
+     - The clock tree check of ``lp-c1`` (register leaves at most 133.3 ps at
+       tt, 669 resized, 118 kept), and sign-off's clock slew item.
+   * - H2
+     - The revision's RTL changes the base's branch of ``swe_ingress.sv``
+       (``pair_second``, the writers in a generate block). The late changes and
+       the derivative's metal-only change name cells of the base netlist, and
+       no target compared it with its frozen sum.
+     - medium
+     - ``make ci`` runs ``check-base-netlist``, which compares the base's
+       synthesized netlist with sum 817d8034.
+     - ``check-base-netlist`` (passes at 2, 4 and 8 threads, fails on a netlist
+       with one cell changed), and the released DEFs rebuilt byte for byte.
+   * - H3
+     - The aim rested on a global-route trial that reused ``lp-b1``'s
+       placement, so it never sampled the 0.30 mW layout variation of F29, and
+       the new gated nets and data nets were not priced. ``lp-b2``'s gates had
+       been built far off their estimate.
+     - medium
+     - The range is stated with the restated leaf saving, and ``lp-c1`` is
+       taken through its own layout before sign-off.
+     - The sign-off power of ``lp-c1`` by group against the estimate
+       (``runs/lp-c1.rst``).
+   * - H4
+     - The write mask is now the constant 1111, held in 32 mask registers that
+       load the same value on every write.
+     - low
+     - The registers stay, because the synthesis keeps registers for the
+       equivalence and RTL checks, and tying the pins would draw one tie cell
+       and its buffers into every bank's pin region. They load only on writes,
+       through the write gate.
+     - The synthesis register list of ``lp-c1``.
+   * - H5
+     - The plan said each held register opens on its word's write edge, but
+       at t = 0 it must load without a write. The interface said that each beat
+       is written as it arrives.
+     - low
+     - Both reworded.
+     - This plan and the interface specification.
+   * - H6
+     - The previous-sample checker loaded its copy on the RTL's own enable and
+       kept its loaded flags through reset, so a wrong index or address was
+       left to the testbench, and a mutant writing at t = 0 survived.
+     - low
+     - The checker also checks the address, data and mask of every write
+       against its own copy, clears its flags at reset and at each packet, and
+       three more mutants must fire it.
+     - ``make held-check``.
+   * - H7
+     - In the first trial of the leaf resize the worst setup at global route
+       fell from +1.211 to +0.930 ns, unexplained, and the root and loop slack
+       were not reported.
+     - low
+     - Read on ``lp-c1``: +1.017 ns at global route, and the root and loop
+       slack from its own check.
+     - ``make root-slack GRADE=lp`` and the sign-off setup of ``lp-c1``.
+   * - H8
+     - The ``sdlclkp_1`` SRAM gates give the macro clock pins 232 to 243 ps at
+       tt, beyond the macro Liberty's tables, which stop at 0.04 ns and hold
+       flat, so the macro-pin hold figures do not see the slow edge.
+     - low
+     - The macro-pin hold figures are stated as estimates for this reason. The
+       gates were not changed in this attempt. The base's buffers gave the
+       pins a faster edge.
+     - The leaf table of ``lp-c1``; listed as a weak point in the README.
+   * - H9
+     - The levers record gave 646 and 48 leaves where the leaf table has 640
+       and 42.
+     - low
+     - The record names the source of each count.
+     - ``runs/lp-levers.rst``.
