@@ -956,13 +956,12 @@ run.
        slack from its own check.
      - ``make root-slack GRADE=lp`` and the sign-off setup of ``lp-c1``.
    * - H8
-     - The ``sdlclkp_1`` SRAM gates give the macro clock pins 232 to 243 ps at
-       tt, beyond the macro Liberty's tables, which stop at 0.04 ns and hold
+     - The ``sdlclkp_1`` SRAM gates give the macro clock pins up to 243 ps at
+       tt (120 ps on the port 1 pins, 232 to 243 ps on port 0's), beyond the macro Liberty's tables, which stop at 0.04 ns and hold
        flat, so the macro-pin hold figures do not see the slow edge.
      - low
      - The macro-pin hold figures are stated as estimates for this reason. The
-       gates were not changed in this attempt. The base's buffers gave the
-       pins a faster edge.
+       gates were not changed in this attempt. ``lp-b1`` had 119 to 259 ps.
      - The leaf table of ``lp-c1``; listed as a weak point in the README.
    * - H9
      - The levers record gave 646 and 48 leaves where the leaf table has 640
