@@ -957,7 +957,7 @@ run.
      - ``make root-slack GRADE=lp`` and the sign-off setup of ``lp-c1``.
    * - H8
      - The ``sdlclkp_1`` SRAM gates give the macro clock pins up to 243 ps at
-       tt (120 ps on the port 1 pins, 232 to 243 ps on port 0's), beyond the macro Liberty's tables, which stop at 0.04 ns and hold
+       tt (120 to 124 ps on the port 1 pins, 226 to 243 ps on port 0's), beyond the macro Liberty's tables, which stop at 0.04 ns and hold
        flat, so the macro-pin hold figures do not see the slow edge.
      - low
      - The macro-pin hold figures are stated as estimates for this reason. The
