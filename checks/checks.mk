@@ -75,7 +75,7 @@ checks-faults: $(SCAN_NETLIST) $(SCAN_CHAINS) $(XCHECK_RTL) checks/faults.py che
 
 # HELD VALUE ASSERTIONS
 # The low-power revision's assertions on gated registers must pass on its RTL and fire
-# on a copy with a wrong gate enable.
+# on a copy with a wrong gate enable or a wrong bank write.
 HELD_DIR ?= $(shell readlink -m $(BUILD))/held
 
 .PHONY: held-check

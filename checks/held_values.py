@@ -17,6 +17,9 @@ PERIOD_NS = 12
 BUILD_SECONDS = 900
 RUN_SECONDS = 300
 
+# The baseline also runs the cut packets and the input resets, which restart a packet.
+BASELINE_RUNS = ["+test=malformed +seed=1", "+test=reset_in", "+test=reset_min +seed=1"]
+
 ASSERTION = re.compile(r"%Error: (\S+):(\d+): Assertion failed in (\S+?):? ")
 
 
@@ -35,10 +38,12 @@ class Case:
 
 
 # MUTANTS
-# Each one loads a held register, or clocks an SRAM port, on other edges than it must,
-# and the named block's assertion must fire. The peak case needs a best speed at a
-# table end, which only the edges case gives, because a start at an edge speed ends the
-# search at once.
+# Each one loads a held register, clocks an SRAM port or writes a bank on other edges or
+# with other values than it must, and the named block's assertion must fire. The peak
+# case needs a best speed at a table end, which only the edges case gives, because a
+# start at an edge speed ends the search at once. The ingress-resume and ingress-reset
+# cases carry the beat count over a header after a cut displacement packet and over an
+# input reset, which only the loaded flags' clear at a header and at reset can see.
 MUTANTS = [
     Case("bank-write", ["+test=random +seed=1"], "swe_bank.sv",
          ".enable    (write_enable),",
@@ -55,6 +60,27 @@ MUTANTS = [
     Case("ingress-every", ["+test=random +seed=1"], "swe_ingress.sv",
          ".enable    (pair_valid && (pair_word == 2'(word))),",
          ".enable    (pair_valid),",
+         "u_previous_sample_check", "previous_sample_check.sv"),
+    Case("ingress-first", ["+test=random +seed=1"], "swe_ingress.sv",
+         "assign write_enable[BANK] = (pair_valid && (pair_time != 7'd0)) || pair_second;",
+         "assign write_enable[BANK] = pair_valid || pair_second;",
+         "u_previous_sample_check", "previous_sample_check.sv"),
+    Case("ingress-index", ["+test=random +seed=1"], "swe_ingress.sv",
+         "previous_pairs[pair_word][SAMPLE_WIDTH * half +: SAMPLE_WIDTH];",
+         "previous_pairs[~pair_word][SAMPLE_WIDTH * half +: SAMPLE_WIDTH];",
+         "u_previous_sample_check", "previous_sample_check.sv"),
+    Case("ingress-address", ["+test=random +seed=1"], "swe_ingress.sv",
+         ": {pair_word, pair_time - 7'd1};",
+         ": {pair_word, pair_time};",
+         "u_previous_sample_check", "previous_sample_check.sv"),
+    Case("ingress-resume", ["+test=malformed +seed=1"], "swe_ingress.sv",
+         "is_displacement <= in_data[31:28] == TYPE_DISPLACEMENT;\n          beat <= '0;",
+         "is_displacement <= in_data[31:28] == TYPE_DISPLACEMENT;\n          beat <= is_displacement ? beat : '0;",
+         "u_previous_sample_check", "previous_sample_check.sv"),
+    Case("ingress-reset", ["+test=reset_in"], "swe_ingress.sv",
+         "      state <= HEADER;\n      is_slope <= 1'b0;\n      is_range <= 1'b0;\n"
+         "      is_displacement <= 1'b0;\n      beat <= '0;\n    end else if (transfer) begin",
+         "    end else if (transfer) begin",
          "u_previous_sample_check", "previous_sample_check.sv"),
     Case("addr-slope", ["+test=random +seed=1"], "swe_addr_gen.sv",
          "slope_change <= start || ((state == ISSUE) && phase_last && line_last);",
@@ -212,7 +238,7 @@ def main():
     workers = max(1, min(4, args.build_jobs))
 
     mutants = [case for case in MUTANTS if not args.case or case.name in args.case]
-    baseline_runs = sorted({run for case in MUTANTS for run in case.runs})
+    baseline_runs = sorted({run for case in MUTANTS for run in case.runs} | set(BASELINE_RUNS))
     cases = [Case("baseline", baseline_runs)] if not args.case or "baseline" in args.case else []
     cases += mutants
     unknown = set(args.case or []) - {case.name for case in MUTANTS} - {"baseline"}
@@ -257,12 +283,12 @@ def main():
     for case in cases:
         if case.problem:
             failed += 1
-            print(f"FAIL  {case.name:<13} {'-':<22} {case.problem}")
+            print(f"FAIL  {case.name:<15} {'-':<22} {case.problem}")
             continue
         for run, passed, seconds, message in case.results:
             failed += not passed
             label = "PASS" if passed else "FAIL"
-            print(f"{label}  {case.name:<13} {run_name(run):<22} build {case.build_seconds:5.1f} s, "
+            print(f"{label}  {case.name:<15} {run_name(run):<22} build {case.build_seconds:5.1f} s, "
                   f"run {seconds:5.1f} s  {message}")
     print(f"held-check took {time.monotonic() - start:.1f} s, {failed} failed, logs in {out}")
     sys.exit(1 if failed else 0)
