@@ -87,16 +87,16 @@ swe_radon_compact-eco1,synth_cells,21143
 swe_radon_compact-eco1,timed_endpoints,32375
 swe_radon_compact-eco1,wire_length_um,1.98082e+06
 swe_radon_lp,bench_process_cycles,16419
-swe_radon_lp,cell_area_um2,358117
+swe_radon_lp,cell_area_um2,372875
 swe_radon_lp,core_area_um2,6.04904e+06
 swe_radon_lp,die_area_um2,6.14882e+06
 swe_radon_lp,excepted_endpoints,396
 swe_radon_lp,exceptions,8
-swe_radon_lp,hold_slack_ns,0.100545
+swe_radon_lp,hold_slack_ns,0.090922
 swe_radon_lp,max_delays_ns,12
 swe_radon_lp,period_ns,12
-swe_radon_lp,power_mw,110.369
-swe_radon_lp,setup_slack_ns,1.40701
-swe_radon_lp,synth_cells,21288
-swe_radon_lp,timed_endpoints,32275
-swe_radon_lp,wire_length_um,1.87123e+06
+swe_radon_lp,power_mw,110.156
+swe_radon_lp,setup_slack_ns,1.2954
+swe_radon_lp,synth_cells,22350
+swe_radon_lp,timed_endpoints,34291
+swe_radon_lp,wire_length_um,1.93099e+06
