@@ -104,3 +104,6 @@ levers-clock,2026-12-24,f15502e,analysis,,,,,,,"lp-b1's clock network 8.75 mW sp
 c0-rec,2026-12-24,bae3a16,global route,0.643,0,0.085,,,,"lp-b1's global route with the sizing-only recovery of F26: 1,529 cells resized, then taken back by the tool, 32.871 mW against 32.870 (runs/lp-levers.rst)"
 hop-base-activity,2026-12-24,bae3a16,RTL workload run,,,,,,,"hop_base differs from centre_base on 32,768 of 37,340 edges, so a word gate on the base copies saves almost nothing (runs/lp-levers.rst)"
 c1-leaf-groute,2026-12-24,3ea3e45,global route,0.930,0,0.095,,,,"lp-b1's RTL with clkbuf_16 leaves resized to clkbuf_8 before the balance: 640 resized, 32.107 mW of standard cells against 32.870 (runs/lp-levers.rst)"
+c1-leaf-option,2026-12-24,bae3a16,global route,,,,,,,"lp-b1's RTL with -sink_clustering_buffer clkbuf_8: still 719 clkbuf_16 leaves, 32.886 mW of standard cells (runs/lp-levers.rst)"
+c1-leaf-list,2026-12-24,bae3a16,global route,,,,,,,"lp-b1's RTL with a buffer list without clkbuf_16 for the gated nets: 742 clkbuf_16 leaves, 33.594 mW (runs/lp-levers.rst)"
+lp-c1,2026-12-24,e6a1bbd,sign-off,1.295,0,0.091,,0,372875,"third valid attempt, leaf clkbuf_8 within 60 fF and one write per sample: SIGNOFF OPEN on the power goal only, 110.16 mW, own checks pass, kept layout (runs/lp-c1.rst)"
