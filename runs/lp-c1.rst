@@ -20,18 +20,18 @@ draws 0.21 mW less than ``lp-b1``.
 
 From the sign-off run:
 
-=============================== ============== ==============
-Figure                          lp-b1          lp-c1
-=============================== ============== ==============
-Power                           110.37 mW      110.16 mW
-Setup slack at ss               +1.407 ns      +1.295 ns
-Hold slack at ss / tt / ff      +0.281 / +0.194 / +0.101 ns   +0.217 / +0.167 / +0.091 ns
-Flop skew at ss / tt / ff       0.289 / 0.166 / 0.113 ns      0.304 / 0.192 / 0.129 ns
-Root / loop against 9.0 ns      +1.81 / +1.80 ns               +1.41 / +1.19 ns
-IR drop                         0.545%         0.543%
-Register leaves at tt, worst    130.4 ps       133.3 ps
-Cell area                       358,117 um2    372,875 um2
-=============================== ============== ==============
+=============================== =========================== ===========================
+Figure                          lp-b1                       lp-c1
+=============================== =========================== ===========================
+Power                           110.37 mW                   110.16 mW
+Setup slack at ss               +1.407 ns                   +1.295 ns
+Hold slack at ss / tt / ff      +0.281 / +0.194 / +0.101 ns +0.217 / +0.167 / +0.091 ns
+Flop skew at ss / tt / ff       0.289 / 0.166 / 0.113 ns    0.304 / 0.192 / 0.129 ns
+Root / loop against 9.0 ns      +1.81 / +1.80 ns            +1.41 / +1.19 ns
+IR drop                         0.545%                      0.543%
+Register leaves at tt, worst    130.4 ps                    133.3 ps
+Cell area                       358,117 um2                 372,875 um2
+=============================== =========================== ===========================
 
 The own checks of ``make signoff-lp``: equivalence, scan shift, the four-state
 run, the routed floorplan, the clock tree (limit 0.36 ns), the root and loop
