@@ -1299,3 +1299,15 @@ Attempts
 power. A layout that fails another check is no attempt and is laid out again,
 fixed at its cause, as ``lp-c2``. We stop at the first valid attempt at or under
 110.0 mW, or after the third valid attempt.
+
+Results of the third attempt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``lp-c1`` passes every check but power and draws 110.16 mW, so it is the third
+valid attempt and the kept layout, and the revision misses its goal after three
+valid attempts (``runs/lp-c1.rst``). The write lever took 0.52 mW from the SRAM
+pins against 0.505 mW estimated, and 0.10 mW from the bank pins. The leaf resize
+did not save: the clock network grew from 8.75 to 8.91 mW, because the tree
+built 162 more leaves, for the 16 new gated nets beside the banks and for a new
+clustering of the free clock, and the repair buffers of the lanes and the adder
+tree drew 0.30 mW more. No fourth attempt is made in this release.
