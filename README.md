@@ -19,8 +19,8 @@ The picture is the routed base (run `route-5`, commit c69e2d1, core 4,920 x
 100 MHz grade (`route_100.png`, run `g100-pins-a`), the derivative with its 58
 spare clusters (`route_compact_spares.png`, run `compact-9`), its metal-only
 revision (`route_compact-eco1.png` and `_zoom.png`, run `compact-eco1-4`), the
-low-power revision's kept layout (`route_lp.png`, run `lp-b1`), and the clock
-nets of the base (`clock_tree.png`) and of `lp-b1` (`clock_tree_lp.png`). Each
+low-power revision's kept layout (`route_lp.png`, run `lp-c1`), and the clock
+nets of the base (`clock_tree.png`) and of `lp-c1` (`clock_tree_lp.png`). Each
 PNG names the DEF and commit that made it.
 
 ## Targets and results
@@ -60,28 +60,27 @@ revision are recorded in [runs/compact-spares.rst](runs/compact-spares.rst).
 
 ## Status
 
-The six configurations of release 1.3 are signed off again in release 1.5. The
-low-power revision `swe_radon_lp` misses its power target: its kept layout
-`lp-b1` draws 110.37 mW on the workload against 110.0 mW, and the miss stands
-in `signoff/pending`, so it is not signed off. Its every other check passes.
-Release 1.5 gates each SRAM clock pin on the edges that access the port and on
-the second idle edge after each burst, which deselects the macro so that it
-never rests with its word line on ([runs/lp-sram-gates.rst](runs/lp-sram-gates.rst)):
+The six configurations of release 1.3 are signed off again in release 1.6. The
+low-power revision `swe_radon_lp` misses its power target after three valid
+attempts: its kept layout `lp-c1` draws 110.16 mW on the workload against
+110.0 mW, and the miss stands in `signoff/pending`, so it is not signed off.
+Its every other check passes. Release 1.6 adds one SRAM write per sample and
+smaller leaf clock buffers to release 1.5's SRAM clock gates
+([runs/lp-c1.rst](runs/lp-c1.rst)):
 
-| Group (mW) | base, signoff-18-base | `lp-a5`, signoff-17-lp | `lp-b1`, signoff-18-lp |
-| --- | --- | --- | --- |
-| SRAM Liberty / estimates | 37.16 / 48.0 | 37.18 / 48.0 | 29.84 / 48.0 |
-| Clock buffers / gates | 10.60 / 0.31 | 8.30 / 0.39 | 8.26 / 0.49 |
-| Registers / logic | 15.81 / 10.71 | 12.88 / 11.05 | 13.02 / 10.76 |
-| Total | 122.59 | 117.79 | 110.37 |
+| Group (mW) | base, signoff-19-base | `lp-a5`, signoff-17-lp | `lp-b1`, signoff-18-lp | `lp-c1`, signoff-19-lp |
+| --- | --- | --- | --- | --- |
+| SRAM Liberty / estimates | 37.16 / 48.0 | 37.18 / 48.0 | 29.84 / 48.0 | 29.32 / 48.0 |
+| Clock buffers / gates | 10.60 / 0.31 | 8.30 / 0.39 | 8.26 / 0.49 | 8.38 / 0.53 |
+| Registers / logic | 15.81 / 10.71 | 12.88 / 11.05 | 13.02 / 10.76 | 13.08 / 10.84 |
+| Total | 122.59 | 117.79 | 110.37 | 110.16 |
 
-The SRAM gates took 7.34 mW from the macros' clock pins (7.33 estimated from
-the workload's selects). The closing edges, which keep each macro deselected
-between bursts, are part of that design; the 7.95 mW that the idle edges alone
-would give is an estimate, and no layout without them was built.
-`lp-b2` added lane operand gates and a power recovery, failed the gate-level
-runs from random power-up values and drew 111.40 mW, so it is no attempt. A
-third attempt with the recovery alone (about 0.25 mW) was not run.
+The single writes took 0.52 mW from the macros' clock pins, as estimated, but
+the leaf resize, estimated at 0.63 mW, came with 162 more leaf buffers and the
+clock network grew by 0.16 mW. The levers were measured on `lp-b1` before the
+layout ([runs/lp-levers.rst](runs/lp-levers.rst)); the power recovery and lane
+operand isolation save nothing there. The 7.95 mW that the SRAM gates would
+give without their closing edges is an estimate; no such layout was built.
 
 Open items and weak points:
 
@@ -96,6 +95,11 @@ Open items and weak points:
 - The SRAM gates' bound of 18 ns on a selected macro's low phase rests on the
   macro's netlist and the base's 20 ns shift phase, not on a simulation of
   the macro with a stopped clock; the saving rests on its typical-only Liberty.
+- The port 0 SRAM clock pins of `_lp` see 226 to 243 ps at tt behind their
+  gates, beyond the macro Liberty's tables, so their hold figures are
+  estimates (H8).
+- The RTL runs from random and all-one power-up values drop the block's own
+  assertions, which compare with past values before the first reset.
 - The 100 MHz grade's flop skew margin is 0.014 ns (F15).
 - The released layouts keep the router's extraction so that they rebuild byte
   for byte; `make rc-compare` compares only that extraction.
@@ -106,8 +110,10 @@ Open items and weak points:
 ## Building and testing
 
 `make ci` is the landing test that CI runs: the reference model, the testbench
-with coverage and mutants, synthesis to global placement, equivalence, the
-early sign-off run, our floorplan, scan and four-state checks, the benches of
+with coverage and mutants, synthesis to global placement, the base netlist's
+frozen sum, equivalence, the early sign-off run, our floorplan, scan and
+four-state checks, the testbench from random and all-one power-up values on the
+base's and the revision's RTL, the benches of
 both late changes, the 100 MHz grade's bench, placement and early run, and the
 compact derivative's placement, floorplan and spare checks and early run, and the
 low-power revision's bench and held-value check.
