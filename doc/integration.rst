@@ -76,22 +76,24 @@ Low-power revision
 ``swe_radon_lp`` is the base built with ``SWE_LOW_POWER`` defined: the same
 function, outline, core, pins (release 1.0's, ``flow/pins_release_1.0.tsv``),
 supply feeds, modes, constraints and port budgets, so it replaces the base in
-its slot without a change at the top. Its RTL holds 30 more clock gates (137 in
-all), and its flow builds the clock tree from clock buffers in clusters of up
-to 36 registers, balanced as in the 100 MHz grade (``flow/grade_lp.tcl``). The late changes have not been made on
-it.
+its slot without a change at the top. Its RTL holds 62 more clock gates (169 in
+all), among them one on each SRAM clock pin, and writes each sample to its
+bank once. Its flow builds the clock tree from clock buffers in clusters of up
+to 36 registers, balanced as in the 100 MHz grade (``flow/grade_lp.tcl``). The
+late changes have not been made on it.
 
 ================== ======== ============================= ==============================
 Configuration      Clock    Power on the workload (tt)    Meant for
 ================== ======== ============================= ==============================
 ``swe_radon``      83.3 MHz 122.6 mW                      The current SoC
-``swe_radon_lp``   83.3 MHz 117.8 mW, against a goal of   The same slot, where power
+``swe_radon_lp``   83.3 MHz 110.2 mW, against a goal of   The same slot, where power
                             110.0 mW that it misses       counts
 ================== ======== ============================= ==============================
 
-85.2 mW of either figure is the SRAMs' (their Liberty at full rate and 6 mW
-each), and the standard cells draw 32.6 mW in the revision against 37.4 mW in
-the base (``runs/lp-power.rst``). The figures at the end of these notes give the
+The SRAMs draw 85.2 mW in the base (their Liberty at every edge and 6 mW each)
+and 77.3 mW in the revision, whose gates clock each macro port only on the
+edges that need it. The standard cells draw 32.8 mW in the revision against
+37.4 mW in the base (``runs/lp-c1.rst``). The figures at the end of these notes give the
 revision's breakdown beside the other configurations'.
 
 Compact derivative
