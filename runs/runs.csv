@@ -107,3 +107,11 @@ c1-leaf-groute,2026-12-24,3ea3e45,global route,0.930,0,0.095,,,,"lp-b1's RTL wit
 c1-leaf-option,2026-12-24,bae3a16,global route,,,,,,,"lp-b1's RTL with -sink_clustering_buffer clkbuf_8: still 719 clkbuf_16 leaves, 32.886 mW of standard cells (runs/lp-levers.rst)"
 c1-leaf-list,2026-12-24,bae3a16,global route,,,,,,,"lp-b1's RTL with a buffer list without clkbuf_16 for the gated nets: 742 clkbuf_16 leaves, 33.594 mW (runs/lp-levers.rst)"
 lp-c1,2026-12-24,e6a1bbd,sign-off,1.295,0,0.091,,0,372875,"third valid attempt, leaf clkbuf_8 within 60 fF and one write per sample: SIGNOFF OPEN on the power goal only, 110.16 mW, own checks pass, kept layout (runs/lp-c1.rst)"
+signoff-19-base,2026-12-24,fa2da09,sign-off,1.329,0,0.099,,0,354385,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.59 mW (runs/signoff-19.rst)"
+signoff-19-eco1,2026-12-24,fa2da09,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.64 mW (runs/signoff-19.rst)"
+signoff-19-eco2,2026-12-24,fa2da09,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.65 mW (runs/signoff-19.rst)"
+signoff-19-100,2026-12-24,fa2da09,sign-off,0.883,0,0.055,,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 148.85 mW (runs/signoff-19.rst)"
+signoff-19-compact,2026-12-24,fa2da09,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.82 mW (runs/signoff-19.rst)"
+signoff-19-compact-eco1,2026-12-24,fa2da09,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW (runs/signoff-19.rst)"
+signoff-19-lp,2026-12-24,fa2da09,sign-off,1.295,0,0.091,,0,372875,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.16 mW against 110.0), own checks pass, 110.16 mW (runs/signoff-19.rst)"
+ci-16,2026-12-24,fa2da09,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside the release run: make ci passes in 1,014 s"
