@@ -13,7 +13,8 @@ Result
 ------
 
 ``lp-c1`` passes every check of sign-off but the power goal, and every own
-check, so it is the third valid attempt. It draws 110.16 mW against the goal of
+check, so it is the third valid attempt. The release run ``signoff-19-lp``
+rebuilt its DEF (311b95d6) and gave the same figures. It draws 110.16 mW against the goal of
 110.0 mW. The revision therefore misses its goal after three valid attempts,
 and no fourth is made in this release. ``lp-c1`` is the kept layout, since it
 draws 0.21 mW less than ``lp-b1``.
@@ -29,7 +30,7 @@ Hold slack at ss / tt / ff      +0.281 / +0.194 / +0.101 ns +0.217 / +0.167 / +0
 Flop skew at ss / tt / ff       0.289 / 0.166 / 0.113 ns    0.304 / 0.192 / 0.129 ns
 Root / loop against 9.0 ns      +1.81 / +1.80 ns            +1.41 / +1.19 ns
 IR drop                         0.545%                      0.543%
-Register leaves at tt, worst    130.4 ps                    133.3 ps
+Clock leaf slew at tt, worst    130.4 ps                    135.8 ps
 Cell area                       358,117 um2                 372,875 um2
 =============================== =========================== ===========================
 

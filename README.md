@@ -33,24 +33,24 @@ estimates. `_compact` is `swe_radon_compact`, the derivative with spares,
 
 | Target | Limit | `swe_radon` | `-eco1` | `-eco2` | `_100` | `_compact` | `_compact-eco1` | `_lp` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Run, commit | | signoff-18-base, 4ca086d | signoff-18-eco1, 4ca086d | signoff-18-eco2, 4ca086d | signoff-18-100, 4ca086d | signoff-18-compact, 4ca086d | signoff-18-compact-eco1, 4ca086d | signoff-18-lp, 4ca086d |
+| Run, commit | | signoff-19-base, fa2da09 | signoff-19-eco1, fa2da09 | signoff-19-eco2, fa2da09 | signoff-19-100, fa2da09 | signoff-19-compact, fa2da09 | signoff-19-compact-eco1, fa2da09 | signoff-19-lp, fa2da09 |
 | Sign-off with `--release` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | FAIL: power goal open |
-| Setup slack, func / shift, ss (ns) | 12.0 ns (100 MHz: 10.0), 0.36 ns uncertainty, 5% OCV; shift 40.0 ns | +1.329 / +4.905 | +1.329 / +4.882 | +1.329 / +4.814 | +0.883 / +2.558 | +1.041 / +5.566 | +1.041 / +5.566 | +1.407 / +4.816 |
-| Hold slack, ss / tt / ff (ns) | 0.05 ns uncertainty | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.176 / 0.134 / 0.055 | 0.110 / 0.089 / 0.024 | 0.110 / 0.089 / 0.024 | 0.281 / 0.194 / 0.101 |
-| Port budgets, port register skew at ss (ns) | in 4.8, out 6.0 ns (100 MHz: 4.0, 5.0) | met, 0.171 | met, 0.174 | met, 0.171 | met, 0.153 | met, 0.158 | met, 0.158 | met, 0.111 |
+| Setup slack, func / shift, ss (ns) | 12.0 ns (100 MHz: 10.0), 0.36 ns uncertainty, 5% OCV; shift 40.0 ns | +1.329 / +4.905 | +1.329 / +4.882 | +1.329 / +4.814 | +0.883 / +2.558 | +1.041 / +5.566 | +1.041 / +5.566 | +1.295 / +4.275 |
+| Hold slack, ss / tt / ff (ns) | 0.05 ns uncertainty | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.178 / 0.134 / 0.099 | 0.176 / 0.134 / 0.055 | 0.110 / 0.089 / 0.024 | 0.110 / 0.089 / 0.024 | 0.217 / 0.167 / 0.091 |
+| Port budgets, port register skew at ss (ns) | in 4.8, out 6.0 ns (100 MHz: 4.0, 5.0) | met, 0.171 | met, 0.174 | met, 0.171 | met, 0.153 | met, 0.158 | met, 0.158 | met, 0.112 |
 | Cycles per region | at most 16,640 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 |
 | Die area (um2) | 6,149,000 (derivative 4,202,500) | 6,148,822 | 6,148,822 | 6,148,822 | 6,148,822 | 4,193,132 | 4,193,132 | 6,148,822 |
-| Starting utilization | 45% (derivative 64 +- 2%) | 44.1% (place-3, 3f3de10) | as base | as base | 44.14% (placement log) | 64.30%, spares counted (placement log) | as `_compact` | 44.09% (placement log) |
-| Static IR drop, VPWR / VGND | 3% per rail, 6 mW per SRAM (100 MHz: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | 0.684 / 0.686% | 0.545 / 0.538% at 110.4 mW |
-| Power on the workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.6 | 148.9 | 123.8 | 123.8 | 110.4, missed |
-| Flop skew, ss / tt / ff (ns) | 3% of the period | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 | 0.286 / 0.179 / 0.123 | 0.304 / 0.188 / 0.126 | 0.304 / 0.188 / 0.126 | 0.289 / 0.166 / 0.113 |
+| Starting utilization | 45% (derivative 64 +- 2%) | 44.1% (place-3, 3f3de10) | as base | as base | 44.14% (placement log) | 64.30%, spares counted (placement log) | as `_compact` | 44.40% (placement log) |
+| Static IR drop, VPWR / VGND | 3% per rail, 6 mW per SRAM (100 MHz: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | 0.684 / 0.686% | 0.543 / 0.536% at 110.2 mW |
+| Power on the workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.6 | 148.9 | 123.8 | 123.8 | 110.2, missed |
+| Flop skew, ss / tt / ff (ns) | 3% of the period | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 | 0.286 / 0.179 / 0.123 | 0.304 / 0.188 / 0.126 | 0.304 / 0.188 / 0.126 | 0.304 / 0.192 / 0.129 |
 | Routing on met1 to met4, DRC, LVS, antennas | clean | pass, 0 DRC | pass | pass | pass | pass, 0 DRC | pass | pass, 0 DRC |
-| Scan, clock gating | 8 chains | shift passes, 107 gates (signoff-all-base, f10832c) | shift passes | shift passes | shift passes | shift passes, 58 spare flops on the chains | shift passes | shift passes, 153 gates |
-| Placed cells, cell area (um2) | about 38,000 cells | 25,483, 354,385 | 25,490, 354,446 | 25,499, 354,576 | 27,196, 364,124 | 29,257, 384,095 | 29,257, 384,095 | 25,851, 358,117 |
+| Scan, clock gating | 8 chains | shift passes, 107 gates (signoff-all-base, f10832c) | shift passes | shift passes | shift passes | shift passes, 58 spare flops on the chains | shift passes | shift passes, 169 gates |
+| Placed cells, cell area (um2) | about 38,000 cells | 25,483, 354,385 | 25,490, 354,446 | 25,499, 354,576 | 27,196, 364,124 | 29,257, 384,095 | 29,257, 384,095 | 27,359, 372,875 |
 | Spare cells | for a metal-only change | none | none | none | none | 928 in 58 clusters + 58 ties: 3.4% of cells, 2.6% of area | 1 `or2_2` taken, 927 left; eco2 would take 12 | none |
 | Late change, cells | at most 1% | own layout | 87 added, 80 removed (0.34%) | 96 added, 81 removed (0.38%) | own layout | own layout | 0 added, removed, moved or resized; 1 spare used, 1 cut (0.007%) | own layout |
 | Late change, wiring | | own layout | 283 nets rerouted | 345 nets rerouted | own layout | own layout | 4 nets rerouted; 7 masks remade (li1 to met3), met4 to met5 held | own layout |
-| Tree root / loop slack (ns), `make root-slack` on the run's build | 9.0 ns bound at 83.3 MHz | +1.52 / +1.57 | +0.77 / +1.57 | +0.83 / +1.57 | +1.81 / +1.51 at 10.0 ns, no bound | +1.22 / +1.29 | +1.06 / +1.29; at 12.0 ns +4.06 / +4.29 | +1.81 / +1.80 |
+| Tree root / loop slack (ns), `make root-slack` on the run's build | 9.0 ns bound at 83.3 MHz | +1.52 / +1.57 | +0.77 / +1.57 | +0.83 / +1.57 | +1.81 / +1.51 at 10.0 ns, no bound | +1.22 / +1.29 | +1.06 / +1.29; at 12.0 ns +4.06 / +4.29 | +1.41 / +1.19 |
 
 Congestion, clock insertion, the power of each by group and unit, the spares by
 region and the revision's changed layers are in [runs/figures.md](runs/figures.md),
@@ -140,12 +140,12 @@ Tools:
 
 ## Releases
 
-Release 1.5 is commit 4ca086d (no tag): the six configurations of release
-1.4 and `swe_radon_lp` on its SRAM clock gates. `make signoff THREADS=6
-SIGNOFF_FLAGS=--release` from a clean checkout took 94 min 6 s (runs `signoff-18-*`,
-[runs/signoff-18.rst](runs/signoff-18.rst)) and rebuilt every layout byte for
-byte (DEFs f09e0a25, db3a032f, 798bd4d9, af666289, 83f07f70, e62efe7f, and
-5d516624 for `lp-b1`):
+Release 1.6 is commit fa2da09 (no tag): the six configurations of release
+1.5 and `swe_radon_lp` as `lp-c1`. `make signoff THREADS=6
+SIGNOFF_FLAGS=--release` from a clean checkout took 98 min 27 s (runs
+`signoff-19-*`, [runs/signoff-19.rst](runs/signoff-19.rst)) and rebuilt every
+layout byte for byte (DEFs f09e0a25, db3a032f, 798bd4d9, af666289, 83f07f70,
+e62efe7f, and 311b95d6 for `lp-c1`):
 
     swe_radon: SIGNOFF PASS and own checks pass
     swe_radon-eco1: SIGNOFF PASS and own checks pass
@@ -153,12 +153,13 @@ byte (DEFs f09e0a25, db3a032f, 798bd4d9, af666289, 83f07f70, e62efe7f, and
     swe_radon_100: SIGNOFF PASS and own checks pass
     swe_radon_compact: SIGNOFF PASS and own checks pass
     swe_radon_compact-eco1: SIGNOFF PASS and own checks pass
-    swe_radon_lp: NOT SIGNED OFF (power goal, 110.37 mW against 110.0; own checks pass)
+    swe_radon_lp: NOT SIGNED OFF (power goal, 110.16 mW against 110.0; own checks pass)
 
-`make handoff-lp` passed on `lp-b1`'s layout; the six released configurations
+`make handoff-lp` passed on `lp-c1`'s layout; the six released configurations
 keep release 1.4's hand-off, with the same DEFs.
 
-Release 1.4 is commit 7fb6b2e (`signoff-17-*`, `swe_radon_lp` at 117.8 mW),
+Release 1.5 is commit 4ca086d (`signoff-18-*`, `swe_radon_lp` at 110.37 mW),
+release 1.4 is 7fb6b2e (`signoff-17-*`, `swe_radon_lp` at 117.8 mW),
 release 1.3 is 66c7592 (runs `signoff-16-*`), 1.2 is e136c3d
 (`signoff-14-*`), 1.1 is cdd0126 (`signoff-12-*`) and 1.0 is d122aa2
 ([runs/release-1.0.rst](runs/release-1.0.rst)).
