@@ -6,8 +6,9 @@ commit fa2da09 beside the project's folder, with an empty ``build/`` and an
 empty ``HOME``. The seven sign-off runs went two at a time. The run ended after
 98 min 27 s (5,907 s) with exit status 2, because the low-power revision is not
 signed off. Its record had been written before, by ``make signoff-lp
-SIGNOFF_FLAGS=--record`` on ``lp-c1`` (commit fa2da09), because sign-off writes
-its record only in a run of its own. CI (``.ci/run``) ran beside it on another
+SIGNOFF_FLAGS=--record`` on ``lp-c1`` (layout of commit e6a1bbd, record
+committed as fa2da09), because sign-off writes its record only in a run of its
+own. CI (``.ci/run``) ran beside it on another
 clone of fa2da09 and passed in 1,014 s (``ci-16``).
 
 Every layout came out byte for byte as in the working builds: DEFs f09e0a25
