@@ -115,3 +115,4 @@ signoff-19-compact,2026-12-24,fa2da09,sign-off,1.041,0,0.024,,0,384095,"make sig
 signoff-19-compact-eco1,2026-12-24,fa2da09,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW (runs/signoff-19.rst)"
 signoff-19-lp,2026-12-24,fa2da09,sign-off,1.295,0,0.091,,0,372875,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.16 mW against 110.0), own checks pass, 110.16 mW (runs/signoff-19.rst)"
 ci-16,2026-12-24,fa2da09,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside the release run: make ci passes in 1,014 s"
+ci-17,2026-12-24,694c348,CI,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passes in 744 s, with the power-up runs, the base netlist check and the held-value check with 23 mutants"
