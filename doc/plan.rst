@@ -810,6 +810,160 @@ Sign-off                                        SIGNOFF PASS for both configurat
 The spare set lacked only a second ``nor2`` near the result packet for the
 first eco2 map; an ``a21oi`` with one input high stands in for it.
 
+The edge-peak flag in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag's approval (the ``eco2`` patches) may come after the derivative's base
+masks and eco1's metal masks are made, so it lands in metal only on top of eco1,
+as the configuration ``swe_radon_compact-eco2``. This section was committed
+before the first layout of the flag on the derivative. The figures of the
+mapping are from ``make compact-eco2-count`` and a reading of compact-eco1's
+routed DEF (``e62efe7f``, rebuilt byte for byte from the snapshot ``83f07f70``).
+
+Function (interface specification, Result packet): status bit 31 is set when the
+result's best speed is 0 or 63, and is 0 otherwise. In the RTL the flag is one
+register with the block's reset, whose next state is ``set | (flag &
+!status_sent)`` with ``set = idle & start & edge_speed`` and ``status_sent =
+transfer & beat == 0``, and ``out_data[31]`` loads ``result_ready & flag``
+where it now loads 0. Every other beat's bit 31 is 0 in both revisions, so the
+output register's data input is ``done & flag`` on every beat.
+
+Mapping (``eco/compact_eco2.map``, 12 spares in clusters 25, 26, 27, 44 and 47,
+all clusters whole after eco1 but for cluster 30's ``or2_2``). The distance is
+from the spare to the centre of the pins that it connects:
+
+===================== ===================== ============= =====================================
+Spare                 Cluster (region)      Distance um   Function
+===================== ===================== ============= =====================================
+``spare_27_nor2_2``   27 (north strip)      148           ``set`` = nor(``_28572_/Y`` =
+                                                          !(idle & start), ``_16410_/X`` =
+                                                          !edge_speed)
+``spare_26_nor2_2``   26 (north strip)      127           nor(``beat[0]``, ``beat[1]``)
+``spare_25_nor2_2``   25 (north strip)      200           nor(``beat[2]``, ``beat[3]``)
+``spare_44_nor2_2``   44 (central)          199           nor(``beat[4]``, ``beat[5]``)
+``spare_26_nand2_2``  26                    45            ``beat[3:0]`` not zero
+``spare_26_a21oi_2``  26                    60            ``beat[3:0] == 0 & !beat[6]``, with
+                                                          ``A2`` on cluster 26's ``HI``
+``spare_44_nand2_2``  44                    141           ``beat`` not zero
+``spare_44_or2_2``    44                    137           ``sent_n`` = !transfer (``_15965_/Y``)
+                                                          or beat not zero
+``spare_47_a21oi_2``  47 (central)          108           ``next_n`` = !((flag & sent_n) | set)
+``spare_47_inv_4``    47                    18            ``next``
+``spare_47_sdfrtp_1`` 47                    104           the flag
+``spare_47_and2_2``   47                    102           ``done & flag`` to ``out_data[31]``
+===================== ===================== ============= =====================================
+
+No cell is cut out of use. The connections that the patch takes away are the
+spares' inputs on their clusters' ``LO`` and ``HI`` tie nets (23 pins, and the
+flop's ``D`` and ``RESET_B``), and the ``D`` input of
+``u_egress.out_data[31]``, which leaves the tie net ``_15963_`` (a ``conb_1``
+``LO`` that also ties 8 other inputs and 4 ``centre_base`` registers).
+Tied inputs: ``spare_26_a21oi_2/A2`` stays on cluster 26's ``HI``, which makes
+the ``a21oi`` a ``nor2``; the spare set holds one ``nor2`` a cluster, and five
+are needed near the result packet. The flop's ``SCD``, ``SCE`` and ``CLK``
+keep their nets.
+
+The flag register is ``spare_47_sdfrtp_1`` at (2,096.2, 720.8):
+
+* Clock: its pin is on ``clknet_leaf_41_clock_tap_4``, a ``clkbuf_8`` leaf with
+  4 sinks (``u_run_max.write_pending`` and two spare flops among them), which
+  reaches ``clk`` through the tap ``clock_tap_4`` and five buffers and no clock
+  gate. The branch therefore runs on every cycle, and the flag sees every cycle
+  in which it can set (``start`` in idle) or clear (the status beat's
+  transfer). The register that captures it, ``u_egress.out_data[31]``, is
+  behind ``u_egress.u_data_gate``, which opens on ``result_ready | transfer``:
+  the flag is read on the ``result_ready`` edge, when that gate is open.
+* Reset: ``RESET_B`` joins ``net4254``, the branch of the synchronized reset
+  that clears ``u_peak.done``, the peak search's state and
+  ``u_run_max.write_pending`` (70 um away). The flag is cleared with the
+  registers it is read with, and gets the same recovery and removal arcs.
+* Scan: the flop sits on its chain between ``u_run_max.write_pending``
+  (``SCD``) and ``g_bank[4].u_bank.address1[8]`` (its ``Q`` net reaches that
+  flop's ``SCD``). ``Q`` keeps that net, which then also reaches the
+  ``a21oi`` and the ``and2``. The 8 chains keep their lengths and order, so
+  the shift patterns stay valid; the capture responses change, as for every
+  functional change.
+
+Start and frozen comparison. The layout change starts from compact-eco1's routed
+DEF ``e62efe7f`` and its spare listing (``spares_taken.txt``). Sign-off's frozen
+comparison is against the derivative's DEF ``83f07f70``, the base masks, with
+``met4``, ``via3``, ``met5`` and ``via4`` held as for eco1. The own count
+compares the revision's DEF with both: against the derivative (every net
+rerouted by eco1 or eco2, and no other) and against compact-eco1
+(``changes-start.txt``: the nets that eco2 reroutes, and no other). A layer
+that eco2 changes is a mask made a second time, for eco1's metal masks are
+made already; both counts name the layers.
+
+Kept wiring (new for this revision). Of the nets that the map touches, five carry
+met4 today: ``_01070_`` (``!edge_speed``), ``net4254`` (the reset branch),
+``u_peak.done``, ``u_egress.beat[1]`` and the tie net ``_15963_``. eco1's method
+removes every touched net's wiring and routes it again on met1 to met3, which
+would take those nets' met4 shapes away and break the held layers. eco2
+therefore keeps the wiring of every net that existed before:
+
+1. A pin that leaves a net takes with it only the branch that served it:
+   ``eco/prune_def.py`` removes, on the patched DEF, the wires and vias that
+   lead only to the removed pin, one dead end at a time, and fails if any
+   remaining shape of the net still touches that pin. ``_15963_``'s met4
+   trunk ends beside ``out_data[31]`` but goes on east on met1 to met3 to
+   other loads, so it stays; only the branch down to the pin goes.
+2. A pin that joins a net is routed from the nearest pin of that net, in the
+   scratch session in which the net's own kept wiring is held as fixed shapes
+   of the same net, and its new wires are added to the kept ones.
+3. Only the new nets (``set``, the decode terms, ``next``, ``status31``) are
+   routed whole, on met1 to met3.
+
+The count then fails on any shape removed or added on a held layer, and on any
+net rerouted beyond the touched ones.
+
+Hold and slew without a new or resized cell. Every spare drives 2 or 4; the
+longest new net is ``status31`` from cluster 47 to ``out_data[31]`` (about
+375 um of route), on an ``and2_2``. The new short paths are the flag's own loop
+(``Q`` to the ``a21oi`` and ``inv_4`` beside it and back, on one leaf) and
+``Q`` to the ``and2`` and ``out_data[31]/D``, whose clock comes later, through
+the data gate. The derivative's worst hold at ff is +0.024 ns (F21), on other
+paths. The round timing reads hold at ss, tt and ff in both modes on sign-off's
+extraction; a new path under 0 is mended by rewiring its endpoint's input
+through a spare ``dlygate4sd3_1`` (0.39 ns at ff) or ``buf_2`` of cluster 47
+or 44, and its setup is read again. A slew miss moves the load to ``buf_6`` or
+``inv_4``. Both are connection edits.
+
+Fallback mappings. If the first misses on timing, routing or reach, two others
+are kept, each different in kind:
+
+* ``eco/compact_eco2/strip.map``: the same cone on the strip clusters alone
+  (``region=strip``: the north strip's clusters 18 to 35 near the result
+  packet, none of the central channel's), with the flag's next state as an ``and2`` and a ``mux2`` whose
+  select is ``set`` and whose ``A1`` is its cluster's ``HI``, in place of the
+  ``a21oi`` and inverter, and the flag flop from a strip cluster. Counted: 12
+  spares in clusters 25 to 28, the flop ``spare_27_sdfrtp_1``, the farthest
+  gate 274 um from its pins.
+* ``eco/compact_eco2/decode.map``: another cone cut. The derivative's netlist
+  already decodes ``beat[6:1] == 0`` (``_16655_``, a ``nor3b_1``, net
+  ``_01317_``). ``status_sent`` is then ``transfer & !beat[0] & _01317_``:
+  a ``nor2`` of ``beat[0]`` and ``!transfer`` and a ``nand2`` with
+  ``_01317_``, and ``beat[1]``'s met4 net is not touched. Counted: 7 spares
+  in clusters 26 and 27, the flop ``spare_26_sdfrtp_1``.
+
+The fallbacks' flops hang on other leaves; before a fallback is laid out, its
+flop's leaf is traced to ``clk`` as above, and a gated leaf rules it out.
+
+A mapping fails if setup or hold misses after its round, if a changed net cannot
+be routed on met1 to met3 with the other layers held, or if a spare lies beyond
+300 um. After three different mappings fail, the miss stays in the pending list
+with its best figure and what limits it, and the README says that the revision
+is not signed off.
+
+Checks of the revision. The layout netlist is proved against the eco2 RTL,
+synthesized with the derivative's settings, register by register with
+``scan_en`` at 0; the same proof against the eco1 RTL must fail and name a cell
+of the flag (``make compact-eco2-equiv-eco1``). Unused spare flops are tied low
+in the proof's copy of the netlist, as for eco1; the taken flop is a register
+of the proof. The scan check shifts through the 8 chains, the flag's included,
+and the four-state check runs the netlist from reset with the flag known.
+Sign-off's function group runs the eco2 bench and cases, as for
+``swe_radon-eco2``.
+
 Low-power revision
 ------------------
 
