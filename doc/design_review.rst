@@ -22,7 +22,13 @@ section on the gates and the targets, and worked concrete cases through them.
 The third attempt of release 1.6 had one before its layout (H1 to H9), by a
 reviewer new to the design, who read the requirements, the interface
 specification, the plan's sections on the low-power revision, the lever records
-and the changed RTL and flow.
+and the changed RTL and flow. The edge-peak flag in metal only on the
+derivative had one before its first layout (E1 to E11): a reviewer new to the
+design read only the interface specification, the eco2 RTL patch, the map, the
+plan's section on the flag and the revision's targets, and worked on paper the
+flag set as the status word is sent, a reset in mid-region, scan shift and
+capture, an edge region in the first cycle after reset, the flop's clock leaf,
+hold at ff and the proof with unused spares.
 The last column names the test or run that covers the fix, and whether that has
 run.
 
@@ -969,3 +975,81 @@ run.
      - low
      - The record names the source of each count.
      - ``runs/lp-levers.rst``.
+   * - E1
+     - The plan gave the later clock of ``out_data[31]`` (behind the data gate) as a
+       reason that its new input is safe, but a late capture clock takes hold
+       margin away, and the racing path is ``u_peak.done`` through the ``and2``:
+       on the edge that loads an edge peak's status word, ``done`` falls, and a
+       capture clock late by more than that path would load 0.
+     - medium
+     - The plan lists every new endpoint with its launch points, and ``make
+       compact-eco2-paths`` reads the worst hold at ``out_data[31]/D`` and the
+       flag's pins at ff with the clock latencies; a spare ``dlygate4sd3_1`` of
+       cluster 47 mends a miss by rewiring.
+     - ``make compact-eco2-paths`` and the sign-off hold at ff of the kept layout.
+   * - E2
+     - The map loads existing nets (``_15965_``, the ``beat`` flops, ``done``,
+       ``_28572_/Y``, ``_16410_/X``) with new routes of up to 200 um and makes a
+       path from ``out_ready`` through ``_15965_`` to the flag; the plan did not
+       say what those nets already carry.
+     - medium
+     - ``make compact-eco2-paths`` reads the worst setup through each loaded net on
+       compact-eco1's and eco2's layouts, a before-and-after table.
+     - ``make compact-eco2-paths``; the run record.
+   * - E3
+     - The capture responses of the flag and ``out_data[31]`` change, and no step
+       generates the capture patterns again, while the scan check only shifts.
+     - medium
+     - Stated as open in the plan and the README; the shift patterns stay valid.
+     - Not covered: no capture pattern generation in this flow.
+   * - E4
+     - The plan did not say how the proof pairs the flag register with the spare
+       flop, or where the list of unused spare flops comes from.
+     - low
+     - The proof's copy ties only spare flops whose ``D`` is still on a cluster's
+       ``LO``, read from the netlist; the pairing is stated in the run record.
+     - ``make compact-eco2-equiv``.
+   * - E5
+     - The four-state and scan checks pass whatever the flag's ``D`` is wired to,
+       and the plan did not name the cases that exercise the flag.
+     - low
+     - The plan names the ``edges`` and ``revision`` cases; the proof and the
+       function group test the flag.
+     - Sign-off's function group of ``swe_radon_compact-eco2``.
+   * - E6
+     - The plan said every spare drives 2 or 4, but the flag flop is an
+       ``sdfrtp_1`` with three loads.
+     - low
+     - Corrected; its slew is read by sign-off's electrical check.
+     - Sign-off's electrical group.
+   * - E7
+     - The plan did not give the 9.0 ns bound or the spare count against 1%.
+     - low
+     - 13 spares (0.04%) against 292 cells, and ``make compact-eco2-root`` at
+       9.0 ns.
+     - ``make compact-eco2-root`` and ``make compact-eco2-changes``.
+   * - E8
+     - The strip fallback repeats the main cone, so a miss of the cone would repeat
+       in it, and its farthest gate is 274 um away.
+     - low
+     - The decode fallback is tried first after a miss of timing or held layers,
+       the strip one after a miss of reach or congestion.
+     - This plan.
+   * - E9
+     - The decode fallback took ``_01317_`` as ``beat[6:1] == 0`` on trust.
+     - low
+     - Traced on compact-eco1's DEF and written into the plan: the function holds
+       for every value of ``beat``.
+     - This plan; the proof of that mapping if it is laid out.
+   * - E10
+     - No diode can be added and met4 is held, so an antenna can only be mended
+       on met1 to met3.
+     - low
+     - Stated; the layout stage fails on any antenna after splicing.
+     - ``check_antennas`` in the layout stage and sign-off's antenna check.
+   * - E11
+     - The plan used ``83f07f70`` for both the snapshot and the derivative's DEF.
+     - low
+     - Both are one file, ``build/compact-base/final.def``; the plan names the
+       references by path and sum.
+     - This plan.

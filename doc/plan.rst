@@ -818,7 +818,9 @@ masks and eco1's metal masks are made, so it lands in metal only on top of eco1,
 as the configuration ``swe_radon_compact-eco2``. This section was committed
 before the first layout of the flag on the derivative. The figures of the
 mapping are from ``make compact-eco2-count`` and a reading of compact-eco1's
-routed DEF (``e62efe7f``, rebuilt byte for byte from the snapshot ``83f07f70``).
+routed DEF (sha256 ``e62efe7f``), which ``make compact-eco1-layout`` rebuilds byte
+for byte from the derivative's routed DEF (``build/compact-base/final.def``, sha256
+``83f07f70``, the base masks).
 
 Function (interface specification, Result packet): status bit 31 is set when the
 result's best speed is 0 or 63, and is 0 otherwise. In the RTL the flag is one
@@ -885,8 +887,9 @@ The flag register is ``spare_47_sdfrtp_1`` at (2,096.2, 720.8):
   functional change.
 
 Start and frozen comparison. The layout change starts from compact-eco1's routed
-DEF ``e62efe7f`` and its spare listing (``spares_taken.txt``). Sign-off's frozen
-comparison is against the derivative's DEF ``83f07f70``, the base masks, with
+DEF (``build/compact-eco1/pnr/final.def``, ``e62efe7f``) and its spare listing
+(``spares_taken.txt``). Sign-off's frozen comparison is against the derivative's
+DEF (``build/compact-base/final.def``, ``83f07f70``), the base masks, with
 ``met4``, ``via3``, ``met5`` and ``via4`` held as for eco1. The own count
 compares the revision's DEF with both: against the derivative (every net
 rerouted by eco1 or eco2, and no other) and against compact-eco1
@@ -916,13 +919,30 @@ therefore keeps the wiring of every net that existed before:
 The count then fails on any shape removed or added on a held layer, and on any
 net rerouted beyond the touched ones.
 
-Hold and slew without a new or resized cell. Every spare drives 2 or 4; the
-longest new net is ``status31`` from cluster 47 to ``out_data[31]`` (about
-375 um of route), on an ``and2_2``. The new short paths are the flag's own loop
-(``Q`` to the ``a21oi`` and ``inv_4`` beside it and back, on one leaf) and
-``Q`` to the ``and2`` and ``out_data[31]/D``, whose clock comes later, through
-the data gate. The derivative's worst hold at ff is +0.024 ns (F21), on other
-paths. The round timing reads hold at ss, tt and ff in both modes on sign-off's
+Hold and slew without a new or resized cell. The spare gates drive 2 or 4, and
+the flag flop is an ``sdfrtp_1`` (drive 1) with three loads: its ``a21oi``, the
+``and2`` beside it and the next flop's ``SCD``. The longest new net is
+``status31`` from cluster 47 to ``out_data[31]`` (about 375 um of route), on an
+``and2_2``. The new endpoints and their launch points are:
+
+* ``out_data[31]/D`` from ``u_peak.done`` and from the flag, through the
+  ``and2``. Its clock comes through the data gate, later than ``done``'s leaf,
+  which takes hold margin away: on the edge that loads an edge peak's status
+  word, ``done`` falls, and the register must still take 1 (E1). The other
+  bits of the status word already race ``done`` the same way through their
+  select.
+* The flag's ``D`` from its own ``Q``, from the ``beat`` flops, from
+  ``_28572_`` and ``_16410_``, and from the ``out_ready`` input through
+  ``_15965_`` (E2).
+* Recovery and removal at the flag's ``RESET_B``.
+
+The existing nets that gain loads (``_15965_``, ``beat[0]`` to ``beat[6]``,
+``u_peak.done``, ``_28572_/Y``, ``_16410_/X``, the reset branch and the flag's
+chain net) slow the paths that they already carry. ``make compact-eco2-paths``
+reads the worst setup and hold through each of these nets and at each new
+endpoint, on compact-eco1's layout and on eco2's, at ss and ff with the router's
+extraction, and the round reads every path on sign-off's. The derivative's worst
+hold at ff is +0.024 ns (F21), on other paths. The round timing reads hold at ss, tt and ff in both modes on sign-off's
 extraction; a new path under 0 is mended by rewiring its endpoint's input
 through a spare ``dlygate4sd3_1`` (0.39 ns at ff) or ``buf_2`` of cluster 47
 or 44, and its setup is read again. A slew miss moves the load to ``buf_6`` or
@@ -931,16 +951,20 @@ or 44, and its setup is read again. A slew miss moves the load to ``buf_6`` or
 Fallback mappings. If the first misses on timing, routing or reach, two others
 are kept, each different in kind:
 
-* ``eco/compact_eco2/strip.map``: the same cone on the strip clusters alone
+* ``eco/compact_eco2/strip.map``, tried after a miss of reach or congestion in
+  the central channel: the same cone on the strip clusters alone
   (``region=strip``: the north strip's clusters 18 to 35 near the result
   packet, none of the central channel's), with the flag's next state as an ``and2`` and a ``mux2`` whose
   select is ``set`` and whose ``A1`` is its cluster's ``HI``, in place of the
   ``a21oi`` and inverter, and the flag flop from a strip cluster. Counted: 12
   spares in clusters 25 to 28, the flop ``spare_27_sdfrtp_1``, the farthest
   gate 274 um from its pins.
-* ``eco/compact_eco2/decode.map``: another cone cut. The derivative's netlist
-  already decodes ``beat[6:1] == 0`` (``_16655_``, a ``nor3b_1``, net
-  ``_01317_``). ``status_sent`` is then ``transfer & !beat[0] & _01317_``:
+* ``eco/compact_eco2/decode.map``, tried first after a miss of timing or of the
+  held layers (E8): another cone cut. The derivative's netlist already decodes
+  ``beat[6:1] == 0`` for every value of ``beat``: ``_16655_`` (a ``nor3b_1``,
+  net ``_01317_``) takes ``!beat[1] & !_01046_ & _01048_``, where ``_01048_``
+  is ``nor(beat[2], beat[3])`` and ``_01046_`` is ``nand2b(!beat[6],
+  nor(beat[4], beat[5]))``, traced on compact-eco1's DEF (E9). ``status_sent`` is then ``transfer & !beat[0] & _01317_``:
   a ``nor2`` of ``beat[0]`` and ``!transfer`` and a ``nand2`` with
   ``_01317_``, and ``beat[1]``'s met4 net is not touched. Counted: 7 spares
   in clusters 26 and 27, the flop ``spare_26_sdfrtp_1``.
@@ -954,15 +978,32 @@ be routed on met1 to met3 with the other layers held, or if a spare lies beyond
 with its best figure and what limits it, and the README says that the revision
 is not signed off.
 
+Spares taken by eco1 and eco2 together are 13, and no cell is cut: 0.04% of
+the 29,257 placed cells, against 1% (292 cells); spare delay cells taken for
+hold would add to that. The root and running-maximum slack are read at 12.0 ns
+by sign-off and against the flow's 9.0 ns bound by ``make compact-eco2-root``
+(E7).
+
 Checks of the revision. The layout netlist is proved against the eco2 RTL,
 synthesized with the derivative's settings, register by register with
 ``scan_en`` at 0; the same proof against the eco1 RTL must fail and name a cell
 of the flag (``make compact-eco2-equiv-eco1``). Unused spare flops are tied low
-in the proof's copy of the netlist, as for eco1; the taken flop is a register
-of the proof. The scan check shifts through the 8 chains, the flag's included,
+in the proof's copy of the netlist, as for eco1, chosen from the netlist itself
+(a spare flop whose ``D`` is still on its cluster's ``LO``), so the taken flop
+stays a register of the proof (E4). The scan check shifts through the 8 chains, the flag's included,
 and the four-state check runs the netlist from reset with the flag known.
 Sign-off's function group runs the eco2 bench and cases, as for
-``swe_radon-eco2``.
+``swe_radon-eco2``. The four-state and scan checks do not test the flag's
+function, since its reset makes it known whatever its ``D``; the proof and the
+function group do (E5). The flag's cases are the ``edges`` case (an edge peak,
+then an interior one) and the ``revision`` case (an edge result withheld by a
+reset, then interior, edge and interior results, flags 0, 1 and 0).
+The capture patterns are not generated again in this flow, so the shift
+patterns stay valid and the capture responses of the flag and ``out_data[31]``
+are stale until they are (E3). The ``a21oi`` whose ``A2`` is tied high adds an
+untestable stuck-at-1 fault on that pin. No diode can be added and met4 is held,
+so an antenna can only be mended by the router's layer changes on met1 to met3
+(E10).
 
 Low-power revision
 ------------------
