@@ -48,6 +48,19 @@ def drop_unused_spare_flops(text):
     return text, dropped
 
 
+# A spare flop taken into use holds a register of the reference under a spare's name. The
+# copy gives it the register's name, so that the proof pairs the two; a wrong pair fails.
+def rename_registers(text, pairs):
+    for pair in pairs:
+        instance, register = pair.split("=", 1)
+        text, count = re.subn(rf"^(\s*sky130_fd_sc_hd__\w+\s+){re.escape(instance)}(\s*\()",
+                              lambda match: f"{match.group(1)}\\{register}$_DFF_PP0_ {match.group(2)}",
+                              text, count=1, flags=re.MULTILINE)
+        if count != 1:
+            sys.exit(f"eqcheck_job: no instance {instance} to rename")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lay out an eqcheck job")
     parser.add_argument("rtl", nargs="+")
@@ -65,6 +78,7 @@ def main():
     parser.add_argument("--scan-output", default="scan_out")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, default=3600, help="seconds")
+    parser.add_argument("--rename", action="append", default=[], help="INSTANCE=REGISTER of a spare flop")
     args = parser.parse_args()
 
     job = args.job.resolve()
@@ -77,6 +91,7 @@ def main():
     if scan:
         netlist = remove_output(netlist, args.top, args.scan_output)
         netlist, spares = drop_unused_spare_flops(netlist)
+    netlist = rename_registers(netlist, args.rename)
     (inputs / "net.v").write_text(netlist)
 
     reference = [args.synth, "ref", "--top", args.top, "--threads", str(args.threads),
@@ -118,7 +133,7 @@ def main():
     (job / "job.yaml").write_text(text)
 
     print(f"eqcheck_job: {job / 'job.yaml'}, scan {'stitched' if scan else 'absent'}, "
-          f"registers paired, unused spare flops tied low: {spares}, "
+          f"registers paired, unused spare flops tied low: {spares}, renamed: {len(args.rename)}, "
           f"x in the reference: {', '.join(loose) if loose else 'none'}")
 
 

@@ -37,7 +37,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py tools/eqcheck.yaml
 	rm -rf $(EQUIV_DIR)
 	$(PYTHON) tools/eqcheck_job.py --job $(EQUIV_DIR) --template tools/eqcheck.yaml.in --synth $(SYNTH) \
 	  --top $(TOP) --parameter LANES=$(LANES) $(addprefix --define ,$(RTL_DEFINES)) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
-	  $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(RTL_FILES)
+	  $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --rename ,$(EQUIV_RENAME)) --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(RTL_FILES)
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E "Verdict|Found difference|diagnosis" run.log; \
 	  test $$status -eq 0 || { echo "equiv: exit $$status, only 0 passes"; exit 1; }
