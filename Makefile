@@ -175,10 +175,10 @@ ci: model-test function
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
 # changes to that snapshot, builds the 100 MHz grade, the compact derivative and the
 # low-power revision to GDS, takes a snapshot of the derivative for its metal-only
-# revision, and then signs off the seven configurations, each with the sign-off command
+# revisions, and then signs off the eight configurations, each with the sign-off command
 # and the project's own checks. Every step runs whatever failed before it, and any
 # failure fails the whole.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all seven.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all eight.
 # Two runs go side by side: with four, the routing check's tiles (up to 7.2 GB each) ran
 # the 47 GB machine out of memory.
 SIGNOFF_FLAGS ?=
@@ -240,22 +240,29 @@ gate-duty:
 	  --activity $(BUILD)/signoff/full$(GRADE_SUFFIX)/activity/activity.tcl --json $(BUILD)/signoff/duty$(GRADE_SUFFIX)/power.json
 	$(PYTHON) checks/gate_duty.py $(BUILD)/signoff/duty$(GRADE_SUFFIX)/power.json
 
-# The derivative's metal-only revision: the layout change on the derivative's snapshot, its
-# sign-off run from its own copy of the sources, and the own checks.
-.PHONY: signoff-compact-eco1
-signoff-compact-eco1:
-	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP)_compact-eco1.txt
-	$(call step,$(TOP)_compact-eco1,layout,$(MAKE) compact-eco1-layout && $(MAKE) compact-eco1-reports)
-	$(call step,$(TOP)_compact-eco1,signoff-run,$(MAKE) compact-eco1-signoff)
-	$(call verdict,$(TOP)_compact-eco1,$(VERDICTS)/$(TOP)_compact-eco1-signoff-run.log)
-	$(call step,$(TOP)_compact-eco1,equiv,$(MAKE) compact-eco1-equiv)
-	$(call step,$(TOP)_compact-eco1,scan-check,$(MAKE) compact-eco1-scan)
-	$(call step,$(TOP)_compact-eco1,xcheck,$(MAKE) compact-eco1-xcheck)
-	$(call step,$(TOP)_compact-eco1,floorplan,$(MAKE) compact-eco1-floorplan)
-	$(call step,$(TOP)_compact-eco1,spares,$(MAKE) compact-eco1-spares)
-	$(call step,$(TOP)_compact-eco1,clock-tree,$(MAKE) compact-eco1-clock-tree)
-	$(call step,$(TOP)_compact-eco1,root-slack,$(MAKE) compact-eco1-root)
-	$(call step,$(TOP)_compact-eco1,eco2-count,$(MAKE) compact-eco2-count)
+# The derivative's metal-only revisions: the layout change on the layout before it, its
+# sign-off run from its own copy of the sources, and the own checks. compact-eco2 starts
+# from compact-eco1's routed layout, so signoff-compact-ecos runs the two in turn.
+.PHONY: signoff-compact-ecos signoff-compact-eco1 signoff-compact-eco2
+signoff-compact-ecos:
+	$(MAKE) signoff-compact-eco1
+	$(MAKE) signoff-compact-eco2
+
+signoff-compact-eco1 signoff-compact-eco2: signoff-compact-eco%:
+	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP)_compact-eco$*.txt
+	$(call step,$(TOP)_compact-eco$*,layout,$(MAKE) compact-eco$*-layout && $(MAKE) compact-eco$*-reports)
+	$(call step,$(TOP)_compact-eco$*,signoff-run,$(MAKE) compact-eco$*-signoff)
+	$(call verdict,$(TOP)_compact-eco$*,$(VERDICTS)/$(TOP)_compact-eco$*-signoff-run.log)
+	$(call step,$(TOP)_compact-eco$*,equiv,$(MAKE) compact-eco$*-equiv)
+	$(if $(filter 2,$*),$(call step,$(TOP)_compact-eco$*,equiv-eco1-fails,$(MAKE) compact-eco2-equiv-eco1))
+	$(call step,$(TOP)_compact-eco$*,scan-check,$(MAKE) compact-eco$*-scan)
+	$(call step,$(TOP)_compact-eco$*,xcheck,$(MAKE) compact-eco$*-xcheck)
+	$(call step,$(TOP)_compact-eco$*,floorplan,$(MAKE) compact-eco$*-floorplan)
+	$(call step,$(TOP)_compact-eco$*,spares,$(MAKE) compact-eco$*-spares)
+	$(call step,$(TOP)_compact-eco$*,clock-tree,$(MAKE) compact-eco$*-clock-tree)
+	$(call step,$(TOP)_compact-eco$*,root-slack,$(MAKE) compact-eco$*-root)
+	$(if $(filter 2,$*),$(call step,$(TOP)_compact-eco$*,paths,$(MAKE) compact-eco2-paths))
+	$(if $(filter 1,$*),$(call step,$(TOP)_compact-eco$*,eco2-count,$(MAKE) compact-eco2-count))
 
 signoff-eco1 signoff-eco2: signoff-eco%:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(TOP)-eco$*.txt
@@ -274,25 +281,28 @@ signoff:
 	  $(MAKE) base-layout && $(MAKE) eco-base && $(MAKE) $(ECO_LEAVES) || { echo "signoff: the base layout failed"; exit 1; }; \
 	  $(MAKE) base-layout GRADE=100 || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_100.txt; \
 	  $(MAKE) base-layout GRADE=compact && $(MAKE) compact-base || \
-	    { echo "FAIL layout" >> $(VERDICTS)/$(TOP)_compact.txt; echo "FAIL no derivative" >> $(VERDICTS)/$(TOP)_compact-eco1.txt; }; \
+	    { echo "FAIL layout" >> $(VERDICTS)/$(TOP)_compact.txt; for revision in 1 2; do echo "FAIL no derivative" >> $(VERDICTS)/$(TOP)_compact-eco$$revision.txt; done; }; \
 	  $(MAKE) base-layout GRADE=lp || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_lp.txt; \
-	  $(MAKE) -j 2 signoff-base $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100) signoff-eco1 signoff-eco2 \
-	    $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact signoff-compact-eco1) \
+	  $(MAKE) -j 2 $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact-ecos) signoff-base \
+	    $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100) signoff-eco1 signoff-eco2 \
+	    $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact) \
 	    $$(test -s $(VERDICTS)/$(TOP)_lp.txt || echo signoff-lp); \
 	  if echo " $(SIGNOFF_FLAGS) " | grep -q -- " --record "; then \
 	    for revision in eco1 eco2; do \
 	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/$$revision/src/runs/signoff.csv \
 	        --name $(TOP)-$$revision || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)-$$revision.txt; \
 	    done; \
-	    $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/compact-eco1/src/runs/signoff.csv \
-	      --name $(TOP)_compact-eco1 || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)_compact-eco1.txt; \
+	    for revision in 1 2; do \
+	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/compact-eco$$revision/src/runs/signoff.csv \
+	        --name $(TOP)_compact-eco$$revision || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)_compact-eco$$revision.txt; \
+	    done; \
 	    for revision in $(TOP) $(TOP)_100 $(TOP)_compact $(TOP)_lp; do \
 	      grep -q "^$$revision," runs/signoff.csv || echo "FAIL no record in runs/signoff.csv" >> $(VERDICTS)/$$revision.txt; \
 	    done; \
 	  fi; \
 	  echo; echo "Base snapshot: $$(head -1 $(ECO_BASE)/base.sha256)"; \
 	  status=0; \
-	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact $(TOP)_compact-eco1 $(TOP)_lp; do \
+	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact $(TOP)_compact-eco1 $(TOP)_compact-eco2 $(TOP)_lp; do \
 	    file=$(VERDICTS)/$$revision.txt; \
 	    echo "== $$revision"; cat $$file 2>/dev/null || echo "FAIL nothing ran"; \
 	    if [ -s $$file ] && ! grep -qv '^pass' $$file; then verdict="SIGNOFF PASS and own checks pass"; \

@@ -29,10 +29,12 @@ rm -rf $(3) && mkdir -p $(3) && \
   $(call check_verdict,$(3),scan-check)
 endef
 
-# xcheck,FILES,RUN_DIR,LABEL,PLUSARGS
+# xcheck,FILES,RUN_DIR,LABEL,PLUSARGS,PROBE
+# PROBE names one more register output, by its path in the run, that must be known from
+# reset on, such as a late change's new register.
 define xcheck
 rm -rf $(2) && mkdir -p $(2) && \
-  $(call sim_run,xcheck_tb,$(2),checks/xcheck_tb.sv $(1) $(SRAM_MODEL) $(CELL_MODELS),$(4)); \
+  $(call sim_run_defines,xcheck_tb,$(2),checks/xcheck_tb.sv $(1) $(SRAM_MODEL) $(CELL_MODELS),$(4),$(if $(5),XCHECK_PROBE=$(5))); \
   $(call check_verdict,$(2),xcheck $(3))
 endef
 
@@ -44,10 +46,10 @@ scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS) checks/scan_shift.py checks/scan_shif
 # The chains are flushed with known bits before scan_out is checked, so the longest sets the wait.
 xcheck: $(XCHECK_RTL) $(XCHECK_NETLIST) $(SCAN_CHAINS) checks/xcheck_tb.sv tools/sim.mk
 	@test -n "$(XCHECK_RTL)" || { echo "xcheck: no RTL"; exit 1; }
-	@$(call xcheck,$(XCHECK_RTL),$(CHECKS_DIR)/xcheck/rtl,rtl)
+	@$(call xcheck,$(XCHECK_RTL),$(CHECKS_DIR)/xcheck/rtl,rtl,,$(XCHECK_PROBE_RTL))
 	@flush=$$(awk '$$1 == "chain" && $$3 > longest { longest = $$3 } END { print longest + 0 }' $(SCAN_CHAINS)); \
 	  test $$flush -gt 0 || { echo "xcheck netlist: no chains in $(SCAN_CHAINS)"; exit 1; }; \
-	  $(call xcheck,$(XCHECK_NETLIST),$(CHECKS_DIR)/xcheck/netlist,netlist,+flush=$$flush)
+	  $(call xcheck,$(XCHECK_NETLIST),$(CHECKS_DIR)/xcheck/netlist,netlist,+flush=$$flush,$(XCHECK_PROBE_NETLIST))
 
 # FAULT RUNS
 # Each check must fail on a copy with a known fault: a cut chain, two neighbouring

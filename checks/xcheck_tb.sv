@@ -56,16 +56,26 @@ module xcheck_tb;
     #(period / 2) clk = 1'b0;
   end
 
+`ifdef XCHECK_PROBE
+  wire probe = `XCHECK_PROBE;
+  bit  probing = 1'b1;
+`else
+  wire probe = 1'b0;
+  bit  probing = 1'b0;
+`endif
+
   // OUTPUT CHECK
+  // The probe is checked until the chains shift, which carries unknown values through it.
   always @(negedge clk) begin
     cycle++;
     if (checking) begin
       checked++;
-      if ($isunknown({in_ready, out_valid, out_last}) || (shifting && $isunknown(scan_out))) begin
+      if ($isunknown({in_ready, out_valid, out_last}) || (shifting && $isunknown(scan_out))
+          || (!shifting && $isunknown(probe))) begin
         unknown++;
         if (unknown <= 10)
-          $display("%s, cycle %0d: in_ready %b, out_valid %b, out_last %b, scan_out %b",
-                   phase, cycle, in_ready, out_valid, out_last, scan_out);
+          $display("%s, cycle %0d: in_ready %b, out_valid %b, out_last %b, scan_out %b, probe %b",
+                   phase, cycle, in_ready, out_valid, out_last, scan_out, probe);
       end
     end
   end
@@ -135,8 +145,8 @@ module xcheck_tb;
     if (unknown > 0)
       $error("X CHECK FAIL: a control output unknown on %0d of %0d checked cycles", unknown, checked);
     else
-      $display("X CHECK PASS: in_ready, out_valid, out_last known on %0d cycles from reset, scan_out on %0d shift cycles after %0d to flush",
-               checked, SHIFT_CHECK_CYCLES, flush_cycles);
+      $display("X CHECK PASS: in_ready, out_valid, out_last%s known on %0d cycles from reset, scan_out on %0d shift cycles after %0d to flush",
+               probing ? ", probe" : "", checked, SHIFT_CHECK_CYCLES, flush_cycles);
     $finish;
   end
 

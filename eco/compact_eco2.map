@@ -20,7 +20,7 @@ gate or2 A=_15965_/Y B=eco2_zero_n X=eco2_sent_n
 # Flag: set | (flag & !sent), with the block's reset from the peak search's own branch.
 gate a21oi A1=eco2_flag A2=eco2_sent_n B1=eco2_set Y=eco2_next_n
 gate inv A=eco2_next_n Y=eco2_next
-gate sdfrtp D=eco2_next RESET_B=u_peak.done$_DFF_PP0_/RESET_B Q=eco2_flag
+gate sdfrtp D=eco2_next RESET_B=u_peak.done$_DFF_PP0_/RESET_B Q=eco2_flag register=u_peak.edge_peak
 
 # Status bit 31 takes the flag with the status word, where it now takes 0.
 gate and2 A=u_peak.done$_DFF_PP0_/Q B=eco2_flag X=eco2_status31

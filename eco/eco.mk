@@ -179,23 +179,34 @@ eco1-signoff eco2-signoff: eco%-signoff:
 	cd $(BUILD)/eco$*/src && signoff run signoff/$(TOP)-eco$*.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
 	  --out $(CURDIR)/$(BUILD)/signoff/eco$*
 
-# METAL-ONLY CHANGE ON THE COMPACT DERIVATIVE
+# METAL-ONLY CHANGES ON THE COMPACT DERIVATIVE
 # make compact-base copies the derivative's routed layout, with its scan chain and spare
-# listings. The rounding change is mapped by hand onto that layout's spare cells
-# (COMPACT_ECO1_MAP, one of eco/compact_eco1/*.map) and routed in metal only. The
-# revision has its own copy of the sources with the eco1 patches, and its own synthesis,
-# so that it can run beside eco1, and its sign-off run starts in that copy.
+# listings. Each late change is mapped by hand onto that layout's spare cells and routed in
+# metal only: the rounding change (compact-eco1, COMPACT_ECO1_MAP, one of
+# eco/compact_eco1/*.map) on the derivative, and the edge-peak flag (compact-eco2,
+# COMPACT_ECO2_MAP) on compact-eco1's routed layout, with the spares that eco1 leaves.
+# Each revision has its own copy of the sources with its patches, and its own synthesis,
+# and its sign-off run starts in that copy.
 COMPACT_BASE := $(BUILD)/compact-base
 COMPACT_BASE_FILES := final.odb final.def final.v final.gds final_slow.spef final_typical.spef final_fast.spef \
   scan_chains.txt spares.txt
 COMPACT_ECO1 := $(BUILD)/compact-eco1
+COMPACT_ECO2 := $(BUILD)/compact-eco2
 COMPACT_ECO1_MAP ?= eco/compact_eco1/or2.map
+COMPACT_ECO2_MAP ?= eco/compact_eco2.map
 COMPACT_SETTINGS := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/grade_compact.tcl
-COMPACT_DESIGN := $(COMPACT_ECO1)/src/build/grade_compact/design.json
-
-.PHONY: compact-base compact-eco1-layout compact-eco1-reports compact-eco1-changes compact-eco1-equiv
-.PHONY: compact-eco1-scan compact-eco1-xcheck compact-eco1-floorplan compact-eco1-clock-tree compact-eco1-root
-.PHONY: compact-eco1-spares compact-eco1-signoff compact-eco1-round compact-eco2-count compact-eco1-design
+# What each revision starts from, the patches of its copy, the spares already taken and
+# the nets that earlier revisions routed again.
+COMPACT_START_1 := $(COMPACT_BASE)
+COMPACT_START_2 := $(COMPACT_ECO1)/pnr
+COMPACT_PATCHES_1 = $(ECO1_PATCHES)
+COMPACT_PATCHES_2 = $(ECO2_PATCHES)
+COMPACT_USED_2 := $(COMPACT_ECO1)/pnr/spares_taken.txt
+COMPACT_EARLIER_NETS_2 := $(COMPACT_ECO1)/pnr/rerouted_all.txt
+# eco2 touches nets that reach met4, so their wiring is kept and only their changed pins are
+# routed (doc/plan.rst, The edge-peak flag in metal only).
+COMPACT_KEEP_WIRING_2 := 1
+COMPACT_REVISIONS := compact-eco1 compact-eco2
 
 compact-base:
 	@for file in $(addprefix $(BUILD)/pnr_compact/,$(COMPACT_BASE_FILES)); do \
@@ -208,113 +219,174 @@ compact-base:
 	@echo "compact-base: snapshot of $(BUILD)/pnr_compact, final.def $$(sed -n 2p $(COMPACT_BASE)/base.sha256 | cut -c1-12)"
 
 $(COMPACT_BASE)/final.odb:
-	@echo "compact-eco1: no snapshot in $(COMPACT_BASE), run make compact-base after the derivative is routed"; exit 1
+	@echo "compact-eco: no snapshot in $(COMPACT_BASE), run make compact-base after the derivative is routed"; exit 1
 
-.PHONY: compact-eco1-src compact-eco1-synth
-compact-eco1-src:
-	$(call eco_source,$(patsubst $(BUILD)/%,%,$(COMPACT_ECO1)),$(ECO1_PATCHES))
+.PHONY: compact-base $(foreach step,src synth layout changes reports equiv scan xcheck floorplan spares clock-tree \
+  clock-tree-grade root design signoff round,$(addsuffix -$(step),$(COMPACT_REVISIONS)))
 
-compact-eco1-synth: compact-eco1-src
-	$(MAKE) synth RTL_DIR=$(COMPACT_ECO1)/src/rtl BUILD=$(COMPACT_ECO1)
+$(addsuffix -src,$(COMPACT_REVISIONS)): compact-eco%-src:
+	$(call eco_source,compact-eco$*,$(COMPACT_PATCHES_$*))
+
+$(addsuffix -synth,$(COMPACT_REVISIONS)): compact-eco%-synth: compact-eco%-src
+	$(MAKE) synth RTL_DIR=$(COMPACT_ECO$*)/src/rtl BUILD=$(COMPACT_ECO$*)
 
 # LAYOUT CHANGE
-compact-eco1-layout: compact-eco1-synth $(COMPACT_BASE)/final.odb
-	rm -rf $(COMPACT_ECO1)/pnr
-	mkdir -p $(COMPACT_ECO1)/pnr
-	@echo "compact-eco1: snapshot final.def $$(sed -n 2p $(COMPACT_BASE)/base.sha256 | cut -c1-12), map $(COMPACT_ECO1_MAP)"
-	$(PYTHON) eco/spare_map.py --def $(COMPACT_BASE)/final.def --spares $(COMPACT_BASE)/spares.txt --map $(COMPACT_ECO1_MAP) \
-	  -o $(COMPACT_ECO1)/pnr/patch.tcl --taken $(COMPACT_ECO1)/pnr/spares_taken.txt | tee $(COMPACT_ECO1)/pnr/map.log
-	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO1)/pnr \
-	  DB=$(COMPACT_BASE)/final.odb ECO_PATCH=$(COMPACT_ECO1)/pnr/patch.tcl \
-	  $(PNR_RUN) -log $(COMPACT_ECO1)/pnr/eco.log $(FLOW_DIR)/eco_metal.tcl
-	$(PYTHON) eco/splice_def.py $(COMPACT_ECO1)/pnr/patched.def $(COMPACT_ECO1)/pnr/scratch.def \
-	  --nets $(COMPACT_ECO1)/pnr/rerouted_nets.txt -o $(COMPACT_ECO1)/pnr/final.def
-	$(FLOW_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO1)/pnr \
-	  $(PNR_RUN) -log $(COMPACT_ECO1)/pnr/final.log $(FLOW_DIR)/eco_metal_final.tcl
-	cp $(COMPACT_BASE)/scan_chains.txt $(COMPACT_BASE)/spares.txt $(COMPACT_ECO1)/pnr/
-	$(PYTHON) $(FLOW_DIR)/gds.py --def $(COMPACT_ECO1)/pnr/final.def --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
-	  --gds $(GDS_FILES) --top $(TOP) --out $(COMPACT_ECO1)/pnr/final.tmp.gds
-	mv $(COMPACT_ECO1)/pnr/final.tmp.gds $(COMPACT_ECO1)/pnr/final.gds
-	$(MAKE) compact-eco1-changes
+$(addsuffix -layout,$(COMPACT_REVISIONS)): compact-eco%-layout: compact-eco%-synth $(COMPACT_BASE)/final.odb
+	test -s $(COMPACT_START_$*)/final.odb || { echo "compact-eco$*: no start layout in $(COMPACT_START_$*)"; exit 1; }
+	rm -rf $(COMPACT_ECO$*)/pnr
+	mkdir -p $(COMPACT_ECO$*)/pnr
+	@echo "compact-eco$*: snapshot final.def $$(sed -n 2p $(COMPACT_BASE)/base.sha256 | cut -c1-12), \
+	  start $(COMPACT_START_$*)/final.def $$(sha256sum < $(COMPACT_START_$*)/final.def | cut -c1-12), map $(COMPACT_ECO$*_MAP)"
+	$(PYTHON) eco/spare_map.py --def $(COMPACT_START_$*)/final.def --spares $(COMPACT_BASE)/spares.txt --map $(COMPACT_ECO$*_MAP) \
+	  $(addprefix --used ,$(COMPACT_USED_$*)) -o $(COMPACT_ECO$*)/pnr/patch.tcl --taken $(COMPACT_ECO$*)/pnr/spares_taken.txt \
+	  | tee $(COMPACT_ECO$*)/pnr/map.log
+	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO$*)/pnr \
+	  DB=$(COMPACT_START_$*)/final.odb ECO_PATCH=$(COMPACT_ECO$*)/pnr/patch.tcl $(if $(COMPACT_KEEP_WIRING_$*),ECO_KEEP_WIRING=1) \
+	  $(PNR_RUN) -log $(COMPACT_ECO$*)/pnr/eco.log $(FLOW_DIR)/eco_metal.tcl
+	$(if $(COMPACT_KEEP_WIRING_$*),$(PYTHON) eco/prune_def.py $(COMPACT_ECO$*)/pnr/patched_raw.def \
+	  --edits $(COMPACT_ECO$*)/pnr/net_edits.txt --lef $(LEF_FILES) -o $(COMPACT_ECO$*)/pnr/patched.def \
+	  | tee $(COMPACT_ECO$*)/pnr/prune.log)
+	$(if $(COMPACT_KEEP_WIRING_$*),$(FLOW_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO$*)/pnr \
+	  $(PNR_RUN) -log $(COMPACT_ECO$*)/pnr/route.log $(FLOW_DIR)/eco_metal_route.tcl)
+	$(PYTHON) eco/splice_def.py $(COMPACT_ECO$*)/pnr/patched.def $(COMPACT_ECO$*)/pnr/scratch.def \
+	  --nets $(COMPACT_ECO$*)/pnr/rerouted_nets.txt $(if $(COMPACT_KEEP_WIRING_$*),--taps $(COMPACT_ECO$*)/pnr/taps.txt) \
+	  -o $(COMPACT_ECO$*)/pnr/final.def
+	$(FLOW_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO$*)/pnr \
+	  $(PNR_RUN) -log $(COMPACT_ECO$*)/pnr/final.log $(FLOW_DIR)/eco_metal_final.tcl
+	cp $(COMPACT_BASE)/scan_chains.txt $(COMPACT_BASE)/spares.txt $(COMPACT_ECO$*)/pnr/
+	sort -u $(COMPACT_EARLIER_NETS_$*) $(COMPACT_ECO$*)/pnr/rerouted_nets.txt > $(COMPACT_ECO$*)/pnr/rerouted_all.txt
+	$(PYTHON) $(FLOW_DIR)/gds.py --def $(COMPACT_ECO$*)/pnr/final.def --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) \
+	  --gds $(GDS_FILES) --top $(TOP) --out $(COMPACT_ECO$*)/pnr/final.tmp.gds
+	mv $(COMPACT_ECO$*)/pnr/final.tmp.gds $(COMPACT_ECO$*)/pnr/final.gds
+	$(MAKE) compact-eco$*-changes
 
-# What changed between the two DEFs, layer by layer. A changed cell, or any net rerouted
-# beyond those that the edits touched, fails the layout.
-compact-eco1-changes:
-	$(PYTHON) eco/def_diff.py $(COMPACT_BASE)/final.def $(COMPACT_ECO1)/pnr/final.def --lef $(LEF_FILES) \
-	  --spares $(COMPACT_BASE)/spares.txt --expect $(COMPACT_ECO1)/pnr/rerouted_nets.txt > $(COMPACT_ECO1)/pnr/changes.tmp \
-	  || { cat $(COMPACT_ECO1)/pnr/changes.tmp; exit 1; }
-	mv $(COMPACT_ECO1)/pnr/changes.tmp $(COMPACT_ECO1)/pnr/changes.txt
-	cat $(COMPACT_ECO1)/pnr/changes.txt
+# What changed against the derivative's DEF, layer by layer, and for a revision on top of
+# another, against that revision's DEF too (changes-start.txt). A changed cell, or any net
+# rerouted beyond those that the edits touched, fails the layout.
+$(addsuffix -changes,$(COMPACT_REVISIONS)): compact-eco%-changes:
+	$(PYTHON) eco/def_diff.py $(COMPACT_BASE)/final.def $(COMPACT_ECO$*)/pnr/final.def --lef $(LEF_FILES) \
+	  --spares $(COMPACT_BASE)/spares.txt --expect $(COMPACT_ECO$*)/pnr/rerouted_all.txt > $(COMPACT_ECO$*)/pnr/changes.tmp \
+	  || { cat $(COMPACT_ECO$*)/pnr/changes.tmp; exit 1; }
+	mv $(COMPACT_ECO$*)/pnr/changes.tmp $(COMPACT_ECO$*)/pnr/changes.txt
+	cat $(COMPACT_ECO$*)/pnr/changes.txt
+	$(if $(COMPACT_USED_$*),$(PYTHON) eco/def_diff.py $(COMPACT_START_$*)/final.def $(COMPACT_ECO$*)/pnr/final.def --lef $(LEF_FILES) \
+	  --spares $(COMPACT_BASE)/spares.txt --expect $(COMPACT_ECO$*)/pnr/rerouted_nets.txt > $(COMPACT_ECO$*)/pnr/changes-start.tmp \
+	  || { cat $(COMPACT_ECO$*)/pnr/changes-start.tmp; exit 1; })
+	$(if $(COMPACT_USED_$*),mv $(COMPACT_ECO$*)/pnr/changes-start.tmp $(COMPACT_ECO$*)/pnr/changes-start.txt)
+	$(if $(COMPACT_USED_$*),cat $(COMPACT_ECO$*)/pnr/changes-start.txt)
 
 # Extracted timing and parasitics from the router's own extraction, for the checks below.
-compact-eco1-reports:
-	test -f $(COMPACT_ECO1)/pnr/final.odb
-	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO1)/pnr \
-	  DB=$(COMPACT_ECO1)/pnr/final.odb $(PNR_RUN) -log $(COMPACT_ECO1)/pnr/final-reports.log $(FLOW_DIR)/final_reports.tcl
+$(addsuffix -reports,$(COMPACT_REVISIONS)): compact-eco%-reports:
+	test -f $(COMPACT_ECO$*)/pnr/final.odb
+	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_compact.tcl RESULTS=$(COMPACT_ECO$*)/pnr \
+	  DB=$(COMPACT_ECO$*)/pnr/final.odb $(PNR_RUN) -log $(COMPACT_ECO$*)/pnr/final-reports.log $(FLOW_DIR)/final_reports.tcl
 
 # EQUIVALENCE, SCAN AND CHECKS
-COMPACT_CHECK_VARIABLES = BUILD=$(COMPACT_ECO1) PNR_DIR=$(COMPACT_ECO1)/unused-flow
+COMPACT_CHECK_VARIABLES = BUILD=$(COMPACT_ECO$*) PNR_DIR=$(COMPACT_ECO$*)/unused-flow
 
-compact-eco1-equiv:
-	test -f $(COMPACT_ECO1)/pnr/final.v
-	$(MAKE) equiv $(COMPACT_CHECK_VARIABLES) RTL_DIR=$(COMPACT_ECO1)/src/rtl EQUIV_NETLIST=$(COMPACT_ECO1)/pnr/final.v
+# A spare flop taken for a register is paired with it by the name that the map gives.
+compact_registers = $$(sed -n 's/^register \(\S*\) \(\S*\)$$/\1=\2/p' $(1)/pnr/map.log)
 
-compact-eco1-scan:
-	test -f $(COMPACT_ECO1)/pnr/final.v
-	$(MAKE) scan-check $(COMPACT_CHECK_VARIABLES) SCAN_NETLIST=$(COMPACT_ECO1)/pnr/final.v \
-	  SCAN_CHAINS=$(COMPACT_ECO1)/pnr/scan_chains.txt
+$(addsuffix -equiv,$(COMPACT_REVISIONS)): compact-eco%-equiv:
+	test -f $(COMPACT_ECO$*)/pnr/final.v
+	$(MAKE) equiv $(COMPACT_CHECK_VARIABLES) RTL_DIR=$(COMPACT_ECO$*)/src/rtl EQUIV_NETLIST=$(COMPACT_ECO$*)/pnr/final.v \
+	  EQUIV_RENAME="$(call compact_registers,$(COMPACT_ECO$*))"
 
-compact-eco1-xcheck:
-	test -f $(COMPACT_ECO1)/pnr/final.v
-	$(MAKE) xcheck $(COMPACT_CHECK_VARIABLES) RTL_DIR=$(COMPACT_ECO1)/src/rtl XCHECK_NETLIST=$(COMPACT_ECO1)/pnr/final.v \
-	  SCAN_NETLIST=$(COMPACT_ECO1)/pnr/final.v SCAN_CHAINS=$(COMPACT_ECO1)/pnr/scan_chains.txt
+$(addsuffix -scan,$(COMPACT_REVISIONS)): compact-eco%-scan:
+	test -f $(COMPACT_ECO$*)/pnr/final.v
+	$(MAKE) scan-check $(COMPACT_CHECK_VARIABLES) SCAN_NETLIST=$(COMPACT_ECO$*)/pnr/final.v \
+	  SCAN_CHAINS=$(COMPACT_ECO$*)/pnr/scan_chains.txt
 
-compact-eco1-floorplan:
-	$(PYTHON) checks/floorplan.py --routed --def $(COMPACT_ECO1)/pnr/final.def --settings $(COMPACT_SETTINGS) --lef $(LEF_FILES)
+# A spare flop taken for a register is probed from reset on, in the RTL by the register's
+# name and in the netlist by the flop's output net.
+compact_probe = $$(sed -n 's/^register \(\S*\) \(\S*\)$$/$(2)/p' $(1)/pnr/map.log | head -1)
 
-compact-eco1-spares:
-	$(PYTHON) checks/spares.py --def $(COMPACT_ECO1)/pnr/final.def --spares $(COMPACT_ECO1)/pnr/spares.txt \
-	  --settings $(COMPACT_SETTINGS) --taken $(COMPACT_ECO1)/pnr/spares_taken.txt
+$(addsuffix -xcheck,$(COMPACT_REVISIONS)): compact-eco%-xcheck:
+	test -f $(COMPACT_ECO$*)/pnr/final.v
+	$(MAKE) xcheck $(COMPACT_CHECK_VARIABLES) RTL_DIR=$(COMPACT_ECO$*)/src/rtl XCHECK_NETLIST=$(COMPACT_ECO$*)/pnr/final.v \
+	  SCAN_NETLIST=$(COMPACT_ECO$*)/pnr/final.v SCAN_CHAINS=$(COMPACT_ECO$*)/pnr/scan_chains.txt \
+	  XCHECK_PROBE_RTL=$(call compact_probe,$(COMPACT_ECO$*),dut.\2) XCHECK_PROBE_NETLIST=$(call compact_probe,$(COMPACT_ECO$*),dut.\1_Q)
 
-compact-eco1-clock-tree: $(CLOCK_TREE_SCRIPTS)
-	test -f $(COMPACT_ECO1)/pnr/final_typical.spef
-	$(MAKE) compact-eco1-clock-tree-grade GRADE=compact
+$(addsuffix -floorplan,$(COMPACT_REVISIONS)): compact-eco%-floorplan:
+	$(PYTHON) checks/floorplan.py --routed --def $(COMPACT_ECO$*)/pnr/final.def --settings $(COMPACT_SETTINGS) --lef $(LEF_FILES)
 
-.PHONY: compact-eco1-clock-tree-grade
-compact-eco1-clock-tree-grade:
-	$(call clock_tree_check,$(COMPACT_ECO1)/pnr,$(COMPACT_ECO1)/clock-skew-and-leaves.rst,compact-eco1-clock-tree)
+$(addsuffix -spares,$(COMPACT_REVISIONS)): compact-eco%-spares:
+	$(PYTHON) checks/spares.py --def $(COMPACT_ECO$*)/pnr/final.def --spares $(COMPACT_ECO$*)/pnr/spares.txt \
+	  --settings $(COMPACT_SETTINGS) --taken $(COMPACT_ECO$*)/pnr/spares_taken.txt
+
+$(addsuffix -clock-tree,$(COMPACT_REVISIONS)): compact-eco%-clock-tree: $(CLOCK_TREE_SCRIPTS)
+	test -f $(COMPACT_ECO$*)/pnr/final_typical.spef
+	$(MAKE) compact-eco$*-clock-tree-grade GRADE=compact
+
+$(addsuffix -clock-tree-grade,$(COMPACT_REVISIONS)): compact-eco%-clock-tree-grade:
+	$(call clock_tree_check,$(COMPACT_ECO$*)/pnr,$(COMPACT_ECO$*)/clock-skew-and-leaves.rst,compact-eco$*-clock-tree)
 
 # Root and running-maximum slack of the derivative and the revision, extracted, at ss.
-compact-eco1-root:
-	for db in $(COMPACT_BASE)/final.odb $(COMPACT_ECO1)/pnr/final.odb; do \
+$(addsuffix -root,$(COMPACT_REVISIONS)): compact-eco%-root:
+	for db in $(COMPACT_BASE)/final.odb $(COMPACT_ECO$*)/pnr/final.odb; do \
 	  DB=$$db SPEF=$$(dirname $$db)/final_slow.spef TOP=$(TOP) SDC=$(SDC) LIBS="$(SC_LIB_SLOW) $(SRAM_LIB)" \
-	    $(PNR_RUN) -log $(COMPACT_ECO1)/root.log eco/root_slack.tcl > /dev/null 2>&1 || { tail -5 $(COMPACT_ECO1)/root.log; exit 1; }; \
-	  test $$(grep -c "endpoints, worst slack" $(COMPACT_ECO1)/root.log) -eq 2 || { tail -5 $(COMPACT_ECO1)/root.log; exit 1; }; \
+	    $(PNR_RUN) -log $(COMPACT_ECO$*)/root.log eco/root_slack.tcl > /dev/null 2>&1 || { tail -5 $(COMPACT_ECO$*)/root.log; exit 1; }; \
+	  test $$(grep -c "endpoints, worst slack" $(COMPACT_ECO$*)/root.log) -eq 2 || { tail -5 $(COMPACT_ECO$*)/root.log; exit 1; }; \
 	  echo "$$db"; \
-	  grep "endpoints, worst slack" $(COMPACT_ECO1)/root.log; \
+	  grep "endpoints, worst slack" $(COMPACT_ECO$*)/root.log; \
 	done
 
 # SIGN-OFF
 # The design description is the copy's, with the derivative's period and settings.
-compact-eco1-design:
-	test -f $(COMPACT_ECO1)/src/design.json
-	mkdir -p $(dir $(COMPACT_DESIGN))
-	$(PYTHON) scripts/grade_design.py --design $(COMPACT_ECO1)/src/design.json --period $(GRADE_PERIOD_compact) \
-	  --sdc constraints/$(TOP).sdc --settings flow/grade_compact.tcl --out $(COMPACT_DESIGN)
+$(addsuffix -design,$(COMPACT_REVISIONS)): compact-eco%-design:
+	test -f $(COMPACT_ECO$*)/src/design.json
+	mkdir -p $(COMPACT_ECO$*)/src/build/grade_compact
+	$(PYTHON) scripts/grade_design.py --design $(COMPACT_ECO$*)/src/design.json --period $(GRADE_PERIOD_compact) \
+	  --sdc constraints/$(TOP).sdc --settings flow/grade_compact.tcl --out $(COMPACT_ECO$*)/src/build/grade_compact/design.json
 
-compact-eco1-signoff: compact-eco1-design
-	cd $(COMPACT_ECO1)/src && signoff run signoff/$(TOP)_compact-eco1.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
-	  --out $(CURDIR)/$(BUILD)/signoff/compact-eco1
+$(addsuffix -signoff,$(COMPACT_REVISIONS)): compact-eco%-signoff: compact-eco%-design
+	cd $(COMPACT_ECO$*)/src && signoff run signoff/$(TOP)_compact-eco$*.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
+	  --out $(CURDIR)/$(BUILD)/signoff/compact-eco$*
 
 # The round's timing: sign-off extracts the whole patched layout and times every corner
 # and mode.
-compact-eco1-round: compact-eco1-design
-	cd $(COMPACT_ECO1)/src && signoff run signoff/$(TOP)_compact-eco1.toml --only parasitics,slack -j $(THREADS) \
-	  --out $(CURDIR)/$(BUILD)/signoff/compact-eco1-round
+$(addsuffix -round,$(COMPACT_REVISIONS)): compact-eco%-round: compact-eco%-design
+	cd $(COMPACT_ECO$*)/src && signoff run signoff/$(TOP)_compact-eco$*.toml --only parasitics,slack -j $(THREADS) \
+	  --out $(CURDIR)/$(BUILD)/signoff/compact-eco$*-round
+
+# The worst setup at ss and hold at ff through every pin that eco2 connects, and through
+# the driver of every net that gains a load, on compact-eco1's layout and on eco2's, with
+# the router's extraction and the flow constraints.
+.PHONY: compact-eco2-paths
+compact-eco2-paths:
+	test -s $(COMPACT_ECO2)/pnr/net_edits.txt
+	for layout in $(COMPACT_ECO1)/pnr $(COMPACT_ECO2)/pnr; do \
+	  for corner in slow fast; do \
+	    check=$$(test $$corner = slow && echo max || echo min); \
+	    libs="$$(test $$corner = slow && echo $(SC_LIB_SLOW) $(SRAM_LIB) || echo $(FAST_LIB_FILES))"; \
+	    log=$(COMPACT_ECO2)/paths-$$(basename $$(dirname $$layout))-$$corner.log; \
+	    DB=$$layout/final.odb SPEF=$$layout/final_$$corner.spef SDC=$(SDC) LIBS="$$libs" CHECK=$$check \
+	      EDITS=$(COMPACT_ECO2)/pnr/net_edits.txt $(PNR_RUN) -log $$log eco/change_paths.tcl > /dev/null 2>&1 \
+	      || { tail -5 $$log; exit 1; }; \
+	    grep -c "^pin \|^net " $$log > /dev/null || { tail -5 $$log; exit 1; }; \
+	    echo "== $$layout $$corner"; grep "^pin \|^net " $$log; \
+	  done; \
+	done
+
+# The same proof of compact-eco2's layout netlist against the eco1 RTL has to fail and
+# name a cell of the flag (a spare that eco2 takes), which shows that the proof sees the
+# change. Only a failing proof with such a cell in its diagnosis passes this check.
+.PHONY: compact-eco2-equiv-eco1
+compact-eco2-equiv-eco1:
+	test -f $(COMPACT_ECO2)/pnr/final.v -a -f $(COMPACT_ECO1)/synth/$(TOP).v
+	! $(MAKE) equiv BUILD=$(COMPACT_ECO1) PNR_DIR=$(COMPACT_ECO1)/unused-flow RTL_DIR=$(COMPACT_ECO1)/src/rtl \
+	  EQUIV_DIR=$(abspath $(COMPACT_ECO2))/equiv-eco1 EQUIV_NETLIST=$(COMPACT_ECO2)/pnr/final.v \
+	  EQUIV_RENAME="$(call compact_registers,$(COMPACT_ECO2))" > $(COMPACT_ECO2)/equiv-eco1.log 2>&1
+	cat $(COMPACT_ECO2)/equiv-eco1.log | grep -E "Verdict|Found difference|diagnosis|equiv:"
+	{ sed -n 's/^spare \(spare_[0-9]*_[a-z0-9_]*\) .*/\1/p' $(COMPACT_ECO2)/pnr/map.log; \
+	  sed -n 's/^register \S* \(\S*\)$$/\1/p' $(COMPACT_ECO2)/pnr/map.log; } > $(COMPACT_ECO2)/flag_cells.txt
+	grep -E "diagnosis" $(COMPACT_ECO2)/equiv-eco1.log | grep -qwFf $(COMPACT_ECO2)/flag_cells.txt \
+	  || { echo "compact-eco2-equiv-eco1: the diagnosis names no cell of the flag"; exit 1; }
+	@echo "compact-eco2-equiv-eco1: the proof against the eco1 RTL fails and names a cell of the flag"
 
 # Whether eco2's cells and flag flop would still map onto the spares that eco1 leaves:
 # a count from the netlists, with no layout.
 compact-eco2-count:
 	test -f $(COMPACT_ECO1)/pnr/spares_taken.txt
 	$(PYTHON) eco/spare_map.py --count --def $(COMPACT_ECO1)/pnr/final.def --spares $(COMPACT_BASE)/spares.txt \
-	  --map eco/compact_eco2.map --used $(COMPACT_ECO1)/pnr/spares_taken.txt
+	  --map $(COMPACT_ECO2_MAP) --used $(COMPACT_ECO1)/pnr/spares_taken.txt

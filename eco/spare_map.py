@@ -4,14 +4,15 @@
 A map file holds one statement a line:
 
     cut INSTANCE
-    gate KIND PIN=SOURCE ... OUT=TARGET [region=strip|channel|central|end]
+    gate KIND PIN=SOURCE ... OUT=TARGET [region=strip|channel|central|end] [register=NAME]
     move INSTANCE/PIN NAME
 
 
 SOURCE is INSTANCE/PIN (the net on that pin in the start layout), HI or LO (the tie
 of the spare's own cluster) or a bare name (a net that another gate of the map
 drives). TARGET is INSTANCE/PIN (that net, whose driver must be cut) or a bare name;
-a spare flop's Q keeps its scan chain net, which then carries the name's loads too.
+a spare flop's Q keeps its scan chain net, which then carries the name's loads too, and
+register names the RTL register that the flop holds, for the equivalence proof.
 move puts a load pin onto a net that a gate of the map drives.
 Each gate takes the nearest free spare of its kind. The script writes the edits as
 a Tcl list for the layout session, or with --count only reports what it would take.
@@ -125,6 +126,7 @@ def main():
     misses = 0
     for kind, pins, number in gates:
         region = pins.pop("region", None)
+        register = pins.pop("register", None)
         points = []
         for pin, source in pins.items():
             if "/" in source:
@@ -155,6 +157,8 @@ def main():
         cluster = cluster_of[best]
         print(f"spare {best} ({places[best][0]}, cluster {cluster} {region_of[cluster]}) "
               f"for line {number}, {distance:.0f} um from its pins")
+        if register:
+            print(f"register {best} {register}")
         for pin, source in pins.items():
             if source in ("HI", "LO"):
                 edits.append(["connect", best, pin, "tie", f"spare_{cluster}_{source.lower()}"])
@@ -175,6 +179,12 @@ def main():
                 edits.append(["connect", best, pin, "new", source])
             else:
                 edits.append(["connect", best, pin, *internal_net.get(source, ("new", source))])
+
+    # A gate may read a flop's output before the flop's own line: its input then joins the
+    # net that the flop's Q keeps, never a new net of that name.
+    for edit in edits:
+        if edit[0] == "connect" and edit[3] == "new" and edit[4] in internal_net:
+            edit[3:] = list(internal_net[edit[4]])
 
     for reference, source, number in moves:
         if source not in internal_at:

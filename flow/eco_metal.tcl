@@ -24,22 +24,26 @@ proc find_net {name} {
 
 # A pin that changes net also changes the net it leaves, so both are routed again.
 proc move_pin {iterm net} {
-  global touched
+  global touched edit_log
+  set pin "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend touched $old
+    lappend edit_log "remove [$old getName] $pin"
     $old setDoNotTouch 0
     $iterm disconnect
   }
   $net setDoNotTouch 0
   $iterm connect $net
   lappend touched $net
+  lappend edit_log "add [$net getName] $pin"
 }
 
 # EDITS
 # Connection edits only: spares join their nets, and a cut cell's output loses its
 # loads and its inputs go to a spare cluster's tie.
 set touched {}
+set edit_log {}
 set taken {}
 set cut {}
 foreach edit $eco_edits {
@@ -47,6 +51,7 @@ foreach edit $eco_edits {
     disconnect {
       set iterm [find_pin [find_inst [lindex $edit 1]] [lindex $edit 2]]
       lappend touched [$iterm getNet]
+      lappend edit_log "remove [[$iterm getNet] getName] [lindex $edit 1] [lindex $edit 2]"
       $iterm disconnect
     }
     connect {
@@ -57,6 +62,7 @@ foreach edit $eco_edits {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
           set net [odb::dbNet_create $block $net_name]
+          lappend edit_log "new $net_name"
         }
       } else {
         set net [find_net $net_name]
@@ -85,10 +91,49 @@ set touched [lsort -unique $touched]
 puts "eco: [llength $taken] spares taken, [llength $cut] cells cut, [llength $touched] nets to route"
 
 # PATCHED NETLIST
-# Only the touched nets lose their wires. The patched DEF keeps every other net as it is,
-# and takes the touched nets' new wiring from the scratch session below.
+# The patched DEF keeps every other net as it is, and takes the touched nets' new wiring
+# from the scratch session. With ECO_KEEP_WIRING set, the nets that existed keep their
+# wiring too: eco/prune_def.py takes away the branches of the pins they lost, and only the
+# pins they gained are routed (flow/eco_scratch.tcl).
+set keep_wiring [expr {[info exists ::env(ECO_KEEP_WIRING)] && $::env(ECO_KEEP_WIRING)}]
+set top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
+
+# A net keeps its wiring only where routing it again would change a layer above the
+# change's top layer.
+proc reaches_held_layer {net} {
+  global top_level
+  set found 0
+  set shapes [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      set found 1
+      break
+    }
+  }
+  odb::delete_dbWireShapeItr $shapes
+  odb::delete_dbShape $shape
+  return $found
+}
+
+set kept {}
 foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  if {$keep_wiring && [reaches_held_layer $net]} {
+    lappend kept [$net getName]
+  } else {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -97,58 +142,17 @@ foreach net $touched {
   puts $names [$net getName]
 }
 close $names
-write_def $::env(RESULTS)/patched.def
 write_verilog -remove_cells [concat $tap_master $fill_masters] $::env(RESULTS)/final.v
-
-# SCRATCH SESSION
-# The router moves the wires of nets next to the ones it routes, the clock's too. Every
-# other routed net becomes a special net whose shapes are special wires, which the
-# router only avoids, so that the touched nets are routed around wiring that stays.
-proc hold_as_special {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::new_dbWireShapeItr]
-  set shape [odb::new_dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      lassign [$shape getViaXY] x y
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-    }
-  }
-  odb::delete_dbWireShapeItr $shapes
-  odb::delete_dbShape $shape
-  odb::dbWire_destroy $wire
-  $net setSpecial
+if {$keep_wiring} {
+  set log [open $::env(RESULTS)/net_edits.txt w]
+  puts $log [join $edit_log \n]
+  close $log
+  set log [open $::env(RESULTS)/kept_nets.txt w]
+  puts $log [join $kept \n]
+  close $log
+  puts "eco: [llength $kept] touched nets reach a layer above $eco_top_layer and keep their wiring: [join $kept]"
+  write_def $::env(RESULTS)/patched_raw.def
+  exit
 }
-
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $touched $net] >= 0} {
-    continue
-  }
-  hold_as_special $net
-  lappend held $net
-}
-puts "eco: [llength $held] nets held as special wires"
-global_route -congestion_report_file $::env(RESULTS)/groute-congestion.rpt
-detailed_route -output_drc $::env(RESULTS)/droute-drc.rpt -bottom_routing_layer met1 -top_routing_layer $eco_top_layer -verbose 1
-
-# ANTENNAS
-# A diode would be a new cell, so only the router's jumpers may mend an antenna.
-set antennas [check_antennas]
-if {$antennas > 0} {
-  error "eco: $antennas antenna violations after routing"
-}
-# Only the touched nets' wiring leaves this session. The held shapes can't all be written
-# as special wiring, so they go first.
-foreach net $held {
-  odb::dbNet_destroySWires $net
-}
-write_def $::env(RESULTS)/scratch.def
+write_def $::env(RESULTS)/patched.def
+source $flow_dir/eco_scratch.tcl

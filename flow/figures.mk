@@ -3,7 +3,7 @@
 # tables in runs/ that join them with each revision's sign-off report.
 # make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
-REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1 swe_radon_lp
+REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1 swe_radon_compact-eco2 swe_radon_lp
 FIGURES_NOTES ?= runs/figures-notes.toml
 RUN_TABLE ?= runs/runs.csv
 PNR_DIR_base ?= $(PNR_DIR)
@@ -18,26 +18,31 @@ PNR_DIR_swe_radon_compact ?= $(BUILD)/pnr_compact
 SIGNOFF_REPORT_swe_radon_compact ?= $(BUILD)/signoff/full_compact/report.json
 PNR_DIR_swe_radon_compact-eco1 ?= $(BUILD)/compact-eco1/pnr
 SIGNOFF_REPORT_swe_radon_compact-eco1 ?= $(BUILD)/signoff/compact-eco1/report.json
+PNR_DIR_swe_radon_compact-eco2 ?= $(BUILD)/compact-eco2/pnr
+SIGNOFF_REPORT_swe_radon_compact-eco2 ?= $(BUILD)/signoff/compact-eco2/report.json
 PNR_DIR_swe_radon_lp ?= $(BUILD)/pnr_lp
 SIGNOFF_REPORT_swe_radon_lp ?= $(BUILD)/signoff/full_lp/report.json
 
 # The 100 MHz grade is measured under its own constraints and settings, the compact
-# derivative, its metal-only revision and the low-power revision under their own settings
+# derivative, its metal-only revisions and the low-power revision under their own settings
 # and the base's constraints.
 GRADE_OF_swe_radon_100 := 100
 GRADE_OF_swe_radon_compact := compact
 GRADE_OF_swe_radon_compact-eco1 := compact
+GRADE_OF_swe_radon_compact-eco2 := compact
 GRADE_OF_swe_radon_lp := lp
 grade_of = $(or $(GRADE_OF_$(1)),83)
 grade_config = $(if $(filter 83 compact lp,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
 ECO_LOG_eco1 ?= $(PNR_DIR_eco1)/eco.log
 ECO_LOG_eco2 ?= $(PNR_DIR_eco2)/eco.log
 ECO_LOG_swe_radon_compact-eco1 ?= $(PNR_DIR_swe_radon_compact-eco1)/eco.log
+ECO_LOG_swe_radon_compact-eco2 ?= $(PNR_DIR_swe_radon_compact-eco2)/eco.log
 
 # Listings beside a layout that the tables read: the derivative's spare cells, and the
-# metal-only revision's comparison of its DEF with the snapshot's (make compact-eco1-changes).
+# metal-only revisions' comparison of their DEFs with the snapshot's (make compact-ecoN-changes).
 LISTINGS_swe_radon_compact := spares.txt
 LISTINGS_swe_radon_compact-eco1 := spares.txt changes.txt
+LISTINGS_swe_radon_compact-eco2 := spares.txt changes.txt
 FIGURES_SCRIPTS := $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/paths.tcl scripts/figures.py scripts/power_breakdown.py
 
 # The figures name the commit that measured them, marked where the scripts differ from it.
@@ -117,17 +122,19 @@ $(addprefix figures-,$(REVISIONS)): figures-%:
 	  { echo "figures $*: the layout in $(PNR_DIR_$*) changed during the run, run it again"; exit 1; }
 	echo "$(FIGURES_COMMIT)" > $(FIGURES_DIR)/$*/commit
 
-# PICTURES OF THE DERIVATIVE AND ITS METAL-ONLY REVISION
-# The derivative's routed layout with its spare clusters numbered as in spares.txt, and the
-# revision's with its rerouted nets, whole and zoomed. Each picture in runs/ carries the
-# sum of the DEF that it shows, which check-pictures compares with the layout as it stands.
+# PICTURES OF THE DERIVATIVE AND ITS METAL-ONLY REVISIONS
+# The derivative's routed layout with its spare clusters numbered as in spares.txt, and each
+# revision's with the nets that it rerouted, whole and zoomed. Each picture in runs/ carries
+# the sum of the DEF that it shows, which check-pictures compares with the layout as it stands.
 PICTURE_DIR := $(BUILD)/pictures
 SPARES_LAYOUT := $(BUILD)/pnr_compact
-REROUTED_LAYOUT := $(BUILD)/compact-eco1/pnr
+REROUTED_LAYOUT_1 := $(BUILD)/compact-eco1/pnr
+REROUTED_LAYOUT_2 := $(BUILD)/compact-eco2/pnr
 
-.PHONY: routed-picture-spares routed-picture-compact-eco1 check-pictures
+.PHONY: routed-picture-spares routed-picture-compact-eco1 routed-picture-compact-eco2 check-pictures
 routed-picture-spares: runs/route_compact_spares.png
 routed-picture-compact-eco1: runs/route_compact-eco1.png
+routed-picture-compact-eco2: runs/route_compact-eco2.png
 
 # picture_stamp,FILES
 define picture_stamp
@@ -156,21 +163,21 @@ endef
 $(PICTURE_DIR)/spares.sum: FORCE
 	$(call picture_stamp,$(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/spares.txt $(FLOW_DIR)/spares_picture.tcl $(FLOW_DIR)/picture_gui.tcl)
 
-$(PICTURE_DIR)/rerouted.sum: FORCE
-	$(call picture_stamp,$(REROUTED_LAYOUT)/final.def $(REROUTED_LAYOUT)/rerouted_nets.txt $(REROUTED_LAYOUT)/spares_taken.txt \
+$(PICTURE_DIR)/rerouted_1.sum $(PICTURE_DIR)/rerouted_2.sum: $(PICTURE_DIR)/rerouted_%.sum: FORCE
+	$(call picture_stamp,$(REROUTED_LAYOUT_$*)/final.def $(REROUTED_LAYOUT_$*)/rerouted_nets.txt $(REROUTED_LAYOUT_$*)/spares_taken.txt \
 	  $(FLOW_DIR)/rerouted_picture.tcl $(FLOW_DIR)/picture_gui.tcl)
 
 runs/route_compact_spares.png: $(PICTURE_DIR)/spares.sum
 	$(call picture_run,spares_picture.tcl,$(SPARES_LAYOUT)/final.def,$(PICTURE_DIR)/route_compact_spares.png,SPARES=$(SPARES_LAYOUT)/spares.txt)
 	$(call picture_keep,$(PICTURE_DIR)/route_compact_spares.png,$@,$(SPARES_LAYOUT)/final.def,$<,routed-picture-spares,spares_picture.tcl)
 
-runs/route_compact-eco1.png runs/route_compact-eco1_zoom.png &: $(PICTURE_DIR)/rerouted.sum
-	$(call picture_run,rerouted_picture.tcl,$(REROUTED_LAYOUT)/final.def,$(PICTURE_DIR)/route_compact-eco1.png,\
-	  NETS=$(REROUTED_LAYOUT)/rerouted_nets.txt TAKEN=$(REROUTED_LAYOUT)/spares_taken.txt)
-	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco1.png,runs/route_compact-eco1.png,$(REROUTED_LAYOUT)/final.def,$<,\
-	  routed-picture-compact-eco1,rerouted_picture.tcl)
-	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco1_zoom.png,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT)/final.def,$<,\
-	  routed-picture-compact-eco1,rerouted_picture.tcl)
+runs/route_compact-eco%.png runs/route_compact-eco%_zoom.png: $(PICTURE_DIR)/rerouted_%.sum
+	$(call picture_run,rerouted_picture.tcl,$(REROUTED_LAYOUT_$*)/final.def,$(PICTURE_DIR)/route_compact-eco$*.png,\
+	  NETS=$(REROUTED_LAYOUT_$*)/rerouted_nets.txt TAKEN=$(REROUTED_LAYOUT_$*)/spares_taken.txt)
+	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco$*.png,runs/route_compact-eco$*.png,$(REROUTED_LAYOUT_$*)/final.def,$<,\
+	  routed-picture-compact-eco$*,rerouted_picture.tcl)
+	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco$*_zoom.png,runs/route_compact-eco$*_zoom.png,$(REROUTED_LAYOUT_$*)/final.def,$<,\
+	  routed-picture-compact-eco$*,rerouted_picture.tcl)
 
 # PICTURES OF THE LOW-POWER REVISION
 # The revision's routed layout, and its clock nets beside the base's.
@@ -215,5 +222,7 @@ check-pictures:
 	$(call picture_check,runs/clock_tree.png,$(CLOCK_LAYOUT_base)/final.def)
 	$(call picture_check,runs/clock_tree_lp.png,$(CLOCK_LAYOUT_lp)/final.def)
 	$(call picture_check,runs/route_compact_spares.png,$(SPARES_LAYOUT)/final.def)
-	$(call picture_check,runs/route_compact-eco1.png,$(REROUTED_LAYOUT)/final.def)
-	$(call picture_check,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT)/final.def)
+	$(call picture_check,runs/route_compact-eco1.png,$(REROUTED_LAYOUT_1)/final.def)
+	$(call picture_check,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT_1)/final.def)
+	$(call picture_check,runs/route_compact-eco2.png,$(REROUTED_LAYOUT_2)/final.def)
+	$(call picture_check,runs/route_compact-eco2_zoom.png,$(REROUTED_LAYOUT_2)/final.def)

@@ -2,8 +2,8 @@
 # Each revision's views are taken from its routed design as it stands in $(PNR_DIR) and go
 # to a folder of their own under the same file names. No rule here names a target of the
 # flow, because asking for one would check every stage behind it and can run the layout
-# again. make finish gds (base), make ecoN-layout ecoN-reports or make compact-eco1-layout
-# compact-eco1-reports must have been run first.
+# again. make finish gds (base), make ecoN-layout ecoN-reports or make compact-ecoN-layout
+# compact-ecoN-reports must have been run first.
 HANDOFF_ROOT := $(BUILD)/handoff
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/base
 HANDOFF_SDC_DIR ?= constraints
@@ -33,6 +33,7 @@ HANDOFF_SIGNOFF_eco2 ?= $(BUILD)/signoff/eco2
 HANDOFF_SIGNOFF_100 ?= $(BUILD)/signoff/full_100
 HANDOFF_SIGNOFF_compact ?= $(BUILD)/signoff/full_compact
 HANDOFF_SIGNOFF_compact-eco1 ?= $(BUILD)/signoff/compact-eco1
+HANDOFF_SIGNOFF_compact-eco2 ?= $(BUILD)/signoff/compact-eco2
 HANDOFF_SIGNOFF_lp ?= $(BUILD)/signoff/full_lp
 
 # A folder of CORNER.spef files from an extraction of the routed design; left empty, the
@@ -63,10 +64,11 @@ SLACK_TABLES := $(foreach stem,$(VIEW_STEMS),$(HANDOFF_WORK)/slack_$(stem).tsv)
 HANDOFF_CHECK = $(PYTHON) $(FLOW_DIR)/handoff_check.py --dir $(HANDOFF_DIR) --top $(TOP) --pins $(HANDOFF_PINS) \
   --die $(HANDOFF_DIE) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --slow ss_100C_1v60 --fast ff_n40C_1v95
 
-.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-compact handoff-compact-eco1 handoff-lp
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-compact handoff-compact-eco1 handoff-compact-eco2
+.PHONY: handoff-lp
 .PHONY: handoff-views check-handoff handoff-pins handoff-pins-compact
 .PHONY: check-handoff-sdc check-handoff-sdc-base check-handoff-sdc-eco1 check-handoff-sdc-eco2 check-handoff-sdc-100
-.PHONY: check-handoff-sdc-compact check-handoff-sdc-compact-eco1 check-handoff-sdc-lp
+.PHONY: check-handoff-sdc-compact check-handoff-sdc-compact-eco1 check-handoff-sdc-compact-eco2 check-handoff-sdc-lp
 .PHONY: check-handoff-sdc-views
 
 # REVISIONS
@@ -80,6 +82,7 @@ handoff:
 	$(MAKE) handoff-100
 	$(MAKE) handoff-compact
 	$(MAKE) handoff-compact-eco1
+	$(MAKE) handoff-compact-eco2
 	$(MAKE) handoff-lp
 	$(MAKE) check-handoff-sdc
 
@@ -114,15 +117,15 @@ handoff-compact:
 	  HANDOFF_DIE="$(HANDOFF_DIE_compact)" HANDOFF_PINS=$(HANDOFF_PINS_compact) \
 	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_compact)/parasitics
 
-# The derivative's metal-only revision keeps the derivative's outline and pins, so its
-# abstract is held to the derivative's pin table. Its mode SDCs come from a patched copy in
-# the hand-off folder, because its sign-off run reads build/compact-eco1/src.
-handoff-compact-eco1:
-	$(call eco_source,handoff/$(TOP)_compact-eco1/work/sources,$(ECO1_PATCHES))
-	$(MAKE) handoff-views GRADE=compact PNR_DIR=$(BUILD)/compact-eco1/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1 \
-	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1/work/sources/src/constraints \
+# The derivative's metal-only revisions keep the derivative's outline and pins, so their
+# abstracts are held to the derivative's pin table. Their mode SDCs come from a patched copy
+# in the hand-off folder, because their sign-off runs read build/compact-ecoN/src.
+handoff-compact-eco1 handoff-compact-eco2: handoff-compact-eco%:
+	$(call eco_source,handoff/$(TOP)_compact-eco$*/work/sources,$(COMPACT_PATCHES_$*))
+	$(MAKE) handoff-views GRADE=compact PNR_DIR=$(BUILD)/compact-eco$*/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco$* \
+	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco$*/work/sources/src/constraints \
 	  HANDOFF_DIE="$(HANDOFF_DIE_compact)" HANDOFF_PINS=$(HANDOFF_PINS_compact) \
-	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_compact-eco1)/parasitics
+	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_compact-eco$*)/parasitics
 
 # The mode SDCs of earlier hand-offs sourced the sign-off helper and are removed.
 handoff-views: $(HANDOFF_VIEWS)
@@ -261,6 +264,7 @@ check-handoff-sdc:
 	$(MAKE) check-handoff-sdc-100
 	$(MAKE) check-handoff-sdc-compact
 	$(MAKE) check-handoff-sdc-compact-eco1
+	$(MAKE) check-handoff-sdc-compact-eco2
 	$(MAKE) check-handoff-sdc-lp
 
 check-handoff-sdc-base:
@@ -283,10 +287,10 @@ check-handoff-sdc-lp:
 	$(MAKE) check-handoff-sdc-views GRADE=lp HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_lp \
 	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_lp)
 
-check-handoff-sdc-compact-eco1:
-	$(MAKE) check-handoff-sdc-views GRADE=compact PNR_DIR=$(BUILD)/compact-eco1/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1 \
-	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco1/work/sources/src/constraints \
-	  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_compact-eco1)
+check-handoff-sdc-compact-eco1 check-handoff-sdc-compact-eco2: check-handoff-sdc-compact-eco%:
+	$(MAKE) check-handoff-sdc-views GRADE=compact PNR_DIR=$(BUILD)/compact-eco$*/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco$* \
+	  HANDOFF_SDC_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco$*/work/sources/src/constraints \
+	  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_compact-eco$*)
 
 # The sign-off run must have timed this layout's DEF with the same mode SDCs.
 check-handoff-sdc-views: $(SLACK_TABLES)

@@ -10,7 +10,7 @@ gate nand2 A=eco2_first B=_16655_/Y Y=eco2_sent_n
 
 gate a21oi A1=eco2_flag A2=eco2_sent_n B1=eco2_set Y=eco2_next_n
 gate inv A=eco2_next_n Y=eco2_next
-gate sdfrtp D=eco2_next RESET_B=u_peak.done$_DFF_PP0_/RESET_B Q=eco2_flag
+gate sdfrtp D=eco2_next RESET_B=u_peak.done$_DFF_PP0_/RESET_B Q=eco2_flag register=u_peak.edge_peak
 
 gate and2 A=u_peak.done$_DFF_PP0_/Q B=eco2_flag X=eco2_status31
 move u_egress.out_data[31]$_DFF_P_/D eco2_status31

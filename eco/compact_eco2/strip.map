@@ -15,7 +15,7 @@ gate or2 A=_15965_/Y B=eco2_zero_n X=eco2_sent_n region=strip
 # Flag: set ? 1 : flag & !sent.
 gate and2 A=eco2_flag B=eco2_sent_n X=eco2_hold region=strip
 gate mux2 A0=eco2_hold A1=HI S=eco2_set X=eco2_next region=strip
-gate sdfrtp D=eco2_next RESET_B=u_peak.done$_DFF_PP0_/RESET_B Q=eco2_flag region=strip
+gate sdfrtp D=eco2_next RESET_B=u_peak.done$_DFF_PP0_/RESET_B Q=eco2_flag register=u_peak.edge_peak region=strip
 
 gate and2 A=u_peak.done$_DFF_PP0_/Q B=eco2_flag X=eco2_status31 region=strip
 move u_egress.out_data[31]$_DFF_P_/D eco2_status31
