@@ -11,3 +11,9 @@ proc estimate_by_rules {rules} {
 proc check_routed_wiring {} {
   check_wiring
 }
+
+# Routes in detail and mends antennas with metal alone, since a metal-only change can
+# add no diode.
+proc detailed_route_metal_only {args} {
+  detailed_route {*}$args -bridge_antennas
+}
