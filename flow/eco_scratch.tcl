@@ -2,16 +2,13 @@
 # The router moves the wires of nets next to the ones it routes, the clock's too. Every
 # other routed net becomes a special net whose shapes are special wires, which the
 # router only avoids, so that the touched nets are routed around wiring that stays.
-proc hold_as_special {net {clear {}}} {
+proc hold_as_special {net {skip {}}} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
   set shapes [odb::new_dbWireShapeItr]
   set shape [odb::new_dbShape]
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    if {[shape_in_clearing $shape $clear]} {
-      continue
-    }
     if {[$shape isVia]} {
       lassign [$shape getViaXY] x y
       set via [$shape getTechVia]
@@ -19,7 +16,7 @@ proc hold_as_special {net {clear {}}} {
         set via [$shape getVia]
       }
       odb::dbSBox_create $swire $via $x $y NONE
-    } else {
+    } elseif {[list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ne $skip} {
       odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
     }
   }
@@ -29,38 +26,41 @@ proc hold_as_special {net {clear {}}} {
   $net setSpecial
 }
 
-# A shape on met1 or below over one of the given boxes, which the scratch session leaves
-# out so that a tap can reach the pin beneath.
-proc shape_in_clearing {shape clear} {
-  if {$clear eq ""} {
-    return 0
-  }
-  if {[$shape isVia]} {
-    set via [$shape getTechVia]
-    if {$via eq "NULL"} {
-      set via [$shape getVia]
+# The kept wire segment on met2 up to the top layer of the change that lies nearest to
+# a point, as {layer xMin yMin xMax yMax}.
+proc nearest_segment {net x y} {
+  global eco_top_layer
+  set top [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
+  set bottom [[[ord::get_db_tech] findLayer met2] getRoutingLevel]
+  set best {}
+  set shapes [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      continue
     }
-    set level [[$via getBottomLayer] getRoutingLevel]
-  } else {
-    set level [[$shape getTechLayer] getRoutingLevel]
-  }
-  if {$level > [[[ord::get_db_tech] findLayer met1] getRoutingLevel]} {
-    return 0
-  }
-  foreach box $clear {
-    lassign $box x1 y1 x2 y2
-    if {[$shape xMin] <= $x2 && [$shape xMax] >= $x1 && [$shape yMin] <= $y2 && [$shape yMax] >= $y1} {
-      return 1
+    set layer [$shape getTechLayer]
+    set level [$layer getRoutingLevel]
+    if {$level < $bottom || $level > $top} {
+      continue
+    }
+    set dx [expr {max(0, [$shape xMin] - $x, $x - [$shape xMax])}]
+    set dy [expr {max(0, [$shape yMin] - $y, $y - [$shape yMax])}]
+    if {$best eq "" || $dx + $dy < [lindex $best 0]} {
+      set best [list [expr {$dx + $dy}] [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
     }
   }
-  return 0
+  odb::delete_dbWireShapeItr $shapes
+  odb::delete_dbShape $shape
+  return [lindex $best 1]
 }
 
 # KEPT NETS
 # A net that keeps its wiring is held like the others, and the pins that it gained are
-# routed as a net of their own (eco_tap_N) to the nearest pin that it had, whose wiring
-# then joins the kept wiring in the spliced DEF. The kept shapes on met1 and below over
-# that pin are left out of the scratch session, or they would shut the tap out of it.
+# routed as a net of their own (eco_tap_N) to the kept wire segment nearest to them on
+# met2 or above, which stands in the scratch session as that net's block pin. The tap's
+# wiring then joins the kept wiring in the spliced DEF, ending on that segment.
 set taps {}
 set held {}
 if {[info exists gained]} {
@@ -68,37 +68,33 @@ if {[info exists gained]} {
   foreach name [lsort [dict keys $gained]] {
     set net [$block findNet $name]
     set added [dict get $gained $name]
-    set old [lmap iterm [$net getITerms] {expr {[lsearch -exact $added $iterm] < 0 ? $iterm : [continue]}}]
-    if {$old eq ""} {
-      error "eco: $name keeps its wiring but has no pin left to join"
-    }
-    set anchors {}
+    set x 0
+    set y 0
     foreach iterm $added {
       set box [$iterm getBBox]
-      set x [expr {[$box xMin] + [$box xMax]}]
-      set y [expr {[$box yMin] + [$box yMax]}]
-      set nearest [lindex [lsort -integer -index 1 [lmap other $old {
-        set box [$other getBBox]
-        list $other [expr {abs([$box xMin] + [$box xMax] - $x) + abs([$box yMin] + [$box yMax] - $y)}]
-      }]] 0 0]
-      if {[lsearch -exact $anchors $nearest] < 0} {
-        lappend anchors $nearest
-      }
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2 / [llength $added]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2 / [llength $added]}]
     }
-    set clear [lmap iterm $anchors {
-      set box [$iterm getBBox]
-      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]
-    hold_as_special $net $clear
+    set segment [nearest_segment $net $x $y]
+    if {$segment eq ""} {
+      error "eco: $name keeps no wire on met2 to $eco_top_layer for its new pins to join"
+    }
+    hold_as_special $net $segment
     lappend held $net
     set tap [odb::dbNet_create $block eco_tap_$tap_count]
+    set anchor [odb::dbBTerm_create $tap eco_tap_${tap_count}_anchor]
+    $anchor setIoType INOUT
+    set pin [odb::dbBPin_create $anchor]
+    lassign $segment layer x1 y1 x2 y2
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus FIRM
     incr tap_count
-    foreach iterm [concat $added $anchors] {
+    foreach iterm $added {
       $iterm disconnect
       $iterm connect $tap
     }
-    lappend taps [list [$tap getName] $name]
-    puts "eco: $name gains [llength $added] pins, joined at [join [lmap iterm $anchors {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]"
+    lappend taps [list [$tap getName] $name $segment]
+    puts "eco: $name gains [llength $added] pins, joined on its $layer segment ($x1 $y1) ($x2 $y2)"
   }
   set touched [lmap net $touched {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
   set touched [concat $touched [lmap tap $taps {$block findNet [lindex $tap 0]}]]
@@ -113,18 +109,40 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held] nets held as special wires"
 global_route -congestion_report_file $::env(RESULTS)/groute-congestion.rpt
-detailed_route -output_drc $::env(RESULTS)/droute-drc.rpt -bottom_routing_layer met1 -top_routing_layer $eco_top_layer -verbose 1
+detailed_route_metal_only -output_drc $::env(RESULTS)/droute-drc.rpt -bottom_routing_layer met1 -top_routing_layer $eco_top_layer -verbose 1
 
 # ROUTING VIOLATIONS
-# A tap may touch the kept wiring of its own net, which the scratch session holds as
-# another net's. Any other violation stops the change.
-set allowed [lmap tap $taps {lsort [list net:[lindex $tap 0] net:[lindex $tap 1]]}]
+# A tap's block pin is its net's own kept segment, so the router reports it against the
+# vias of that net at the segment's ends. Such a mark lies within the segment and joins
+# one net in the spliced DEF; any other violation stops the change.
+proc joins_own_segment {sources box} {
+  global taps
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach tap $taps {
+    lassign $tap tap_name net_name segment
+    if {[lsort [split [string trim $sources]]] ne [lsort [list net:$tap_name net:$net_name]]} {
+      continue
+    }
+    lassign $segment layer x1 y1 x2 y2
+    lassign $box bx1 by1 bx2 by2 box_layer
+    if {$box_layer eq $layer && round($bx1 * $dbu) >= $x1 && round($by1 * $dbu) >= $y1
+        && round($bx2 * $dbu) <= $x2 && round($by2 * $dbu) <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set report [open $::env(RESULTS)/droute-drc.rpt]
 set violations 0
+set sources ""
 foreach line [split [read $report] \n] {
   if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    if {[lsearch -exact $allowed [lsort $sources]] < 0} {
-      puts "eco: routing violation between $sources"
+    continue
+  }
+  if {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> bx1 by1 bx2 by2 layer]} {
+    if {![joins_own_segment $sources [list $bx1 $by1 $bx2 $by2 $layer]]} {
+      puts "eco: routing violation between $sources at ($bx1 $by1) ($bx2 $by2) on $layer"
       incr violations
     }
   }
@@ -149,6 +167,6 @@ foreach net $held {
 write_def $::env(RESULTS)/scratch.def
 if {[info exists gained]} {
   set out [open $::env(RESULTS)/taps.txt w]
-  puts $out [join [lmap tap $taps {join $tap}] \n]
+  puts $out [join [lmap tap $taps {join [lrange $tap 0 1]}] \n]
   close $out
 }
