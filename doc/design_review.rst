@@ -28,7 +28,8 @@ design read only the interface specification, the eco2 RTL patch, the map, the
 plan's section on the flag and the revision's targets, and worked on paper the
 flag set as the status word is sent, a reset in mid-region, scan shift and
 capture, an edge region in the first cycle after reset, the flop's clock leaf,
-hold at ff and the proof with unused spares.
+hold at ff and the proof with unused spares. A second reading of the same files
+on paper added E12 to E14.
 The last column names the test or run that covers the fix, and whether that has
 run.
 
@@ -1052,4 +1053,27 @@ run.
      - low
      - Both are one file, ``build/compact-base/final.def``; the plan names the
        references by path and sum.
+     - This plan.
+   * - E12
+     - After reset with no slope table (status bit 19), the best speed is unknown,
+       so a four-state run of the netlist loads an unknown flag and bit 31,
+       while the RTL reads 0; the interface gave no exception for bit 31.
+     - low
+     - The eco2 interface text says the flag is undefined while bit 19 is set, as
+       the best speed is.
+     - The interface specification of the eco2 revisions.
+   * - E13
+     - The plan said ``spare_26_a21oi_2/A2`` stays on ``HI`` and counted 23 tie
+       pins, but every spare gate input starts on ``LO``: that pin moves to
+       ``HI``, and 24 pins leave ``LO``.
+     - low
+     - Corrected from the layout's list of connection edits; only the proof would
+       catch ``A2`` left on ``LO``.
+     - ``make compact-eco2-equiv``.
+   * - E14
+     - The slew mend named ``inv_4``, which inverts, and cluster 47's ``inv_4`` is
+       taken by the map.
+     - low
+     - A far load moves behind a spare ``buf_6`` of a cluster that the map leaves
+       whole.
      - This plan.

@@ -856,12 +856,12 @@ Spare                 Cluster (region)      Distance um   Function
 ===================== ===================== ============= =====================================
 
 No cell is cut out of use. The connections that the patch takes away are the
-spares' inputs on their clusters' ``LO`` and ``HI`` tie nets (23 pins, and the
-flop's ``D`` and ``RESET_B``), and the ``D`` input of
+spares' inputs on their clusters' tie nets (24 pins on ``LO``, the flop's ``D``
+among them, and the flop's ``RESET_B`` on ``HI``), and the ``D`` input of
 ``u_egress.out_data[31]``, which leaves the tie net ``_15963_`` (a ``conb_1``
 ``LO`` that also ties 8 other inputs and 4 ``centre_base`` registers).
-Tied inputs: ``spare_26_a21oi_2/A2`` stays on cluster 26's ``HI``, which makes
-the ``a21oi`` a ``nor2``; the spare set holds one ``nor2`` a cluster, and five
+Tied inputs: ``spare_26_a21oi_2/A2`` moves from cluster 26's ``LO`` to its
+``HI``, which makes the ``a21oi`` a ``nor2``; the spare set holds one ``nor2`` a cluster, and five
 are needed near the result packet. The flop's ``SCD``, ``SCE`` and ``CLK``
 keep their nets.
 
@@ -945,8 +945,8 @@ extraction, and the round reads every path on sign-off's. The derivative's worst
 hold at ff is +0.024 ns (F21), on other paths. The round timing reads hold at ss, tt and ff in both modes on sign-off's
 extraction; a new path under 0 is mended by rewiring its endpoint's input
 through a spare ``dlygate4sd3_1`` (0.39 ns at ff) or ``buf_2`` of cluster 47
-or 44, and its setup is read again. A slew miss moves the load to ``buf_6`` or
-``inv_4``. Both are connection edits.
+or 44, and its setup is read again. A slew miss moves the far load behind a spare ``buf_6``
+of a cluster that the map leaves whole. Both are connection edits.
 
 Fallback mappings. If the first misses on timing, routing or reach, two others
 are kept, each different in kind:

@@ -19,7 +19,7 @@ index 83b6a00..d8d7afe 100644
  that result alone, and an edge peak followed by an interior one gives 1 and then
 -0. This format change still needs the approval of host firmware.
 +0. A reset that cuts a result before its status word is transferred clears the
-+flag too.
++flag too. While bit 19 is set, the best speed is undefined, and so is the flag.
 +
 +The flag comes with revision ``swe_radon-eco2``. In the base revision and in
 +``swe_radon-eco1`` bit 31 is reserved and reads 0. This format change still
