@@ -1026,8 +1026,8 @@ run.
    * - E7
      - The plan did not give the 9.0 ns bound or the spare count against 1%.
      - low
-     - 13 spares (0.04%) against 292 cells, and ``make compact-eco2-root`` at
-       9.0 ns.
+     - 13 spares and eco1's cut cell (0.05%) against 292 cells, and ``make
+       compact-eco2-root`` at 9.0 ns.
      - ``make compact-eco2-root`` and ``make compact-eco2-changes``.
    * - E8
      - The strip fallback repeats the main cone, so a miss of the cone would repeat

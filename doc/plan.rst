@@ -902,19 +902,30 @@ met4 today: ``_01070_`` (``!edge_speed``), ``net4254`` (the reset branch),
 ``u_peak.done``, ``u_egress.beat[1]`` and the tie net ``_15963_``. eco1's method
 removes every touched net's wiring and routes it again on met1 to met3, which
 would take those nets' met4 shapes away and break the held layers. eco2
-therefore keeps the wiring of every net that existed before:
+therefore keeps the wiring of every touched net that reaches a layer above met3,
+and routes the other touched nets whole on met1 to met3, as eco1 does:
 
-1. A pin that leaves a net takes with it only the branch that served it:
+1. A pin that leaves a kept net takes with it only the branch that served it:
    ``eco/prune_def.py`` removes, on the patched DEF, the wires and vias that
    lead only to the removed pin, one dead end at a time, and fails if any
    remaining shape of the net still touches that pin. ``_15963_``'s met4
    trunk ends beside ``out_data[31]`` but goes on east on met1 to met3 to
    other loads, so it stays; only the branch down to the pin goes.
-2. A pin that joins a net is routed from the nearest pin of that net, in the
-   scratch session in which the net's own kept wiring is held as fixed shapes
-   of the same net, and its new wires are added to the kept ones.
-3. Only the new nets (``set``, the decode terms, ``next``, ``status31``) are
-   routed whole, on met1 to met3.
+2. The pins that a kept net gains are routed as a net of their own (a tap) in
+   the scratch session, onto the kept met2 or met3 segment of that net nearest
+   to them, which stands in as the tap's block pin. The rest of the kept wiring
+   is held like every other net, so the router keeps the tap's vias clear of
+   it. The tap's wires are then added to the kept ones. The first layouts
+   joined the tap at the nearest pin of the net instead, and the tap's vias
+   overlapped the kept ones there (``compact-eco2-3``, ``runs/compact-spares.rst``).
+3. The new nets (``eco2_set``, the decode terms, ``eco2_next``,
+   ``eco2_status31``) and the touched nets that stay on met1 to met3 (the spare
+   tie nets, six of the ``beat`` nets, ``_14856_``, ``_00620_`` and the flag's
+   chain net) are routed whole.
+
+The router's marks where a tap's block pin meets the vias of its own net are
+accepted, and any other routing violation stops the stage. Antennas are mended
+with metal alone, since no diode may be added.
 
 The count then fails on any shape removed or added on a held layer, and on any
 net rerouted beyond the touched ones.
@@ -978,9 +989,9 @@ be routed on met1 to met3 with the other layers held, or if a spare lies beyond
 with its best figure and what limits it, and the README says that the revision
 is not signed off.
 
-Spares taken by eco1 and eco2 together are 13, and no cell is cut: 0.04% of
-the 29,257 placed cells, against 1% (292 cells); spare delay cells taken for
-hold would add to that. The root and running-maximum slack are read at 12.0 ns
+Spares taken by eco1 and eco2 together are 13, and eco1 cut one cell: 14 cells,
+0.05% of the 29,257 placed cells, against 1% (292 cells); spare delay cells
+taken for hold would add to that. The root and running-maximum slack are read at 12.0 ns
 by sign-off and against the flow's 9.0 ns bound by ``make compact-eco2-root``
 (E7).
 
