@@ -157,29 +157,42 @@ taken from them needs no clock or chain change. Capture test patterns must be
 generated again after any functional change; the chains' lengths and order
 stay.
 
-Metal-only revision
-~~~~~~~~~~~~~~~~~~~
+Metal-only revisions
+~~~~~~~~~~~~~~~~~~~~
 
 ``swe_radon_compact-eco1`` is the rounding change (line sum rounded to nearest,
 as ``swe_radon-eco1``) on the derivative's routed layout, in metal only: one
 spare ``or2_2`` (cluster 30, north strip) replaces the ``nor2b_1`` that gated
-bit 5 of the carried fraction, and 4 nets are rerouted. No cell is added,
-removed, moved or resized, and the fill stays. The masks from li1 to met3
-(li1, mcon, met1, via, met2, via2, met3) are made again; met4, via3, via4,
-met5 and every layer below li1 are those of the derivative. Its pins, views
-and timing are the derivative's within a few picoseconds: setup +1.041 ns,
-hold +0.024 ns at ff, tree root +1.06 ns and running maximum +1.29 ns against
-their 9.0 ns bound (4.06 and 4.29 ns at 12.0 ns). After it, 927 spares remain,
-and the edge-peak flag of ``swe_radon-eco2`` maps onto 12 of them within
-300 um (``make compact-eco2-count``); that revision has not been laid out on
-the derivative.
+bit 5 of the carried fraction, and 4 nets are rerouted. ``swe_radon_compact-eco2``
+adds the edge-peak flag (as ``swe_radon-eco2``) on compact-eco1's routed layout,
+for the case where the flag is approved after eco1's metal masks are made: 12
+more spares in clusters 25, 26, 27, 44 and 47, the flag itself on the scan flop
+``spare_47_sdfrtp_1``, which already hangs on an ungated clock leaf and sits on
+its chain, and 32 nets rerouted. In both, no cell is added, removed, moved or
+resized, and the fill stays. The masks from li1 to met3 (li1, mcon, met1, via,
+met2, via2, met3) are made again, by eco2 a second time; met4, via3, via4, met5
+and every layer below li1 are those of the derivative.
+
+================================ ========== ========== ========== ============== ===========
+Configuration                    Setup ss   Hold ff    Root at    Running max.   Spares
+                                 (ns)       (ns)       9.0 ns     at 9.0 ns      left
+================================ ========== ========== ========== ============== ===========
+``swe_radon_compact``            +1.041     +0.024     +1.22      +1.29          928
+``swe_radon_compact-eco1``       +1.041     +0.024     +1.06      +1.29          927
+``swe_radon_compact-eco2``       +0.860     +0.024     +1.06      +1.29          915
+================================ ========== ========== ========== ============== ===========
+
+The figures are from the runs ``compact-9``, ``compact-eco1-4`` and
+``compact-eco2-5`` (``runs/compact-spares.rst``). eco2's setup falls because
+``beat[2]`` of the result packet now also drives a spare 200 um away; its pins
+and views are otherwise the derivative's.
 
 Hand-off views
 --------------
 
 Each revision's views are built from its own routed design into a folder of
 their own, under the same file names, so that one revision or grade can
-replace another at the top. ``make handoff`` builds the seven one after the
+replace another at the top. ``make handoff`` builds the eight one after the
 other and then checks their SDCs against sign-off. The targets
 never start the layout again, and a view is written again only when the content
 of its inputs has changed.
@@ -200,10 +213,11 @@ Revision              Target                   Routed design         Made by    
                                                                      ``GRADE=lp``          ``swe_radon_lp``
 ===================== ======================== ===================== ===================== ======================
 
-The metal-only revision ``swe_radon_compact-eco1`` has ``make
-handoff-compact-eco1``, from ``build/compact-eco1/pnr`` (made by ``make
-compact-eco1-layout compact-eco1-reports``) into
-``build/handoff/swe_radon_compact-eco1``.
+The metal-only revisions ``swe_radon_compact-eco1`` and ``-eco2`` have ``make
+handoff-compact-eco1`` and ``make handoff-compact-eco2``, from
+``build/compact-ecoN/pnr`` (made by ``make compact-ecoN-layout
+compact-ecoN-reports``, eco2 after eco1) into
+``build/handoff/swe_radon_compact-ecoN``.
 
 ``make handoff-views PNR_DIR=... HANDOFF_DIR=...`` builds the views of any
 routed design. The views take the parasitics of the configuration's sign-off

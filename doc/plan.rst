@@ -787,7 +787,8 @@ spare set lacked.
 Results
 ~~~~~~~
 
-Measured on ``compact-9`` and ``compact-eco1-4`` (``runs/compact-spares.rst``):
+Measured on ``compact-9``, ``compact-eco1-4`` and ``compact-eco2-5``
+(``runs/compact-spares.rst``):
 
 =============================================== ==========================================
 Figure                                          Result
@@ -801,10 +802,11 @@ Farthest logic cell from a cluster              254 um (south strip), 224 um (no
 Clusters within 300 um of eco1's gate           4
 eco1 in metal only                              1 ``or2_2`` taken, 1 cell cut, 4 nets
                                                 rerouted, met4, via3, met5 and via4 held
-eco2 on what eco1 leaves                        12 spares within 300 um, counted from the
-                                                netlists; the map with ``nor2`` alone
-                                                missed by one
-Sign-off                                        SIGNOFF PASS for both configurations
+eco2 on what eco1 leaves                        12 spares within 300 um, laid out as
+                                                ``compact-eco2-5``: 32 nets rerouted, met4,
+                                                via3, met5 and via4 held, 915 spares left
+Sign-off                                        SIGNOFF PASS for the derivative and both
+                                                metal-only revisions
 =============================================== ==========================================
 
 The spare set lacked only a second ``nor2`` near the result packet for the

@@ -166,33 +166,50 @@ Not done
 * The configurations have no ``[power]`` supply feed points of their own. The
   layout change keeps the base grid, so they are the base's.
 
-Metal-only revision of the derivative
--------------------------------------
+Metal-only revisions of the derivative
+--------------------------------------
 
-The compact derivative carries spare cells, so the rounding change lands on it
-in metal only as ``swe_radon_compact-eco1``. The change is written by hand as a
-map in terms of the derivative's nets (``compact_eco1/or2.map``, with
-``mux2.map`` and ``nor2_inv.map`` as other mappings), and ``spare_map.py``
-takes the nearest free spare of each kind. ``flow/eco_metal.tcl`` edits the
-connections only, routes the touched nets on met1 to met3 in a scratch session
-in which every other routed net is held as special wiring, and
-``splice_def.py`` takes their wiring into the patched DEF. ``def_diff.py``
-compares the two DEFs and fails on any changed cell or any other rerouted net.
+The compact derivative carries spare cells, so the late changes land on it in
+metal only. The rounding change (``swe_radon_compact-eco1``) is mapped onto the
+derivative's routed layout, and the edge-peak flag (``swe_radon_compact-eco2``)
+onto compact-eco1's, with the spares that eco1 leaves. Each change is written by
+hand as a map in terms of the layout's nets (``compact_eco1/or2.map``, with
+``mux2.map`` and ``nor2_inv.map`` as other mappings; ``compact_eco2.map``, with
+``compact_eco2/decode.map`` and ``strip.map``), and ``spare_map.py`` takes the
+nearest free spare of each kind. A map's ``register=`` names the RTL register
+that a spare flop holds, which the equivalence proof pairs it with.
 
-======================== =====================================================
-Target                   Does
-======================== =====================================================
-``compact-base``         snapshot of the routed derivative, with its chain and
-                         spare listings
-``compact-eco1-layout``  the mapping (``COMPACT_ECO1_MAP``), edits, routing,
-                         GDS and the DEF comparison
-``compact-eco1-reports`` the router's timing reports and parasitics
-``compact-eco1-signoff`` the sign-off run from ``build/compact-eco1/src``
-``compact-eco1-equiv``   equivalence with the eco1 RTL (also ``-scan``,
-                         ``-xcheck``, ``-floorplan``, ``-spares``,
-                         ``-clock-tree``, ``-root``)
-``compact-eco2-count``   whether eco2 maps onto the spares that eco1 leaves
-                         (``compact_eco2.map``), from the netlists
-======================== =====================================================
+``flow/eco_metal.tcl`` edits the connections only. The touched nets are routed
+on met1 to met3 in a scratch session in which every other routed net is held
+as special wiring, and ``splice_def.py`` takes their wiring into the patched
+DEF. For eco2, whose touched nets include five that reach met4, a net that
+reaches a held layer keeps its wiring: ``prune_def.py`` removes the branches of
+the pins it lost, and the pins it gained are routed as a tap onto its nearest
+kept met2 or met3 segment (``flow/eco_metal_route.tcl``,
+``flow/eco_scratch.tcl``). ``def_diff.py`` compares the DEFs and fails on any
+changed cell or any other rerouted net.
+
+============================ ===================================================
+Target                       Does
+============================ ===================================================
+``compact-base``             snapshot of the routed derivative, with its chain
+                             and spare listings
+``compact-ecoN-layout``      the mapping (``COMPACT_ECO1_MAP``,
+                             ``COMPACT_ECO2_MAP``), edits, routing, GDS and the
+                             DEF comparisons against the derivative and, for
+                             eco2, against compact-eco1 (``changes-start.txt``)
+``compact-ecoN-reports``     the router's timing reports and parasitics
+``compact-ecoN-signoff``     the sign-off run from ``build/compact-ecoN/src``
+``compact-ecoN-equiv``       equivalence with the revision's RTL (also
+                             ``-scan``, ``-xcheck``, ``-floorplan``,
+                             ``-spares``, ``-clock-tree``, ``-root``)
+``compact-eco2-equiv-eco1``  the same proof against the eco1 RTL, which must
+                             fail and name a cell of the flag
+``compact-eco2-paths``       setup at ss and hold at ff through every pin that
+                             eco2 connects and every net it loads, on both
+                             layouts
+``compact-eco2-count``       whether eco2 maps onto the spares that eco1 leaves,
+                             from the netlists
+============================ ===================================================
 
 The record is ``runs/compact-spares.rst``.

@@ -189,25 +189,156 @@ own folders) and pass the layer count with met4 held: the ``mux2`` of channel
 cluster 49, 275 um from its pins, and a ``nor2`` with an ``inv_2`` of cluster
 31. Each reroutes 5 nets. They were not signed off.
 
-Spares after eco1, and eco2
----------------------------
+Spares after eco1
+-----------------
 
 After eco1, 927 spares remain: all 58 clusters whole but cluster 30, which lacks
 its ``or2_2``. ``make compact-eco2-count`` maps eco2 (``eco/compact_eco2.map``)
-onto them from the netlists, with no layout: 12 spares (4 ``nor2_2``, 2
-``nand2_2``, 2 ``a21oi_2``, 1 each of ``or2_2``, ``and2_2``, ``inv_4``,
-``sdfrtp_1``) in clusters 25, 26, 27, 44 and 47, all within 300 um of their
-pins, with the flag's ``RESET_B`` on the peak search's reset branch. The first
-map, with ``nor2`` only, missed on compact-8: its fifth ``nor2`` stood 311 um
-away. An ``a21oi`` with its second input on its cluster's ``HI`` serves as a
-``nor2`` in the map that passes. The spare set's one ``nor2`` a cluster is what
-bound it.
+onto them from the netlists: 12 spares in clusters 25, 26, 27, 44 and 47, all
+within 300 um of their pins. The first map, with ``nor2`` only, missed on
+compact-8: its fifth ``nor2`` stood 311 um away. An ``a21oi`` with its second
+input on its cluster's ``HI`` serves as a ``nor2`` in the map that passes.
+
+The edge-peak flag in metal only
+--------------------------------
+
+The plan's section on the flag was committed in 659ab59 and its review (E1 to
+E11) in 2f12d2c, before the first layout of the flag. Every run below is the
+first mapping (``eco/compact_eco2.map``) on compact-eco1's routed DEF
+``e62efe7f``, made with ``THREADS=6`` in the working tree; the runs changed the
+method, not the mapping.
+
+============== ========= ================================================ ============================================
+Run            Commit    Method                                           Result
+============== ========= ================================================ ============================================
+compact-eco2-1 918d39f+  every touched net keeps its wiring, gained pins  router stops: 19 pins without access
+                         routed from the nearest old pin                  (DRT-0073)
+compact-eco2-2 918d39f+  only the 5 nets that reach met4 keep their       1 pin without access (the tap's anchor
+                         wiring, the rest routed whole; kept shapes on    ``_16415_/A``)
+                         li1 over the anchor pin left out
+compact-eco2-3 918d39f+  kept shapes up to met1 over the anchor left out  layout passes (DEF ``a2163981``); sign-off
+                                                                          fails routing and drc
+compact-eco2-4 918d39f+  taps routed onto a kept met2 segment as their    8 router marks, 6 of them at segment ends;
+                         block pin                                        the router's own cure added 2 diodes in the
+                                                                          scratch session; stopped
+compact-eco2-5 3c523aa   antennas mended by metal alone, marks of a tap   DEF ``7709cccc``, SIGNOFF PASS
+                         inside its own segment accepted
+============== ========= ================================================ ============================================
+
+In compact-eco2-1 the tie nets of the taken clusters, held as fixed wiring, shut
+in the spare pins beside them, and the kept nets' own vias shut in the old pins
+that the taps were to join. Nets that reach no held layer are routed whole from
+compact-eco2-2 on, as in eco1. compact-eco2-3 laid out, and its sign-off run
+(``make compact-eco2-signoff``) passed 27 groups and failed two at the tap of
+``_01070_``, whose via landed beside the kept via on the same pin::
+
+  fail rules/Cut_Short/via: 1 in .../routing/violations.txt: _01070_ at 2050.000 923.270 um
+  fail rule/via.1a_b: 2 of 'via.1a_b : maximum length of via : 0.15um' at (2050.00, 923.35) in swe_radon, (2050.00, 923.20) in swe_radon
+
+The router had reported the same place as a short between the tap and
+``_01070_``, which the stage had let pass as one net. From compact-eco2-4 on, a
+tap ends on the kept met2 segment of its net nearest to the gained pins, which
+the scratch session gives the tap as its block pin, so the router keeps the
+tap's vias clear of the kept ones. The router's only marks are then the block
+pin against the kept vias at its own ends, which the stage accepts, and any
+other mark stops it. In compact-eco2-4 the router's antenna cure also put two
+diodes into the scratch session; they never reached the patched DEF, but the
+detailed route now mends antennas with metal alone (jumpers on 3 nets in
+compact-eco2-5).
+
+compact-eco2-5 (``make compact-eco2-layout``, DEF ``7709cccc``, the same sum on
+a second run)::
+
+  eco: 13 spares taken, 0 cells cut, 32 nets to route
+  eco: 5 touched nets reach a layer above met3 and keep their wiring: _01070_ _15963_ net4254 u_egress.beat\[1\] u_peak.done
+  prune_def: _15963_ lost 1 pins and 3 shapes, 175 routing elements stay
+  eco: _01070_ gains 1 pins, joined on its met2 segment (2049020 923200) (2050080 923340)
+  PASS wiring changed only on the 36 nets that the change touched
+  PASS wiring changed only on the 32 nets that the change touched
+
+Its sign-off run, ``make compact-eco2-signoff ECO_SIGNOFF_FLAGS=--record``
+(17 min 40 s)::
+
+  PASS  frozen       11 of 11 items passed, 122 s
+  PASS  routing      6 of 6 items passed, 234 s
+  PASS  drc          3 of 3 items passed, 783 s
+  SIGNOFF PASS swe_radon_compact-eco2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+=================================== ============================================ ============================================
+Figure                              compact-eco1 (``e62efe7f``)                  compact-eco2-5 (``7709cccc``)
+=================================== ============================================ ============================================
+Spares taken, cells cut             1 ``or2_2`` (cluster 30), 1 cell cut         13 with eco1's and 1 cell cut: 14 of
+                                                                                 29,257 placed cells (0.05%)
+eco2's spares                       none                                         4 ``nor2_2`` (clusters 25, 26, 27, 44), 2
+                                                                                 ``nand2_2`` (26, 44), 2 ``a21oi_2`` (26,
+                                                                                 47), ``or2_2`` (44), ``inv_4``,
+                                                                                 ``sdfrtp_1`` and ``and2_2`` (47)
+Nets rerouted against the           4                                            36 (eco1's 4 and eco2's 32)
+derivative
+Changed layers against the          li1 41/41, mcon 41/41, met1 73/84, via       li1 228/238, mcon 228/238, met1 430/493, via
+derivative (shapes out / in)        25/26, met2 28/52, via2 7/14, met3 4/15      119/170, met2 101/312, via2 15/103, met3
+                                                                                 10/77
+Changed layers against eco1         (none)                                       li1 187/197, mcon 187/197, met1 357/409, via
+                                                                                 94/144, met2 73/260, via2 8/89, met3 6/62
+Held layers                         met4, via3, met5, via4                       met4, via3, met5, via4
+Setup, func, ss (ns)                +1.041 (lane path)                           +0.860, ``beat[2]`` to ``out_data[12]``
+Hold, ss / tt / ff (ns)             0.110 / 0.089 / 0.024                        0.110 / 0.090 / 0.024
+Recovery / removal, ss (ns)         not recorded                                 +4.389 / +0.459
+Root, running maximum (9.0 ns)      +1.06, +1.29                                 +1.06, +1.29
+=================================== ============================================ ============================================
+
+eco2 makes the same seven masks as eco1 (li1, mcon, met1, via, met2, via2,
+met3) a second time. The 32 nets that eco2 reroutes are the 11 new nets
+(``eco2_*``), the five kept nets (``_01070_``, ``_15963_``, ``net4254``,
+``u_egress.beat[1]``, ``u_peak.done``), the spare tie nets of clusters 25, 26,
+27, 44 and 47 (``spare_25_lo``, ``spare_26_lo``, ``spare_26_hi``,
+``spare_27_lo``, ``spare_44_lo``, ``spare_47_lo``, ``spare_47_hi``), the other
+six ``beat`` nets, ``_14856_``, ``_00620_`` and the flag's chain net
+``spare_47_sdfrtp_1_Q``.
+
+Setup fell from +1.041 to +0.860 ns because ``beat[2]`` now also reaches the
+``nor2`` of cluster 25, 200 um away. ``make compact-eco2-paths`` reads the same
+loss with the router's extraction against the flow constraints: the worst path
+through ``beat[2]`` went from +1.48 to +0.86 ns, through ``_01070_`` from +1.45
+to +1.01 and through ``_00620_`` (``!transfer``) from +2.30 to +1.77; the new
+endpoints keep +1.90 ns (the flag's ``D``), +8.53 (``out_data[31]/D``) and +8.26
+(the flag's ``RESET_B``) at ss, and hold at ff is +0.45 ns at the flag's ``D``
+and +0.55 ns at ``out_data[31]/D``. No delay cell was needed. The decode
+fallback would load ``beat[1]`` to ``beat[6]`` with nothing, and stays unused.
+
+The own checks pass: equivalence with the eco2 RTL (exit 0, register by register,
+``scan_en`` at 0, the spare flop paired with ``u_peak.edge_peak`` by the map's
+``register`` name), scan shift through the 8 chains (945 and 946 flops), the
+four-state check with the flag probed from reset in the RTL and in the netlist,
+the floorplan, spare and clock tree checks, and the root slack. The same proof
+against the eco1 RTL fails and names the flag's register::
+
+  diagnosis: registers without partner (none found): candidate u_peak.edge_peak$_DFF_PP0_
+
+Spares after eco2 (``make compact-eco2-spares``): 915 unused in 58 clusters,
+by kind the 16 of every cluster less those taken (central 5 of ``a21oi_2``,
+``and2_2``, ``inv_4``, ``nand2_2``, ``nor2_2``, ``or2_2`` and ``sdfrtp_1``;
+strip 33 ``nor2_2``, 35 ``a21oi_2``, ``nand2_2`` and ``or2_2``, and 31
+``sdfrtp_1`` besides 5 resized to ``sdfrtp_2``).
+
+Checks seen to fail. ``eco/prune_def.py`` stops on a DEF whose removed pin is
+still on the net (``_15963_ still touches a removed pin after pruning``). The
+stage's routing check, run alone on a copy of compact-eco2-4's report, passes
+the marks of ``eco_tap_2`` inside its own segment and stops on an added mark
+between two other nets (``eco: 1 routing violations after routing``); it also
+stopped compact-eco2-4 itself before the tap's own marks were accepted. The four-state check fails with the probe on ``out_data[31]``'s output,
+which has no reset (``X CHECK FAIL: a control output unknown on 404 of 468
+checked cycles``). ``make compact-eco2-equiv-eco1`` passes only on a failing
+proof whose diagnosis names a cell of the flag.
 
 Not checked
 -----------
 
-* eco2 was counted, not laid out or signed off on the derivative.
-* The ``mux2`` and ``nor2``-and-inverter mappings were not signed off.
+* The ``mux2`` and ``nor2``-and-inverter mappings of eco1 and the two fallback
+  mappings of eco2 (``eco/compact_eco2/strip.map`` and ``decode.map``) were not
+  laid out or signed off; only their spare counts were taken.
 * The capture test patterns were not generated; the shift patterns are
-  unchanged by the revision.
-* compact-9's hold slack at ff is +0.024 ns, down from +0.039 ns in release 1.2.
+  unchanged by either revision, and the capture responses of the flag and
+  ``out_data[31]`` change (E3).
+* compact-9's hold slack at ff is +0.024 ns, down from +0.039 ns in release 1.2,
+  and eco2 keeps it.

@@ -100,3 +100,18 @@ swe_radon_lp,setup_slack_ns,1.2954
 swe_radon_lp,synth_cells,22350
 swe_radon_lp,timed_endpoints,34291
 swe_radon_lp,wire_length_um,1.93099e+06
+swe_radon_compact-eco2,bench_process_cycles,16419
+swe_radon_compact-eco2,cell_area_um2,384095
+swe_radon_compact-eco2,core_area_um2,4.11048e+06
+swe_radon_compact-eco2,die_area_um2,4.19313e+06
+swe_radon_compact-eco2,eco_cells_changed,0
+swe_radon_compact-eco2,excepted_endpoints,314
+swe_radon_compact-eco2,exceptions,8
+swe_radon_compact-eco2,hold_slack_ns,0.023664
+swe_radon_compact-eco2,max_delays_ns,12
+swe_radon_compact-eco2,period_ns,12
+swe_radon_compact-eco2,power_mw,123.833
+swe_radon_compact-eco2,setup_slack_ns,0.859699
+swe_radon_compact-eco2,synth_cells,21152
+swe_radon_compact-eco2,timed_endpoints,32381
+swe_radon_compact-eco2,wire_length_um,1.98403e+06
