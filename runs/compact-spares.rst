@@ -205,18 +205,19 @@ The edge-peak flag in metal only
 The plan's section on the flag was committed in 659ab59 and its review (E1 to
 E11) in 2f12d2c, before the first layout of the flag. Every run below is the
 first mapping (``eco/compact_eco2.map``) on compact-eco1's routed DEF
-``e62efe7f``, made with ``THREADS=6`` in the working tree; the runs changed the
-method, not the mapping.
+``e62efe7f``, made with ``THREADS=6`` in the working tree (a commit with ``+``
+had changes on top; compact-eco2-5 ran with the scripts that were then committed
+unchanged as 2d907ec and 3c523aa). The runs changed the method, not the mapping.
 
 ============== ========= ================================================ ============================================
 Run            Commit    Method                                           Result
 ============== ========= ================================================ ============================================
-compact-eco2-1 918d39f+  every touched net keeps its wiring, gained pins  router stops: 19 pins without access
+compact-eco2-1 2f12d2c+  every touched net keeps its wiring, gained pins  router stops: 19 pins without access
                          routed from the nearest old pin                  (DRT-0073)
-compact-eco2-2 918d39f+  only the 5 nets that reach met4 keep their       1 pin without access (the tap's anchor
+compact-eco2-2 2f12d2c+  only the 5 nets that reach met4 keep their       1 pin without access (the tap's anchor
                          wiring, the rest routed whole; kept shapes on    ``_16415_/A``)
                          li1 over the anchor pin left out
-compact-eco2-3 918d39f+  kept shapes up to met1 over the anchor left out  layout passes (DEF ``a2163981``); sign-off
+compact-eco2-3 2f12d2c+  kept shapes up to met1 over the anchor left out  layout passes (DEF ``a2163981``); sign-off
                                                                           fails routing and drc
 compact-eco2-4 918d39f+  taps routed onto a kept met2 segment as their    8 router marks, 6 of them at segment ends;
                          block pin                                        the router's own cure added 2 diodes in the

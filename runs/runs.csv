@@ -116,8 +116,9 @@ signoff-19-compact-eco1,2026-12-24,fa2da09,sign-off,1.041,0,0.024,,0,384095,"mak
 signoff-19-lp,2026-12-24,fa2da09,sign-off,1.295,0,0.091,,0,372875,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.16 mW against 110.0), own checks pass, 110.16 mW (runs/signoff-19.rst)"
 ci-16,2026-12-24,fa2da09,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside the release run: make ci passes in 1,014 s"
 ci-17,2026-12-24,694c348,CI,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passes in 744 s, with the power-up runs, the base netlist check and the held-value check with 23 mutants"
-compact-eco2-1,2026-12-24,918d39f+,metal-only route,,,,,,,"eco2 map on compact-eco1 (e62efe7f), every touched net keeps its wiring, gained pins routed from the nearest old pin: 19 pins without access, router stops (runs/compact-spares.rst)"
-compact-eco2-2,2026-12-24,918d39f+,metal-only route,,,,,,,"only the 5 nets that reach met4 keep their wiring, the rest routed whole: 1 pin without access (the tap's anchor _16415_/A)"
-compact-eco2-3,2026-12-24,918d39f+,sign-off,0.861,0,0.024,,2,384090,"kept shapes up to met1 cleared over the anchor: DEF a2163981; signoff: 27 passed, routing and drc fail on overlapping cuts of the tap of _01070_"
+compact-eco2-1,2026-12-24,2f12d2c+,metal-only route,,,,,,,"eco2 map on compact-eco1 (e62efe7f), every touched net keeps its wiring, gained pins routed from the nearest old pin: 19 pins without access, router stops (runs/compact-spares.rst)"
+compact-eco2-2,2026-12-24,2f12d2c+,metal-only route,,,,,,,"only the 5 nets that reach met4 keep their wiring, the rest routed whole: 1 pin without access (the tap's anchor _16415_/A)"
+compact-eco2-3,2026-12-24,2f12d2c+,sign-off,0.861,0,0.024,,2,384090,"kept shapes up to met1 cleared over the anchor: DEF a2163981; signoff: 27 passed, routing and drc fail on overlapping cuts of the tap of _01070_"
 compact-eco2-4,2026-12-24,918d39f+,metal-only route,,,,,8,,"taps routed onto a kept met2 segment as block pin: 8 router marks at segment ends, 2 diodes from the router's antenna cure in the scratch session; stopped"
 compact-eco2-5,2026-12-24,3c523aa,sign-off,0.860,0,0.024,,0,384090,"antennas by metal alone, own-segment marks accepted: DEF 7709cccc, 13 spares and 1 cut cell, 36 nets rerouted against the derivative, met4 via3 held; signoff --record: SIGNOFF PASS (29 passed)"
+ci-18,2026-12-24,7d78626,CI,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passes in 896 s, with the four-state check's optional probe"
