@@ -317,6 +317,7 @@ set gcells 0
 set over 0
 set worst {}
 set worst_over 0
+set boxes 0
 if {[file exists $congestion_file]} {
   set report [open $congestion_file]
   set box {}
@@ -327,17 +328,21 @@ if {[file exists $congestion_file]} {
       if {![info exists excess]} {
         error "congestion: $congestion_file has a box without capacity and usage"
       }
-      incr gcells
-      incr over $excess
-      if {$excess > $worst_over} {
-        set worst_over $excess
-        set worst [list $bx0 $by0 $bx1 $by1]
+      incr boxes
+      # The report also lists gcells at their adjusted capacity with tracks still free.
+      if {$excess > 0} {
+        incr gcells
+        incr over $excess
+        if {$excess > $worst_over} {
+          set worst_over $excess
+          set worst [list $bx0 $by0 $bx1 $by1]
+        }
       }
       unset excess
     }
   }
   close $report
-  if {$gcells == 0} {
+  if {$boxes == 0} {
     error "congestion: $congestion_file lists no gcell"
   }
 }
