@@ -122,3 +122,11 @@ compact-eco2-3,2026-12-24,2f12d2c+,sign-off,0.861,0,0.024,,2,384090,"kept shapes
 compact-eco2-4,2026-12-24,918d39f+,metal-only route,,,,,8,,"taps routed onto a kept met2 segment as block pin: 8 router marks at segment ends, 2 diodes from the router's antenna cure in the scratch session; stopped"
 compact-eco2-5,2026-12-24,3c523aa,sign-off,0.860,0,0.024,,0,384090,"antennas by metal alone, own-segment marks accepted: DEF 7709cccc, 13 spares and 1 cut cell, 36 nets rerouted against the derivative, met4 via3 held; signoff --record: SIGNOFF PASS (29 passed)"
 ci-18,2026-12-24,7d78626,CI,,,,,,,".ci/run on a clean clone with an empty HOME: make ci passes in 896 s, with the four-state check's optional probe"
+signoff-20-base,2026-12-25,b9141e9,sign-off,1.329,0,0.099,,0,354385,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.59 mW (runs/signoff-20.rst)"
+signoff-20-eco1,2026-12-25,b9141e9,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.64 mW (runs/signoff-20.rst)"
+signoff-20-eco2,2026-12-25,b9141e9,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.65 mW (runs/signoff-20.rst)"
+signoff-20-100,2026-12-25,b9141e9,sign-off,0.883,0,0.055,,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 148.85 mW (runs/signoff-20.rst)"
+signoff-20-compact,2026-12-25,b9141e9,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.82 mW (runs/signoff-20.rst)"
+signoff-20-compact-eco1,2026-12-25,b9141e9,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW (runs/signoff-20.rst)"
+signoff-20-compact-eco2,2026-12-25,b9141e9,sign-off,0.860,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW, DEF 7709cccc, 36 nets rerouted against the derivative (runs/signoff-20.rst)"
+signoff-20-lp,2026-12-25,b9141e9,sign-off,1.295,0,0.091,,0,372875,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.16 mW against 110.0), own checks pass, 110.16 mW (runs/signoff-20.rst)"
