@@ -56,4 +56,11 @@ passed in the release checkout, against release 1.2's pin table of the
 derivative (``hand-off SDC check: PASS, every port group within 3 ps``). The
 other seven configurations were not handed off again, since their DEFs are
 unchanged. ``make figures`` ran in the release checkout with the run table and
-figure notes of the record commits on top of b9141e9.
+figure notes of the record commits on top of b9141e9, and with the congestion
+script of dbb6a78, hence ``b9141e9+changes`` in its tables: its first run
+stopped on compact-eco2, whose figures route leaves one gcell at its adjusted
+capacity with a track free, which the script took for no report at all. The
+other revisions' congestion figures are as before. The figures text for
+compact-eco2 gives 0 cells cut from eco2's own layout log; eco1 cut one
+(``_18589_``), and that log's 13 instances taken are eco2's 12 spares and
+``out_data[31]``'s flop, whose input moved.
