@@ -70,10 +70,12 @@ metal masks: 12 spares of clusters 25, 26, 27, 44 and 47 (4 `nor2_2`, 2
 `nand2_2`, 2 `a21oi_2`, `or2_2`, `inv_4`, `and2_2` and the flag on
 `sdfrtp_1` `spare_47_sdfrtp_1`, on an ungated leaf and its chain), 32 nets
 rerouted, no cell added, moved, removed or resized, met4, via3, met5 and via4
-held. Five touched nets reach met4, so they keep their wiring and only their
-changed pins are routed ([runs/compact-spares.rst](runs/compact-spares.rst)).
-Setup falls to +0.860 ns at ss, through `beat[2]`'s new load. The first mapping
-passed, so the two fallbacks were counted but not laid out.
+held, and li1 to met3 made a second time (layout `compact-eco2-5`, signed off
+as `signoff-20-compact-eco2`). Five touched nets reach met4, so they keep their
+wiring and only their changed pins are routed
+([runs/compact-spares.rst](runs/compact-spares.rst)). Setup falls to +0.860 ns
+at ss, through `beat[2]`'s new load. The first mapping passed, so the two
+fallbacks were counted but not laid out.
 
 `swe_radon_lp` misses its power target after three valid attempts in release
 1.6: `lp-c1` draws 110.16 mW on the workload against 110.0 mW, a miss that
