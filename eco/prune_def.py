@@ -12,6 +12,19 @@ CUT_LAYERS = {"mcon": ("li1", "met1"), "via": ("met1", "met2"), "via2": ("met2",
 
 
 # LIBRARY
+def routing_rects(body):
+    """The RECTs of a LEF block on routing layers, as (layer, x1, y1, x2, y2)."""
+    rects = []
+    layer = None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer in ROUTING:
+            rects.append((layer, *(float(value) for value in words[1:5])))
+    return rects
+
+
 def read_lefs(paths):
     widths = {}
     vias = {}
@@ -24,28 +37,15 @@ def read_lefs(paths):
                 widths[match.group(1)] = float(width.group(1))
         for match in re.finditer(r"\nVIA (\S+)[^\n]*\n(.*?)\nEND \1", text, re.S):
             shapes = defaultdict(list)
-            layer = None
-            for line in match.group(2).splitlines():
-                words = line.replace(";", " ").split()
-                if words[:1] == ["LAYER"]:
-                    layer = words[1]
-                elif words[:1] == ["RECT"] and layer in ROUTING:
-                    shapes[layer].append(tuple(float(value) for value in words[1:5]))
+            for layer, *box in routing_rects(match.group(2)):
+                shapes[layer].append(tuple(box))
             if len(shapes) == 2:
                 vias[match.group(1)] = dict(shapes)
         for match in re.finditer(r"\nMACRO (\S+)\s*\n(.*?)\nEND \1", text, re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             pins = {}
             for pin in re.finditer(r"\n\s*PIN (\S+)\s*\n(.*?)\n\s*END \1", match.group(2), re.S):
-                rects = []
-                layer = None
-                for line in pin.group(2).splitlines():
-                    words = line.replace(";", " ").split()
-                    if words[:1] == ["LAYER"]:
-                        layer = words[1]
-                    elif words[:1] == ["RECT"] and layer in ROUTING:
-                        rects.append((layer, *(float(value) for value in words[1:5])))
-                pins[pin.group(1)] = rects
+                pins[pin.group(1)] = routing_rects(pin.group(2))
             if size:
                 macros[match.group(1)] = (float(size.group(1)), float(size.group(2)), pins)
     return widths, vias, macros
