@@ -52,3 +52,17 @@ lint: $(RTL_FILES) $(SRAM_LIB) scripts/cell_stubs.py
 	  --cells 'sky130_fd_sc_hd__sdlclkp_*' '$(SRAM)' -o $(LINT_DIR)/cells.v
 	$(SYNTH) lint --top $(TOP) -G LANES=$(LANES) $(addprefix -D ,$(RTL_DEFINES)) --threads $(THREADS) --rules chip --portable --no-three-state --rising-only \
 	  --ours $(LINT_DIR)/cells.v --empty-blackboxes $(RTL_FILES)
+
+# CELLS BY UNIT
+# The synthesis script's settings with every unit kept apart, for the sizing of a lane
+# count: make unit-cells LANES=8, LANES=16.
+UNIT_CELLS_DIR := $(BUILD)/unit-cells/lanes$(LANES)$(GRADE_SUFFIX)
+
+.PHONY: unit-cells
+unit-cells: $(SRAM_LIB) $(SRAM_LEF)
+	@test -n "$(RTL_FILES)" || { echo "unit-cells: no RTL in $(RTL_DIR)"; exit 1; }
+	mkdir -p $(UNIT_CELLS_DIR)
+	$(SYNTH) tools/unit_cells.tcl top $(TOP) lanes $(LANES) threads $(THREADS) out $(UNIT_CELLS_DIR) sdc $(SDC) \
+	  estimate "$(SYNTH_ESTIMATE)" defines "$(RTL_DEFINES)" libs "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use "$(SYNTH_DONT_USE)" rtl "$(RTL_FILES)" \
+	  > $(UNIT_CELLS_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_CELLS_DIR)/synth.log; exit 1; }
+	$(PYTHON) tools/unit_cells.py $(UNIT_CELLS_DIR)/unit_cells.rpt | tee $(UNIT_CELLS_DIR)/units.txt
