@@ -1519,3 +1519,368 @@ did not save: the clock network grew from 8.75 to 8.91 mW, because the tree
 built 162 more leaves, for the 16 new gated nets beside the banks and for a new
 clustering of the free clock, and the repair buffers of the lanes and the adder
 tree drew 0.30 mW more. No fourth attempt is made in this release.
+
+Double-rate derivative
+----------------------
+
+The next SoC adds a two-dimensional shear-wave map and needs twice the region
+rate. The base cannot give it: eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` have
+16 read ports, so 16 lanes and one line every 2 cycles is its ceiling. The
+derivative ``swe_radon_x2`` keeps the base's function, ports, interface and
+constraints, and reads sixteen ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x
+397.5 um, the same two-port kind) through 32 lanes, so one line sum leaves the
+tree every cycle and a full region of 8,192 lines takes 8,192 cycles of issue.
+Its slot is at most 5,640 um east-west by 1,410 um north-south, with the same
+neighbours: the displacement estimator on the south long edge and the fabric on
+the north. Its settings stand in ``flow/grade_x2.tcl`` and it is built with
+``make ... GRADE=x2``.
+
+One RTL
+~~~~~~~
+
+The derivative is the same RTL read with ``SWE_DOUBLE_RATE`` defined, as the
+low-power revision is read with ``SWE_LOW_POWER``. The define sets three
+constants in ``swe_pkg``, and every unit follows from them:
+
+================= ======== ============ ==========================================
+Constant          Base     Derivative   Used by
+================= ======== ============ ==========================================
+``BANKS``         8        16           bank array, write pairs, lane ports
+``ADDRESS_WIDTH`` 9        8            bank words ``{word, t[6:0]}``
+``ROW_BANKS``     8        8            banks in one macro row, one adder tree each
+================= ======== ============ ==========================================
+
+``LANES`` defaults to ``2 * BANKS``, so the derivative has 32 lanes and one
+phase a line. ``swe_bank`` picks the macro by the same define. The base's
+netlist must keep its sum ``817d8034`` (``make check-base-netlist``), so the
+change adds branches beside the base's code and leaves its statements and
+register names as they are.
+
+Memories and gather
+~~~~~~~~~~~~~~~~~~~
+
+Bank ``m`` (0 to 15) is one macro and holds positions ``m`` and ``m + 16``.
+Word ``{q, t[6:0]}`` holds the sample at time ``t`` of position ``m + 16q`` in
+bits 15:0 and its successor in bits 31:16, as in the base, and the successor of
+``t = 127`` is zero. Port ``q`` of bank ``m`` serves position ``x = m + 16q`` on
+every line:
+
+========== ================ ====== ============ ================
+Positions  Bank             Port   Word         Row
+========== ================ ====== ============ ================
+0 to 7     0 to 7           1      ``{0, t}``   south
+8 to 15    8 to 15          1      ``{0, t}``   north
+16 to 23   0 to 7           0      ``{1, t}``   south
+24 to 31   8 to 15          0      ``{1, t}``   north
+========== ================ ====== ============ ================
+
+Each of the 32 positions has a port of its own, so the gather is free of
+conflicts for every lane and every line, whatever the slope. The lane's time
+``64 t0 + S x`` is formed from ``x``'s signed digits (at most three for
+``x`` up to 31) and ``t0`` alone, since there is no phase offset.
+
+Loading keeps the base's beat format and double writes on port 0. Beat ``j``
+holds time ``j / 16`` of positions ``2k`` and ``2k + 1`` with ``k = j mod 16``.
+They are word ``k / 8`` of banks ``2p`` and ``2p + 1`` with ``p = k mod 8``, so
+one register stage serves each of eight bank pairs, pairs 0 to 3 in the south
+row and 4 to 7 in the north row. A bank receives one sample every eight beats and
+port 0 is busy a quarter of the time while loading.
+
+The write and read paths keep the base's depths. The last beat is taken on edge
+``E``. Its pair register loads on ``E + 1``, the bank pin registers on ``E + 2``
+and ``E + 3``, and the macro writes word 127 of positions 30 and 31 (banks 14
+and 15) on ``E + 3`` and the high half of word 126 on ``E + 4``. The sequencer
+starts on ``E + 8``, and its first address reaches a macro on ``E + 12``. Every
+read therefore follows the last write by eight edges, and the lines of the
+first speed that land on ``t = 126`` and ``127`` of positions 24 to 31 read the
+words as written. ``swe_bank`` keeps its assertion that no port reads in a cycle
+in which port 0 writes, once per macro.
+
+Pipeline and the running maximum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro row is the base's row of eight banks with its nine channels. Channel
+``k`` of a row lies between banks ``k - 1`` and ``k`` and holds port 0 of the
+bank to its west and port 1 of the bank to its east. Each row has the base's
+adder tree of 16 lanes, and the stages keep the base's order and latency:
+
+======= ===================================================== =======================
+Stage   Work                                                  Place
+======= ===================================================== =======================
+1       Sequencer: speed, start time, slope read              central channel
+2       Broadcast hop, one copy in each of the 18 channels    channels
+3       Lane address, range check, macro pin registers        under (port 0) and
+                                                              above (port 1) each
+                                                              macro
+4       Bank read: address on the rising edge, data after     macro
+        the falling edge
+5       Capture registers                                     beside the macro pins
+6, 7    Interpolation                                         channel
+8       Channel pair sums                                     channel
+9       Neighbour groups                                      channels 1, 3, 5, 7
+10      Row halves                                            channels 3 and 5
+11      Row roots; the north root adds the south's fraction   central channel
+12      Running maximum: add two half-lines, compare, write   between the rows
+======= ===================================================== =======================
+
+The two 16-lane halves of a line are the two rows' sums, and they reach the
+roots in the same cycle. The south root adds its halves and the first-phase
+carry (0, or 32 with the rounding change) and passes its integer part; its six
+fraction bits go, in the same cycle, into the carry input of the north root.
+With ``S`` and ``N`` the two rows' exact sums, the line sum is
+``floor(S) + floor(N + S - floor(S)) = floor(S + N)``, the exact sum truncated
+once, as in the base. Each half fits 26 bits: 16 lanes of at most
+``64 x 32767`` stay under ``2^25``, with 1,024 to spare for the fraction.
+
+The loop keeps the base's form. In the base the first half-line waits in a
+held register; here both halves are root registers, and the loop adds them, and
+compares the result with the stored maximum through one carry-save level, in
+one cycle:
+
+* Consecutive lines of one speed: each cycle a line ends, and the maximum takes
+  it when it is the first line of the speed or greater. The loop path runs from
+  the two root registers and the maximum through one 21-bit adder to the
+  maximum's enable.
+* Change of speed: the last line of speed ``v`` ends in cycle ``n`` and sets the
+  write flag on edge ``n + 1``. On edge ``n + 2`` the profile copy takes the
+  maximum as it was before that edge, which is speed ``v``'s, while the maximum
+  takes the first line of ``v + 1``. The same holds when every line is both the
+  first and the last of its speed (``time_first = time_last``), which writes the
+  profile every cycle.
+
+The 9.0 ns bound on the tree root and the loop stays, which keeps 3.0 ns for
+the rounding change; both slacks are reported by ``make root-slack GRADE=x2``.
+
+A full region is 8,192 lines at one a cycle. With the start delay (8), the
+pipeline (12) and peak search (about 15) the bench should measure about 8,227
+cycles from the last beat to the result, under the bound of 8,448. Status bit
+31 reads 0, since no late change is planned on this derivative.
+
+Sizing
+~~~~~~
+
+Synthesis with every unit kept apart (``make unit-cells``) counts each unit at
+8 and 16 lanes, and the estimate scales the units that grow with the lanes or
+the banks:
+
+================== ======== ========= ============= ============ ================
+Unit               8 lanes  16 lanes  32 lanes,     Area, um2    Rule
+                                      estimate
+================== ======== ========= ============= ============ ================
+Lanes              3,957    8,042     16,100        162,900      503 per lane
+Banks (pin and     808      1,074     2,150         40,500       134 per bank
+capture registers)
+Addresses          2,092    2,950     5,000         50,300       107 per lane,
+                                                                 40 per channel
+Adder tree         1,074    1,865     3,740         36,500       two trees of 16
+Running maximum    3,702    3,676     3,660         52,000       no held register
+Ingress            2,705    2,711     3,100         55,300       eight pairs
+Peak, result,      1,031    1,033     1,060         9,900        unchanged, 18
+reset, gates                                                     channel gates
+Total              15,369   21,351    34,800        407,400
+================== ======== ========= ============= ============ ================
+
+From synthesis to placement the base grew by about 1.19 in cells and 1.28 in
+area (scan flops, port and repair buffers, taps apart), which gives about
+41,400 placed cells and 0.52 mm2, near the 40,000 planned. About 10,300
+registers make eight scan chains of about 1,290. The first synthesis of the
+derivative checks these figures (``runs/x2.rst``).
+
+Outline
+~~~~~~~
+
+The slot is used whole. The core is 12,226 sites by 512 rows, 5,623.96 x
+1,392.64 um (7,832,152 um2), with the base's die margin of 17 sites and 3 rows,
+so the die is 5,639.60 x 1,408.96 um, 7,945,971 um2 against the slot's
+7,952,400 um2.
+
+Starting utilization counts macros, standard cells and taps over the core. The
+macros take 3.051 mm2, the cells about 0.52 mm2 and the taps about 0.077 mm2
+(the base's tap density over the free area), so it starts at about 46.6%,
+within the 45 +- 2% aimed at. No smaller core holds the macros with their
+channels, and the cell count cannot be lowered without cutting function, so
+the figure measured at the first placement becomes the floorplan check's
+target, held to +- 2%.
+
+Macro rows
+~~~~~~~~~~
+
+Sixteen macros do not fit one row (16 x 397.5 um rotated is 6,360 um before
+channels), so they stand in two rows of eight, each the base's row: bank
+order west to east, all macros R90, banks 0 to 7 in the south row and 8 to 15
+in the north row, column for column. Under R90 a LEF point ``(x, y)`` of the
+1 KB macro lands at ``(397.5 - y, x)``, so each macro is 397.5 um wide and
+479.78 um tall:
+
+========================================== ======= ===========================
+Pins                                       Edge    Distance along the edge
+========================================== ======= ===========================
+``clk0``, ``din0``, ``dout0``, ``wmask0``, east    29 to 335 um above south
+one ``addr0`` bit
+seven ``addr0`` bits, ``csb0``, ``web0``   south   227 to 370 um from west
+``dout1``, one ``addr1`` bit, ``clk1``     west    141 to 450 um above south
+three ``addr1`` bits, ``csb1``             north   15 to 329 um from west
+four ``addr1`` bits                        east    414 to 416 um above south
+========================================== ======= ===========================
+
+This is the base's arrangement: each channel faces port 0 data of the bank to
+its west and port 1 data of the bank to its east, port 0's address stage sits
+under the macro's south-east half and port 1's above the macro. Both rows keep
+one orientation, so every channel and strip sees the same pins as in the base,
+and the scripts treat each row as the base's row.
+
+The pin rectangles start on multiples of 0.68 um of the LEF's x, as the 2 KB
+macro's do, so a row's south edge at 0.15 um past the 0.68 um grid puts the
+rotated east and west pins on met3 tracks. The macro's met4 supply ring has
+vertical bars at LEF x = 2.23 and 477.55 um (``vssd1``) and 5.63 and 474.15 um
+(``vccd1``), which become four east-west bars in each row.
+
+Channels and strips
+~~~~~~~~~~~~~~~~~~~
+
+Along a row the macros take 3,180 um of the 5,623.96 um core:
+
+================== ========= ===================================================
+Region             Width um  Contents
+================== ========= ===================================================
+End regions        231.98    the lanes of one port each in each row
+Bank channels      230       per row: capture flops, two lanes, first adder level
+(six)                        and the broadcast copy; spare clusters
+Central channel    600       sequencer, slope table, ingress beat registers,
+                             both rows' roots, running maximum and profile,
+                             peak search and result packet, the write bus to the
+                             north row and the result path to the north edge
+================== ========= ===================================================
+
+A bank channel of the base holds 17,400 to 22,100 um2 of cells over 683 um of
+height. Here a row's channel is 479.78 um tall, so a 230 um channel between its
+halos and its 40 um mouth blockages gives (230 - 12) x 399.78 = 87,200 um2, and
+the cells fill about a quarter of it. The width is there because the slot is
+long; it lowers the density of the channels, and every mouth gets about 470
+met2 and 230 met4 tracks.
+
+Vertically the two rows take 959.56 um of the 1,392.64 um core and leave three
+strips, with each row's south edge on the pin grid:
+
+============== ========= ============ ====================================================
+Strip          Height um Rows at y    Contents
+============== ========= ============ ====================================================
+South          129.35    137.51       port 0 address stages of the south row, its
+                                      write pairs, ``in_*`` pins and clock trunk
+Central        190.70    807.99       port 1 address stages of the south row, port 0
+                                      address stages and write pairs of the north row,
+                                      and the traffic of both rows' inner sides
+North          113.03                 port 1 address stages of the north row, ``out_*``
+                                      pins
+============== ========= ============ ====================================================
+
+The central strip is the tallest, since it carries two rows' sides. The
+address and pin registers keep the base's regions, 40 um deep beside each macro
+outside its 6 um halo. Soft blockages keep the first 40 um of each channel's
+mouths free for the buses, as in the base.
+
+Track budget
+~~~~~~~~~~~~
+
+Before the derivative's netlist exists, the budget rests on the base's counts
+made from its netlist (``make track-budget GRADE=compact``, ``compact-6``), one
+row at a time, and on the buses that pass a macro by construction.
+
+Channel mouths: a base bank channel sends 246 to 303 nets through its two
+mouths. A row's channel here carries the same lanes, so each of its mouths needs
+at most about 150 nets plus its share of the "either" nets, against 470 met2
+and 230 met4 tracks, about 20% of both mouths. The central channel's mouths
+also carry the 44 nets of the north row's write bus, the result path (about 40)
+and the clock spine, about 380 nets against 1,280 met2 and 640 met4 tracks.
+
+Strips, nets that pass bank 3 (the busiest column, beside the central channel):
+
+================================ ========== ========== ==========
+Bus                              South      Central    North
+================================ ========== ========== ==========
+Broadcast to the row's channels  40         40 to 80   0 to 40
+Write bus (beat to pairs)        44         44
+Adder tree hops, both sides      up to 49   up to 98   up to 49
+Tags, enables, reset, scan       20         30         20
+Total                            153        212 to 252 69 to 109
+met3 tracks past the halo        181        262        157
+met1 tracks past the halo        362        524        314
+================================ ========== ========== ==========
+
+Every strip needs fewer nets than its met3 tracks, and met1 beside the cells
+takes the rest, with about half of met3 free beside the met4 straps, as in the
+compact derivative. The budget is counted again from the derivative's netlist
+at its first global placement (``make track-budget GRADE=x2``), and a strip or
+mouth over 70% of its met3 (or met2 and met4) tracks moves the row split before
+detailed routing.
+
+Write bus
+~~~~~~~~~
+
+The beat registers sit under the ``in_*`` pins at the foot of the central
+channel. The south row's four pair registers lie in the south strip beside their
+banks, and the north row's four in the central strip under theirs; the bus to
+them climbs the central channel of the south row. The longest hop, from the
+beat registers to pair 4 under bank 8 in the central strip, is about 2,600 um
+along the strip and 700 um up, about 3.3 mm of buffered wire, or about 2.5 ns
+at ss, well inside the 12.0 ns cycle, as every write is.
+
+Pins
+~~~~
+
+The derivative places its own pins from its data flow. ``in_*``, ``clk``,
+``rst_n``, ``scan_en`` and ``test_mode`` sit on the south edge within 300 um
+centred on the central channel, ``out_*`` on the north edge over the same span,
+and each scan chain starts on the south edge and ends on the north edge, moved
+by the stitcher over its chain. The pin table is part of its abstract
+(``make handoff``).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the base's layers and pitches: met1 rails, met4 straps of 1.6 um
+at 54.28 um, met5 straps of 8 um at 40 um over the strips and 1.6 um ring
+straps over the eight east-west bars of each macro row, joined through a macro
+grid. The supplies are fed at the east and west ends of every met5 strap.
+
+Static drop, estimated from the base's 0.60% at 124 mW over 4,920 um: the
+derivative draws about 1.9 times that (16 macros at their Liberty power plus
+6.0 mW each, and twice the lanes), over straps 1.14 times as long, with about
+1.26 times the met5 width per rail, which gives about 0.60% x 1.9 x 1.14^2 /
+1.26, or 1.2% per rail against 3%. Sign-off's figure replaces the estimate.
+
+Clock trunk and taps
+~~~~~~~~~~~~~~~~~~~~
+
+One clock enters at the centre of the south edge. As in the base, a buffered
+trunk runs along the south strip with a ``clkbuf_16`` tap 24 um below the south
+row at the foot of each of its nine channels. A spine climbs the central
+channel to the central strip, where a second trunk sets nine taps 24 um below
+the north row. Every register joins the tap of the column and row side it lies
+in: the south strip, the south row and the lower half of the central strip take
+the south taps, the rest the north taps. The spine makes the north taps about
+0.3 ns later, and the tap balance of the compact derivative (``clkbuf_2`` in
+front of the earlier taps, step and aims as in ``flow/grade_compact.tcl``)
+brings the 18 taps' mean arrivals together. Each of the 32 macro clock pins
+leaves the net while the tree is built and then gets its own copy of the leaf
+buffer that clocks the capture flops of that port, so its arrival follows its
+capture flops'. The flop skew must stay within 3% of the period, 0.36 ns.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Full scan in 8 chains of equal length, stitched by location after the first
+global placement, each from the south edge to the north edge. Spare clusters
+come from the compact derivative's script with its cell set: every 300 um
+along each of the three strips, two in each channel and end region of each row,
+and a grid of two by three in the central channel, so that a metal-only change
+can land on the derivative later.
+
+Checks
+~~~~~~
+
+The floorplan check holds the placed design to this section: utilization,
+halos and keep-outs, pin sides, macro orientation and rows, the eight chains
+and the routing layers. The locked bench runs unchanged on the derivative's RTL
+with the 1 KB macro's behavioural model in ``tb/``, and mutants of the changed
+RTL (the gather mapping, the tree halves and the loop) run in CI.
