@@ -1,5 +1,5 @@
 THREADS ?= 4
-LANES ?= 16
+LANES ?= $(if $(filter x2,$(GRADE)),32,16)
 TOP := swe_radon
 PYTHON ?= python3
 
@@ -14,6 +14,8 @@ RTL_FILES ?= $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 # derivative in the 4,100 x 1,025 um slot. A layout has its own sign-off
 # configuration, flow settings (flow/grade_GRADE.tcl) and build folders; the RTL is
 # the same for every layout. The derivative keeps the base's constraints and netlist.
+# GRADE=x2 is the double-rate derivative in the 5,640 x 1,410 um slot: the same RTL
+# read with SWE_DOUBLE_RATE defined, on sixteen 1 KB macros with 32 lanes.
 GRADE ?= 83
 ifeq ($(GRADE),83)
 CONFIG := $(TOP)
@@ -28,6 +30,7 @@ SDC_NAME_compact := $(TOP)
 # base's outline and pins and under its constraints (doc/plan.rst).
 SDC_NAME_lp := $(TOP)
 RTL_DEFINES_lp := SWE_LOW_POWER
+RTL_DEFINES_x2 := SWE_DOUBLE_RATE
 RTL_DEFINES := $(RTL_DEFINES_$(GRADE))
 SDC_NAME := $(or $(SDC_NAME_$(GRADE)),$(CONFIG))
 SDC := constraints/$(SDC_NAME).sdc
@@ -40,8 +43,10 @@ SC_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SC_LIB_SLOW := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF := $(SC_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 SC_LEF := $(SC_DIR)/lef/sky130_fd_sc_hd.lef
-SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-SRAM_COUNT := 8
+SRAM_x2 := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_COUNT_x2 := 16
+SRAM := $(or $(SRAM_$(GRADE)),sky130_sram_2kbyte_1rw1r_32x512_8)
+SRAM_COUNT := $(or $(SRAM_COUNT_$(GRADE)),8)
 SRAM_KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 # BUILD AREA
@@ -79,6 +84,7 @@ all: synth
 GRADE_PERIOD_100 := 10.0
 GRADE_PERIOD_compact := 12.0
 GRADE_PERIOD_lp := 12.0
+GRADE_PERIOD_x2 := 12.0
 GRADE_DESIGN := $(BUILD)/grade$(GRADE_SUFFIX)/design.json
 grade-design: $(if $(GRADE_SUFFIX),$(GRADE_DESIGN))
 
@@ -86,7 +92,7 @@ $(BUILD)/grade_%/design.json: design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/grade_design.py --design design.json --period $(GRADE_PERIOD_$*) \
 	  --sdc constraints/$(or $(SDC_NAME_$*),$(TOP)_$*).sdc --settings flow/grade_$*.tcl \
-	  $(addprefix --define ,$(RTL_DEFINES_$*)) --out $@
+	  $(addprefix --define ,$(RTL_DEFINES_$*)) $(addprefix --macro ,$(SRAM_$*)) --out $@
 
 views: $(SRAM_LIB) $(SRAM_LEF)
 

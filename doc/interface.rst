@@ -233,6 +233,13 @@ For the full range of 128 start times it must be at most 16,640, of which
 16,384 are line issue (8,192 lines at one line every two cycles). The rule
 above gives 16,419.
 
+The double-rate derivative (``swe_radon_x2``, 32 lanes) issues one line a cycle.
+Its ``process_cycles`` is exactly ``64 N + 35``, or ``64 N + 24`` when the best
+speed is 0 or 63, and at most 8,448 for the full range, for which the rule gives
+8,227. Everything else in this specification holds for it unchanged, including
+``in_ready``, which rises with the result's ``out_valid`` and so about twice as
+early as in the base.
+
 The first line is issued on the 8th rising edge after the last beat's transfer.
 By then every sample write of the packet has reached its bank, so no bank ever
 reads and writes in the same cycle.

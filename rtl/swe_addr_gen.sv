@@ -17,7 +17,7 @@ module swe_addr_gen
   input  logic                                             region_done,
   output logic                                             region_start,
 
-  output logic [BANKS:0]                                   channel_enable,
+  output logic [CHANNELS-1:0]                              channel_enable,
 
   output logic [1:0][BANKS-1:0]                            read_enable,
   output logic [1:0][BANKS-1:0][ADDRESS_WIDTH-1:0]         read_address,
@@ -32,9 +32,9 @@ module swe_addr_gen
 );
 
   localparam int PHASES = POSITIONS / LANES;
-  localparam int PHASE_WIDTH = $clog2(PHASES);
+  localparam int PHASE_WIDTH = (PHASES > 1) ? $clog2(PHASES) : 1;
   localparam int LANE_SHIFT = $clog2(LANES);
-  localparam int CHANNELS = (LANES == 16) ? BANKS + 1 : BANKS;
+  localparam int HOPS = (LANES == 2 * BANKS) ? CHANNELS : BANKS;
   localparam int TAG_STAGES = 6;     // hop, address, macro, capture, two interpolation stages
 
   typedef enum logic [1:0] {
@@ -70,7 +70,7 @@ module swe_addr_gen
   assign region_start = start;
 
   // LINE SEQUENCER
-  assign phase_last = phase == PHASE_WIDTH'(PHASES - 1);
+  assign phase_last = (PHASES == 1) || (phase == PHASE_WIDTH'(PHASES - 1));
   assign line_last = start_time == time_last;
   assign speed_last = speed == 6'd63;
 
@@ -131,7 +131,7 @@ module swe_addr_gen
   // Phase c starts at position c * LANES.
   always_comb begin
     phase_offset = '0;
-    for (int i = 0; i < PHASE_WIDTH; i++) begin
+    for (int i = 0; i < $clog2(PHASES); i++) begin
       if (phase[i]) begin
         phase_offset = phase_offset + (slope_wide <<< (i + LANE_SHIFT));
       end
@@ -182,7 +182,7 @@ module swe_addr_gen
   always_ff @(posedge clk) begin
     centre_base <= TIME_WIDTH'({start_time, 6'b000000}) + phase_offset;
     centre_phase <= phase;
-    centre_flags <= {phase == '0, phase_last, start_time == time_first, line_last};
+    centre_flags <= {(PHASES == 1) || (phase == '0), phase_last, start_time == time_first, line_last};
   end
 
   if (LOW_POWER) begin : g_held_check
@@ -191,12 +191,12 @@ module swe_addr_gen
   end
 
   // BROADCAST HOP
-  logic                          hop_valid [CHANNELS];
-  logic signed [SLOPE_WIDTH-1:0] hop_slope [CHANNELS];
-  logic signed [TIME_WIDTH-1:0]  hop_base [CHANNELS];
-  logic [PHASE_WIDTH-1:0]        hop_phase [CHANNELS];
+  logic                          hop_valid [HOPS];
+  logic signed [SLOPE_WIDTH-1:0] hop_slope [HOPS];
+  logic signed [TIME_WIDTH-1:0]  hop_base [HOPS];
+  logic [PHASE_WIDTH-1:0]        hop_phase [HOPS];
 
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+  for (genvar channel = 0; channel < HOPS; channel++) begin : g_channel
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         hop_valid[channel] <= 1'b0;
@@ -249,18 +249,20 @@ module swe_addr_gen
     end
   end
 
-  if (CHANNELS <= BANKS) begin : g_no_east_end
-    assign channel_enable[BANKS] = 1'b0;
+  if (HOPS < CHANNELS) begin : g_no_east_end
+    assign channel_enable[CHANNELS-1] = 1'b0;
   end
 
   // LANE ADDRESS STAGES
-  // Port q of bank b faces channel b + 1 - q and serves position b + 8q + 16c (16 lanes)
-  // or b + 8c (8 lanes, port 1 only), at word x / 8 of the bank.
+  // Port q of bank b faces channel b + r + 1 - q of its row r and serves position
+  // b + 8q + 16c (16 lanes), b + 8c (8 lanes, port 1 only) or b + 16q (32 lanes, one
+  // phase), at word x / BANKS of the bank.
   for (genvar port = 0; port < 2; port++) begin : g_port
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      if (LANES == 16 || port == 1) begin : g_lane
-        localparam int POSITION = (LANES == 16) ? bank + 8 * port : bank;
-        localparam int CHANNEL = (port == 0) ? bank + 1 : bank;
+      if (LANES == 2 * BANKS || port == 1) begin : g_lane
+        localparam int ROW = bank / ROW_BANKS;
+        localparam int POSITION = (LANES == 2 * BANKS) ? bank + BANKS * port : bank;
+        localparam int CHANNEL = (port == 0) ? bank + ROW + 1 : bank + ROW;
         localparam logic [5:0] PLUS = position_digits(POSITION, 1'b0);
         localparam logic [5:0] MINUS = position_digits(POSITION, 1'b1);
 
@@ -268,7 +270,7 @@ module swe_addr_gen
         logic signed [TIME_WIDTH-1:0] added [6];
         logic signed [TIME_WIDTH-1:0] taken [6];
         logic signed [TIME_WIDTH-1:0] lane_time;
-        logic [1:0]                   word;
+        logic [ADDRESS_WIDTH-8:0]     word;
         logic                         within_record;
 
         assign lane_slope = TIME_WIDTH'(hop_slope[CHANNEL]);
@@ -281,7 +283,9 @@ module swe_addr_gen
         assign lane_time = hop_base[CHANNEL] + added[0] + added[1] + added[2] + added[3] + added[4] + added[5]
                            - taken[0] - taken[1] - taken[2] - taken[3] - taken[4] - taken[5];
 
-        if (LANES == 16) begin : g_word16
+        if (LANES == 32) begin : g_word32
+          assign word = 1'(port);
+        end else if (LANES == 16) begin : g_word16
           assign word = {hop_phase[CHANNEL][0], 1'(port)};
         end else begin : g_word8
           assign word = 2'(hop_phase[CHANNEL]);

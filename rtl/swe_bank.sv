@@ -118,7 +118,11 @@ module swe_bank
   end
 
   // MACRO
+`ifdef SWE_DOUBLE_RATE
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+`else
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+`endif
     .clk0   (macro0_clk),
     .csb0   (select0_n),
     .web0   (write0_n),

@@ -214,7 +214,10 @@ module swe_ingress
 
   // WRITE BUS
   // Beat j holds time j / 16 of positions 2k and 2k + 1 with k = j mod 16, which are word
-  // k / 4 of banks 2m and 2m + 1 with m = k mod 4. One register stage serves each pair.
+  // k / P of banks 2m and 2m + 1 with m = k mod P, for P = BANKS / 2 pairs (four, or
+  // eight in the double-rate derivative). One register stage serves each pair.
+  localparam int PAIR_BITS = $clog2(BANKS / 2);
+  localparam int WORDS = 2 ** (ADDRESS_WIDTH - 7);
   logic        beat_valid;
   logic [31:0] beat_data;
   logic [10:0] beat_index;
@@ -258,10 +261,10 @@ module swe_ingress
     logic        pair_valid;
     logic        pair_second;
     logic [31:0] pair_data;
-    logic [1:0]  pair_word;
+    logic [ADDRESS_WIDTH-8:0] pair_word;
     logic [6:0]  pair_time;
 
-    assign pair_load = beat_valid && (beat_index[1:0] == 2'(pair));
+    assign pair_load = beat_valid && (beat_index[PAIR_BITS-1:0] == PAIR_BITS'(pair));
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
@@ -290,16 +293,16 @@ module swe_ingress
     always_ff @(posedge pair_clk) begin
       if (LOW_POWER || pair_load) begin
         pair_data <= beat_data;
-        pair_word <= beat_index[3:2];
+        pair_word <= beat_index[3:PAIR_BITS];
         pair_time <= beat_index[10:4];
       end
     end
 
     // PREVIOUS SAMPLE PAIRS
-    logic [3:0][31:0] previous_pairs;
+    logic [WORDS-1:0][31:0] previous_pairs;
 
     if (LOW_POWER) begin : g_previous
-      for (genvar word = 0; word < 4; word++) begin : g_word
+      for (genvar word = 0; word < WORDS; word++) begin : g_word
         logic        word_clk;
         logic [31:0] previous_pair;
 

@@ -2,13 +2,16 @@
 module swe_line_sum
   import swe_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter int ROW = 0                                      // macro row whose lanes it adds
 ) (
   input  logic                                 clk,
   input  logic                                 reset_n,
-  input  logic [BANKS:0]                       lane_clk,     // gated clock of each channel
+  input  logic [CHANNELS-1:0]                  lane_clk,     // gated clock of each channel
 
   input  logic [1:0][BANKS-1:0][LANE_WIDTH-1:0] lane_value,  // by port and bank
+  input  logic [FRACTION_WIDTH-1:0]            carry_in,     // the south row's fraction, north row only
+  output logic [FRACTION_WIDTH-1:0]            carry_out,
   input  logic                                 lane_valid,
   input  logic                                 lane_first_phase,
   input  logic                                 lane_last_phase,
@@ -24,29 +27,32 @@ module swe_line_sum
 );
 
   // CHANNEL PAIRS
-  // Channel k holds port 0 of bank k - 1 and port 1 of bank k. Without port 0 reads the
-  // east end channel is empty.
-  logic signed [CHANNEL_WIDTH-1:0] channel_sum [BANKS + 1];
+  // Channel k of the row holds port 0 of bank k - 1 and port 1 of bank k. Without port 0
+  // reads the east end channel is empty.
+  localparam int FIRST_BANK = ROW * ROW_BANKS;
+  localparam int FIRST_CHANNEL = ROW * (ROW_BANKS + 1);
 
-  for (genvar channel = 0; channel <= BANKS; channel++) begin : g_channel
-    if (LANES == 16 || channel < BANKS) begin : g_sum
+  logic signed [CHANNEL_WIDTH-1:0] channel_sum [ROW_BANKS + 1];
+
+  for (genvar channel = 0; channel <= ROW_BANKS; channel++) begin : g_channel
+    if (LANES == 2 * BANKS || channel < ROW_BANKS) begin : g_sum
       logic signed [CHANNEL_WIDTH-1:0] west_lane;
       logic signed [CHANNEL_WIDTH-1:0] east_lane;
       logic signed [CHANNEL_WIDTH-1:0] pair_sum;
 
       if (channel > 0) begin : g_west
-        assign west_lane = CHANNEL_WIDTH'($signed(lane_value[0][channel - 1]));
+        assign west_lane = CHANNEL_WIDTH'($signed(lane_value[0][FIRST_BANK + channel - 1]));
       end else begin : g_no_west
         assign west_lane = '0;
       end
 
-      if (channel < BANKS) begin : g_east
-        assign east_lane = CHANNEL_WIDTH'($signed(lane_value[1][channel]));
+      if (channel < ROW_BANKS) begin : g_east
+        assign east_lane = CHANNEL_WIDTH'($signed(lane_value[1][FIRST_BANK + channel]));
       end else begin : g_no_east
         assign east_lane = '0;
       end
 
-      always_ff @(posedge lane_clk[channel]) begin
+      always_ff @(posedge lane_clk[FIRST_CHANNEL + channel]) begin
         pair_sum <= west_lane + east_lane;
       end
 
@@ -63,19 +69,19 @@ module swe_line_sum
   logic signed [GROUP_WIDTH-1:0] east_inner;
   logic signed [GROUP_WIDTH-1:0] east_outer;
 
-  always_ff @(posedge lane_clk[1]) begin
+  always_ff @(posedge lane_clk[FIRST_CHANNEL + 1]) begin
     west_outer <= GROUP_WIDTH'(channel_sum[0]) + GROUP_WIDTH'(channel_sum[1]);
   end
 
-  always_ff @(posedge lane_clk[3]) begin
+  always_ff @(posedge lane_clk[FIRST_CHANNEL + 3]) begin
     west_inner <= GROUP_WIDTH'(channel_sum[2]) + GROUP_WIDTH'(channel_sum[3]) + GROUP_WIDTH'(channel_sum[4]);
   end
 
-  always_ff @(posedge lane_clk[5]) begin
+  always_ff @(posedge lane_clk[FIRST_CHANNEL + 5]) begin
     east_inner <= GROUP_WIDTH'(channel_sum[5]) + GROUP_WIDTH'(channel_sum[6]);
   end
 
-  always_ff @(posedge lane_clk[7]) begin
+  always_ff @(posedge lane_clk[FIRST_CHANNEL + 7]) begin
     east_outer <= GROUP_WIDTH'(channel_sum[7]) + GROUP_WIDTH'(channel_sum[8]);
   end
 
@@ -84,11 +90,11 @@ module swe_line_sum
   logic signed [PHASE_SUM_WIDTH-1:0] west_sum;
   logic signed [PHASE_SUM_WIDTH-1:0] east_sum;
 
-  always_ff @(posedge lane_clk[3]) begin
+  always_ff @(posedge lane_clk[FIRST_CHANNEL + 3]) begin
     west_sum <= PHASE_SUM_WIDTH'(west_outer) + PHASE_SUM_WIDTH'(west_inner);
   end
 
-  always_ff @(posedge lane_clk[5]) begin
+  always_ff @(posedge lane_clk[FIRST_CHANNEL + 5]) begin
     east_sum <= PHASE_SUM_WIDTH'(east_inner) + PHASE_SUM_WIDTH'(east_outer);
   end
 
@@ -133,10 +139,18 @@ module swe_line_sum
   logic signed [PHASE_SUM_WIDTH-1:0] root_sum;
   logic [FRACTION_WIDTH-1:0]         root_fraction;
 
-  assign carry_fraction = root_first_phase ? FIRST_CARRY : root_fraction;
-  assign root_sum = west_sum + east_sum + PHASE_SUM_WIDTH'(carry_fraction);
+  // With one phase a line, the north row's root takes the south row's fraction in the
+  // same cycle instead.
+  if (ROW == 0) begin : g_first_carry
+    assign carry_fraction = root_first_phase ? FIRST_CARRY : root_fraction;
+  end else begin : g_row_carry
+    assign carry_fraction = carry_in;
+  end
 
-  always_ff @(posedge lane_clk[4]) begin
+  assign root_sum = west_sum + east_sum + PHASE_SUM_WIDTH'(carry_fraction);
+  assign carry_out = root_sum[FRACTION_WIDTH-1:0];
+
+  always_ff @(posedge lane_clk[FIRST_CHANNEL + 4]) begin
     partial <= root_sum[PHASE_SUM_WIDTH-1:FRACTION_WIDTH];
     root_fraction <= root_sum[FRACTION_WIDTH-1:0];
   end

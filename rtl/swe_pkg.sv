@@ -10,8 +10,19 @@ package swe_pkg;
   localparam bit LOW_POWER_REVISION = 1'b0;
 `endif
 
+  // The double-rate derivative is built with SWE_DOUBLE_RATE defined: sixteen 1 KB
+  // macros in two rows of eight, 32 lanes and one line a cycle.
+`ifdef SWE_DOUBLE_RATE
+  localparam bit DOUBLE_RATE = 1'b1;
+`else
+  localparam bit DOUBLE_RATE = 1'b0;
+`endif
+
   // GEOMETRY
-  localparam int BANKS = 8;
+  localparam int BANKS = DOUBLE_RATE ? 16 : 8;
+  localparam int ROW_BANKS = 8;           // banks in one macro row, with one adder tree
+  localparam int ROWS = BANKS / ROW_BANKS;
+  localparam int CHANNELS = ROWS * (ROW_BANKS + 1);
   localparam int SPEEDS = 64;
   localparam int POSITIONS = 32;
 
@@ -24,7 +35,7 @@ package swe_pkg;
   // WIDTHS
   localparam int SAMPLE_WIDTH = 16;
   localparam int SLOPE_WIDTH = 16;
-  localparam int ADDRESS_WIDTH = 9;
+  localparam int ADDRESS_WIDTH = DOUBLE_RATE ? 8 : 9;
   localparam int FRACTION_WIDTH = 6;
   localparam int TIME_WIDTH = 21;         // 64 * t0 + s * x, exact for x up to 31
   localparam int LANE_WIDTH = 22;         // interpolated sample, 6 fraction bits

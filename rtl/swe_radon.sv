@@ -2,7 +2,7 @@
 module swe_radon
   import swe_pkg::*;
 #(
-  parameter int LANES = 16,
+  parameter int LANES = 2 * BANKS,
   parameter bit LOW_POWER = LOW_POWER_REVISION   // finer clock gates of the low-power revision
 ) (
   input  logic        clk,
@@ -24,7 +24,7 @@ module swe_radon
   output logic [7:0]  scan_out
 );
 
-  localparam bit PORT0_READS = LANES == 16;
+  localparam bit PORT0_READS = LANES == 2 * BANKS;
 
   // RESET
   logic reset_n;
@@ -82,7 +82,7 @@ module swe_radon
   // SEQUENCER AND LANE ADDRESSES
   logic                                          result_busy;
   logic                                          region_start;
-  logic [BANKS:0]                                channel_enable;
+  logic [CHANNELS-1:0]                           channel_enable;
   logic [1:0][BANKS-1:0]                         read_enable;
   logic [1:0][BANKS-1:0][ADDRESS_WIDTH-1:0]      read_address;
   logic [1:0][BANKS-1:0][FRACTION_WIDTH-1:0]     fraction;
@@ -120,10 +120,11 @@ module swe_radon
   );
 
   // CHANNEL CLOCKS
-  // Channel k lies between banks k - 1 and k, and its lanes stop when no region runs.
-  logic [BANKS:0] lane_clk;
+  // Channel k of a row lies between banks k - 1 and k, and its lanes stop when no region
+  // runs. The north row's channels follow the south row's.
+  logic [CHANNELS-1:0] lane_clk;
 
-  for (genvar channel = 0; channel <= BANKS; channel++) begin : g_channel
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     if (PORT0_READS || channel < BANKS) begin : g_gate
       swe_clock_gate u_gate (
         .clk       (clk),
@@ -140,6 +141,8 @@ module swe_radon
   logic [1:0][BANKS-1:0][LANE_WIDTH-1:0] lane_value;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    localparam int ROW = bank / ROW_BANKS;
+
     logic [1:0][31:0] read_data;
 
     swe_bank #(
@@ -149,8 +152,8 @@ module swe_radon
       .clk           (clk),
       .reset_n       (reset_n),
       .scan_en       (scan_en),
-      .capture0_clk  (lane_clk[bank + 1]),
-      .capture1_clk  (lane_clk[bank]),
+      .capture0_clk  (lane_clk[bank + ROW + 1]),
+      .capture1_clk  (lane_clk[bank + ROW]),
       .write_enable  (write_enable[bank]),
       .write_address (write_address[bank]),
       .write_data    (write_data[bank]),
@@ -166,7 +169,7 @@ module swe_radon
     for (genvar port = 0; port < 2; port++) begin : g_port
       if (PORT0_READS || port == 1) begin : g_lane
         swe_lane u_lane (
-          .clk      (lane_clk[bank + 1 - port]),
+          .clk      (lane_clk[bank + ROW + 1 - port]),
           .fraction (fraction[port][bank]),
           .in_range (in_range[port][bank]),
           .word     (read_data[port]),
@@ -179,7 +182,11 @@ module swe_radon
   end
 
   // ADDER TREE
-  logic [PARTIAL_WIDTH-1:0] partial;
+  // One tree for each macro row. With two rows the south root's fraction goes into the
+  // north root in the same cycle, and the two half-lines meet in the running maximum.
+  logic [FRACTION_WIDTH-1:0] south_fraction;
+  logic [PARTIAL_WIDTH-1:0]  partial_north;
+  logic [PARTIAL_WIDTH-1:0]  partial;
   logic                     partial_valid;
   logic                     partial_first_phase;
   logic                     partial_last_phase;
@@ -193,6 +200,8 @@ module swe_radon
     .reset_n             (reset_n),
     .lane_clk            (lane_clk),
     .lane_value          (lane_value),
+    .carry_in            ('0),
+    .carry_out           (south_fraction),
     .lane_valid          (lane_valid),
     .lane_first_phase    (lane_first_phase),
     .lane_last_phase     (lane_last_phase),
@@ -205,6 +214,33 @@ module swe_radon
     .partial_first_line  (partial_first_line),
     .partial_last_line   (partial_last_line)
   );
+
+  if (ROWS == 2) begin : g_north_tree
+    swe_line_sum #(
+      .LANES (LANES),
+      .ROW   (1)
+    ) u_line_sum (
+      .clk                 (clk),
+      .reset_n             (reset_n),
+      .lane_clk            (lane_clk),
+      .lane_value          (lane_value),
+      .carry_in            (south_fraction),
+      .carry_out           (),
+      .lane_valid          (lane_valid),
+      .lane_first_phase    (lane_first_phase),
+      .lane_last_phase     (lane_last_phase),
+      .lane_first_line     (lane_first_line),
+      .lane_last_line      (lane_last_line),
+      .partial             (partial_north),
+      .partial_valid       (),
+      .partial_first_phase (),
+      .partial_last_phase  (),
+      .partial_first_line  (),
+      .partial_last_line   ()
+    );
+  end else begin : g_one_tree
+    assign partial_north = '0;
+  end
 
   // RUNNING MAXIMUM AND PROFILE
   logic [5:0]            profile_index;
@@ -224,6 +260,7 @@ module swe_radon
     .region_start        (region_start),
     .time_first          (time_first),
     .partial             (partial),
+    .partial_north       (partial_north),
     .partial_valid       (partial_valid),
     .partial_first_phase (partial_first_phase),
     .partial_last_phase  (partial_last_phase),

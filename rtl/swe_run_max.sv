@@ -13,6 +13,7 @@ module swe_run_max
   input  logic [6:0]                   time_first,
 
   input  logic [PARTIAL_WIDTH-1:0]     partial,
+  input  logic [PARTIAL_WIDTH-1:0]     partial_north,  // the north row's half-line, one phase a line only
   input  logic                         partial_valid,
   input  logic                         partial_first_phase,
   input  logic                         partial_last_phase,
@@ -126,7 +127,11 @@ module swe_run_max
   end
 
   // HELD PARTIAL SUM
-  if (PHASES == 2) begin : g_half_line
+  // With one phase a line both half-lines arrive together, and the north row's root
+  // register stands in for the held sum.
+  if (PHASES == 1) begin : g_whole_line
+    assign held = LINE_WIDTH'($signed(partial_north));
+  end else if (PHASES == 2) begin : g_half_line
     always_ff @(posedge held_clk) begin
       if (partial_valid && partial_first_phase) begin
         held <= partial_wide;

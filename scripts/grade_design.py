@@ -2,8 +2,8 @@
 """Write the design description of a speed grade from design.json.
 
 The grade shares design.json's RTL, bench, model and specification; only the clock
-period, the clock target, the flow's constraints and the macros that the RTL is read
-with differ. The file is written under build/, so that the one design.json stays the
+period, the clock target, the flow's constraints, the defines that the RTL is read
+with and, for the double-rate derivative, the macros differ. The file is written under build/, so that the one design.json stays the
 source of all grades.
 """
 import argparse
@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="the grade's flow constraints")
     parser.add_argument("--settings", required=True, help="the grade's flow settings")
     parser.add_argument("--define", action="append", default=[], help="a macro that the grade's RTL is read with")
+    parser.add_argument("--macro", action="append", default=[], help="an SRAM macro of the grade, in place of design.json's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -33,6 +34,8 @@ def main():
     design["flow"] = {"config": args.settings, "sdc": [args.sdc]}
     if args.define:
         design["defines"] = args.define
+    if args.macro:
+        design["macros"] = args.macro
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

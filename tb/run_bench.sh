@@ -2,7 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
+top=${BENCH_TOP:-swe_radon_tb}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 jobs=${JOBS:-4}
 
@@ -22,9 +23,10 @@ default_runs=(
 )
 
 # SOURCES AND RUNS
-# The design description, when present, gives the RTL, the bench files, the runs and the period.
-design=""
-for candidate in design.json designs/swe_radon.json; do
+# The design description, when present, gives the RTL, the bench files, the runs, the
+# period and the defines. DESIGN names a grade's own description.
+design=${DESIGN:-}
+for candidate in ${DESIGN:-design.json designs/swe_radon.json}; do
   if [ -f "$candidate" ]; then
     design=$candidate
     break
@@ -41,6 +43,8 @@ for f in (d.get("files") or []) + (bench.get("files") or []):
     print("file", f)
 for p in bench.get("plusargs") or []:
     print("run", p)
+for name in d.get("defines") or []:
+    print("define", name)
 period = (d.get("clocks") or [{}])[0].get("period_ns")
 if period is not None:
     print("period", period)
@@ -50,8 +54,10 @@ else
 fi
 
 files=()
+defines=()
 while read -r kind value; do
   [ "$kind" = file ] && files+=("$value")
+  [ "$kind" = define ] && defines+=("-D$value")
 done < "$build/sources.txt"
 if [ ${#files[@]} -eq 0 ]; then
   files=($(ls rtl/*_pkg.sv 2>/dev/null) $(ls rtl/*.sv | grep -v '_pkg\.sv$'))
@@ -78,10 +84,10 @@ period=${period:-12}
 
 # BUILD
 # The clock gate cell comes from the PDK's functional models, read in place.
-echo "building swe_radon_tb from ${#files[@]} files"
+echo "building $top from ${#files[@]} files"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-      -DFUNCTIONAL -DUNIT_DELAY= --top-module swe_radon_tb --Mdir "$build/obj" \
-      --build-jobs "$jobs" -o swe_radon_tb \
+      -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --top-module "$top" --Mdir "$build/obj" \
+      --build-jobs "$jobs" -o "$top" \
       "${files[@]}" "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
@@ -99,7 +105,7 @@ for run in "${runs[@]}"; do
   log="$build/runs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/swe_radon_tb" $run +period_ns=$period > "$log" 2>&1
+  "$build/obj/$top" $run +period_ns=$period > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
