@@ -29,7 +29,14 @@ plan's section on the flag and the revision's targets, and worked on paper the
 flag set as the status word is sent, a reset in mid-region, scan shift and
 capture, an edge region in the first cycle after reset, the flop's clock leaf,
 hold at ff and the proof with unused spares. A second reading of the same files
-on paper added E12 to E14.
+on paper added E12 to E14. The double-rate derivative's plan had one before its
+RTL was laid out (X1 to X12): a reviewer new to the design read only the
+requirements, the interface specification, the plan's section on the
+derivative, its targets and the kit's macro and cell views, and worked the
+gather, the write-to-read turnaround, the loop at one line a cycle, the change
+of speed, the truncation, the track budget, the write bus, the IR drop, the
+clock, scan, a reset in mid-region and the outline through them. Running the
+locked bench on the derivative's RTL added X13.
 The last column names the test or run that covers the fix, and whether that has
 run.
 
@@ -1077,3 +1084,105 @@ run.
      - A far load moves behind a spare ``buf_6`` of a cluster that the map leaves
        whole.
      - This plan.
+   * - X1
+     - The strips' met3 budget broke the plan's own 70% rule: 153 of 181 tracks
+       in the south strip (85%), 212 to 252 of 262 in the central strip (81 to
+       96%). Moving the row split cannot mend it: 514 nets / 0.7 need about
+       524 um of strip, and 433 um exist.
+     - high
+     - Each bus is given one strip by where its registers are held: a row's
+       broadcast copies at the outer mouth of their channel, both trees'
+       neighbour and half registers at the inner mouths. 104 / 172 / 60 nets,
+       57 / 66 / 38% of met3; met1 left out of the budget.
+     - ``make track-budget GRADE=x2`` at the first global placement (``x2-1``).
+   * - X2
+     - The text gave port ``q`` of bank ``m`` position ``m + 16q`` and the table
+       the opposite port for every position.
+     - medium
+     - One mapping, the text's, which the RTL uses (port 0 word ``{0, t}``,
+       port 1 word ``{1, t}``), with the positions of each channel.
+     - The rate bench; gather mutants in ``make x2-mutants``.
+   * - X3
+     - The IR estimate scaled the drop with the square of the strap length, and
+       the text put met5 straps over the strips only, which gives about 93 um
+       of met5 per rail, not 1.26 times the base's.
+     - medium
+     - Straps in five bands as in the base (about 285 um per rail), 9.21 mW per
+       1 KB macro from its Liberty plus 6.0 mW, and drop in proportion to
+       current times length over width: about 1.0%.
+     - Sign-off's ``ir`` check on the routed derivative (not yet run).
+   * - X4
+     - The floorplan check was to take the measured utilization as its target,
+       so it could not fail on the 45 +- 2% asked for; the cells have 6% of
+       margin (0.553 mm2) under 47%.
+     - medium
+     - The check holds 45 +- 2%; a larger figure stays a listed miss.
+     - ``make check-floorplan GRADE=x2`` at the first placement.
+   * - X5
+     - The interface gave only the 16-lane rule (``128 N + 35``) and the plan
+       only "about 8,227", so a bench written from them would expect 16,419.
+     - medium
+     - ``64 N + 35`` (``64 N + 24`` without a parabola) in the plan and the
+       interface specification's Throughput section.
+     - The rate bench: workload ``process_cycles`` 8,227.
+   * - X6
+     - Read with the sequencer's first register on ``E + 8``, the first read
+       reaches a macro on ``E + 11``, not ``E + 12``.
+     - low
+     - The plan names each edge: state on ``E + 8``, centre registers
+       ``E + 9``, broadcast ``E + 10``, pin registers ``E + 11``, macro
+       ``E + 12``. The hazard holds either way.
+     - The review case of the rate bench (``t = 126`` and ``127``).
+   * - X7
+     - The plan did not say where the profile write takes its speed index; an
+       index taken from the line's tag loses speeds when every line is the
+       first and last of its speed.
+     - low
+     - Stated: the base's speed counter, which advances with the write flag.
+     - The edges case (one start time) on the rate bench; loop mutants.
+   * - X8
+     - The spine of 670 um was given 0.3 ns; at the plan's own wire rate it is
+       about 0.5 ns, 58% of the 0.36 ns skew bound before balance.
+     - low
+     - 0.5 ns, about two ``clkbuf_2`` steps in front of each south tap.
+     - The clock tree stage's tap balance (not yet run).
+   * - X9
+     - The plan said nothing of a reset in mid-region: a line in flight could
+       start a profile write and a result after the reset ends.
+     - low
+     - Every valid bit of the pipeline is reset (listed in the plan); the north
+       root is read only beside the south tree's tags.
+     - A reset during the last lines at the derivative's rate in its own case
+       (rate bench).
+   * - X10
+     - The rows' y were die coordinates beside core heights, so the north strip
+       read 104.87 um.
+     - low
+     - Labelled as die y.
+     - This plan.
+   * - X11
+     - Eight bars per row for four, south pins from 227 for 226.44 um, east
+       ``addr1`` bits 414 to 416 for 413.44 to 415.86 um, the central
+       channel's own lanes left out, and 1,024 of headroom for 1,023.
+     - low
+     - Corrected.
+     - This plan.
+   * - X12
+     - The plan did not say how the released DEFs rebuild byte for byte with
+       shared scripts changed, nor name the equivalence proof seen failing on
+       a mutant of the derivative.
+     - low
+     - Both added to the plan's checks.
+     - Floorplan and placement DEFs of the released grades against release
+       1.7's before the first layout; ``make x2-equiv-mutant``.
+   * - X13
+     - The locked bench holds ``in_ready`` low for 128 edges a start time and
+       the committed cases give the 16-lane ``process_cycles``. On the
+       derivative, whose result comes at ``64 N + 35``, all 12 runs stop on
+       "in_ready high during processing" (``signoff run --only bench``,
+       0 of 12).
+     - high
+     - None in the design: the locked bench fixes the base's rate. It stays a
+       listed miss; a copy with the derivative's three rate figures
+       (``scripts/rate_bench.py``) checks the function bit for bit.
+     - ``signoff/pending``; ``make x2-bench``.

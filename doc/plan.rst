@@ -1563,16 +1563,19 @@ Bank ``m`` (0 to 15) is one macro and holds positions ``m`` and ``m + 16``.
 Word ``{q, t[6:0]}`` holds the sample at time ``t`` of position ``m + 16q`` in
 bits 15:0 and its successor in bits 31:16, as in the base, and the successor of
 ``t = 127`` is zero. Port ``q`` of bank ``m`` serves position ``x = m + 16q`` on
-every line:
+every line, so each port reads only its own half of the macro:
 
 ========== ================ ====== ============ ================
 Positions  Bank             Port   Word         Row
 ========== ================ ====== ============ ================
-0 to 7     0 to 7           1      ``{0, t}``   south
-8 to 15    8 to 15          1      ``{0, t}``   north
-16 to 23   0 to 7           0      ``{1, t}``   south
-24 to 31   8 to 15          0      ``{1, t}``   north
+0 to 7     0 to 7           0      ``{0, t}``   south
+8 to 15    8 to 15          0      ``{0, t}``   north
+16 to 23   0 to 7           1      ``{1, t}``   south
+24 to 31   8 to 15          1      ``{1, t}``   north
 ========== ================ ====== ============ ================
+
+Channel ``k`` of the south row therefore adds positions ``k - 1`` and ``k + 16``,
+and channel ``k`` of the north row positions ``k + 7`` and ``k + 24``.
 
 Each of the 32 positions has a port of its own, so the gather is free of
 conflicts for every lane and every line, whatever the slope. The lane's time
@@ -1587,13 +1590,16 @@ row and 4 to 7 in the north row. A bank receives one sample every eight beats an
 port 0 is busy a quarter of the time while loading.
 
 The write and read paths keep the base's depths. The last beat is taken on edge
-``E``. Its pair register loads on ``E + 1``, the bank pin registers on ``E + 2``
-and ``E + 3``, and the macro writes word 127 of positions 30 and 31 (banks 14
-and 15) on ``E + 3`` and the high half of word 126 on ``E + 4``. The sequencer
-starts on ``E + 8``, and its first address reaches a macro on ``E + 12``. Every
-read therefore follows the last write by eight edges, and the lines of the
-first speed that land on ``t = 126`` and ``127`` of positions 24 to 31 read the
-words as written. ``swe_bank`` keeps its assertion that no port reads in a cycle
+``E``, which also loads the beat register. Its pair register loads on ``E + 1``,
+the bank pin registers on ``E + 2`` and ``E + 3``, and the macro writes word 127
+of positions 30 and 31 (banks 14 and 15, port 0 side, word ``{1, 127}``) on
+``E + 3`` and the high half of word 126 on ``E + 4``. The start delay counts
+``E + 1`` to ``E + 7``, the sequencer's state enters issue on ``E + 8``, the
+centre registers (stage 1) load on ``E + 9``, the broadcast copies on ``E + 10``,
+the macro pin registers on ``E + 11``, and the macro takes the first read
+address on ``E + 12``. Every read therefore follows the last write by eight
+edges, and the lines of the first speed that land on ``t = 126`` and ``127`` of
+positions 24 to 31 (port 1 of banks 8 to 15) read the words as written. ``swe_bank`` keeps its assertion that no port reads in a cycle
 in which port 0 writes, once per macro.
 
 Pipeline and the running maximum
@@ -1630,7 +1636,8 @@ fraction bits go, in the same cycle, into the carry input of the north root.
 With ``S`` and ``N`` the two rows' exact sums, the line sum is
 ``floor(S) + floor(N + S - floor(S)) = floor(S + N)``, the exact sum truncated
 once, as in the base. Each half fits 26 bits: 16 lanes of at most
-``64 x 32767`` stay under ``2^25``, with 1,024 to spare for the fraction.
+``64 x 32767`` come to 33,553,408, which leaves 1,023 below ``2^25`` for the
+fraction.
 
 The loop keeps the base's form. In the base the first half-line waits in a
 held register; here both halves are root registers, and the loop adds them, and
@@ -1646,14 +1653,26 @@ one cycle:
   maximum as it was before that edge, which is speed ``v``'s, while the maximum
   takes the first line of ``v + 1``. The same holds when every line is both the
   first and the last of its speed (``time_first = time_last``), which writes the
-  profile every cycle.
+  profile every cycle. The profile's index is the base's speed counter, which
+  advances with the write flag, so each write takes the index of the speed that
+  set it.
+
+A reset in mid-region loses the region, as the interface specification states.
+Every valid bit of the pipeline has the asynchronous reset: the sequencer's
+state, the centre, broadcast and lane tags, the south tree's tags (the north
+root has none, and is read only beside them), the write flag, the profile's
+write and done flags, the write pairs' valid bits and the macros' selects. A
+line in flight is therefore dropped, and no profile write or peak search starts
+after the reset ends.
 
 The 9.0 ns bound on the tree root and the loop stays, which keeps 3.0 ns for
 the rounding change; both slacks are reported by ``make root-slack GRADE=x2``.
 
-A full region is 8,192 lines at one a cycle. With the start delay (8), the
-pipeline (12) and peak search (about 15) the bench should measure about 8,227
-cycles from the last beat to the result, under the bound of 8,448. Status bit
+A full region is 8,192 lines at one a cycle. The start delay, the pipeline and
+peak search add the base's 35 cycles, so ``process_cycles`` is exactly
+``64 N + 35`` for ``N`` start times, or ``64 N + 24`` when the best speed is 0 or
+63, and 8,227 for the full range, under the bound of 8,448. The interface
+specification states the same rule for the derivative. Status bit
 31 reads 0, since no late change is planned on this derivative.
 
 Sizing
@@ -1697,10 +1716,10 @@ so the die is 5,639.60 x 1,408.96 um, 7,945,971 um2 against the slot's
 Starting utilization counts macros, standard cells and taps over the core. The
 macros take 3.051 mm2, the cells about 0.52 mm2 and the taps about 0.077 mm2
 (the base's tap density over the free area), so it starts at about 46.6%,
-within the 45 +- 2% aimed at. No smaller core holds the macros with their
-channels, and the cell count cannot be lowered without cutting function, so
-the figure measured at the first placement becomes the floorplan check's
-target, held to +- 2%.
+within the 45 +- 2% aimed at. The floorplan check holds it to 45 +- 2%, so the
+placed cells may take at most 0.553 mm2, 6% over the estimate. The slot is used
+whole, so a larger figure cannot be mended by the outline: it would stay a
+listed miss with its cause.
 
 Macro rows
 ~~~~~~~~~~
@@ -1717,10 +1736,10 @@ Pins                                       Edge    Distance along the edge
 ========================================== ======= ===========================
 ``clk0``, ``din0``, ``dout0``, ``wmask0``, east    29 to 335 um above south
 one ``addr0`` bit
-seven ``addr0`` bits, ``csb0``, ``web0``   south   227 to 370 um from west
+seven ``addr0`` bits, ``csb0``, ``web0``   south   226 to 370 um from west
 ``dout1``, one ``addr1`` bit, ``clk1``     west    141 to 450 um above south
 three ``addr1`` bits, ``csb1``             north   15 to 329 um from west
-four ``addr1`` bits                        east    414 to 416 um above south
+four ``addr1`` bits                        east    413 to 416 um above south
 ========================================== ======= ===========================
 
 This is the base's arrangement: each channel faces port 0 data of the bank to
@@ -1746,8 +1765,10 @@ Region             Width um  Contents
 End regions        231.98    the lanes of one port each in each row
 Bank channels      230       per row: capture flops, two lanes, first adder level
 (six)                        and the broadcast copy; spare clusters
-Central channel    600       sequencer, slope table, ingress beat registers,
-                             both rows' roots, running maximum and profile,
+Central channel    600       in each row the lanes of port 0 of bank 3 and port
+                             1 of bank 4; sequencer, slope table, ingress beat
+                             registers, both rows' roots, running maximum and
+                             profile,
                              peak search and result packet, the write bus to the
                              north row and the result path to the north edge
 ================== ========= ===================================================
@@ -1763,7 +1784,7 @@ Vertically the two rows take 959.56 um of the 1,392.64 um core and leave three
 strips, with each row's south edge on the pin grid:
 
 ============== ========= ============ ====================================================
-Strip          Height um Rows at y    Contents
+Strip          Height um Row at die y Contents
 ============== ========= ============ ====================================================
 South          129.35    137.51       port 0 address stages of the south row, its
                                       write pairs, ``in_*`` pins and clock trunk
@@ -1793,26 +1814,34 @@ and 230 met4 tracks, about 20% of both mouths. The central channel's mouths
 also carry the 44 nets of the north row's write bus, the result path (about 40)
 and the clock spine, about 380 nets against 1,280 met2 and 640 met4 tracks.
 
-Strips, nets that pass bank 3 (the busiest column, beside the central channel):
+Strips, nets that pass bank 3 (the busiest column, beside the central channel).
+The macro obstructs met1 to met4 over nearly all of its area, so every
+east-west net takes a strip, and met1 there holds the rails and the cells'
+pins, so only met3 is counted. Each bus is given one strip by where its
+registers are held: each row's broadcast copies stand at the outer mouth of
+their channel, so the broadcast runs in the row's outer strip, and the
+neighbour and half registers of both trees stand at the inner mouths, so the
+tree hops run in the central strip:
 
 ================================ ========== ========== ==========
 Bus                              South      Central    North
 ================================ ========== ========== ==========
-Broadcast to the row's channels  40         40 to 80   0 to 40
+Broadcast to the row's channels  40                    40
 Write bus (beat to pairs)        44         44
-Adder tree hops, both sides      up to 49   up to 98   up to 49
+Adder tree hops, both rows                  98
 Tags, enables, reset, scan       20         30         20
-Total                            153        212 to 252 69 to 109
+Total                            104        172        60
 met3 tracks past the halo        181        262        157
-met1 tracks past the halo        362        524        314
+Share of met3                    57%        66%        38%
 ================================ ========== ========== ==========
 
-Every strip needs fewer nets than its met3 tracks, and met1 beside the cells
-takes the rest, with about half of met3 free beside the met4 straps, as in the
-compact derivative. The budget is counted again from the derivative's netlist
-at its first global placement (``make track-budget GRADE=x2``), and a strip or
-mouth over 70% of its met3 (or met2 and met4) tracks moves the row split before
-detailed routing.
+Without that assignment the broadcast and the tree could both take the
+central strip (up to 252 nets, 96%), and no split of the 433 um between the
+strips would bring all three under 70%: the strips would need 514 nets / 0.7 =
+735 met3 tracks, about 524 um. The budget is counted again from the
+derivative's netlist at its first global placement (``make track-budget
+GRADE=x2``), and a strip or mouth over 70% of its met3 (or met2 and met4)
+tracks is mended at its cause before detailed routing.
 
 Write bus
 ~~~~~~~~~
@@ -1839,15 +1868,22 @@ Power grid
 ~~~~~~~~~~
 
 The grid keeps the base's layers and pitches: met1 rails, met4 straps of 1.6 um
-at 54.28 um, met5 straps of 8 um at 40 um over the strips and 1.6 um ring
-straps over the eight east-west bars of each macro row, joined through a macro
-grid. The supplies are fed at the east and west ends of every met5 strap.
+at 54.28 um, met5 straps of 8 um at 40 um in five bands (the three strips and
+the insides of both macro rows) and 1.6 um ring straps over the four east-west
+bars of each macro row, eight in all, joined through a macro grid. The supplies
+are fed at the east and west ends of every met5 strap.
 
-Static drop, estimated from the base's 0.60% at 124 mW over 4,920 um: the
-derivative draws about 1.9 times that (16 macros at their Liberty power plus
-6.0 mW each, and twice the lanes), over straps 1.14 times as long, with about
-1.26 times the met5 width per rail, which gives about 0.60% x 1.9 x 1.14^2 /
-1.26, or 1.2% per rail against 3%. Sign-off's figure replaces the estimate.
+Static drop, estimated from the base's 0.60% at 124 mW over 4,920 um:
+
+* Each 1 KB macro draws 3.21 mW from its Liberty at 83.3 MHz (9.59 pJ a clock
+  edge on each port, and leakage), plus the 6.0 mW estimate, so 9.21 mW and
+  147.4 mW for sixteen. With the cells at about twice the base's 39 mW the
+  derivative draws about 225 mW, 1.8 times the base.
+* The 1,392.64 um core takes about 34 straps of 8 um per rail and four ring
+  straps of 1.6 um, about 285 um of met5 per rail against the base's 227 um.
+* Straps fed at both ends with the load spread along them drop in proportion to
+  current times length over width. That gives 0.60% x 1.8 x 1.14 / 1.26, about
+  1.0% per rail against 3%. Sign-off's figure replaces the estimate.
 
 Clock trunk and taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1858,10 +1894,13 @@ row at the foot of each of its nine channels. A spine climbs the central
 channel to the central strip, where a second trunk sets nine taps 24 um below
 the north row. Every register joins the tap of the column and row side it lies
 in: the south strip, the south row and the lower half of the central strip take
-the south taps, the rest the north taps. The spine makes the north taps about
-0.3 ns later, and the tap balance of the compact derivative (``clkbuf_2`` in
-front of the earlier taps, step and aims as in ``flow/grade_compact.tcl``)
-brings the 18 taps' mean arrivals together. Each of the 32 macro clock pins
+the south taps, the rest the north taps. The spine runs 670 um from the south
+taps' line (die y 113.5 um) to the north taps' (784.0 um), about 0.5 ns at ss
+at the write bus's rate of buffered wire, so the north taps end about 0.5 ns
+later. The tap balance of the compact derivative (``clkbuf_2`` in front of the
+earlier taps, a step of 0.24 ns and the aims of ``flow/grade_compact.tcl``)
+then puts about two balance buffers in front of each south tap and brings the
+18 taps' mean arrivals together. Each of the 32 macro clock pins
 leaves the net while the tree is built and then gets its own copy of the leaf
 buffer that clocks the capture flops of that port, so its arrival follows its
 capture flops'. The flop skew must stay within 3% of the period, 0.36 ns.
@@ -1879,8 +1918,18 @@ can land on the derivative later.
 Checks
 ~~~~~~
 
-The floorplan check holds the placed design to this section: utilization,
-halos and keep-outs, pin sides, macro orientation and rows, the eight chains
-and the routing layers. The locked bench runs unchanged on the derivative's RTL
-with the 1 KB macro's behavioural model in ``tb/``, and mutants of the changed
-RTL (the gather mapping, the tree halves and the loop) run in CI.
+The floorplan check holds the placed design to this section: utilization
+(45 +- 2%), halos and keep-outs, pin sides, macro orientation and rows, the
+eight chains and the routing layers. The locked bench runs on the derivative's
+RTL with the 1 KB macro's behavioural model in ``tb/``. Mutants of the changed
+RTL (the gather mapping, the tree halves and the loop) run in CI, and the
+register-by-register proof of the layout's netlist against the derivative's RTL
+is seen failing with a decided difference on one of them.
+
+The scripts that the derivative shares with the released layouts (floorplan,
+grid, pins, spares, scan, clock tree and balance) keep their one-row path
+command for command. Before the derivative's first layout the floorplan and
+placement DEFs of the released grades are rebuilt and compared with release
+1.7's, and the release run rebuilds every released DEF byte for byte
+(``f09e0a25``, ``db3a032f``, ``798bd4d9``, ``af666289``, ``83f07f70``,
+``e62efe7f``, ``7709cccc``, ``311b95d6``).
