@@ -64,5 +64,5 @@ set_false_path -hold -from [get_ports rst_n]
 # ROOT AND LOOP MARGIN
 # The two row roots and the running-maximum loop keep 3.0 ns of the period free, as in
 # the base revision, so that the rounding change would fit.
-set_max_delay 9.0 -to [get_pins {u_line_sum.partial[*/D u_line_sum.root_fraction[*/D g_north_tree.u_line_sum.partial[*/D}]
+set_max_delay 9.0 -to [get_pins {u_line_sum.partial[*/D g_north_tree.u_line_sum.partial[*/D}]
 set_max_delay 9.0 -to [get_pins {u_run_max.maximum[*/D u_run_max.maximum_time[*/D}]

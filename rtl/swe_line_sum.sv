@@ -139,12 +139,14 @@ module swe_line_sum
   logic signed [PHASE_SUM_WIDTH-1:0] root_sum;
   logic [FRACTION_WIDTH-1:0]         root_fraction;
 
-  // With one phase a line, the north row's root takes the south row's fraction in the
-  // same cycle instead.
-  if (ROW == 0) begin : g_first_carry
-    assign carry_fraction = root_first_phase ? FIRST_CARRY : root_fraction;
-  end else begin : g_row_carry
+  // With one phase a line, the south row's root takes the constant on every line and the
+  // north row's root takes the south row's fraction in the same cycle.
+  if (ROW > 0) begin : g_row_carry
     assign carry_fraction = carry_in;
+  end else if (LANES == POSITIONS) begin : g_line_carry
+    assign carry_fraction = FIRST_CARRY;
+  end else begin : g_first_carry
+    assign carry_fraction = root_first_phase ? FIRST_CARRY : root_fraction;
   end
 
   assign root_sum = west_sum + east_sum + PHASE_SUM_WIDTH'(carry_fraction);
