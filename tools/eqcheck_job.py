@@ -19,8 +19,10 @@ def remove_output(text, top, port):
         sys.exit(f"eqcheck_job: {top} has no port {port}")
     kept = ", ".join(name for name in ports if name != port)
     text = text[:header.start(1)] + kept + text[header.end(1):]
-    text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?){re.escape(port)}\s*;",
-                          rf"\1wire\2{port};", text, count=1, flags=re.MULTILINE)
+    # The word-level reference declares every port a second time as a wire.
+    declared = re.search(rf"^\s*wire(\s+\[[^\]]+\])?\s+{re.escape(port)}\s*;", text, re.MULTILINE)
+    text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?){re.escape(port)}\s*;\n?",
+                          "" if declared else rf"\1wire\2{port};\n", text, count=1, flags=re.MULTILINE)
     if count != 1:
         sys.exit(f"eqcheck_job: no output declaration of {port}")
     return text
@@ -50,11 +52,22 @@ def drop_unused_spare_flops(text):
 
 # A spare flop taken into use holds a register of the reference under a spare's name. The
 # copy gives it the register's name, so that the proof pairs the two; a wrong pair fails.
-def rename_registers(text, pairs):
+# The word-level reference pairs by the whole instance name, so the name is taken from it.
+def register_name(register, reference):
+    if reference is None:
+        return f"{register}$_DFF_PP0_"
+    match = re.search(rf"^\s*sky130_fd_sc_hd__\w+\s+\\({re.escape(register)}\$_\w+)\s", reference, re.MULTILINE)
+    if not match:
+        sys.exit(f"eqcheck_job: no register {register} in the word-level reference")
+    return match.group(1)
+
+
+def rename_registers(text, pairs, reference=None):
     for pair in pairs:
         instance, register = pair.split("=", 1)
+        name = register_name(register, reference)
         text, count = re.subn(rf"^(\s*sky130_fd_sc_hd__\w+\s+){re.escape(instance)}(\s*\()",
-                              lambda match: f"{match.group(1)}\\{register}$_DFF_PP0_ {match.group(2)}",
+                              lambda match: f"{match.group(1)}\\{name} {match.group(2)}",
                               text, count=1, flags=re.MULTILINE)
         if count != 1:
             sys.exit(f"eqcheck_job: no instance {instance} to rename")
@@ -79,11 +92,18 @@ def main():
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, default=3600, help="seconds")
     parser.add_argument("--rename", action="append", default=[], help="INSTANCE=REGISTER of a spare flop")
+    parser.add_argument("--words", type=pathlib.Path, help="word-level reference of synthesis, in place of the RTL's")
     args = parser.parse_args()
 
     job = args.job.resolve()
     inputs = job / "in"
     inputs.mkdir(parents=True, exist_ok=True)
+
+    words = None
+    if args.words:
+        if not args.words.is_file():
+            sys.exit(f"eqcheck_job: no word-level reference {args.words}")
+        words = args.words.read_text()
 
     netlist = args.netlist.read_text()
     scan = {"yes": True, "no": False}.get(args.scan, bool(SCAN_CELL.search(netlist)))
@@ -91,8 +111,12 @@ def main():
     if scan:
         netlist = remove_output(netlist, args.top, args.scan_output)
         netlist, spares = drop_unused_spare_flops(netlist)
-    netlist = rename_registers(netlist, args.rename)
+        if words is not None:
+            words = remove_output(words, args.top, args.scan_output)
+    netlist = rename_registers(netlist, args.rename, words)
     (inputs / "net.v").write_text(netlist)
+    if words is not None:
+        (inputs / "words.v").write_text(words)
 
     reference = [args.synth, "ref", "--top", args.top, "--threads", str(args.threads),
                  "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.findings")]
@@ -124,6 +148,8 @@ def main():
 
     text = args.template.read_text()
     text = text.replace("@TOP@", args.top)
+    text = text.replace("@GOLDEN@", "ref.v" if words is None else "words.v")
+    text = text.replace("@COARSE@", "true" if words is None else "words")
     text = text.replace("@LIBERTY@", "[" + ", ".join(libraries) + "]")
     text = text.replace("@CONSTANTS@", f"constants: {{{args.scan_enable}: 0}}\n" if scan else "")
     text = text.replace("@THREADS@", str(args.threads))
@@ -132,7 +158,8 @@ def main():
         sys.exit("eqcheck_job: the template has a field left")
     (job / "job.yaml").write_text(text)
 
-    print(f"eqcheck_job: {job / 'job.yaml'}, scan {'stitched' if scan else 'absent'}, "
+    print(f"eqcheck_job: {job / 'job.yaml'}, reference {'RTL' if words is None else 'word-level'}, "
+          f"scan {'stitched' if scan else 'absent'}, "
           f"registers paired, unused spare flops tied low: {spares}, renamed: {len(args.rename)}, "
           f"x in the reference: {', '.join(loose) if loose else 'none'}")
 

@@ -37,7 +37,11 @@ read_sdc -read_dir /opt/signoff [setting sdc]
 # left to layout, so that the timing report of the netlist is a fair one. The
 # derate leaves room for the long channel wires that placement adds.
 set_layout_estimate -figures [setting estimate]
-synthesize -stages $out/stages
+if {[setting words] eq ""} {
+  synthesize -stages $out/stages
+} else {
+  synthesize -stages $out/stages -words [setting words]
+}
 write_netlist $out/[setting top].v
 write_register_record $out/registers.tsv
 
