@@ -255,6 +255,7 @@ signoff-compact-eco1 signoff-compact-eco2: signoff-compact-eco%:
 	$(call verdict,$(TOP)_compact-eco$*,$(VERDICTS)/$(TOP)_compact-eco$*-signoff-run.log)
 	$(call step,$(TOP)_compact-eco$*,equiv,$(MAKE) compact-eco$*-equiv)
 	$(if $(filter 2,$*),$(call step,$(TOP)_compact-eco$*,equiv-eco1-fails,$(MAKE) compact-eco2-equiv-eco1))
+	$(if $(filter 2,$*),$(call step,$(TOP)_compact-eco$*,equiv-mutant-fails,$(MAKE) compact-eco2-equiv-mutant))
 	$(call step,$(TOP)_compact-eco$*,scan-check,$(MAKE) compact-eco$*-scan)
 	$(call step,$(TOP)_compact-eco$*,xcheck,$(MAKE) compact-eco$*-xcheck)
 	$(call step,$(TOP)_compact-eco$*,floorplan,$(MAKE) compact-eco$*-floorplan)

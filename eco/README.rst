@@ -189,27 +189,32 @@ kept met2 or met3 segment (``flow/eco_metal_route.tcl``,
 ``flow/eco_scratch.tcl``). ``def_diff.py`` compares the DEFs and fails on any
 changed cell or any other rerouted net.
 
-============================ ===================================================
-Target                       Does
-============================ ===================================================
-``compact-base``             snapshot of the routed derivative, with its chain
-                             and spare listings
-``compact-ecoN-layout``      the mapping (``COMPACT_ECO1_MAP``,
-                             ``COMPACT_ECO2_MAP``), edits, routing, GDS and the
-                             DEF comparisons against the derivative and, for
-                             eco2, against compact-eco1 (``changes-start.txt``)
-``compact-ecoN-reports``     the router's timing reports and parasitics
-``compact-ecoN-signoff``     the sign-off run from ``build/compact-ecoN/src``
-``compact-ecoN-equiv``       equivalence with the revision's RTL (also
-                             ``-scan``, ``-xcheck``, ``-floorplan``,
-                             ``-spares``, ``-clock-tree``, ``-root``)
-``compact-eco2-equiv-eco1``  the same proof against the eco1 RTL, which must
-                             fail and name a cell of the flag
-``compact-eco2-paths``       setup at ss and hold at ff through every pin that
-                             eco2 connects and every net it loads, on both
-                             layouts
-``compact-eco2-count``       whether eco2 maps onto the spares that eco1 leaves,
-                             from the netlists
-============================ ===================================================
+============================= ===================================================
+Target                        Does
+============================= ===================================================
+``compact-base``              snapshot of the routed derivative, with its chain
+                              and spare listings
+``compact-ecoN-layout``       the mapping (``COMPACT_ECO1_MAP``,
+                              ``COMPACT_ECO2_MAP``), edits, routing, GDS and the
+                              DEF comparisons against the derivative and, for
+                              eco2, against compact-eco1 (``changes-start.txt``)
+``compact-ecoN-reports``      the router's timing reports and parasitics
+``compact-ecoN-signoff``      the sign-off run from ``build/compact-ecoN/src``
+``compact-ecoN-equiv``        equivalence with the revision's RTL (also
+                              ``-scan``, ``-xcheck``, ``-floorplan``,
+                              ``-spares``, ``-clock-tree``, ``-root``)
+``compact-eco2-equiv-eco1``   the same proof against the eco1 RTL, which must
+                              fail and name a cell of the flag
+``compact-eco2-equiv-mutant`` the same proof against the eco2 RTL with the
+                              flag's set condition changed
+                              (``compact_eco2/flag_mutant.patch``), which must
+                              end with a decided difference at the flag register
+                              or ``out_data[31]``
+``compact-eco2-paths``        setup at ss and hold at ff through every pin that
+                              eco2 connects and every net it loads, on both
+                              layouts
+``compact-eco2-count``        whether eco2 maps onto the spares that eco1 leaves,
+                              from the netlists
+============================= ===================================================
 
 The record is ``runs/compact-spares.rst``.

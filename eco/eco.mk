@@ -384,6 +384,31 @@ compact-eco2-equiv-eco1:
 	  || { echo "compact-eco2-equiv-eco1: the diagnosis names no cell of the flag"; exit 1; }
 	@echo "compact-eco2-equiv-eco1: the proof against the eco1 RTL fails and names a cell of the flag"
 
+# The proof against the eco1 RTL above ends with no answer, on a flag register without a
+# partner, so it does not show that the proof reads the flag's logic. This one proves
+# compact-eco2's layout netlist against the eco2 RTL with the flag's set condition changed
+# (COMPACT_ECO2_MUTANT) and passes only on a decided difference at the flag register or
+# at out_data[31]. Its reference is the synthesis of that RTL at word level, whose
+# registers carry names. Against the plain RTL reference the registers pair by behaviour,
+# and a difference is decided only by a run from reset that shows it at a port, which the
+# flag reaches after a whole region, so no such run is found.
+COMPACT_ECO2_MUTANT ?= eco/compact_eco2/flag_mutant.patch
+COMPACT_MUTANT := $(COMPACT_ECO2)/mutant
+COMPACT_FLAG_POINTS := u_peak.edge_peak u_egress.out_data[31] out_data[31]
+
+.PHONY: compact-eco2-equiv-mutant
+compact-eco2-equiv-mutant:
+	test -f $(COMPACT_ECO2)/pnr/final.v -a -f $(COMPACT_ECO2)/src/rtl/swe_peak.sv
+	rm -rf $(COMPACT_MUTANT)/src
+	mkdir -p $(COMPACT_MUTANT)/src
+	cp -r $(COMPACT_ECO2)/src/rtl $(COMPACT_MUTANT)/src/
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  -d $(COMPACT_MUTANT)/src -i $(CURDIR)/$(COMPACT_ECO2_MUTANT)
+	$(MAKE) equiv-differs BUILD=$(COMPACT_MUTANT) PNR_DIR=$(COMPACT_MUTANT)/unused-flow RTL_DIR=$(COMPACT_MUTANT)/src/rtl \
+	  EQUIV_REFERENCE=words EQUIV_DIR=$(abspath $(COMPACT_MUTANT))/equiv EQUIV_NETLIST=$(COMPACT_ECO2)/pnr/final.v \
+	  EQUIV_RENAME="$(call compact_registers,$(COMPACT_ECO2))" EQUIV_DIFFERENCE_AT="$(COMPACT_FLAG_POINTS)"
+	@echo "compact-eco2-equiv-mutant: the proof against the flag mutant ends with a decided difference at the flag"
+
 # Whether eco2's cells and flag flop would still map onto the spares that eco1 leaves:
 # a count from the netlists, with no layout.
 compact-eco2-count:
