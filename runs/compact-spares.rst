@@ -332,6 +332,75 @@ which has no reset (``X CHECK FAIL: a control output unknown on 404 of 468
 checked cycles``). ``make compact-eco2-equiv-eco1`` passes only on a failing
 proof whose diagnosis names a cell of the flag.
 
+Negative proof of the flag
+--------------------------
+
+The proof of compact-eco2's layout netlist against the eco1 RTL ends with no
+answer (exit 2, the flag register without a partner), so it shows that the proof
+stops, not that it reads the flag's logic. We now also prove the layout netlist
+against the eco2 RTL with the flag's set condition changed, register by register
+with ``scan_en`` at 0 and the spare flop renamed as in ``make compact-eco2-equiv``.
+The mutant (``eco/compact_eco2/flag_mutant.patch``) sets the flag on speed 0 or 62
+in place of 0 or 63.
+
+Against the RTL reference, this mutant ended with no answer::
+
+  diagnosis: points that differ, with registers paired by name or behaviour (1): _2257_[0]:data
+  diagnosis: no trace: no run was found that reaches a case in which the designs part; 6981 registers of the golden stayed unknown
+  Verdict: INCONCLUSIVE (exit 2): unmatched-registers _2257_[0]:data differs, with registers that no name pairs
+
+A second mutant, set in idle on ``start`` or an edge speed, differs in the first
+cycle after reset, and still ended with exit 2 (``runs made paired registers
+differ, but no port showed it``). The reference names none of its registers
+(``_2257_`` is the flag), so the checker pairs them by behaviour and counts a
+difference only once it finds a run from reset that shows it at a port. The flag
+reaches a port only through ``out_data[31]``, which loads ``done & flag``, and
+``done`` follows a peak search, which starts after a whole region. A change of
+one gate in the address generator, with the same reference, was decided in 6
+cycles.
+
+The fix is a second reference of the same RTL: synthesis' word-level reading of
+it, whose registers carry the netlist's names (``EQUIV_REFERENCE=words``, see
+``tools/``). The registers then pair by name and the difference is decided at
+the flag's data pin. ``make compact-eco2-equiv-mutant THREADS=4`` on 0d0360f
+(exit 0, 12 s)::
+
+  Found difference for PO: u_peak.edge_peak$_DFFE_PP0P_:data (index 0)
+  diagnosis: points that differ, with registers paired by name or behaviour (1): u_peak.edge_peak$_DFFE_PP0P_:data
+  Verdict: NOT-EQUIVALENT (exit 1)
+  compact-eco2-equiv-mutant: the proof against the flag mutant ends with a decided difference at the flag
+
+The counterexample is one cycle: best speed 63, ``start`` (``u_run_max.profile_done``)
+high, the peak search idle and the flag clear, where the layout sets the flag and
+the mutant does not. Both suspects that can mend it alone are spares of the flag
+(``spare_47_a21oi_2`` and ``spare_47_inv_4``).
+
+The check was seen to fail on a bad input. With a patch that changes only a
+comment of ``swe_peak.sv`` (``COMPACT_ECO2_MUTANT=build/compact-eco2/noop.patch``)
+the proof passes and the target fails (make exit 2)::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, ...; coarse_cells: words ...
+  exit 0, only 1 (a decided difference) passes
+
+That run also shows that the word-level reference of the eco2 RTL agrees with the
+layout. The same check on the RTL reference of the mutant fails with ``exit 2,
+only 1 (a decided difference) passes``.
+
+=============================== =================================== ===================================
+Proof of compact-eco2's layout  Verdict                             Names the flag
+=============================== =================================== ===================================
+eco1 RTL                        no answer (exit 2)                  as a register without a partner
+Mutant, RTL reference           no answer (exit 2)                  as a suspect only
+Mutant, word-level reference    difference (exit 1)                 ``u_peak.edge_peak``, data pin
+eco2 RTL, word-level reference  equivalent (exit 0)                 (bad input of the check)
+=============================== =================================== ===================================
+
+``make signoff`` runs the new check as the step ``equiv-mutant-fails`` and keeps
+``equiv-eco1-fails``. Not covered: the word-level reference takes synthesis'
+register record on trust, so it serves only proofs that must fail. No mutant of
+the set condition is decided against the RTL reference, and no mutant was made of
+the clear on ``status_sent`` or of ``out_data[31]``.
+
 Not checked
 -----------
 

@@ -131,3 +131,4 @@ signoff-20-compact-eco1,2026-12-25,b9141e9,sign-off,1.041,0,0.024,,0,384095,"mak
 signoff-20-compact-eco2,2026-12-25,b9141e9,sign-off,0.860,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW, DEF 7709cccc, 36 nets rerouted against the derivative (runs/signoff-20.rst)"
 signoff-20-lp,2026-12-25,b9141e9,sign-off,1.295,0,0.091,,0,372875,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.16 mW against 110.0), own checks pass, 110.16 mW (runs/signoff-20.rst)"
 ci-19,2026-12-25,1a2ac3a,CI,,,,,,,".ci/run on a clean clone with an empty HOME, on the release 1.7 README: make ci passes in 890 s"
+compact-eco2-mutant-1,2026-12-25,0d0360f,equivalence,,,,,,,"make compact-eco2-equiv-mutant THREADS=4: layout netlist of compact-eco2 against the eco2 RTL with the flag set on speed 62 in place of 63, word-level reference: NOT-EQUIVALENT (exit 1) at u_peak.edge_peak, check passes in 12 s; against the RTL reference no answer (exit 2); with a comment-only patch the proof is equivalent and the check fails (runs/compact-spares.rst)"
