@@ -29,7 +29,7 @@ plan's section on the flag and the revision's targets, and worked on paper the
 flag set as the status word is sent, a reset in mid-region, scan shift and
 capture, an edge region in the first cycle after reset, the flop's clock leaf,
 hold at ff and the proof with unused spares. A second reading of the same files
-on paper added E12 to E14.
+on paper added E12 to E14, and the reading of release 1.7 added E15.
 The last column names the test or run that covers the fix, and whether that has
 run.
 
@@ -1077,3 +1077,16 @@ run.
      - A far load moves behind a spare ``buf_6`` of a cluster that the map leaves
        whole.
      - This plan.
+   * - E15
+     - The negative proof of compact-eco2's layout netlist against the eco1 RTL
+       ended with no answer on the unmatched register
+       ``u_peak.edge_peak$_DFF_PP0_``, so it showed no difference in the flag's
+       logic.
+     - low
+     - A mutant of the eco2 RTL with the flag's last-entry test at 62 is proved
+       against the layout netlist with a reference whose registers pair by name.
+       The proof ends with a decided difference at ``u_peak.edge_peak``, and the
+       check fails on any other end.
+     - ``make compact-eco2-equiv-mutant`` (a step of ``make signoff``); the run
+       record "Spare cells and the metal-only revision of the derivative",
+       section Negative proof of the flag. Run.
