@@ -133,6 +133,7 @@ CI_DIR := $(BUILD)/ci
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_cases.py --lanes 32 --check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function

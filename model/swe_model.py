@@ -72,8 +72,10 @@ def line_sum_phased(values, lanes):
     each phase are added into the next phase, and only the integer part is
     passed on to the running maximum.
     """
+    if lanes == 32:
+        return line_sum_rows(values)
     if lanes not in (8, 16):
-        raise ValueError(f"lanes must be 8 or 16, not {lanes}")
+        raise ValueError(f"lanes must be 8, 16 or 32, not {lanes}")
     values = np.asarray(values, dtype=np.int64)
     total = np.zeros(values.shape[:-1], dtype=np.int64)
     carry = np.zeros(values.shape[:-1], dtype=np.int64)
@@ -91,6 +93,30 @@ def line_sum_truncated_per_phase(values, lanes):
     for phase in range(POSITIONS // lanes):
         total = total + (values[..., phase * lanes:(phase + 1) * lanes].sum(axis=-1) >> 6)
     return total
+
+
+# Rows of the double-rate derivative at 32 lanes: banks 0 to 7 in the south row serve
+# positions 0 to 7 and 16 to 23, banks 8 to 15 in the north row positions 8 to 15 and 24 to 31.
+SOUTH_POSITIONS = list(range(0, 8)) + list(range(16, 24))
+NORTH_POSITIONS = list(range(8, 16)) + list(range(24, 32))
+
+
+def line_sum_rows(values):
+    """Line sum of one phase at 32 lanes, as the two row trees form it.
+
+    The south root passes its integer part and puts its six fraction bits into the
+    north root in the same cycle. The running maximum adds the two integer parts.
+    """
+    values = np.asarray(values, dtype=np.int64)
+    south = values[..., SOUTH_POSITIONS].sum(axis=-1)
+    north = values[..., NORTH_POSITIONS].sum(axis=-1) + (south & 63)
+    return (south >> 6) + (north >> 6)
+
+
+def line_sum_truncated_per_row(values):
+    """Line sum with each row's fraction dropped, which the derivative must not do."""
+    values = np.asarray(values, dtype=np.int64)
+    return (values[..., SOUTH_POSITIONS].sum(axis=-1) >> 6) + (values[..., NORTH_POSITIONS].sum(axis=-1) >> 6)
 
 
 # PROFILE AND PEAK
@@ -124,11 +150,14 @@ def refined_index(maxima, speed):
 
 
 def process_cycles(first_start, last_start, speed, lanes=16):
-    """Edges from the transfer of the last displacement beat to out_valid, with no result waiting."""
-    if lanes != 16:
+    """Edges from the transfer of the last displacement beat to out_valid, with no result waiting.
+
+    The derivative at 32 lanes issues one line a cycle with the base's latencies.
+    """
+    if lanes not in (16, 32):
         return None
     latency = LATENCY_EDGE if speed in (0, SPEEDS - 1) else LATENCY_INTERIOR
-    return CYCLES_PER_START_TIME * (last_start - first_start + 1) + latency
+    return CYCLES_PER_START_TIME * 16 // lanes * (last_start - first_start + 1) + latency
 
 
 def entry_word(maximum, start):

@@ -12,7 +12,7 @@ from swe_model import (  # noqa: E402
     STATUS_HEADER_ERROR, STATUS_LENGTH_ERROR, STATUS_NO_SLOPE_TABLE, STATUS_RANGE_ERROR,
     TYPE_DISPLACEMENT, TYPE_RANGE, TYPE_SLOPE,
     SweRadon, best_speed, displacement_packet, entry_word, header, lane_values,
-    line_sum_exact, line_sum_phased, line_sum_truncated_per_phase, process_cycles,
+    line_sum_exact, line_sum_phased, line_sum_truncated_per_phase, line_sum_truncated_per_row, process_cycles,
     process_region, profile, range_packet, refined_index, slope_packet,
 )
 
@@ -136,6 +136,38 @@ def test_phased_sum_equals_exact_on_a_region():
     assert process_region(samples, slopes, 0, 127, 8) == process_region(samples, slopes, 0, 127, 16)
 
 
+def test_rows_at_32_lanes():
+    for position in range(1, POSITIONS):
+        values = np.zeros(POSITIONS, dtype=np.int64)
+        values[0] = 32
+        values[position] = 32
+        same_row = position < 8 or 16 <= position < 24
+        assert line_sum_phased(values, 32) == 1
+        assert line_sum_truncated_per_row(values) == (1 if same_row else 0)
+
+    values = np.zeros(POSITIONS, dtype=np.int64)
+    values[3] = -32
+    values[27] = -32
+    assert line_sum_exact(values) == -1
+    assert line_sum_phased(values, 32) == -1
+    assert line_sum_truncated_per_row(values) == -2
+
+    values[3] = -63
+    values[27] = 62
+    assert line_sum_phased(values, 32) == line_sum_exact(values)
+
+
+def test_rows_equal_exact_on_a_region():
+    rng = np.random.default_rng(6)
+    samples = rng.integers(-32768, 32768, (POSITIONS, TIMES))
+    slopes = rng.integers(-300, 300, SPEEDS)
+    values = lane_values(samples, slopes, range(TIMES))
+    exact = line_sum_exact(values)
+    assert np.array_equal(line_sum_phased(values, 32), exact)
+    assert not np.array_equal(line_sum_truncated_per_row(values), exact)
+    assert process_region(samples, slopes, 0, 127, 32) == process_region(samples, slopes, 0, 127, 16)
+
+
 def test_malformed_probes_would_show():
     reference = reference_result()
     other_table = results_of(beats(slope_packet(OTHER_TABLE) + range_packet(FIRST, LAST)) + good_region())[0]
@@ -253,6 +285,18 @@ def test_process_cycles():
     assert model.cycles == 128 * (LAST - FIRST + 1) + 35
     model.reset()
     assert model.cycles is None
+
+
+def test_process_cycles_at_32_lanes():
+    assert process_cycles(0, 127, 30, lanes=32) == 8227 <= 8448
+    assert process_cycles(0, 127, 0, lanes=32) == process_cycles(0, 127, 63, lanes=32) == 8216
+    assert process_cycles(20, 20, 1, lanes=32) == 99
+    assert process_cycles(60, 67, 40, lanes=32) == 547
+
+    model = SweRadon(lanes=32)
+    results = results_of(good_config() + good_region(), model)
+    assert results == results_of(good_config() + good_region())
+    assert model.cycles == 64 * (LAST - FIRST + 1) + 35
 
 
 # MALFORMED PACKETS

@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 1d8717d..e2c84de 100644
+index 8007b06..890943d 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -14,7 +14,7 @@ from swe_model import (  # noqa: E402
@@ -11,7 +11,7 @@ index 1d8717d..e2c84de 100644
      line_sum_truncated_per_phase, process_region, range_packet, slope_packet,
  )
  
-@@ -520,8 +520,61 @@ def review():
+@@ -557,8 +557,61 @@ def review():
      return case
  
  
@@ -73,9 +73,9 @@ index 1d8717d..e2c84de 100644
 +            revision()]
  
  
- # MAIN
+ # CASES OF THE DOUBLE-RATE DERIVATIVE
 diff --git a/model/swe_model.py b/model/swe_model.py
-index 3f9ea4a..2b3131a 100644
+index 8157869..a22f076 100644
 --- a/model/swe_model.py
 +++ b/model/swe_model.py
 @@ -16,6 +16,11 @@ STATUS_LENGTH_ERROR = 1 << 17
@@ -90,7 +90,7 @@ index 3f9ea4a..2b3131a 100644
  # Edges from the last displacement beat to out_valid, 16 lanes
  CYCLES_PER_START_TIME = 2 * SPEEDS
  LATENCY_INTERIOR = 35
-@@ -61,22 +66,30 @@ def lane_values(samples, slopes, start_times):
+@@ -61,24 +66,32 @@ def lane_values(samples, slopes, start_times):
  
  # LINE SUMS
  
@@ -117,8 +117,11 @@ index 3f9ea4a..2b3131a 100644
 +    passed on to the running maximum. The first phase takes the revision's
 +    carried fraction.
      """
+     if lanes == 32:
+-        return line_sum_rows(values)
++        return line_sum_rows(values, revision)
      if lanes not in (8, 16):
-         raise ValueError(f"lanes must be 8 or 16, not {lanes}")
+         raise ValueError(f"lanes must be 8, 16 or 32, not {lanes}")
      values = np.asarray(values, dtype=np.int64)
      total = np.zeros(values.shape[:-1], dtype=np.int64)
 -    carry = np.zeros(values.shape[:-1], dtype=np.int64)
@@ -126,7 +129,27 @@ index 3f9ea4a..2b3131a 100644
      for phase in range(POSITIONS // lanes):
          partial = values[..., phase * lanes:(phase + 1) * lanes].sum(axis=-1) + carry
          total = total + (partial >> 6)
-@@ -139,12 +152,12 @@ def entry_word(maximum, start):
+@@ -101,14 +114,15 @@ SOUTH_POSITIONS = list(range(0, 8)) + list(range(16, 24))
+ NORTH_POSITIONS = list(range(8, 16)) + list(range(24, 32))
+ 
+ 
+-def line_sum_rows(values):
++def line_sum_rows(values, revision=REVISION):
+     """Line sum of one phase at 32 lanes, as the two row trees form it.
+ 
+-    The south root passes its integer part and puts its six fraction bits into the
+-    north root in the same cycle. The running maximum adds the two integer parts.
++    The south root takes the revision's carried fraction, passes its integer part and
++    puts its six fraction bits into the north root in the same cycle. The running
++    maximum adds the two integer parts.
+     """
+     values = np.asarray(values, dtype=np.int64)
+-    south = values[..., SOUTH_POSITIONS].sum(axis=-1)
++    south = values[..., SOUTH_POSITIONS].sum(axis=-1) + first_carry(revision)
+     north = values[..., NORTH_POSITIONS].sum(axis=-1) + (south & 63)
+     return (south >> 6) + (north >> 6)
+ 
+@@ -168,12 +182,12 @@ def entry_word(maximum, start):
  
  # REGION
  
@@ -142,7 +165,7 @@ index 3f9ea4a..2b3131a 100644
      assert sums.min() >= -(1 << 20) and sums.max() < (1 << 20)
      maxima, starts = profile(sums, first_start)
      speed = best_speed(maxima)
-@@ -154,8 +167,11 @@ def process_region(samples, slopes, first_start, last_start, lanes=16):
+@@ -183,8 +197,11 @@ def process_region(samples, slopes, first_start, last_start, lanes=16):
  class SweRadon:
      """Packet-level model of swe_radon, one result packet per processed region."""
  
@@ -155,7 +178,7 @@ index 3f9ea4a..2b3131a 100644
          self.slopes = [0] * SPEEDS
          self.samples = np.zeros((POSITIONS, TIMES), dtype=np.int64)
          self.reset()
-@@ -248,7 +264,7 @@ class SweRadon:
+@@ -277,7 +294,7 @@ class SweRadon:
  
      def result(self):
          maxima, starts, speed, refined = process_region(
@@ -165,7 +188,7 @@ index 3f9ea4a..2b3131a 100644
          self.region_count = (self.region_count + 1) & 0xFFFF
          status = self.region_count | self.errors
 diff --git a/model/test_model.py b/model/test_model.py
-index 3ddf46c..a8b21d2 100644
+index befe6e2..d93b9b6 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -74,13 +74,52 @@ def test_small_line_sum_by_hand():
@@ -244,4 +267,4 @@ index 3ddf46c..a8b21d2 100644
 +    assert np.array_equal(difference, (values.sum(axis=-1) & 63) >= 32)
  
  
- def test_malformed_probes_would_show():
+ def test_rows_at_32_lanes():
