@@ -112,6 +112,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 include checks/checks.mk
+include checks/x2.mk
 include scripts/sram_activity.mk
 include eco/eco.mk
 include flow/figures.mk

@@ -8,8 +8,9 @@ bound is 16,640 cycles. The derivative issues one line a cycle, so its interface
 specification gives 64 N + 35 (64 N + 24) and a bound of 8,448. This script writes a
 copy of the bench with those three figures and its own module name, and copies of the
 cases with each process_cycles row converted by the same rule. Every other line of the
-bench and every data beat of the cases stay as locked. The output is generated under
-build/ and never committed.
+bench and every data beat of the cases stay as locked. The derivative's own cases, which
+the model writes at its rate, are copied unchanged and their runs added. The output is
+generated under build/ and never committed.
 """
 import argparse
 import json
@@ -38,6 +39,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True, help="the locked bench")
     parser.add_argument("--cases", required=True, help="the committed cases folder")
+    parser.add_argument("--own-cases", help="the derivative's own cases, already at its rate, copied as they are")
+    parser.add_argument("--run", action="append", default=[], help="a run of an own case, added to the runs")
     parser.add_argument("--design", required=True, help="the derivative's design description")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -56,7 +59,7 @@ def main():
     bench.write_text(text)
 
     converted = 0
-    for case in sorted(pathlib.Path(args.cases).iterdir()):
+    for case in sorted(path for path in pathlib.Path(args.cases).iterdir() if path.is_file()):
         lines = case.read_text().splitlines()
         if case.name.endswith(".out.hex"):
             for index, line in enumerate(lines):
@@ -71,12 +74,26 @@ def main():
     if converted == 0:
         sys.exit("rate_bench: no process_cycles row found in the cases")
 
+    own = 0
+    if args.own_cases:
+        for case in sorted(pathlib.Path(args.own_cases).glob("*.hex")):
+            if (cases_out / case.name).exists():
+                sys.exit(f"rate_bench: {case.name} is both a base case and an own case")
+            (cases_out / case.name).write_text(case.read_text())
+            own += 1
+    for run in args.run:
+        name = re.match(r"\+test=(\S+)", run)
+        if not name or not (cases_out / f"{name[1]}.in.hex").exists():
+            sys.exit(f"rate_bench: run '{run}' names no case in {cases_out}")
+
     design = json.loads(pathlib.Path(args.design).read_text())
     design["bench"]["top"] = "swe_radon_x2_tb"
     design["bench"]["files"] = [str(bench)]
     design["bench"]["data"] = [str(cases_out)]
+    design["bench"]["plusargs"] = design["bench"]["plusargs"] + args.run
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"rate_bench: {bench}, {converted} process_cycles rows converted")
+    print(f"rate_bench: {bench}, {converted} process_cycles rows converted, {own} own case files, "
+          f"{len(design['bench']['plusargs'])} runs")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,21 @@
+# DOUBLE-RATE DERIVATIVE
+# The locked bench and its cases hold the base's rate, so the derivative runs a copy with
+# its own three rate figures (scripts/rate_bench.py), and its own cases of tests/cases/x2
+# besides, which the base's bench never reads.
+X2_DESIGN := $(BUILD)/grade_x2/design.json
+X2_BENCH_DIR := $(BUILD)/tb_x2
+X2_BENCH_DESIGN := $(X2_BENCH_DIR)/bench/design.json
+X2_OWN_RUNS := +test=reset_out_x2 +test=rate_x2
+
+.PHONY: x2-bench
+
+$(X2_BENCH_DESIGN): $(X2_DESIGN) scripts/rate_bench.py tb/swe_radon_tb.sv $(wildcard tests/cases/*.hex tests/cases/x2/*.hex)
+	$(PYTHON) scripts/rate_bench.py --bench tb/swe_radon_tb.sv --cases tests/cases --own-cases tests/cases/x2 \
+	  $(addprefix --run ,$(X2_OWN_RUNS)) --design $(X2_DESIGN) --out $(X2_BENCH_DIR)/bench
+
+# A run listed in signoff/pending as x2-bench/RUN must stop on the error that its row
+# begins with, and every other run must pass.
+x2-bench: $(X2_BENCH_DESIGN) scripts/bench_misses.py
+	DESIGN=$(X2_BENCH_DESIGN) BENCH_BUILD=$(X2_BENCH_DIR) BENCH_TOP=swe_radon_x2_tb JOBS=$(THREADS) \
+	  bash tb/run_bench.sh > $(X2_BENCH_DIR)/bench.log 2>&1; cat $(X2_BENCH_DIR)/bench.log
+	$(PYTHON) scripts/bench_misses.py --log $(X2_BENCH_DIR)/bench.log --pending signoff/pending --key x2-bench
