@@ -7,7 +7,7 @@ X2_BENCH_DIR := $(BUILD)/tb_x2
 X2_BENCH_DESIGN := $(X2_BENCH_DIR)/bench/design.json
 X2_OWN_RUNS := +test=reset_out_x2 +test=rate_x2
 
-.PHONY: x2-bench
+.PHONY: x2-bench x2-mutants
 
 $(X2_BENCH_DESIGN): $(X2_DESIGN) scripts/rate_bench.py tb/swe_radon_tb.sv $(wildcard tests/cases/*.hex tests/cases/x2/*.hex)
 	$(PYTHON) scripts/rate_bench.py --bench tb/swe_radon_tb.sv --cases tests/cases --own-cases tests/cases/x2 \
@@ -19,3 +19,15 @@ x2-bench: $(X2_BENCH_DESIGN) scripts/bench_misses.py
 	DESIGN=$(X2_BENCH_DESIGN) BENCH_BUILD=$(X2_BENCH_DIR) BENCH_TOP=swe_radon_x2_tb JOBS=$(THREADS) \
 	  bash tb/run_bench.sh > $(X2_BENCH_DIR)/bench.log 2>&1; cat $(X2_BENCH_DIR)/bench.log
 	$(PYTHON) scripts/bench_misses.py --log $(X2_BENCH_DIR)/bench.log --pending signoff/pending --key x2-bench
+
+# MUTANTS
+# Each mutant of checks/x2_mutants.txt is one substitution in a copy of the RTL, and must
+# fail one of the short runs below. X2_MUTANTS names another list.
+X2_MUTANTS ?= checks/x2_mutants.txt
+X2_MUTANT_RUNS := +test=workload +test=rate_x2 +test=reset_out_x2 +test=edges
+X2_MUTANTS_DIR := $(BUILD)/x2-mutants
+
+x2-mutants: $(X2_BENCH_DESIGN) $(X2_MUTANTS) scripts/x2_mutants.py
+	rm -rf $(X2_MUTANTS_DIR)
+	$(PYTHON) scripts/x2_mutants.py --list $(X2_MUTANTS) --rtl $(RTL_DIR) --design $(X2_BENCH_DESIGN) \
+	  $(addprefix --run ,$(X2_MUTANT_RUNS)) --jobs $(THREADS) --out $(X2_MUTANTS_DIR)
