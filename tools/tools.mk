@@ -38,9 +38,23 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py tools/eqcheck.yaml
 	$(PYTHON) tools/eqcheck_job.py --job $(EQUIV_DIR) --template tools/eqcheck.yaml.in --synth $(SYNTH) \
 	  --top $(TOP) --parameter LANES=$(LANES) $(addprefix --define ,$(RTL_DEFINES)) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
 	  $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --rename ,$(EQUIV_RENAME)) --threads $(THREADS) --budget $(EQUIV_BUDGET_S) $(RTL_FILES)
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; echo $$status > exit; \
 	  grep -E "Verdict|Found difference|diagnosis" run.log; \
 	  test $$status -eq 0 || { echo "equiv: exit $$status, only 0 passes"; exit 1; }
+
+# PROOF THAT MUST FAIL
+# make equiv-difference judges the last proof in EQUIV_DIR, which must have ended with a
+# counterexample (exit 1, NOT-EQUIVALENT) at a named point. A pass, an undecided end
+# (exit 2), a crash or a missing log fails.
+.PHONY: equiv-difference
+equiv-difference:
+	@test -s $(EQUIV_DIR)/exit -a -s $(EQUIV_DIR)/run.log || { echo "equiv-difference: no finished proof in $(EQUIV_DIR)"; exit 1; }
+	@status=$$(cat $(EQUIV_DIR)/exit); \
+	  point=$$(sed -n 's/.*Found difference for \(.*\)$$/\1/p' $(EQUIV_DIR)/run.log | head -1); \
+	  grep -E "Verdict|Found difference" $(EQUIV_DIR)/run.log | sed 's/^\[[^]]*\] \[info\] \[eqcheck\] //'; \
+	  if [ "$$status" = 1 ] && grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_DIR)/run.log && [ -n "$$point" ]; then \
+	    echo "equiv-difference: exit 1, decided difference at $$point"; \
+	  else echo "equiv-difference: exit $$status and no decided difference at a named point"; exit 1; fi
 
 # LINT
 LINT_DIR := $(BUILD)/lint
