@@ -126,11 +126,11 @@ include flow/figures.mk
 # of the two late changes on their patched copies, the 100 MHz grade's bench,
 # placement, floorplan check and early run, the compact derivative's placement,
 # floorplan and spare checks and early run, and the low-power revision's bench and
-# held-value check.
+# held-value check, and the double-rate derivative's benches and mutants.
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-100 ci-compact ci-lp model-test function early
+.PHONY: ci ci-100 ci-compact ci-lp ci-x2 model-test function early
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
@@ -158,6 +158,16 @@ ci-100:
 	$(MAKE) check-floorplan GRADE=100
 	$(MAKE) early GRADE=100
 
+# The double-rate derivative: the locked bench on its RTL, which must miss on the base's rate
+# alone (a listed miss), the bench with the derivative's own rate figures and cases, and the
+# mutants of its changed RTL. Its layout is not in CI.
+ci-x2:
+	$(MAKE) grade-design GRADE=x2
+	signoff run signoff/$(TOP)_x2.toml --only lock,bench -j $(THREADS) --out $(CI_DIR)/function_x2
+	$(PYTHON) scripts/rate_misses.py --report $(CI_DIR)/function_x2/report.json --design $(BUILD)/grade_x2/design.json
+	$(MAKE) x2-bench
+	$(MAKE) x2-mutants
+
 # The low-power revision: the locked bench on its RTL and the held-value assertions.
 ci-lp:
 	$(MAKE) grade-design GRADE=lp
@@ -178,6 +188,7 @@ ci: model-test function
 	$(MAKE) ci-100
 	$(MAKE) ci-compact
 	$(MAKE) ci-lp
+	$(MAKE) ci-x2
 
 # SIGN-OFF OF EVERY REVISION
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
