@@ -16,6 +16,7 @@ import argparse
 import json
 import pathlib
 import re
+import shutil
 import sys
 
 SUBSTITUTIONS = [
@@ -47,7 +48,8 @@ def main():
 
     out = pathlib.Path(args.out)
     cases_out = out / "cases"
-    cases_out.mkdir(parents=True, exist_ok=True)
+    shutil.rmtree(cases_out, ignore_errors=True)
+    cases_out.mkdir(parents=True)
 
     text = pathlib.Path(args.bench).read_text()
     for old, new in SUBSTITUTIONS:
@@ -77,7 +79,7 @@ def main():
     own = 0
     if args.own_cases:
         for case in sorted(pathlib.Path(args.own_cases).glob("*.hex")):
-            if (cases_out / case.name).exists():
+            if (pathlib.Path(args.cases) / case.name).exists():
                 sys.exit(f"rate_bench: {case.name} is both a base case and an own case")
             (cases_out / case.name).write_text(case.read_text())
             own += 1
