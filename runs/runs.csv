@@ -133,3 +133,4 @@ signoff-20-lp,2026-12-25,b9141e9,sign-off,1.295,0,0.091,,0,372875,"make signoff 
 ci-19,2026-12-25,1a2ac3a,CI,,,,,,,".ci/run on a clean clone with an empty HOME, on the release 1.7 README: make ci passes in 890 s"
 x2-0,2026-12-25,0c13aee,synthesis,,,,,,260798,"make unit-cells LANES=8 and 16 on the base RTL: cells by unit, scaled to about 34,800 synthesized cells at 32 lanes (runs/x2.rst)"
 x2-v1,2026-12-25,3369b68,RTL simulation,,,,,,,"make x2-bench: 13 of 14 runs pass, workload 8,227 cycles, reset_out a listed miss of its own timing; make x2-mutants: 10 of 10 killed in 126 s; make x2-equiv-mutant: the proof against gather-word fails with a decided difference (runs/x2.rst)"
+ci-20,2026-12-25,87044f7,CI,,,,,,,"make ci in the working build (base views and the derivative's synthesis already there, no .ci/run): passes in 1009 s with ci-x2, which took 154 s alone (locked bench 12 of 12 failing on the rate as listed, x2-bench, x2-mutants 10 of 10)"
