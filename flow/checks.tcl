@@ -44,6 +44,14 @@ proc block_instances {} {
   return $macros
 }
 
+# A bank's index is the one in its instance name.
+proc bank_index {inst} {
+  if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    error "macros: no bank index in [$inst getName]"
+  }
+  return $index
+}
+
 proc require_legal_macros {} {
   set block [ord::get_db_block]
   set grid [[ord::get_db_tech] getManufacturingGrid]

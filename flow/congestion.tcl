@@ -57,19 +57,57 @@ proc add_span {array_name layer along_x cross start end {sign 1}} {
 }
 
 # REGIONS
-# Regions are {name x0 y0 x1 y1} in database units. The strips span the core's width
-# below and above the macro row.
-set core [$block getCoreArea]
-set strip_boxes [list \
-  [list "south strip" [$core xMin] [$core yMin] [$core xMax] $row_bottom] \
-  [list "north strip" [$core xMin] $row_top [$core xMax] [$core yMax]]]
-set regions [concat [list [list block [$die xMin] [$die yMin] [$die xMax] [$die yMax]]] $channel_boxes $strip_boxes]
+# Regions are {name x0 y0 x1 y1} in database units: the block, the channels, their mouths
+# where the layout lists them, and the strips.
+set regions [concat [list [list block [$die xMin] [$die yMin] [$die xMax] [$die yMax]]] $channel_boxes]
+if {$congestion_mouths} {
+  lappend regions {*}$mouth_boxes
+}
+lappend regions {*}$strip_boxes
 
 # ROUTED WIRE
 # Wire length is the centre line of each drawn segment on the signal layers, so it
-# matches report_wire_length.
+# matches report_wire_length. A placed design has no wires yet, so the guides of a global
+# route stand in for them, each from the centre of its first gcell to that of its last.
+proc add_run {layer x0 y0 x1 y1} {
+  global regions routed routed_tiles
+  set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+  if {$along_x} {
+    set half [expr {($y1 - $y0) / 2}]
+    set cross [expr {($y0 + $y1) / 2}]
+    set start [expr {$x0 + $half}]
+    set end [expr {$x1 - $half}]
+  } else {
+    set half [expr {($x1 - $x0) / 2}]
+    set cross [expr {($x0 + $x1) / 2}]
+    set start [expr {$y0 + $half}]
+    set end [expr {$y1 - $half}]
+  }
+  if {$end <= $start} {
+    return
+  }
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1
+    if {$along_x} {
+      lassign [list $y0 $y1 $x0 $x1] low high first last
+    } else {
+      lassign [list $x0 $x1 $y0 $y1] low high first last
+    }
+    if {$cross < $low || $cross >= $high || $end <= $first || $start >= $last} {
+      continue
+    }
+    set key "$name,$layer"
+    if {![info exists routed($key)]} {
+      set routed($key) 0
+    }
+    set routed($key) [expr {$routed($key) + min($end, $last) - max($start, $first)}]
+  }
+  add_span routed_tiles $layer $along_x $cross $start $end
+}
+
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
+set wired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -78,6 +116,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
+  set wired 1
   $iterator begin $wire
   while {[$iterator next $shape]} {
     if {[$shape isVia]} {
@@ -87,40 +126,29 @@ foreach net [$block getNets] {
     if {$layer ni $layer_names} {
       continue
     }
-    set along_x [expr {[$shape getDX] >= [$shape getDY]}]
-    if {$along_x} {
-      set half [expr {[$shape getDY] / 2}]
-      set cross [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      set start [expr {[$shape xMin] + $half}]
-      set end [expr {[$shape xMax] - $half}]
-    } else {
-      set half [expr {[$shape getDX] / 2}]
-      set cross [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      set start [expr {[$shape yMin] + $half}]
-      set end [expr {[$shape yMax] - $half}]
-    }
-    if {$end <= $start} {
-      continue
-    }
-    foreach region $regions {
-      lassign $region name x0 y0 x1 y1
-      if {$along_x} {
-        lassign [list $y0 $y1 $x0 $x1] low high first last
-      } else {
-        lassign [list $x0 $x1 $y0 $y1] low high first last
-      }
-      if {$cross < $low || $cross >= $high || $end <= $first || $start >= $last} {
-        continue
-      }
-      set key "$name,$layer"
-      if {![info exists routed($key)]} {
-        set routed($key) 0
-      }
-      set routed($key) [expr {$routed($key) + min($end, $last) - max($start, $first)}]
-    }
-    add_span routed_tiles $layer $along_x $cross $start $end
+    add_run $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
   }
 }
+
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {!$wired} {
+  global_route -allow_congestion
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {$layer in $layer_names} {
+        set box [$guide getBox]
+        add_run $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+puts "congestion: usage from [expr {$wired ? "routed wires" : "global route guides"}]"
 
 # TRACK SUPPLY
 # A track is lost over the length of a supply wire or via, or a macro, that lies closer
@@ -286,9 +314,6 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-}
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion_file [file rootname $out_file]-groute.rpt
 file delete -force $congestion_file

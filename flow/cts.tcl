@@ -3,26 +3,51 @@ source $flow_dir/settings_post_place.tcl
 set_routing_layers -signal $signal_layers
 set_placement_padding -masters $npc_masters -left 1 -right 1
 
-# MACRO ROW
+# MACRO ROWS
+# The rows stand column for column, so the first row's macros give the columns of all.
 set macros [lsort -integer -index 1 [lmap inst [block_instances] {list $inst [[$inst getBBox] xMin]}]]
 set macros [lmap pair $macros {lindex $pair 0}]
-set macro_y [[[lindex $macros 0] getBBox] yMin]
+set row_ys [lsort -integer -unique [lmap inst $macros {[$inst getBBox] yMin}]]
+set macro_y [lindex $row_ys 0]
+set column_macros [lmap inst $macros {
+  if {[[$inst getBBox] yMin] != $macro_y} continue
+  set inst
+}]
 
 # TAPS
-# One tap stands at the foot of each channel and one in each end region. A sink belongs to
-# the tap of the gap it lies in, cut at the macros' centre lines.
+# One tap stands at the foot of each channel and one in each end region, in every row. A
+# sink belongs to the tap of the gap it lies in, cut at the macros' centre lines, and to
+# the row whose half of the strips around it holds the sink.
 set core [$block getCoreArea]
-set tap_xs [list [expr {([$core xMin] + [[[lindex $macros 0] getBBox] xMin]) / 2}]]
+set tap_xs [list [expr {([$core xMin] + [[[lindex $column_macros 0] getBBox] xMin]) / 2}]]
 set cuts {}
-for {set bank 0} {$bank < [llength $macros]} {incr bank} {
-  set box [[lindex $macros $bank] getBBox]
+for {set bank 0} {$bank < [llength $column_macros]} {incr bank} {
+  set box [[lindex $column_macros $bank] getBBox]
   lappend cuts [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$bank + 1 < [llength $macros]} {
-    set next [[lindex $macros $bank+1] getBBox]
+  if {$bank + 1 < [llength $column_macros]} {
+    set next [[lindex $column_macros $bank+1] getBBox]
     lappend tap_xs [expr {([$box xMax] + [$next xMin]) / 2}]
   }
 }
-lappend tap_xs [expr {([[[lindex $macros end] getBBox] xMax] + [$core xMax]) / 2}]
+lappend tap_xs [expr {([[[lindex $column_macros end] getBBox] xMax] + [$core xMax]) / 2}]
+
+set row_cuts {}
+set macro_height [[[lindex $macros 0] getBBox] dy]
+for {set row 1} {$row < [llength $row_ys]} {incr row} {
+  lappend row_cuts [expr {([lindex $row_ys $row-1] + $macro_height + [lindex $row_ys $row]) / 2}]
+}
+
+proc row_of {y} {
+  global row_cuts
+  set row 0
+  foreach cut $row_cuts {
+    if {$y < $cut} {
+      break
+    }
+    incr row
+  }
+  return $row
+}
 
 proc tap_of {x} {
   global cuts
@@ -133,12 +158,25 @@ proc clock_buffer {master name x y input} {
 
 set trunk_west [clock_buffer $trunk_cell clock_trunk_west [expr {$pin_x - $offset}] $trunk_y $clock_net]
 set trunk_east [clock_buffer $trunk_cell clock_trunk_east [expr {$pin_x + $offset}] $trunk_y $clock_net]
+set halves [list [list $trunk_west $trunk_east]]
+
+# A spine from beside the clock pin climbs the central channel to the trunk of each
+# further row, which the same pair of drivers splits east and west.
+set row_trunk_ys [list $trunk_y]
+for {set row 1} {$row < [llength $row_ys]} {incr row} {
+  set row_trunk_y [expr {[lindex $row_ys $row] - [ord::microns_to_dbu $clock_tap_depth]}]
+  set spine [clock_buffer $trunk_cell clock_trunk_spine_$row $pin_x $trunk_y $clock_net]
+  lappend halves [list [clock_buffer $trunk_cell clock_trunk_${row}_west [expr {$pin_x - $offset}] $row_trunk_y $spine] \
+                       [clock_buffer $trunk_cell clock_trunk_${row}_east [expr {$pin_x + $offset}] $row_trunk_y $spine]]
+  lappend row_trunk_ys $row_trunk_y
+}
 
 set tap_nets {}
-for {set tap 0} {$tap < [llength $tap_xs]} {incr tap} {
-  set x [lindex $tap_xs $tap]
-  set half [expr {$x < $pin_x ? $trunk_west : $trunk_east}]
-  lappend tap_nets [clock_buffer $tap_cell clock_tap_$tap $x $trunk_y $half]
+foreach row_trunk_y $row_trunk_ys half_pair $halves {
+  foreach x $tap_xs {
+    set half [expr {$x < $pin_x ? [lindex $half_pair 0] : [lindex $half_pair 1]}]
+    lappend tap_nets [clock_buffer $tap_cell clock_tap_[llength $tap_nets] $x $row_trunk_y $half]
+  }
 }
 
 foreach iterm [$clock_net getITerms] {
@@ -148,8 +186,9 @@ foreach iterm [$clock_net getITerms] {
   }
   set box [$inst getBBox]
   set tap [tap_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set row [row_of [expr {([$box yMin] + [$box yMax]) / 2}]]
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $tap]
+  $iterm connect [lindex $tap_nets [expr {$row * [llength $tap_xs] + $tap}]]
 }
 
 # An end region with no registers keeps no tap.
@@ -333,7 +372,7 @@ foreach iterm $sram_pins {
       set leaf_buffer [$driver getInst]
     }
   }
-  set name sram_clock_[lsearch $macros $inst]_[[$iterm getMTerm] getName]
+  set name sram_clock_[bank_index $inst]_[[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] found x y
   set parent [[$leaf_buffer findITerm A] getNet]
   if {[dict exists $sram_gates $gate]} {

@@ -24,14 +24,9 @@ make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 set_routing_layers -signal $signal_layers
 
 # MACROS
-# Banks are found by master and ordered by the index in their instance names.
-proc bank_index {inst} {
-  if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> index]} {
-    error "macros: no bank index in [$inst getName]"
-  }
-  return $index
-}
-
+# Banks are found by master and ordered by the index in their instance names. Each row
+# holds row_banks of them west to east, and the rows stand column for column from south
+# to north.
 set banks {}
 foreach inst [block_instances] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -39,45 +34,65 @@ foreach inst [block_instances] {
   }
 }
 set banks [lmap pair [lsort -integer -index 0 $banks] {lindex $pair 1}]
-if {[llength $banks] != 8} {
-  error "macros: found [llength $banks] instances of $sram_master, not 8"
+set bank_count [expr {$row_banks * $macro_rows}]
+if {[llength $banks] != $bank_count} {
+  error "macros: found [llength $banks] instances of $sram_master, not $bank_count"
 }
 
 # Under R90 the macro's LEF height becomes its width.
 set sram [[lindex $banks 0] getMaster]
 set macro_width [ord::dbu_to_microns [$sram getHeight]]
 set macro_height [ord::dbu_to_microns [$sram getWidth]]
-set row_length [expr {8 * $macro_width + 6 * $channel_width + $central_channel_width}]
+set row_length [expr {$row_banks * $macro_width + ($row_banks - 2) * $channel_width + $central_channel_width}]
 set end_region [expr {($core_width - $row_length) / 2}]
 if {$end_region < $channel_width / 2} {
   error "macros: the row of banks and channels is $row_length um, too long for the core"
 }
 
+# A single row is centred on the core and moved by macro_row_shift. Several rows stand
+# where macro_row_ys puts their south edges, which must already lie on the pin grid.
 lassign $macro_y_grid pitch offset
-set macro_y [expr {$core_y + ($core_height - $macro_height) / 2 + $macro_row_shift}]
-set macro_y [expr {floor(($macro_y - $offset) / $pitch) * $pitch + $offset}]
-set macro_y [expr {round($macro_y * 1000) / 1000.0}]
-set macro_top [expr {$macro_y + $macro_height}]
-
-set x [expr {$core_x + $end_region}]
-set channels {}
-for {set bank 0} {$bank < 8} {incr bank} {
-  set inst [lindex $banks $bank]
-  set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
-  set x [expr {round($x * 1000) / 1000.0}]
-  place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $macro_orientation -exact
-  $inst setPlacementStatus FIRM
-  set west [expr {$x + $macro_width}]
-  if {$bank == $central_channel_after_bank} {
-    set x [expr {$west + $central_channel_width}]
+set row_ys {}
+for {set row 0} {$row < $macro_rows} {incr row} {
+  if {[llength $macro_row_ys] == 0} {
+    set macro_y [expr {$core_y + ($core_height - $macro_height) / 2 + $macro_row_shift}]
+    set macro_y [expr {floor(($macro_y - $offset) / $pitch) * $pitch + $offset}]
+    set macro_y [expr {round($macro_y * 1000) / 1000.0}]
   } else {
-    set x [expr {$west + $channel_width}]
+    set macro_y [lindex $macro_row_ys $row]
+    set steps [expr {($macro_y - $offset) / $pitch}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      error "macros: row $row at y $macro_y um is off the grid of $pitch um from $offset um"
+    }
   }
-  if {$bank < 7} {
-    lappend channels [list $west $x]
-  }
+  lappend row_ys $macro_y
 }
-puts [format "macros: row at y %.2f to %.2f um, end regions %.2f um" $macro_y $macro_top $end_region]
+
+set row_channels {}
+for {set row 0} {$row < $macro_rows} {incr row} {
+  set macro_y [lindex $row_ys $row]
+  set macro_top [expr {$macro_y + $macro_height}]
+  set x [expr {$core_x + $end_region}]
+  set channels {}
+  for {set column 0} {$column < $row_banks} {incr column} {
+    set inst [lindex $banks [expr {$row * $row_banks + $column}]]
+    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    set x [expr {round($x * 1000) / 1000.0}]
+    place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $macro_orientation -exact
+    $inst setPlacementStatus FIRM
+    set west [expr {$x + $macro_width}]
+    if {$column == $central_channel_after_bank} {
+      set x [expr {$west + $central_channel_width}]
+    } else {
+      set x [expr {$west + $channel_width}]
+    }
+    if {$column < $row_banks - 1} {
+      lappend channels [list $west $x]
+    }
+  }
+  lappend row_channels $channels
+  puts [format "macros: row at y %.2f to %.2f um, end regions %.2f um" $macro_y $macro_top $end_region]
+}
 require_legal_macros
 
 # ROWS AND TAPS
@@ -87,13 +102,16 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
 # BLOCKAGES
 # Soft blockages keep the placer out of each channel's ends, where the buses turn in
 # from the strips. Repair buffers may still go there.
-foreach channel $channels {
-  lassign $channel west east
-  set west [ord::microns_to_dbu [expr {$west + $macro_halo}]]
-  set east [ord::microns_to_dbu [expr {$east - $macro_halo}]]
-  foreach {bottom top} [list $macro_y [expr {$macro_y + $mouth_depth}] [expr {$macro_top - $mouth_depth}] $macro_top] {
-    set blockage [odb::dbBlockage_create $block $west [ord::microns_to_dbu $bottom] $east [ord::microns_to_dbu $top]]
-    $blockage setSoft
+foreach macro_y $row_ys channels $row_channels {
+  set macro_top [expr {$macro_y + $macro_height}]
+  foreach channel $channels {
+    lassign $channel west east
+    set west [ord::microns_to_dbu [expr {$west + $macro_halo}]]
+    set east [ord::microns_to_dbu [expr {$east - $macro_halo}]]
+    foreach {bottom top} [list $macro_y [expr {$macro_y + $mouth_depth}] [expr {$macro_top - $mouth_depth}] $macro_top] {
+      set blockage [odb::dbBlockage_create $block $west [ord::microns_to_dbu $bottom] $east [ord::microns_to_dbu $top]]
+      $blockage setSoft
+    }
   }
 }
 
@@ -130,8 +148,10 @@ proc hold_in_region {name box instances} {
   }
 }
 
-for {set bank 0} {$bank < 8} {incr bank} {
+for {set bank 0} {$bank < [llength $banks]} {incr bank} {
   set inst [lindex $banks $bank]
+  set macro_y [lindex $row_ys [expr {$bank / $row_banks}]]
+  set macro_top [expr {$macro_y + $macro_height}]
   set box [$inst getBBox]
   set west [ord::dbu_to_microns [$box xMin]]
   set east [ord::dbu_to_microns [$box xMax]]

@@ -18,8 +18,9 @@ SC_LIB_SLOW ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 SC_LIB_FAST ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SC_LIB_TYPICAL ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 VIEWS_DIR ?= $(BUILD)/views
-SRAM_LEF ?= $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-SRAM_LIB ?= $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF ?= $(VIEWS_DIR)/$(SRAM).lef
+SRAM_LIB ?= $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 LEF_FILES ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 LIB_FILES ?= $(SC_LIB_SLOW) $(SRAM_LIB)
@@ -161,7 +162,7 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sum | $(PNR_DIR)/groute.odb
 
 # FILL, REPORTS AND LAYOUT
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt
-GDS_FILES ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+GDS_FILES ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 CLOCK_BALANCE_INPUTS = $(PNR_DIR)/route.sum $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/extract.tcl
 FILL_INPUTS = $(PNR_DIR)/clock_balance.sum $(FLOW_DIR)/fill.tcl
 REPORT_INPUTS = $(PNR_DIR)/final.sum $(FLOW_DIR)/final_reports.tcl $(FLOW_DIR)/extract.tcl
@@ -224,6 +225,7 @@ CLOCK_SKEW_LIMIT_83 := 0.36
 CLOCK_SKEW_LIMIT_100 := 0.30
 CLOCK_SKEW_LIMIT_compact := 0.36
 CLOCK_SKEW_LIMIT_lp := 0.36
+CLOCK_SKEW_LIMIT_x2 := 0.36
 CLOCK_SKEW_LIMIT ?= $(CLOCK_SKEW_LIMIT_$(GRADE))
 CLOCK_LEAF_LIMIT_PS := 150
 CLOCK_TREE_SCRIPTS := checks/clock_tree.tcl checks/clock_leaves.tcl checks/clock_leaves.py
@@ -292,6 +294,23 @@ track-budget: $(FLOW_DIR)/track_budget.tcl $(FLOW_DIR)/regions.tcl
 	$(FLOW_ENV) DB=$(TRACK_BUDGET_DB) OUT=$(PNR_DIR)/track_budget.tsv \
 	  $(PNR_RUN) -log $(PNR_DIR)/track_budget.log $(FLOW_DIR)/track_budget.tcl > /dev/null || { tail -5 $(PNR_DIR)/track_budget.log; exit 1; }
 	cat $(PNR_DIR)/track_budget.tsv
+
+# CONGESTION
+# Routed usage of each region's tracks and a fresh global route of the whole placement,
+# from a placed or routed database, as a table of regions by layer.
+.PHONY: congestion
+CONGESTION_DB ?= $(PNR_DIR)/place.odb
+CONGESTION_OUT ?= $(PNR_DIR)/congestion.tsv
+congestion: $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/regions.tcl
+	test -s $(CONGESTION_DB) || { echo "congestion: $(CONGESTION_DB) is missing"; exit 1; }
+	$(FLOW_ENV) DB=$(CONGESTION_DB) OUT=$(CONGESTION_OUT) \
+	  $(PNR_RUN) -log $(basename $(CONGESTION_OUT)).log $(FLOW_DIR)/congestion.tcl > /dev/null || { tail -5 $(basename $(CONGESTION_OUT)).log; exit 1; }
+	@awk -F'\t' '$$1 == "usage" { used[$$2] = used[$$2] sprintf(" %5.1f", $$5 > 0 ? 100 * $$4 / $$5 : 0); \
+	  if (!($$2 in seen)) { seen[$$2] = 1; order[++count] = $$2 } } \
+	  $$1 == "usage" && !($$3 in layer_seen) { layer_seen[$$3] = 1; layers = layers sprintf(" %5s", $$3) } \
+	  $$1 ~ /^(overflow|overflow_worst|hottest|hottest_usage|global_route)$$/ { extra = extra $$0 "\n" } \
+	  END { printf "%-40s%s  (routed %% of free track length)\n", "region", layers; \
+	    for (i = 1; i <= count; i++) printf "%-40s%s\n", order[i], used[order[i]]; printf "%s", extra }' $(CONGESTION_OUT)
 
 # FLOW AGAINST SIGN-OFF
 # A sign-off run's 20 worst setup endpoints at ss and hold endpoints at ff in the

@@ -2,30 +2,39 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $signal_layers
 
 # CENTRAL CHANNEL
-# The central channel, the widest gap in the macro row, holds the tree root, running
+# The central channel, the widest gap in each macro row, holds the tree root, running
 # maximum and peak search, and the late changes add cells there, so the global placer
 # sees a density cap over it. The cap goes again afterwards, because a partial blockage
 # cannot be soft in DEF and the legalizer would then refuse the taps under it.
-set macros [lsort -integer -index 1 [lmap inst [block_instances] {list $inst [[$inst getBBox] xMin]}]]
-set widest 0
-for {set i 1} {$i < [llength $macros]} {incr i} {
-  set west [[lindex $macros $i-1 0] getBBox]
-  set east [[lindex $macros $i 0] getBBox]
-  if {[$east xMin] - [$west xMax] > $widest} {
-    set widest [expr {[$east xMin] - [$west xMax]}]
-    set channel [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
-  }
-}
 set halo [ord::microns_to_dbu $macro_halo]
 set mouth [ord::microns_to_dbu $mouth_depth]
-lassign $channel west bottom east top
-set cap [odb::dbBlockage_create $block [expr {$west + $halo}] [expr {$bottom + $mouth}] \
-  [expr {$east - $halo}] [expr {$top - $mouth}]]
-$cap setMaxDensity $central_density
+set caps {}
+foreach row_y [lsort -integer -unique [lmap inst [block_instances] {[$inst getBBox] yMin}]] {
+  set macros [lsort -integer -index 1 [lmap inst [block_instances] {
+    if {[[$inst getBBox] yMin] != $row_y} continue
+    list $inst [[$inst getBBox] xMin]
+  }]]
+  set widest 0
+  for {set i 1} {$i < [llength $macros]} {incr i} {
+    set west [[lindex $macros $i-1 0] getBBox]
+    set east [[lindex $macros $i 0] getBBox]
+    if {[$east xMin] - [$west xMax] > $widest} {
+      set widest [expr {[$east xMin] - [$west xMax]}]
+      set channel [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+    }
+  }
+  lassign $channel west bottom east top
+  set cap [odb::dbBlockage_create $block [expr {$west + $halo}] [expr {$bottom + $mouth}] \
+    [expr {$east - $halo}] [expr {$top - $mouth}]]
+  $cap setMaxDensity $central_density
+  lappend caps $cap
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-odb::dbBlockage_destroy $cap
+foreach cap $caps {
+  odb::dbBlockage_destroy $cap
+}
 
 # SPARE CELLS
 if {[llength $spare_cells] > 0} {

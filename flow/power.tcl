@@ -10,9 +10,10 @@ add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch \
   -offset [expr {$strap4_pitch / 4}]
 
-# Horizontal met5 straps fill three bands: the south strip, the macro row and the north
-# strip. They stop short of the bars of the macros' supply ring, which get straps of their
-# own. Strap offsets give the centre line, and -number_of_straps counts pairs.
+# Horizontal met5 straps fill the bands between the macro rows' supply bars: the strips
+# and the inside of each row. They stop short of the bars of the macros' supply ring,
+# which get straps of their own. Strap offsets give the centre line, and
+# -number_of_straps counts pairs.
 proc add_strap_band {bottom top} {
   global strap5_width strap5_pitch core_y
   set pairs [expr {int(($top - $bottom) / $strap5_pitch)}]
@@ -23,26 +24,32 @@ proc add_strap_band {bottom top} {
 }
 
 set ring_clearance [expr {2 * $ring_strap_width}]
-set south_bars [list [expr {$macro_y + [lindex $ring_bar_centres 0] - $ring_clearance}] \
-                     [expr {$macro_y + [lindex $ring_bar_centres 1] + $ring_clearance}]]
-set north_bars [list [expr {$macro_y + [lindex $ring_bar_centres 2] - $ring_clearance}] \
-                     [expr {$macro_y + [lindex $ring_bar_centres 3] + $ring_clearance}]]
-add_strap_band $core_y [lindex $south_bars 0]
-add_strap_band [lindex $south_bars 1] [lindex $north_bars 0]
-add_strap_band [lindex $north_bars 1] [expr {$core_y + $core_height}]
+set band_bottom $core_y
+foreach macro_y $row_ys {
+  set south_bars [list [expr {$macro_y + [lindex $ring_bar_centres 0] - $ring_clearance}] \
+                       [expr {$macro_y + [lindex $ring_bar_centres 1] + $ring_clearance}]]
+  set north_bars [list [expr {$macro_y + [lindex $ring_bar_centres 2] - $ring_clearance}] \
+                       [expr {$macro_y + [lindex $ring_bar_centres 3] + $ring_clearance}]]
+  add_strap_band $band_bottom [lindex $south_bars 0]
+  add_strap_band [lindex $south_bars 1] [lindex $north_bars 0]
+  set band_bottom [lindex $north_bars 1]
+}
+add_strap_band $band_bottom [expr {$core_y + $core_height}]
 
 # RING STRAPS
-# Under R90 the SRAM's met4 ring becomes four bars along the row, fenced by its
+# Under R90 the SRAM's met4 ring becomes four bars along each row, fenced by its
 # obstructions, so only met5 lying on them can reach its supply. Each close pair of bars
 # takes one call with both nets, because the grid builder silently drops the second of
 # two such straps when they are added one net at a time.
 set bar_spacing [expr {[lindex $ring_bar_centres 1] - [lindex $ring_bar_centres 0] - $ring_strap_width}]
-foreach {first second} [list 0 1 2 3] {
-  add_pdn_stripe -grid core -layer met5 -width $ring_strap_width \
-    -nets [list [lindex $ring_bar_nets $first] [lindex $ring_bar_nets $second]] \
-    -starts_with [expr {[lindex $ring_bar_nets $first] eq $power_net ? "POWER" : "GROUND"}] \
-    -offset [expr {$macro_y - $core_y + [lindex $ring_bar_centres $first]}] \
-    -spacing $bar_spacing -pitch $core_height -number_of_straps 1 -extend_to_boundary
+foreach macro_y $row_ys {
+  foreach {first second} [list 0 1 2 3] {
+    add_pdn_stripe -grid core -layer met5 -width $ring_strap_width \
+      -nets [list [lindex $ring_bar_nets $first] [lindex $ring_bar_nets $second]] \
+      -starts_with [expr {[lindex $ring_bar_nets $first] eq $power_net ? "POWER" : "GROUND"}] \
+      -offset [expr {$macro_y - $core_y + [lindex $ring_bar_centres $first]}] \
+      -spacing $bar_spacing -pitch $core_height -number_of_straps 1 -extend_to_boundary
+  }
 }
 
 add_pdn_connect -grid core -layers {met1 met4}

@@ -13,6 +13,9 @@ set margin_sites 17
 set margin_rows 3
 set utilization_tolerance 2.0
 set central_channel_after_bank 3
+set row_banks 8                         ;# banks in each macro row
+set macro_rows 1
+set macro_row_ys {}                     ;# south edges of the rows, die y in um; empty for one row centred on the core
 set macro_orientation R90
 set macro_halo 6.0
 # The rotated macro's east and west pins sit 0.19 um above a multiple of 0.68 um, so a
@@ -52,6 +55,9 @@ set scan_fanout 16
 
 # PLACEMENT
 set place_seed 1
+
+# REPORTS
+set congestion_mouths 0                 ;# the congestion table also lists each channel's two mouths
 
 # POWER
 # The released layouts leave these off. The low-power revision sets them in its own

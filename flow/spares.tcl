@@ -1,14 +1,21 @@
 # CLUSTER POINTS
+# Each macro row is {bottom top macros gaps central}, with its macros west to east, the
+# gaps between them and the widest gap, its central channel.
 set core [$block getCoreArea]
-set macros [lsort -integer -index 1 [lmap inst [block_instances] {list $inst [[$inst getBBox] xMin]}]]
-set row_bottom [[[lindex $macros 0 0] getBBox] yMin]
-set row_top [[[lindex $macros 0 0] getBBox] yMax]
-
-set gaps {}
-for {set i 1} {$i < [llength $macros]} {incr i} {
-  lappend gaps [list [[[lindex $macros $i-1 0] getBBox] xMax] [[[lindex $macros $i 0] getBBox] xMin]]
+set rows {}
+foreach row_y [lsort -integer -unique [lmap inst [block_instances] {[$inst getBBox] yMin}]] {
+  set macros [lsort -integer -index 1 [lmap inst [block_instances] {
+    if {[[$inst getBBox] yMin] != $row_y} continue
+    list $inst [[$inst getBBox] xMin]
+  }]]
+  set gaps {}
+  for {set i 1} {$i < [llength $macros]} {incr i} {
+    lappend gaps [list [[[lindex $macros $i-1 0] getBBox] xMax] [[[lindex $macros $i 0] getBBox] xMin]]
+  }
+  set central [lindex [lsort -integer -decreasing -index 2 [lmap gap $gaps {list {*}$gap [expr {[lindex $gap 1] - [lindex $gap 0]}]}]] 0]
+  lappend rows [list [[[lindex $macros 0 0] getBBox] yMin] [[[lindex $macros 0 0] getBBox] yMax] $macros $gaps $central]
 }
-set central [lindex [lsort -integer -decreasing -index 2 [lmap gap $gaps {list {*}$gap [expr {[lindex $gap 1] - [lindex $gap 0]}]}]] 0]
+set central [lindex $rows 0 4]
 set central_x [expr {([lindex $central 0] + [lindex $central 1]) / 2}]
 set dense_west [expr {$central_x - [ord::microns_to_dbu $spare_dense_span]}]
 set dense_east [expr {$central_x + [ord::microns_to_dbu $spare_dense_span]}]
@@ -36,11 +43,25 @@ proc clear_of_mouths {x gaps clearance} {
   return $x
 }
 
+# The strips lie below, between and above the rows, and each strip cluster stays clear of
+# the mouths of the rows beside it.
+set strips {}
+set bottom [$core yMin]
+set beside {}
+foreach row $rows {
+  lassign $row row_bottom row_top macros gaps
+  lappend strips [list [expr {($bottom + $row_bottom) / 2}] [concat $beside $gaps]]
+  set bottom $row_top
+  set beside $gaps
+}
+lappend strips [list [expr {($bottom + [$core yMax]) / 2}] $beside]
+
 set points {}
 set strip_pitch [ord::microns_to_dbu $spare_strip_pitch]
 set dense_pitch [ord::microns_to_dbu $spare_dense_pitch]
 set clearance [ord::microns_to_dbu $spare_mouth_clearance]
-foreach y [list [expr {([$core yMin] + $row_bottom) / 2}] [expr {($row_top + [$core yMax]) / 2}]] {
+foreach strip $strips {
+  lassign $strip y gaps
   foreach x [concat [spare_steps [$core xMin] $dense_west $strip_pitch] \
                [spare_steps $dense_west $dense_east $dense_pitch] \
                [spare_steps $dense_east [$core xMax] $strip_pitch]] {
@@ -49,26 +70,29 @@ foreach y [list [expr {([$core yMin] + $row_bottom) / 2}] [expr {($row_top + [$c
 }
 
 set halo [ord::microns_to_dbu $macro_halo]
-set row_height [expr {$row_top - $row_bottom}]
-set ends [list [list [expr {[$core xMin] - $halo}] [[[lindex $macros 0 0] getBBox] xMin]] \
-  [list [[[lindex $macros end 0] getBBox] xMax] [expr {[$core xMax] + $halo}]]]
-foreach gap [concat $gaps $ends] {
-  lassign $gap west east
-  if {$gap in $ends} {
-    set columns 1
-    set rows $spare_channel_rows
-    set region end
-  } elseif {$west == [lindex $central 0]} {
-    lassign $spare_central_grid columns rows
-    set region central
-  } else {
-    set columns 1
-    set rows $spare_channel_rows
-    set region channel
-  }
-  foreach x [spare_steps [expr {$west + $halo}] [expr {$east - $halo}] [expr {($east - $west - 2 * $halo) / $columns}]] {
-    foreach y [spare_steps $row_bottom $row_top [expr {$row_height / $rows}]] {
-      lappend points [list $x $y $region]
+foreach row $rows {
+  lassign $row row_bottom row_top macros gaps central
+  set row_height [expr {$row_top - $row_bottom}]
+  set ends [list [list [expr {[$core xMin] - $halo}] [[[lindex $macros 0 0] getBBox] xMin]] \
+    [list [[[lindex $macros end 0] getBBox] xMax] [expr {[$core xMax] + $halo}]]]
+  foreach gap [concat $gaps $ends] {
+    lassign $gap west east
+    if {$gap in $ends} {
+      set columns 1
+      set rows_per_gap $spare_channel_rows
+      set region end
+    } elseif {$west == [lindex $central 0]} {
+      lassign $spare_central_grid columns rows_per_gap
+      set region central
+    } else {
+      set columns 1
+      set rows_per_gap $spare_channel_rows
+      set region channel
+    }
+    foreach x [spare_steps [expr {$west + $halo}] [expr {$east - $halo}] [expr {($east - $west - 2 * $halo) / $columns}]] {
+      foreach y [spare_steps $row_bottom $row_top [expr {$row_height / $rows_per_gap}]] {
+        lappend points [list $x $y $region]
+      }
     }
   }
 }

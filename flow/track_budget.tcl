@@ -116,46 +116,61 @@ foreach channel $channel_boxes {
 }
 
 # STRIPS OVER THE MACROS
-# A net with pins on both sides of a bank's centre line passes it in the south or the
-# north strip, since the macro blocks met1 to met4.
+# A net with pins on both sides of a bank's centre line passes it in a strip, since the
+# macro blocks met1 to met4. Pins in one strip alone name it; pins in several strips, or
+# in the rows only, leave the choice to the router. Each column of banks is cut at the
+# first row's centre lines, as the rows stand column for column.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts $out "# strip\tbank\tsouth_um\tnorth_um\tsouth_nets\tnorth_nets\teither_nets\tsouth_met1_met3\tnorth_met1_met3"
-for {set bank 0} {$bank < 8} {incr bank} {
-  set box [[lindex $banks $bank] getBBox]
+set strip_keys [lmap name $strip_names {lindex $name 0}]
+puts $out "# strip\tbank\t[join [lmap key $strip_keys {string cat $key _um}] \t]\t[join [lmap key $strip_keys {string cat $key _nets}] \t]\teither_nets\t[join [lmap key $strip_keys {string cat $key _met1_met3}] \t]"
+set columns [lindex $rows 0 2]
+for {set column 0} {$column < [llength $columns]} {incr column} {
+  set box [[lindex $columns $column] getBBox]
   set cut [expr {([$box xMin] + [$box xMax]) / 2}]
-  set south 0
-  set north 0
+  set counts [lrepeat [llength $strip_names] 0]
   set either 0
   foreach points $net_points {
     set west 0
     set east 0
-    set below 0
-    set above 0
+    set strips {}
     foreach point $points {
       lassign $point x y
       if {$x < $cut} { set west 1 } else { set east 1 }
-      if {$y < $row_bottom} { set below 1 }
-      if {$y > $row_top} { set above 1 }
+      set strip 0
+      foreach row $rows {
+        if {$y < [lindex $row 0]} {
+          lappend strips $strip
+          break
+        }
+        if {$y <= [lindex $row 1]} {
+          break
+        }
+        incr strip
+      }
+      if {$strip == [llength $rows]} {
+        lappend strips $strip
+      }
     }
     if {!($west && $east)} continue
-    if {$below && !$above} {
-      incr south
-    } elseif {$above && !$below} {
-      incr north
+    set strips [lsort -unique $strips]
+    if {[llength $strips] == 1} {
+      lset counts $strips [expr {[lindex $counts $strips] + 1}]
     } else {
       incr either
     }
   }
-  set south_low [$core yMin]
-  set south_high [expr {$row_bottom - $halo}]
-  set north_low [expr {$row_top + $halo}]
-  set north_high [$core yMax]
-  puts $out [format "strip\tbank %d\t%.2f\t%.2f\t%d\t%d\t%d\t%d+%d\t%d+%d" $bank \
-    [ord::dbu_to_microns [expr {$row_bottom - [$core yMin]}]] [ord::dbu_to_microns [expr {[$core yMax] - $row_top}]] \
-    $south $north $either \
-    [tracks_across met1 $south_low $south_high] [tracks_across met3 $south_low $south_high] \
-    [tracks_across met1 $north_low $north_high] [tracks_across met3 $north_low $north_high]]
+  set heights {}
+  set tracks {}
+  foreach strip $strip_boxes {
+    lassign $strip name x0 low x1 high
+    lappend heights [format %.2f [ord::dbu_to_microns [expr {$high - $low}]]]
+    set low [expr {$low == [$core yMin] ? $low : $low + $halo}]
+    set high [expr {$high == [$core yMax] ? $high : $high - $halo}]
+    lappend tracks "[tracks_across met1 $low $high]+[tracks_across met3 $low $high]"
+  }
+  set label [join [lmap row $rows {bank_of [lindex $row 2 $column]}] /]
+  puts $out "strip\tbank $label\t[join $heights \t]\t[join $counts \t]\t$either\t[join $tracks \t]"
 }
 
 # CELL AREA BY REGION
