@@ -129,7 +129,7 @@ include flow/figures.mk
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-100 ci-compact ci-lp model-test function early
+.PHONY: ci ci-100 ci-compact ci-lp ci-x2 model-test function early
 model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
@@ -147,6 +147,14 @@ ci-compact:
 	$(PYTHON) checks/spares.py --def $(BUILD)/pnr_compact/place.def --spares $(BUILD)/pnr_compact/spares.txt \
 	  --settings $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/grade_compact.tcl
 	$(MAKE) early GRADE=compact
+
+# The double-rate derivative: its placement with spares, floorplan and spare checks, and early run.
+ci-x2:
+	$(MAKE) place GRADE=x2
+	$(MAKE) check-floorplan GRADE=x2
+	$(PYTHON) checks/spares.py --def $(BUILD)/pnr_x2/place.def --spares $(BUILD)/pnr_x2/spares.txt \
+	  --settings $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/grade_x2.tcl
+	$(MAKE) early GRADE=x2
 
 # The 100 MHz grade: the locked bench at 10.0 ns, the placement and its early run.
 ci-100:
@@ -206,7 +214,7 @@ define verdict
 	  echo "$$result signoff: $${line:-no verdict in $(2)}" >> $(VERDICTS)/$(1).txt
 endef
 
-.PHONY: signoff signoff-base signoff-100 signoff-compact signoff-lp signoff-grade signoff-eco1 signoff-eco2
+.PHONY: signoff signoff-base signoff-100 signoff-compact signoff-lp signoff-x2 signoff-grade signoff-eco1 signoff-eco2
 
 # Each grade signs off its own layout under its own configuration.
 signoff-base:
@@ -221,6 +229,9 @@ signoff-compact:
 signoff-lp:
 	$(MAKE) signoff-grade GRADE=lp
 
+signoff-x2:
+	$(MAKE) signoff-grade GRADE=x2
+
 signoff-grade:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(CONFIG).txt
 	$(call step,$(CONFIG),signoff-run,$(MAKE) grade-design GRADE=$(GRADE) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full$(GRADE_SUFFIX))
@@ -230,7 +241,7 @@ signoff-grade:
 	$(call step,$(CONFIG),xcheck,$(MAKE) xcheck GRADE=$(GRADE) SCAN_NETLIST=$(PNR_DIR)/final.v)
 	$(call step,$(CONFIG),floorplan,$(PYTHON) checks/floorplan.py --routed --def $(PNR_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS) --lef $(LEF_FILES))
 	$(call step,$(CONFIG),clock-tree,$(MAKE) check-clock-tree GRADE=$(GRADE))
-	$(if $(filter compact,$(GRADE)),$(call step,$(CONFIG),spares,$(PYTHON) checks/spares.py --def $(PNR_DIR)/final.def \
+	$(if $(filter compact x2,$(GRADE)),$(call step,$(CONFIG),spares,$(PYTHON) checks/spares.py --def $(PNR_DIR)/final.def \
 	  --spares $(PNR_DIR)/spares.txt --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS)))
 	$(if $(filter lp,$(GRADE)),$(call step,$(CONFIG),root-slack,$(MAKE) root-slack GRADE=$(GRADE)))
 	$(if $(filter lp,$(GRADE)),$(call step,$(CONFIG),gate-duty,$(MAKE) gate-duty GRADE=$(GRADE)))

@@ -283,16 +283,26 @@ def main():
         report.check("utilization", abs(utilization - target) <= tolerance, detail)
 
     # MACROS
+    # Each row holds row_banks banks in index order west to east, the rows stand column
+    # for column from south to north, and settings that name the rows' heights fix them.
+    row_banks = int(settings["row_banks"])
+    rows = int(settings["macro_rows"])
     macros = {name: c for name, c in design["components"].items() if c["master"] == settings["sram_master"]}
     orders = sorted(macros, key=bank_index)
-    report.check("macro count", len(macros) == 8 and [bank_index(n) for n in orders] == list(range(8)),
-                 f"{len(macros)} instances of {settings['sram_master']}")
+    report.check("macro count", len(macros) == row_banks * rows and [bank_index(n) for n in orders] == list(range(len(macros))),
+                 f"{len(macros)} instances of {settings['sram_master']}, {rows} rows of {row_banks} expected")
     orients = {DEF_ORIENT[c["orient"]] for c in macros.values()}
     report.check("macro orientation", orients == {settings["macro_orientation"]}, f"{sorted(orients)}")
-    ys = {c["y"] for c in macros.values()}
-    report.check("macro row", len(ys) == 1, f"south edges at {sorted(y / units for y in ys)} um")
-    xs = [macros[name]["x"] for name in orders]
-    report.check("bank order", xs == sorted(xs), "banks 0 to 7 from west to east" if xs == sorted(xs) else f"x {xs}")
+    row_ys = [[macros[name]["y"] for name in orders[row * row_banks:(row + 1) * row_banks]] for row in range(rows)]
+    wanted = [round(float(y) * units) for y in str(settings.get("macro_row_ys", "")).split()]
+    in_rows = all(len(set(ys)) == 1 for ys in row_ys) and len(row_ys) == rows
+    ys = [row[0] for row in row_ys if row] if in_rows else []
+    in_rows = in_rows and ys == sorted(set(ys)) and (not wanted or ys == wanted)
+    report.check("macro rows", in_rows, f"south edges at {[sorted({y / units for y in row}) for row in row_ys]} um"
+                 + (f", set to {[y / units for y in wanted]} um" if wanted else ""))
+    columns = [[macros[name]["x"] for name in orders[row * row_banks:(row + 1) * row_banks]] for row in range(rows)]
+    ordered = all(xs == sorted(xs) for xs in columns) and all(xs == columns[0] for xs in columns)
+    report.check("bank order", ordered, f"banks in index order west to east, rows column for column" if ordered else f"x {columns}")
 
     # KEEP-OUTS
     halo = round(settings["macro_halo"] * units)
@@ -304,7 +314,8 @@ def main():
                  and any(overlaps(component_box(c, masters, units), box) for box in keepouts)]
     report.check("macro halos", not intruders, f"{len(intruders)} cells inside a halo {intruders[:3]}")
     soft = [b for b in design["blockages"] if b[0] == "+ SOFT"]
-    report.check("channel mouths", len(soft) >= 14, f"{len(soft)} soft placement blockages")
+    report.check("channel mouths", len(soft) >= 2 * (row_banks - 1) * rows,
+                 f"{len(soft)} soft placement blockages, two for each of {(row_banks - 1) * rows} channels")
 
     # PINS
     sides = {}
@@ -365,16 +376,17 @@ def main():
                  f"{settings['power_layer']} holds only {settings['power_net']} and {settings['ground_net']}")
 
     # RING STRAPS
-    macro_y = next(iter(ys)) if len(ys) == 1 else 0
     centres = [float(v) for v in str(settings["ring_bar_centres"]).split()]
     nets = str(settings["ring_bar_nets"]).split()
     found = 0
-    for centre, net in zip(centres, nets):
-        y = macro_y + round(centre * units)
-        if any(s[0] == settings["power_layer"] and s[3] == y == s[5] and s[1] == round(settings["ring_strap_width"] * units)
-               and s[2] <= core[0] and s[4] >= core[2] for s in design["special"].get(net, [])):
-            found += 1
-    report.check("ring straps", found == 4, f"{found} of 4 full-row met5 straps on the macros' supply bars")
+    for macro_y in ys:
+        for centre, net in zip(centres, nets):
+            y = macro_y + round(centre * units)
+            if any(s[0] == settings["power_layer"] and s[3] == y == s[5] and s[1] == round(settings["ring_strap_width"] * units)
+                   and s[2] <= core[0] and s[4] >= core[2] for s in design["special"].get(net, [])):
+                found += 1
+    report.check("ring straps", found == 4 * rows and len(ys) == rows,
+                 f"{found} of {4 * rows} full-row met5 straps on the macros' supply bars")
 
     # SCAN CHAINS
     chains = trace_chains(design, settings)
