@@ -9,6 +9,156 @@ synth = "build/synth_x2/swe_radon.v"
 def = "build/pnr_x2/final.def"
 gds = "build/pnr_x2/final.gds"
 
+# SUPPLY FEED POINTS
+# The parent reaches the met5 straps only at the block's east and west edges, so the
+# supplies are fed at the ends of each strap. The floorplan writes these points to
+# build/pnr_x2/power_sources.toml, and make signoff stops when that file and this table differ.
+[power]
+sources.VPWR = [
+  ["met5", 5638.800, 1282.140],
+  ["met5", 0.800, 1282.140],
+  ["met5", 5638.800, 813.620],
+  ["met5", 0.800, 813.620],
+  ["met5", 5638.800, 611.660],
+  ["met5", 0.800, 611.660],
+  ["met5", 5638.800, 143.140],
+  ["met5", 0.800, 143.140],
+  ["met5", 5638.800, 1354.770],
+  ["met5", 0.800, 1354.770],
+  ["met5", 5638.800, 1314.770],
+  ["met5", 0.800, 1314.770],
+  ["met5", 5638.800, 1237.880],
+  ["met5", 0.800, 1237.880],
+  ["met5", 5638.800, 1197.880],
+  ["met5", 0.800, 1197.880],
+  ["met5", 5638.800, 1157.880],
+  ["met5", 0.800, 1157.880],
+  ["met5", 5638.800, 1117.880],
+  ["met5", 0.800, 1117.880],
+  ["met5", 5638.800, 1077.880],
+  ["met5", 0.800, 1077.880],
+  ["met5", 5638.800, 1037.880],
+  ["met5", 0.800, 1037.880],
+  ["met5", 5638.800, 997.880],
+  ["met5", 0.800, 997.880],
+  ["met5", 5638.800, 957.880],
+  ["met5", 0.800, 957.880],
+  ["met5", 5638.800, 917.880],
+  ["met5", 0.800, 917.880],
+  ["met5", 5638.800, 877.880],
+  ["met5", 0.800, 877.880],
+  ["met5", 5638.800, 837.880],
+  ["met5", 0.800, 837.880],
+  ["met5", 5638.800, 762.640],
+  ["met5", 0.800, 762.640],
+  ["met5", 5638.800, 722.640],
+  ["met5", 0.800, 722.640],
+  ["met5", 5638.800, 682.640],
+  ["met5", 0.800, 682.640],
+  ["met5", 5638.800, 642.640],
+  ["met5", 0.800, 642.640],
+  ["met5", 5638.800, 567.400],
+  ["met5", 0.800, 567.400],
+  ["met5", 5638.800, 527.400],
+  ["met5", 0.800, 527.400],
+  ["met5", 5638.800, 487.400],
+  ["met5", 0.800, 487.400],
+  ["met5", 5638.800, 447.400],
+  ["met5", 0.800, 447.400],
+  ["met5", 5638.800, 407.400],
+  ["met5", 0.800, 407.400],
+  ["met5", 5638.800, 367.400],
+  ["met5", 0.800, 367.400],
+  ["met5", 5638.800, 327.400],
+  ["met5", 0.800, 327.400],
+  ["met5", 5638.800, 287.400],
+  ["met5", 0.800, 287.400],
+  ["met5", 5638.800, 247.400],
+  ["met5", 0.800, 247.400],
+  ["met5", 5638.800, 207.400],
+  ["met5", 0.800, 207.400],
+  ["met5", 5638.800, 167.400],
+  ["met5", 0.800, 167.400],
+  ["met5", 5638.800, 102.350],
+  ["met5", 0.800, 102.350],
+  ["met5", 5638.800, 62.350],
+  ["met5", 0.800, 62.350],
+  ["met5", 5638.800, 22.350],
+  ["met5", 0.800, 22.350],
+]
+sources.VGND = [
+  ["met5", 5638.800, 1285.540],
+  ["met5", 0.800, 1285.540],
+  ["met5", 5638.800, 810.220],
+  ["met5", 0.800, 810.220],
+  ["met5", 5638.800, 615.060],
+  ["met5", 0.800, 615.060],
+  ["met5", 5638.800, 139.740],
+  ["met5", 0.800, 139.740],
+  ["met5", 5638.800, 1374.770],
+  ["met5", 0.800, 1374.770],
+  ["met5", 5638.800, 1334.770],
+  ["met5", 0.800, 1334.770],
+  ["met5", 5638.800, 1257.880],
+  ["met5", 0.800, 1257.880],
+  ["met5", 5638.800, 1217.880],
+  ["met5", 0.800, 1217.880],
+  ["met5", 5638.800, 1177.880],
+  ["met5", 0.800, 1177.880],
+  ["met5", 5638.800, 1137.880],
+  ["met5", 0.800, 1137.880],
+  ["met5", 5638.800, 1097.880],
+  ["met5", 0.800, 1097.880],
+  ["met5", 5638.800, 1057.880],
+  ["met5", 0.800, 1057.880],
+  ["met5", 5638.800, 1017.880],
+  ["met5", 0.800, 1017.880],
+  ["met5", 5638.800, 977.880],
+  ["met5", 0.800, 977.880],
+  ["met5", 5638.800, 937.880],
+  ["met5", 0.800, 937.880],
+  ["met5", 5638.800, 897.880],
+  ["met5", 0.800, 897.880],
+  ["met5", 5638.800, 857.880],
+  ["met5", 0.800, 857.880],
+  ["met5", 5638.800, 782.640],
+  ["met5", 0.800, 782.640],
+  ["met5", 5638.800, 742.640],
+  ["met5", 0.800, 742.640],
+  ["met5", 5638.800, 702.640],
+  ["met5", 0.800, 702.640],
+  ["met5", 5638.800, 662.640],
+  ["met5", 0.800, 662.640],
+  ["met5", 5638.800, 587.400],
+  ["met5", 0.800, 587.400],
+  ["met5", 5638.800, 547.400],
+  ["met5", 0.800, 547.400],
+  ["met5", 5638.800, 507.400],
+  ["met5", 0.800, 507.400],
+  ["met5", 5638.800, 467.400],
+  ["met5", 0.800, 467.400],
+  ["met5", 5638.800, 427.400],
+  ["met5", 0.800, 427.400],
+  ["met5", 5638.800, 387.400],
+  ["met5", 0.800, 387.400],
+  ["met5", 5638.800, 347.400],
+  ["met5", 0.800, 347.400],
+  ["met5", 5638.800, 307.400],
+  ["met5", 0.800, 307.400],
+  ["met5", 5638.800, 267.400],
+  ["met5", 0.800, 267.400],
+  ["met5", 5638.800, 227.400],
+  ["met5", 0.800, 227.400],
+  ["met5", 5638.800, 187.400],
+  ["met5", 0.800, 187.400],
+  ["met5", 5638.800, 122.350],
+  ["met5", 0.800, 122.350],
+  ["met5", 5638.800, 82.350],
+  ["met5", 0.800, 82.350],
+  ["met5", 5638.800, 42.350],
+  ["met5", 0.800, 42.350],
+]
+
 # MODES
 [[mode]]
 name = "func"
