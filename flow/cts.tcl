@@ -191,7 +191,26 @@ foreach iterm [$clock_net getITerms] {
   $iterm connect [lindex $tap_nets [expr {$row * [llength $tap_xs] + $tap}]]
 }
 
-# An end region with no registers keeps no tap.
+# A tap with fewer sinks than tap_min_sinks hands them to the next tap toward the middle
+# of its row, because so small a tree ends far earlier than the others and the tap balance
+# would need a long chain of buffers in front of it. An end region with no registers keeps
+# no tap.
+set row_taps [llength $tap_xs]
+for {set tap 0} {$tap < [llength $tap_nets]} {incr tap} {
+  set sinks [lmap iterm [[lindex $tap_nets $tap] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $sinks] == 0 || [llength $sinks] >= $tap_min_sinks} {
+    continue
+  }
+  set next [expr {$tap % $row_taps < $row_taps / 2 ? $tap + 1 : $tap - 1}]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $next]
+  }
+}
+
 set tap_nets [lmap net $tap_nets {
   if {[llength [$net getITerms]] > 1} {
     set net

@@ -43,6 +43,10 @@ set wire_rc_file kit_rc.tcl             ;# the kit's layer and via resistances (
 set routed_extractor openroad
 
 # CLOCK TREE
+# The end regions' taps would clock only the spare flops there, three or four each, and
+# end 1.9 to 2.4 ns before the latest tap, so those flops join the next channel's tap.
+set tap_min_sinks 8
+
 # The compact derivative's balance, which brings the later north taps behind the spine
 # together with the south taps.
 set clock_estimate_rules max            ;# extraction rules behind the tree's estimates

@@ -3,6 +3,7 @@ set clock_port clk
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set clock_tap_master sky130_fd_sc_hd__clkbuf_16
 set clock_tap_depth 24.0                ;# tap buffers this far below the macro row
+set tap_min_sinks 1                     ;# a tap with fewer sinks hands them to its neighbour in the row
 set trunk_offset 12.0                   ;# trunk drivers this far east and west of the clock pin
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew 0.15
