@@ -284,6 +284,22 @@ check-power-sources: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/power_sources.py
 runs/route.png: $(PNR_DIR)/final.png
 	convert $< -strip -colors 32 PNG8:$@
 
+# COMMITTED PICTURES OF THE DOUBLE-RATE DERIVATIVE
+# make runs/place_x2.png runs/route_x2.png GRADE=x2: the placed density and the routed
+# layout in 32 colours, each noting the DEF that it shows.
+# x2_picture,SOURCE,DEF
+define x2_picture
+	test "$(GRADE)" = x2 || { echo "$@: run with GRADE=x2"; exit 1; }
+	convert $(1) -strip -colors 32 -set comment "Made by make $@ GRADE=x2 at commit $$(git rev-parse --short HEAD) from $(2) sha256 $$(sha256sum < $(2) | cut -d' ' -f1)" \
+	  -define png:include-chunk=tEXt PNG8:$@
+endef
+
+runs/place_x2.png: $(PNR_DIR)/place.png
+	$(call x2_picture,$<,$(PNR_DIR)/place.def)
+
+runs/route_x2.png: $(PNR_DIR)/final.png
+	$(call x2_picture,$<,$(PNR_DIR)/final.def)
+
 # TRACK BUDGET
 # Nets through each channel mouth and past each bank in the strips, against the tracks
 # there, and the cell area of each region, from a placed or routed database.
