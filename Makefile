@@ -123,9 +123,9 @@ include flow/figures.mk
 # the four-state check of the control outputs after reset, the bench from random and
 # all-one power-up states on the base's and the low-power revision's RTL, the benches
 # of the two late changes on their patched copies, the 100 MHz grade's bench,
-# placement, floorplan check and early run, the compact derivative's placement,
-# floorplan and spare checks and early run, and the low-power revision's bench and
-# held-value check.
+# placement, floorplan check and early run, the placement, floorplan and spare checks
+# and early run of the compact and the double-rate derivatives, and the low-power
+# revision's bench and held-value check.
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
@@ -183,6 +183,7 @@ ci: model-test function
 	$(MAKE) eco2-bench
 	$(MAKE) ci-100
 	$(MAKE) ci-compact
+	$(MAKE) ci-x2
 	$(MAKE) ci-lp
 
 # SIGN-OFF OF EVERY REVISION
