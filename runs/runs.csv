@@ -132,3 +132,5 @@ signoff-20-compact-eco2,2026-12-25,b9141e9,sign-off,0.860,0,0.024,,0,384095,"mak
 signoff-20-lp,2026-12-25,b9141e9,sign-off,1.295,0,0.091,,0,372875,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.16 mW against 110.0), own checks pass, 110.16 mW (runs/signoff-20.rst)"
 ci-19,2026-12-25,1a2ac3a,CI,,,,,,,".ci/run on a clean clone with an empty HOME, on the release 1.7 README: make ci passes in 890 s"
 x2-0,2026-12-25,0c13aee,synthesis,,,,,,260798,"make unit-cells LANES=8 and 16 on the base RTL: cells by unit, scaled to about 34,800 synthesized cells at 32 lanes (runs/x2.rst)"
+x2-1,2026-12-25,265f59a,final reports,0.933,0,0.078,0,0,563821,"double-rate derivative, first layout: 46.68% at placement, no global-route overflow, routed clean; end-region taps with spare flops alone took 15 balance buffers in 16 rounds, skew 0.314 ns at ss (runs/x2.rst)"
+x2-2,2026-12-25,d9daf62,final reports,1.101,0,0.052,0,0,564314,"end taps under 8 sinks join the next tap: 13 balance rounds, skew 0.273 / 0.182 / 0.127 ns; signoff --only slack,electrical,clocks passes: +1.128 / +0.052 ns, skew 0.260 ns, clock slew 145.6 ps (runs/x2.rst)"

@@ -35,3 +35,166 @@ and eight write pairs, the derivative comes to about 34,800 cells and
 base's growth from synthesis to placement. The plan's outline and starting
 utilization (about 46.6%) follow from these figures; the derivative's first
 synthesis checks them.
+
+x2-1: first layout
+------------------
+
+Run: ``make floorplan place cts groute route finish GRADE=x2 THREADS=8`` at
+commit 265f59a, on the netlist of commit 0bfb526 (34,771 cells, 10,600
+registers), with ``make track-budget``, ``make congestion`` on the placed and
+the globally routed database, ``make picture`` and ``make check-clock-tree``.
+
+Placement. The two rows stand at die y 137.51 and 807.99 um, and the
+floorplan check passes (0 failed). Utilization starts at 46.68% (cells
+527,998 um2, taps 76,557 um2, macros 3,051,401 um2 over 7,832,152 um2), against
+the plan's estimate of 46.6% and the check's 45 +- 2%, so 0.32 points are left.
+Placement has 41,880 cells against the estimate of 41,400, eight chains of
+1,339 and 1,340 flops and 116 spare clusters. The only failing endpoints are
+scan enables, which repair mends::
+
+  g_bank[8].u_bank.read1_data[31]$_DFF_P_/SCE (sky130_fd_sc_hd__sdfxtp_1)   11.06   11.37   -0.31 (VIOLATED)
+  worst slack max -0.313
+  tns max -0.625
+
+Global route of the placement ends with no overflow after three extra
+iterations (116 edges over after the second). The router's tightest gcell is
+(4374.6, 607.2) to (4402.2, 634.8) at 101%, the north-west corner of bank 6,
+where port 1's address pins wrap the corner and its data pins face channel 5-6.
+
+Congestion table, routed share of the free track length from the global route
+of the placement (``make congestion GRADE=x2``), selected regions:
+
+========================== ====== ====== ====== ======
+Region                     met1   met2   met3   met4
+========================== ====== ====== ====== ======
+Block                      9.6    10.3   8.0    4.7
+Busiest bank channel (6-7) 8.7    24.6   6.8    12.4
+Central channel 3-4        13.8   22.0   7.4    9.9
+Central channel 11-12      15.3   22.6   7.0    9.1
+Busiest mouth (south of    9.3    24.8   5.8    16.1
+channel 10-11)
+South strip                7.5    1.5    7.1    0.5
+Central strip              19.1   7.3    18.6   2.8
+North strip                5.7    3.1    3.5    0.8
+========================== ====== ====== ====== ======
+
+The hottest 27.6 um tile is (4112.4, 800.4) to (4140.0, 828.0) at the south-east
+corner of bank 13, with met1 at 85% and met3 at 74% of their free length. The
+placement picture and the wire-density map agree with the table:
+
+* Bank 13's corner holds the north row's port 0 pin registers, held under the
+  macro's south-east half, where the south address pins meet the east data
+  pins. It stays under 100%, as the same corner does in the compact derivative.
+* The central strip over the central channel is the densest area of the
+  picture. Both rows' roots, the running maximum and its profile spread from
+  the two central channels into it (36,900 um2 of cells in that column of the
+  strip), and the tree hops of both rows run along it. Its met3 averages 19%.
+* The channels carry their lanes at 17,000 to 28,000 um2 each, about a quarter
+  of the open area, as planned, and no mouth exceeds 25% on any layer.
+
+Track budget at this placement (``make track-budget GRADE=x2``), nets that
+pass each column in one strip alone, and those whose pins leave the choice
+(either), against the met3 tracks past the halos:
+
+============== ===== ======= ===== ====== ======================
+Column         South Central North Either Share of central met3
+============== ===== ======= ===== ====== ======================
+bank 0/8       10    34      11    68     13%
+bank 1/9       30    116     9     43     44%
+bank 2/10      28    142     11    75     54%
+bank 3/11      29    170     16    60     65%
+bank 4/12      27    131     15    38     50%
+bank 5/13      41    172     12    59     66%
+bank 6/14      23    119     14    25     45%
+bank 7/15      33    72      14    62     27%
+met3 tracks    181   262     157
+============== ===== ======= ===== ====== ======================
+
+The central strip carries 170 nets past bank 3, against the plan's 172, and
+172 past bank 5, both under the 70% at which the plan moves a bus. The south
+and north strips carry 29 and 16 nets past bank 3, far fewer than the plan's
+104 and 60, since the broadcast copies and write pairs reach their channels
+from the mouths with pins in more than one strip and count as either. The
+channel mouths carry 233 to 338 nets over both mouths of a row's channel
+(24% of their met2 and met4 tracks at most) and 465 to 539 over the central
+channels' (14%), against the plan's 20% and 380 nets.
+
+Clock tree. The 18 taps' sinks were 3 and 4 at the west end of each row:
+spare flops alone, because the gate of the west-end lane stands at the centre
+of its registers, which lie on both sides of bank 0, and so joins channel 0-1's
+tap. Those two taps had no tree and arrived first::
+
+  clock: 18 taps, sinks 3 117 181 126 315 128 118 181 66 4 120 165 143 437 127 118 150 67
+  clock: round 0, tap arrivals 1.551 3.116 ... 2.013 ... 3.911 2.575 ns
+  clock: round 15, tap arrivals 3.938 3.891 ...
+
+The tap balance ran all 16 of its rounds and left 15 ``clkbuf_2`` in a chain in
+front of the west tap of the south row, which reached its aim only in the last
+round. The north row's central tap, with the larger tree and behind the spine,
+ended 0.37 ns after the south row's (3.805 against 3.430 ns at round 0).
+
+Routing and results. Global routing after repair ends with no overflow, and its
+tightest gcell is (2732.4, 1338.6) at 99%, under the ``out_*`` pins in the
+north strip, where the result registers and port buffers crowd a 113 um strip.
+Detailed routing ends with no violation, no antenna and no wiring fault, in
+3,076,207 um of wire. The routed clock balance added 54 buffers.
+
+x2-2: spare flops of the end regions on the next tap
+----------------------------------------------------
+
+Diagnosis: a tap whose only sinks are a few spare flops has no tree, so it ends
+up to 2.4 ns before the others, and the tap balance spends a chain of buffers
+on flops that clock nothing until a late change takes one. The chain also ran
+the balance to its round limit, where a tap can be left behind silently.
+
+Fix (commit d9daf62): a tap with fewer sinks than ``tap_min_sinks`` hands them
+to the next tap toward the middle of its row. The derivative sets 8, and the
+other layouts keep 1, which is the earlier rule that a tap without sinks goes;
+the base and the compact derivative rebuild byte for byte (``f09e0a25``,
+``83f07f70``). The run restarted at the clock tree; floorplan and placement DEF
+kept their sums (``6339e9fe``, ``a86dd923``).
+
+======================================= ============ ============
+Figure                                  x2-1         x2-2
+======================================= ============ ============
+Taps, tap balance rounds                18, 16       16, 13
+Tap balance buffers                     about 97     82
+Branch and routed balance buffers       18 + 54      105 + 127
+Flop skew at ss / tt / ff, ns           0.314 /      0.273 /
+                                        0.212 /      0.182 /
+                                        0.149        0.127
+Mean insertion at ss, ns                3.992        4.114
+Setup WNS after repair / routed, ns     1.142 /      1.154 /
+                                        0.933        1.101
+Hold WNS routed, ns                     0.078        0.052
+Tree root / running maximum at 9.0 ns   1.43 / 1.73  1.69 / 1.52
+Global route overflow                   0            0
+Routing violations, antennas            0, 0         0, 0
+Cells and cell area after fill          43,899,      43,969,
+                                        563,821 um2  564,314 um2
+======================================= ============ ============
+
+The routed figures above are the flow's own, on its extraction with the kit's
+rules. On x2-2 we also ran ``signoff run signoff/swe_radon_x2.toml --only
+slack,electrical,clocks`` (3 min 48 s at 8 threads), which extracts afresh and
+times both modes at every corner. All three checks pass:
+
+========================================= ================ ================
+Figure                                    Limit            x2-2
+========================================= ================ ================
+Setup slack (func, ss)                    >= 0             +1.128 ns
+Hold slack (func and shift, ff)           >= 0             +0.052 ns
+Flop skew                                 0.36 ns          0.260 ns
+Port register skew                                         0.127 ns
+Clock slew at tt                          150 ps           145.6 ps
+Mean insertion at ss                                       3.918 ns
+========================================= ================ ================
+
+The clock slew leaves only 4.4 ps. Its worst pin,
+``u_line_sum.g_channel[2].g_sum.pair_sum[2]$_DFF_P_/CLK``, hangs on a leaf of
+channel 2's gate that has two sinks and 771 um of wire, which the flow's own
+leaf check reads at 123 ps. The SRAM address and mask pins read up to 0.07 ns
+at ss against the flow's 0.05 ns, as in the compact derivative, and sign-off
+holds them to the design-wide limit, which passes. Not run on either layout:
+the GDS, DRC, LVS, antennas and static IR drop at sign-off, equivalence of the
+layout netlist, and the rest of the sign-off run.
