@@ -47,6 +47,11 @@ set routed_extractor openroad
 # end 1.9 to 2.4 ns before the latest tap, so those flops join the next channel's tap.
 set tap_min_sinks 8
 
+# Sink clusters of at most 180 um across. With the tree builder's own clusters a leaf of
+# two bits of one register on both sides of bank 2 took 698 um of wire and 145.8 ps at
+# tt, against sign-off's 150 ps.
+set cts_cluster_options {-sink_clustering_size 36 -sink_clustering_max_diameter 180}
+
 # The compact derivative's balance, which brings the later north taps behind the spine
 # together with the south taps.
 set clock_estimate_rules max            ;# extraction rules behind the tree's estimates
