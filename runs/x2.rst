@@ -198,3 +198,47 @@ at ss against the flow's 0.05 ns, as in the compact derivative, and sign-off
 holds them to the design-wide limit, which passes. Not run on either layout:
 the GDS, DRC, LVS, antennas and static IR drop at sign-off, equivalence of the
 layout netlist, and the rest of the sign-off run.
+
+x2-3: sink clusters within 180 um
+---------------------------------
+
+Diagnosis: the worst clock pin at sign-off on x2-2 is a leaf of two sinks,
+bits 1 and 2 of channel 2's pair sum, which the placer put on either side of
+bank 2 (x 1478 and 1998 um). The tree builder clustered them, and its
+``buf_16`` stands in the south strip under the bank, so the leaf runs 698 um
+round the macro::
+
+  clknet_leaf_0__01108_  buf_16  g_channel\[2\].g_gate.u_gate.u_cell  2  698  128.5  145.8
+
+Fix (commit 95410ce): sink clusters of at most 36 registers within 180 um, the
+bound that the low-power revision uses for the same limit, so that no cluster
+spans a macro. The run restarted at the clock tree; floorplan and placement
+kept their sums.
+
+======================================= ============ ============
+Figure                                  x2-2         x2-3
+======================================= ============ ============
+Leaves, worst leaf wire                 974, 698 um  1,083, 405 um
+Tap balance rounds and buffers          13, 82       11, 55
+Branch and routed balance buffers       105 + 127    40 + 138
+Setup WNS after repair, ns              1.154        0.605
+Sign-off: setup (func, ss), ns          +1.128       +0.588
+Sign-off: hold (ff), ns                 +0.052       +0.045
+Sign-off: flop skew, ns                 0.260        0.270
+Sign-off: port register skew, ns        0.127        0.112
+Sign-off: clock slew at tt, ps          145.6        132.2
+Sign-off: mean insertion at ss, ns      3.918        3.625
+Tree root / running maximum at 9.0 ns   1.69 / 1.52  1.11 / 2.07
+Cells and cell area after fill          43,969,      43,760,
+                                        564,314 um2  562,344 um2
+Routed wire                             3,079,374 um 3,105,423 um
+======================================= ============ ============
+
+The clock slew now keeps 17.8 ps instead of 4.4 ps, but setup slack fell by
+0.54 ns. The worst setup endpoints are the scan enables of the channel gates,
+whose clock pins now end about 2.3 ns before the registers' mean, and an
+address path from ``u_addr_gen.hop_slope[13]`` to bank 12's select (+0.588 ns
+in the flow), through a chain of ``fa_1`` carries. We keep the bound, because
+the slew margin was the thinner of the two, and list the lost setup slack as
+open. Routing again ends with no violation and no global-route overflow, and
+``signoff run --only slack,electrical,clocks`` passes (45, 19 and 10 items).
