@@ -124,9 +124,10 @@ include flow/figures.mk
 # the four-state check of the control outputs after reset, the bench from random and
 # all-one power-up states on the base's and the low-power revision's RTL, the benches
 # of the two late changes on their patched copies, the 100 MHz grade's bench,
-# placement, floorplan check and early run, the compact derivative's placement,
-# floorplan and spare checks and early run, and the low-power revision's bench and
-# held-value check, and the double-rate derivative's benches and mutants.
+# placement, floorplan check and early run, the placement, floorplan and spare checks
+# and early run of the compact and the double-rate derivatives, and the low-power
+# revision's bench and held-value check, and the double-rate derivative's benches
+# and mutants.
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 CI_DIR := $(BUILD)/ci
 
@@ -159,14 +160,20 @@ ci-100:
 	$(MAKE) early GRADE=100
 
 # The double-rate derivative: the locked bench on its RTL, which must miss on the base's rate
-# alone (a listed miss), the bench with the derivative's own rate figures and cases, and the
-# mutants of its changed RTL. Its layout is not in CI.
+# alone (a listed miss), the bench with the derivative's own rate figures and cases, the
+# mutants of its changed RTL, and its placement with spares, floorplan and spare checks
+# and early run.
 ci-x2:
 	$(MAKE) grade-design GRADE=x2
-	signoff run signoff/$(TOP)_x2.toml --only lock,bench -j $(THREADS) --out $(CI_DIR)/function_x2
+	signoff run signoff/$(TOP)_x2.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/function_x2
 	$(PYTHON) scripts/rate_misses.py --report $(CI_DIR)/function_x2/report.json --design $(BUILD)/grade_x2/design.json
 	$(MAKE) x2-bench
 	$(MAKE) x2-mutants
+	$(MAKE) place GRADE=x2
+	$(MAKE) check-floorplan GRADE=x2
+	$(PYTHON) checks/spares.py --def $(BUILD)/pnr_x2/place.def --spares $(BUILD)/pnr_x2/spares.txt \
+	  --settings $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/grade_x2.tcl
+	$(MAKE) early GRADE=x2
 
 # The low-power revision: the locked bench on its RTL and the held-value assertions.
 ci-lp:
@@ -219,7 +226,7 @@ define verdict
 	  echo "$$result signoff: $${line:-no verdict in $(2)}" >> $(VERDICTS)/$(1).txt
 endef
 
-.PHONY: signoff signoff-base signoff-100 signoff-compact signoff-lp signoff-grade signoff-eco1 signoff-eco2
+.PHONY: signoff signoff-base signoff-100 signoff-compact signoff-lp signoff-x2 signoff-grade signoff-eco1 signoff-eco2
 
 # Each grade signs off its own layout under its own configuration.
 signoff-base:
@@ -234,6 +241,9 @@ signoff-compact:
 signoff-lp:
 	$(MAKE) signoff-grade GRADE=lp
 
+signoff-x2:
+	$(MAKE) signoff-grade GRADE=x2
+
 signoff-grade:
 	@mkdir -p $(VERDICTS) && rm -f $(VERDICTS)/$(CONFIG).txt
 	$(call step,$(CONFIG),signoff-run,$(MAKE) grade-design GRADE=$(GRADE) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full$(GRADE_SUFFIX))
@@ -243,7 +253,7 @@ signoff-grade:
 	$(call step,$(CONFIG),xcheck,$(MAKE) xcheck GRADE=$(GRADE) SCAN_NETLIST=$(PNR_DIR)/final.v)
 	$(call step,$(CONFIG),floorplan,$(PYTHON) checks/floorplan.py --routed --def $(PNR_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS) --lef $(LEF_FILES))
 	$(call step,$(CONFIG),clock-tree,$(MAKE) check-clock-tree GRADE=$(GRADE))
-	$(if $(filter compact,$(GRADE)),$(call step,$(CONFIG),spares,$(PYTHON) checks/spares.py --def $(PNR_DIR)/final.def \
+	$(if $(filter compact x2,$(GRADE)),$(call step,$(CONFIG),spares,$(PYTHON) checks/spares.py --def $(PNR_DIR)/final.def \
 	  --spares $(PNR_DIR)/spares.txt --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS)))
 	$(if $(filter lp,$(GRADE)),$(call step,$(CONFIG),root-slack,$(MAKE) root-slack GRADE=$(GRADE)))
 	$(if $(filter lp,$(GRADE)),$(call step,$(CONFIG),gate-duty,$(MAKE) gate-duty GRADE=$(GRADE)))

@@ -135,3 +135,6 @@ x2-0,2026-12-25,0c13aee,synthesis,,,,,,260798,"make unit-cells LANES=8 and 16 on
 compact-eco2-mutant-1,2026-12-25,0d0360f,equivalence,,,,,,,"make compact-eco2-equiv-mutant THREADS=4: layout netlist of compact-eco2 against the eco2 RTL with the flag set on speed 62 in place of 63, word-level reference: NOT-EQUIVALENT (exit 1) at u_peak.edge_peak, check passes in 12 s; against the RTL reference no answer (exit 2); with a comment-only patch the proof is equivalent and the check fails (runs/compact-spares.rst)"
 x2-v1,2026-12-25,3369b68,RTL simulation,,,,,,,"make x2-bench: 13 of 14 runs pass, workload 8,227 cycles, reset_out a listed miss of its own timing; make x2-mutants: 10 of 10 killed in 126 s; make x2-equiv-mutant: the proof against gather-word fails with a decided difference (runs/x2.rst)"
 ci-20,2026-12-25,87044f7,CI,,,,,,,"make ci in the working build (base views and the derivative's synthesis already there, no .ci/run): passes in 1009 s with ci-x2, which took 154 s alone (locked bench 12 of 12 failing on the rate as listed, x2-bench, x2-mutants 10 of 10)"
+x2-1,2026-12-25,265f59a,final reports,0.933,0,0.078,0,0,563821,"double-rate derivative, first layout: 46.68% at placement, no global-route overflow, routed clean; end-region taps with spare flops alone took 15 balance buffers in 16 rounds, skew 0.314 ns at ss (runs/x2.rst)"
+x2-2,2026-12-25,d9daf62,final reports,1.101,0,0.052,0,0,564314,"end taps under 8 sinks join the next tap: 13 balance rounds, skew 0.273 / 0.182 / 0.127 ns; signoff --only slack,electrical,clocks passes: +1.128 / +0.052 ns, skew 0.260 ns, clock slew 145.6 ps (runs/x2.rst)"
+x2-3,2026-12-25,95410ce,final reports,0.571,0,0.045,0,0,562344,"sink clusters of 36 within 180 um: worst clock pin slew 132.2 ps at sign-off's tt (145.6 before), setup +0.588 ns (+1.128 before), skew 0.270 ns; signoff --only slack,electrical,clocks passes (runs/x2.rst)"
