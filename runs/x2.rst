@@ -52,7 +52,7 @@ function is checked by the rate copy of the bench, which changes only the three
 rate figures, and by the derivative's own cases in ``tests/cases/x2``, written
 by the 32-lane model.
 
-=================== ====================================== ====================
+=================== ====================================== ===========================
 Run                 Derivative                             Result
 =================== ====================================== ===========================
 ``workload``        ``process_cycles`` 8,227 (bound 8,448) pass
