@@ -151,10 +151,10 @@ Not run or not met
   the derivative has no line or branch figure and no mutant figure for its
   unchanged units (``signoff/pending``).
 * Gate simulation was not run, since the derivative has no layout netlist yet.
-* The sign-off's design check fails on ``flow/grade_x2.tcl``, which the
-  derivative's layout settings add. ``make ci-x2`` runs ``lock`` and ``bench``
-  for that reason.
-=======
+* The sign-off's design check failed on the missing ``flow/grade_x2.tcl``
+  until the derivative's layout settings landed; ``make ci-x2`` now runs
+  ``lock``, ``design`` and ``bench``.
+
 x2-1: first layout
 ------------------
 
