@@ -199,12 +199,12 @@ ci: model-test function
 
 # SIGN-OFF OF EVERY REVISION
 # make signoff rebuilds the base to GDS, takes a fresh snapshot of it, applies both late
-# changes to that snapshot, builds the 100 MHz grade, the compact derivative and the
-# low-power revision to GDS, takes a snapshot of the derivative for its metal-only
-# revisions, and then signs off the eight configurations, each with the sign-off command
-# and the project's own checks. Every step runs whatever failed before it, and any
-# failure fails the whole.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all eight.
+# changes to that snapshot, builds the 100 MHz grade, the compact derivative, the
+# low-power revision and the double-rate derivative to GDS, takes a snapshot of the
+# compact derivative for its metal-only revisions, and then signs off the nine
+# configurations, each with the sign-off command and the project's own checks. Every
+# step runs whatever failed before it, and any failure fails the whole.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the rows of all nine.
 # Two runs go side by side: with four, the routing check's tiles (up to 7.2 GB each) ran
 # the 47 GB machine out of memory.
 SIGNOFF_FLAGS ?=
@@ -255,7 +255,9 @@ signoff-grade:
 	$(call step,$(CONFIG),clock-tree,$(MAKE) check-clock-tree GRADE=$(GRADE))
 	$(if $(filter compact x2,$(GRADE)),$(call step,$(CONFIG),spares,$(PYTHON) checks/spares.py --def $(PNR_DIR)/final.def \
 	  --spares $(PNR_DIR)/spares.txt --settings $(FLOW_DIR)/settings.tcl $(GRADE_SETTINGS)))
-	$(if $(filter lp,$(GRADE)),$(call step,$(CONFIG),root-slack,$(MAKE) root-slack GRADE=$(GRADE)))
+	$(if $(filter lp x2,$(GRADE)),$(call step,$(CONFIG),root-slack,$(MAKE) root-slack GRADE=$(GRADE)))
+	$(if $(filter x2,$(GRADE)),$(call step,$(CONFIG),rate-bench,$(MAKE) x2-bench))
+	$(if $(filter x2,$(GRADE)),$(call step,$(CONFIG),equiv-mutant-fails,$(MAKE) x2-equiv-mutant X2_EQUIV_NETLIST=$(PNR_DIR)/final.v))
 	$(if $(filter lp,$(GRADE)),$(call step,$(CONFIG),gate-duty,$(MAKE) gate-duty GRADE=$(GRADE)))
 
 # GATE DUTY
@@ -313,10 +315,12 @@ signoff:
 	  $(MAKE) base-layout GRADE=compact && $(MAKE) compact-base || \
 	    { echo "FAIL layout" >> $(VERDICTS)/$(TOP)_compact.txt; for revision in 1 2; do echo "FAIL no derivative" >> $(VERDICTS)/$(TOP)_compact-eco$$revision.txt; done; }; \
 	  $(MAKE) base-layout GRADE=lp || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_lp.txt; \
+	  $(MAKE) base-layout GRADE=x2 || echo "FAIL layout" >> $(VERDICTS)/$(TOP)_x2.txt; \
 	  $(MAKE) -j 2 $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact-ecos) signoff-base \
 	    $$(test -s $(VERDICTS)/$(TOP)_100.txt || echo signoff-100) signoff-eco1 signoff-eco2 \
 	    $$(test -s $(VERDICTS)/$(TOP)_compact.txt || echo signoff-compact) \
-	    $$(test -s $(VERDICTS)/$(TOP)_lp.txt || echo signoff-lp); \
+	    $$(test -s $(VERDICTS)/$(TOP)_lp.txt || echo signoff-lp) \
+	    $$(test -s $(VERDICTS)/$(TOP)_x2.txt || echo signoff-x2); \
 	  if echo " $(SIGNOFF_FLAGS) " | grep -q -- " --record "; then \
 	    for revision in eco1 eco2; do \
 	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/$$revision/src/runs/signoff.csv \
@@ -326,13 +330,13 @@ signoff:
 	      $(PYTHON) scripts/merge_record.py --into runs/signoff.csv --from $(BUILD)/compact-eco$$revision/src/runs/signoff.csv \
 	        --name $(TOP)_compact-eco$$revision || echo "FAIL record merge" >> $(VERDICTS)/$(TOP)_compact-eco$$revision.txt; \
 	    done; \
-	    for revision in $(TOP) $(TOP)_100 $(TOP)_compact $(TOP)_lp; do \
+	    for revision in $(TOP) $(TOP)_100 $(TOP)_compact $(TOP)_lp $(TOP)_x2; do \
 	      grep -q "^$$revision," runs/signoff.csv || echo "FAIL no record in runs/signoff.csv" >> $(VERDICTS)/$$revision.txt; \
 	    done; \
 	  fi; \
 	  echo; echo "Base snapshot: $$(head -1 $(ECO_BASE)/base.sha256)"; \
 	  status=0; \
-	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact $(TOP)_compact-eco1 $(TOP)_compact-eco2 $(TOP)_lp; do \
+	  for revision in $(TOP) $(TOP)-eco1 $(TOP)-eco2 $(TOP)_100 $(TOP)_compact $(TOP)_compact-eco1 $(TOP)_compact-eco2 $(TOP)_lp $(TOP)_x2; do \
 	    file=$(VERDICTS)/$$revision.txt; \
 	    echo "== $$revision"; cat $$file 2>/dev/null || echo "FAIL nothing ran"; \
 	    if [ -s $$file ] && ! grep -qv '^pass' $$file; then verdict="SIGNOFF PASS and own checks pass"; \

@@ -12,9 +12,10 @@ if {[info exists ::env(DB)]} {
 
 # ROOT AND RUNNING MAXIMUM
 # A slack here is against the flow constraints, with ideal clocks: the 9.0 ns bound
-# where they set it (83.3 MHz grade), else the period.
+# where they set it (83.3 MHz grade), else the period. The double-rate derivative's
+# north row has a root of its own.
 set groups {
-  root {u_line_sum.partial[*/D u_line_sum.root_fraction[*/D}
+  root {u_line_sum.partial[*/D u_line_sum.root_fraction[*/D g_north_tree.u_line_sum.partial[*/D}
   running_maximum {u_run_max.held[*/D u_run_max.maximum[*/D u_run_max.maximum[*/DE u_run_max.maximum_time[*/D u_run_max.maximum_time[*/DE}
 }
 foreach {group patterns} $groups {
