@@ -34,7 +34,7 @@ endef
 # reset on, such as a late change's new register.
 define xcheck
 rm -rf $(2) && mkdir -p $(2) && \
-  $(call sim_run_defines,xcheck_tb,$(2),checks/xcheck_tb.sv $(1) $(SRAM_MODEL) $(CELL_MODELS),$(4),$(if $(5),XCHECK_PROBE=$(5))); \
+  $(call sim_run_defines,xcheck_tb,$(2),checks/xcheck_tb.sv $(1) $(SRAM_MODEL) $(CELL_MODELS),$(4),$(RTL_DEFINES) $(if $(5),XCHECK_PROBE=$(5))); \
   $(call check_verdict,$(2),xcheck $(3))
 endef
 
