@@ -15,6 +15,8 @@ HANDOFF_DIE ?= 4935.80 1245.76
 HANDOFF_PINS ?= doc/integration_pins.rst
 HANDOFF_DIE_compact := 4099.98 1022.72
 HANDOFF_PINS_compact := doc/integration_pins_compact.rst
+HANDOFF_DIE_x2 := 5639.60 1408.96
+HANDOFF_PINS_x2 := doc/integration_pins_x2.rst
 ROUTED_DB = $(PNR_DIR)/final.odb
 
 handoff_libs_ss_100C_1v60 = $(LIB_FILES)
@@ -35,6 +37,7 @@ HANDOFF_SIGNOFF_compact ?= $(BUILD)/signoff/full_compact
 HANDOFF_SIGNOFF_compact-eco1 ?= $(BUILD)/signoff/compact-eco1
 HANDOFF_SIGNOFF_compact-eco2 ?= $(BUILD)/signoff/compact-eco2
 HANDOFF_SIGNOFF_lp ?= $(BUILD)/signoff/full_lp
+HANDOFF_SIGNOFF_x2 ?= $(BUILD)/signoff/full_x2
 
 # A folder of CORNER.spef files from an extraction of the routed design; left empty, the
 # flow's final extraction. Every view of a corner takes the same.
@@ -65,15 +68,16 @@ HANDOFF_CHECK = $(PYTHON) $(FLOW_DIR)/handoff_check.py --dir $(HANDOFF_DIR) --to
   --die $(HANDOFF_DIE) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --slow ss_100C_1v60 --fast ff_n40C_1v95
 
 .PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-100 handoff-compact handoff-compact-eco1 handoff-compact-eco2
-.PHONY: handoff-lp
-.PHONY: handoff-views check-handoff handoff-pins handoff-pins-compact
+.PHONY: handoff-lp handoff-x2
+.PHONY: handoff-views check-handoff handoff-pins handoff-pins-compact handoff-pins-x2
 .PHONY: check-handoff-sdc check-handoff-sdc-base check-handoff-sdc-eco1 check-handoff-sdc-eco2 check-handoff-sdc-100
 .PHONY: check-handoff-sdc-compact check-handoff-sdc-compact-eco1 check-handoff-sdc-compact-eco2 check-handoff-sdc-lp
+.PHONY: check-handoff-sdc-x2
 .PHONY: check-handoff-sdc-views
 
 # REVISIONS
 # One revision after another, since each model session takes $(THREADS) threads. The
-# 100 MHz grade, the derivative and the low-power revision come after the three revisions
+# 100 MHz grade, the derivatives and the low-power revision come after the three revisions
 # of the 83.3 MHz grade, so that those are written even before the other layouts exist.
 handoff:
 	$(MAKE) handoff-base
@@ -84,6 +88,7 @@ handoff:
 	$(MAKE) handoff-compact-eco1
 	$(MAKE) handoff-compact-eco2
 	$(MAKE) handoff-lp
+	$(MAKE) handoff-x2
 	$(MAKE) check-handoff-sdc
 
 handoff-base:
@@ -127,6 +132,13 @@ handoff-compact-eco1 handoff-compact-eco2: handoff-compact-eco%:
 	  HANDOFF_DIE="$(HANDOFF_DIE_compact)" HANDOFF_PINS=$(HANDOFF_PINS_compact) \
 	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_compact-eco$*)/parasitics
 
+# The double-rate derivative has its own outline, pins and mode SDCs
+# (constraints/swe_radon_x2_func.sdc and _shift), so its abstract is held to its own pin table.
+handoff-x2:
+	$(MAKE) handoff-views GRADE=x2 HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_x2 HANDOFF_SDC_DIR=constraints \
+	  HANDOFF_DIE="$(HANDOFF_DIE_x2)" HANDOFF_PINS=$(HANDOFF_PINS_x2) \
+	  HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_x2)/parasitics
+
 # The mode SDCs of earlier hand-offs sourced the sign-off helper and are removed.
 handoff-views: $(HANDOFF_VIEWS)
 	rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
@@ -144,6 +156,10 @@ handoff-pins: $(HANDOFF_ROOT)/base/$(TOP).lef $(FLOW_DIR)/handoff_pins.py
 handoff-pins-compact: $(HANDOFF_ROOT)/$(TOP)_compact/$(TOP).lef $(FLOW_DIR)/handoff_pins.py
 	$(PYTHON) $(FLOW_DIR)/handoff_pins.py --lef $< --top $(TOP) --die $(HANDOFF_DIE_compact) \
 	  --source "compact derivative" --target handoff-pins-compact -o $(HANDOFF_PINS_compact)
+
+handoff-pins-x2: $(HANDOFF_ROOT)/$(TOP)_x2/$(TOP).lef $(FLOW_DIR)/handoff_pins.py
+	$(PYTHON) $(FLOW_DIR)/handoff_pins.py --lef $< --top $(TOP) --die $(HANDOFF_DIE_x2) \
+	  --source "double-rate derivative" --target handoff-pins-x2 -o $(HANDOFF_PINS_x2)
 
 # ROUTED DESIGN
 # The extraction and the merged GDS come from later steps than the database. One older
@@ -266,6 +282,7 @@ check-handoff-sdc:
 	$(MAKE) check-handoff-sdc-compact-eco1
 	$(MAKE) check-handoff-sdc-compact-eco2
 	$(MAKE) check-handoff-sdc-lp
+	$(MAKE) check-handoff-sdc-x2
 
 check-handoff-sdc-base:
 	$(MAKE) check-handoff-sdc-views PNR_DIR=$(BUILD)/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/base \
@@ -286,6 +303,10 @@ check-handoff-sdc-compact:
 check-handoff-sdc-lp:
 	$(MAKE) check-handoff-sdc-views GRADE=lp HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_lp \
 	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_lp)
+
+check-handoff-sdc-x2:
+	$(MAKE) check-handoff-sdc-views GRADE=x2 HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_x2 \
+	  HANDOFF_SDC_DIR=constraints HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_x2)
 
 check-handoff-sdc-compact-eco1 check-handoff-sdc-compact-eco2: check-handoff-sdc-compact-eco%:
 	$(MAKE) check-handoff-sdc-views GRADE=compact PNR_DIR=$(BUILD)/compact-eco$*/pnr HANDOFF_DIR=$(HANDOFF_ROOT)/$(TOP)_compact-eco$* \
