@@ -1,4 +1,4 @@
-foreach name {DB LIB_FILES SPEF SDC_FILES MODE CORNER CHECK OUT} {
+foreach name {DB LIB_FILES SPEF SDC_FILES GRADE_SETTINGS MODE CORNER CHECK OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "paths: $name is not set"
   }
@@ -9,6 +9,8 @@ foreach file [concat $::env(DB) $::env(LIB_FILES) $::env(SPEF) $::env(SDC_FILES)
   }
 }
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $::env(GRADE_SETTINGS)
 source $flow_dir/checks.tcl
 
 # DESIGN
