@@ -3,7 +3,8 @@
 # tables in runs/ that join them with each revision's sign-off report.
 # make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
-REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1 swe_radon_compact-eco2 swe_radon_lp
+REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1 swe_radon_compact-eco2 swe_radon_lp \
+  swe_radon_x2
 FIGURES_NOTES ?= runs/figures-notes.toml
 RUN_TABLE ?= runs/runs.csv
 PNR_DIR_base ?= $(PNR_DIR)
@@ -22,15 +23,18 @@ PNR_DIR_swe_radon_compact-eco2 ?= $(BUILD)/compact-eco2/pnr
 SIGNOFF_REPORT_swe_radon_compact-eco2 ?= $(BUILD)/signoff/compact-eco2/report.json
 PNR_DIR_swe_radon_lp ?= $(BUILD)/pnr_lp
 SIGNOFF_REPORT_swe_radon_lp ?= $(BUILD)/signoff/full_lp/report.json
+PNR_DIR_swe_radon_x2 ?= $(BUILD)/pnr_x2
+SIGNOFF_REPORT_swe_radon_x2 ?= $(BUILD)/signoff/full_x2/report.json
 
-# The 100 MHz grade is measured under its own constraints and settings, the compact
-# derivative, its metal-only revisions and the low-power revision under their own settings
-# and the base's constraints.
+# The 100 MHz grade and the double-rate derivative are measured under their own constraints
+# and settings, the compact derivative, its metal-only revisions and the low-power revision
+# under their own settings and the base's constraints.
 GRADE_OF_swe_radon_100 := 100
 GRADE_OF_swe_radon_compact := compact
 GRADE_OF_swe_radon_compact-eco1 := compact
 GRADE_OF_swe_radon_compact-eco2 := compact
 GRADE_OF_swe_radon_lp := lp
+GRADE_OF_swe_radon_x2 := x2
 grade_of = $(or $(GRADE_OF_$(1)),83)
 grade_config = $(if $(filter 83 compact lp,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
 ECO_LOG_eco1 ?= $(PNR_DIR_eco1)/eco.log
@@ -43,6 +47,11 @@ ECO_LOG_swe_radon_compact-eco2 ?= $(PNR_DIR_swe_radon_compact-eco2)/eco.log
 LISTINGS_swe_radon_compact := spares.txt
 LISTINGS_swe_radon_compact-eco1 := spares.txt changes.txt
 LISTINGS_swe_radon_compact-eco2 := spares.txt changes.txt
+LISTINGS_swe_radon_x2 := spares.txt
+
+# The double-rate derivative reads its own SRAM's views, whatever GRADE says.
+figures-swe_radon_x2: SRAM_LIB := $(VIEWS_DIR)/$(SRAM_x2)_TT_1p8V_25C.lib
+figures-swe_radon_x2: SRAM_LEF := $(VIEWS_DIR)/$(SRAM_x2).lef
 FIGURES_SCRIPTS := $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/paths.tcl scripts/figures.py scripts/power_breakdown.py
 
 # The figures name the commit that measured them, marked where the scripts differ from it.
@@ -50,15 +59,17 @@ FIGURES_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --po
 FIGURES_VARIABLES = REVISIONS FIGURES_NOTES $(foreach revision,$(REVISIONS),PNR_DIR_$(revision) SIGNOFF_REPORT_$(revision) ECO_LOG_$(revision))
 FIGURES_SETTINGS = $(strip $(foreach variable,$(FIGURES_VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable)=$(if $(word 2,$($(variable))),'$($(variable))',$($(variable))))))
 FIGURES_COMMAND = $(strip make figures $(FIGURES_SETTINGS))
+FIGURES_MERGE_COMMAND = $(strip make figures-merge $(FIGURES_SETTINGS))
 
 # paths_session,REVISION,MODE,SDC,CORNER,CHECK,LIBS,SPEF
 define paths_session
 	DB=$(PNR_DIR_$(1))/final.odb LIB_FILES="$(6)" SPEF=$(PNR_DIR_$(1))/$(7) SDC_FILES=$(3) \
+	  GRADE_SETTINGS=$(FLOW_DIR)/grade_$(call grade_of,$(1)).tcl \
 	  MODE=$(2) CORNER=$(4) CHECK=$(5) OUT=$(FIGURES_DIR)/$(1)/paths-$(2)-$(4).tsv \
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$(1)/paths-$(2)-$(4).log $(FLOW_DIR)/paths.tcl
 endef
 
-.PHONY: figures figures-measure figures-tables power-breakdown $(addprefix figures-,$(REVISIONS))
+.PHONY: figures figures-measure figures-tables figures-merge power-breakdown $(addprefix figures-,$(REVISIONS))
 
 # POWER BREAKDOWN
 # Each revision's sign-off power by group, unit and cell kind, from the files of its
@@ -89,12 +100,23 @@ figures:
 
 figures-measure: $(addprefix figures-,$(REVISIONS))
 
+FIGURES_INPUTS = $(foreach revision,$(REVISIONS),--revision $(revision) $(FIGURES_DIR)/$(revision) $(SIGNOFF_REPORT_$(revision)) $(or $(ECO_LOG_$(revision)),none)) \
+  $(foreach revision,$(REVISIONS),$(if $(filter spares.txt,$(LISTINGS_$(revision))),--spares $(revision) $(FIGURES_DIR)/$(revision)/spares.txt)) \
+  $(foreach revision,$(REVISIONS),$(if $(filter changes.txt,$(LISTINGS_$(revision))),--changes $(revision) $(FIGURES_DIR)/$(revision)/changes.txt)) \
+  --rst runs/figures.rst --markdown runs/figures.md --paths runs/paths.rst
+
 figures-tables:
-	$(PYTHON) scripts/figures.py --notes $(FIGURES_NOTES) --runs $(RUN_TABLE) --command "$(FIGURES_COMMAND)" \
-	  $(foreach revision,$(REVISIONS),--revision $(revision) $(FIGURES_DIR)/$(revision) $(SIGNOFF_REPORT_$(revision)) $(or $(ECO_LOG_$(revision)),none)) \
-	  $(foreach revision,$(REVISIONS),$(if $(filter spares.txt,$(LISTINGS_$(revision))),--spares $(revision) $(FIGURES_DIR)/$(revision)/spares.txt)) \
-	  $(foreach revision,$(REVISIONS),$(if $(filter changes.txt,$(LISTINGS_$(revision))),--changes $(revision) $(FIGURES_DIR)/$(revision)/changes.txt)) \
-	  --rst runs/figures.rst --markdown runs/figures.md --paths runs/paths.rst
+	$(PYTHON) scripts/figures.py --notes $(FIGURES_NOTES) --runs $(RUN_TABLE) --command "$(FIGURES_COMMAND)" $(FIGURES_INPUTS)
+
+# ONE REVISION
+# make figures-merge REVISIONS=NAME measures the revisions named and joins their columns and
+# sections into the documents in runs/ as they stand, so that a new layout gets its column
+# without the others being built again. A late change must come with the revision whose
+# placement it keeps.
+figures-merge:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) figures-measure THREADS=$(FIGURES_THREADS)
+	$(PYTHON) scripts/figures.py --merge --notes $(FIGURES_NOTES) --runs $(RUN_TABLE) --command "$(FIGURES_MERGE_COMMAND)" \
+	  $(FIGURES_INPUTS)
 
 # The layout folders of the late changes can be made again while this runs, so the inputs'
 # sums are taken before and compared after.

@@ -13,6 +13,7 @@ SLOW, TYPICAL, FAST = "ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"
 CORNERS = (SLOW, TYPICAL, FAST)
 LAYERS = ("met1", "met2", "met3", "met4")
 STRIPS = ("south strip", "north strip")
+CENTRAL_STRIP = "central strip"
 SESSIONS = (("func", SLOW, "setup"), ("func", FAST, "hold"), ("shift", SLOW, "setup"), ("shift", FAST, "hold"))
 BANK_CHANNELS = 6
 ECO_LINE = re.compile(r"^eco: (\d+) cells added, (\d+) resized, (\d+) moved, (\d+) removed", re.M)
@@ -20,6 +21,7 @@ METAL_LINE = re.compile(r"^eco: (\d+) spares taken, (\d+) cells cut, (\d+) nets 
 UTILIZATION_LINE = re.compile(r"^utilization: ([0-9.]+) % \(cells [0-9.]+ um2, taps [0-9.]+ um2, macros [0-9.]+ um2, "
                               r"core [0-9.]+ um2\)$", re.M)
 BASE, COMPACT = "base", "swe_radon_compact"
+CYCLE_NS = 12.0
 STACK = ("li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5")
 SPARE_REGIONS = {"strip": "strips", "channel": "bank channels", "central": "central channel", "end": "end regions"}
 SPARE_ROLES = ("gate", "flop", "tie")
@@ -112,10 +114,19 @@ def read_congestion(path):
             raise Missing(f"{path}: unread line {chr(9).join(fields)!r}")
     if database is None:
         raise Missing(f"{path}: no database")
+    # A layout of several macro rows has a central channel, bank channels and mouths in each row,
+    # and a strip between each two rows.
     channels = sorted(name for name in boxes if name.startswith("channel "))
-    if any(name not in boxes for name in ("block", "central channel") + STRIPS) or len(channels) != BANK_CHANNELS:
-        raise Missing(f"{path}: regions {sorted(boxes)}, not the block, the central channel, {BANK_CHANNELS} bank channels "
-                      "and both strips")
+    centrals = sorted(name for name in boxes if name.startswith("central channel"))
+    mouths = sorted(name for name in boxes if " mouth of " in name)
+    strips = [name for name in boxes if name.endswith(" strip")]
+    rows = len(centrals)
+    if "block" not in boxes or rows == 0 or len(channels) != BANK_CHANNELS * rows \
+            or any(name not in boxes for name in STRIPS) or len(strips) != rows + 1 \
+            or (rows == 2 and CENTRAL_STRIP not in boxes) or (mouths and len(mouths) != 2 * (len(channels) + rows)):
+        raise Missing(f"{path}: regions {sorted(boxes)}, not the block, a central channel and {BANK_CHANNELS} bank "
+                      "channels in each macro row, a strip below, between and above the rows, and either no mouth or "
+                      "both of every channel")
     for region in boxes:
         for layer in LAYERS:
             if (region, layer) not in usage:
@@ -128,8 +139,9 @@ def read_congestion(path):
         raise Missing(f"{path}: no global route result")
     if overflow[0] > 0 and worst is None:
         raise Missing(f"{path}: overflow without its worst gcell")
-    return {"usage": usage, "boxes": boxes, "channels": channels, "hottest": hottest, "hottest_usage": hottest_usage,
-            "overflow": overflow, "worst": worst, "routed_nets": routed_nets, "database": database}
+    return {"usage": usage, "boxes": boxes, "channels": channels, "centrals": centrals, "mouths": mouths,
+            "hottest": hottest, "hottest_usage": hottest_usage, "overflow": overflow, "worst": worst,
+            "routed_nets": routed_nets, "database": database}
 
 
 def read_paths(path, mode, corner, check):
@@ -415,11 +427,31 @@ def short_sum(value):
     return value[:8]
 
 
+def worst_region(congestion, names, layer):
+    return max(names, key=lambda name: usage_of(congestion["usage"][(name, layer)]))
+
+
 def channel_usage(congestion, layer):
     usage = congestion["usage"]
-    worst = max(congestion["channels"], key=lambda channel: usage_of(usage[(channel, layer)]))
-    return (f"{usage_of(usage[('block', layer)]):.1f} / {usage_of(usage[('central channel', layer)]):.1f} / "
-            f"{usage_of(usage[(worst, layer)]):.1f} ({worst})")
+    worst = worst_region(congestion, congestion["channels"], layer)
+    central = worst_region(congestion, congestion["centrals"], layer)
+    central_text = f"{usage_of(usage[(central, layer)]):.1f}"
+    if len(congestion["centrals"]) > 1:
+        central_text += f" ({central})"
+    return f"{usage_of(usage[('block', layer)]):.1f} / {central_text} / {usage_of(usage[(worst, layer)]):.1f} ({worst})"
+
+
+def central_strip_usage(congestion, layer):
+    if CENTRAL_STRIP not in congestion["boxes"]:
+        return "none (one macro row)"
+    return f"{usage_of(congestion['usage'][(CENTRAL_STRIP, layer)]):.1f}"
+
+
+def mouth_usage(congestion, layer):
+    if not congestion["mouths"]:
+        return "not measured"
+    worst = worst_region(congestion, congestion["mouths"], layer)
+    return f"{usage_of(congestion['usage'][(worst, layer)]):.1f} ({worst})"
 
 
 def hottest_text(congestion):
@@ -507,6 +539,14 @@ def figure_rows(revisions):
     for layer in LAYERS:
         add(f"{layer} usage, south / north strip (%)", "figures",
             lambda r, layer=layer: " / ".join(f"{usage_of(r['congestion']['usage'][(strip, layer)]):.1f}" for strip in STRIPS))
+    if any(CENTRAL_STRIP in r["congestion"]["boxes"] for r in revisions):
+        for layer in LAYERS:
+            add(f"{layer} usage, central strip (%)", "figures",
+                lambda r, layer=layer: central_strip_usage(r["congestion"], layer))
+    if any(r["congestion"]["mouths"] for r in revisions):
+        for layer in LAYERS:
+            add(f"{layer} usage, worst channel mouth (%)", "figures",
+                lambda r, layer=layer: mouth_usage(r["congestion"], layer))
     add("Hottest tile", "figures", lambda r: hottest_text(r["congestion"]))
     for mode in MODES:
         add(f"Setup WNS / TNS at ss, {mode} (ns)", "figures",
@@ -614,6 +654,99 @@ def change_rows(base, compact):
     return table
 
 
+# COST AGAINST THE BASE
+def table_numbers(text, what):
+    values = re.findall(r"-?[0-9][0-9,]*(?:\.[0-9]+)?", text)
+    if not values:
+        raise Missing(f"figure table: {what} reads {text!r}, no number")
+    return [float(value.replace(",", "")) for value in values]
+
+
+def cost_section(header, rows, notes, name):
+    """(title, text, header, rows) of a revision's area, cells, power and energy a region against the base, read
+    from the figure table so that a merged column is compared with the base's column as it stands."""
+    note = notes[name]
+    base_note = notes.get(BASE, {})
+    for owner, entry in ((name, note), (BASE, base_note)):
+        if not isinstance(entry.get("process_cycles"), int) or not str(entry.get("process_cycles_run", "")).strip():
+            raise Missing(f"notes: [{owner}] needs process_cycles and process_cycles_run")
+    columns = {column: index for index, column in enumerate(header)}
+    base_column = columns.get(BASE)
+    own_column = columns.get(name) or columns.get(f"{name} (provisional)")
+    if base_column is None or own_column is None:
+        raise Missing(f"figure table: no column of {BASE} and of {name}")
+    by_figure = {row[0]: row for row in rows}
+
+    def numbers(figure, column):
+        if figure not in by_figure:
+            raise Missing(f"figure table: no row {figure!r}")
+        return table_numbers(by_figure[figure][column], f"{figure} of {header[column]}")
+
+    def figures_of(column, cycles):
+        power = numbers("Power behind the IR drop (mW)", column)[0]
+        sram = sum(numbers("Power: SRAM Liberty + estimates (mW)", column))
+        cells = sum(numbers("Power: clock buffers / gates (mW)", column)) + sum(numbers("Power: registers / logic (mW)", column))
+        region_ns = cycles * CYCLE_NS
+        return [numbers("Die area (um2)", column)[0], numbers("Placed cells", column)[0], cycles, power, sram, cells,
+                power * region_ns * 1e-6, sram * region_ns * 1e-6, cells * region_ns * 1e-6]
+
+    labels = [("Die area (um2)", "sign-off", "{:,.0f}"), ("Placed cells", "sign-off", "{:,.0f}"),
+              ("Cycles of a full region", "workload run", "{:,.0f}"),
+              ("Power at tt on the workload (mW)", "sign-off", "{:.1f}"),
+              ("SRAMs, Liberty and estimate (mW)", "power breakdown", "{:.1f}"),
+              ("Standard cells (mW)", "power breakdown", "{:.1f}"),
+              ("Energy a region at tt (uJ)", "power x cycles", "{:.2f}"),
+              ("SRAMs, energy a region (uJ)", "power x cycles", "{:.2f}"),
+              ("Standard cells, energy a region (uJ)", "power x cycles", "{:.2f}")]
+    before = figures_of(base_column, base_note["process_cycles"])
+    after = figures_of(own_column, note["process_cycles"])
+    table = [[label, source, style.format(old), style.format(new), f"{100.0 * (new - old) / old:+.1f}"]
+             for (label, source, style), old, new in zip(labels, before, after)]
+    text = (f"{name} against the base, from the columns of the table above. The power is sign-off's on the "
+            "workload at tt, with each SRAM's estimate added, and the standard cells are the clock tree, "
+            "registers and logic of the power breakdown. A region's energy is that power over the cycles "
+            f"of a full region of 64 speeds, at {CYCLE_NS:.1f} ns a cycle. The cycles are those of "
+            f"{base_note['process_cycles_run']} for the base and of {note['process_cycles_run']} for {name}. "
+            "The change is the revision's figure less the base's, in percent of the base's figure.")
+    return (f"Cost of {name} against the base", paragraph(text), ["Figure", "Source", BASE, column_name_of(name, note),
+                                                                 "Change (%)"], table)
+
+
+def column_name_of(name, note):
+    return name + (" (provisional)" if note.get("provisional") else "")
+
+
+def usage_blocks(revisions):
+    """The region boxes of each outline and the usage of each revision, as rst lines."""
+    outlines = []
+    for revision in revisions:
+        boxes = revision["congestion"]["boxes"]
+        for outline in outlines:
+            if outline[0] == boxes:
+                outline[1].append(revision["name"])
+                break
+        else:
+            outlines.append((boxes, [revision["name"]]))
+    lines = []
+    for boxes, names in outlines:
+        lines += [f"{', '.join(names)}:", "",
+                  rst_table(["Region", "West (um)", "South (um)", "East (um)", "North (um)"],
+                            [[name] + [f"{value:.2f}" for value in box] for name, box in boxes.items()]), ""]
+    for revision in revisions:
+        congestion = revision["congestion"]
+        usage_rows = [[region] + [f"{usage_of(congestion['usage'][(region, layer)]):.1f}" for layer in LAYERS]
+                      for region in congestion["boxes"]]
+        usage_rows.append(["hottest tile"] + [f"{usage_of(congestion['hottest_usage'][layer]):.1f}" for layer in LAYERS])
+        lines += [f"{column_name(revision)}, with {congestion['routed_nets']:,} nets in the fresh global route:", "",
+                  rst_table(["Region"] + list(LAYERS), usage_rows), ""]
+    return lines
+
+
+def cost_sections(header, rows, notes, revisions):
+    return [cost_section(header, rows, notes, revision["name"]) for revision in revisions
+            if revision["note"].get("against") == BASE]
+
+
 def run_rows(revisions):
     rows = []
     for revision in revisions:
@@ -630,7 +763,7 @@ def run_rows(revisions):
 
 
 def column_name(revision):
-    return revision["name"] + (" (provisional)" if revision["note"].get("provisional") else "")
+    return column_name_of(revision["name"], revision["note"])
 
 
 def rst_table(header, rows):
@@ -684,7 +817,7 @@ def per_revision(revisions, value):
     return ", ".join(f"{text} ({revision['name']})" for text, revision in zip(values, revisions))
 
 
-def figures_documents(revisions, command):
+def figures_documents(revisions, command, notes):
     header = ["Figure", "Source"] + [column_name(revision) for revision in revisions]
     rows = [[figure, source] + values for figure, source, values in figure_rows(revisions)]
     run_header = ["Revision", "Sign-off run", "Run table row", "Commit", "Verdict", "Figures run", "Commit",
@@ -753,6 +886,10 @@ def figures_documents(revisions, command):
         rst += [title("Compact derivative against the base", "-"), "", comparison[0], "",
                 rst_table(compact_header, compact_rows), ""]
 
+    costs = cost_sections(header, rows, notes, revisions)
+    for heading, cost_text, cost_header, cost_table in costs:
+        rst += [title(heading, "-"), "", cost_text, "", rst_table(cost_header, cost_table), ""]
+
     spares = spare_section(revisions)
     for heading, spare_text, spare_header, spare_table in spares:
         rst += [title(heading, "-"), "", spare_text, "", rst_table(spare_header, spare_table), ""]
@@ -761,36 +898,19 @@ def figures_documents(revisions, command):
         rst += [title(f"Metal-only change of {revision['name']}", "-"), "", metal_text, "",
                 rst_table(layer_header, layer_rows), "", "Nets whose wiring changed:", ""] + [f"* {net}" for net in nets] + [""]
 
-    outlines = []
-    for revision in revisions:
-        boxes = revision["congestion"]["boxes"]
-        for outline in outlines:
-            if outline[0] == boxes:
-                outline[1].append(revision["name"])
-                break
-        else:
-            outlines.append((boxes, [revision["name"]]))
     rst += [title("Usage by region", "-"), "",
             paragraph("Routed wire length over free track length in percent, for each channel of the macro row, "
                       "the strips below and above it, and the hottest tile. The regions are found from the "
                       "placed banks in each outline:"), ""]
-    for boxes, names in outlines:
-        rst += [f"{', '.join(names)}:", "",
-                rst_table(["Region", "West (um)", "South (um)", "East (um)", "North (um)"],
-                          [[name] + [f"{value:.2f}" for value in box] for name, box in boxes.items()]), ""]
-    for revision in revisions:
-        congestion = revision["congestion"]
-        usage_rows = [[region] + [f"{usage_of(congestion['usage'][(region, layer)]):.1f}" for layer in LAYERS]
-                      for region in congestion["boxes"]]
-        usage_rows.append(["hottest tile"] + [f"{usage_of(congestion['hottest_usage'][layer]):.1f}" for layer in LAYERS])
-        rst += [f"{column_name(revision)}, with {congestion['routed_nets']:,} nets in the fresh global route:", "",
-                rst_table(["Region"] + list(LAYERS), usage_rows), ""]
+    rst += usage_blocks(revisions)
 
     markdown = [f"Generated by `{command}` (scripts/figures.py).", "",
                 markdown_table(run_header, runs), "", markdown_table(header, rows), ""]
     if comparison:
         markdown += ["## Compact derivative against the base", "", comparison[0], "",
                      markdown_table(comparison[1], comparison[2]), ""]
+    for heading, cost_text, cost_header, cost_table in costs:
+        markdown += [f"## {heading}", "", cost_text, "", markdown_table(cost_header, cost_table), ""]
     for heading, spare_text, spare_header, spare_table in spares:
         markdown += [f"## {heading}", "", spare_text.replace("``", "`"), "", markdown_table(spare_header, spare_table), ""]
     for revision, (metal_text, layer_header, layer_rows, nets) in metal:
@@ -798,6 +918,261 @@ def figures_documents(revisions, command):
                      markdown_table(layer_header, [[cell.replace("``", "`") for cell in row] for row in layer_rows]), "",
                      "Nets whose wiring changed:", ""] + [f"- {net.replace('``', '`')}" for net in nets] + [""]
     return "\n".join(rst), "\n".join(markdown)
+
+# MERGE
+# A revision measured alone joins the tables as they stand: its column is added, or replaces
+# its earlier one, and its own sections are added or replaced, while every other column and
+# section keeps the text of the run that made it.
+RST_RULE = re.compile(r"=+( +=+)+")
+
+
+def rst_table_at(lines, start):
+    """(end, header, rows) of the simple table whose first rule is lines[start]."""
+    spans = [match.span() for match in re.finditer(r"=+", lines[start])]
+    starts = [first for first, _ in spans] + [None]
+
+    def cells(line):
+        return [line[starts[index]:starts[index + 1]].strip() for index in range(len(spans))]
+
+    if start + 2 >= len(lines) or lines[start + 2] != lines[start]:
+        raise Missing(f"rst table at line {start + 1}: no rule under its header")
+    for end in range(start + 3, len(lines)):
+        if lines[end] == lines[start]:
+            return end, cells(lines[start + 1]), [cells(line) for line in lines[start + 3:end]]
+    raise Missing(f"rst table at line {start + 1}: no closing rule")
+
+
+def markdown_table_at(lines, start):
+    """(end, header, rows) of the markdown table that starts at lines[start]."""
+    def cells(line):
+        return [cell.strip() for cell in line.strip()[1:-1].split(" | ")]
+
+    end = start
+    while end + 1 < len(lines) and lines[end + 1].startswith("|"):
+        end += 1
+    header, rows = cells(lines[start]), [cells(line) for line in lines[start + 2:end + 1]]
+    if any(len(row) != len(header) for row in rows):
+        raise Missing(f"markdown table at line {start + 1}: rows of another width than the header")
+    return end, header, rows
+
+
+def absent_figure(figure):
+    """What an older column shows in a row that its run did not have."""
+    return "none (one macro row)" if CENTRAL_STRIP in figure else "not measured"
+
+
+def merge_rows(header, rows, new_header, new_rows):
+    """Joins the new columns (after the first two, Figure and Source) into the table by the first cell."""
+    columns = new_header[2:]
+    merged_header = list(header) + [column for column in columns if column not in header]
+    index = {column: position for position, column in enumerate(merged_header)}
+    merged = []
+    for row in rows:
+        merged.append(row + ["not measured"] * (len(merged_header) - len(row)))
+    by_figure = {row[0]: row for row in merged}
+    previous = None
+    for new_row in new_rows:
+        row = by_figure.get(new_row[0])
+        if row is None:
+            row = [new_row[0], new_row[1]] + [absent_figure(new_row[0])] * (len(merged_header) - 2)
+            position = merged.index(by_figure[previous]) + 1 if previous in by_figure else len(merged)
+            merged.insert(position, row)
+            by_figure[row[0]] = row
+        for offset, column in enumerate(columns):
+            row[index[column]] = new_row[2 + offset]
+        previous = new_row[0]
+    return merged_header, merged
+
+
+def replace_rows(header, rows, new_rows):
+    """Replaces the rows whose first cell a new row has, and adds the others at the end."""
+    by_key = {row[0]: position for position, row in enumerate(rows)}
+    merged = [list(row) for row in rows]
+    for row in new_rows:
+        if row[0] in by_key:
+            merged[by_key[row[0]]] = row
+        else:
+            merged.append(row)
+    return header, merged
+
+
+def merge_note(lines, names, command, code="``"):
+    """The line after 'Generated by' that names the revisions merged in, one line for each merge."""
+    text = f"The {'column' if len(names) == 1 else 'columns'} of {', '.join(names)} joined these tables by {code}{command}{code}."
+    marker = "joined these tables by"
+    generated = next((position for position, line in enumerate(lines) if line.startswith("Generated by ")), None)
+    if generated is None:
+        raise Missing("no line 'Generated by'")
+    kept = [line for line in lines if not (marker in line and any(f" {name}" in line.split(marker)[0] for name in names))]
+    generated = next(position for position, line in enumerate(kept) if line.startswith("Generated by "))
+    position = generated + 1
+    while position < len(kept) and marker in kept[position]:
+        position += 1
+    kept.insert(position, text)
+    return kept
+
+
+def rst_sections(lines):
+    """Positions of the section titles underlined with '-'."""
+    return [position for position in range(len(lines) - 1)
+            if lines[position] and re.fullmatch(r"-+", lines[position + 1]) and len(lines[position + 1]) == len(lines[position])]
+
+
+def replace_rst_section(lines, heading, body, before=None):
+    """Puts the section in place of one of the same title, else ahead of the section 'before' or at the end."""
+    block = [heading, "-" * len(heading), ""] + body
+    titles = rst_sections(lines)
+    for number, position in enumerate(titles):
+        if lines[position] == heading:
+            end = titles[number + 1] if number + 1 < len(titles) else len(lines)
+            return lines[:position] + block + lines[end:]
+    for position in titles:
+        if lines[position] == before:
+            return lines[:position] + block + lines[position:]
+    return lines + block
+
+
+def merge_rst(text, revisions, command, notes, new_header, new_rows, new_runs, sections, usage):
+    names = [revision["name"] for revision in revisions]
+    lines = merge_note(text.split("\n"), names, command)
+
+    # Runs and figures tables
+    tables = [position for position, line in enumerate(lines) if RST_RULE.fullmatch(line)]
+    starts, position = [], 0
+    for start in tables:
+        if start >= position:
+            end, _, _ = rst_table_at(lines, start)
+            starts.append(start)
+            position = end + 1
+    if len(starts) < 2:
+        raise Missing("rst: no runs and figures tables")
+    figures_start = starts[1]
+    figures_end, header, rows = rst_table_at(lines, figures_start)
+    merged_header, merged = merge_rows(header, rows, new_header, new_rows)
+    lines[figures_start:figures_end + 1] = rst_table(merged_header, merged).split("\n")
+    runs_end, runs_header, runs = rst_table_at(lines, starts[0])
+    lines[starts[0]:runs_end + 1] = rst_table(*replace_rows(runs_header, runs, new_runs)).split("\n")
+
+    # Revisions named in the opening paragraph
+    opening = next(position for position, line in enumerate(lines) if line.startswith("These are the figures"))
+    closing = lines.index("", opening)
+    paragraph_text = " ".join(lines[opening:closing])
+    for revision in revisions:
+        if f" {revision['name']} (" not in paragraph_text:
+            described = f"{revision['name']} ({revision['note']['description']})"
+            paragraph_text = re.sub(r"\)\. Each figure comes", f"), {described}. Each figure comes", paragraph_text, count=1)
+    lines[opening:closing] = paragraph(paragraph_text).split("\n")
+
+    # One note for each merged revision after the notes on the figures
+    notes_head = lines.index("Notes on the figures:")
+    end = notes_head + 2
+    while end < len(lines) and lines[end].strip():
+        end += 1
+    bullets = []
+    for revision in revisions:
+        note_text = (f"In {revision['name']} the worst clock leaf slew at tt is at {literal(revision['signoff']['slew_pin'])}, "
+                     f"and the IR drop rests on the power of the run {'/'.join(revision['signoff']['power_run'])}, "
+                     "with each SRAM's estimate added.")
+        bullets += bullet(note_text).split("\n")
+    kept, skip = [], False
+    for line in lines[notes_head + 2:end]:
+        if line.startswith("* "):
+            skip = any(line.startswith(f"* In {name} ") for name in names)
+        if not skip:
+            kept.append(line)
+    lines[notes_head + 2:end] = kept + bullets
+
+    for heading, body_text, table_header, table in sections:
+        lines = replace_rst_section(lines, heading, [body_text, "", rst_table(table_header, table), ""],
+                                    before="Usage by region")
+
+    # Usage by region stays last: the merged revisions' outlines and usage go at its end.
+    titles = rst_sections(lines)
+    if not titles or lines[titles[-1]] != "Usage by region":
+        raise Missing("rst: the last section is not 'Usage by region'")
+    blocks, block = [], []
+    for line in lines[titles[-1]:]:
+        if line == "" and block:
+            blocks.append(block)
+            block = []
+        elif line != "":
+            block.append(line)
+    if block:
+        blocks.append(block)
+    kept, drop = [], False
+    for block in blocks:
+        first = block[0]
+        if drop:
+            drop = False
+            continue
+        if any(first == f"{name}:" or first.startswith(f"{name}, with ") or first.startswith(f"{name} (provisional), with ")
+               for name in names):
+            drop = True
+            continue
+        kept.append(block)
+    tail = []
+    for block in kept:
+        tail += block + [""]
+    lines = lines[:titles[-1]] + tail + usage
+    return "\n".join(line.rstrip() for line in lines).rstrip("\n") + "\n"
+
+
+def merge_markdown(text, revisions, command, new_header, new_rows, new_runs, sections):
+    names = [revision["name"] for revision in revisions]
+    lines = merge_note(text.split("\n"), names, command, code="`")
+    starts = [position for position, line in enumerate(lines)
+              if line.startswith("|") and (position == 0 or not lines[position - 1].startswith("|"))]
+    if len(starts) < 2:
+        raise Missing("markdown: no runs and figures tables")
+    end, header, rows = markdown_table_at(lines, starts[1])
+    lines[starts[1]:end + 1] = markdown_table(*merge_rows(header, rows, new_header, new_rows)).split("\n")
+    end, header, rows = markdown_table_at(lines, starts[0])
+    lines[starts[0]:end + 1] = markdown_table(*replace_rows(header, rows, new_runs)).split("\n")
+    for heading, body_text, table_header, table in sections:
+        block = [f"## {heading}", "", body_text.replace("``", "`"), "", markdown_table(table_header, table), ""]
+        if f"## {heading}" in lines:
+            start = lines.index(f"## {heading}")
+            end = next((position for position in range(start + 1, len(lines)) if lines[position].startswith("## ")),
+                       len(lines))
+            lines[start:end] = block
+        else:
+            lines = [line for line in lines] + ([""] if lines and lines[-1] else []) + block
+    return "\n".join(lines).rstrip("\n") + "\n"
+
+
+def merge_paths(text, revisions, command):
+    names = [revision["name"] for revision in revisions]
+    lines = merge_note(text.split("\n"), names, command)
+    new = paths_document(revisions, command).split("\n")
+    new_titles = rst_sections(new)
+    for number, position in enumerate(new_titles):
+        end = new_titles[number + 1] if number + 1 < len(new_titles) else len(new)
+        body = new[position + 3:end]
+        lines = replace_rst_section(lines, new[position], body)
+    return "\n".join(line.rstrip() for line in lines).rstrip("\n") + "\n"
+
+
+def merge_documents(revisions, command, notes, paths):
+    header = ["Figure", "Source"] + [column_name(revision) for revision in revisions]
+    rows = [[figure, source] + values for figure, source, values in figure_rows(revisions)]
+    runs = run_rows(revisions)
+    rst_text, markdown_text, paths_text = (read_text(path) for path in paths)
+
+    # The cost against the base reads the base's column as the tables hold it.
+    markdown_lines = markdown_text.split("\n")
+    starts = [position for position, line in enumerate(markdown_lines)
+              if line.startswith("|") and (position == 0 or not markdown_lines[position - 1].startswith("|"))]
+    if len(starts) < 2:
+        raise Missing(f"{paths[1]}: no runs and figures tables")
+    _, old_header, old_rows = markdown_table_at(markdown_lines, starts[1])
+    merged_header, merged_rows = merge_rows(old_header, old_rows, header, rows)
+    sections = [cost_section(merged_header, merged_rows, notes, revision["name"]) for revision in revisions
+                if revision["note"].get("against") == BASE]
+    sections += spare_section(revisions)
+    return (merge_rst(rst_text, revisions, command, notes, header, rows, runs, sections, usage_blocks(revisions)),
+            merge_markdown(markdown_text, revisions, command, header, rows, runs, sections),
+            merge_paths(paths_text, revisions, command))
+
 
 
 def place(entry, side):
@@ -856,6 +1231,8 @@ def main():
     parser.add_argument("--rst", required=True)
     parser.add_argument("--markdown", required=True)
     parser.add_argument("--paths", required=True)
+    parser.add_argument("--merge", action="store_true",
+                        help="join the revisions' columns and sections into the three documents as they stand")
     arguments = parser.parse_args()
 
     failures = []
@@ -879,11 +1256,13 @@ def main():
         except Missing as error:
             failures.append(f"{name}: {error}")
     if revisions and not failures:
-        names = list(revisions[0]["congestion"]["boxes"])
-        for revision in revisions[1:]:
-            if list(revision["congestion"]["boxes"]) != names:
+        # Layouts with as many macro rows must find regions of the same names.
+        first_of_rows = {}
+        for revision in revisions:
+            first = first_of_rows.setdefault(len(revision["congestion"]["centrals"]), revision)
+            if list(revision["congestion"]["boxes"]) != list(first["congestion"]["boxes"]):
                 failures.append(f"{revision['name']}: regions {list(revision['congestion']['boxes'])} are not those of "
-                                f"{revisions[0]['name']}")
+                                f"{first['name']}")
 
         # Layouts in one outline must find the same regions, box for box.
         first_of_outline = {}
@@ -899,6 +1278,9 @@ def main():
         placement = revision["note"].get("placement")
         if not placement:
             continue
+        if arguments.merge and placement not in by_name:
+            failures.append(f"{revision['name']}: keeps the placement of {placement}, so it cannot be measured alone")
+            continue
         if placement not in by_name or "utilization" not in by_name[placement]:
             failures.append(f"{revision['name']}: keeps the placement of {placement}, which is not measured here")
             continue
@@ -910,13 +1292,17 @@ def main():
         return 1
 
     try:
-        rst, markdown = figures_documents(revisions, arguments.command)
+        if arguments.merge:
+            rst, markdown, paths = merge_documents(revisions, arguments.command, notes,
+                                                   (arguments.rst, arguments.markdown, arguments.paths))
+        else:
+            rst, markdown = figures_documents(revisions, arguments.command, notes)
+            paths = paths_document(revisions, arguments.command)
     except Missing as error:
         print(f"figures: {error}", file=sys.stderr)
         print("figures: nothing written", file=sys.stderr)
         return 1
-    for path, text in ((arguments.rst, rst), (arguments.markdown, markdown),
-                       (arguments.paths, paths_document(revisions, arguments.command))):
+    for path, text in ((arguments.rst, rst), (arguments.markdown, markdown), (arguments.paths, paths)):
         with open(path, "w") as handle:
             handle.write(text)
         print(f"figures: wrote {path}")
