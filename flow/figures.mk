@@ -201,19 +201,21 @@ runs/route_compact-eco%.png runs/route_compact-eco%_zoom.png: $(PICTURE_DIR)/rer
 	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco$*_zoom.png,runs/route_compact-eco$*_zoom.png,$(REROUTED_LAYOUT_$*)/final.def,$<,\
 	  routed-picture-compact-eco$*,rerouted_picture.tcl)
 
-# PICTURES OF THE LOW-POWER REVISION
-# The revision's routed layout, and its clock nets beside the base's.
+# PICTURES OF THE LOW-POWER REVISION AND THE DOUBLE-RATE DERIVATIVE
+# The revision's routed layout, and the clock nets of the base, the revision and the
+# derivative.
 CLOCK_LAYOUT_base := $(BUILD)/pnr
 CLOCK_LAYOUT_lp := $(BUILD)/pnr_lp
+CLOCK_LAYOUT_x2 := $(BUILD)/pnr_x2
 
 .PHONY: routed-picture-lp clock-pictures
 routed-picture-lp: runs/route_lp.png
-clock-pictures: runs/clock_tree.png runs/clock_tree_lp.png
+clock-pictures: runs/clock_tree.png runs/clock_tree_lp.png runs/clock_tree_x2.png
 
 $(PICTURE_DIR)/route_lp.sum: FORCE
 	$(call picture_stamp,$(CLOCK_LAYOUT_lp)/final.def $(FLOW_DIR)/routed_picture.tcl)
 
-$(PICTURE_DIR)/clock_base.sum $(PICTURE_DIR)/clock_lp.sum: $(PICTURE_DIR)/clock_%.sum: FORCE
+$(PICTURE_DIR)/clock_base.sum $(PICTURE_DIR)/clock_lp.sum $(PICTURE_DIR)/clock_x2.sum: $(PICTURE_DIR)/clock_%.sum: FORCE
 	$(call picture_stamp,$(CLOCK_LAYOUT_$*)/final.def $(FLOW_DIR)/clock_picture.tcl)
 
 runs/route_lp.png: $(PICTURE_DIR)/route_lp.sum
@@ -227,6 +229,12 @@ runs/clock_tree.png: $(PICTURE_DIR)/clock_base.sum
 runs/clock_tree_lp.png: $(PICTURE_DIR)/clock_lp.sum
 	$(call picture_run,clock_picture.tcl,$(CLOCK_LAYOUT_lp)/final.def,$(PICTURE_DIR)/clock_lp.png,)
 	$(call picture_keep,$(PICTURE_DIR)/clock_lp.png,$@,$(CLOCK_LAYOUT_lp)/final.def,$<,clock-pictures,clock_picture.tcl)
+
+# The derivative's DEF places the 1 KB macro, whatever GRADE says.
+runs/clock_tree_x2.png: SRAM_LEF := $(VIEWS_DIR)/$(SRAM_x2).lef
+runs/clock_tree_x2.png: $(PICTURE_DIR)/clock_x2.sum
+	$(call picture_run,clock_picture.tcl,$(CLOCK_LAYOUT_x2)/final.def,$(PICTURE_DIR)/clock_x2.png,)
+	$(call picture_keep,$(PICTURE_DIR)/clock_x2.png,$@,$(CLOCK_LAYOUT_x2)/final.def,$<,clock-pictures,clock_picture.tcl)
 
 # picture_check,PICTURE,DEF
 define picture_check
@@ -243,6 +251,7 @@ check-pictures:
 	$(call picture_check,runs/route_lp.png,$(CLOCK_LAYOUT_lp)/final.def)
 	$(call picture_check,runs/clock_tree.png,$(CLOCK_LAYOUT_base)/final.def)
 	$(call picture_check,runs/clock_tree_lp.png,$(CLOCK_LAYOUT_lp)/final.def)
+	$(call picture_check,runs/clock_tree_x2.png,$(CLOCK_LAYOUT_x2)/final.def)
 	$(call picture_check,runs/route_compact_spares.png,$(SPARES_LAYOUT)/final.def)
 	$(call picture_check,runs/route_compact-eco1.png,$(REROUTED_LAYOUT_1)/final.def)
 	$(call picture_check,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT_1)/final.def)
