@@ -6,9 +6,11 @@ a hard block in sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and a die of 4,935.80 x 1,245.76 um. It sits between the displacement
 estimator on its south long edge and the system fabric interface on its north
 long edge, and it takes its supply at the two short edges. It comes in two
-speed grades in the same outline, 83.3 MHz and 100 MHz, and as a compact
-derivative at 83.3 MHz in a die of 4,099.98 x 1,022.72 um. These notes add what
-chip integration needs to the interface specification.
+speed grades in the same outline, 83.3 MHz and 100 MHz, as a compact
+derivative at 83.3 MHz in a die of 4,099.98 x 1,022.72 um, and as a
+double-rate derivative at 83.3 MHz with twice the region rate in a die of
+5,639.60 x 1,408.96 um. These notes add what chip integration needs to the
+interface specification.
 
 Revisions
 ---------
@@ -96,6 +98,34 @@ edges that need it. The standard cells draw 32.8 mW in the revision against
 37.4 mW in the base (``runs/lp-c1.rst``). The figures at the end of these notes give the
 revision's breakdown beside the other configurations'.
 
+Outlines and region rates
+-------------------------
+
+Each outline is meant for one SoC slot. Every configuration has the base's
+ports, packet formats, modes and constraints. The double-rate derivative alone
+changes the rate, and a region of 64 speeds and 128 start times takes it half
+the cycles.
+
+====================== ===================== ============= ===================== ===============================
+Configuration          Die (um)              Slot (um)     Full region           Meant for
+====================== ===================== ============= ===================== ===============================
+``swe_radon``          4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles,        The current SoC, with the late
+                                                           197 us                changes
+``swe_radon_100``      4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles,        The next product's SoC in the
+                                                           164 us                current floorplan
+``swe_radon_lp``       4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles,        The current SoC, where power
+                                                           197 us                counts
+``swe_radon_compact``  4,099.98 x 1,022.72   4,100 x 1,025 16,419 cycles,        The next SoC
+                                                           197 us
+``swe_radon_x2``       5,639.60 x 1,408.96   5,640 x 1,410 8,227 cycles,         The SoC with the two-dimensional
+                                                           98.7 us               shear-wave map
+====================== ===================== ============= ===================== ===============================
+
+The cycles are those of the sustained workload (``process_cycles``), by the
+rule of the interface specification: ``128 N + 35`` for ``N`` start times
+at the base's rate and ``64 N + 35`` at the double rate, or 11 fewer when the
+best speed is the first or last. The times are at the configuration's clock.
+
 Compact derivative
 ------------------
 
@@ -105,17 +135,6 @@ the slot of the next SoC: at most 4,100 um east-west by 1,025 um north-south,
 with the same neighbours on the long edges. Its die is 4,099.98 x 1,022.72 um
 (4,193,131 um2, 68% of release 1.0's). It holds the same eight SRAMs, all
 sixteen lanes, eight scan chains and the clock gates.
-
-====================== ========================== ==============================
-Configuration          Outline                    Meant for
-====================== ========================== ==============================
-``swe_radon``          4,935.80 x 1,245.76 um     The current SoC, and its late
-                                                  changes
-``swe_radon_100``      4,935.80 x 1,245.76 um     The next product's SoC in the
-                                                  current floorplan
-``swe_radon_compact``  4,099.98 x 1,022.72 um     The next SoC's 4,100 x
-                                                  1,025 um slot
-====================== ========================== ==============================
 
 The derivative's pins are its own, placed from its data flow in release 1.2,
 and differ from release 1.0's: the streams sit over its central channel near
@@ -187,12 +206,55 @@ The figures are from the runs ``compact-9``, ``compact-eco1-4`` and
 ``beat[2]`` of the result packet now also drives a spare 200 um away; its pins
 and views are otherwise the derivative's.
 
+Double-rate derivative
+----------------------
+
+``swe_radon_x2`` is the base revision (line sum truncated, status bit 31 reads
+0) at twice the region rate, laid out in the 5,640 x 1,410 um slot of the SoC
+with the two-dimensional shear-wave map. Its neighbours are those of the base:
+the displacement estimator on the south long edge and the fabric on the north.
+It reads sixteen ``sky130_sram_1kbyte_1rw1r_32x256_8`` through 32 lanes, so a
+line sum leaves the tree every cycle, and a full region takes 8,227 cycles
+against the base's 16,419. Its clock, ports, modes, constraints and port budgets
+are the base's at 83.3 MHz. Its die is 5,639.60 x 1,408.96 um (7,945,971 um2,
+1.29 times release 1.0's), with the macros in two rows of eight, all R90, banks
+0 to 7 in the south row and 8 to 15 in the north row.
+
+The derivative's pins are its own, placed from its data flow. The stream
+inputs, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` sit on the south edge
+over the central channel, between x = 2,768 and 2,906 um. The result stream sits
+on the north edge over the same channel, between x = 2,778 and 2,946 um. Each scan
+chain starts on the south edge and ends on the north edge over its own chain.
+Every signal pin is on met2. Its abstract is held to its own pin table:
+
+.. include:: integration_pins_x2.rst
+
+The supply pins, which are also the feed points of its static drop analysis,
+are the ends of 35 met5 straps per rail on each short edge (140 in all). Each
+edge has eight ring straps over the macros' supply bars, 1.8 um apart in pairs
+at y = 139.74 and 143.14 um, 611.66 and 615.06 um, 810.22 and 813.62 um, and
+1,282.14 and 1,285.54 um. The top's wires to those eight pins must be no wider
+than the pins (1.6 um).
+
+``clk`` enters at x = 2,897.77 um on the south edge. A buffered trunk runs
+along the south strip with nine taps 24 um below the south row, and a spine
+climbs the central channel to a second trunk with nine taps 24 um below the
+north row. The taps are balanced after routing on the extracted slow corner, as
+in the compact derivative, and each of the 32 macro clock pins has its own copy
+of the leaf buffer of that port's capture flops. Its insertion and spread are
+given under Clocking.
+
+The derivative carries 116 clusters of spare cells, with the compact
+derivative's cell set and tie cell: 72 along its three strips, 24 in the bank
+channels, 12 in its two central channels and 8 in the end regions (1,856 spares
+and 116 tie cells). Its eight scan chains hold 1,339 or 1,340 registers each.
+
 Hand-off views
 --------------
 
 Each revision's views are built from its own routed design into a folder of
 their own, under the same file names, so that one revision or grade can
-replace another at the top. ``make handoff`` builds the eight one after the
+replace another at the top. ``make handoff`` builds the nine one after the
 other and then checks their SDCs against sign-off. The targets
 never start the layout again, and a view is written again only when the content
 of its inputs has changed.
@@ -211,6 +273,8 @@ Revision              Target                   Routed design         Made by    
                                                                      ``GRADE=compact``     ``swe_radon_compact``
 ``swe_radon_lp``      ``make handoff-lp``      ``build/pnr_lp``      ``make finish gds``   ``build/handoff/``
                                                                      ``GRADE=lp``          ``swe_radon_lp``
+``swe_radon_x2``      ``make handoff-x2``      ``build/pnr_x2``      ``make finish gds``   ``build/handoff/``
+                                                                     ``GRADE=x2``          ``swe_radon_x2``
 ===================== ======================== ===================== ===================== ======================
 
 The metal-only revisions ``swe_radon_compact-eco1`` and ``-eco2`` have ``make
@@ -354,8 +418,10 @@ slow corner (``runs/grade-100.rst``). Its spread is 0.258, 0.191 and 0.140 ns
 at ss, tt and ff, with a mean insertion of 3.550 ns at ss. The compact
 derivative's tree is balanced the same way (``runs/clock-skew-and-leaves_compact.rst``):
 its spread is 0.289, 0.167 and 0.128 ns, with a mean insertion of 3.558, 1.944
-and 1.275 ns at ss, tt and ff. Every layout holds the spread to 3% of its
-period.
+and 1.275 ns at ss, tt and ff. The double-rate derivative's two trunks are
+balanced the same way (``runs/clock-skew-and-leaves_x2.rst``): its spread is
+0.284, 0.196 and 0.146 ns, with a mean insertion of 3.806, 2.107 and 1.397 ns.
+Every layout holds the spread to 3% of its period.
 
 The port budgets count from the mean arrival at the registers as sign-off takes
 it, midway between early and late, which is listed as the clock insertion of
@@ -390,7 +456,7 @@ Ports                                     Dir 83.3 MHz,      100 MHz,       Shif
 ``rst_n``                                 in  asynchronous   asynchronous   asynchronous
 ========================================= === ============== ============== ===============
 
-* The compact derivative has the 83.3 MHz budgets.
+* The compact and the double-rate derivatives have the 83.3 MHz budgets.
 * Every input is taken as driven by a ``sky130_fd_sc_hd__buf_4`` and every
   output as loaded by 10 fF.
 * The stream ports keep their functional budgets while the chains shift, and
@@ -428,7 +494,8 @@ Test
 ----
 
 Eight scan chains run from ``scan_in[i]`` on the south edge to ``scan_out[i]``
-on the north edge, with 938 or 939 registers each in the base. Shift with
+on the north edge, with 938 or 939 registers each in the base and 1,339 or
+1,340 in the double-rate derivative. Shift with
 ``scan_en`` and ``test_mode`` at 1, at up to 25 MHz. The clock gates pass the
 clock while ``scan_en`` is 1. Both pins must be held at 0 in functional use.
 Each layout writes its chain listing (``scan_chains.txt``) beside its routed
