@@ -78,10 +78,11 @@ endef
 SRAM_ESTIMATE_MW := 6.0
 SRAM_ESTIMATE_MW_swe_radon_100 := 7.2
 signoff_run_dir = $(patsubst %/,%,$(dir $(SIGNOFF_REPORT_$(1))))
+power_breakdown_command = $(PYTHON) scripts/power_breakdown.py --name $(1) --macro-mw $(or $(SRAM_ESTIMATE_MW_$(1)),$(SRAM_ESTIMATE_MW)) \
+  --report $(SIGNOFF_REPORT_$(1)) --instances $(call signoff_run_dir,$(1))/power/instances.tsv \
+  --netlist $(call signoff_run_dir,$(1))/layout/final.v --activity $(call signoff_run_dir,$(1))/activity/activity.tcl --json $(2)
 define power_breakdown
-	$(PYTHON) scripts/power_breakdown.py --name $(1) --macro-mw $(or $(SRAM_ESTIMATE_MW_$(1)),$(SRAM_ESTIMATE_MW)) --report $(SIGNOFF_REPORT_$(1)) \
-	  --instances $(call signoff_run_dir,$(1))/power/instances.tsv --netlist $(call signoff_run_dir,$(1))/layout/final.v \
-	  --activity $(call signoff_run_dir,$(1))/activity/activity.tcl --json $(2)
+	$(call power_breakdown_command,$(1),$(2))
 
 endef
 
@@ -132,7 +133,15 @@ $(addprefix figures-,$(REVISIONS)): figures-%:
 	mkdir -p $(FIGURES_DIR)/$*
 	cp $(PNR_DIR_$*)/clock_tree_[123].tsv $(addprefix $(PNR_DIR_$*)/,$(LISTINGS_$*)) $(FIGURES_DIR)/$*/
 	cd $(PNR_DIR_$*) && sha256sum final.odb final.def final_slow.spef final_fast.spef $(LISTINGS_$*) > $(abspath $(FIGURES_DIR))/$*/layout.sum
-	$(call power_breakdown,$*,$(FIGURES_DIR)/$*/power.json)
+	@# A sign-off run whose power check gave no figure has nothing to break down. power.missing
+	@# stands in for the breakdown, and the tables give the power rows as missing with the
+	@# check's status and reason from the report.
+	if grep -q '"power_mw":' $(SIGNOFF_REPORT_$*); then \
+	  $(call power_breakdown_command,$*,$(FIGURES_DIR)/$*/power.json); \
+	else \
+	  echo "figures $*: $(SIGNOFF_REPORT_$*) has no power, so its power rows will be missing"; \
+	  echo "$(SIGNOFF_REPORT_$*)" > $(FIGURES_DIR)/$*/power.missing; \
+	fi
 	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_$(call grade_of,$*).tcl SDC_FILES=constraints/$(call grade_config,$*).sdc \
 	  RESULTS=$(FIGURES_DIR)/$* DB=$(PNR_DIR_$*)/final.odb OUT=$(FIGURES_DIR)/$*/congestion.tsv \
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$*/congestion.log $(FLOW_DIR)/congestion.tcl

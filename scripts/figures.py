@@ -67,6 +67,17 @@ class Report:
                 raise Missing(f"{path}: no '{key}'")
         self.run = os.path.basename(os.path.dirname(os.path.abspath(path)))
 
+    def failure(self, check):
+        """Why a check gave no figures: its status and the first words of its first item that did not pass."""
+        entry = self.data["checks"].get(check, {})
+        status = entry.get("status")
+        if status in ("pass", "n/a", None):
+            raise Missing(f"{self.path}: the {check} check has status {status}, yet its figures are absent")
+        for item in entry.get("items", []):
+            if item.get("status") not in ("pass", "n/a"):
+                return status, item.get("text", "").split(": ")[0]
+        return status, "no item says why"
+
     def figure(self, key):
         value = self.data["figures"].get(key)
         if isinstance(value, bool) or not isinstance(value, (int, float)):
@@ -366,7 +377,20 @@ def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_pat
         place_log = os.path.join(os.path.dirname(revision["congestion"]["database"]), "place.log")
         revision["utilization"] = read_utilization(place_log)
     revision["clock_tree"] = read_clock_tree(figures_dir)
-    revision["power"] = read_power(os.path.join(figures_dir, "power.json"), report)
+    # A sign-off run whose power or IR check gave no figures leaves those rows missing, with
+    # the check's status and reason; make figures writes power.missing in place of the breakdown.
+    revision["missing"] = {}
+    for check, key in (("power", "power_mw"), ("ir", "ir_drop_pct")):
+        if key not in report.data["figures"]:
+            status, reason = report.failure(check)
+            revision["missing"][check] = (status, reason)
+    power_path = os.path.join(figures_dir, "power.json")
+    if "power" in revision["missing"]:
+        if os.path.exists(power_path) or not os.path.exists(os.path.join(figures_dir, "power.missing")):
+            raise Missing(f"{figures_dir}: the sign-off run has no power, so power.missing must stand in for power.json")
+        revision["power"] = None
+    else:
+        revision["power"] = read_power(power_path, report)
     revision["sessions"] = {(mode, corner): read_paths(os.path.join(figures_dir, f"paths-{mode}-{corner}.tsv"), mode, corner, check)
                             for mode, corner, check in SESSIONS}
 
@@ -374,7 +398,7 @@ def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_pat
     verdict = report.data["verdict"] + (f" ({', '.join(failed)})" if failed else "")
     signoff = {"verdict": verdict, "placed_cells": report.figure("placed_cells"), "die_area": report.figure("die_area_um2"),
                "clock_skew": report.figure("clock_skew_ns"), "clock_slew": report.figure("clock_slew_ps"),
-               "power": report.figure("power_mw")}
+               "power": None if "power" in revision["missing"] else report.figure("power_mw")}
     for mode in MODES:
         for corner in CORNERS:
             signoff[("setup", mode, corner)] = report.figure(f"setup_slack_{mode}_{corner}_ns")
@@ -384,10 +408,12 @@ def read_revision(name, figures_dir, report_path, eco_log, notes, runs, runs_pat
         signoff[("port_skew", corner)] = number(report.item("clocks", f"port_skew/func/{corner}/clk", r"([-0-9.eE+]+) ns")[0],
                                                 report_path, "port skew")
     signoff["slew_pin"] = report.item("clocks", f"slew/func/{TYPICAL}", r"[0-9.]+ ps \(at most [0-9.]+\), (\S+?);")[0]
-    for net in ("VPWR", "VGND"):
-        percent, millivolts = report.item("ir", f"drop/{net}", r"([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV")
-        signoff[("ir", net)] = (number(percent, report_path, "IR drop"), number(millivolts, report_path, "IR drop"))
-    signoff["power_run"] = report.item("power", "total", r"[0-9.]+ mW on the run (\S+), mode (\S+), corner (\S+)$")
+    if "ir" not in revision["missing"]:
+        for net in ("VPWR", "VGND"):
+            percent, millivolts = report.item("ir", f"drop/{net}", r"([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV")
+            signoff[("ir", net)] = (number(percent, report_path, "IR drop"), number(millivolts, report_path, "IR drop"))
+    if "power" not in revision["missing"]:
+        signoff["power_run"] = report.item("power", "total", r"[0-9.]+ mW on the run (\S+), mode (\S+), corner (\S+)$")
     if spares:
         revision["spares"] = read_spares(spares)
         revision["spares_path"] = spares
@@ -485,8 +511,12 @@ def figure_rows(revisions):
     """(figure, source, one value for each revision)."""
     rows = []
 
-    def add(figure, source, value):
-        rows.append((figure, source, [value(revision) for revision in revisions]))
+    def add(figure, source, value, needs=None):
+        def cell(revision):
+            if needs in revision["missing"]:
+                return f"missing (sign-off {needs} check: {revision['missing'][needs][0]})"
+            return value(revision)
+        rows.append((figure, source, [cell(revision) for revision in revisions]))
 
     add("Sign-off verdict", "sign-off", lambda r: r["report"].data["verdict"])
     add("Die area (um2)", "sign-off", lambda r: f"{r['signoff']['die_area']:,.0f}")
@@ -516,22 +546,22 @@ def figure_rows(revisions):
     add("Worst clock leaf slew at tt (ps)", "sign-off", lambda r: f"{r['signoff']['clock_slew']:.1f}")
     for net in ("VPWR", "VGND"):
         add(f"IR drop on {net}, % / mV", "sign-off",
-            lambda r, net=net: f"{r['signoff'][('ir', net)][0]:.3f} / {r['signoff'][('ir', net)][1]:.1f}")
-    add("Power behind the IR drop (mW)", "sign-off", lambda r: f"{r['signoff']['power']:.1f}")
+            lambda r, net=net: f"{r['signoff'][('ir', net)][0]:.3f} / {r['signoff'][('ir', net)][1]:.1f}", "ir")
+    add("Power behind the IR drop (mW)", "sign-off", lambda r: f"{r['signoff']['power']:.1f}", "power")
     add("Power: SRAM Liberty + estimates (mW)", "power breakdown",
-        lambda r: f"{r['power']['groups']['SRAM Liberty']['total_mw']:.2f} + {r['power']['macro_estimate_mw']:.1f}")
+        lambda r: f"{r['power']['groups']['SRAM Liberty']['total_mw']:.2f} + {r['power']['macro_estimate_mw']:.1f}", "power")
     add("Power: clock buffers / gates (mW)", "power breakdown",
-        lambda r: f"{power_text(r, 'clock buffers')} / {power_text(r, 'clock gates')}")
+        lambda r: f"{power_text(r, 'clock buffers')} / {power_text(r, 'clock gates')}", "power")
     add("Power: registers / logic (mW)", "power breakdown",
-        lambda r: f"{power_text(r, 'registers')} / {power_text(r, 'logic')}")
+        lambda r: f"{power_text(r, 'registers')} / {power_text(r, 'logic')}", "power")
     for unit in POWER_UNITS:
         add(f"Power: {unit.lower()}, registers and logic (mW)", "power breakdown",
-            lambda r, unit=unit: f"{r['power']['units'][POWER_UNIT_KEYS[unit]]['total_mw']:.2f}")
+            lambda r, unit=unit: f"{r['power']['units'][POWER_UNIT_KEYS[unit]]['total_mw']:.2f}", "power")
     add("Registers behind clock gates / all", "power breakdown",
         lambda r: f"{sum(gate['registers'] for gate in r['power']['gates']):,} / "
-                  f"{sum(entry['registers'] for entry in r['power']['registers'].values()):,}")
+                  f"{sum(entry['registers'] for entry in r['power']['registers'].values()):,}", "power")
     add("Free-running registers that reload their value", "power breakdown",
-        lambda r: f"{sum(entry['reloading'] for entry in r['power']['registers'].values()):,.0f}")
+        lambda r: f"{sum(entry['reloading'] for entry in r['power']['registers'].values()):,.0f}", "power")
     add("Global route overflow", "figures", lambda r: overflow_text(r["congestion"]))
     for layer in LAYERS:
         add(f"{layer} usage, block / central / worst bank channel (%)", "figures",
@@ -683,11 +713,14 @@ def cost_section(header, rows, notes, name):
         return table_numbers(by_figure[figure][column], f"{figure} of {header[column]}")
 
     def figures_of(column, cycles):
+        area, cells_placed = numbers("Die area (um2)", column)[0], numbers("Placed cells", column)[0]
+        if by_figure.get("Power behind the IR drop (mW)", [""] * len(header))[column].startswith("missing"):
+            return [area, cells_placed, cycles] + [None] * 6
         power = numbers("Power behind the IR drop (mW)", column)[0]
         sram = sum(numbers("Power: SRAM Liberty + estimates (mW)", column))
         cells = sum(numbers("Power: clock buffers / gates (mW)", column)) + sum(numbers("Power: registers / logic (mW)", column))
         region_ns = cycles * CYCLE_NS
-        return [numbers("Die area (um2)", column)[0], numbers("Placed cells", column)[0], cycles, power, sram, cells,
+        return [area, cells_placed, cycles, power, sram, cells,
                 power * region_ns * 1e-6, sram * region_ns * 1e-6, cells * region_ns * 1e-6]
 
     labels = [("Die area (um2)", "sign-off", "{:,.0f}"), ("Placed cells", "sign-off", "{:,.0f}"),
@@ -700,16 +733,30 @@ def cost_section(header, rows, notes, name):
               ("Standard cells, energy a region (uJ)", "power x cycles", "{:.2f}")]
     before = figures_of(base_column, base_note["process_cycles"])
     after = figures_of(own_column, note["process_cycles"])
-    table = [[label, source, style.format(old), style.format(new), f"{100.0 * (new - old) / old:+.1f}"]
-             for (label, source, style), old, new in zip(labels, before, after)]
+    table = []
+    for (label, source, style), old, new in zip(labels, before, after):
+        if old is None or new is None:
+            table.append([label, source, "missing" if old is None else style.format(old),
+                          "missing" if new is None else style.format(new), "none"])
+        else:
+            table.append([label, source, style.format(old), style.format(new), f"{100.0 * (new - old) / old:+.1f}"])
     text = (f"{name} against the base, from the columns of the table above. The power is sign-off's on the "
             "workload at tt, with each SRAM's estimate added, and the standard cells are the clock tree, "
             "registers and logic of the power breakdown. A region's energy is that power over the cycles "
             f"of a full region of 64 speeds, at {CYCLE_NS:.1f} ns a cycle. The cycles are those of "
             f"{base_note['process_cycles_run']} for the base and of {note['process_cycles_run']} for {name}. "
-            "The change is the revision's figure less the base's, in percent of the base's figure.")
+            "The change is the revision's figure less the base's, in percent of the base's figure. "
+            "A power that sign-off did not give leaves the power and energy rows missing.")
     return (f"Cost of {name} against the base", paragraph(text), ["Figure", "Source", BASE, column_name_of(name, note),
                                                                  "Change (%)"], table)
+
+
+def missing_text(revision):
+    """Which sign-off checks of a revision gave no figures, and why."""
+    parts = [f"the {check} check ended with status {status} ({reason})"
+             for check, (status, reason) in revision["missing"].items()]
+    return (f"In the sign-off run of {revision['name']} " + " and ".join(parts) +
+            ", so its rows that rest on those checks are missing, and so is its power breakdown." if parts else "")
 
 
 def column_name_of(name, note):
@@ -864,9 +911,10 @@ def figures_documents(revisions, command, notes):
            bullet("The worst clock leaf slew at tt is at " +
                   per_revision(revisions, lambda revision: literal(revision["signoff"]["slew_pin"])) + "."),
            bullet("The IR drop rests on the power of the run " +
-                  per_revision(revisions, lambda revision: "/".join(revision["signoff"]["power_run"])) +
-                  ", with each SRAM's estimate added, so it is an upper estimate."),
-           ""]
+                  per_revision(revisions, lambda revision: "/".join(revision["signoff"]["power_run"])
+                               if "power_run" in revision["signoff"] else "none") +
+                  ", with each SRAM's estimate added, so it is an upper estimate.")]
+    rst += [bullet(missing_text(revision)) for revision in revisions if revision["missing"]] + [""]
 
     comparison = None
     by_name = {revision["name"]: revision for revision in revisions}
@@ -1070,9 +1118,12 @@ def merge_rst(text, revisions, command, notes, new_header, new_rows, new_runs, s
         end += 1
     bullets = []
     for revision in revisions:
-        note_text = (f"In {revision['name']} the worst clock leaf slew at tt is at {literal(revision['signoff']['slew_pin'])}, "
-                     f"and the IR drop rests on the power of the run {'/'.join(revision['signoff']['power_run'])}, "
-                     "with each SRAM's estimate added.")
+        note_text = f"In {revision['name']} the worst clock leaf slew at tt is at {literal(revision['signoff']['slew_pin'])}"
+        if "power_run" in revision["signoff"]:
+            note_text += (f", and the IR drop rests on the power of the run {'/'.join(revision['signoff']['power_run'])}, "
+                          "with each SRAM's estimate added.")
+        else:
+            note_text += ". " + missing_text(revision)
         bullets += bullet(note_text).split("\n")
     kept, skip = [], False
     for line in lines[notes_head + 2:end]:
