@@ -753,8 +753,11 @@ def cost_section(header, rows, notes, name):
 
 def missing_text(revision):
     """Which sign-off checks of a revision gave no figures, and why."""
-    parts = [f"the {check} check ended with status {status} ({reason})"
-             for check, (status, reason) in revision["missing"].items()]
+    causes = {}
+    for check, cause in revision["missing"].items():
+        causes.setdefault(cause, []).append(check)
+    parts = [f"the {' and '.join(checks)} {'check' if len(checks) == 1 else 'checks'} ended with status {status} ({reason})"
+             for (status, reason), checks in causes.items()]
     return (f"In the sign-off run of {revision['name']} " + " and ".join(parts) +
             ", so its rows that rest on those checks are missing, and so is its power breakdown." if parts else "")
 
@@ -1106,9 +1109,13 @@ def merge_rst(text, revisions, command, notes, new_header, new_rows, new_runs, s
     closing = lines.index("", opening)
     paragraph_text = " ".join(lines[opening:closing])
     for revision in revisions:
-        if f" {revision['name']} (" not in paragraph_text:
-            described = f"{revision['name']} ({revision['note']['description']})"
-            paragraph_text = re.sub(r"\)\. Each figure comes", f"), {described}. Each figure comes", paragraph_text, count=1)
+        described = f"{revision['name']} ({revision['note']['description']})"
+        earlier = re.compile(rf" {re.escape(revision['name'])} \([^)]*\)")
+        if earlier.search(paragraph_text):
+            paragraph_text = earlier.sub(lambda match: " " + described, paragraph_text, count=1)
+        else:
+            paragraph_text = re.sub(r"\)\. Each figure comes", lambda match: f"), {described}. Each figure comes",
+                                    paragraph_text, count=1)
     lines[opening:closing] = paragraph(paragraph_text).split("\n")
 
     # One note for each merged revision after the notes on the figures
