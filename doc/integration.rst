@@ -101,10 +101,10 @@ revision's breakdown beside the other configurations'.
 Outlines and region rates
 -------------------------
 
-Each outline is meant for one SoC slot. Every configuration has the base's
-ports, packet formats, modes and constraints. The double-rate derivative alone
-changes the rate, and a region of 64 speeds and 128 start times takes it half
-the cycles.
+Each configuration is meant for one SoC slot, as the table gives. Every
+configuration has the base's ports, packet formats and modes. The double-rate
+derivative alone needs fewer cycles: a region of 64 speeds and 128 start times
+takes it half as many.
 
 ====================== ===================== ============= ===================== ===============================
 Configuration          Die (um)              Slot (um)     Full region           Meant for
