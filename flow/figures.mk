@@ -3,7 +3,8 @@
 # tables in runs/ that join them with each revision's sign-off report.
 # make signoff writes the base to full, and each late change to a folder of its own.
 FIGURES_DIR ?= $(BUILD)/figures
-REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1 swe_radon_compact-eco2 swe_radon_lp
+REVISIONS ?= base eco1 eco2 swe_radon_100 swe_radon_compact swe_radon_compact-eco1 swe_radon_compact-eco2 swe_radon_lp \
+  swe_radon_x2
 FIGURES_NOTES ?= runs/figures-notes.toml
 RUN_TABLE ?= runs/runs.csv
 PNR_DIR_base ?= $(PNR_DIR)
@@ -22,15 +23,18 @@ PNR_DIR_swe_radon_compact-eco2 ?= $(BUILD)/compact-eco2/pnr
 SIGNOFF_REPORT_swe_radon_compact-eco2 ?= $(BUILD)/signoff/compact-eco2/report.json
 PNR_DIR_swe_radon_lp ?= $(BUILD)/pnr_lp
 SIGNOFF_REPORT_swe_radon_lp ?= $(BUILD)/signoff/full_lp/report.json
+PNR_DIR_swe_radon_x2 ?= $(BUILD)/pnr_x2
+SIGNOFF_REPORT_swe_radon_x2 ?= $(BUILD)/signoff/full_x2/report.json
 
-# The 100 MHz grade is measured under its own constraints and settings, the compact
-# derivative, its metal-only revisions and the low-power revision under their own settings
-# and the base's constraints.
+# The 100 MHz grade and the double-rate derivative are measured under their own constraints
+# and settings, the compact derivative, its metal-only revisions and the low-power revision
+# under their own settings and the base's constraints.
 GRADE_OF_swe_radon_100 := 100
 GRADE_OF_swe_radon_compact := compact
 GRADE_OF_swe_radon_compact-eco1 := compact
 GRADE_OF_swe_radon_compact-eco2 := compact
 GRADE_OF_swe_radon_lp := lp
+GRADE_OF_swe_radon_x2 := x2
 grade_of = $(or $(GRADE_OF_$(1)),83)
 grade_config = $(if $(filter 83 compact lp,$(call grade_of,$(1))),$(TOP),$(TOP)_$(call grade_of,$(1)))
 ECO_LOG_eco1 ?= $(PNR_DIR_eco1)/eco.log
@@ -43,6 +47,11 @@ ECO_LOG_swe_radon_compact-eco2 ?= $(PNR_DIR_swe_radon_compact-eco2)/eco.log
 LISTINGS_swe_radon_compact := spares.txt
 LISTINGS_swe_radon_compact-eco1 := spares.txt changes.txt
 LISTINGS_swe_radon_compact-eco2 := spares.txt changes.txt
+LISTINGS_swe_radon_x2 := spares.txt
+
+# The double-rate derivative reads its own SRAM's views, whatever GRADE says.
+figures-swe_radon_x2: SRAM_LIB := $(VIEWS_DIR)/$(SRAM_x2)_TT_1p8V_25C.lib
+figures-swe_radon_x2: SRAM_LEF := $(VIEWS_DIR)/$(SRAM_x2).lef
 FIGURES_SCRIPTS := $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/paths.tcl scripts/figures.py scripts/power_breakdown.py
 
 # The figures name the commit that measured them, marked where the scripts differ from it.
@@ -50,15 +59,17 @@ FIGURES_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --po
 FIGURES_VARIABLES = REVISIONS FIGURES_NOTES $(foreach revision,$(REVISIONS),PNR_DIR_$(revision) SIGNOFF_REPORT_$(revision) ECO_LOG_$(revision))
 FIGURES_SETTINGS = $(strip $(foreach variable,$(FIGURES_VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable)=$(if $(word 2,$($(variable))),'$($(variable))',$($(variable))))))
 FIGURES_COMMAND = $(strip make figures $(FIGURES_SETTINGS))
+FIGURES_MERGE_COMMAND = $(strip make figures-merge $(FIGURES_SETTINGS))
 
 # paths_session,REVISION,MODE,SDC,CORNER,CHECK,LIBS,SPEF
 define paths_session
 	DB=$(PNR_DIR_$(1))/final.odb LIB_FILES="$(6)" SPEF=$(PNR_DIR_$(1))/$(7) SDC_FILES=$(3) \
+	  GRADE_SETTINGS=$(FLOW_DIR)/grade_$(call grade_of,$(1)).tcl \
 	  MODE=$(2) CORNER=$(4) CHECK=$(5) OUT=$(FIGURES_DIR)/$(1)/paths-$(2)-$(4).tsv \
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$(1)/paths-$(2)-$(4).log $(FLOW_DIR)/paths.tcl
 endef
 
-.PHONY: figures figures-measure figures-tables power-breakdown $(addprefix figures-,$(REVISIONS))
+.PHONY: figures figures-measure figures-tables figures-merge power-breakdown $(addprefix figures-,$(REVISIONS))
 
 # POWER BREAKDOWN
 # Each revision's sign-off power by group, unit and cell kind, from the files of its
@@ -67,10 +78,11 @@ endef
 SRAM_ESTIMATE_MW := 6.0
 SRAM_ESTIMATE_MW_swe_radon_100 := 7.2
 signoff_run_dir = $(patsubst %/,%,$(dir $(SIGNOFF_REPORT_$(1))))
+power_breakdown_command = $(PYTHON) scripts/power_breakdown.py --name $(1) --macro-mw $(or $(SRAM_ESTIMATE_MW_$(1)),$(SRAM_ESTIMATE_MW)) \
+  --report $(SIGNOFF_REPORT_$(1)) --instances $(call signoff_run_dir,$(1))/power/instances.tsv \
+  --netlist $(call signoff_run_dir,$(1))/layout/final.v --activity $(call signoff_run_dir,$(1))/activity/activity.tcl --json $(2)
 define power_breakdown
-	$(PYTHON) scripts/power_breakdown.py --name $(1) --macro-mw $(or $(SRAM_ESTIMATE_MW_$(1)),$(SRAM_ESTIMATE_MW)) --report $(SIGNOFF_REPORT_$(1)) \
-	  --instances $(call signoff_run_dir,$(1))/power/instances.tsv --netlist $(call signoff_run_dir,$(1))/layout/final.v \
-	  --activity $(call signoff_run_dir,$(1))/activity/activity.tcl --json $(2)
+	$(call power_breakdown_command,$(1),$(2))
 
 endef
 
@@ -89,12 +101,23 @@ figures:
 
 figures-measure: $(addprefix figures-,$(REVISIONS))
 
+FIGURES_INPUTS = $(foreach revision,$(REVISIONS),--revision $(revision) $(FIGURES_DIR)/$(revision) $(SIGNOFF_REPORT_$(revision)) $(or $(ECO_LOG_$(revision)),none)) \
+  $(foreach revision,$(REVISIONS),$(if $(filter spares.txt,$(LISTINGS_$(revision))),--spares $(revision) $(FIGURES_DIR)/$(revision)/spares.txt)) \
+  $(foreach revision,$(REVISIONS),$(if $(filter changes.txt,$(LISTINGS_$(revision))),--changes $(revision) $(FIGURES_DIR)/$(revision)/changes.txt)) \
+  --rst runs/figures.rst --markdown runs/figures.md --paths runs/paths.rst
+
 figures-tables:
-	$(PYTHON) scripts/figures.py --notes $(FIGURES_NOTES) --runs $(RUN_TABLE) --command "$(FIGURES_COMMAND)" \
-	  $(foreach revision,$(REVISIONS),--revision $(revision) $(FIGURES_DIR)/$(revision) $(SIGNOFF_REPORT_$(revision)) $(or $(ECO_LOG_$(revision)),none)) \
-	  $(foreach revision,$(REVISIONS),$(if $(filter spares.txt,$(LISTINGS_$(revision))),--spares $(revision) $(FIGURES_DIR)/$(revision)/spares.txt)) \
-	  $(foreach revision,$(REVISIONS),$(if $(filter changes.txt,$(LISTINGS_$(revision))),--changes $(revision) $(FIGURES_DIR)/$(revision)/changes.txt)) \
-	  --rst runs/figures.rst --markdown runs/figures.md --paths runs/paths.rst
+	$(PYTHON) scripts/figures.py --notes $(FIGURES_NOTES) --runs $(RUN_TABLE) --command "$(FIGURES_COMMAND)" $(FIGURES_INPUTS)
+
+# ONE REVISION
+# make figures-merge REVISIONS=NAME measures the revisions named and joins their columns and
+# sections into the documents in runs/ as they stand, so that a new layout gets its column
+# without the others being built again. A late change must come with the revision whose
+# placement it keeps.
+figures-merge:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) figures-measure THREADS=$(FIGURES_THREADS)
+	$(PYTHON) scripts/figures.py --merge --notes $(FIGURES_NOTES) --runs $(RUN_TABLE) --command "$(FIGURES_MERGE_COMMAND)" \
+	  $(FIGURES_INPUTS)
 
 # The layout folders of the late changes can be made again while this runs, so the inputs'
 # sums are taken before and compared after.
@@ -110,7 +133,15 @@ $(addprefix figures-,$(REVISIONS)): figures-%:
 	mkdir -p $(FIGURES_DIR)/$*
 	cp $(PNR_DIR_$*)/clock_tree_[123].tsv $(addprefix $(PNR_DIR_$*)/,$(LISTINGS_$*)) $(FIGURES_DIR)/$*/
 	cd $(PNR_DIR_$*) && sha256sum final.odb final.def final_slow.spef final_fast.spef $(LISTINGS_$*) > $(abspath $(FIGURES_DIR))/$*/layout.sum
-	$(call power_breakdown,$*,$(FIGURES_DIR)/$*/power.json)
+	@# A sign-off run whose power check gave no figure has nothing to break down. power.missing
+	@# stands in for the breakdown, and the tables give the power rows as missing with the
+	@# check's status and reason from the report.
+	if grep -q '"power_mw":' $(SIGNOFF_REPORT_$*); then \
+	  $(call power_breakdown_command,$*,$(FIGURES_DIR)/$*/power.json); \
+	else \
+	  echo "figures $*: $(SIGNOFF_REPORT_$*) has no power, so its power rows will be missing"; \
+	  echo "$(SIGNOFF_REPORT_$*)" > $(FIGURES_DIR)/$*/power.missing; \
+	fi
 	$(FLOW_ENV) $(CORNER_ENV) GRADE_SETTINGS=$(FLOW_DIR)/grade_$(call grade_of,$*).tcl SDC_FILES=constraints/$(call grade_config,$*).sdc \
 	  RESULTS=$(FIGURES_DIR)/$* DB=$(PNR_DIR_$*)/final.odb OUT=$(FIGURES_DIR)/$*/congestion.tsv \
 	  $(PNR_RUN) -log $(FIGURES_DIR)/$*/congestion.log $(FLOW_DIR)/congestion.tcl
@@ -179,19 +210,21 @@ runs/route_compact-eco%.png runs/route_compact-eco%_zoom.png: $(PICTURE_DIR)/rer
 	$(call picture_keep,$(PICTURE_DIR)/route_compact-eco$*_zoom.png,runs/route_compact-eco$*_zoom.png,$(REROUTED_LAYOUT_$*)/final.def,$<,\
 	  routed-picture-compact-eco$*,rerouted_picture.tcl)
 
-# PICTURES OF THE LOW-POWER REVISION
-# The revision's routed layout, and its clock nets beside the base's.
+# PICTURES OF THE LOW-POWER REVISION AND THE DOUBLE-RATE DERIVATIVE
+# The revision's routed layout, and the clock nets of the base, the revision and the
+# derivative.
 CLOCK_LAYOUT_base := $(BUILD)/pnr
 CLOCK_LAYOUT_lp := $(BUILD)/pnr_lp
+CLOCK_LAYOUT_x2 := $(BUILD)/pnr_x2
 
 .PHONY: routed-picture-lp clock-pictures
 routed-picture-lp: runs/route_lp.png
-clock-pictures: runs/clock_tree.png runs/clock_tree_lp.png
+clock-pictures: runs/clock_tree.png runs/clock_tree_lp.png runs/clock_tree_x2.png
 
 $(PICTURE_DIR)/route_lp.sum: FORCE
 	$(call picture_stamp,$(CLOCK_LAYOUT_lp)/final.def $(FLOW_DIR)/routed_picture.tcl)
 
-$(PICTURE_DIR)/clock_base.sum $(PICTURE_DIR)/clock_lp.sum: $(PICTURE_DIR)/clock_%.sum: FORCE
+$(PICTURE_DIR)/clock_base.sum $(PICTURE_DIR)/clock_lp.sum $(PICTURE_DIR)/clock_x2.sum: $(PICTURE_DIR)/clock_%.sum: FORCE
 	$(call picture_stamp,$(CLOCK_LAYOUT_$*)/final.def $(FLOW_DIR)/clock_picture.tcl)
 
 runs/route_lp.png: $(PICTURE_DIR)/route_lp.sum
@@ -205,6 +238,12 @@ runs/clock_tree.png: $(PICTURE_DIR)/clock_base.sum
 runs/clock_tree_lp.png: $(PICTURE_DIR)/clock_lp.sum
 	$(call picture_run,clock_picture.tcl,$(CLOCK_LAYOUT_lp)/final.def,$(PICTURE_DIR)/clock_lp.png,)
 	$(call picture_keep,$(PICTURE_DIR)/clock_lp.png,$@,$(CLOCK_LAYOUT_lp)/final.def,$<,clock-pictures,clock_picture.tcl)
+
+# The derivative's DEF places the 1 KB macro, whatever GRADE says.
+runs/clock_tree_x2.png: SRAM_LEF := $(VIEWS_DIR)/$(SRAM_x2).lef
+runs/clock_tree_x2.png: $(PICTURE_DIR)/clock_x2.sum
+	$(call picture_run,clock_picture.tcl,$(CLOCK_LAYOUT_x2)/final.def,$(PICTURE_DIR)/clock_x2.png,)
+	$(call picture_keep,$(PICTURE_DIR)/clock_x2.png,$@,$(CLOCK_LAYOUT_x2)/final.def,$<,clock-pictures,clock_picture.tcl)
 
 # picture_check,PICTURE,DEF
 define picture_check
@@ -221,6 +260,7 @@ check-pictures:
 	$(call picture_check,runs/route_lp.png,$(CLOCK_LAYOUT_lp)/final.def)
 	$(call picture_check,runs/clock_tree.png,$(CLOCK_LAYOUT_base)/final.def)
 	$(call picture_check,runs/clock_tree_lp.png,$(CLOCK_LAYOUT_lp)/final.def)
+	$(call picture_check,runs/clock_tree_x2.png,$(CLOCK_LAYOUT_x2)/final.def)
 	$(call picture_check,runs/route_compact_spares.png,$(SPARES_LAYOUT)/final.def)
 	$(call picture_check,runs/route_compact-eco1.png,$(REROUTED_LAYOUT_1)/final.def)
 	$(call picture_check,runs/route_compact-eco1_zoom.png,$(REROUTED_LAYOUT_1)/final.def)
