@@ -115,3 +115,15 @@ swe_radon_compact-eco2,setup_slack_ns,0.859699
 swe_radon_compact-eco2,synth_cells,21152
 swe_radon_compact-eco2,timed_endpoints,32381
 swe_radon_compact-eco2,wire_length_um,1.98403e+06
+swe_radon_x2,cell_area_um2,562344
+swe_radon_x2,core_area_um2,7.83215e+06
+swe_radon_x2,die_area_um2,7.94597e+06
+swe_radon_x2,excepted_endpoints,410
+swe_radon_x2,exceptions,8
+swe_radon_x2,hold_slack_ns,0.044667
+swe_radon_x2,max_delays_ns,12
+swe_radon_x2,period_ns,12
+swe_radon_x2,setup_slack_ns,0.588371
+swe_radon_x2,synth_cells,34755
+swe_radon_x2,timed_endpoints,46059
+swe_radon_x2,wire_length_um,3.10753e+06
