@@ -1915,6 +1915,41 @@ along each of the three strips, two in each channel and end region of each row,
 and a grid of two by three in the central channel, so that a metal-only change
 can land on the derivative later.
 
+Results
+~~~~~~~
+
+The first layout routed clean with no global-route overflow, and two changes
+of the clock tree followed from its reports (``runs/x2.rst``): the end
+regions' few spare flops join the next tap, and sink clusters stay within
+180 um so that no leaf spans a macro. The layout ``x2-3`` at commit 19d726b,
+signed off in ``signoff-21-x2``:
+
+======================================== ================== ==================
+Target                                   Limit              Derivative
+======================================== ================== ==================
+Die area                                 7,952,400 um2      7,945,971 um2
+Starting utilization                     45 +- 2%           46.68%
+Placed cells                             80,000             43,760
+process_cycles, full range               8,448              8,227 (rate bench)
+Setup slack at ss, func / shift          >= 0               +0.588 / +1.855 ns
+Hold slack, ss / tt / ff                 >= 0               +0.330 / +0.129 /
+                                                            +0.045 ns
+Flop skew at ss / tt / ff                0.36 ns            0.284 / 0.196 /
+                                                            0.146 ns
+Root / running maximum at 9.0 ns         >= 0               +1.11 / +2.07 ns
+DRC, LVS, antennas                       clean              clean
+Power, IR drop                           3% per rail        not measured
+======================================== ================== ==================
+
+The track budget held: the central strip carries 170 and 172 nets past the
+columns beside the central channel, 65 and 66% of its met3, and no mouth uses
+more than 26% of a layer. The cell estimate of 41,400 placed cells was 6%
+low, mostly in repair buffers and the spares (1,856 in 116 clusters).
+
+The locked bench fails on the derivative, as review item X13 found, and
+sign-off's power and IR checks, which take their activity from its workload
+run, give no figure. The derivative is therefore not signed off.
+
 Checks
 ~~~~~~
 
