@@ -25,3 +25,8 @@ sim_start_ones := 1
 sim_run_start = cd $(2) && timeout $(SIM_TIMEOUT_S) $(SIM) sim --top $(1) -I . $(SIM_FLAGS) $(addprefix -D,$(5)) \
   --two-state=$(sim_start_$(6)) --two-state-module $(7) --two-state-no-assert \
   $(abspath $(3)) $(4) > sim.log 2>&1
+
+# sim_run_vcd,TOP,RUN_DIR,FILES,PLUSARGS,VCD is sim_run with every signal of the run
+# written to the value change dump VCD.
+sim_run_vcd = cd $(2) && timeout $(SIM_TIMEOUT_S) $(SIM) sim --top $(1) -I . $(SIM_FLAGS) -vcd $(5) \
+  $(abspath $(3)) $(4) > sim.log 2>&1
