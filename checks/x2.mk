@@ -51,3 +51,51 @@ x2-equiv-mutant: $(X2_BENCH_DESIGN) $(X2_MUTANTS) scripts/x2_mutants.py
 	  SYNTH_DIR=$(X2_EQUIV_DIR)/synth EQUIV_DIR=$(shell readlink -m $(BUILD))/x2-equiv-mutant/equiv \
 	  EQUIV_NETLIST=$(X2_EQUIV_NETLIST) > $(X2_EQUIV_DIR)/equiv.log 2>&1 || true
 	$(MAKE) --no-print-directory equiv-difference EQUIV_DIR=$(shell readlink -m $(BUILD))/x2-equiv-mutant/equiv
+
+# POWER AND STATIC IR ESTIMATE
+# Sign-off's power and IR checks take their activity from the locked bench's workload
+# run, which fails at the derivative's rate. This own estimate runs the rate bench's
+# workload on the final netlist, reads the dump into the router's timer at tt with the
+# typical parasitics, and solves both rails fed at the floorplan's feed points.
+# X2_POWER_SIDES=west or X2_POWER_MACRO_MW=60 are the bad inputs that must fail.
+X2_POWER_DIR ?= $(shell readlink -m $(BUILD))/x2-power
+X2_POWER_NETLIST := $(BUILD)/pnr_x2/final.v
+X2_POWER_SPEF := $(BUILD)/pnr_x2/final_typical.spef
+X2_POWER_SOURCES := $(BUILD)/pnr_x2/power_sources.toml
+X2_POWER_LIMITS := signoff/swe_radon_x2.limits.toml
+X2_POWER_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+X2_POWER_LIBS := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS_DIR)/$(X2_POWER_SRAM)_TT_1p8V_25C.lib
+X2_POWER_SUPPLY_V := 1.8
+X2_POWER_SIDES ?= east west
+X2_POWER_MACRO_MW ?=
+X2_POWER_FILES := $(X2_BENCH_DIR)/bench/swe_radon_x2_tb.sv $(X2_POWER_NETLIST) tb/$(X2_POWER_SRAM).sv $(CELL_MODELS)
+X2_POWER_INPUTS := $(X2_POWER_FILES) $(X2_POWER_LIBS) $(X2_POWER_SPEF) $(X2_POWER_SOURCES) $(BUILD)/pnr_x2/final.odb \
+  $(X2_POWER_LIMITS) constraints/swe_radon_x2_func.sdc checks/x2_power.tcl checks/x2_power.py
+
+.PHONY: x2-power-estimate
+
+# The bench opens its cases under build/ of the folder it runs in.
+x2-power-estimate: $(X2_BENCH_DESIGN)
+	@for file in $(X2_POWER_INPUTS); do \
+	  test -f $$file || { echo "FAIL  x2-power-estimate: missing $$file"; exit 1; }; \
+	done
+	@command -v $(SIM) > /dev/null || { echo "FAIL  x2-power-estimate: no simulator $(SIM) on PATH"; exit 1; }
+	rm -rf $(X2_POWER_DIR)
+	mkdir -p $(X2_POWER_DIR)/sim
+	ln -s $(shell readlink -m $(BUILD)) $(X2_POWER_DIR)/sim/build
+
+	@echo "x2-power-estimate: workload run on $(X2_POWER_NETLIST), log in $(X2_POWER_DIR)/sim/sim.log"
+	@( $(call sim_run_vcd,swe_radon_x2_tb,$(X2_POWER_DIR)/sim,$(X2_POWER_FILES),+test=workload +period_ns=$(GRADE_PERIOD_x2),activity.vcd) ); \
+	  $(PYTHON) checks/x2_power.py bench --log $(X2_POWER_DIR)/sim/sim.log --status $$?
+
+	$(PYTHON) checks/x2_power.py prepare --sources $(X2_POWER_SOURCES) --limits $(X2_POWER_LIMITS) \
+	  --sides $(X2_POWER_SIDES) --supply $(X2_POWER_SUPPLY_V) $(if $(X2_POWER_MACRO_MW),--macro-mw $(X2_POWER_MACRO_MW)) \
+	  --out $(X2_POWER_DIR)
+
+	@echo "x2-power-estimate: power and IR at tt, log in $(X2_POWER_DIR)/power.log"
+	@OUT=$(X2_POWER_DIR) LIB_FILES="$(X2_POWER_LIBS)" DB=$(BUILD)/pnr_x2/final.odb SPEF=$(X2_POWER_SPEF) \
+	  SDC=constraints/swe_radon_x2_func.sdc VCD=$(X2_POWER_DIR)/sim/activity.vcd VCD_SCOPE=swe_radon_x2_tb/dut \
+	  $(PNR_RUN) -log $(X2_POWER_DIR)/power.log checks/x2_power.tcl > /dev/null 2>&1; \
+	  $(PYTHON) checks/x2_power.py verdict --log $(X2_POWER_DIR)/power.log --status $$? \
+	    --bench-log $(X2_POWER_DIR)/sim/sim.log --macros $(SRAM_COUNT_x2) --period-ns $(GRADE_PERIOD_x2) \
+	    --out $(X2_POWER_DIR)
