@@ -138,3 +138,4 @@ ci-20,2026-12-25,87044f7,CI,,,,,,,"make ci in the working build (base views and 
 x2-1,2026-12-25,265f59a,final reports,0.933,0,0.078,0,0,563821,"double-rate derivative, first layout: 46.68% at placement, no global-route overflow, routed clean; end-region taps with spare flops alone took 15 balance buffers in 16 rounds, skew 0.314 ns at ss (runs/x2.rst)"
 x2-2,2026-12-25,d9daf62,final reports,1.101,0,0.052,0,0,564314,"end taps under 8 sinks join the next tap: 13 balance rounds, skew 0.273 / 0.182 / 0.127 ns; signoff --only slack,electrical,clocks passes: +1.128 / +0.052 ns, skew 0.260 ns, clock slew 145.6 ps (runs/x2.rst)"
 x2-3,2026-12-25,95410ce,final reports,0.571,0,0.045,0,0,562344,"sink clusters of 36 within 180 um: worst clock pin slew 132.2 ps at sign-off's tt (145.6 before), setup +0.588 ns (+1.128 before), skew 0.270 ns; signoff --only slack,electrical,clocks passes (runs/x2.rst)"
+x2-p1,2026-12-25,a897abe,power and IR estimate,,,,,,,"own estimate standing in for sign-off's power and IR checks, which cannot run on the derivative (make x2-power-estimate): 208.04 mW at tt (macros 147.66, clock 20.65, other 39.73), 20.54 uJ a region; static drop VPWR 13.97 mV 0.776%, VGND 13.67 mV 0.759% against 3%; fails as it must at 60 mW a macro (4.470%), passes fed from the west alone (2.232%) (runs/x2.rst)"

@@ -361,3 +361,92 @@ in the flow), through a chain of ``fa_1`` carries. We keep the bound, because
 the slew margin was the thinner of the two, and list the lost setup slack as
 open. Routing again ends with no violation and no global-route overflow, and
 ``signoff run --only slack,electrical,clocks`` passes (45, 19 and 10 items).
+
+x2-p1: power and IR estimate
+----------------------------
+
+This is our own estimate, standing in for sign-off's power and IR checks, which
+cannot run on the derivative. Both take their activity from the locked
+testbench's workload run, and that run stops on the base's rate
+(``swe_radon_x2:bench``), so sign-off gives no figure. The figures below are not
+sign-off's, and both items stay open in ``signoff/pending``. They rest on the
+SRAM's typical-only Liberty view and on the 6.0 mW per SRAM at full read rate,
+so they are estimates in any case.
+
+Run: ``make x2-power-estimate THREADS=3`` at commit a897abe, on the layout of
+x2-3 (DEF 937c38bc). It takes about four minutes, most of them reading the dump.
+
+* The rate testbench's run ``+test=workload`` at 12.0 ns on the final netlist
+  (``build/pnr_x2/final.v``), with the kit's functional cell models and the
+  1 KB macro's model, as the scan and four-state checks run a netlist. The
+  simulator writes a value change dump of the whole run, from reset to the last
+  result (251.6 us, about 20,964 cycles, 2.5 GB). The testbench passes, with
+  ``FIGURE process_cycles 8227``.
+* The router's timer reads the routed database, the tt_025C_1v80 Liberty, the
+  macro's typical view, the typical SPEF and the functional SDC, then the dump
+  (``read_vcd``, scope ``swe_radon_x2_tb/dut``). The dump gives the activity of
+  all 159,848 pins, none left unannotated, and ``report_power`` gives the power.
+* Each of the 16 macros gets 6.0 mW on top of its Liberty power, in the total
+  and as its instance power in the grid analysis (``set_pdnsim_inst_power``).
+* ``analyze_power_grid`` solves VPWR at 1.8 V and VGND, each fed only at its 70
+  feed points of ``build/pnr_x2/power_sources.toml`` (both ends of every met5
+  strap, 1.6 um square), with the layer resistances of the routed database.
+
+The target fails when either rail drops more than 3% of 1.8 V, when the
+testbench does not pass, on any missing figure (activity, a power group, a
+macro, an IR report or a voltage file), when the grid analysis took a power
+other than the estimate's, and on a crash or a non-zero exit.
+
+============================== ============ ====================================
+Figure                         Estimate     Note
+============================== ============ ====================================
+Total power                    208.04 mW    plan: about 225 mW
+Macros                         147.66 mW    51.66 Liberty + 16 x 6.0 estimate
+Clock network                  20.65 mW
+Other                          39.73 mW     registers 26.31, logic 13.42
+Leakage (in the above)         0.15 mW
+Energy a region                20.54 uJ     208.04 mW x 8,227 x 12.0 ns
+Static drop, VPWR              13.97 mV     0.776% of 1.8 V, limit 3%
+Static drop, VGND              13.67 mV     0.759% of 1.8 V, limit 3%
+============================== ============ ====================================
+
+The worst drop sits at the macros' supply pins in the middle columns, about
+half-way between the feed points at the two ends: VPWR at bank 12 (north row,
+3,318.0 um, 1,047.9 um) and VGND at bank 4 (south row, 3,318.0 um, 377.4 um).
+Banks 3, 4, 11 and 12 are all within 0.3 mV of the worst. The worst standard
+cell drops 9.89 mV on VPWR (``rebuffer2260`` in the central strip) and 9.83 mV
+on VGND (``clock_trunk_1_east_buffer``).
+
+Bad inputs
+~~~~~~~~~~
+
+==================================== ========== ========== ========= =========
+Input                                Total      VPWR       VGND      Result
+==================================== ========== ========== ========= =========
+As laid out                          208.04 mW  0.776%     0.759%    pass
+West feed points only (35 a net)     208.04 mW  2.232%     2.195%    pass
+60 mW a macro in place of 6.0        1072.04 mW 4.470%     4.383%    fail
+==================================== ========== ========== ========= =========
+
+The two bad inputs are ``make x2-power-estimate X2_POWER_SIDES=west`` and
+``X2_POWER_MACRO_MW=60``, each in its own folder. With only the west ends fed, the drop grows 2.9 times and the worst point moves
+to the east end (bank 15 for VPWR, 5,200.3 um), but it stays within 3%, so that
+input does not show the check failing. With 60 mW a macro the target stops::
+
+  FAIL  x2-power-estimate: VPWR drops 80.45 mV, 4.470% of 1.8 V, over 3.0%; VGND drops 78.90 mV, 4.383% of 1.8 V, over 3.0%
+  make: *** [checks/x2.mk:88: x2-power-estimate] Error 1
+
+The verdict step also stopped, as it must, on a copy of the log without the
+VGND report, on one without the Sequential row and on a non-zero exit of the
+timer session.
+
+Not covered:
+
+* The power is the average over the whole run, the loading of both regions
+  included. The lane channels are gated while samples load, so the power while
+  a region is processed is higher than this average. The energy a region above
+  is that average over the 8,227 processing cycles, and the processing window
+  alone was not measured.
+* Glitches are not counted, because the netlist runs with zero delay.
+* Current density is not judged. The drop is static only.
+* The 6.0 mW per SRAM is the specification's assumption, not a measured figure.
