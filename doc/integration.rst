@@ -236,15 +236,16 @@ at y = 139.74 and 143.14 um, 611.66 and 615.06 um, 810.22 and 813.62 um, and
 1,282.14 and 1,285.54 um. The top's wires to those eight pins must be no wider
 than the pins (1.6 um).
 
-No supply current or static drop of the derivative has been measured. Sign-off
+Sign-off has not measured the derivative's supply current or static drop. It
 takes both from the activity of the locked testbench's workload run, and that
 testbench holds the base's rate, so on the derivative the run fails and the
 power and IR checks end in error (the figures at the end of these notes list
-them as missing). The plan estimates about 225 mW, with 147 mW in the sixteen
-SRAMs at their Liberty power and 6 mW each, and a drop of about 1.0% per rail
-(section "Double-rate derivative", Power grid). At 1.8 V that is about 125 mA
-in each rail, or 63 mA through each short edge, well under what 35 strap ends
-carry. These are estimates until sign-off measures them.
+them as missing). Our own estimate runs the derivative's rate testbench on the
+final netlist (``make x2-power-estimate``, run ``x2-p1``): 208.0 mW at tt, of
+it 147.7 mW in the sixteen SRAMs at their Liberty power and 6 mW each, and a
+drop of 0.776% on VPWR and 0.759% on VGND with only the 140 feed points. At
+1.8 V that is about 116 mA in each rail, 58 mA through each short edge. The
+figures are an estimate, not sign-off's.
 
 ``clk`` enters at x = 2,897.77 um on the south edge. A buffered trunk runs
 along the south strip with nine taps 24 um below the south row, and a spine

@@ -1938,7 +1938,8 @@ Flop skew at ss / tt / ff                0.36 ns            0.284 / 0.196 /
                                                             0.146 ns
 Root / running maximum at 9.0 ns         >= 0               +1.11 / +2.07 ns
 DRC, LVS, antennas                       clean              clean
-Power, IR drop                           3% per rail        not measured
+Power at tt, IR drop per rail            3% per rail        208.0 mW, 0.78%
+                                                            (own estimate)
 ======================================== ================== ==================
 
 The track budget held: the central strip carries 170 and 172 nets past the
@@ -1948,7 +1949,11 @@ low, mostly in repair buffers and the spares (1,856 in 116 clusters).
 
 The locked bench fails on the derivative, as review item X13 found, and
 sign-off's power and IR checks, which take their activity from its workload
-run, give no figure. The derivative is therefore not signed off.
+run, give no figure. The derivative is therefore not signed off. Our own
+estimate (``make x2-power-estimate``, run ``x2-p1``) runs the rate bench's
+workload on the final netlist and gives 208.0 mW at tt, of it 147.7 mW in the
+macros, and a drop of 0.776% on VPWR and 0.759% on VGND, under the plan's
+estimate of 225 mW and 1.0%.
 
 Checks
 ~~~~~~

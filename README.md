@@ -47,8 +47,8 @@ revisions, `_lp` the low-power revision and `_x2` the double-rate derivative.
 | Cycles per region | 16,640 (`_x2`: 8,448) | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 8,227 (`make x2-bench`) |
 | Die area (um2) | 6,149,000 (`_compact` 4,202,500, `_x2` 7,952,400) | 6,148,822 | as base | as base | as base | 4,193,132 | as `_compact` | as `_compact` | as base | 7,945,971 |
 | Starting utilization | 45% (`_compact` 64 +- 2%, `_x2` 45 +- 2%) | 44.1% | as base | as base | 44.14% | 64.30% | as `_compact` | as `_compact` | 44.40% | 46.68% (`x2-1`) |
-| Static IR, VPWR / VGND | 3% a rail, 6 mW a SRAM (`_100`: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | as `_compact` | as `_compact` | 0.543 / 0.536% at 110.2 mW | not measured, estimate 1.0% |
-| Power, workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.6 | 148.9 | 123.8 | 123.8 | 123.8 | 110.2, missed | not measured, estimate 225 |
+| Static IR, VPWR / VGND | 3% a rail, 6 mW a SRAM (`_100`: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | as `_compact` | as `_compact` | 0.543 / 0.536% at 110.2 mW | not signed off; own estimate 0.776 / 0.759% at 208.0 mW (`x2-p1`) |
+| Power, workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.6 | 148.9 | 123.8 | 123.8 | 123.8 | 110.2, missed | own estimate 208.0 (`x2-p1`) |
 | Flop skew, ss / tt / ff (ns) | 3% of the period | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 | 0.286 / 0.179 / 0.123 | 0.304 / 0.188 / 0.126 | as `_compact` | 0.303 / 0.188 / 0.125 | 0.304 / 0.192 / 0.129 | 0.284 / 0.196 / 0.146 |
 | met1 to met4, DRC, LVS, antennas | clean | pass | pass | pass | pass | pass | pass | pass | pass | pass |
 | Scan, clock gating | 8 chains | shift passes, 107 gates | passes | passes | passes | passes, 58 spare flops | passes | passes, flag on a spare flop | passes, 169 gates | passes, chains of 1,339 and 1,340 |
@@ -78,14 +78,17 @@ cycle counts), so every run fails on the derivative, and sign-off's bench,
 coverage, mutants, gate simulation, power, IR and cycle goal fail with it
 (`signoff/pending`). A copy of the bench with the derivative's three rate
 figures and its own cases (`make x2-bench`) passes 13 of 14 runs, and 10 of 10
-mutants of its changed RTL are killed; power and IR are estimates only.
+mutants of its changed RTL are killed; our own power and IR estimate
+(`make x2-power-estimate`) gives 208.0 mW and 0.78% drop, 20.5 uJ a region
+against the base's 24.2 uJ.
 
 `swe_radon_lp` stays not signed off at 110.16 mW against 110.0 mW after three
 valid attempts ([runs/lp-c1.rst](runs/lp-c1.rst)).
 
 Open items and weak points:
 
-- x2: no sign-off power or IR figure and no coverage figure; `reset_out` of
+- x2: power and IR are our estimate, not sign-off's, and there is no coverage
+  figure; `reset_out` of
   the rate bench fails on its own timing (its third reset lands after the
   derivative's result) and `reset_out_x2` covers its intent; utilization is
   46.68% against a ceiling of 47%; the channel-index mutants cannot be killed.
