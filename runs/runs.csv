@@ -140,3 +140,12 @@ x2-2,2026-12-25,d9daf62,final reports,1.101,0,0.052,0,0,564314,"end taps under 8
 x2-3,2026-12-25,95410ce,final reports,0.571,0,0.045,0,0,562344,"sink clusters of 36 within 180 um: worst clock pin slew 132.2 ps at sign-off's tt (145.6 before), setup +0.588 ns (+1.128 before), skew 0.270 ns; signoff --only slack,electrical,clocks passes (runs/x2.rst)"
 ci-21,2026-12-25,19d726b,CI,,,,,,,".ci/run on a clean clone with an empty HOME, with the double-rate derivative in make ci: passes in 1,251 s beside the release 1.8 run, over the 20-minute aim by 51 s"
 x2-p1,2026-12-25,a897abe,power and IR estimate,,,,,,,"own estimate standing in for sign-off's power and IR checks, which cannot run on the derivative (make x2-power-estimate): 208.04 mW at tt (macros 147.66, clock 20.65, other 39.73), 20.54 uJ a region; static drop VPWR 13.97 mV 0.776%, VGND 13.67 mV 0.759% against 3%; fails as it must at 60 mW a macro (4.470%), passes fed from the west alone (2.232%) (runs/x2.rst)"
+signoff-21-base,2026-12-25,19d726b,sign-off,1.329,0,0.099,,0,354385,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.59 mW (runs/signoff-21.rst)"
+signoff-21-eco1,2026-12-25,19d726b,sign-off,1.329,0,0.099,,0,354446,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.64 mW (runs/signoff-21.rst)"
+signoff-21-eco2,2026-12-25,19d726b,sign-off,1.329,0,0.099,,0,354576,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 122.65 mW (runs/signoff-21.rst)"
+signoff-21-100,2026-12-25,19d726b,sign-off,0.883,0,0.055,,0,364124,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 148.85 mW (runs/signoff-21.rst)"
+signoff-21-compact,2026-12-25,19d726b,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.82 mW (runs/signoff-21.rst)"
+signoff-21-compact-eco1,2026-12-25,19d726b,sign-off,1.041,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW (runs/signoff-21.rst)"
+signoff-21-compact-eco2,2026-12-25,19d726b,sign-off,0.860,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW (runs/signoff-21.rst)"
+signoff-21-lp,2026-12-25,19d726b,sign-off,1.295,0,0.091,,0,372875,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.16 mW against 110.0), own checks pass, 110.16 mW (runs/signoff-21.rst)"
+signoff-21-x2,2026-12-25,19d726b,sign-off,0.588,0,0.045,0,0,562344,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL on the locked bench's rate alone (bench, coverage, mutants, gatesim, power, ir, goals, all in signoff/pending), own checks pass, DEF 937c38bc (runs/signoff-21.rst)"

@@ -137,12 +137,21 @@ Tools:
 ## Releases
 
 Release 1.8 is commit 19d726b (no tag). `make signoff THREADS=6
-SIGNOFF_FLAGS=--release` from a clean checkout took RELTIME (runs
+SIGNOFF_FLAGS=--release` from a clean checkout took 120 min 2 s (runs
 `signoff-21-*`, [runs/signoff-21.rst](runs/signoff-21.rst)) and rebuilt every
 released layout byte for byte (DEFs f09e0a25, db3a032f, 798bd4d9, af666289,
 83f07f70, e62efe7f, 7709cccc, 311b95d6) and `_x2` as 937c38bc:
 
-VERDICTS
+    swe_radon: SIGNOFF PASS and own checks pass
+    swe_radon-eco1: SIGNOFF PASS and own checks pass
+    swe_radon-eco2: SIGNOFF PASS and own checks pass
+    swe_radon_100: SIGNOFF PASS and own checks pass
+    swe_radon_compact: SIGNOFF PASS and own checks pass
+    swe_radon_compact-eco1: SIGNOFF PASS and own checks pass
+    swe_radon_compact-eco2: SIGNOFF PASS and own checks pass
+    swe_radon_lp: NOT SIGNED OFF (power goal, 110.16 mW against 110.0; own checks pass)
+    swe_radon_x2: NOT SIGNED OFF (the locked bench's rate: bench, coverage, mutants,
+      gatesim, power, ir, goals; 23 checks and own checks pass)
 
 Earlier releases: 1.7 is b9141e9 (`signoff-20-*`), 1.6 fa2da09, 1.5 4ca086d,
 1.4 7fb6b2e, 1.3 66c7592, 1.2 e136c3d, 1.1 cdd0126 and 1.0 d122aa2
