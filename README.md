@@ -88,12 +88,13 @@ valid attempts ([runs/lp-c1.rst](runs/lp-c1.rst)).
 Open items and weak points:
 
 - x2: power and IR are our estimate, not sign-off's, and there is no coverage
-  figure; `reset_out` of
-  the rate bench fails on its own timing (its third reset lands after the
-  derivative's result) and `reset_out_x2` covers its intent; utilization is
-  46.68% against a ceiling of 47%; the channel-index mutants cannot be killed.
-- The negative proofs of `_c-eco2` and `_x2` decide only against a reference
-  whose registers pair by name; against the plain RTL they end undecided.
+  figure; `reset_out` of the rate bench fails on its own timing (its third
+  reset lands after the derivative's result), and `reset_out_x2` covers its
+  intent; utilization is 46.68% against a ceiling of 47%; the channel-index
+  mutants cannot be killed.
+- The proof of `_x2`'s layout netlist decides a difference on a gather mutant,
+  but its tree and loop mutants end undecided. `_c-eco2`'s flag mutant is
+  decided only against a reference whose registers pair by name.
 - eco1 and eco2 wait for the algorithm group's and host firmware's approval.
   Capture patterns were not generated again after them (E3).
 - `_compact`'s hold at ff is +0.024 ns (F21); `_100`'s skew margin 0.014 ns
