@@ -149,3 +149,4 @@ signoff-21-compact-eco1,2026-12-25,19d726b,sign-off,1.041,0,0.024,,0,384095,"mak
 signoff-21-compact-eco2,2026-12-25,19d726b,sign-off,0.860,0,0.024,,0,384095,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS, 123.83 mW (runs/signoff-21.rst)"
 signoff-21-lp,2026-12-25,19d726b,sign-off,1.295,0,0.091,,0,372875,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL: power goal only (110.16 mW against 110.0), own checks pass, 110.16 mW (runs/signoff-21.rst)"
 signoff-21-x2,2026-12-25,19d726b,sign-off,0.588,0,0.045,0,0,562344,"make signoff THREADS=6 SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF FAIL on the locked bench's rate alone (bench, coverage, mutants, gatesim, power, ir, goals, all in signoff/pending), own checks pass, DEF 937c38bc (runs/signoff-21.rst)"
+ci-22,2026-12-25,75a70f3,CI,,,,,,,".ci/run on a clean clone with an empty HOME, after the release records and the own power and IR estimate: make ci passes in 1,093 s"
