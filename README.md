@@ -44,11 +44,11 @@ revisions, `_lp` the low-power revision and `_x2` the double-rate derivative.
 | Setup, func / shift, ss (ns) | 12.0 ns (`_100`: 10.0), 0.36 ns unc., 5% OCV; shift 40.0 | +1.329 / +4.905 | +1.329 / +4.882 | +1.329 / +4.814 | +0.883 / +2.558 | +1.041 / +5.566 | +1.041 / +5.566 | +0.860 / +5.490 | +1.295 / +4.275 | +0.588 / +1.855 |
 | Hold, ss / tt / ff (ns) | 0.05 ns unc. | 0.178 / 0.134 / 0.099 | as base | as base | 0.176 / 0.134 / 0.055 | 0.110 / 0.089 / 0.024 | as `_compact` | 0.110 / 0.090 / 0.024 | 0.217 / 0.167 / 0.091 | 0.330 / 0.129 / 0.045 |
 | Port budgets, port skew at ss (ns) | in 4.8, out 6.0 (`_100`: 4.0, 5.0) | met, 0.171 | met, 0.174 | met, 0.171 | met, 0.153 | met, 0.158 | met, 0.158 | met, 0.158 | met, 0.112 | met, 0.112 |
-| Cycles per region | 16,640 (`_x2`: 8,448) | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 8,227 (`make x2-bench`) |
+| Cycles per region | 16,640 (`_x2`: 8,448) | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 8,227 (`make x2-bench`, `x2-v1`, 3369b68) |
 | Die area (um2) | 6,149,000 (`_compact` 4,202,500, `_x2` 7,952,400) | 6,148,822 | as base | as base | as base | 4,193,132 | as `_compact` | as `_compact` | as base | 7,945,971 |
-| Starting utilization | 45% (`_compact` 64 +- 2%, `_x2` 45 +- 2%) | 44.1% | as base | as base | 44.14% | 64.30% | as `_compact` | as `_compact` | 44.40% | 46.68% (`x2-1`) |
-| Static IR, VPWR / VGND | 3% a rail, 6 mW a SRAM (`_100`: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | as `_compact` | as `_compact` | 0.543 / 0.536% at 110.2 mW | not signed off; own estimate 0.776 / 0.759% at 208.0 mW (`x2-p1`) |
-| Power, workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.6 | 148.9 | 123.8 | 123.8 | 123.8 | 110.2, missed | own estimate 208.0 (`x2-p1`) |
+| Starting utilization | 45% (`_compact` 64 +- 2%, `_x2` 45 +- 2%) | 44.1% | as base | as base | 44.14% | 64.30% | as `_compact` | as `_compact` | 44.40% | 46.68% (`x2-1`, 265f59a) |
+| Static IR, VPWR / VGND | 3% a rail, 6 mW a SRAM (`_100`: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | as `_compact` | as `_compact` | 0.543 / 0.536% at 110.2 mW | not signed off; own estimate 0.776 / 0.759% at 208.0 mW (`x2-p1`, a897abe) |
+| Power, workload at tt (mW) | `_lp` at most 110.0 | 122.6 | 122.6 | 122.6 | 148.9 | 123.8 | 123.8 | 123.8 | 110.2, missed | own estimate 208.0 (`x2-p1`, a897abe) |
 | Flop skew, ss / tt / ff (ns) | 3% of the period | 0.326 / 0.173 / 0.128 | 0.328 / 0.174 / 0.128 | 0.325 / 0.172 / 0.128 | 0.286 / 0.179 / 0.123 | 0.304 / 0.188 / 0.126 | as `_compact` | 0.303 / 0.188 / 0.125 | 0.304 / 0.192 / 0.129 | 0.284 / 0.196 / 0.146 |
 | met1 to met4, DRC, LVS, antennas | clean | pass | pass | pass | pass | pass | pass | pass | pass | pass |
 | Scan, clock gating | 8 chains | shift passes, 107 gates | passes | passes | passes | passes, 58 spare flops | passes | passes, flag on a spare flop | passes, 169 gates | passes, chains of 1,339 and 1,340 |
