@@ -92,12 +92,18 @@ run.
        parsed as a header can load displacement into the slope table. A reset
        at result beat 30 leaves the fabric without ``out_last``.
      - medium
-     - Headers carry a 28-bit check pattern and codes 0x0 and 0xF are unused,
-       so such beats are consumed to ``in_last`` and reported. The
-       specification and integration notes require the fabric's receiver to be
-       reset with the block.
-     - Bench runs ``test=reset_in`` (beat 700) and ``test=reset_out`` (result
-       beat 30). Both pass. Closed.
+     - The specification and integration notes require the source to be
+       reset with the block or to restart at a packet boundary, and the
+       fabric's receiver to be reset with the block. The check pattern is no
+       fix: every 32-bit word is a legal payload beat, so a beat after the
+       reset whose bits 27:0 equal the pattern and whose type is 1, 2 or 3
+       starts a packet, and sample data can load the range or the slope table.
+     - The fix is a requirement on the top, which no run of the block can
+       show. Bench runs ``test=reset_in`` (beat 700, samples whose upper half
+       reads as type 0x0 or 0xF, so the rest is consumed as a header error)
+       and ``test=reset_out`` (result beat 30) pass; they show the block's
+       handling of those two resets, not the source's restart. Closed by the
+       requirement.
    * - R6
      - With rounding placed after a registered truncated root, the rounding
        change needs a bit that synthesis has removed.

@@ -5,12 +5,12 @@ Integration notes
 a hard block in sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros and a die of 4,935.80 x 1,245.76 um. It sits between the displacement
 estimator on its south long edge and the system fabric interface on its north
-long edge, and it takes its supply at the two short edges. It comes in two
-speed grades in the same outline, 83.3 MHz and 100 MHz, as a compact
-derivative at 83.3 MHz in a die of 4,099.98 x 1,022.72 um, and as a
-double-rate derivative at 83.3 MHz with twice the region rate in a die of
-5,639.60 x 1,408.96 um. These notes add what chip integration needs to the
-interface specification.
+long edge, and it takes its supply at the two short edges. It comes in two speed
+grades in the same outline, 83.3 MHz and 100 MHz, as a compact derivative at
+83.3 MHz in a die of 4,099.98 x 1,022.72 um, and as a double-rate derivative at
+83.3 MHz in a die of 5,639.60 x 1,408.96 um, with half the base's processing
+time and 1.80 times its region rate in sustained use. These notes add what chip
+integration needs to the interface specification.
 
 Revisions
 ---------
@@ -49,14 +49,18 @@ floorplan check compares each pin with that record. The grades differ in the
 clock period, the port budgets and the flow settings of the clock tree and the
 pins (``flow/grade_83.tcl``, ``flow/grade_100.tcl``).
 
-================== ======== ================================= ==============================
-Configuration      Clock    Meant for                         Region of 64 speeds
-================== ======== ================================= ==============================
-``swe_radon``      83.3 MHz The current SoC, in the three     197 us (16,419 cycles)
-                            revisions above
-``swe_radon_100``  100 MHz  The next product's SoC, as a      164 us (16,419 cycles)
-                            drop-in replacement
-================== ======== ================================= ==============================
+================== ======== ================================= ================ ================
+Configuration      Clock    Meant for                         Processing of a  Region period in
+                                                              full region      sustained use
+================== ======== ================================= ================ ================
+``swe_radon``      83.3 MHz The current SoC, in the three     16,419 cycles,   18,467 cycles,
+                            revisions above                   197.0 us         221.6 us
+``swe_radon_100``  100 MHz  The next product's SoC, as a      16,419 cycles,   18,467 cycles,
+                            drop-in replacement               164.2 us         184.7 us
+================== ======== ================================= ================ ================
+
+Both columns are for a region of 64 speeds and 128 start times, and the cycles
+are explained under "Outlines and region rates".
 
 The 100 MHz grade carries the base's function (line sum truncated, status bit
 31 reads 0). Neither late change has been made at this grade. Its layout leaves
@@ -103,28 +107,39 @@ Outlines and region rates
 
 Each configuration is meant for one SoC slot, as the table gives. Every
 configuration has the base's ports, packet formats and modes. The double-rate
-derivative alone needs fewer cycles: a region of 64 speeds and 128 start times
-takes it half as many.
+derivative alone processes a region faster: a region of 64 speeds and 128 start
+times takes it half the base's processing time, and in sustained use it takes
+1.80 times as many regions as the base in the same time.
 
-====================== ===================== ============= ===================== ===============================
-Configuration          Die (um)              Slot (um)     Full region           Meant for
-====================== ===================== ============= ===================== ===============================
-``swe_radon``          4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles,        The current SoC, with the late
-                                                           197 us                changes
-``swe_radon_100``      4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles,        The next product's SoC in the
-                                                           164 us                current floorplan
-``swe_radon_lp``       4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles,        The current SoC, where power
-                                                           197 us                counts
-``swe_radon_compact``  4,099.98 x 1,022.72   4,100 x 1,025 16,419 cycles,        The next SoC
-                                                           197 us
-``swe_radon_x2``       5,639.60 x 1,408.96   5,640 x 1,410 8,227 cycles,         The SoC with the two-dimensional
-                                                           98.7 us               shear-wave map
-====================== ===================== ============= ===================== ===============================
+====================== ===================== ============= ============== ============== ===============================
+Configuration          Die (um)              Slot (um)     Processing of  Region period  Meant for
+                                                           a full region  in sustained
+                                                                          use
+====================== ===================== ============= ============== ============== ===============================
+``swe_radon``          4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles, 18,467 cycles, The current SoC, with the late
+                                                           197.0 us       221.6 us       changes
+``swe_radon_100``      4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles, 18,467 cycles, The next product's SoC in the
+                                                           164.2 us       184.7 us       current floorplan
+``swe_radon_lp``       4,935.80 x 1,245.76   4,936 x 1,246 16,419 cycles, 18,467 cycles, The current SoC, where power
+                                                           197.0 us       221.6 us       counts
+``swe_radon_compact``  4,099.98 x 1,022.72   4,100 x 1,025 16,419 cycles, 18,467 cycles, The next SoC
+                                                           197.0 us       221.6 us
+``swe_radon_x2``       5,639.60 x 1,408.96   5,640 x 1,410 8,227 cycles,  10,275 cycles, The SoC with the two-dimensional
+                                                           98.7 us        123.3 us       shear-wave map
+====================== ===================== ============= ============== ============== ===============================
 
-The cycles are those of the sustained workload (``process_cycles``), by the
-rule of the interface specification: ``128 N + 35`` for ``N`` start times
-at the base's rate and ``64 N + 35`` at the double rate, or 11 fewer when the
-best speed is the first or last. The times are at the configuration's clock.
+The processing time is ``process_cycles``, from a region's last beat to its
+result, by the rule of the interface specification (section "Throughput"):
+``128 N + 35`` for ``N`` start times at the base's rate and ``64 N + 35`` at the
+double rate, or 11 fewer when the best speed is the first or last. It is not the
+period of a region in sustained use. ``in_ready`` is low from a region's last
+beat until its result's ``out_valid`` rises, so the next region's 2,048 payload
+beats load only after processing, and with the next packet offered as soon as
+``in_ready`` rises a region takes ``2,048 + process_cycles`` cycles. The
+double-rate derivative therefore gives 1.80 times the base's region rate in
+sustained use, not twice. The processing cycles are those of the workload runs,
+the periods follow from them by that rule, and the times are at the
+configuration's clock.
 
 Compact derivative
 ------------------
@@ -210,15 +225,17 @@ Double-rate derivative
 ----------------------
 
 ``swe_radon_x2`` is the base revision (line sum truncated, status bit 31 reads
-0) at twice the region rate, laid out in the 5,640 x 1,410 um slot of the SoC
-with the two-dimensional shear-wave map. Its neighbours are those of the base:
-the displacement estimator on the south long edge and the fabric on the north.
-It reads sixteen ``sky130_sram_1kbyte_1rw1r_32x256_8`` through 32 lanes, so a
-line sum leaves the tree every cycle, and a full region takes 8,227 cycles
-against the base's 16,419. Its clock, ports, modes, constraints and port budgets
-are the base's at 83.3 MHz. Its die is 5,639.60 x 1,408.96 um (7,945,971 um2,
-1.29 times release 1.0's), with the macros in two rows of eight, all R90, banks
-0 to 7 in the south row and 8 to 15 in the north row.
+0) with half the base's processing time, laid out in the 5,640 x 1,410 um slot
+of the SoC with the two-dimensional shear-wave map. Its neighbours are those of
+the base: the displacement estimator on the south long edge and the fabric on
+the north. It reads sixteen ``sky130_sram_1kbyte_1rw1r_32x256_8`` through 32
+lanes, so a line sum leaves the tree every cycle, and the processing of a full
+region takes 8,227 cycles against the base's 16,419. Loading is not shortened,
+so in sustained use a region comes every 10,275 cycles against the base's
+18,467, 1.80 times the base's region rate. Its clock, ports, modes, constraints
+and port budgets are the base's at 83.3 MHz. Its die is 5,639.60 x 1,408.96 um
+(7,945,971 um2, 1.29 times release 1.0's), with the macros in two rows of eight,
+all R90, banks 0 to 7 in the south row and 8 to 15 in the north row.
 
 The derivative's pins are its own, placed from its data flow. The stream
 inputs, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` sit on the south edge
@@ -490,11 +507,16 @@ the interface specification (section "Reset"). For the top:
   running.
 * The internal reset asserts on the second rising edge after ``rst_n`` falls,
   or on the third if it falls within the synchronizer's setup window, and it
-  releases the same way. ``in_ready`` is high again by the third rising edge
-  after ``rst_n`` rises, unless a packet's handling holds it low.
+  releases the same way. ``in_ready`` rises on the edge after the internal
+  reset releases (the third rising edge after ``rst_n`` rises, or the fourth if
+  ``rst_n`` rises within the setup window), so the first beat can be
+  transferred on the next edge.
 * A reset during an incoming packet leaves the displacement estimator
-  mid-packet. The block rejects the rest of that packet by its header check
-  and reports a header error, so the source need not be reset.
+  mid-packet, and the block parses the rest of that packet as new packets.
+  Every 32-bit word is a legal payload beat, so sample data can form a good
+  start-time range or slope table, which the block then takes. The source must
+  therefore be reset with the block, or restart at a packet boundary, as the
+  fabric's receiver must.
 * A reset during a result ends the packet without ``out_last``. The fabric's
   receiver must be reset together with the block.
 * With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts

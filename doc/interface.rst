@@ -28,7 +28,7 @@ Port           Dir   Width Function
 ``out_ready``  in    1     Result stream: fabric accepts on this edge
 ``scan_en``    in    1     Scan shift enable, 0 in functional use
 ``test_mode``  in    1     Test mode, 0 in functional use, 1 during scan
-``scan_in``    in    8     Scan chain inputs
+``scan_in``    in    8     Scan chain inputs, ignored while ``scan_en`` is 0
 ``scan_out``   out   8     Scan chain outputs
 ============== ===== ===== ===========================================================
 
@@ -61,9 +61,9 @@ Type   Packet                Payload beats after header    Total beats
 0x3    Displacement          2,048                         2,049
 ====== ===================== ============================= ===========
 
-Type codes 0x0 and 0x4 to 0xF are never used. A small positive or negative
-sample in the upper half of a displacement beat gives a type of 0x0 or 0xF,
-so such a beat read as a header is always rejected.
+Type codes 0x0 and 0x4 to 0xF are never used. A sample from -4,096 to 4,095 in
+the upper half of a displacement beat gives a type of 0x0 or 0xF, so a beat
+whose upper sample is that small is rejected when it is read as a header.
 
 Slope table
 ~~~~~~~~~~~
@@ -178,7 +178,8 @@ At ``v = 0`` and ``v = 63`` the parabola is not fitted and ``r = 256 * v``.
 Result packet
 -------------
 
-Sixty-eight beats, ``out_last`` on beat 67.
+Sixty-eight beats, ``out_last`` on beat 67. ``out_valid`` stays high from beat 0
+to beat 67, so the beats leave on consecutive edges while ``out_ready`` is high.
 
 ======== =============================================================
 Beat     Contents
@@ -219,30 +220,49 @@ processing (or from reset) to this result's end of processing. They are
 cleared at the end of processing. No beat is transferred during processing, so
 an error is never split between two results.
 
+While bit 19 is set, beats 1 to 67 keep their formats (the zero bits, and the
+sign extension of each line sum), but their values are undefined, and
+``process_cycles`` may be either of its two figures below.
+
 Throughput
 ----------
 
-``process_cycles`` counts the rising edges of ``clk`` from the transfer of a
-displacement packet's last beat to the first edge at which ``out_valid`` of its
-result is high, when no earlier result is waiting and no reset comes between.
-``out_ready`` has no effect on it. With 16 lanes and ``N = t0_last - t0_first + 1``
-start times it is exactly ``128 N + 35``, or ``128 N + 24`` when the best speed
-is 0 or 63 and no parabola is fitted.
+``process_cycles`` is ``e1 - e0``, counted in rising edges of ``clk``, where ``e0``
+is the edge that transfers a displacement packet's last beat and ``e1`` is the
+first edge at which ``out_valid`` of its result is high, the first at which the
+fabric can take beat 0. It holds when no earlier result is waiting and no reset
+comes between. ``out_ready`` has no effect on it. With 16 lanes and
+``N = t0_last - t0_first + 1`` start times it is exactly ``128 N + 35``, or
+``128 N + 24`` when the best speed is 0 or 63 and no parabola is fitted.
 
 For the full range of 128 start times it must be at most 16,640, of which
 16,384 are line issue (8,192 lines at one line every two cycles). The rule
 above gives 16,419.
 
+``process_cycles`` is the processing time, from a region's last beat to its
+result, not the period of a region in sustained use. ``in_ready`` is low from
+the last beat until ``e1``, so the next packet's header is transferred at the
+earliest on ``e1`` and its 2,048 payload beats load only after processing. With
+the next packet offered as soon as ``in_ready`` rises, a region therefore takes
+``2,048 + process_cycles`` cycles: 18,467 for the full range (221.6 us at
+83.3 MHz, 184.7 us at 100 MHz).
+
 The double-rate derivative (``swe_radon_x2``, 32 lanes) issues one line a cycle.
 Its ``process_cycles`` is exactly ``64 N + 35``, or ``64 N + 24`` when the best
 speed is 0 or 63, and at most 8,448 for the full range, for which the rule gives
 8,227. Everything else in this specification holds for it unchanged, including
-``in_ready``, which rises with the result's ``out_valid`` and so about twice as
-early as in the base.
+``in_ready``, which rises with the result's ``out_valid``, 8,227 edges after the
+last beat for the full range. Its period in sustained use is 10,275 cycles
+for the full range (123.3 us at 83.3 MHz): half the base's processing time, and
+1.80 times the base's region rate.
 
-The first line is issued on the 8th rising edge after the last beat's transfer.
-By then every sample write of the packet has reached its bank, so no bank ever
-reads and writes in the same cycle.
+The first line is issued on the later of two edges: the 8th rising edge after
+the last beat's transfer, and the edge after the transfer of the previous
+result's last beat. By then every sample write of the packet has reached its
+bank, so no bank ever reads and writes in the same cycle. The result follows as
+usual, ``process_cycles - 8`` edges after the first line. When both last beats
+are transferred on one edge there is no wait, and the result comes exactly
+``process_cycles`` after the last beat.
 
 Ordering and shared resources
 -----------------------------
@@ -278,8 +298,10 @@ that is not reset with the block.
   setup window. It releases in the same way after ``rst_n`` rises.
 * While the internal reset is asserted, ``in_ready``, ``out_valid`` and
   ``out_last`` are low.
-* ``in_ready`` is high again by the third rising edge after ``rst_n`` rises,
-  unless a packet's handling holds it low as above.
+* ``in_ready`` rises on the edge after the internal reset releases (the third
+  rising edge after ``rst_n`` rises, or the fourth if ``rst_n`` rises within the
+  synchronizer's setup window), so the first beat can be transferred on the
+  next edge.
 * The minimum length of ``rst_n`` low is 4 cycles of ``clk``. The clock must run
   during the reset.
 * The reset clears the packet parser, the error flags, the region count, the
@@ -290,10 +312,15 @@ that is not reset with the block.
 
 Reset in mid-traffic:
 
-* During an incoming packet, the block forgets the packet. The source, which is
-  not reset, goes on with the packet's remaining beats. They are parsed as a new
-  packet, rejected by the header check, consumed to ``in_last`` and reported as
-  a header error in the next result.
+* During an incoming packet, the block forgets the packet. A source that is not
+  reset goes on with the packet's remaining beats, and they are parsed as new
+  packets. Every 32-bit word is a legal payload beat, so the check pattern
+  cannot tell a header from data: a beat whose bits 27:0 equal the check
+  pattern and whose type is 1, 2 or 3 starts a packet, so sample data can load
+  the start-time range or the slope table. Any other beat read as a header is a
+  header error, and the beats up to ``in_last`` are consumed. The source must
+  therefore be reset with the block, or restart at a packet boundary, as the
+  fabric's receiver must.
 * During a result, ``out_valid`` falls and the packet ends without
   ``out_last``. The fabric's receiver must be reset with the block.
 * During processing, the region is lost and no result is sent.

@@ -1523,17 +1523,21 @@ tree drew 0.30 mW more. No fourth attempt is made in this release.
 Double-rate derivative
 ----------------------
 
-The next SoC adds a two-dimensional shear-wave map and needs twice the region
-rate. The base cannot give it: eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` have
-16 read ports, so 16 lanes and one line every 2 cycles is its ceiling. The
-derivative ``swe_radon_x2`` keeps the base's function, ports, interface and
-constraints, and reads sixteen ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x
-397.5 um, the same two-port kind) through 32 lanes, so one line sum leaves the
-tree every cycle and a full region of 8,192 lines takes 8,192 cycles of issue.
-Its slot is at most 5,640 um east-west by 1,410 um north-south, with the same
-neighbours: the displacement estimator on the south long edge and the fabric on
-the north. Its settings stand in ``flow/grade_x2.tcl`` and it is built with
-``make ... GRADE=x2``.
+The next SoC adds a two-dimensional shear-wave map and asks for twice the base's
+region rate. The base cannot halve its processing time: eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` have 16 read ports, so 16 lanes and one
+line every 2 cycles is its ceiling. The derivative ``swe_radon_x2`` keeps the
+base's function, ports, interface and constraints, and reads sixteen
+``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.5 um, the same two-port
+kind) through 32 lanes, so one line sum leaves the tree every cycle and a full
+region of 8,192 lines takes 8,192 cycles of issue. That halves the processing
+time but not the loading: the block takes a region's 2,048 payload beats only
+after the previous region is processed, so in sustained use a region comes every
+2,048 + 8,227 = 10,275 cycles against the base's 2,048 + 16,419 = 18,467, 1.80
+times the base's region rate, short of the SoC's twice. Its slot is at most
+5,640 um east-west by 1,410 um north-south, with the same neighbours: the
+displacement estimator on the south long edge and the fabric on the north. Its
+settings stand in ``flow/grade_x2.tcl`` and it is built with ``make ... GRADE=x2``.
 
 One RTL
 ~~~~~~~
@@ -1671,8 +1675,9 @@ the rounding change; both slacks are reported by ``make root-slack GRADE=x2``.
 A full region is 8,192 lines at one a cycle. The start delay, the pipeline and
 peak search add the base's 35 cycles, so ``process_cycles`` is exactly
 ``64 N + 35`` for ``N`` start times, or ``64 N + 24`` when the best speed is 0 or
-63, and 8,227 for the full range, under the bound of 8,448. The interface
-specification states the same rule for the derivative. Status bit
+63, and 8,227 for the full range, under the bound of 8,448. That is the
+processing time; the period of a region in sustained use is 2,048 cycles more,
+10,275. The interface specification states the same rules for the derivative. Status bit
 31 reads 0, since no late change is planned on this derivative.
 
 Sizing
@@ -1931,6 +1936,8 @@ Die area                                 7,952,400 um2      7,945,971 um2
 Starting utilization                     45 +- 2%           46.68%
 Placed cells                             80,000             43,760
 process_cycles, full range               8,448              8,227 (rate bench)
+Region period in sustained use           none               10,275 cycles
+                                                            (2,048 + 8,227)
 Setup slack at ss, func / shift          >= 0               +0.588 / +1.855 ns
 Hold slack, ss / tt / ff                 >= 0               +0.330 / +0.129 /
                                                             +0.045 ns

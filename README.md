@@ -12,7 +12,8 @@ and 100 MHz. A compact derivative of the base at 83.3 MHz fits the next SoC's
 it in metal only, the flag on top of the rounding. A low-power revision of the base, `swe_radon_lp`, drops into
 the base's slot, and the double-rate derivative `swe_radon_x2` (sixteen 256x32
 SRAMs in two rows, 32 lanes, one line a cycle) fills the 5,640 x 1,410 um slot
-of an SoC that needs twice the region rate
+of the SoC with the two-dimensional shear-wave map, with half the base's
+processing time and 1.80 times its region rate in sustained use
 ([doc/integration.rst](doc/integration.rst)).
 
 ![Routed layout](runs/route.png)
@@ -35,7 +36,10 @@ Each column is measured in the sign-off run of its first row (a row of
 [runs/runs.csv](runs/runs.csv)) unless a cell names another run. Figures that
 rest on the SRAM's typical-only Liberty (SRAM paths, power, IR) are estimates.
 `_compact` is the compact derivative, `_c-eco1` and `_c-eco2` its metal-only
-revisions, `_lp` the low-power revision and `_x2` the double-rate derivative.
+revisions, `_lp` the low-power revision and `_x2` the double-rate derivative. The region
+period is not measured by a run: it follows from the processing cycles by the
+interface specification's rule (section "Throughput"), since the next region's
+2,048 payload beats load only after processing.
 
 | Target | Limit | `swe_radon` | `-eco1` | `-eco2` | `_100` | `_compact` | `_c-eco1` | `_c-eco2` | `_lp` | `_x2` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -44,7 +48,8 @@ revisions, `_lp` the low-power revision and `_x2` the double-rate derivative.
 | Setup, func / shift, ss (ns) | 12.0 ns (`_100`: 10.0), 0.36 ns unc., 5% OCV; shift 40.0 | +1.329 / +4.905 | +1.329 / +4.882 | +1.329 / +4.814 | +0.883 / +2.558 | +1.041 / +5.566 | +1.041 / +5.566 | +0.860 / +5.490 | +1.295 / +4.275 | +0.588 / +1.855 |
 | Hold, ss / tt / ff (ns) | 0.05 ns unc. | 0.178 / 0.134 / 0.099 | as base | as base | 0.176 / 0.134 / 0.055 | 0.110 / 0.089 / 0.024 | as `_compact` | 0.110 / 0.090 / 0.024 | 0.217 / 0.167 / 0.091 | 0.330 / 0.129 / 0.045 |
 | Port budgets, port skew at ss (ns) | in 4.8, out 6.0 (`_100`: 4.0, 5.0) | met, 0.171 | met, 0.174 | met, 0.171 | met, 0.153 | met, 0.158 | met, 0.158 | met, 0.158 | met, 0.112 | met, 0.112 |
-| Cycles per region | 16,640 (`_x2`: 8,448) | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 8,227 (`make x2-bench`, `x2-v1`, 3369b68) |
+| Processing cycles, full region (`process_cycles`) | 16,640 (`_x2`: 8,448) | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 16,419 | 8,227 (`make x2-bench`, `x2-v1`, 3369b68) |
+| Region period in sustained use (cycles) | none; 2,048 + processing | 18,467 | 18,467 | 18,467 | 18,467 | 18,467 | 18,467 | 18,467 | 18,467 | 10,275 |
 | Die area (um2) | 6,149,000 (`_compact` 4,202,500, `_x2` 7,952,400) | 6,148,822 | as base | as base | as base | 4,193,132 | as `_compact` | as `_compact` | as base | 7,945,971 |
 | Starting utilization | 45% (`_compact` 64 +- 2%, `_x2` 45 +- 2%) | 44.1% | as base | as base | 44.14% | 64.30% | as `_compact` | as `_compact` | 44.40% | 46.68% (`x2-1`, 265f59a) |
 | Static IR, VPWR / VGND | 3% a rail, 6 mW a SRAM (`_100`: 7.2) | 0.602 / 0.595% at 122.6 mW | 0.603 / 0.596% | 0.603 / 0.596% | 0.725 / 0.716% at 148.9 mW | 0.684 / 0.686% at 123.8 mW | as `_compact` | as `_compact` | 0.543 / 0.536% at 110.2 mW | not signed off; own estimate 0.776 / 0.759% at 208.0 mW (`x2-p1`, a897abe) |
@@ -67,7 +72,9 @@ revisions are recorded in [runs/compact-spares.rst](runs/compact-spares.rst).
 
 Release 1.8 adds `swe_radon_x2`, the base's function on sixteen
 `sky130_sram_1kbyte_1rw1r_32x256_8` with 32 lanes: one line a cycle, 8,227
-cycles a full region against 16,419, in a 5,639.6 x 1,409.0 um die (plan
+cycles of processing a full region against 16,419, and in sustained use a
+region every 10,275 cycles against 18,467 (1.80 times the base's region rate),
+in a 5,639.6 x 1,409.0 um die (plan
 section "Double-rate derivative", review X1 to X13, runs
 [runs/x2.rst](runs/x2.rst)). It is the same RTL with `SWE_DOUBLE_RATE`
 defined; the base's netlist keeps its sum and every released layout rebuilt
@@ -79,14 +86,17 @@ coverage, mutants, gate simulation, power, IR and cycle goal fail with it
 (`signoff/pending`). A copy of the bench with the derivative's three rate
 figures and its own cases (`make x2-bench`) passes 13 of 14 runs, and 10 of 10
 mutants of its changed RTL are killed; our own power and IR estimate
-(`make x2-power-estimate`) gives 208.0 mW and 0.78% drop, 20.5 uJ a region
-against the base's 24.2 uJ.
+(`make x2-power-estimate`) gives 208.0 mW and 0.78% drop, and that power over
+a full region's processing time is 20.5 uJ against the base's 24.2 uJ.
 
 `swe_radon_lp` stays not signed off at 110.16 mW against 110.0 mW after three
 valid attempts ([runs/lp-c1.rst](runs/lp-c1.rst)).
 
 Open items and weak points:
 
+- x2: its SoC asks for twice the base's region rate. The derivative halves the
+  processing time, but loading is not shortened, so in sustained use it gives
+  1.80 times the base's region rate (10,275 cycles a region against 18,467).
 - x2: power and IR are our estimate, not sign-off's, and there is no coverage
   figure; `reset_out` of the rate bench fails on its own timing (its third
   reset lands after the derivative's result), and `reset_out_x2` covers its
