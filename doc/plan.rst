@@ -1537,7 +1537,8 @@ after the previous region is processed, so in sustained use a region comes every
 times the base's region rate, short of the SoC's twice. Its slot is at most
 5,640 um east-west by 1,410 um north-south, with the same neighbours: the
 displacement estimator on the south long edge and the fabric on the north. Its
-settings stand in ``flow/grade_x2.tcl`` and it is built with ``make ... GRADE=x2``.
+settings stand in ``flow/grade_x2.tcl`` and it is built with
+``make ... GRADE=x2``.
 
 One RTL
 ~~~~~~~
@@ -1677,8 +1678,8 @@ peak search add the base's 35 cycles, so ``process_cycles`` is exactly
 ``64 N + 35`` for ``N`` start times, or ``64 N + 24`` when the best speed is 0 or
 63, and 8,227 for the full range, under the bound of 8,448. That is the
 processing time; the period of a region in sustained use is 2,048 cycles more,
-10,275. The interface specification states the same rules for the derivative. Status bit
-31 reads 0, since no late change is planned on this derivative.
+10,275. The interface specification states the same rules for the derivative.
+Status bit 31 reads 0, since no late change is planned on this derivative.
 
 Sizing
 ~~~~~~

@@ -36,10 +36,10 @@ Each column is measured in the sign-off run of its first row (a row of
 [runs/runs.csv](runs/runs.csv)) unless a cell names another run. Figures that
 rest on the SRAM's typical-only Liberty (SRAM paths, power, IR) are estimates.
 `_compact` is the compact derivative, `_c-eco1` and `_c-eco2` its metal-only
-revisions, `_lp` the low-power revision and `_x2` the double-rate derivative. The region
-period is not measured by a run: it follows from the processing cycles by the
-interface specification's rule (section "Throughput"), since the next region's
-2,048 payload beats load only after processing.
+revisions, `_lp` the low-power revision and `_x2` the double-rate derivative.
+The region period is not measured by a run: it follows from the processing
+cycles by the interface specification's rule (section "Throughput"), since the
+next region's 2,048 payload beats load only after processing.
 
 | Target | Limit | `swe_radon` | `-eco1` | `-eco2` | `_100` | `_compact` | `_c-eco1` | `_c-eco2` | `_lp` | `_x2` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -72,11 +72,10 @@ revisions are recorded in [runs/compact-spares.rst](runs/compact-spares.rst).
 
 Release 1.8 adds `swe_radon_x2`, the base's function on sixteen
 `sky130_sram_1kbyte_1rw1r_32x256_8` with 32 lanes: one line a cycle, 8,227
-cycles of processing a full region against 16,419, and in sustained use a
-region every 10,275 cycles against 18,467 (1.80 times the base's region rate),
-in a 5,639.6 x 1,409.0 um die (plan
-section "Double-rate derivative", review X1 to X13, runs
-[runs/x2.rst](runs/x2.rst)). It is the same RTL with `SWE_DOUBLE_RATE`
+cycles of processing a full region against 16,419, and in sustained use a region
+every 10,275 cycles against 18,467 (1.80 times the base's region rate), in a
+5,639.6 x 1,409.0 um die (plan section "Double-rate derivative", review X1 to
+X13, runs [runs/x2.rst](runs/x2.rst)). It is the same RTL with `SWE_DOUBLE_RATE`
 defined; the base's netlist keeps its sum and every released layout rebuilt
 byte for byte. Its layout routes clean and passes timing, DRC, LVS, antennas,
 equivalence and our checks, but it is **not signed off**: the locked bench
