@@ -693,8 +693,9 @@ def table_numbers(text, what):
 
 
 def cost_section(header, rows, notes, name):
-    """(title, text, header, rows) of a revision's area, cells, power and energy a region against the base, read
-    from the figure table so that a merged column is compared with the base's column as it stands."""
+    """(title, text, header, rows) of a revision's area, cells, processing cycles, power and energy over the
+    processing time against the base, read from the figure table so that a merged column is compared with the
+    base's column as it stands."""
     note = notes[name]
     base_note = notes.get(BASE, {})
     for owner, entry in ((name, note), (BASE, base_note)):
@@ -724,13 +725,13 @@ def cost_section(header, rows, notes, name):
                 power * region_ns * 1e-6, sram * region_ns * 1e-6, cells * region_ns * 1e-6]
 
     labels = [("Die area (um2)", "sign-off", "{:,.0f}"), ("Placed cells", "sign-off", "{:,.0f}"),
-              ("Cycles of a full region", "workload run", "{:,.0f}"),
+              ("Processing cycles, full region (``process_cycles``)", "workload run", "{:,.0f}"),
               ("Power at tt on the workload (mW)", "sign-off", "{:.1f}"),
               ("SRAMs, Liberty and estimate (mW)", "power breakdown", "{:.1f}"),
               ("Standard cells (mW)", "power breakdown", "{:.1f}"),
-              ("Energy a region at tt (uJ)", "power x cycles", "{:.2f}"),
-              ("SRAMs, energy a region (uJ)", "power x cycles", "{:.2f}"),
-              ("Standard cells, energy a region (uJ)", "power x cycles", "{:.2f}")]
+              ("Energy over processing time at tt (uJ)", "power x processing cycles", "{:.2f}"),
+              ("SRAMs, energy over processing time (uJ)", "power x processing cycles", "{:.2f}"),
+              ("Standard cells, energy over processing time (uJ)", "power x processing cycles", "{:.2f}")]
     before = figures_of(base_column, base_note["process_cycles"])
     after = figures_of(own_column, note["process_cycles"])
     table = []
@@ -742,8 +743,12 @@ def cost_section(header, rows, notes, name):
             table.append([label, source, style.format(old), style.format(new), f"{100.0 * (new - old) / old:+.1f}"])
     text = (f"{name} against the base, from the columns of the table above. The power is sign-off's on the "
             "workload at tt, with each SRAM's estimate added, and the standard cells are the clock tree, "
-            "registers and logic of the power breakdown. A region's energy is that power over the cycles "
-            f"of a full region of 64 speeds, at {CYCLE_NS:.1f} ns a cycle. The cycles are those of "
+            "registers and logic of the power breakdown. The power is the average of the workload run, "
+            "loading included. The energy rows are that power over a full region's processing time, "
+            f"``process_cycles`` of 64 speeds at {CYCLE_NS:.1f} ns a cycle, from the region's last beat to its "
+            "result. They are not the energy of a region in sustained use, whose period is "
+            "``2,048 + process_cycles`` cycles (interface specification, section Throughput). "
+            "The cycles are those of "
             f"{base_note['process_cycles_run']} for the base and of {note['process_cycles_run']} for {name}. "
             "The change is the revision's figure less the base's, in percent of the base's figure. "
             "A power that sign-off did not give leaves the power and energy rows missing.")
@@ -961,7 +966,8 @@ def figures_documents(revisions, command, notes):
         markdown += ["## Compact derivative against the base", "", comparison[0], "",
                      markdown_table(comparison[1], comparison[2]), ""]
     for heading, cost_text, cost_header, cost_table in costs:
-        markdown += [f"## {heading}", "", cost_text, "", markdown_table(cost_header, cost_table), ""]
+        markdown += [f"## {heading}", "", cost_text.replace("``", "`"), "",
+                     markdown_table(cost_header, [[cell.replace("``", "`") for cell in row] for row in cost_table]), ""]
     for heading, spare_text, spare_header, spare_table in spares:
         markdown += [f"## {heading}", "", spare_text.replace("``", "`"), "", markdown_table(spare_header, spare_table), ""]
     for revision, (metal_text, layer_header, layer_rows, nets) in metal:

@@ -209,24 +209,27 @@ Nets whose wiring changed:
 
 swe_radon_x2 against the base, from the columns of the table above. The power is
 sign-off's on the workload at tt, with each SRAM's estimate added, and the standard cells
-are the clock tree, registers and logic of the power breakdown. A region's energy is that
-power over the cycles of a full region of 64 speeds, at 12.0 ns a cycle. The cycles are
-those of the workload run of the sign-off bench for the base and of the workload run of
-the rate bench (make x2-bench, run x2-v1) for swe_radon_x2. The change is the revision's
-figure less the base's, in percent of the base's figure. A power that sign-off did not
-give leaves the power and energy rows missing.
+are the clock tree, registers and logic of the power breakdown. The power is the average
+of the workload run, loading included. The energy rows are that power over a full region's
+processing time, `process_cycles` of 64 speeds at 12.0 ns a cycle, from the region's
+last beat to its result. They are not the energy of a region in sustained use, whose
+period is `2,048 + process_cycles` cycles (interface specification, section Throughput).
+The cycles are those of the workload run of the sign-off bench for the base and of the
+workload run of the rate bench (make x2-bench, run x2-v1) for swe_radon_x2. The change is
+the revision's figure less the base's, in percent of the base's figure. A power that
+sign-off did not give leaves the power and energy rows missing.
 
 | Figure | Source | base | swe_radon_x2 | Change (%) |
 | --- | --- | --- | --- | --- |
 | Die area (um2) | sign-off | 6,148,822 | 7,945,971 | +29.2 |
 | Placed cells | sign-off | 25,483 | 43,760 | +71.7 |
-| Cycles of a full region | workload run | 16,419 | 8,227 | -49.9 |
+| Processing cycles, full region (`process_cycles`) | workload run | 16,419 | 8,227 | -49.9 |
 | Power at tt on the workload (mW) | sign-off | 122.6 | missing | none |
 | SRAMs, Liberty and estimate (mW) | power breakdown | 85.2 | missing | none |
 | Standard cells (mW) | power breakdown | 37.4 | missing | none |
-| Energy a region at tt (uJ) | power x cycles | 24.16 | missing | none |
-| SRAMs, energy a region (uJ) | power x cycles | 16.78 | missing | none |
-| Standard cells, energy a region (uJ) | power x cycles | 7.37 | missing | none |
+| Energy over processing time at tt (uJ) | power x processing cycles | 24.16 | missing | none |
+| SRAMs, energy over processing time (uJ) | power x processing cycles | 16.78 | missing | none |
+| Standard cells, energy over processing time (uJ) | power x processing cycles | 7.37 | missing | none |
 
 ## Spare cells of swe_radon_x2
 
